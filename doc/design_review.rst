@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later from a second reading of the plan. Each finding below was worked through
+as a concrete case, the plan or the specification was changed, and a test or
+run covers it. Bench runs are those of ``tb/faujasite_tb.sv`` (see
+:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frames back to back at 21 kHz leave no free cycles to clear 512 table
+       words, so every second frame would be dropped.
+     - high
+     - A valid bit per table entry in flops, cleared per stream in one cycle at
+       its restart. No frame gap is needed.
+     - bench run ``frames``
+   * - R2
+     - A stripe's burst of 128 pixels in 128 cycles meets about 21 predictor
+       accesses to the single-port line buffer, and a 16-pixel queue loses
+       pixels.
+     - high
+     - A 32-pixel queue per lane, with an assertion that it never overflows.
+     - bench runs ``workload`` and ``frames`` (full-rate lines), assertion in
+       ``line_buffer``
+   * - R3
+     - With ``k`` pending bytes one normalization releases ``k+1`` or ``k+2``
+       bytes, and four streams flush about 8 words within 4 cycles.
+     - medium
+     - The packer takes a byte with a repeat count, behind an 8-word buffer.
+     - bench run ``carry`` (longest pending run found by the model), FIFO unit
+       bench
+   * - R4
+     - A bit error in a length field makes the decoder read data as headers
+       for the rest of the line.
+     - medium
+     - Two-word header with sync pattern, numbers, length, flags and CRC-8.
+     - model decoder test with a corrupted header (``make model``)
+   * - R5
+     - The shift-to-capture change of ``scan_en`` falls inside one core cycle
+       and is timed by no mode.
+     - high
+     - ``scan_en`` registered on the root clock, driving every scan enable, so
+       the change is a single-cycle path on ``clk`` in capture mode.
+     - capture-mode timing at sign-off, scan shift simulation
+   * - R6
+     - A core reset while the acknowledge of a performed write is crossing to
+       ``reg_clk`` breaks the promise that the access completes.
+     - medium
+     - Completion after the reset is promised only for untaken requests. Read
+       data are held in flops that a core reset alone does not clear.
+     - bench run ``resets``, register-port unit bench
+   * - R7
+     - ``out_ready`` low for about 10,000 cycles fills every FIFO region, and
+       with models carried across lines every later line of the frame is lost.
+     - high
+     - A segment that does not fit is sent as a lost header, and its stream
+       restarts at a later line.
+     - bench run ``long_stall``
+   * - R8
+     - A frame that starts during BIST is coded from March data.
+     - medium
+     - BIST starts only while idle, lines are dropped during BIST, ``MEN`` is
+       held low around ``BIST_EN`` changes, valid bits are cleared at the end.
+     - bench run ``bist``
+   * - R9
+     - SRAM input hold at slow (0.92 to 1.06 ns) exceeds a scan flop's 0.35 ns
+       clock-to-output with the planned macro clock lead.
+     - high
+     - Macro clocks arrive at least 1.2 ns before the mean register clock.
+     - hold at slow and fast at sign-off, macro clock lead check
+   * - R10
+     - 21,000 scan flops leave too little of a 2.0 mm2 core for logic.
+     - medium
+     - Cells re-estimated at about 2.6 mm2, core fixed from the placed area at
+       RTL freeze.
+     - first synthesis and placement (``runs/``)
+   * - R11
+     - At ``LANES = 2`` a lane's macros do not fit in one row.
+     - medium
+     - Two macro rows per lane at ``LANES = 2``.
+     - not built: ``LANES = 4`` is used
+   * - S1
+     - Residuals of +1 and -1 coded in two's complement give planes 11 to 1
+       equal to the sign, and the models, which see no bits of the residual
+       itself, predict 0.5 on each.
+     - high
+     - The residual is mapped to ``2r`` or ``-2r-1`` before it is coded, so
+       small residuals have zero upper planes.
+     - ``make model`` figures on the smooth scene, every bench run against the
+       model
+   * - S2
+     - Capture came one core cycle after group 3's last shift pulse, while
+       capture mode times 31 ns, so a slow path between register-port flops
+       passes timing and fails on the tester.
+     - high
+     - After ``scan_en`` falls every group gate stays closed for one whole
+       period, and capture comes in phase 0 of the next, 38.75 ns after group
+       3's pulse.
+     - ``clock_control`` unit bench, capture-mode timing
+   * - S3
+     - A FIFO overflow in a segment's last bytes is found after the next line
+       has started with adapted models, so the decoder's restart at that line
+       decodes wrong pixels.
+     - high
+     - Every segment of the stream until the first line that begins after the
+       loss is detected is lost too, and that line carries ``restart``.
+     - bench run ``long_stall``, FIFO unit bench
+   * - S4
+     - A stall of 100 ms creates more lost headers than any queue holds, and
+       a dropped entry shifts every later line number of the stripe.
+     - medium
+     - Frame and line numbers travel in each descriptor. A segment that finds
+       its descriptor queue full is discarded with no header, and its stream
+       restarts. A gap in line numbers means loss.
+     - bench run ``long_stall``
+   * - S5
+     - BIST started in a mid-frame gap overwrites the line buffers, and the
+       next line, not being a frame start, is coded from March data.
+     - high
+     - From the start of BIST every line is dropped until the first frame start
+       after BIST ends.
+     - bench run ``bist``
+   * - S6
+     - A core reset in the cycle after the core side takes a write clears the
+       taken flag, and the write is performed again after the reset.
+     - high
+     - The core side's request synchronizer, taken flag and acknowledge are
+       cleared only when both resets are asserted, and no request is taken
+       during a core reset.
+     - bench run ``resets``, register-port unit bench

@@ -1,0 +1,221 @@
+Faujasite-LIC interface
+=======================
+
+This document specifies what you see at the ports and registers of
+Faujasite-LIC. The coding itself is specified in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 129.024 MHz
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - pix_data
+     - in
+     - 12
+     - clk
+     - sample
+   * - pix_valid
+     - in
+     - 1
+     - clk
+     - a pixel is present
+   * - pix_line_start
+     - in
+     - 1
+     - clk
+     - first pixel of a line
+   * - pix_frame_start
+     - in
+     - 1
+     - clk
+     - first pixel of a frame (with pix_line_start)
+   * - out_data
+     - out
+     - 32
+     - clk
+     - coded word
+   * - out_valid
+     - out
+     - 1
+     - clk
+     - out_data holds a word
+   * - out_ready
+     - in
+     - 1
+     - clk
+     - the receiver takes the word
+   * - reg_clk
+     - in
+     - 1
+     -
+     - register-port clock, 25 MHz, asynchronous to clk
+   * - reg_rst_n
+     - in
+     - 1
+     - asynchronous
+     - register-port reset, active low
+   * - reg_req
+     - in
+     - 1
+     - reg_clk
+     - request
+   * - reg_write
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - reg_clk
+     - byte address
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk
+     - acknowledge
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - read data, valid while reg_ack is high
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 0 in func, 1 in shift and capture
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - 1 in shift, 0 in capture
+   * - scan_in
+     - in
+     - 16
+     - group clocks
+     - chain inputs, chain ``4g + i`` in group ``g``
+   * - scan_out
+     - out
+     - 16
+     - group clocks
+     - chain outputs
+   * - bist_done
+     - out
+     - 1
+     - clk
+     - the last BIST run has finished
+   * - bist_fail
+     - out
+     - 1
+     - clk
+     - the last BIST run found a fault
+
+Pixel input
+-----------
+
+A pixel is taken in every ``clk`` cycle in which ``pix_valid`` is high; there
+is no backpressure. ``pix_line_start`` marks a line's first pixel, and
+``pix_frame_start`` (with ``pix_line_start``) a frame's first line. Both flags
+are read only with ``pix_valid``. A line has 2,048 pixels, and may arrive at
+one pixel per cycle. Lines may follow each other with no gap, and frames too,
+down to a line period of 6,144 cycles.
+
+Coded output
+------------
+
+A word is transferred in each cycle in which ``out_valid`` and ``out_ready``
+are both high. ``out_data`` and ``out_valid`` hold while ``out_ready`` is low.
+For each line the block sends, for stripes 0 to 15 in turn, a segment: two
+header words, then ``length`` data words. The header format is given in
+:doc:`specification`.
+
+Registers
+---------
+
+Addresses are byte addresses. Reads of unlisted addresses return 0, and writes
+to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xFA050004
+     - [31:8] 0xFA0500, [7:0] LANES
+   * - 0x04
+     - SCRATCH
+     - RW
+     - 0
+     - [31:0] free for software
+   * - 0x08
+     - STATUS
+     - RW1C
+     - 0
+     - sticky events: [0] short_line, [1] long_line, [2] row_busy,
+       [3] bist_drop, [4] segment_lost, [5] segment_discarded,
+       [6] bist_refused
+   * - 0x0C
+     - BIST
+     - RW
+     - 0
+     - write [0] = 1 starts a run; read [0] running, [1] done, [2] fail
+   * - 0x10
+     - BIST_MAP
+     - RO
+     - 0
+     - [15:0] failing macros, bit ``4l + m`` for lane ``l`` and macro ``m``
+       (0 line buffer, 1 activity table, 2 sign table, 3 FIFO)
+   * - 0x14
+     - FRAME
+     - RO
+     - 0
+     - [7:0] current frame number, [27:16] current line number
+   * - 0x18
+     - LOST_COUNT
+     - RO
+     - 0
+     - [15:0] segments lost or discarded, saturating
+   * - 0x1C
+     - IDLE
+     - RO
+     - 1
+     - [0] no line is being received, coded or sent
+
+A status bit is set by its event and cleared by writing 1 to it. When a write
+of 1 meets a new event of the same bit in the same cycle, the bit stays set.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
+``reg_ack`` rises. The block then raises ``reg_ack`` with ``reg_rdata`` valid.
+You drop ``reg_req``, and the block drops ``reg_ack``. A new request may start
+once ``reg_ack`` is low.

@@ -1,0 +1,575 @@
+Faujasite-LIC specification
+===========================
+
+Faujasite-LIC compresses the 12-bit lines of an image detector without loss.
+Each 2,048-pixel line is cut into sixteen stripes of 128 pixels, and every
+stripe is coded as an independent stream, so a bit error on the downlink costs
+one stripe of one line. The block is clocked at 129.024 MHz (7.75 ns) and codes
+one binary decision per cycle in each of its four lanes.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The port-level behaviour is
+specified in :doc:`interface`, and the findings of the plan review in
+:doc:`design_review`.
+
+Data flow
+---------
+
+The pixel distributor takes one pixel per cycle from the pixel port, counts
+columns and hands stripe ``k`` (pixels ``128k`` to ``128k+127``) to lane
+``k mod 4``, where it becomes stream ``k div 4``. Each lane writes its four
+stripes into a line buffer that holds four lines in a ring. While line ``y+1``
+is written, the lane codes line ``y`` with lines ``y-1`` and ``y-2`` as context.
+
+Inside a lane, the predictor forms a residual and two contexts for each pixel.
+The decision sequencer visits the four streams in turn, one per cycle, and for
+each stream codes the 12 bits of the mapped residual from bit 11 down to bit 0.
+Three models give the probability that the decision is 1, the mixer combines
+them, and the arithmetic coder codes the decision. The coder's bytes are packed
+into words in the lane FIFO, one region per stream. At the end of each line the
+output merger sends every stripe's coded segment behind a two-word header.
+
+The lane count is a parameter, ``LANES``, with 4 as planned and 2 as the
+fallback. At ``LANES = 4`` a lane has four streams, and a stream's decisions
+come every 4 cycles. This document gives figures for ``LANES = 4``.
+
+.. list-table:: Sizes at LANES = 4
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Cycles per pixel and lane
+     - 12
+     - one decision per cycle, 12 decisions per pixel
+   * - Cycles per line
+     - 6,144
+     - 12 x 2,048 / 4
+   * - Maximum line rate
+     - 21,000 lines/s
+     - 129.024 MHz / 6,144
+   * - Streams per lane
+     - 4
+     - 16 / LANES
+   * - Line buffer
+     - 1 x 512x64 single-port per lane
+     - 512 columns, four 16-bit row slots a word
+   * - Model tables
+     - 2 x 512x32 two-port per lane
+     - index of stream, bitplane and context
+   * - Lane FIFO
+     - 1 x 512x32 two-port per lane
+     - 128 words per stream
+
+Pixel path
+----------
+
+Columns and stripes
+~~~~~~~~~~~~~~~~~~~
+
+A line starts with the pixel that has ``pix_line_start`` set, and a frame with
+the line whose first pixel has ``pix_frame_start`` set. Column ``x`` (0 to
+2,047) belongs to stripe ``x div 128``, lane ``(x div 128) mod 4``, stream
+``x div 512`` and stripe column ``c = x mod 128``. The word address in the
+lane's line buffer is ``128 * stream + c``.
+
+A line is accepted when its first pixel arrives and its ring row is free (see
+below). It is complete when its 2,048th pixel is received. Pixels after the
+2,048th and before the next line start are discarded and set the sticky
+``long_line`` status bit; the line itself is coded. A line start that comes
+before the current line is complete drops the incomplete line and sets
+``short_line``; the new line takes the same ring row.
+
+Line numbers count the line starts since the frame start, from 0, in 12 bits.
+Frame numbers count frame starts since reset, in 8 bits; the first frame is 0.
+A pixel with ``pix_valid`` set before the first frame start after reset, after
+BIST, or while its line is dropped, is discarded.
+
+Line buffer
+~~~~~~~~~~~
+
+Each word of a lane's 512x64 line buffer holds one column of the four ring rows.
+Row slot ``r`` occupies bits ``16r+15`` to ``16r``.
+
+.. list-table:: Row slot
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - sample
+   * - 12
+     - residual sign, bit 0 of the mapped residual ``z``
+   * - 15:13
+     - residual class, ``bitlen(z) >> 1``
+
+Here ``bitlen(0) = 0`` and ``bitlen(v) = floor(log2 v) + 1``. The distributor
+writes the sample with masked writes (bits 11:0 of the slot). The predictor
+writes the sign and class of each coded pixel back into the same slot (bits
+15:12). A queue of 32 pixels per lane, at the line buffer, absorbs a stripe's
+burst of 128 pixels at one per cycle while the predictor also reads one column
+and writes one back every 12 cycles. Predictor accesses have priority.
+
+Accepted lines take the ring rows in turn. A new line is dropped whole, with
+the sticky ``row_busy`` status bit set, when its ring row is still read by a
+line that some lane is coding or has queued. A line in row ``k`` reads rows
+``k``, ``k-1`` and ``k-2`` (mod 4).
+
+Prediction
+~~~~~~~~~~
+
+The predictor works on each stream as on an image 128 pixels wide. For pixel
+``X`` at stripe column ``c`` of line ``y`` the neighbours are ``W`` (c-1),
+``WW`` (c-2) on line ``y``; ``NW``, ``N``, ``NE`` (c-1, c, c+1) on the line
+above; and ``NN``, ``NNE`` (c, c+1) on the line two above. "The line above"
+is the previous coded line of the frame in the ring, not the previous line
+number, since dropped lines leave no row.
+
+Missing neighbours are replaced in this order:
+
+#. With no line above (``rows_above = 0``): ``N = NW = NE = NN = NNE = W``.
+#. With one line above (``rows_above = 1``): ``NN = N`` and ``NNE = NE``.
+#. At ``c = 0``: ``W = N`` (or 0 with no line above), ``WW = W`` and ``NW = N``.
+#. At ``c = 1``: ``WW = W``.
+#. At ``c = 127``: ``NE = N`` and ``NNE = NN``.
+
+``rows_above`` is 0 for the first line of a frame and for a line that restarts
+its stream (see `Lost segments`_), and otherwise one more than the previous
+line's, at most 2. The same substitutions apply to the signs and classes of the
+neighbours, with 0 for a missing value where no substitute exists.
+
+The gradient-adjusted prediction uses, with all arithmetic on signed integers::
+
+    dh  = |W - WW| + |N - NW| + |N - NE|
+    dv  = |W - NW| + |N - NN| + |NE - NNE|
+    t16 = 8 * (W + N) + 4 * (NE - NW)
+    if   dv - dh > 80:  p16 = 16 * W
+    elif dh - dv > 80:  p16 = 16 * N
+    elif dv - dh > 32:  p16 = t16 / 2 + 8 * W
+    elif dv - dh > 8:   p16 = 3 * t16 / 4 + 4 * W
+    elif dh - dv > 32:  p16 = t16 / 2 + 8 * N
+    elif dh - dv > 8:   p16 = 3 * t16 / 4 + 4 * N
+    else:               p16 = t16
+    pred = clamp((p16 + 8) >> 4, 0, 4095)
+
+The divisions are exact. ``>>`` is an arithmetic shift (floor).
+
+The residual is taken modulo 4,096 and read as a signed value ``r`` from
+-2,048 to 2,047, then mapped so that small residuals have zero upper bits::
+
+    r = ((X - pred + 2048) mod 4096) - 2048
+    z = 2 * r        if r >= 0
+    z = -2 * r - 1   if r <  0
+
+``z`` is 12 bits and is coded from bit 11 to bit 0. A decoder recovers
+``X = (pred + r) mod 4096``.
+
+Contexts
+~~~~~~~~
+
+The activity context (3 bits) and the sign context (3 bits) are::
+
+    ctx_act  = min(7, (bitlen(dh + dv) + class_W + class_N) >> 1)
+    ctx_sign = {sign_W, sign_N, sign_NE}
+
+with ``sign_W`` as bit 2. The classes and signs of ``W`` come from the
+predictor's previous pixel of the same stream and line, and those of ``N`` and
+``NE`` from the line buffer.
+
+Decision coding
+---------------
+
+Sequence
+~~~~~~~~
+
+The sequencer gives stream ``t mod 4`` the decision slot of cycle ``t`` and
+codes, for each stream in turn, bits 11 down to 0 of each pixel's ``z``. The
+streams of a lane move through a line together, so a line takes 6,144 cycles.
+When the next line is ready, each stream's first decision of it follows its
+last decision of the previous line by exactly 4 cycles. Flushes, headers and
+status work run beside this and take no decision slot.
+
+Each decision carries its stream, its bitplane ``b`` (11 to 0), the bit
+``z[b]``, both contexts, and three flags: ``first`` (bit 11 of the first pixel
+of a line), ``last`` (bit 0 of the last pixel) and ``restart`` (on a first
+decision whose stream starts afresh).
+
+Probability words
+~~~~~~~~~~~~~~~~~
+
+Every model entry is a 20-bit word: a 16-bit probability ``p`` that the bit is
+1, in units of 1/65,536, and a 4-bit adaptation count ``n``. In a model table
+the word occupies bits 19:0 of the 32-bit memory word; bits 31:20 are written
+as zero. The initial word is ``p = 32768, n = 0``. After a decision with bit
+``d`` the entry becomes::
+
+    s  = min(n, 6) + 1
+    p' = p + ((65536 - p) >> s)   if d = 1
+    p' = p - (p >> s)             if d = 0
+    n' = min(n + 1, 15)
+
+so ``p`` stays within 1 to 65,535.
+
+Models
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Storage
+     - Index
+   * - Activity
+     - 512x32 two-port macro
+     - ``{stream[1:0], b[3:0], ctx_act[2:0]}``
+   * - Sign
+     - 512x32 two-port macro
+     - ``{stream[1:0], b[3:0], ctx_sign[2:0]}``
+   * - Bitplane
+     - flops
+     - ``{stream, b}``, 48 entries
+
+A model table is read on port A and its updated word written on port B. Every
+entry has a valid bit in flops, set when the entry is written. A read of an
+entry whose valid bit is clear returns the initial word. A stream's restart
+clears all of its valid bits, and resets its bitplane entries, in one cycle.
+An entry belongs to one stream and one bitplane, so it is read again no sooner
+than 48 cycles after its update, and ports A and B never meet on one address.
+
+Mixer
+~~~~~
+
+The mixer works in the logistic domain, in units of 1/256 of a binary
+logarithm of the odds. The stretch of a probability uses a piecewise-linear
+logarithm::
+
+    L(v)       = 256 * m + ((v << (15 - m)) >> 7) mod 256,  m = floor(log2 v),  1 <= v <= 65535
+    stretch(p) = clamp(L(p) - L(65536 - p), -2047, 2047)
+
+The three stretched inputs are ``s0`` (activity), ``s1`` (sign) and ``s2``
+(bitplane). A weight set is chosen by stream and bitplane group
+``g = b div 3`` (bits 11-9, 8-6, 5-3 and 2-0), so a lane has 16 sets. A set
+holds three signed 16-bit weights ``w0..w2`` in units of 1/16,384 and a 4-bit
+update count ``u``. The initial set is ``w0 = w1 = w2 = 8192, u = 0``. ::
+
+    x     = clamp((w0*s0 + w1*s1 + w2*s2) >> 14, -2047, 2047)
+    i     = (x + 2048) >> 7
+    f     = (x + 2048) mod 128
+    q     = T[i] + (((T[i+1] - T[i]) * f) >> 7)
+    pmix  = clamp(q, 256, 65280)
+
+``T`` holds the squash of ``k * 128 - 2048`` for ``k`` = 0 to 32, that is
+``round(65536 / (1 + 2^(8 - k/2)))``:
+
+.. code-block:: text
+
+   255 360 508 716 1008 1417 1986 2774 3855 5322 7282 9845 13107 17118 21845
+   27146 32768 38390 43691 48418 52429 55691 58254 60214 61681 62762 63550
+   64119 64528 64820 65028 65176 65281
+
+After the decision with bit ``d`` the set is updated::
+
+    e     = (d << 16) - pmix
+    e12   = e >> 4
+    k     = 12 + min(u >> 2, 2)
+    wi'   = clamp(wi + ((si * e12) >> k), -32768, 32767)    for i = 0, 1, 2
+    u'    = min(u + 1, 15)
+
+A stream's next decision reads the set that its previous decision wrote
+(see `Lane pipeline`_).
+
+Arithmetic coder
+~~~~~~~~~~~~~~~~
+
+The coder is a binary range coder with a 32-bit range and a carry, kept per
+stream: ``low`` (33 bits), ``range`` (32 bits), the held byte ``cache`` (8
+bits) and the pending count ``pending`` (12 bits). At the start of every line
+the state is ``low = 0, range = 0xFFFFFFFF, cache = 0, pending = 1``. A
+decision with bit ``d`` and probability ``pmix`` (of a 1) does::
+
+    bound = (range >> 16) * pmix
+    if d = 1:  range = bound
+    else:      low = low + bound;  range = range - bound
+    while range < 2^24:  range = range << 8;  shift_low()
+
+Because ``pmix`` lies within 256 to 65,280, ``range`` is at least ``2^16``
+after the split, and a decision shifts out at most two bytes. ::
+
+    shift_low():
+        if low < 0xFF000000 or low >= 2^32:
+            carry = low >> 32
+            emit (cache + carry) mod 256, then (pending - 1) bytes of (0xFF + carry) mod 256
+            cache = (low >> 24) mod 256
+            pending = 0
+        pending = pending + 1
+        low = (low mod 2^24) << 8
+
+After its last decision of a line a stream is flushed by five calls of
+``shift_low``. The bytes emitted for one stream over one line, flush included,
+form the stripe's segment. Its first byte is always 0x00. A decoder starts
+each segment afresh, as an LZMA-style range decoder reads it.
+
+A stream's models, weights and ``rows_above`` persist from line to line of a
+frame. They start afresh at a frame start and at a restart.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A stream enters every 4 cycles. The stages of one decision are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - T0
+     - stream, bitplane and bit chosen; table addresses registered at the macro pins
+   * - T1
+     - both model tables read on port A
+   * - T2
+     - read words captured, or the initial word where the valid bit is clear; new model words formed; three stretches
+   * - T3
+     - new model words written on port B; mixer M1: weight set selected, three products
+   * - T4
+     - M2: dot product added and squashed to ``pmix``
+   * - T5
+     - M3: error and three weight deltas; coder C1: ``range >> 16`` times ``pmix``
+   * - T6
+     - M4: weights clamped and written back; coder C2: low and range updated
+   * - T7
+     - coder C3: normalization, up to two bytes
+   * - T8
+     - coder C4: state written back
+
+The stream's next decision reads its weights in M1 at T7, after M4 wrote them
+at T6, and its coder state in C1 at T9, after C4 wrote it at T8, so neither
+loop needs a bypass.
+
+Output
+------
+
+Lane FIFO
+~~~~~~~~~
+
+The lane FIFO packs each stream's bytes into 32-bit words, first byte in bits
+31:24, and writes them into the stream's region of 128 words through port A,
+behind an 8-word buffer that absorbs the line-end flushes of four streams. It
+takes a byte with a repeat count, since a carry can release a run of bytes at
+once. Each finished segment leaves a descriptor (frame and line number, length,
+flags) in a queue of four per stream. Port B reads words for the merger.
+
+Lost segments
+~~~~~~~~~~~~~
+
+A segment whose words do not fit in the free part of its stream's region is
+lost: its words are discarded, and it is sent as a header with ``lost`` set and
+no data. A segment that finds its stream's descriptor queue full is discarded
+with no header at all. In both cases the stream starts afresh (``restart``) at
+the first line that begins after the loss is detected, and every segment of
+the stream until then is lost too, since the decoder lacks the state it was
+coded from. A restarted line is coded as at a frame start: models, weights,
+coder, and prediction with no line above. Its header has ``restart`` set.
+
+Segment header
+~~~~~~~~~~~~~~
+
+.. list-table:: Header words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:16
+     - sync pattern 0xFA57
+   * - 0
+     - 15:12
+     - stripe
+   * - 0
+     - 11
+     - frame start
+   * - 0
+     - 10
+     - restart
+   * - 0
+     - 9
+     - lost
+   * - 0
+     - 8
+     - 0
+   * - 0
+     - 7:0
+     - length in data words (0 to 128)
+   * - 1
+     - 31:24
+     - frame number
+   * - 1
+     - 23:12
+     - line number
+   * - 1
+     - 11:10
+     - pad bytes in the last data word (0 to 3)
+   * - 1
+     - 9:8
+     - 0
+   * - 1
+     - 7:0
+     - CRC-8
+
+The CRC-8 uses the polynomial ``x^8 + x^2 + x + 1`` (0x07) with an initial
+value of 0, over word 0 and bits 31:8 of word 1, most significant bit first.
+Pad bytes are zero.
+
+Output merger
+~~~~~~~~~~~~~
+
+The merger visits stripes 0 to 15 in turn and sends one segment of each, the
+oldest in that stripe's descriptor queue: its two header words, then its data
+words. It waits at a stripe until that stripe has a segment. A two-entry skid
+buffer at the east pins takes ``out_ready``, so no other logic sees it.
+
+Registers
+---------
+
+The register map is given in :doc:`interface`. The register block and the core
+side of the register port run on ``clk``. The register-port side runs on
+``reg_clk`` and reaches the core through a four-phase handshake with two-flop
+synchronizers in both directions. Read data are captured on the ``reg_clk``
+side when the synchronized acknowledge rises.
+
+Memory BIST
+-----------
+
+The controller runs March C- on all 16 macros at once, first on port A of
+every macro, then on port B of the two-port macros, through the macros' BIST
+pins. A collar at each macro drives its BIST pins and compares the captured
+read word with the expected pattern. A run takes about 11,000 cycles. It can
+be started by a register write only while the compressor is idle; otherwise
+the start is refused and sets ``bist_refused``. Functional ``MEN`` is held low
+from one cycle before to one cycle after each change of ``BIST_EN``. From the
+start of BIST, every line is dropped until the first frame start after BIST
+ends, and ``bist_drop`` is set if any line was dropped. Every valid bit is
+cleared when BIST ends. The result goes to the register block and to
+``bist_done`` and ``bist_fail``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk 7.75 ns, reg_clk 40 ns, asynchronous
+   * - shift
+     - 1
+     - 1
+     - clk 7.75 ns; group_clk0 to group_clk3, 31.0 ns, group g in core cycle g of four
+   * - capture
+     - 1
+     - 0
+     - clk 7.75 ns; group_clk0 to group_clk3, 31.0 ns, all in core cycle 0
+
+The macros' clock pins hang on the ungated root of ``clk``. Four group clock
+gates feed the four scan groups, and functional clock gates with a test enable
+sit below them. A two-bit phase counter on the root enables group ``g`` in
+phase ``g`` during shift, every group in phase 0 during capture, and every
+group always in func. The ``scan_en`` pin is registered on the root at the end
+of each four-cycle period, after group 3's pulse. That copy drives every scan
+enable, the functional gates' test enables, the macros' ``MEN`` gating and the
+group-enable decode, so the change from shift to capture is a single-cycle path
+on ``clk``. After the registered copy falls, every group gate stays closed for
+one whole period, and capture comes in phase 0 of the next period. Data shifted
+by group 3 then have 38.75 ns before capture, which the 31 ns capture
+constraint covers. In test modes a clock mux gives the register-port flops
+``clk`` in place of ``reg_clk``, behind their own gate in group 3. The phase
+counter, the ``scan_en`` register, the gate-enable flops and the reset
+synchronizers are test control and stay out of the scan chains.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. In test modes the pin bypasses the
+synchronizer.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` alone
+     - the compressor, the register block and the core side of the register
+       port, except the core side's request synchronizer, taken flag,
+       acknowledge and read-data holding register
+     - 4 clk cycles (31 ns)
+   * - ``reg_rst_n`` alone
+     - the reg_clk side of the register port
+     - 4 reg_clk cycles (160 ns)
+   * - both together
+     - everything, including the core side's handshake state
+     - 4 reg_clk cycles (160 ns), overlapping
+
+A request that the core side has not taken when ``rst_n`` is asserted is
+performed after the reset ends. One that it has taken completes, with its read
+data held, and the reset clears whatever that access wrote. No new request is
+taken while ``rst_n`` is asserted. After ``reg_rst_n`` alone, the reg_clk side
+waits for the synchronized acknowledge to fall before it takes a new request.
+The minimum lengths cover the two-flop synchronizers and the handshake
+synchronizers (two cycles each), with margin for the asynchronous assertion.
+
+Scan
+----
+
+Every functional flop is a muxed scan flop (sg13g2_sdfrbp_1). Scan group ``g``
+holds lane ``g``'s flops; the common logic is shared out by location so that
+the four group flop counts lie within 5 % of each other. There are 16 chains,
+four per group, stitched by location within their group; no chain crosses a
+group, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core holds four macro rows in two back-to-back walls, lane logic in the
+strips between them, the distributor at the west end of the middle band and the
+merger at the east end. Pixel pins are on the west edge, coded-output pins on
+the east edge, and the register, scan, BIST, clock and reset pins on the south
+edge. The power grid has Metal1 followpins, Metal5 horizontal straps and
+TopMetal1 vertical straps, and each rail is fed by three TopMetal1 taps on the
+north edge and three on the south edge. The placement scripts and
+``doc/floorplan.rst`` give the figures.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Decision
+   * - SRAM read
+     - 6.56 to 6.70 ns at slow + 5 % OCV = 7.04 ns, against 7.75 - 0.23 - 0.30
+     - read data go only to a flop at the macro
+   * - SRAM input hold
+     - 0.92 ns (address) to 1.06 ns (data, mask) at slow, against 0.35 ns
+       clock-to-output
+     - macro clocks arrive at least 1.2 ns before the mean register clock
+   * - Mixer loop
+     - 4 x 7.75 = 31 ns
+     - one multiplier tree a stage
+   * - Pixel input
+     - 7.75 - 3.1 - 0.23 = 4.42 ns
+     - input registers at the west pins
+   * - out_ready
+     - 7.75 - 5.04 - 0.23 = 2.48 ns
+     - ready reaches only the skid buffer
+   * - out_data, out_valid
+     - 2.48 ns from clock to pin
+     - driven by flops at the east pins
+   * - Static IR drop
+     - 2 % at 1.25 times the power is 1.6 % at the power itself
+     - sign-off limit 1.6 %
