@@ -83,7 +83,10 @@ before the current line is complete drops the incomplete line and sets
 Line numbers count the line starts since the frame start, from 0, in 12 bits.
 Frame numbers count frame starts since reset, in 8 bits; the first frame is 0.
 A pixel with ``pix_valid`` set before the first frame start after reset, after
-BIST, or while its line is dropped, is discarded.
+BIST, or while its line is dropped, is discarded. ``pix_frame_start`` without
+``pix_line_start`` is ignored. When the first line of a frame is dropped, the
+next accepted line of the frame is coded as the frame's first line (frame start
+set, no line above), with its own line number.
 
 Line buffer
 ~~~~~~~~~~~
@@ -352,10 +355,12 @@ Lane FIFO
 ~~~~~~~~~
 
 The lane FIFO packs each stream's bytes into 32-bit words, first byte in bits
-31:24, and writes them into the stream's region of 128 words through port A,
-behind an 8-word buffer that absorbs the line-end flushes of four streams. It
+31:24, and writes them into the stream's region of 128 words through port A. It
 takes a byte with a repeat count, since a carry can release a run of bytes at
-once. Each finished segment leaves a descriptor (frame and line number, length,
+once. The coder's events enter a queue of 24 entries ahead of the packer, which
+absorbs the line-end flushes of four streams (16 events in 8 cycles) while
+the packer writes one word a cycle. A byte event that finds the queue nearly
+full marks its segment lost, so the queue cannot overflow. Each finished segment leaves a descriptor (frame and line number, length,
 flags) in a queue of four per stream. Port B reads words for the merger.
 
 Lost segments
@@ -369,6 +374,11 @@ the first line that begins after the loss is detected, and every segment of
 the stream until then is lost too, since the decoder lacks the state it was
 coded from. A restarted line is coded as at a frame start: models, weights,
 coder, and prediction with no line above. Its header has ``restart`` set.
+The first line of a frame starts afresh too, but its header has only ``frame
+start`` set, so ``restart`` always marks a loss before it. A loss is sampled
+when the predictor starts a line, up to two columns ahead of that line's first
+decision, so a decoder takes the first segment that carries ``restart`` or
+``frame start`` as the point to start afresh.
 
 Segment header
 ~~~~~~~~~~~~~~

@@ -1,0 +1,129 @@
+# Test vector generator
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from carry_search import carry
+from faujasite_model import encode_events
+from scenes import SCENES
+
+CASES = dict(SCENES, carry=carry)
+
+CONTENTS = {
+    "noise16": "Uniform 12-bit noise, one frame of 16 lines. This is the noisiest scene "
+               "and drives the sustained workload.",
+    "smooth8": "Smooth gradients with small Gaussian noise, one frame of 8 lines.",
+    "edges8": "Sharp vertical and horizontal edges, some on stripe borders, with "
+              "black and white bars, one frame of 8 lines.",
+    "frames": "Three frames of 4 lines each, back to back: noise, smooth and edges.",
+    "errors": "300 pixels and a line start before the first frame start, then one "
+              "frame in which line 1 is short (1,000 pixels), line 2 is long by 37 "
+              "pixels and line 3 is one pixel short because line 4 starts early. "
+              "Lines 0, 2, 4, 5 and 6 are coded, and STATUS shows short_line and "
+              "long_line.",
+    "carry": "One frame of 4 lines whose streams were steered to hold the coder "
+             "interval across a byte boundary. Pending runs of up to {run} bytes end "
+             "at the flush, in a carry or before a plain byte.",
+}
+
+
+def write_hex(path, words):
+    with open(path, "w") as file:
+        file.write("%08x\n" % len(words))
+        for word in words:
+            file.write("%08x\n" % word)
+
+
+def pixel_word(event):
+    frame_start, line_start, sample = event
+    return (frame_start << 13) | (line_start << 12) | sample
+
+
+def write_case(name, directory):
+    print("case %s: generating" % name, flush=True)
+    events = CASES[name]()
+    result = encode_events(events)
+    write_hex(os.path.join(directory, name + ".pix"), [pixel_word(e) for e in events])
+    write_hex(os.path.join(directory, name + ".out"), result.words)
+    write_hex(os.path.join(directory, name + ".lines"), result.line_words)
+    print("case %s: %d pixels, %d coded lines, %d words, longest pending run %d"
+          % (name, len(events), len(result.lines), len(result.words), result.longest_run),
+          flush=True)
+    return events, result
+
+
+def write_readme(directory, summary):
+    rows = []
+    for name, (events, result) in summary.items():
+        content = CONTENTS[name].format(run=result.longest_run)
+        rows.append((name, "``make vectors CASE=%s``" % name, content,
+                     str(len(events)), str(len(result.lines)), str(len(result.words))))
+
+    text = [
+        "Test vectors",
+        "============",
+        "",
+        "These files are written by the reference model in ``model/`` and are",
+        "regenerated with ``make vectors``. Every file is in ``$readmemh`` format with",
+        "one 8-digit hex word per line. Word 0 holds the number of words that follow.",
+        "",
+        ".. list-table:: Files of a case",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Words after the count",
+        "   * - ``NAME.pix``",
+        "     - One word per valid pixel in arrival order: bit 13 ``pix_frame_start``,",
+        "       bit 12 ``pix_line_start``, bits 11:0 ``pix_data``, bits 31:14 zero.",
+        "   * - ``NAME.out``",
+        "     - Every expected ``out_data`` word in order, with no segment lost.",
+        "   * - ``NAME.lines``",
+        "     - The number of ``out_data`` words of each coded line, in order.",
+        "",
+        "The pixel files carry no timing, so you choose the gaps. The expected output",
+        "assumes that no line is dropped for a busy ring row, which holds for any line",
+        "period of 6,144 cycles or more. The output words assume that ``out_ready``",
+        "never stays low long enough to lose a segment.",
+        "",
+        ".. list-table:: Cases",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Command",
+        "     - Content",
+        "     - Pixels",
+        "     - Coded lines",
+        "     - Output words",
+    ]
+    for row in rows:
+        text.append("   * - " + row[0])
+        for cell in row[1:]:
+            text.append("     - " + cell)
+    text += [
+        "",
+        "``make vectors`` writes every case. ``CASE=NAME`` writes only that case.",
+        "",
+    ]
+    with open(os.path.join(directory, "README.rst"), "w") as file:
+        file.write("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("directory")
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.directory, exist_ok=True)
+    names = arguments.case or list(CASES)
+    summary = {name: write_case(name, arguments.directory) for name in names}
+    if not arguments.case:
+        write_readme(arguments.directory, summary)
+    print("wrote %d cases to %s" % (len(summary), arguments.directory))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,228 @@
+# Reference model checks
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from faujasite_decoder import decode_words
+from faujasite_model import (LINE_WIDTH, SQUASH_TABLE, STRETCH_TABLE, STRIPE_WIDTH,
+                             STRIPES, RangeEncoder, encode_events, parse_header,
+                             update_probability)
+from make_vectors import CASES, pixel_word
+
+passed = 0
+failed = 0
+
+
+def report(name, ok, detail=""):
+    global passed, failed
+    if ok:
+        passed += 1
+    else:
+        failed += 1
+    print("%-28s %s  %s" % (name, "PASS" if ok else "FAIL", detail), flush=True)
+
+
+def compare_lines(result, decoded, missing=()):
+    """Check every coded stripe against the decoder, except the missing ones."""
+    errors = []
+    for line in result.lines:
+        pixels = decoded.lines.get((line.frame, line.line))
+        if pixels is None:
+            errors.append("line %d.%d not decoded" % (line.frame, line.line))
+            continue
+        for stripe in range(STRIPES):
+            first = stripe * STRIPE_WIDTH
+            got = pixels[first:first + STRIPE_WIDTH]
+            if (line.frame, line.line, stripe) in missing:
+                if got != [None] * STRIPE_WIDTH:
+                    errors.append("stripe %d.%d.%d decoded though missing"
+                                  % (line.frame, line.line, stripe))
+            elif got != line.samples[first:first + STRIPE_WIDTH]:
+                errors.append("stripe %d.%d.%d differs" % (line.frame, line.line, stripe))
+    extra = set(decoded.lines) - {(line.frame, line.line) for line in result.lines}
+    errors += ["line %d.%d not coded" % key for key in sorted(extra)]
+    return errors
+
+
+def read_hex(path):
+    with open(path) as file:
+        words = [int(text, 16) for text in file.read().split()]
+    if not words or words[0] != len(words) - 1:
+        raise ValueError("%s: count word does not match" % path)
+    return words[1:]
+
+
+# Arithmetic units
+
+def check_units():
+    exact = all(SQUASH_TABLE[k] == round(65536 / (1 + 2 ** (8 - k / 2))) for k in range(33))
+    report("squash table", exact)
+
+    symmetric = all(STRETCH_TABLE[p] == -STRETCH_TABLE[65536 - p] for p in range(1, 65536))
+    report("stretch symmetry", symmetric and STRETCH_TABLE[32768] == 0,
+           "stretch(1) = %d, stretch(65535) = %d" % (STRETCH_TABLE[1], STRETCH_TABLE[65535]))
+
+    in_range = True
+    for start in (1, 2, 127, 32768, 65409, 65534, 65535):
+        for bit in (0, 1):
+            p, n = start, 0
+            for _ in range(40):
+                p, n = update_probability(p, n, bit)
+                in_range &= 1 <= p <= 65535
+    report("probability range", in_range)
+
+    # Drive the coder into a carry behind a pending run
+    encoder = RangeEncoder()
+    encoder.low, encoder.range, encoder.cache, encoder.pending = 0xFFFFFF00, 0x1000000, 0x12, 3
+    encoder.encode(0, 65280)
+    report("coder carry", bytes(encoder.output) == b"\x13\x00\x00",
+           "bytes %s" % encoder.output.hex())
+
+
+# Scenes
+
+def check_scene(name, vector_directory):
+    events = CASES[name]()
+    result = encode_events(events)
+    decoded = decode_words(result.words)
+    errors = compare_lines(result, decoded)
+    errors += ["resync at word %d" % start for start, _ in decoded.resyncs]
+    pixels = len(result.lines) * LINE_WIDTH
+    total_bytes = 4 * len(result.words)
+    report(name, not errors,
+           "%d lines  %d bytes  %.3f bits/pixel  largest segment %d words  longest run %d"
+           % (len(result.lines), total_bytes, 8 * total_bytes / pixels,
+              result.largest_segment, result.longest_run))
+    for error in errors[:5]:
+        print("    " + error)
+
+    # Compare with the vectors on disk
+    base = os.path.join(vector_directory, name)
+    try:
+        current = (read_hex(base + ".pix") == [pixel_word(e) for e in events]
+                   and read_hex(base + ".out") == result.words
+                   and read_hex(base + ".lines") == result.line_words)
+        detail = "" if current else "run make vectors"
+    except (OSError, ValueError) as error:
+        current, detail = False, str(error)
+    report(name + " vectors", current, detail)
+    return events, result
+
+
+def check_errors_scene(result):
+    numbers = [line.line for line in result.lines]
+    status = result.status
+    ok = numbers == [0, 2, 4, 5, 6] and status["short_line"] == 2 and status["long_line"] > 0
+    report("errors line handling", ok,
+           "coded lines %s, short lines %d, long-line pixels %d"
+           % (numbers, status["short_line"], status["long_line"]))
+
+
+def check_carry_scene(result):
+    ok = result.longest_run >= 100 and result.longest_carry_run >= 50
+    report("carry runs", ok, "longest run %d, longest run released by a carry %d"
+           % (result.longest_run, result.longest_carry_run))
+
+
+# Header corruption, design review R4
+
+def header_positions(words):
+    position = 0
+    positions = []
+    while position < len(words):
+        header = parse_header(words[position], words[position + 1])
+        positions.append((position, header))
+        position += 2 + header["length"]
+    return positions
+
+
+def check_corrupted_header(result, line_index, stripe, word, bit, rebuilt=True):
+    line = result.lines[line_index]
+    key = (line.frame, line.line, stripe)
+    for position, header in header_positions(result.words):
+        if (header["frame"], header["line"], header["stripe"]) == key:
+            break
+    words = list(result.words)
+    words[position + word] ^= 1 << bit
+    decoded = decode_words(words)
+
+    # Without a rebuilt segment the stripe stays lost until its stream restarts
+    missing = set()
+    if not rebuilt:
+        missing = {(later.frame, later.line, stripe) for later in result.lines[line_index:]
+                   if later.frame == line.frame}
+    errors = compare_lines(result, decoded, missing)
+    ok = len(decoded.resyncs) == 1 and not errors
+    report("corrupt header %d.%d.%d" % key, ok,
+           "word %d bit %d, %d resync, stripe %s, %d stripes undecodable"
+           % (word, bit, len(decoded.resyncs), "rebuilt" if decoded.inferred else "lost",
+              len(decoded.undecodable)))
+    for error in errors[:5]:
+        print("    " + error)
+
+
+# Lost and discarded segments, design review R7
+
+def check_lost_segments(events):
+    lost = {(0, 2, 7), (0, 3, 12)}
+    discarded = {(0, 4, 9)}
+    result = encode_events(events, lost=lost, discarded=discarded)
+    decoded = decode_words(result.words)
+    errors = compare_lines(result, decoded, missing=lost | discarded)
+
+    # Check the flags of the segments after each loss
+    flags = {}
+    for _, header in header_positions(result.words):
+        flags[(header["frame"], header["line"], header["stripe"])] = header
+    expected_restart = [(0, 3, 7), (0, 4, 12), (0, 5, 9)]
+    for key in expected_restart:
+        if not flags[key]["restart"]:
+            errors.append("segment %d.%d.%d has no restart" % key)
+    for key in lost:
+        if not flags[key]["lost"] or flags[key]["length"]:
+            errors.append("segment %d.%d.%d not sent as lost" % key)
+    for key in discarded:
+        if key in flags:
+            errors.append("segment %d.%d.%d sent though discarded" % key)
+    report("lost and restart", not errors,
+           "lost %s, discarded %s, restarts decoded %s"
+           % (sorted(lost), sorted(discarded), expected_restart))
+    for error in errors[:5]:
+        print("    " + error)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--vectors", default=os.path.join(os.path.dirname(
+        os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    arguments = parser.parse_args()
+
+    print("checking arithmetic units", flush=True)
+    check_units()
+
+    results = {}
+    for name in CASES:
+        print("checking scene %s" % name, flush=True)
+        results[name] = check_scene(name, arguments.vectors)
+    check_errors_scene(results["errors"][1])
+    check_carry_scene(results["carry"][1])
+
+    print("checking header corruption", flush=True)
+    smooth = results["smooth8"][1]
+    check_corrupted_header(smooth, 2, 5, 0, 3)
+    check_corrupted_header(smooth, 3, 0, 1, 0)
+    check_corrupted_header(smooth, 5, 15, 0, 30)
+    check_corrupted_header(smooth, 0, 0, 0, 20, rebuilt=False)
+
+    print("checking lost segments", flush=True)
+    check_lost_segments(results["smooth8"][0])
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
