@@ -1,0 +1,153 @@
+// Bitplane model
+
+module bitplane_model
+  import faujasite_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // decision at T0
+  input  logic                   decision_valid,
+  input  logic [STREAM_BITS-1:0] decision_stream,
+  input  logic [3:0]             decision_bitplane,
+  input  logic                   decision_bit,
+  input  logic                   decision_first,
+  input  logic                   decision_last,
+  input  logic                   decision_restart,
+
+  // old probability at T2
+  output logic [15:0]            probability
+);
+
+  localparam int PLANES = 12;
+  localparam logic [19:0] INITIAL_WORD = {4'd0, 16'd32768};
+
+  logic [19:0]            ring_q [STREAMS][PLANES];
+  logic [PLANES-1:0]      ring_valid_q [STREAMS];
+  logic                   t1_valid_q;
+  logic [STREAM_BITS-1:0] t1_stream_q;
+  logic                   t1_bit_q;
+  logic                   t2_valid_q;
+  logic [STREAM_BITS-1:0] t2_stream_q;
+  logic                   t2_bit_q;
+  logic                   t2_entry_valid_q;
+  logic [19:0]            t2_word_q;
+  logic                   t3_write_q;
+  logic [STREAM_BITS-1:0] t3_stream_q;
+  logic [19:0]            t3_word_q;
+  logic [19:0]            word;
+  logic [15:0]            old_p;
+  logic [3:0]             old_n;
+  logic [3:0]             shift;
+  logic [15:0]            up_step;
+  logic [15:0]            down_step;
+  logic [15:0]            new_p;
+  logic [3:0]             new_n;
+
+  // Carry the decision to T2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t1_valid_q <= 1'b0;
+      t1_stream_q <= '0;
+      t1_bit_q <= 1'b0;
+      t2_valid_q <= 1'b0;
+      t2_stream_q <= '0;
+      t2_bit_q <= 1'b0;
+    end else begin
+      t1_valid_q <= decision_valid;
+      t1_stream_q <= decision_stream;
+      t1_bit_q <= decision_bit;
+      t2_valid_q <= t1_valid_q;
+      t2_stream_q <= t1_stream_q;
+      t2_bit_q <= t1_bit_q;
+    end
+  end
+
+  // Read the head of the stream's ring at T1
+  // Each stream codes bitplanes 11 down to 0 in turn, so the head of its
+  // ring always holds the entry of its next decision and needs no index.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t2_entry_valid_q <= 1'b0;
+      t2_word_q <= '0;
+    end else begin
+      t2_entry_valid_q <= ring_valid_q[t1_stream_q][0];
+      t2_word_q <= ring_q[t1_stream_q][0];
+    end
+  end
+
+  // Replace reset entries by the initial word
+  assign word = t2_entry_valid_q ? t2_word_q : INITIAL_WORD;
+  assign old_p = word[15:0];
+  assign old_n = word[19:16];
+  assign probability = old_p;
+
+  // Adapt the probability
+  assign shift = (old_n > 4'd6) ? 4'd7 : old_n + 4'd1;
+  assign up_step = 16'((17'h10000 - {1'b0, old_p}) >> shift);
+  assign down_step = old_p >> shift;
+  assign new_p = t2_bit_q ? old_p + up_step : old_p - down_step;
+  assign new_n = (old_n == 4'd15) ? 4'd15 : old_n + 4'd1;
+
+  // Register the write for T3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t3_write_q <= 1'b0;
+      t3_stream_q <= '0;
+      t3_word_q <= '0;
+    end else begin
+      t3_write_q <= t2_valid_q;
+      t3_stream_q <= t2_stream_q;
+      t3_word_q <= {new_n, new_p};
+    end
+  end
+
+  // Rotate the ring and append the new word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int b = 0; b < PLANES; b++) begin
+          ring_q[s][b] <= '0;
+        end
+      end
+    end else if (t3_write_q) begin
+      for (int b = 0; b < PLANES - 1; b++) begin
+        ring_q[t3_stream_q][b] <= ring_q[t3_stream_q][b + 1];
+      end
+      ring_q[t3_stream_q][PLANES - 1] <= t3_word_q;
+    end
+  end
+
+  // Keep the valid bits
+  // A restart clears its stream at T0 and wins over a write in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        ring_valid_q[s] <= '0;
+      end
+    end else begin
+      if (t3_write_q) begin
+        ring_valid_q[t3_stream_q] <= {1'b1, ring_valid_q[t3_stream_q][PLANES-1:1]};
+      end
+      if (decision_valid && decision_restart) begin
+        ring_valid_q[decision_stream] <= '0;
+      end
+    end
+  end
+
+  // Check the bitplane order at the line ends
+  // verilator lint_off SYNCASYNCNET
+  bitplane_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    !decision_valid || decision_bitplane < 4'd12)
+    else $error("bitplane_model: bitplane %0d out of range", decision_bitplane);
+
+  first_at_top: assert property (@(posedge clk) disable iff (!rst_n)
+    !(decision_valid && decision_first) || decision_bitplane == 4'd11)
+    else $error("bitplane_model: first decision on bitplane %0d", decision_bitplane);
+
+  last_at_bottom: assert property (@(posedge clk) disable iff (!rst_n)
+    !(decision_valid && decision_last) || decision_bitplane == 4'd0)
+    else $error("bitplane_model: last decision on bitplane %0d", decision_bitplane);
+  // verilator lint_on SYNCASYNCNET
+
+endmodule

@@ -1,0 +1,657 @@
+// Lane FIFO
+
+module lane_fifo
+  import faujasite_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                macro_clk,
+  input  logic                                rst_n,
+  input  logic                                scan_enable,
+
+  // coder events
+  input  logic                                segment_start_valid,
+  input  logic [STREAM_BITS-1:0]              segment_start_stream,
+  input  logic [1:0]                          byte_valid,
+  input  logic [1:0][STREAM_BITS-1:0]         byte_stream,
+  input  logic [1:0][7:0]                     byte_first,
+  input  logic [1:0][7:0]                     byte_run,
+  input  logic [1:0][11:0]                    byte_run_count,
+  input  logic                                segment_end_valid,
+  input  logic [STREAM_BITS-1:0]              segment_end_stream,
+
+  // line being decided
+  input  coding_info_t                        coding_info,
+
+  // merger side
+  output logic [STREAMS-1:0]                  descriptor_valid,
+  output descriptor_t [STREAMS-1:0]           descriptor,
+  input  logic [STREAMS-1:0]                  descriptor_pop,
+  input  logic                                read_request,
+  input  logic [STREAM_BITS-1:0]              read_stream,
+  output logic [31:0]                         read_data,
+  output logic                                read_data_valid,
+
+  // loss events
+  output logic [STREAMS-1:0]                  stream_lost,
+  output logic                                segment_lost,
+  output logic                                segment_discarded,
+  output logic                                idle,
+
+  // BIST bus
+  input  logic                                bist_guard,
+  input  logic                                bist_active,
+  input  logic                                bist_men,
+  input  logic                                bist_wen,
+  input  logic                                bist_ren,
+  input  logic                                bist_port_b,
+  input  logic [8:0]                          bist_address,
+  input  logic                                bist_data,
+  input  logic                                bist_compare,
+  input  logic                                bist_expect,
+  input  logic                                bist_clear,
+  output logic                                bist_fail_flag
+);
+
+  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int REGION_BITS = $clog2(REGION_WORDS);
+  localparam int REGION_BYTES = 4 * REGION_WORDS;
+  localparam int DESCRIPTOR_BITS = $clog2(DESCRIPTOR_DEPTH);
+
+  // Byte events are refused while fewer than STREAMS + 2 entries are free,
+  // so that every stream can still queue its end marker.
+  localparam int BYTE_LIMIT_0 = QUEUE_DEPTH - STREAMS - 1;
+  localparam int BYTE_LIMIT_1 = QUEUE_DEPTH - STREAMS - 2;
+
+  typedef struct packed {
+    logic       discard;
+    logic       lost;
+    logic       frame_start;
+    logic       restart;
+    logic [7:0] frame;
+    logic [11:0] line;
+    logic [9:0] bytes;
+  } end_payload_t;
+
+  typedef struct packed {
+    logic [7:0] first;
+    logic [7:0] run;
+    logic [8:0] count;
+  } byte_payload_t;
+
+  typedef struct packed {
+    logic                   end_marker;
+    logic [STREAM_BITS-1:0] stream;
+    logic [33:0]            payload;
+  } entry_t;
+
+  // Register the coder events
+
+  logic                        start_valid_q;
+  logic [STREAM_BITS-1:0]      start_stream_q;
+  logic [1:0]                  byte_valid_q;
+  logic [1:0][STREAM_BITS-1:0] byte_stream_q;
+  logic [1:0][7:0]             byte_first_q;
+  logic [1:0][7:0]             byte_run_q;
+  logic [1:0][11:0]            byte_count_q;
+  logic                        end_valid_q;
+  logic [STREAM_BITS-1:0]      end_stream_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid_q <= 1'b0;
+      start_stream_q <= '0;
+      byte_valid_q <= '0;
+      byte_stream_q <= '0;
+      byte_first_q <= '0;
+      byte_run_q <= '0;
+      byte_count_q <= '0;
+      end_valid_q <= 1'b0;
+      end_stream_q <= '0;
+    end else begin
+      start_valid_q <= segment_start_valid;
+      start_stream_q <= segment_start_stream;
+      byte_valid_q <= byte_valid;
+      byte_stream_q <= byte_stream;
+      byte_first_q <= byte_first;
+      byte_run_q <= byte_run;
+      byte_count_q <= byte_run_count;
+      end_valid_q <= segment_end_valid;
+      end_stream_q <= segment_end_stream;
+    end
+  end
+
+  // Admission state per stream
+
+  logic [STREAMS-1:0]       active_q;
+  logic [STREAMS-1:0]       lost_q;
+  logic [STREAMS-1:0]       awaiting_restart_q;
+  logic [STREAMS-1:0][9:0]  segment_bytes_q;
+  logic [STREAMS-1:0][9:0]  free_bytes_q;
+  logic [STREAMS-1:0][2:0]  reserved_q;
+  coding_info_t             segment_info_q [STREAMS];
+
+  logic [STREAMS-1:0]       active_d;
+  logic [STREAMS-1:0]       lost_d;
+  logic [STREAMS-1:0]       awaiting_restart_d;
+  logic [STREAMS-1:0][9:0]  segment_bytes_d;
+  logic [STREAMS-1:0][9:0]  free_bytes_d;
+  logic [STREAMS-1:0][2:0]  reserved_d;
+  logic [STREAMS-1:0]       capture_info;
+  logic [STREAMS-1:0]       stream_lost_d;
+
+  logic [QUEUE_BITS:0]      queue_count_q;
+  logic                     room_0;
+  logic                     room_1;
+  logic [12:0]              length_0;
+  logic [12:0]              length_1;
+  logic [13:0]              length_both;
+  logic [1:0]               accept;
+  logic                     end_accept;
+  entry_t                   entry_0;
+  entry_t                   entry_1;
+  entry_t                   entry_end;
+  logic                     lost_event_d;
+  logic                     discard_event_d;
+
+  assign room_0 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_0);
+  assign room_1 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_1);
+  assign length_0 = 13'(byte_count_q[0]) + 13'd1;
+  assign length_1 = 13'(byte_count_q[1]) + 13'd1;
+  assign length_both = 14'(length_0) + 14'(length_1);
+
+  // Apply start, bytes and end in order for each stream. When one stream
+  // ends and starts in the same cycle, the end is taken first.
+  always_comb begin
+    accept = '0;
+    end_accept = 1'b0;
+    lost_event_d = 1'b0;
+    discard_event_d = 1'b0;
+    entry_end = '0;
+    capture_info = '0;
+    stream_lost_d = '0;
+    reserved_d = '0;
+
+    for (int s = 0; s < STREAMS; s++) begin
+      logic        starts;
+      logic        ends;
+      logic        slot_0;
+      logic        slot_1;
+      logic        end_first;
+      logic        live;
+      logic        fresh;
+      logic        fit_0;
+      logic        fit_1;
+      logic        lose;
+      logic        discard;
+      logic [9:0]  free_start;
+      logic [9:0]  restored;
+      logic [13:0] taken;
+      logic [9:0]  reserved_next;
+      end_payload_t closing;
+
+      starts = start_valid_q && (start_stream_q == STREAM_BITS'(s));
+      ends = end_valid_q && (end_stream_q == STREAM_BITS'(s));
+      slot_0 = byte_valid_q[0] && (byte_stream_q[0] == STREAM_BITS'(s));
+      slot_1 = byte_valid_q[1] && (byte_stream_q[1] == STREAM_BITS'(s));
+      end_first = starts && ends;
+      fresh = coding_info.restart[s] || coding_info.frame_start;
+      free_start = free_bytes_q[s];
+      restored = free_bytes_q[s] + segment_bytes_q[s];
+
+      discard = 1'b0;
+      closing = '0;
+      active_d[s] = active_q[s];
+      lost_d[s] = lost_q[s];
+      awaiting_restart_d[s] = awaiting_restart_q[s];
+      segment_bytes_d[s] = segment_bytes_q[s];
+      free_bytes_d[s] = free_bytes_q[s];
+      reserved_next = 10'(reserved_q[s]);
+
+      // start before the bytes
+      if (starts && !end_first) begin
+        capture_info[s] = 1'b1;
+        active_d[s] = 1'b1;
+        lost_d[s] = awaiting_restart_q[s] && !fresh;
+        awaiting_restart_d[s] = awaiting_restart_q[s] && !fresh;
+        stream_lost_d[s] = awaiting_restart_q[s] && !fresh;
+        segment_bytes_d[s] = '0;
+      end
+
+      // bytes that fit in the free part of the region
+      live = active_d[s] && !lost_d[s];
+      fit_0 = length_0 <= 13'(free_start);
+      fit_1 = slot_0 ? (length_both <= 14'(free_start)) : (length_1 <= 13'(free_start));
+      lose = 1'b0;
+      taken = '0;
+
+      if (slot_0 && live) begin
+        if (fit_0 && room_0) begin
+          accept[0] = 1'b1;
+          taken = 14'(length_0);
+        end else begin
+          lose = 1'b1;
+        end
+      end
+
+      if (slot_1 && live && !lose) begin
+        if (fit_1 && room_1) begin
+          accept[1] = 1'b1;
+          taken = taken + 14'(length_1);
+        end else begin
+          lose = 1'b1;
+        end
+      end
+
+      if (lose) begin
+        lost_d[s] = 1'b1;
+        awaiting_restart_d[s] = 1'b1;
+        stream_lost_d[s] = 1'b1;
+        free_bytes_d[s] = restored;
+        segment_bytes_d[s] = '0;
+      end else begin
+        free_bytes_d[s] = free_start - taken[9:0];
+        segment_bytes_d[s] = segment_bytes_d[s] + taken[9:0];
+      end
+
+      // end after the bytes
+      if (ends) begin
+        discard = reserved_q[s] == 3'(DESCRIPTOR_DEPTH);
+        closing.discard = discard;
+        closing.lost = lost_d[s] || !active_d[s];
+        closing.frame_start = segment_info_q[s].frame_start;
+        closing.restart = segment_info_q[s].restart[s];
+        closing.frame = segment_info_q[s].frame;
+        closing.line = segment_info_q[s].line;
+        closing.bytes = lost_d[s] ? 10'd0 : segment_bytes_d[s];
+        end_accept = 1'b1;
+        entry_end.end_marker = 1'b1;
+        entry_end.stream = STREAM_BITS'(s);
+        entry_end.payload = closing;
+        if (discard) begin
+          discard_event_d = 1'b1;
+          awaiting_restart_d[s] = 1'b1;
+          stream_lost_d[s] = 1'b1;
+          free_bytes_d[s] = restored;
+        end else begin
+          lost_event_d = closing.lost;
+          reserved_next = reserved_next + 10'd1;
+          free_bytes_d[s] = free_bytes_d[s] & ~10'd3;
+        end
+        active_d[s] = 1'b0;
+        lost_d[s] = 1'b0;
+        segment_bytes_d[s] = '0;
+      end
+
+      // start after an end in the same cycle
+      if (end_first) begin
+        capture_info[s] = 1'b1;
+        active_d[s] = 1'b1;
+        lost_d[s] = awaiting_restart_d[s] && !fresh;
+        stream_lost_d[s] = stream_lost_d[s] || (awaiting_restart_d[s] && !fresh);
+        awaiting_restart_d[s] = awaiting_restart_d[s] && !fresh;
+      end
+
+      // words read and descriptors popped by the merger
+      if (read_request && (read_stream == STREAM_BITS'(s))) begin
+        free_bytes_d[s] = free_bytes_d[s] + 10'd4;
+      end
+      if (descriptor_pop[s]) begin
+        reserved_next = reserved_next - 10'd1;
+      end
+      reserved_d[s] = reserved_next[2:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= '0;
+      lost_q <= '0;
+      awaiting_restart_q <= '0;
+      segment_bytes_q <= '0;
+      free_bytes_q <= {STREAMS{10'(REGION_BYTES)}};
+      reserved_q <= '0;
+      stream_lost <= '0;
+      segment_lost <= 1'b0;
+      segment_discarded <= 1'b0;
+      for (int s = 0; s < STREAMS; s++) begin
+        segment_info_q[s] <= '0;
+      end
+    end else begin
+      active_q <= active_d;
+      lost_q <= lost_d;
+      awaiting_restart_q <= awaiting_restart_d;
+      segment_bytes_q <= segment_bytes_d;
+      free_bytes_q <= free_bytes_d;
+      reserved_q <= reserved_d;
+      stream_lost <= stream_lost_d;
+      segment_lost <= lost_event_d;
+      segment_discarded <= discard_event_d;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (capture_info[s]) begin
+          segment_info_q[s] <= coding_info;
+        end
+      end
+    end
+  end
+
+  // Event queue
+
+  entry_t                queue_q [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write_q;
+  logic [QUEUE_BITS-1:0] queue_read_q;
+  logic [QUEUE_BITS-1:0] index_1;
+  logic [QUEUE_BITS-1:0] index_end;
+  logic [1:0]            entries_in;
+  logic                  queue_pop;
+  entry_t                head;
+  logic                  head_valid;
+
+  always_comb begin
+    byte_payload_t payload_0;
+    byte_payload_t payload_1;
+    payload_0.first = byte_first_q[0];
+    payload_0.run = byte_run_q[0];
+    payload_0.count = byte_count_q[0][8:0];
+    payload_1.first = byte_first_q[1];
+    payload_1.run = byte_run_q[1];
+    payload_1.count = byte_count_q[1][8:0];
+    entry_0.end_marker = 1'b0;
+    entry_0.stream = byte_stream_q[0];
+    entry_0.payload = 34'(payload_0);
+    entry_1.end_marker = 1'b0;
+    entry_1.stream = byte_stream_q[1];
+    entry_1.payload = 34'(payload_1);
+  end
+
+  function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] index, input logic [1:0] step);
+    logic [QUEUE_BITS:0] sum;
+    sum = (QUEUE_BITS + 1)'(index) + (QUEUE_BITS + 1)'(step);
+    if (sum >= (QUEUE_BITS + 1)'(QUEUE_DEPTH)) begin
+      sum = sum - (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+    end
+    return sum[QUEUE_BITS-1:0];
+  endfunction
+
+  assign index_1 = advance(queue_write_q, 2'(accept[0]));
+  assign index_end = advance(index_1, 2'(accept[1]));
+  assign entries_in = 2'(accept[0]) + 2'(accept[1]) + 2'(end_accept);
+  assign head = queue_q[queue_read_q];
+  assign head_valid = queue_count_q != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q <= '0;
+      queue_count_q <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_q[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (accept[0] && (queue_write_q == QUEUE_BITS'(i))) begin
+          queue_q[i] <= entry_0;
+        end
+        if (accept[1] && (index_1 == QUEUE_BITS'(i))) begin
+          queue_q[i] <= entry_1;
+        end
+        if (end_accept && (index_end == QUEUE_BITS'(i))) begin
+          queue_q[i] <= entry_end;
+        end
+      end
+      queue_write_q <= advance(queue_write_q, entries_in);
+      queue_read_q <= advance(queue_read_q, 2'(queue_pop));
+      queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(entries_in) - (QUEUE_BITS + 1)'(queue_pop);
+    end
+  end
+
+  // Packer
+
+  logic [STREAMS-1:0][23:0]            partial_q;
+  logic [STREAMS-1:0][1:0]             partial_count_q;
+  logic [STREAMS-1:0][REGION_BITS-1:0] write_pointer_q;
+  logic [STREAMS-1:0][REGION_BITS-1:0] segment_base_q;
+  logic                                started_q;
+  logic [8:0]                          remaining_q;
+
+  byte_payload_t                       head_bytes;
+  end_payload_t                        head_end;
+  logic [STREAM_BITS-1:0]              head_stream;
+  logic [23:0]                         partial;
+  logic [1:0]                          partial_count;
+  logic                                first_pending;
+  logic [8:0]                          remaining;
+  logic [10:0]                         total;
+  logic [3:0][7:0]                     assembled;
+  logic [3:0][7:0]                     padded;
+  logic                                complete;
+  logic [8:0]                          left;
+  logic                                word_write;
+  logic [31:0]                         word_data;
+  logic                                push;
+  descriptor_t                         pushed;
+
+  assign head_bytes = head.payload[24:0];
+  assign head_end = head.payload;
+  assign head_stream = head.stream;
+  assign partial = partial_q[head_stream];
+  assign partial_count = partial_count_q[head_stream];
+  assign first_pending = !started_q;
+  assign remaining = started_q ? remaining_q : head_bytes.count;
+  assign total = 11'(partial_count) + 11'(first_pending) + 11'(remaining);
+  assign complete = total >= 11'd4;
+  assign left = 9'(total - 11'd4);
+
+  // Line up the held bytes, the first byte and the run byte
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (k < 3 && 2'(k) < partial_count) begin
+        assembled[3 - k] = partial[23 - 8 * k -: 8];
+        padded[3 - k] = partial[23 - 8 * k -: 8];
+      end else if (first_pending && (2'(k) == partial_count)) begin
+        assembled[3 - k] = head_bytes.first;
+        padded[3 - k] = 8'h00;
+      end else begin
+        assembled[3 - k] = head_bytes.run;
+        padded[3 - k] = 8'h00;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_pop = 1'b0;
+    word_write = 1'b0;
+    word_data = assembled;
+    push = 1'b0;
+    pushed.frame_start = head_end.frame_start;
+    pushed.restart = head_end.restart;
+    pushed.lost = head_end.lost;
+    pushed.frame = head_end.frame;
+    pushed.line = head_end.line;
+    pushed.length_words = 8'((11'(head_end.bytes) + 11'd3) >> 2);
+    pushed.pad_bytes = 2'(3'd4 - 3'(head_end.bytes[1:0]));
+    if (head_valid && !head.end_marker) begin
+      word_write = complete;
+      queue_pop = !complete || (left == '0);
+    end else if (head_valid) begin
+      word_write = !head_end.lost && !head_end.discard && (partial_count != '0);
+      word_data = padded;
+      push = !head_end.discard;
+      queue_pop = 1'b1;
+    end
+  end
+
+  logic                   write_valid_q;
+  logic [8:0]             write_address_q;
+  logic [31:0]            write_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_q <= '0;
+      partial_count_q <= '0;
+      write_pointer_q <= '0;
+      segment_base_q <= '0;
+      started_q <= 1'b0;
+      remaining_q <= '0;
+      write_valid_q <= 1'b0;
+      write_address_q <= '0;
+      write_data_q <= '0;
+    end else begin
+      write_valid_q <= word_write;
+      if (word_write) begin
+        write_address_q <= {head_stream, write_pointer_q[head_stream]};
+        write_data_q <= word_data;
+      end
+
+      // bytes
+      if (head_valid && !head.end_marker) begin
+        if (complete) begin
+          write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+          partial_count_q[head_stream] <= '0;
+          started_q <= left != '0;
+          remaining_q <= left;
+        end else begin
+          partial_q[head_stream] <= assembled[3:1];
+          partial_count_q[head_stream] <= total[1:0];
+          started_q <= 1'b0;
+        end
+      end
+
+      // segment end
+      if (head_valid && head.end_marker) begin
+        partial_count_q[head_stream] <= '0;
+        if (head_end.lost || head_end.discard) begin
+          write_pointer_q[head_stream] <= segment_base_q[head_stream];
+        end else if (word_write) begin
+          write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+          segment_base_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+        end else begin
+          segment_base_q[head_stream] <= write_pointer_q[head_stream];
+        end
+      end
+    end
+  end
+
+  // Descriptor queues
+
+  descriptor_t                               descriptors_q [STREAMS][DESCRIPTOR_DEPTH];
+  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_write_q;
+  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_read_q;
+  logic [STREAMS-1:0][DESCRIPTOR_BITS:0]     descriptor_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_write_q <= '0;
+      descriptor_read_q <= '0;
+      descriptor_count_q <= '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int i = 0; i < DESCRIPTOR_DEPTH; i++) begin
+          descriptors_q[s][i] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        logic pushes;
+        pushes = push && (head_stream == STREAM_BITS'(s));
+        if (pushes) begin
+          descriptors_q[s][descriptor_write_q[s]] <= pushed;
+          descriptor_write_q[s] <= descriptor_write_q[s] + 1'b1;
+        end
+        if (descriptor_pop[s]) begin
+          descriptor_read_q[s] <= descriptor_read_q[s] + 1'b1;
+        end
+        descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(pushes) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      descriptor_valid[s] = descriptor_count_q[s] != '0;
+      descriptor[s] = descriptors_q[s][descriptor_read_q[s]];
+    end
+  end
+
+  // Word reads for the merger
+
+  logic [STREAMS-1:0][REGION_BITS-1:0] read_pointer_q;
+  logic                                read_pending_q;
+  logic [31:0]                         macro_read_data;
+  logic [31:0]                         unused_a_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer_q <= '0;
+      read_pending_q <= 1'b0;
+      read_data_valid <= 1'b0;
+      read_data <= '0;
+    end else begin
+      if (read_request) begin
+        read_pointer_q[read_stream] <= read_pointer_q[read_stream] + 1'b1;
+      end
+      read_pending_q <= read_request;
+      read_data_valid <= read_pending_q;
+      if (read_pending_q) begin
+        read_data <= macro_read_data;
+      end
+    end
+  end
+
+  // Region memory, written on port A and read on port B
+
+  sram_2p_512x32 u_ram (
+    .clk(clk),
+    .macro_clk(macro_clk),
+    .rst_n(rst_n),
+    .scan_enable(scan_enable),
+    .a_enable(write_valid_q),
+    .a_write(1'b1),
+    .a_address(write_address_q),
+    .a_write_data(write_data_q),
+    .a_write_mask({32{1'b1}}),
+    .a_read_data(unused_a_read_data),
+    .b_enable(read_request),
+    .b_write(1'b0),
+    .b_address({read_stream, read_pointer_q[read_stream]}),
+    .b_write_data('0),
+    .b_write_mask('0),
+    .b_read_data(macro_read_data),
+    .bist_guard(bist_guard),
+    .bist_active(bist_active),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_port_b(bist_port_b),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_compare(bist_compare),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .bist_fail_flag(bist_fail_flag)
+  );
+
+  assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && (active_q == '0)
+              && (queue_count_q == '0) && !write_valid_q && (descriptor_valid == '0);
+
+  // Checks
+  // verilator lint_off SYNCASYNCNET
+
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH))
+    else $error("lane_fifo: event queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(start_valid_q && end_valid_q && start_stream_q == end_stream_q)
+    || !((byte_valid_q[0] && byte_stream_q[0] == start_stream_q) || (byte_valid_q[1] && byte_stream_q[1] == start_stream_q)))
+    else $error("lane_fifo: bytes in the cycle where a stream ends and starts");
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(push && head_stream == STREAM_BITS'(s)) || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
+      else $error("lane_fifo: descriptor queue %0d overflow", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(start_valid_q && start_stream_q == STREAM_BITS'(s)) || !active_q[s] || (end_valid_q && end_stream_q == STREAM_BITS'(s)))
+      else $error("lane_fifo: stream %0d starts a segment twice", s);
+  end
+
+endmodule

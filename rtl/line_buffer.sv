@@ -1,0 +1,204 @@
+// Lane line buffer
+
+module line_buffer
+  import faujasite_pkg::*;
+(
+  input  logic        clk,
+  input  logic        macro_clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+
+  // pixels from the distributor
+  input  logic        pixel_valid,
+  input  logic [11:0] pixel_data,
+  input  logic [8:0]  pixel_address,
+  input  logic [1:0]  pixel_row,
+  input  logic        line_done,
+  input  line_info_t  line_info,
+
+  // predictor column reads
+  input  logic        read_valid,
+  input  logic [8:0]  read_address,
+  output logic [63:0] read_data,
+  output logic        read_data_valid,
+
+  // predictor write-back
+  input  logic        wb_valid,
+  input  logic [8:0]  wb_address,
+  input  logic [1:0]  wb_row,
+  input  logic [3:0]  wb_bits,
+
+  // lane control
+  output logic        line_ready,
+  output line_info_t  ready_info,
+  output logic        idle,
+
+  // BIST bus
+  input  logic        bist_guard,
+  input  logic        bist_active,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic        bist_port_b,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_data,
+  input  logic        bist_compare,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail_flag
+);
+
+  localparam int QUEUE_DEPTH = 32;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic [11:0] data;
+    logic [8:0]  address;
+    logic [1:0]  row;
+  } queue_entry_t;
+
+  queue_entry_t            queue_q [QUEUE_DEPTH];
+  logic [POINTER_BITS:0]   write_pointer_q;
+  logic [POINTER_BITS:0]   read_pointer_q;
+  logic [POINTER_BITS:0]   write_pointer_next;
+  logic                    queue_empty;
+  logic                    queue_full;
+  queue_entry_t            head;
+  logic                    queue_write;
+
+  logic                    pending_q;
+  logic [POINTER_BITS:0]   pending_pointer_q;
+  line_info_t              pending_info_q;
+
+  logic                    ram_enable;
+  logic                    ram_write;
+  logic [8:0]              ram_address;
+  logic [63:0]             ram_write_data;
+  logic [63:0]             ram_write_mask;
+  logic [63:0]             ram_read_data;
+  logic [63:0]             read_data_q;
+  logic [1:0]              read_issued_q;
+
+  // Queue pointers and state
+  assign queue_empty = (write_pointer_q == read_pointer_q);
+  assign queue_full = (write_pointer_q[POINTER_BITS] != read_pointer_q[POINTER_BITS]) &&
+                      (write_pointer_q[POINTER_BITS-1:0] == read_pointer_q[POINTER_BITS-1:0]);
+  assign head = queue_q[read_pointer_q[POINTER_BITS-1:0]];
+  assign write_pointer_next = write_pointer_q + (POINTER_BITS + 1)'(pixel_valid);
+
+  // Predictor accesses first, queued pixels in the free cycles
+  assign queue_write = ~read_valid & ~wb_valid & ~queue_empty;
+
+  // Store incoming pixels
+  always_ff @(posedge clk) begin
+    if (pixel_valid) begin
+      queue_q[write_pointer_q[POINTER_BITS-1:0]] <= '{data: pixel_data, address: pixel_address, row: pixel_row};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_next;
+      if (queue_write) begin
+        read_pointer_q <= read_pointer_q + 1'b1;
+      end
+    end
+  end
+
+  // Select the macro access
+  always_comb begin
+    ram_enable = read_valid | wb_valid | queue_write;
+    ram_write = ~read_valid;
+    ram_address = head.address;
+    ram_write_data = {4{4'b0000, head.data}};
+    ram_write_mask = '0;
+    if (read_valid) begin
+      ram_address = read_address;
+    end else if (wb_valid) begin
+      ram_address = wb_address;
+      ram_write_data = {4{wb_bits, 12'h000}};
+      ram_write_mask[16 * wb_row +: 16] = 16'hF000;
+    end else begin
+      ram_write_mask[16 * head.row +: 16] = 16'h0FFF;
+    end
+  end
+
+  sram_1p_512x64 u_ram (
+    .clk(clk),
+    .macro_clk(macro_clk),
+    .rst_n(rst_n),
+    .scan_enable(scan_enable),
+    .enable(ram_enable),
+    .write(ram_write),
+    .address(ram_address),
+    .write_data(ram_write_data),
+    .write_mask(ram_write_mask),
+    .read_data(ram_read_data),
+    .bist_guard(bist_guard),
+    .bist_active(bist_active),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_port_b(bist_port_b),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_compare(bist_compare),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .bist_fail_flag(bist_fail_flag)
+  );
+
+  // Capture DOUT at the macro every cycle, since an enable mux would eat into the read path.
+  always_ff @(posedge clk) begin
+    read_data_q <= ram_read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued_q <= '0;
+    end else begin
+      read_issued_q <= {read_issued_q[0], read_valid};
+    end
+  end
+
+  assign read_data = read_data_q;
+  assign read_data_valid = read_issued_q[1];
+
+  // Mark the queue position of a completed line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+      pending_pointer_q <= '0;
+      pending_info_q <= '0;
+      line_ready <= 1'b0;
+      ready_info <= '0;
+    end else begin
+      line_ready <= 1'b0;
+      if (line_done) begin
+        pending_q <= 1'b1;
+        pending_pointer_q <= write_pointer_next;
+        pending_info_q <= line_info;
+      end else if (pending_q && read_pointer_q == pending_pointer_q) begin
+        pending_q <= 1'b0;
+        line_ready <= 1'b1;
+        ready_info <= pending_info_q;
+      end
+    end
+  end
+
+  assign idle = queue_empty & ~pending_q;
+
+  // Check the queue depth and the access rules
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid && queue_full && !queue_write))
+    else $error("line buffer queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) !(line_done && pending_q))
+    else $error("line completed before the previous one was written");
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && wb_valid))
+    else $error("predictor read and write-back in one cycle");
+  // verilator lint_on SYNCASYNCNET
+
+endmodule

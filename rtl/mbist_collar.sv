@@ -1,0 +1,76 @@
+// Memory BIST collar
+
+module mbist_collar #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_enable,
+
+  // broadcast bus from the controller
+  input  logic             bist_active,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [8:0]       bist_address,
+  input  logic             bist_data,
+  input  logic             bist_compare,
+  input  logic             bist_expect,
+  input  logic             bist_clear,
+  output logic             bist_fail_flag,
+
+  // macro side
+  input  logic [WIDTH-1:0] read_data,
+  output logic             macro_bist_enable,
+  output logic             macro_bist_men,
+  output logic             macro_bist_wen,
+  output logic             macro_bist_ren,
+  output logic [8:0]       macro_bist_address,
+  output logic [WIDTH-1:0] macro_bist_data
+);
+
+  logic             capture_clk;
+  logic [WIDTH-1:0] captured_q;
+  logic             mismatch;
+
+  // drive the BIST pins
+  assign macro_bist_enable = bist_active;
+  assign macro_bist_men = bist_men & ~scan_enable;
+  assign macro_bist_wen = bist_wen;
+  assign macro_bist_ren = bist_ren;
+  assign macro_bist_address = bist_address;
+  assign macro_bist_data = {WIDTH{bist_data}};
+
+  // capture the read word at the macro
+  clock_gate #(
+    .TEST_ENABLE(1)
+  ) u_gate_capture (
+    .clk(clk),
+    .enable(bist_active),
+    .test_enable(scan_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_q <= '0;
+    end else begin
+      captured_q <= read_data;
+    end
+  end
+
+  // compare against the background
+  assign mismatch = |(captured_q ^ {WIDTH{bist_expect}});
+
+  // keep the sticky fail flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail_flag <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail_flag <= 1'b0;
+    end else if (bist_compare && mismatch) begin
+      bist_fail_flag <= 1'b1;
+    end
+  end
+
+endmodule

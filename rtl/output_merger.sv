@@ -1,0 +1,237 @@
+// Output merger
+
+module output_merger
+  import faujasite_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // lane FIFOs
+  input  logic [LANES-1:0][STREAMS-1:0]          descriptor_valid,
+  input  descriptor_t [LANES-1:0][STREAMS-1:0]   descriptor,
+  output logic [LANES-1:0][STREAMS-1:0]          descriptor_pop,
+  output logic [LANES-1:0]                       read_request,
+  output logic [STREAM_BITS-1:0]                 read_stream,
+  input  logic [LANES-1:0][31:0]                 read_data,
+  input  logic [LANES-1:0]                       read_data_valid,
+
+  // east pins
+  output logic [31:0]                            out_data,
+  output logic                                   out_valid,
+  input  logic                                   out_ready,
+
+  output logic                                   idle
+);
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef enum logic [2:0] {
+    VISIT,
+    LOOK,
+    HEADER_0,
+    HEADER_1,
+    DATA,
+    DRAIN
+  } state_t;
+
+  state_t                  state_q;
+  logic [3:0]              stripe_q;
+  logic [LANE_BITS-1:0]    lane;
+  logic [STREAM_BITS-1:0]  stream;
+  logic                    found_q;
+  descriptor_t             selected_q;
+  logic [31:0]             header_0;
+  logic [31:0]             header_1;
+  logic [31:0]             header_0_q;
+  logic [31:0]             header_1_q;
+  logic [7:0]              remaining_q;
+  logic [2:0]              outstanding_q;
+  logic [QUEUE_BITS:0]     queue_count_q;
+  logic                    credit;
+  logic                    header_push;
+  logic [31:0]             header_word;
+  logic                    issue;
+  logic                    returned_q;
+  logic [31:0]             returned_data_q;
+  logic                    queue_push;
+  logic [31:0]             queue_word;
+  logic                    queue_pop;
+  logic                    skid_ready;
+
+  assign lane = LANE_BITS'(stripe_q % 4'(LANES));
+  assign stream = STREAM_BITS'(stripe_q / 4'(LANES));
+
+  // Sample the visited stripe's descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_q <= 1'b0;
+      selected_q <= '0;
+    end else begin
+      found_q <= descriptor_valid[lane][stream];
+      selected_q <= descriptor[lane][stream];
+    end
+  end
+
+  // Build the header words
+  assign header_0 = {SYNC_PATTERN, stripe_q, selected_q.frame_start, selected_q.restart, selected_q.lost, 1'b0,
+                     selected_q.length_words};
+  assign header_1[31:8] = {selected_q.frame, selected_q.line, selected_q.pad_bytes, 2'b00};
+  assign header_1[7:0] = crc8({header_0, header_1[31:8]});
+
+  function automatic logic [7:0] crc8(input logic [55:0] message);
+    logic [7:0] crc;
+    crc = '0;
+    for (int i = 55; i >= 0; i--) begin
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ message[i]) ? CRC_POLYNOMIAL : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  // Words in flight never exceed the queue, so read data always has room
+  assign credit = (32'(queue_count_q) + 32'(outstanding_q)) < QUEUE_DEPTH;
+  assign header_push = credit && (state_q == HEADER_0 || state_q == HEADER_1);
+  assign header_word = (state_q == HEADER_0) ? header_0_q : header_1_q;
+  assign issue = credit && (state_q == DATA);
+
+  // Visit stripes in turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= VISIT;
+      stripe_q <= '0;
+      header_0_q <= '0;
+      header_1_q <= '0;
+      remaining_q <= '0;
+      descriptor_pop <= '0;
+    end else begin
+      descriptor_pop <= '0;
+      case (state_q)
+        VISIT: begin
+          state_q <= LOOK;
+        end
+        LOOK: begin
+          if (found_q) begin
+            header_0_q <= header_0;
+            header_1_q <= header_1;
+            remaining_q <= selected_q.length_words;
+            state_q <= HEADER_0;
+          end
+        end
+        HEADER_0: begin
+          if (credit) begin
+            state_q <= HEADER_1;
+          end
+        end
+        HEADER_1: begin
+          if (credit) begin
+            state_q <= (remaining_q == '0) ? DRAIN : DATA;
+          end
+        end
+        DATA: begin
+          if (issue) begin
+            remaining_q <= remaining_q - 1'b1;
+            if (remaining_q == 8'd1) begin
+              state_q <= DRAIN;
+            end
+          end
+        end
+        DRAIN: begin
+          if (outstanding_q == '0) begin
+            descriptor_pop[lane][stream] <= 1'b1;
+            stripe_q <= stripe_q + 1'b1;
+            state_q <= VISIT;
+          end
+        end
+        default: begin
+          state_q <= VISIT;
+        end
+      endcase
+    end
+  end
+
+  // Request words from the lane FIFO
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= '0;
+      read_stream <= '0;
+      outstanding_q <= '0;
+      returned_q <= 1'b0;
+      returned_data_q <= '0;
+    end else begin
+      read_request <= '0;
+      if (issue) begin
+        read_request[lane] <= 1'b1;
+      end
+      read_stream <= stream;
+      returned_q <= |read_data_valid;
+      returned_data_q <= read_data[lane];
+      outstanding_q <= outstanding_q + 3'(issue) - 3'(returned_q);
+    end
+  end
+
+  // Word queue ahead of the skid buffer
+  logic [31:0]           queue_q [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write_q;
+  logic [QUEUE_BITS-1:0] queue_read_q;
+
+  assign queue_push = header_push || returned_q;
+  assign queue_word = returned_q ? returned_data_q : header_word;
+  assign queue_pop = (queue_count_q != '0) && skid_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q <= '0;
+      queue_count_q <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_q[i] <= '0;
+      end
+    end else begin
+      if (queue_push) begin
+        queue_q[queue_write_q] <= queue_word;
+        queue_write_q <= queue_write_q + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read_q <= queue_read_q + 1'b1;
+      end
+      queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
+    end
+  end
+
+  // Skid buffer at the east pins. out_ready only enables these flops.
+  logic        skid_valid_q;
+  logic [31:0] skid_data_q;
+  logic        advance;
+
+  assign skid_ready = !skid_valid_q;
+  assign advance = out_ready || !out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      skid_valid_q <= 1'b0;
+      skid_data_q <= '0;
+    end else if (advance) begin
+      out_valid <= skid_valid_q || queue_pop;
+      out_data <= skid_valid_q ? skid_data_q : queue_q[queue_read_q];
+      skid_valid_q <= 1'b0;
+    end else if (queue_pop) begin
+      skid_valid_q <= 1'b1;
+      skid_data_q <= queue_q[queue_read_q];
+    end
+  end
+
+  assign idle = (state_q == LOOK) && !found_q && (queue_count_q == '0) && (outstanding_q == '0)
+              && !out_valid && !skid_valid_q;
+
+  // Checks
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop) || queue_count_q < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
+    else $error("output_merger: word queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(returned_q && header_push))
+    else $error("output_merger: header and read data meet");
+
+endmodule

@@ -1,0 +1,497 @@
+// Register port and register block unit testbench
+
+`timescale 1ns / 1ps
+
+module register_handshake_tb;
+
+  import faujasite_pkg::LANES;
+
+  localparam real CLK_PERIOD = 7.75;
+  localparam real REG_CLK_PERIOD = 40.0;
+  localparam real CORE_RESET_LENGTH = 4 * CLK_PERIOD;
+  localparam real REG_RESET_LENGTH = 4 * REG_CLK_PERIOD;
+  localparam logic [31:0] ID_VALUE = 32'hFA05_0004;
+
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  logic core_rst_n;
+  logic reg_side_rst_n;
+  logic both_rst_n;
+
+  // pins
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  // crossing
+  logic        request;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_write_data;
+  logic        acknowledge;
+  logic [31:0] read_data;
+
+  // core inputs
+  logic             short_line;
+  logic             long_line;
+  logic             row_busy;
+  logic             bist_drop;
+  logic [LANES-1:0] segment_lost;
+  logic [LANES-1:0] segment_discarded;
+  logic [7:0]       frame;
+  logic [11:0]      line;
+  logic             distributor_idle;
+  logic [LANES-1:0] lane_idle;
+  logic             merger_idle;
+  logic             bist_start;
+  logic             bist_running;
+  logic             bist_done;
+  logic             bist_fail;
+  logic [15:0]      bist_map;
+
+  int   passed = 0;
+  int   failed = 0;
+  int   write_takes = 0;
+  int   start_pulses = 0;
+  real  last_take_time = 0.0;
+  real  core_release_time = 0.0;
+  logic status_event_on_take = 1'b0;
+  logic short_line_pulse = 1'b0;
+  real  reg_clk_phase;
+
+  // generate clocks with a random phase between them
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD / 2) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    reg_clk_phase = real'($urandom_range(0, 3999)) / 100.0;
+    #(reg_clk_phase);
+    forever #(REG_CLK_PERIOD / 2) reg_clk = ~reg_clk;
+  end
+
+  // reset synchronizers as in the clock control
+  reset_sync u_core_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(core_rst_n)
+  );
+
+  reset_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .rst_n_in(reg_rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(reg_side_rst_n)
+  );
+
+  reset_sync u_both_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n | reg_rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(both_rst_n)
+  );
+
+  register_port u_port (
+    .clk(reg_clk),
+    .rst_n(reg_side_rst_n),
+    .*
+  );
+
+  register_block u_block (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .*
+  );
+
+  // watch the core side
+  always @(posedge clk) begin
+    if (u_block.take && !core_rst_n) begin
+      $display("FAIL request taken during core reset at %0t", $time);
+      failed++;
+    end
+    if (u_block.write_access) begin
+      write_takes++;
+      last_take_time = $realtime;
+    end
+    if (bist_start) begin
+      start_pulses++;
+    end
+  end
+
+  // Raise a short_line event in the cycle of a take when asked to.
+  always @(negedge clk) begin
+    short_line = short_line_pulse || (status_event_on_take && u_block.take);
+  end
+
+  task automatic check(input string name, input logic condition);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", name, $time);
+    end
+  endtask
+
+  // one four-phase transfer, abandoned when reg_rst_n is asserted
+  task automatic transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] result, output logic completed);
+    int cycles;
+    completed = 1'b0;
+    result = '0;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    cycles = 0;
+    while (!reg_ack && reg_rst_n && cycles < 100) begin
+      @(posedge reg_clk);
+      #1;
+      cycles++;
+    end
+    if (reg_ack && reg_rst_n) begin
+      result = reg_rdata;
+      reg_req = 1'b0;
+      cycles = 0;
+      while (reg_ack && cycles < 100) begin
+        @(posedge reg_clk);
+        #1;
+        cycles++;
+      end
+      completed = !reg_ack;
+    end
+    reg_req = 1'b0;
+    reg_write = $urandom_range(0, 1);
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused_result;
+    logic completed;
+    transfer(1'b1, address, data, unused_result, completed);
+    check($sformatf("write 0x%02h completes", address), completed);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] result;
+    logic completed;
+    transfer(1'b0, address, '0, result, completed);
+    check($sformatf("read 0x%02h completes", address), completed);
+    check($sformatf("read 0x%02h = 0x%08h, expected 0x%08h", address, result, expected), result == expected);
+  endtask
+
+  task automatic pulse_core(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(REG_RESET_LENGTH);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // basic register behaviour
+  task automatic test_registers();
+    $display("register_handshake_tb: registers after reset");
+    read_register(8'h00, ID_VALUE);
+    read_register(8'h04, 32'h0);
+    read_register(8'h08, 32'h0);
+    read_register(8'h0C, 32'h0);
+    read_register(8'h10, 32'h0);
+    read_register(8'h18, 32'h0);
+    read_register(8'h1C, 32'h1);
+
+    $display("register_handshake_tb: SCRATCH and unlisted addresses");
+    write_register(8'h04, 32'hDEAD_BEEF);
+    read_register(8'h04, 32'hDEAD_BEEF);
+    write_register(8'h20, 32'h1234_5678);
+    write_register(8'h05, 32'h1234_5678);
+    read_register(8'h04, 32'hDEAD_BEEF);
+    read_register(8'h20, 32'h0);
+    read_register(8'hFC, 32'h0);
+    write_register(8'h00, 32'h0);
+    read_register(8'h00, ID_VALUE);
+
+    $display("register_handshake_tb: FRAME, BIST and BIST_MAP inputs");
+    @(negedge clk);
+    frame = 8'hA5;
+    line = 12'h7C3;
+    bist_running = 1'b1;
+    bist_done = 1'b0;
+    bist_fail = 1'b1;
+    bist_map = 16'h8421;
+    read_register(8'h14, 32'h07C3_00A5);
+    read_register(8'h0C, 32'h5);
+    read_register(8'h10, 32'h8421);
+    @(negedge clk);
+    bist_running = 1'b0;
+    bist_done = 1'b1;
+    bist_fail = 1'b0;
+    read_register(8'h0C, 32'h2);
+
+    $display("register_handshake_tb: STATUS events and RW1C");
+    @(negedge clk);
+    long_line = 1'b1;
+    row_busy = 1'b1;
+    segment_lost = 4'b0100;
+    @(negedge clk);
+    long_line = 1'b0;
+    row_busy = 1'b0;
+    segment_lost = '0;
+    bist_drop = 1'b1;
+    segment_discarded = 4'b1000;
+    @(negedge clk);
+    bist_drop = 1'b0;
+    segment_discarded = '0;
+    read_register(8'h08, 32'h3E);
+    write_register(8'h08, 32'h06);
+    read_register(8'h08, 32'h38);
+    write_register(8'h08, 32'hFFFF_FFFF);
+    read_register(8'h08, 32'h0);
+
+    $display("register_handshake_tb: event meets a clearing write");
+    @(posedge clk);
+    short_line_pulse = 1'b1;
+    @(posedge clk);
+    short_line_pulse = 1'b0;
+    read_register(8'h08, 32'h1);
+    status_event_on_take = 1'b1;
+    write_register(8'h08, 32'h1);
+    status_event_on_take = 1'b0;
+    read_register(8'h08, 32'h1);
+    write_register(8'h08, 32'h1);
+    read_register(8'h08, 32'h0);
+
+    $display("register_handshake_tb: LOST_COUNT");
+    @(negedge clk);
+    segment_lost = 4'b1011;
+    segment_discarded = 4'b0110;
+    @(negedge clk);
+    segment_lost = 4'b0001;
+    segment_discarded = '0;
+    @(negedge clk);
+    segment_lost = '0;
+    read_register(8'h18, 32'd8);
+    @(negedge clk);
+    segment_lost = '1;
+    segment_discarded = '1;
+    repeat (8200) @(negedge clk);
+    segment_lost = '0;
+    segment_discarded = '0;
+    read_register(8'h18, 32'hFFFF);
+    write_register(8'h08, 32'h7F);
+
+    $display("register_handshake_tb: BIST start and refusal");
+    start_pulses = 0;
+    write_register(8'h0C, 32'h1);
+    pulse_core(3);
+    check("BIST starts while idle", start_pulses == 1);
+    read_register(8'h08, 32'h0);
+    write_register(8'h0C, 32'h0);
+    pulse_core(3);
+    check("write of 0 does not start BIST", start_pulses == 1);
+    @(negedge clk);
+    lane_idle = 4'b1011;
+    pulse_core(2);
+    read_register(8'h1C, 32'h0);
+    write_register(8'h0C, 32'h1);
+    pulse_core(3);
+    check("BIST refused while busy", start_pulses == 1);
+    read_register(8'h08, 32'h40);
+    @(negedge clk);
+    lane_idle = '1;
+    bist_running = 1'b1;
+    write_register(8'h08, 32'h40);
+    write_register(8'h0C, 32'h1);
+    pulse_core(3);
+    check("BIST refused while running", start_pulses == 1);
+    read_register(8'h08, 32'h40);
+    @(negedge clk);
+    bist_running = 1'b0;
+    write_register(8'h08, 32'h40);
+    read_register(8'h1C, 32'h1);
+
+    @(negedge clk);
+    bist_done = 1'b0;
+    bist_map = '0;
+    frame = '0;
+    line = '0;
+  endtask
+
+  // core reset alone in each cycle of a write
+  task automatic test_core_reset();
+    logic [31:0] result;
+    logic        completed;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          takes_before;
+    $display("register_handshake_tb: core reset in each cycle of a write");
+    for (int delay = 0; delay < 40; delay++) begin
+      value = 32'h5A00_0000 | delay;
+      takes_before = write_takes;
+      fork
+        begin
+          @(posedge reg_req);
+          #(delay * CLK_PERIOD + real'($urandom_range(0, 700)) / 100.0);
+          rst_n = 1'b0;
+          #(CORE_RESET_LENGTH);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+        transfer(1'b1, 8'h04, value, result, completed);
+      join
+      check($sformatf("write with core reset at %0d completes", delay), completed);
+      check($sformatf("write with core reset at %0d taken once (%0d)", delay, write_takes - takes_before),
+            write_takes == takes_before + 1);
+      expected = (last_take_time > core_release_time) ? value : 32'h0;
+      read_register(8'h04, expected);
+      write_register(8'h04, 32'h0);
+    end
+
+    $display("register_handshake_tb: core reset in each cycle of a read");
+    write_register(8'h04, 32'h0BAD_F00D);
+    for (int delay = 0; delay < 40; delay++) begin
+      fork
+        begin
+          @(posedge reg_req);
+          #(delay * CLK_PERIOD + real'($urandom_range(0, 700)) / 100.0);
+          rst_n = 1'b0;
+          #(CORE_RESET_LENGTH);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+        transfer(1'b0, 8'h04, '0, result, completed);
+      join
+      check($sformatf("read with core reset at %0d completes", delay), completed);
+      check($sformatf("read with core reset at %0d returns old or reset value", delay),
+            result == 32'h0BAD_F00D || result == 32'h0);
+      write_register(8'h04, 32'h0BAD_F00D);
+    end
+
+    $display("register_handshake_tb: access in the first cycle after core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(CORE_RESET_LENGTH);
+    rst_n = 1'b1;
+    read_register(8'h00, ID_VALUE);
+    read_register(8'h04, 32'h0);
+  endtask
+
+  // reg_clk reset alone in each cycle of a write
+  task automatic test_reg_reset();
+    logic [31:0] result;
+    logic        completed;
+    logic [31:0] value;
+    logic [31:0] scratch;
+    int          takes_before;
+    $display("register_handshake_tb: reg_clk reset in each cycle of a write");
+    for (int delay = 0; delay < 60; delay++) begin
+      value = 32'hC300_0000 | delay;
+      write_register(8'h04, 32'h0);
+      takes_before = write_takes;
+      fork
+        begin
+          @(posedge reg_req);
+          #(delay * CLK_PERIOD + real'($urandom_range(0, 700)) / 100.0);
+          reg_rst_n = 1'b0;
+          #(REG_RESET_LENGTH);
+          reg_rst_n = 1'b1;
+        end
+        transfer(1'b1, 8'h04, value, result, completed);
+      join
+      if (!reg_rst_n) begin
+        @(posedge reg_rst_n);
+      end
+      read_register(8'h00, ID_VALUE);
+      scratch = u_block.scratch_q;
+      check($sformatf("write with reg reset at %0d taken at most once (%0d)", delay, write_takes - takes_before),
+            write_takes <= takes_before + 1);
+      check($sformatf("write with reg reset at %0d leaves old or new value", delay),
+            (scratch == value && write_takes == takes_before + 1) || (scratch == 32'h0 && write_takes == takes_before));
+    end
+  endtask
+
+  // both resets together in each cycle of a write
+  task automatic test_both_resets();
+    logic [31:0] result;
+    logic        completed;
+    $display("register_handshake_tb: both resets in each cycle of a write");
+    for (int delay = 0; delay < 60; delay++) begin
+      write_register(8'h04, 32'h1111_1111);
+      fork
+        begin
+          @(posedge reg_req);
+          #(delay * CLK_PERIOD + real'($urandom_range(0, 700)) / 100.0);
+          rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          #(REG_RESET_LENGTH);
+          rst_n = 1'b1;
+          reg_rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+        transfer(1'b1, 8'h04, 32'h2222_2222, result, completed);
+      join
+      if (!reg_rst_n) begin
+        @(posedge reg_rst_n);
+      end
+      read_register(8'h00, ID_VALUE);
+      if (u_block.scratch_q != 32'h2222_2222) begin
+        read_register(8'h04, 32'h0);
+      end else begin
+        check($sformatf("write with both resets at %0d was taken after release", delay), last_take_time > core_release_time);
+      end
+    end
+  endtask
+
+  // initial values
+  initial begin
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    short_line = 1'b0;
+    long_line = 1'b0;
+    row_busy = 1'b0;
+    bist_drop = 1'b0;
+    segment_lost = '0;
+    segment_discarded = '0;
+    frame = '0;
+    line = '0;
+    distributor_idle = 1'b1;
+    lane_idle = '1;
+    merger_idle = 1'b1;
+    bist_running = 1'b0;
+    bist_done = 1'b0;
+    bist_fail = 1'b0;
+    bist_map = '0;
+
+    #3;
+    $display("register_handshake_tb: reg_clk phase %0.2f ns", reg_clk_phase);
+    reset_all();
+    check("reg_ack and reg_rdata known after reset", !$isunknown({reg_ack, reg_rdata}));
+    check("core side known after reset", !$isunknown({acknowledge, bist_start, request}));
+    test_registers();
+    test_core_reset();
+    test_reg_reset();
+    test_both_resets();
+    test_registers();
+
+    $display("register_handshake_tb: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
