@@ -45,7 +45,7 @@
   "model": "model/faujasite_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_line_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

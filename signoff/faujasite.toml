@@ -12,3 +12,43 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_block.acknowledge"]
+reason = "register-port handshake levels, each taken through a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_write_data", "u_register_block.read_data"]
+reason = "request fields and read data are held from before the request rises until after the acknowledge falls, and are read only after the synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted at once and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset pins bypass the synchronizers and are timed as inputs on clk and on the register-port test clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; test_mode low also holds the registered scan enable low"

@@ -1,0 +1,48 @@
+# Layout flow constraints
+
+# Core clock
+create_clock -name clk -period 7.75 [get_ports clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# test_mode and scan_en stay free, so that the scan enables, the reset bypass
+# and the group gate enables are timed on clk and get hold repair. Each group
+# clock is then clk through its gate. A shift or capture path either starts
+# and ends on one pulse of one gate (hold) or spans at least one clk period
+# (setup), so clk alone covers both test modes.
+#
+# Pin the register-port mux to clk. The register-port flops then get their
+# tree and hold repair against the group 3 flops that share their chains in
+# test modes, and 7.75 ns on clk covers their 40 ns on reg_clk in func.
+set_case_analysis 1 [get_pins u_clock_control.u_reg_clock_mux.*/S]
+
+# test_mode changes only while the clocks are stopped, so its paths to the
+# gates, scan enables and reset bypass are not timed.
+set_false_path -from [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Register port
+# The mux is pinned to clk, so reg_clk is only an input that the mux ignores.
+set register_inputs [get_ports {reg_clk reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$core_clock -max $core_half_period $register_inputs
+set_input_delay {*}$core_clock -min 0.0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$core_clock -max $core_half_period $register_outputs
+set_output_delay {*}$core_clock -min 0.0 $register_outputs
+
+# Scan ports
+set_input_delay {*}$core_clock -max $core_half_period [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max $core_half_period [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# Resets
+# Time both reset pins as test modes do, through the bypass to every flop.
+# That is stricter than their asynchronous bound in func.
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}$core_clock -max $core_half_period $reset_inputs
+set_input_delay {*}$core_clock -min 0.0 $reset_inputs

@@ -1,0 +1,70 @@
+# Scan shift mode
+
+# Core clock
+create_clock -name clk -period 7.75 [get_ports clk]
+
+# Group clocks
+# Each group gate passes one clk pulse in four, group g in core cycle g of the
+# period, so group g rises at clk edge 2g+1 and again eight edges later.
+foreach group {0 1 2 3} {
+    set rise [expr {2 * $group + 1}]
+    create_generated_clock -name group_clk$group -source [get_ports clk] -master_clock clk \
+        -edges [list $rise [expr {$rise + 1}] [expr {$rise + 8}]] \
+        [get_pins u_clock_control.u_group_gate_$group.*/GCLK]
+}
+
+# Register-port clock
+# In test modes the mux passes clk and the register-port gate opens with group 3.
+create_generated_clock -name group_clk3_reg -source [get_ports clk] -master_clock clk \
+    -edges {7 8 15} [get_pins u_clock_control.u_reg_gate.*/GCLK]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# test_mode high selects clk at the register-port mux, hands the group gates
+# to their enable flops and turns the reset bypass on. scan_en high holds the
+# scan_en register in shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# A generated clock has no period until the timer updates, so take the group
+# period from clk.
+set group_half_period [expr {2 * [get_property [get_clocks clk] period]}]
+
+# Scan chains
+# Chain 4g+i belongs to group g.
+foreach group {0 1 2 3} {
+    set group_clock [at_mean_arrival group_clk$group]
+    set chains [lmap chain {0 1 2 3} { expr {4 * $group + $chain} }]
+    set chain_inputs [get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
+    set chain_outputs [get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]
+    set_input_delay {*}$group_clock -max $group_half_period $chain_inputs
+    set_input_delay {*}$group_clock -min 0.0 $chain_inputs
+    set_output_delay {*}$group_clock -max $group_half_period $chain_outputs
+    set_output_delay {*}$group_clock -min 0.0 $chain_outputs
+}
+
+# Register port
+set register_clock [at_mean_arrival group_clk3_reg]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_clock -max $group_half_period $register_inputs
+set_input_delay {*}$register_clock -min 0.0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_clock -max $group_half_period $register_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_outputs
+
+# The register-port mux passes clk in test modes, so reg_clk is only an input
+# that the mux ignores.
+set_input_delay {*}$core_clock -max $core_half_period [get_ports reg_clk]
+set_input_delay {*}$core_clock -min 0.0 [get_ports reg_clk]
+
+# Resets
+# The bypass takes both reset pins straight to their flops, the synchronizer
+# stages on clk among them, so both are timed like data on clk.
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}$core_clock -max $core_half_period $reset_inputs
+set_input_delay {*}$core_clock -min 0.0 $reset_inputs
