@@ -139,7 +139,8 @@ is no backpressure. ``pix_line_start`` marks a line's first pixel, and
 ``pix_frame_start`` (with ``pix_line_start``) a frame's first line. Both flags
 are read only with ``pix_valid``. A line has 2,048 pixels, and may arrive at
 one pixel per cycle. Lines may follow each other with no gap, and frames too,
-down to a line period of 6,144 cycles.
+down to a line period of ``12 x 2,048 / LANES`` cycles (12,288 cycles, or
+10,500 lines per second, at ``LANES = 2``).
 
 Coded output
 ------------
@@ -167,7 +168,7 @@ to them are ignored.
    * - 0x00
      - ID
      - RO
-     - 0xFA050004
+     - 0xFA050002
      - [31:8] 0xFA0500, [7:0] LANES
    * - 0x04
      - SCRATCH
@@ -190,8 +191,8 @@ to them are ignored.
      - BIST_MAP
      - RO
      - 0
-     - [15:0] failing macros, bit ``4l + m`` for lane ``l`` and macro ``m``
-       (0 line buffer, 1 activity table, 2 sign table, 3 FIFO)
+     - [15:0] failing macros, bit ``8l + m`` for lane ``l`` and macro ``m``
+       (0 and 1 line buffers, 2 activity table, 3 sign table, 4 FIFO)
    * - 0x14
      - FRAME
      - RO
@@ -219,3 +220,20 @@ The port is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with
 ``reg_ack`` rises. The block then raises ``reg_ack`` with ``reg_rdata`` valid.
 You drop ``reg_req``, and the block drops ``reg_ack``. A new request may start
 once ``reg_ack`` is low.
+
+Output stalls
+-------------
+
+The lane FIFO holds 64 words of each stream at ``LANES = 2``, and the noisiest
+scene (uniform 12-bit noise) gives segments of 49 to 53 data words. When
+``out_ready`` falls at a line end, every region holds a whole segment while its
+stream starts on the next line. On that scene at the maximum line rate you can
+hold ``out_ready`` low for up to 1,720 cycles (13.3 us) once per line before a
+segment is lost. The merger then needs about 870 cycles with ``out_ready`` high
+to send the line. The derivation is in ``model/README.rst`` ("Output stall"),
+and ``make model`` replays it on the coded bytes.
+
+A longer stall loses segments. Each one is sent as a header with ``lost`` set
+and no data, or, when the stream's descriptor queue is full, not at all. The
+stream's next segment that you receive after a loss carries ``restart``, and a
+gap in a stripe's line numbers also means loss.

@@ -3,8 +3,8 @@
 import copy
 import random
 
-from faujasite_model import (STRIPE_WIDTH, STRIPES, EncodeChannel, StreamState,
-                             code_line, map_residual)
+from faujasite_model import (LANES, STRIPE_WIDTH, STRIPES, EncodeChannel,
+                             StreamState, code_line, map_residual)
 from scenes import frame_events, smooth_lines
 
 RUN_ENDINGS = ("flush", "carry", "plain")
@@ -83,11 +83,11 @@ def steer_line(state, samples, start, ending, stop, boundary_index):
     return coded, channel.encoder.longest_run
 
 
-def carry_lines(seed=3, count=4, tries=8):
+def carry_lines(seed=3, count=4, tries=8, lanes=LANES):
     """Search a frame whose streams hold long 0xFF runs, and return its lines."""
     rng = random.Random(seed)
     base = smooth_lines(seed, count)
-    states = [StreamState() for _ in range(STRIPES)]
+    states = [StreamState(lanes) for _ in range(STRIPES)]
     lines = []
     for row in range(count):
         line = []
@@ -112,5 +112,5 @@ def carry_lines(seed=3, count=4, tries=8):
     return lines
 
 
-def carry():
-    return frame_events(carry_lines())
+def carry(lanes=LANES):
+    return frame_events(carry_lines(lanes=lanes))

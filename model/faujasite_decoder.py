@@ -1,7 +1,7 @@
 # Faujasite-LIC decoder
 
-from faujasite_model import (LINE_WIDTH, REGION_WORDS, STRIPE_WIDTH, STRIPES,
-                             StreamState, decode_stream_line, parse_header,
+from faujasite_model import (LANES, LINE_WIDTH, STRIPE_WIDTH, STRIPES, StreamState,
+                             decode_stream_line, parse_header, region_words,
                              unpack_words)
 
 
@@ -30,23 +30,23 @@ class DecodeResult:
         return self.lines[key]
 
 
-def find_header(words, position):
+def find_header(words, position, lanes):
     while position + 1 < len(words):
-        header = parse_header(words[position], words[position + 1])
+        header = parse_header(words[position], words[position + 1], lanes)
         if header is not None:
             return position, header
         position += 1
     return len(words), None
 
 
-def split_segments(words, result):
+def split_segments(words, result, lanes):
     """Cut the word stream into segments, scanning past corrupted headers."""
     segments = []
     position = 0
     while position < len(words):
         header = None
         if position + 1 < len(words):
-            header = parse_header(words[position], words[position + 1])
+            header = parse_header(words[position], words[position + 1], lanes)
         if header is not None:
             end = position + 2 + header["length"]
             segments.append(Segment(header, words[position + 2:end], position))
@@ -54,7 +54,7 @@ def split_segments(words, result):
             continue
 
         # Scan to the next header whose sync and CRC hold
-        next_position, next_header = find_header(words, position + 1)
+        next_position, next_header = find_header(words, position + 1, lanes)
         result.resyncs.append((position, next_position))
 
         # Rebuild the skipped segment where its neighbours pin it down
@@ -62,7 +62,7 @@ def split_segments(words, result):
             previous = segments[-1].header
             stripe = (previous["stripe"] + 1) % STRIPES
             skipped = words[position + 2:next_position]
-            if next_header["stripe"] == (stripe + 1) % STRIPES and len(skipped) <= REGION_WORDS:
+            if next_header["stripe"] == (stripe + 1) % STRIPES and len(skipped) <= region_words(lanes):
                 source = previous if stripe else next_header
                 header = {
                     "stripe": stripe,
@@ -80,9 +80,9 @@ def split_segments(words, result):
     return segments
 
 
-def decode_words(words):
+def decode_words(words, lanes=LANES):
     result = DecodeResult()
-    segments = split_segments(words, result)
+    segments = split_segments(words, result, lanes)
 
     # Order the coded lines as they appear, to find a stripe's missing segments
     frame_order = {}
@@ -91,7 +91,7 @@ def decode_words(words):
     line_keys = sorted({(frame_order[s.header["frame"]], s.header["line"]) for s in segments})
     line_index = {key: index for index, key in enumerate(line_keys)}
 
-    states = [StreamState() for _ in range(STRIPES)]
+    states = [StreamState(lanes) for _ in range(STRIPES)]
     in_step = [False] * STRIPES
     last_index = [None] * STRIPES
 

@@ -5,8 +5,25 @@ STRIPE_WIDTH = 128
 STRIPES = 16
 BITPLANES = 12
 WEIGHT_GROUPS = 4
-REGION_WORDS = 128
+FIFO_WORDS = 512
 SYNC = 0xFA57
+
+LANES = 2
+
+
+def streams_per_lane(lanes):
+    return STRIPES // lanes
+
+
+def context_bits(lanes):
+    return 9 - 4 - (streams_per_lane(lanes).bit_length() - 1)
+
+
+def region_words(lanes):
+    return FIFO_WORDS // streams_per_lane(lanes)
+
+
+REGION_WORDS = region_words(LANES)
 
 SQUASH_TABLE = (
     255, 360, 508, 716, 1008, 1417, 1986, 2774, 3855, 5322, 7282, 9845, 13107,
@@ -82,6 +99,7 @@ class RangeEncoder:
         self.output = bytearray()
         self.longest_run = 0
         self.longest_carry_run = 0
+        self.byte_counts = []
 
     def encode(self, bit, pmix):
         bound = (self.range >> 16) * pmix
@@ -93,6 +111,7 @@ class RangeEncoder:
         while self.range < 0x1000000:
             self.range <<= 8
             self.shift_low()
+        self.byte_counts.append(len(self.output))
 
     def shift_low(self):
         low = self.low
@@ -150,14 +169,16 @@ class RangeDecoder:
 # Per-stream state
 
 class StreamState:
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.context_bits = context_bits(lanes)
         self.restart()
 
     def restart(self):
-        self.activity_p = [32768] * (BITPLANES * 8)
-        self.activity_n = [0] * (BITPLANES * 8)
-        self.sign_p = [32768] * (BITPLANES * 8)
-        self.sign_n = [0] * (BITPLANES * 8)
+        entries = BITPLANES << self.context_bits
+        self.activity_p = [32768] * entries
+        self.activity_n = [0] * entries
+        self.sign_p = [32768] * entries
+        self.sign_n = [0] * entries
         self.bitplane_p = [32768] * BITPLANES
         self.bitplane_n = [0] * BITPLANES
         self.weights = [[8192, 8192, 8192] for _ in range(WEIGHT_GROUPS)]
@@ -253,6 +274,8 @@ def code_line(state, channel):
     stretch_table = STRETCH_TABLE
     squash_table = SQUASH_TABLE
     channel_bit = channel.bit
+    bits = state.context_bits
+    drop = 3 - bits
 
     for c in range(STRIPE_WIDTH):
         pred, ctx_act, ctx_sign = predict(c, rows_above, samples, signs, classes,
@@ -262,8 +285,8 @@ def code_line(state, channel):
         for b in range(BITPLANES - 1, -1, -1):
 
             # Read the three models
-            index_a = b * 8 + ctx_act
-            index_s = b * 8 + ctx_sign
+            index_a = (b << bits) | (ctx_act >> drop)
+            index_s = (b << bits) | (ctx_sign >> drop)
             pa, na = activity_p[index_a], activity_n[index_a]
             ps, ns = sign_p[index_s], sign_n[index_s]
             pb, nb = bitplane_p[b], bitplane_n[b]
@@ -377,12 +400,12 @@ def make_header(stripe, frame_start, restart, lost, length, frame, line, pad):
     return [word0, word1 | header_crc(word0, word1)]
 
 
-def parse_header(word0, word1):
+def parse_header(word0, word1, lanes=LANES):
     """Return the header fields, or None where the words are no valid header."""
     if word0 >> 16 != SYNC or word0 & 0x100 or word1 & 0x300:
         return None
     length = word0 & 0xFF
-    if length > REGION_WORDS or header_crc(word0, word1) != word1 & 0xFF:
+    if length > region_words(lanes) or header_crc(word0, word1) != word1 & 0xFF:
         return None
     return {
         "stripe": (word0 >> 12) & 0xF,
@@ -456,12 +479,14 @@ class EncodeResult:
         self.longest_run = 0
         self.longest_carry_run = 0
         self.largest_segment = 0
+        self.byte_counts = {}
 
 
-def encode_lines(lines, lost=(), discarded=()):
+def encode_lines(lines, lost=(), discarded=(), lanes=LANES):
     """Code the lines. lost and discarded hold (frame, line, stripe) keys to force a loss."""
     result = EncodeResult()
-    states = [StreamState() for _ in range(STRIPES)]
+    states = [StreamState(lanes) for _ in range(STRIPES)]
+    region = region_words(lanes)
     restart_next = [False] * STRIPES
 
     for coded in lines:
@@ -481,10 +506,11 @@ def encode_lines(lines, lost=(), discarded=()):
             result.largest_segment = max(result.largest_segment, len(data))
 
             key = (coded.frame, coded.line, stripe)
+            result.byte_counts[key] = (encoder.byte_counts, len(encoder.output))
             if key in discarded:
                 restart_next[stripe] = True
                 continue
-            is_lost = key in lost or len(data) > REGION_WORDS
+            is_lost = key in lost or len(data) > region
             if is_lost:
                 restart_next[stripe] = True
                 data, pad = [], 0
@@ -497,9 +523,9 @@ def encode_lines(lines, lost=(), discarded=()):
     return result
 
 
-def encode_events(events, lost=(), discarded=()):
+def encode_events(events, lost=(), discarded=(), lanes=LANES):
     lines, status = assemble_lines(events)
-    result = encode_lines(lines, lost, discarded)
+    result = encode_lines(lines, lost, discarded, lanes)
     result.lines = lines
     result.status = status
     return result

@@ -7,10 +7,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from carry_search import carry
-from faujasite_model import encode_events
+from faujasite_model import (BITPLANES, LANES, LINE_WIDTH, STRIPE_WIDTH, encode_events,
+                             region_words, streams_per_lane)
 from scenes import SCENES
 
-CASES = dict(SCENES, carry=carry)
+CASES = list(SCENES) + ["carry"]
 
 CONTENTS = {
     "noise16": "Uniform 12-bit noise, one frame of 16 lines. This is the noisiest scene "
@@ -42,33 +43,49 @@ def pixel_word(event):
     return (frame_start << 13) | (line_start << 12) | sample
 
 
-def write_case(name, directory):
-    print("case %s: generating" % name, flush=True)
-    events = CASES[name]()
-    result = encode_events(events)
+def case_events(name, lanes=LANES):
+    if name == "carry":
+        return carry(lanes)
+    return SCENES[name]()
+
+
+def bits_per_pixel(result):
+    return 32 * len(result.words) / (len(result.lines) * LINE_WIDTH)
+
+
+def write_case(name, directory, lanes):
+    print("case %s: generating at LANES = %d" % (name, lanes), flush=True)
+    events = case_events(name, lanes)
+    result = encode_events(events, lanes=lanes)
     write_hex(os.path.join(directory, name + ".pix"), [pixel_word(e) for e in events])
     write_hex(os.path.join(directory, name + ".out"), result.words)
     write_hex(os.path.join(directory, name + ".lines"), result.line_words)
-    print("case %s: %d pixels, %d coded lines, %d words, longest pending run %d"
-          % (name, len(events), len(result.lines), len(result.words), result.longest_run),
-          flush=True)
+    print("case %s: %d pixels, %d coded lines, %d words, %.2f bits/pixel, "
+          "largest segment %d words, longest pending run %d"
+          % (name, len(events), len(result.lines), len(result.words), bits_per_pixel(result),
+             result.largest_segment, result.longest_run), flush=True)
     return events, result
 
 
-def write_readme(directory, summary):
+def write_readme(directory, summary, lanes):
     rows = []
+    figures = []
     for name, (events, result) in summary.items():
         content = CONTENTS[name].format(run=result.longest_run)
         rows.append((name, "``make vectors CASE=%s``" % name, content,
                      str(len(events)), str(len(result.lines)), str(len(result.words))))
+        figures.append((name, "%.2f" % bits_per_pixel(result), str(result.largest_segment),
+                        str(result.longest_run)))
+    line_cycles = BITPLANES * STRIPE_WIDTH * streams_per_lane(lanes)
 
     text = [
         "Test vectors",
         "============",
         "",
-        "These files are written by the reference model in ``model/`` and are",
-        "regenerated with ``make vectors``. Every file is in ``$readmemh`` format with",
-        "one 8-digit hex word per line. Word 0 holds the number of words that follow.",
+        "These files are written by the reference model in ``model/`` at",
+        "``LANES = %d`` and are regenerated with ``make vectors``. Every file is in" % lanes,
+        "``$readmemh`` format with one 8-digit hex word per line. Word 0 holds the",
+        "number of words that follow.",
         "",
         ".. list-table:: Files of a case",
         "   :header-rows: 1",
@@ -85,7 +102,8 @@ def write_readme(directory, summary):
         "",
         "The pixel files carry no timing, so you choose the gaps. The expected output",
         "assumes that no line is dropped for a busy ring row, which holds for any line",
-        "period of 6,144 cycles or more. The output words assume that ``out_ready``",
+        "period of {:,} cycles or more. The output words assume that ``out_ready``".format(
+            line_cycles),
         "never stays low long enough to lose a segment.",
         "",
         ".. list-table:: Cases",
@@ -106,7 +124,22 @@ def write_readme(directory, summary):
         "",
         "``make vectors`` writes every case. ``CASE=NAME`` writes only that case.",
         "",
+        "Bits per pixel include the two header words of every segment. The largest",
+        "segment is given in data words, against a region of %d words." % region_words(lanes),
+        "",
+        ".. list-table:: Figures",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Bits per pixel",
+        "     - Largest segment (words)",
+        "     - Longest pending run (bytes)",
     ]
+    for row in figures:
+        text.append("   * - " + row[0])
+        for cell in row[1:]:
+            text.append("     - " + cell)
+    text.append("")
     with open(os.path.join(directory, "README.rst"), "w") as file:
         file.write("\n".join(text))
 
@@ -115,13 +148,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=LANES)
     arguments = parser.parse_args()
 
     os.makedirs(arguments.directory, exist_ok=True)
-    names = arguments.case or list(CASES)
-    summary = {name: write_case(name, arguments.directory) for name in names}
+    names = arguments.case or CASES
+    summary = {name: write_case(name, arguments.directory, arguments.lanes) for name in names}
     if not arguments.case:
-        write_readme(arguments.directory, summary)
+        write_readme(arguments.directory, summary, arguments.lanes)
     print("wrote %d cases to %s" % (len(summary), arguments.directory))
 
 

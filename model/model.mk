@@ -5,7 +5,7 @@ PYTHON ?= python3
 .PHONY: model vectors
 
 model:
-	$(PYTHON) -B model/run_model.py
+	$(PYTHON) -B model/run_model.py $(if $(LANES),--lanes $(LANES))
 
 vectors:
-	$(PYTHON) -B model/make_vectors.py $(if $(CASE),--case $(CASE)) tests/cases
+	$(PYTHON) -B model/make_vectors.py $(if $(LANES),--lanes $(LANES)) $(if $(CASE),--case $(CASE)) tests/cases

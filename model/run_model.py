@@ -7,10 +7,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faujasite_decoder import decode_words
-from faujasite_model import (LINE_WIDTH, SQUASH_TABLE, STRETCH_TABLE, STRIPE_WIDTH,
-                             STRIPES, RangeEncoder, encode_events, parse_header,
+from faujasite_model import (LANES, SQUASH_TABLE, STRETCH_TABLE, STRIPE_WIDTH, STRIPES,
+                             RangeEncoder, encode_events, parse_header, region_words,
                              update_probability)
-from make_vectors import CASES, pixel_word
+from make_vectors import CASES, bits_per_pixel, case_events, pixel_word
+from output_budget import ready_budget
 
 passed = 0
 failed = 0
@@ -84,17 +85,17 @@ def check_units():
 
 # Scenes
 
-def check_scene(name, vector_directory):
-    events = CASES[name]()
-    result = encode_events(events)
-    decoded = decode_words(result.words)
+def check_scene(name, vector_directory, lanes):
+    events = case_events(name, lanes)
+    result = encode_events(events, lanes=lanes)
+    decoded = decode_words(result.words, lanes)
     errors = compare_lines(result, decoded)
     errors += ["resync at word %d" % start for start, _ in decoded.resyncs]
-    pixels = len(result.lines) * LINE_WIDTH
-    total_bytes = 4 * len(result.words)
+    if result.largest_segment > region_words(lanes):
+        errors.append("segment of %d words lost" % result.largest_segment)
     report(name, not errors,
            "%d lines  %d bytes  %.3f bits/pixel  largest segment %d words  longest run %d"
-           % (len(result.lines), total_bytes, 8 * total_bytes / pixels,
+           % (len(result.lines), 4 * len(result.words), bits_per_pixel(result),
               result.largest_segment, result.longest_run))
     for error in errors[:5]:
         print("    " + error)
@@ -129,25 +130,25 @@ def check_carry_scene(result):
 
 # Header corruption, design review R4
 
-def header_positions(words):
+def header_positions(words, lanes):
     position = 0
     positions = []
     while position < len(words):
-        header = parse_header(words[position], words[position + 1])
+        header = parse_header(words[position], words[position + 1], lanes)
         positions.append((position, header))
         position += 2 + header["length"]
     return positions
 
 
-def check_corrupted_header(result, line_index, stripe, word, bit, rebuilt=True):
+def check_corrupted_header(result, lanes, line_index, stripe, word, bit, rebuilt=True):
     line = result.lines[line_index]
     key = (line.frame, line.line, stripe)
-    for position, header in header_positions(result.words):
+    for position, header in header_positions(result.words, lanes):
         if (header["frame"], header["line"], header["stripe"]) == key:
             break
     words = list(result.words)
     words[position + word] ^= 1 << bit
-    decoded = decode_words(words)
+    decoded = decode_words(words, lanes)
 
     # Without a rebuilt segment the stripe stays lost until its stream restarts
     missing = set()
@@ -166,16 +167,16 @@ def check_corrupted_header(result, line_index, stripe, word, bit, rebuilt=True):
 
 # Lost and discarded segments, design review R7
 
-def check_lost_segments(events):
+def check_lost_segments(events, lanes):
     lost = {(0, 2, 7), (0, 3, 12)}
     discarded = {(0, 4, 9)}
-    result = encode_events(events, lost=lost, discarded=discarded)
-    decoded = decode_words(result.words)
+    result = encode_events(events, lost=lost, discarded=discarded, lanes=lanes)
+    decoded = decode_words(result.words, lanes)
     errors = compare_lines(result, decoded, missing=lost | discarded)
 
     # Check the flags of the segments after each loss
     flags = {}
-    for _, header in header_positions(result.words):
+    for _, header in header_positions(result.words, lanes):
         flags[(header["frame"], header["line"], header["stripe"])] = header
     expected_restart = [(0, 3, 7), (0, 4, 12), (0, 5, 9)]
     for key in expected_restart:
@@ -194,11 +195,24 @@ def check_lost_segments(events):
         print("    " + error)
 
 
+# Output stall at the maximum line rate
+
+def check_ready_budget(name, result, lanes):
+    budget = ready_budget(result, lanes)
+    report(name + " stall budget", budget.cycles > 0,
+           "%d cycles (%.1f us) at %d cycles a line, first loss at line %d stripe %d"
+           % (budget.cycles, budget.microseconds, budget.line_cycles, budget.line,
+              budget.stripe))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vectors", default=os.path.join(os.path.dirname(
         os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=LANES)
     arguments = parser.parse_args()
+    lanes = arguments.lanes
+    print("model at LANES = %d" % lanes, flush=True)
 
     print("checking arithmetic units", flush=True)
     check_units()
@@ -206,19 +220,23 @@ def main():
     results = {}
     for name in CASES:
         print("checking scene %s" % name, flush=True)
-        results[name] = check_scene(name, arguments.vectors)
+        results[name] = check_scene(name, arguments.vectors, lanes)
     check_errors_scene(results["errors"][1])
     check_carry_scene(results["carry"][1])
 
     print("checking header corruption", flush=True)
     smooth = results["smooth8"][1]
-    check_corrupted_header(smooth, 2, 5, 0, 3)
-    check_corrupted_header(smooth, 3, 0, 1, 0)
-    check_corrupted_header(smooth, 5, 15, 0, 30)
-    check_corrupted_header(smooth, 0, 0, 0, 20, rebuilt=False)
+    check_corrupted_header(smooth, lanes, 2, 5, 0, 3)
+    check_corrupted_header(smooth, lanes, 3, 0, 1, 0)
+    check_corrupted_header(smooth, lanes, 5, 15, 0, 30)
+    check_corrupted_header(smooth, lanes, 0, 0, 0, 20, rebuilt=False)
 
     print("checking lost segments", flush=True)
-    check_lost_segments(results["smooth8"][0])
+    check_lost_segments(results["smooth8"][0], lanes)
+
+    for name in ("noise16", "frames"):
+        print("checking output stall on %s" % name, flush=True)
+        check_ready_budget(name, results[name][1], lanes)
 
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
