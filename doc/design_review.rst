@@ -35,8 +35,8 @@ run covers it. Bench runs are those of ``tb/faujasite_tb.sv`` (see
      - With ``k`` pending bytes one normalization releases ``k+1`` or ``k+2``
        bytes, and four streams flush about 8 words within 4 cycles.
      - medium
-     - The packer takes a byte with a repeat count, behind a 24-entry event
-       queue that absorbs four flushes.
+     - The packer takes a byte with a repeat count, behind an event queue
+       that absorbs the flushes of every stream.
      - bench run ``carry`` (longest pending run found by the model), FIFO unit
        bench
    * - R4

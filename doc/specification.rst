@@ -5,7 +5,7 @@ Faujasite-LIC compresses the 12-bit lines of an image detector without loss.
 Each 2,048-pixel line is cut into sixteen stripes of 128 pixels, and every
 stripe is coded as an independent stream, so a bit error on the downlink costs
 one stripe of one line. The block is clocked at 129.024 MHz (7.75 ns) and codes
-one binary decision per cycle in each of its four lanes.
+one binary decision per cycle in each of its lanes.
 
 This document is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. The port-level behaviour is
@@ -17,49 +17,63 @@ Data flow
 
 The pixel distributor takes one pixel per cycle from the pixel port, counts
 columns and hands stripe ``k`` (pixels ``128k`` to ``128k+127``) to lane
-``k mod 4``, where it becomes stream ``k div 4``. Each lane writes its four
+``k mod LANES``, where it becomes stream ``k div LANES``. Each lane writes its
 stripes into a line buffer that holds four lines in a ring. While line ``y+1``
 is written, the lane codes line ``y`` with lines ``y-1`` and ``y-2`` as context.
 
 Inside a lane, the predictor forms a residual and two contexts for each pixel.
-The decision sequencer visits the four streams in turn, one per cycle, and for
+The decision sequencer visits the lane's streams in turn, one per cycle, and for
 each stream codes the 12 bits of the mapped residual from bit 11 down to bit 0.
 Three models give the probability that the decision is 1, the mixer combines
 them, and the arithmetic coder codes the decision. The coder's bytes are packed
 into words in the lane FIFO, one region per stream. At the end of each line the
 output merger sends every stripe's coded segment behind a two-word header.
 
-The lane count is a parameter, ``LANES``, with 4 as planned and 2 as the
-fallback. At ``LANES = 4`` a lane has four streams, and a stream's decisions
-come every 4 cycles. This document gives figures for ``LANES = 4``.
+The lane count is a parameter, ``LANES``, with 4 as planned and 2 accepted
+after trial synthesis. The first synthesis at ``LANES = 4`` gave 188,557 cells
+(143,703 without buffers) against the planned 105,000, so the block is built
+at ``LANES = 2`` (see ``runs/``). A lane then has ``STREAMS = 16 / LANES = 8``
+streams, and a stream's decisions come every 8 cycles.
 
-.. list-table:: Sizes at LANES = 4
+.. list-table:: Sizes
    :header-rows: 1
 
    * - Item
-     - Value
+     - LANES = 2 (built)
+     - LANES = 4
      - Derivation
-   * - Cycles per pixel and lane
-     - 12
-     - one decision per cycle, 12 decisions per pixel
-   * - Cycles per line
-     - 6,144
-     - 12 x 2,048 / 4
-   * - Maximum line rate
-     - 21,000 lines/s
-     - 129.024 MHz / 6,144
    * - Streams per lane
+     - 8
      - 4
      - 16 / LANES
-   * - Line buffer
-     - 1 x 512x64 single-port per lane
-     - 512 columns, four 16-bit row slots a word
-   * - Model tables
-     - 2 x 512x32 two-port per lane
+   * - Cycles per line
+     - 12,288
+     - 6,144
+     - 12 x 2,048 / LANES
+   * - Maximum line rate
+     - 10,500 lines/s
+     - 21,000 lines/s
+     - LANES x 129.024 MHz / (12 x 2,048)
+   * - Line buffer macros per lane (512x64)
+     - 2
+     - 1
+     - 512 columns each, four 16-bit row slots a word
+   * - Model table macros per lane (512x32)
+     - 2
+     - 2
      - index of stream, bitplane and context
-   * - Lane FIFO
-     - 1 x 512x32 two-port per lane
-     - 128 words per stream
+   * - Lane FIFO macro per lane (512x32)
+     - 1, 64 words per stream
+     - 1, 128 words per stream
+     - 512 / STREAMS
+   * - Context bits of a model table index
+     - 2
+     - 3
+     - 9 - 4 - log2(STREAMS)
+   * - Macros in all
+     - 10
+     - 16
+     -
 
 Pixel path
 ----------
@@ -69,9 +83,9 @@ Columns and stripes
 
 A line starts with the pixel that has ``pix_line_start`` set, and a frame with
 the line whose first pixel has ``pix_frame_start`` set. Column ``x`` (0 to
-2,047) belongs to stripe ``x div 128``, lane ``(x div 128) mod 4``, stream
-``x div 512`` and stripe column ``c = x mod 128``. The word address in the
-lane's line buffer is ``128 * stream + c``.
+2,047) belongs to stripe ``k = x div 128``, lane ``k mod LANES``, stream
+``k div LANES`` and stripe column ``c = x mod 128``. Stream ``s`` of a lane is
+held in line-buffer macro ``s div 4`` at word ``128 * (s mod 4) + c``.
 
 A line is accepted when its first pixel arrives and its ring row is free (see
 below). It is complete when its 2,048th pixel is received. Pixels after the
@@ -91,7 +105,7 @@ set, no line above), with its own line number.
 Line buffer
 ~~~~~~~~~~~
 
-Each word of a lane's 512x64 line buffer holds one column of the four ring rows.
+Each word of a 512x64 line-buffer macro holds one column of the four ring rows.
 Row slot ``r`` occupies bits ``16r+15`` to ``16r``.
 
 .. list-table:: Row slot
@@ -175,7 +189,10 @@ The activity context (3 bits) and the sign context (3 bits) are::
     ctx_act  = min(7, (bitlen(dh + dv) + class_W + class_N) >> 1)
     ctx_sign = {sign_W, sign_N, sign_NE}
 
-with ``sign_W`` as bit 2. The classes and signs of ``W`` come from the
+with ``sign_W`` as bit 2. A model table index has room for
+``9 - 4 - log2(STREAMS)`` context bits, and takes that many upper bits of each
+context: all three at ``LANES = 4``, and at ``LANES = 2`` the two bits
+``ctx_act >> 1`` and ``{sign_W, sign_N}``. The classes and signs of ``W`` come from the
 predictor's previous pixel of the same stream and line, and those of ``N`` and
 ``NE`` from the line buffer.
 
@@ -185,11 +202,12 @@ Decision coding
 Sequence
 ~~~~~~~~
 
-The sequencer gives stream ``t mod 4`` the decision slot of cycle ``t`` and
-codes, for each stream in turn, bits 11 down to 0 of each pixel's ``z``. The
-streams of a lane move through a line together, so a line takes 6,144 cycles.
-When the next line is ready, each stream's first decision of it follows its
-last decision of the previous line by exactly 4 cycles. Flushes, headers and
+The sequencer gives stream ``t mod STREAMS`` the decision slot of cycle ``t``
+and codes, for each stream in turn, bits 11 down to 0 of each pixel's ``z``.
+The streams of a lane move through a line together, so a line takes
+``12 x 128 x STREAMS`` cycles (12,288 at ``LANES = 2``). When the next line is
+ready, each stream's first decision of it follows its last decision of the
+previous line by exactly ``STREAMS`` cycles. Flushes, headers and
 status work run beside this and take no decision slot.
 
 Each decision carries its stream, its bitplane ``b`` (11 to 0), the bit
@@ -224,20 +242,20 @@ Models
      - Index
    * - Activity
      - 512x32 two-port macro
-     - ``{stream[1:0], b[3:0], ctx_act[2:0]}``
+     - ``{stream, b[3:0], upper context bits of ctx_act}``
    * - Sign
      - 512x32 two-port macro
-     - ``{stream[1:0], b[3:0], ctx_sign[2:0]}``
+     - ``{stream, b[3:0], upper context bits of ctx_sign}``
    * - Bitplane
      - flops
-     - ``{stream, b}``, 48 entries
+     - ``{stream, b}``, 12 entries per stream
 
 A model table is read on port A and its updated word written on port B. Every
 entry has a valid bit in flops, set when the entry is written. A read of an
 entry whose valid bit is clear returns the initial word. A stream's restart
 clears all of its valid bits, and resets its bitplane entries, in one cycle.
 An entry belongs to one stream and one bitplane, so it is read again no sooner
-than 48 cycles after its update, and ports A and B never meet on one address.
+than ``12 x STREAMS`` cycles after its update, and ports A and B never meet on one address.
 
 Mixer
 ~~~~~
@@ -251,7 +269,8 @@ logarithm::
 
 The three stretched inputs are ``s0`` (activity), ``s1`` (sign) and ``s2``
 (bitplane). A weight set is chosen by stream and bitplane group
-``g = b div 3`` (bits 11-9, 8-6, 5-3 and 2-0), so a lane has 16 sets. A set
+``g = b div 3`` (bits 11-9, 8-6, 5-3 and 2-0), so a lane has
+``4 x STREAMS`` sets. A set
 holds three signed 16-bit weights ``w0..w2`` in units of 1/16,384 and a 4-bit
 update count ``u``. The initial set is ``w0 = w1 = w2 = 8192, u = 0``. ::
 
@@ -318,7 +337,8 @@ frame. They start afresh at a frame start and at a restart.
 Lane pipeline
 ~~~~~~~~~~~~~
 
-A stream enters every 4 cycles. The stages of one decision are:
+A stream enters every ``STREAMS`` cycles (8 at ``LANES = 2``, 4 at
+``LANES = 4``). The stages of one decision are:
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +364,10 @@ A stream enters every 4 cycles. The stages of one decision are:
    * - T8
      - coder C4: state written back
 
-The stream's next decision reads its weights in M1 at T7, after M4 wrote them
-at T6, and its coder state in C1 at T9, after C4 wrote it at T8, so neither
-loop needs a bypass.
+At ``LANES = 4`` the stream's next decision reads its weights in M1 at T7,
+after M4 wrote them at T6, and its coder state in C1 at T9, after C4 wrote it
+at T8, so neither loop needs a bypass. At ``LANES = 2`` both loops have four
+cycles more.
 
 Output
 ------
@@ -355,11 +376,12 @@ Lane FIFO
 ~~~~~~~~~
 
 The lane FIFO packs each stream's bytes into 32-bit words, first byte in bits
-31:24, and writes them into the stream's region of 128 words through port A. It
+31:24, and writes them into the stream's region of ``512 / STREAMS`` words (64
+at ``LANES = 2``) through port A. It
 takes a byte with a repeat count, since a carry can release a run of bytes at
-once. The coder's events enter a queue of 24 entries ahead of the packer, which
-absorbs the line-end flushes of four streams (16 events in 8 cycles) while
-the packer writes one word a cycle. A byte event that finds the queue nearly
+once. The coder's events enter a queue of ``8 + 4 x STREAMS`` entries (40 at
+``LANES = 2``) ahead of the packer, which absorbs the line-end flushes of every
+stream (up to 48 events in 16 cycles) while the packer writes one word a cycle. A byte event that finds the queue nearly
 full marks its segment lost, so the queue cannot overflow. Each finished segment leaves a descriptor (frame and line number, length,
 flags) in a queue of four per stream. Port B reads words for the merger.
 
@@ -409,7 +431,7 @@ Segment header
      - 0
    * - 0
      - 7:0
-     - length in data words (0 to 128)
+     - length in data words (0 to 128, at most the region size)
    * - 1
      - 31:24
      - frame number
@@ -534,18 +556,25 @@ synchronizers (two cycles each), with margin for the asynchronous assertion.
 Scan
 ----
 
-Every functional flop is a muxed scan flop (sg13g2_sdfrbp_1). Scan group ``g``
-holds lane ``g``'s flops; the common logic is shared out by location so that
-the four group flop counts lie within 5 % of each other. There are 16 chains,
+Every functional flop is a muxed scan flop (sg13g2_sdfrbp_1). At ``LANES = 2``
+each lane holds two scan groups: group ``2l`` takes lane ``l``'s line buffer,
+predictor, sequencer, model tables and FIFO, and group ``2l+1`` its bitplane
+model, mixer and coder. The common logic is shared out among the groups so
+that the four group flop counts lie within 5 % of each other. There are 16 chains,
 four per group, stitched by location within their group; no chain crosses a
 group, and no chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
 
-The core holds four macro rows in two back-to-back walls, lane logic in the
-strips between them, the distributor at the west end of the middle band and the
-merger at the east end. Pixel pins are on the west edge, coded-output pins on
+The core holds four macro rows in two back-to-back walls. Each lane has a row
+of its two line buffers and a row of its activity table, sign table and FIFO.
+Wall 1 holds lane 0's line-buffer row (pins north) and its table row (pins
+south); wall 2 holds lane 1's table row (pins north) and its line-buffer row
+(pins south). Lane 0's front end lies in the north strip, both lanes' back ends
+in the middle band with the distributor at its west end and the merger at its
+east end, and lane 1's front end in the south strip with the register block,
+the BIST controller and the clock control. Pixel pins are on the west edge, coded-output pins on
 the east edge, and the register, scan, BIST, clock and reset pins on the south
 edge. The power grid has Metal1 followpins, Metal5 horizontal straps and
 TopMetal1 vertical straps, and each rail is fed by three TopMetal1 taps on the

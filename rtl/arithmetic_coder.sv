@@ -28,7 +28,9 @@ module arithmetic_coder
   output logic                         idle
 );
 
-  localparam int DEPTH = 8;
+  // A line end adds one queue cycle per stream for the flushes, and the
+  // backlog drains two bytes a cycle before the next line end.
+  localparam int DEPTH = 2 * STREAMS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   typedef struct packed {
@@ -60,6 +62,8 @@ module arithmetic_coder
   logic                   c2_first_q;
   logic                   c2_last_q;
   logic [31:0]            c2_bound_q;
+  logic [32:0]            c2_low_q;
+  logic [31:0]            c2_range_q;
   logic                   c3_valid_q;
   logic [STREAM_BITS-1:0] c3_stream_q;
   logic                   c3_first_q;
@@ -86,10 +90,9 @@ module arithmetic_coder
   logic [POINTER_BITS:0]  occupancy_q;
   logic                   flush_phase_q;
 
-  logic [15:0]            c1_range;
+  logic [32:0]            c1_low;
+  logic [31:0]            c1_range;
   logic [31:0]            bound;
-  logic [32:0]            c2_low;
-  logic [31:0]            c2_range;
   logic [32:0]            split_low;
   logic [31:0]            split_range;
   logic [7:0]             c3_cache;
@@ -110,9 +113,13 @@ module arithmetic_coder
   logic [7:0]             flush_run;
   logic [31:0]            flush_bytes;
 
-  // C1: split the range
-  assign c1_range = mix_first ? 16'hFFFF : range_q[mix_stream][31:16];
-  assign bound = c1_range * mix_probability;
+  // C1: read the state and split the range
+  // Low and range are read here rather than in C2 to keep the stream select
+  // off the low adder.  The stream's previous decision wrote them back at
+  // least one cycle earlier.
+  assign c1_low = mix_first ? 33'd0 : low_q[mix_stream];
+  assign c1_range = mix_first ? 32'hFFFF_FFFF : range_q[mix_stream];
+  assign bound = c1_range[31:16] * mix_probability;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,6 +129,8 @@ module arithmetic_coder
       c2_first_q <= 1'b0;
       c2_last_q <= 1'b0;
       c2_bound_q <= '0;
+      c2_low_q <= '0;
+      c2_range_q <= '0;
     end else begin
       c2_valid_q <= mix_valid;
       c2_stream_q <= mix_stream;
@@ -129,14 +138,14 @@ module arithmetic_coder
       c2_first_q <= mix_first;
       c2_last_q <= mix_last;
       c2_bound_q <= bound;
+      c2_low_q <= c1_low;
+      c2_range_q <= c1_range;
     end
   end
 
   // C2: update low and range
-  assign c2_low = c2_first_q ? 33'd0 : low_q[c2_stream_q];
-  assign c2_range = c2_first_q ? 32'hFFFF_FFFF : range_q[c2_stream_q];
-  assign split_low = c2_bit_q ? c2_low : c2_low + 33'(c2_bound_q);
-  assign split_range = c2_bit_q ? c2_bound_q : c2_range - c2_bound_q;
+  assign split_low = c2_bit_q ? c2_low_q : c2_low_q + 33'(c2_bound_q);
+  assign split_range = c2_bit_q ? c2_bound_q : c2_range_q - c2_bound_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

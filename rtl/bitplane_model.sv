@@ -35,14 +35,14 @@ module bitplane_model
   logic                   t3_write_q;
   logic [STREAM_BITS-1:0] t3_stream_q;
   logic [19:0]            t3_word_q;
-  logic [19:0]            word;
-  logic [15:0]            old_p;
-  logic [3:0]             old_n;
-  logic [3:0]             shift;
-  logic [15:0]            up_step;
-  logic [15:0]            down_step;
-  logic [15:0]            new_p;
-  logic [3:0]             new_n;
+  logic [15:0]            stored_p;
+  logic [3:0]             stored_n;
+  logic [2:0]             shift;
+  logic [15:0]            step;
+  logic                   round_up;
+  logic [15:0]            adapted_p;
+  logic [3:0]             adapted_n;
+  logic [19:0]            new_word;
 
   // Carry the decision to T2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,17 +77,27 @@ module bitplane_model
   end
 
   // Replace reset entries by the initial word
-  assign word = t2_entry_valid_q ? t2_word_q : INITIAL_WORD;
-  assign old_p = word[15:0];
-  assign old_n = word[19:16];
-  assign probability = old_p;
+  assign probability = t2_entry_valid_q ? t2_word_q[15:0] : INITIAL_WORD[15:0];
 
-  // Adapt the probability
-  assign shift = (old_n > 4'd6) ? 4'd7 : old_n + 4'd1;
-  assign up_step = 16'((17'h10000 - {1'b0, old_p}) >> shift);
-  assign down_step = old_p >> shift;
-  assign new_p = t2_bit_q ? old_p + up_step : old_p - down_step;
-  assign new_n = (old_n == 4'd15) ? 4'd15 : old_n + 4'd1;
+  // Adapt the stored word
+  // One adder serves both directions, as in the model tables, and the
+  // initial word is handled after it.
+  assign stored_p = t2_word_q[15:0];
+  assign stored_n = t2_word_q[19:16];
+  assign shift = (stored_n > 4'd6) ? 3'd7 : 3'(stored_n) + 3'd1;
+  assign step = 16'({{16{~t2_bit_q}}, ~stored_p} >> shift);
+  assign round_up = ~t2_bit_q || ((stored_p & ~(16'hFFFF << shift)) == 16'd0);
+  assign adapted_p = stored_p + step + 16'(round_up);
+  assign adapted_n = (stored_n == 4'd15) ? 4'd15 : stored_n + 4'd1;
+
+  // Select the update of the initial word
+  always_comb begin
+    if (!t2_entry_valid_q) begin
+      new_word = t2_bit_q ? {4'd1, 16'd49152} : {4'd1, 16'd16384};
+    end else begin
+      new_word = {adapted_n, adapted_p};
+    end
+  end
 
   // Register the write for T3
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +108,7 @@ module bitplane_model
     end else begin
       t3_write_q <= t2_valid_q;
       t3_stream_q <= t2_stream_q;
-      t3_word_q <= {new_n, new_p};
+      t3_word_q <= new_word;
     end
   end
 

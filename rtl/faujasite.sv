@@ -37,11 +37,16 @@ module faujasite
 );
 
   // group clock of each common unit
-  localparam int DISTRIBUTOR_GROUP = 1;
+  localparam int DISTRIBUTOR_GROUP = 0;
   localparam int MERGER_GROUP = 2;
   localparam int REGISTER_GROUP = 3;
   localparam int BIST_GROUP = 3;
-  localparam int MACROS = 4 * LANES;
+
+  // Give each lane 4 / LANES group clocks, the front end on the first and the back end on the last.
+  localparam int LANE_GROUPS = 4 / LANES;
+
+  // fail map, bit STREAMS * lane + macro
+  localparam int MACROS = 16;
 
   // clocks and resets
   logic       scan_enable;
@@ -55,7 +60,7 @@ module faujasite
   logic [LANES-1:0][3:0] rows_in_use;
   logic [LANES-1:0]      pixel_valid;
   logic [11:0]           pixel_data;
-  logic [8:0]            pixel_address;
+  logic [STREAM_BITS+6:0] pixel_address;
   logic [1:0]            pixel_row;
   logic                  line_done;
   line_info_t            line_info;
@@ -106,7 +111,8 @@ module faujasite
   logic                          bist_compare;
   logic                          bist_expect;
   logic                          bist_clear;
-  logic [LANES-1:0][3:0]         bist_fail_flags;
+  logic [LANES-1:0][LANE_MACROS-1:0] lane_fail_flags;
+  logic [MACROS-1:0]             bist_fail_flags;
 
   clock_control u_clock_control (
     .clk(clk),
@@ -151,7 +157,8 @@ module faujasite
     lane #(
       .LANE(l)
     ) u_unit (
-      .clk(group_clk[l]),
+      .clk_a(group_clk[LANE_GROUPS * l]),
+      .clk_b(group_clk[LANE_GROUPS * l + LANE_GROUPS - 1]),
       .macro_clk(clk),
       .rst_n(core_rst_n),
       .scan_enable(scan_enable),
@@ -184,8 +191,16 @@ module faujasite
       .bist_expect(bist_expect),
       .bist_clear(bist_clear),
       .bist_clear_valid(bist_clear_valid),
-      .bist_fail_flags(bist_fail_flags[l])
+      .bist_fail_flags(lane_fail_flags[l])
     );
+  end
+
+  // place the lane flags in the fail map
+  always_comb begin
+    bist_fail_flags = '0;
+    for (int l = 0; l < LANES; l++) begin
+      bist_fail_flags[STREAMS * l +: LANE_MACROS] = lane_fail_flags[l];
+    end
   end
 
   output_merger u_output_merger (

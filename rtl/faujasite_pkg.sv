@@ -3,12 +3,16 @@
 package faujasite_pkg;
 
   // Sizes
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int STREAMS = 16 / LANES;
   localparam int STRIPES = 16;
   localparam int STREAM_BITS = (STREAMS > 1) ? $clog2(STREAMS) : 1;
-  localparam int REGION_WORDS = 128;
+  localparam int REGION_WORDS = 512 / STREAMS;
   localparam int DESCRIPTOR_DEPTH = 4;
+
+  // Macros of a lane, line buffers first
+  localparam int BUFFER_MACROS = (STREAMS + 3) / 4;
+  localparam int LANE_MACROS = BUFFER_MACROS + 3;
 
   // Segment header
   localparam logic [15:0] SYNC_PATTERN = 16'hFA57;

@@ -8,7 +8,8 @@ module lane
   parameter int LANE = 0
   /* verilator lint_on UNUSEDPARAM */
 ) (
-  input  logic                      clk,
+  input  logic                      clk_a,
+  input  logic                      clk_b,
   input  logic                      macro_clk,
   input  logic                      rst_n,
   input  logic                      scan_enable,
@@ -16,7 +17,7 @@ module lane
   // pixels from the distributor
   input  logic                      pixel_valid,
   input  logic [11:0]               pixel_data,
-  input  logic [8:0]                pixel_address,
+  input  logic [STREAM_BITS+6:0]    pixel_address,
   input  logic [1:0]                pixel_row,
   input  logic                      line_done,
   input  line_info_t                line_info,
@@ -49,16 +50,16 @@ module lane
   input  logic                      bist_expect,
   input  logic                      bist_clear,
   input  logic                      bist_clear_valid,
-  output logic [3:0]                bist_fail_flags
+  output logic [LANE_MACROS-1:0]    bist_fail_flags
 );
 
   // line buffer and predictor
   logic        column_read_valid;
-  logic [8:0]  column_read_address;
+  logic [STREAM_BITS+6:0] column_read_address;
   logic [63:0] column_read_data;
   logic        column_read_data_valid;
   logic        wb_valid;
-  logic [8:0]  wb_address;
+  logic [STREAM_BITS+6:0] wb_address;
   logic [1:0]  wb_row;
   logic [3:0]  wb_bits;
   logic        line_ready;
@@ -120,7 +121,7 @@ module lane
   logic                           fifo_idle;
 
   line_buffer u_line_buffer (
-    .clk(clk),
+    .clk(clk_a),
     .macro_clk(macro_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
@@ -152,11 +153,11 @@ module lane
     .bist_compare(bist_compare),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail_flag(bist_fail_flags[0])
+    .bist_fail_flags(bist_fail_flags[BUFFER_MACROS-1:0])
   );
 
   predictor u_predictor (
-    .clk(clk),
+    .clk(clk_a),
     .rst_n(rst_n),
     .line_start(line_start),
     .line_row(line_row),
@@ -182,7 +183,7 @@ module lane
   );
 
   decision_sequencer u_sequencer (
-    .clk(clk),
+    .clk(clk_a),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .ready_info(ready_info),
@@ -215,7 +216,7 @@ module lane
   );
 
   model_table u_activity_table (
-    .clk(clk),
+    .clk(clk_a),
     .macro_clk(macro_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
@@ -238,11 +239,11 @@ module lane
     .bist_compare(bist_compare),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail_flag(bist_fail_flags[1])
+    .bist_fail_flag(bist_fail_flags[BUFFER_MACROS])
   );
 
   model_table u_sign_table (
-    .clk(clk),
+    .clk(clk_a),
     .macro_clk(macro_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
@@ -265,11 +266,11 @@ module lane
     .bist_compare(bist_compare),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail_flag(bist_fail_flags[2])
+    .bist_fail_flag(bist_fail_flags[BUFFER_MACROS + 1])
   );
 
   bitplane_model u_bitplane_model (
-    .clk(clk),
+    .clk(clk_b),
     .rst_n(rst_n),
     .decision_valid(decision_valid),
     .decision_stream(decision_stream),
@@ -282,7 +283,7 @@ module lane
   );
 
   mixer u_mixer (
-    .clk(clk),
+    .clk(clk_b),
     .rst_n(rst_n),
     .decision_valid(decision_valid),
     .decision_stream(decision_stream),
@@ -303,7 +304,7 @@ module lane
   );
 
   arithmetic_coder u_coder (
-    .clk(clk),
+    .clk(clk_b),
     .rst_n(rst_n),
     .mix_valid(mix_valid),
     .mix_stream(mix_stream),
@@ -324,7 +325,7 @@ module lane
   );
 
   lane_fifo u_fifo (
-    .clk(clk),
+    .clk(clk_a),
     .macro_clk(macro_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
@@ -360,11 +361,11 @@ module lane
     .bist_compare(bist_compare),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail_flag(bist_fail_flags[3])
+    .bist_fail_flag(bist_fail_flags[BUFFER_MACROS + 2])
   );
 
   // Count down the five cycles from a decision at T0 to its mixed decision at the coder, because neither the model tables nor the mixer report their own idle state.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
       in_flight_q <= '0;
     end else if (decision_valid) begin

@@ -52,37 +52,38 @@ module lane_fifo
   output logic                                bist_fail_flag
 );
 
-  localparam int QUEUE_DEPTH = 24;
+  // Hold a line-end flush of every stream on top of the end reservation
+  // (24 entries at LANES = 4, 32 at LANES = 2).
+  localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int REGION_BITS = $clog2(REGION_WORDS);
   localparam int REGION_BYTES = 4 * REGION_WORDS;
   localparam int DESCRIPTOR_BITS = $clog2(DESCRIPTOR_DEPTH);
+  localparam int COUNT_BITS = $clog2(REGION_BYTES);
+  localparam int PAYLOAD_BITS = 16 + COUNT_BITS;
 
   // Byte events are refused while fewer than STREAMS + 2 entries are free,
   // so that every stream can still queue its end marker.
   localparam int BYTE_LIMIT_0 = QUEUE_DEPTH - STREAMS - 1;
   localparam int BYTE_LIMIT_1 = QUEUE_DEPTH - STREAMS - 2;
 
+  // A segment end carries only what the packer needs, because its
+  // descriptor is written into the stream's queue when the end is admitted.
   typedef struct packed {
-    logic       discard;
-    logic       lost;
-    logic       frame_start;
-    logic       restart;
-    logic [7:0] frame;
-    logic [11:0] line;
-    logic [9:0] bytes;
+    logic drop;
+    logic push;
   } end_payload_t;
 
   typedef struct packed {
-    logic [7:0] first;
-    logic [7:0] run;
-    logic [8:0] count;
+    logic [7:0]            first;
+    logic [7:0]            run;
+    logic [COUNT_BITS-1:0] count;
   } byte_payload_t;
 
   typedef struct packed {
-    logic                   end_marker;
-    logic [STREAM_BITS-1:0] stream;
-    logic [33:0]            payload;
+    logic                    end_marker;
+    logic [STREAM_BITS-1:0]  stream;
+    logic [PAYLOAD_BITS-1:0] payload;
   } entry_t;
 
   // Register the coder events
@@ -153,6 +154,8 @@ module lane_fifo
   entry_t                   entry_end;
   logic                     lost_event_d;
   logic                     discard_event_d;
+  logic [STREAMS-1:0]       admit_descriptor;
+  descriptor_t              admitted;
 
   assign room_0 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_0);
   assign room_1 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_1);
@@ -168,6 +171,8 @@ module lane_fifo
     lost_event_d = 1'b0;
     discard_event_d = 1'b0;
     entry_end = '0;
+    admit_descriptor = '0;
+    admitted = '0;
     capture_info = '0;
     stream_lost_d = '0;
     reserved_d = '0;
@@ -188,6 +193,8 @@ module lane_fifo
       logic [9:0]  restored;
       logic [13:0] taken;
       logic [9:0]  reserved_next;
+      logic        closing_lost;
+      logic [9:0]  closing_bytes;
       end_payload_t closing;
 
       starts = start_valid_q && (start_stream_q == STREAM_BITS'(s));
@@ -201,6 +208,8 @@ module lane_fifo
 
       discard = 1'b0;
       closing = '0;
+      closing_lost = 1'b0;
+      closing_bytes = '0;
       active_d[s] = active_q[s];
       lost_d[s] = lost_q[s];
       awaiting_restart_d[s] = awaiting_restart_q[s];
@@ -257,24 +266,29 @@ module lane_fifo
       // end after the bytes
       if (ends) begin
         discard = reserved_q[s] == 3'(DESCRIPTOR_DEPTH);
-        closing.discard = discard;
-        closing.lost = lost_d[s] || !active_d[s];
-        closing.frame_start = segment_info_q[s].frame_start;
-        closing.restart = segment_info_q[s].restart[s];
-        closing.frame = segment_info_q[s].frame;
-        closing.line = segment_info_q[s].line;
-        closing.bytes = lost_d[s] ? 10'd0 : segment_bytes_d[s];
+        closing_lost = lost_d[s] || !active_d[s];
+        closing_bytes = closing_lost ? 10'd0 : segment_bytes_d[s];
+        closing.drop = closing_lost || discard;
+        closing.push = !discard;
+        admit_descriptor[s] = !discard;
+        admitted.frame_start = segment_info_q[s].frame_start;
+        admitted.restart = segment_info_q[s].restart[s];
+        admitted.lost = closing_lost;
+        admitted.frame = segment_info_q[s].frame;
+        admitted.line = segment_info_q[s].line;
+        admitted.length_words = 8'((11'(closing_bytes) + 11'd3) >> 2);
+        admitted.pad_bytes = 2'(3'd4 - 3'(closing_bytes[1:0]));
         end_accept = 1'b1;
         entry_end.end_marker = 1'b1;
         entry_end.stream = STREAM_BITS'(s);
-        entry_end.payload = closing;
+        entry_end.payload = PAYLOAD_BITS'(closing);
         if (discard) begin
           discard_event_d = 1'b1;
           awaiting_restart_d[s] = 1'b1;
           stream_lost_d[s] = 1'b1;
           free_bytes_d[s] = restored;
         end else begin
-          lost_event_d = closing.lost;
+          lost_event_d = closing_lost;
           reserved_next = reserved_next + 10'd1;
           free_bytes_d[s] = free_bytes_d[s] & ~10'd3;
         end
@@ -352,16 +366,16 @@ module lane_fifo
     byte_payload_t payload_1;
     payload_0.first = byte_first_q[0];
     payload_0.run = byte_run_q[0];
-    payload_0.count = byte_count_q[0][8:0];
+    payload_0.count = byte_count_q[0][COUNT_BITS-1:0];
     payload_1.first = byte_first_q[1];
     payload_1.run = byte_run_q[1];
-    payload_1.count = byte_count_q[1][8:0];
+    payload_1.count = byte_count_q[1][COUNT_BITS-1:0];
     entry_0.end_marker = 1'b0;
     entry_0.stream = byte_stream_q[0];
-    entry_0.payload = 34'(payload_0);
+    entry_0.payload = payload_0;
     entry_1.end_marker = 1'b0;
     entry_1.stream = byte_stream_q[1];
-    entry_1.payload = 34'(payload_1);
+    entry_1.payload = payload_1;
   end
 
   function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] index, input logic [1:0] step);
@@ -412,7 +426,7 @@ module lane_fifo
   logic [STREAMS-1:0][REGION_BITS-1:0] write_pointer_q;
   logic [STREAMS-1:0][REGION_BITS-1:0] segment_base_q;
   logic                                started_q;
-  logic [8:0]                          remaining_q;
+  logic [COUNT_BITS-1:0]               remaining_q;
 
   byte_payload_t                       head_bytes;
   end_payload_t                        head_end;
@@ -420,19 +434,18 @@ module lane_fifo
   logic [23:0]                         partial;
   logic [1:0]                          partial_count;
   logic                                first_pending;
-  logic [8:0]                          remaining;
+  logic [COUNT_BITS-1:0]               remaining;
   logic [10:0]                         total;
   logic [3:0][7:0]                     assembled;
   logic [3:0][7:0]                     padded;
   logic                                complete;
-  logic [8:0]                          left;
+  logic [COUNT_BITS-1:0]               left;
   logic                                word_write;
   logic [31:0]                         word_data;
   logic                                push;
-  descriptor_t                         pushed;
 
-  assign head_bytes = head.payload[24:0];
-  assign head_end = head.payload;
+  assign head_bytes = head.payload;
+  assign head_end = head.payload[1:0];
   assign head_stream = head.stream;
   assign partial = partial_q[head_stream];
   assign partial_count = partial_count_q[head_stream];
@@ -440,7 +453,7 @@ module lane_fifo
   assign remaining = started_q ? remaining_q : head_bytes.count;
   assign total = 11'(partial_count) + 11'(first_pending) + 11'(remaining);
   assign complete = total >= 11'd4;
-  assign left = 9'(total - 11'd4);
+  assign left = COUNT_BITS'(total - 11'd4);
 
   // Line up the held bytes, the first byte and the run byte
   always_comb begin
@@ -463,20 +476,13 @@ module lane_fifo
     word_write = 1'b0;
     word_data = assembled;
     push = 1'b0;
-    pushed.frame_start = head_end.frame_start;
-    pushed.restart = head_end.restart;
-    pushed.lost = head_end.lost;
-    pushed.frame = head_end.frame;
-    pushed.line = head_end.line;
-    pushed.length_words = 8'((11'(head_end.bytes) + 11'd3) >> 2);
-    pushed.pad_bytes = 2'(3'd4 - 3'(head_end.bytes[1:0]));
     if (head_valid && !head.end_marker) begin
       word_write = complete;
       queue_pop = !complete || (left == '0);
     end else if (head_valid) begin
-      word_write = !head_end.lost && !head_end.discard && (partial_count != '0);
+      word_write = !head_end.drop && (partial_count != '0);
       word_data = padded;
-      push = !head_end.discard;
+      push = head_end.push;
       queue_pop = 1'b1;
     end
   end
@@ -520,7 +526,7 @@ module lane_fifo
       // segment end
       if (head_valid && head.end_marker) begin
         partial_count_q[head_stream] <= '0;
-        if (head_end.lost || head_end.discard) begin
+        if (head_end.drop) begin
           write_pointer_q[head_stream] <= segment_base_q[head_stream];
         end else if (word_write) begin
           write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
@@ -535,13 +541,27 @@ module lane_fifo
   // Descriptor queues
 
   descriptor_t                               descriptors_q [STREAMS][DESCRIPTOR_DEPTH];
-  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_write_q;
+  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_fill_q;
   logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_read_q;
   logic [STREAMS-1:0][DESCRIPTOR_BITS:0]     descriptor_count_q;
+  logic                                      push_q;
+  logic [STREAM_BITS-1:0]                    push_stream_q;
+
+  // Show a descriptor one cycle after its last word is written, because a
+  // port B read of the word in the write cycle returns the old contents.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+      push_stream_q <= '0;
+    end else begin
+      push_q <= push;
+      push_stream_q <= head_stream;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_write_q <= '0;
+      descriptor_fill_q <= '0;
       descriptor_read_q <= '0;
       descriptor_count_q <= '0;
       for (int s = 0; s < STREAMS; s++) begin
@@ -552,10 +572,10 @@ module lane_fifo
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         logic pushes;
-        pushes = push && (head_stream == STREAM_BITS'(s));
-        if (pushes) begin
-          descriptors_q[s][descriptor_write_q[s]] <= pushed;
-          descriptor_write_q[s] <= descriptor_write_q[s] + 1'b1;
+        pushes = push_q && (push_stream_q == STREAM_BITS'(s));
+        if (admit_descriptor[s]) begin
+          descriptors_q[s][descriptor_fill_q[s]] <= admitted;
+          descriptor_fill_q[s] <= descriptor_fill_q[s] + 1'b1;
         end
         if (descriptor_pop[s]) begin
           descriptor_read_q[s] <= descriptor_read_q[s] + 1'b1;
@@ -631,7 +651,7 @@ module lane_fifo
   );
 
   assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && (active_q == '0)
-              && (queue_count_q == '0) && !write_valid_q && (descriptor_valid == '0);
+              && (queue_count_q == '0) && !write_valid_q && !push_q && (descriptor_valid == '0);
 
   // Checks
   // verilator lint_off SYNCASYNCNET
@@ -646,7 +666,7 @@ module lane_fifo
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(push && head_stream == STREAM_BITS'(s)) || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
+      !(push_q && push_stream_q == STREAM_BITS'(s)) || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
       else $error("lane_fifo: descriptor queue %0d overflow", s);
 
     assert property (@(posedge clk) disable iff (!rst_n)

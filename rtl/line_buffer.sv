@@ -3,58 +3,60 @@
 module line_buffer
   import faujasite_pkg::*;
 (
-  input  logic        clk,
-  input  logic        macro_clk,
-  input  logic        rst_n,
-  input  logic        scan_enable,
+  input  logic                     clk,
+  input  logic                     macro_clk,
+  input  logic                     rst_n,
+  input  logic                     scan_enable,
 
   // pixels from the distributor
-  input  logic        pixel_valid,
-  input  logic [11:0] pixel_data,
-  input  logic [8:0]  pixel_address,
-  input  logic [1:0]  pixel_row,
-  input  logic        line_done,
-  input  line_info_t  line_info,
+  input  logic                     pixel_valid,
+  input  logic [11:0]              pixel_data,
+  input  logic [STREAM_BITS+6:0]   pixel_address,
+  input  logic [1:0]               pixel_row,
+  input  logic                     line_done,
+  input  line_info_t               line_info,
 
   // predictor column reads
-  input  logic        read_valid,
-  input  logic [8:0]  read_address,
-  output logic [63:0] read_data,
-  output logic        read_data_valid,
+  input  logic                     read_valid,
+  input  logic [STREAM_BITS+6:0]   read_address,
+  output logic [63:0]              read_data,
+  output logic                     read_data_valid,
 
   // predictor write-back
-  input  logic        wb_valid,
-  input  logic [8:0]  wb_address,
-  input  logic [1:0]  wb_row,
-  input  logic [3:0]  wb_bits,
+  input  logic                     wb_valid,
+  input  logic [STREAM_BITS+6:0]   wb_address,
+  input  logic [1:0]               wb_row,
+  input  logic [3:0]               wb_bits,
 
   // lane control
-  output logic        line_ready,
-  output line_info_t  ready_info,
-  output logic        idle,
+  output logic                     line_ready,
+  output line_info_t               ready_info,
+  output logic                     idle,
 
   // BIST bus
-  input  logic        bist_guard,
-  input  logic        bist_active,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic        bist_port_b,
-  input  logic [8:0]  bist_address,
-  input  logic        bist_data,
-  input  logic        bist_compare,
-  input  logic        bist_expect,
-  input  logic        bist_clear,
-  output logic        bist_fail_flag
+  input  logic                     bist_guard,
+  input  logic                     bist_active,
+  input  logic                     bist_men,
+  input  logic                     bist_wen,
+  input  logic                     bist_ren,
+  input  logic                     bist_port_b,
+  input  logic [8:0]               bist_address,
+  input  logic                     bist_data,
+  input  logic                     bist_compare,
+  input  logic                     bist_expect,
+  input  logic                     bist_clear,
+  output logic [BUFFER_MACROS-1:0] bist_fail_flags
 );
 
   localparam int QUEUE_DEPTH = 32;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int BANK_BITS = (BUFFER_MACROS > 1) ? $clog2(BUFFER_MACROS) : 1;
+  localparam int ADDRESS_BITS = STREAM_BITS + 7;
 
   typedef struct packed {
-    logic [11:0] data;
-    logic [8:0]  address;
-    logic [1:0]  row;
+    logic [11:0]             data;
+    logic [ADDRESS_BITS-1:0] address;
+    logic [1:0]              row;
   } queue_entry_t;
 
   queue_entry_t            queue_q [QUEUE_DEPTH];
@@ -72,12 +74,14 @@ module line_buffer
 
   logic                    ram_enable;
   logic                    ram_write;
-  logic [8:0]              ram_address;
+  logic [ADDRESS_BITS-1:0] ram_address;
+  logic [BANK_BITS-1:0]    ram_bank;
   logic [63:0]             ram_write_data;
   logic [63:0]             ram_write_mask;
-  logic [63:0]             ram_read_data;
-  logic [63:0]             read_data_q;
+  logic [63:0]             ram_read_data [BUFFER_MACROS];
+  logic [63:0]             read_data_q [BUFFER_MACROS];
   logic [1:0]              read_issued_q;
+  logic [BANK_BITS-1:0]    read_bank_q [2];
 
   // Queue pointers and state
   assign queue_empty = (write_pointer_q == read_pointer_q);
@@ -126,45 +130,55 @@ module line_buffer
     end
   end
 
-  sram_1p_512x64 u_ram (
-    .clk(clk),
-    .macro_clk(macro_clk),
-    .rst_n(rst_n),
-    .scan_enable(scan_enable),
-    .enable(ram_enable),
-    .write(ram_write),
-    .address(ram_address),
-    .write_data(ram_write_data),
-    .write_mask(ram_write_mask),
-    .read_data(ram_read_data),
-    .bist_guard(bist_guard),
-    .bist_active(bist_active),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_port_b(bist_port_b),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
-    .bist_fail_flag(bist_fail_flag)
-  );
+  // Stream s lives in bank s div 4, so the bank is the address above bit 8
+  assign ram_bank = BANK_BITS'(ram_address >> 9);
 
-  // Capture DOUT at the macro every cycle, since an enable mux would eat into the read path.
-  always_ff @(posedge clk) begin
-    read_data_q <= ram_read_data;
-  end
+  for (genvar m = 0; m < BUFFER_MACROS; m++) begin : u_ram_bank
+    sram_1p_512x64 u_ram (
+      .clk(clk),
+      .macro_clk(macro_clk),
+      .rst_n(rst_n),
+      .scan_enable(scan_enable),
+      .enable(ram_enable && ram_bank == BANK_BITS'(m)),
+      .write(ram_write),
+      .address(ram_address[8:0]),
+      .write_data(ram_write_data),
+      .write_mask(ram_write_mask),
+      .read_data(ram_read_data[m]),
+      .bist_guard(bist_guard),
+      .bist_active(bist_active),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_port_b(bist_port_b),
+      .bist_address(bist_address),
+      .bist_data(bist_data),
+      .bist_compare(bist_compare),
+      .bist_expect(bist_expect),
+      .bist_clear(bist_clear),
+      .bist_fail_flag(bist_fail_flags[m])
+    );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued_q <= '0;
-    end else begin
-      read_issued_q <= {read_issued_q[0], read_valid};
+    // Capture DOUT at the macro every cycle, since an enable mux would eat into the read path.
+    always_ff @(posedge clk) begin
+      read_data_q[m] <= ram_read_data[m];
     end
   end
 
-  assign read_data = read_data_q;
+  // Track the bank and timing of each read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued_q <= '0;
+      read_bank_q[0] <= '0;
+      read_bank_q[1] <= '0;
+    end else begin
+      read_issued_q <= {read_issued_q[0], read_valid};
+      read_bank_q[0] <= ram_bank;
+      read_bank_q[1] <= read_bank_q[0];
+    end
+  end
+
+  assign read_data = read_data_q[read_bank_q[1]];
   assign read_data_valid = read_issued_q[1];
 
   // Mark the queue position of a completed line

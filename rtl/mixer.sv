@@ -32,14 +32,19 @@ module mixer
   localparam int SETS = STREAMS * 4;
   localparam int SET_BITS = STREAM_BITS + 2;
   localparam logic signed [15:0] INITIAL_WEIGHT = 16'sd8192;
+  localparam bit WRITE_BYPASS = STREAMS <= 4;
 
-  // Squash table points
-  localparam logic [15:0] SQUASH [33] = '{
+  // Squash table points and the rising half of their slopes
+  localparam logic [15:0] SQUASH [32] = '{
     16'd255,   16'd360,   16'd508,   16'd716,   16'd1008,  16'd1417,  16'd1986,
     16'd2774,  16'd3855,  16'd5322,  16'd7282,  16'd9845,  16'd13107, 16'd17118,
     16'd21845, 16'd27146, 16'd32768, 16'd38390, 16'd43691, 16'd48418, 16'd52429,
     16'd55691, 16'd58254, 16'd60214, 16'd61681, 16'd62762, 16'd63550, 16'd64119,
-    16'd64528, 16'd64820, 16'd65028, 16'd65176, 16'd65281
+    16'd64528, 16'd64820, 16'd65028, 16'd65176
+  };
+  localparam logic [12:0] SLOPE [16] = '{
+    13'd105,  13'd148,  13'd208,  13'd292,  13'd409,  13'd569,  13'd788,  13'd1081,
+    13'd1467, 13'd1960, 13'd2563, 13'd3262, 13'd4011, 13'd4727, 13'd5301, 13'd5622
   };
 
   // weight sets
@@ -68,6 +73,8 @@ module mixer
   logic                   t3_first_q;
   logic                   t3_last_q;
   logic signed [11:0]     t3_stretch_q [3];
+  logic signed [15:0]     t3_weight_q [3];
+  logic [3:0]             t3_count_q;
   logic                   t4_valid_q;
   logic [SET_BITS-1:0]    t4_set_q;
   logic                   t4_bit_q;
@@ -94,8 +101,6 @@ module mixer
 
   logic [1:0]             group;
   logic signed [11:0]     stretch [3];
-  logic signed [15:0]     m1_weight [3];
-  logic [3:0]             m1_count;
   logic signed [29:0]     dot;
   logic signed [15:0]     dot_scaled;
   logic signed [27:0]     term [3];
@@ -104,15 +109,20 @@ module mixer
   logic [4:0]             squash_index;
   logic [6:0]             squash_fraction;
   logic [15:0]            squash_low;
+  logic [3:0]             slope_index;
   logic [12:0]            squash_slope;
   logic [19:0]            squash_step;
   logic [15:0]            squashed;
   logic [15:0]            probability;
-  logic signed [17:0]     error;
+  logic [11:0]            error_magnitude;
   logic signed [12:0]     error_scaled;
   logic signed [24:0]     product [3];
   logic signed [12:0]     delta [3];
   logic signed [16:0]     updated [3];
+  logic signed [15:0]     written [3];
+  logic [3:0]             written_count;
+  logic [SET_BITS-1:0]    t2_set;
+  logic                   t2_bypass;
 
   // Piecewise-linear base-2 logarithm, 8 fraction bits
   function automatic logic [11:0] log_linear(input logic [15:0] value);
@@ -196,6 +206,13 @@ module mixer
   assign stretch[1] = stretch_of(sign_probability);
   assign stretch[2] = stretch_of(bitplane_probability);
 
+  // Read the weight set at T2
+  // The set is read a cycle ahead of M1 to keep the wide set select off the
+  // products.  With four streams a lane, the stream's previous decision
+  // writes the same set in this cycle, and its new weights are taken instead.
+  assign t2_set = {t2_stream_q, t2_group_q};
+  assign t2_bypass = WRITE_BYPASS && t6_valid_q && t6_set_q == t2_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t3_valid_q <= 1'b0;
@@ -203,33 +220,43 @@ module mixer
       t3_bit_q <= 1'b0;
       t3_first_q <= 1'b0;
       t3_last_q <= 1'b0;
+      t3_count_q <= '0;
       for (int i = 0; i < 3; i++) begin
         t3_stretch_q[i] <= '0;
+        t3_weight_q[i] <= '0;
       end
     end else begin
       t3_valid_q <= t2_valid_q;
-      t3_set_q <= {t2_stream_q, t2_group_q};
+      t3_set_q <= t2_set;
       t3_bit_q <= t2_bit_q;
       t3_first_q <= t2_first_q;
       t3_last_q <= t2_last_q;
       for (int i = 0; i < 3; i++) begin
         t3_stretch_q[i] <= stretch[i];
       end
+      if (t2_restart_q || (!t2_bypass && !set_valid_q[t2_set])) begin
+        t3_count_q <= 4'd0;
+        for (int i = 0; i < 3; i++) begin
+          t3_weight_q[i] <= INITIAL_WEIGHT;
+        end
+      end else if (t2_bypass) begin
+        t3_count_q <= written_count;
+        for (int i = 0; i < 3; i++) begin
+          t3_weight_q[i] <= written[i];
+        end
+      end else begin
+        t3_count_q <= count_q[t2_set];
+        for (int i = 0; i < 3; i++) begin
+          t3_weight_q[i] <= weight_q[t2_set][i];
+        end
+      end
     end
   end
 
-  // M1: select the set and form the dot product
+  // M1: form the dot product
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      m1_weight[i] = set_valid_q[t3_set_q] ? weight_q[t3_set_q][i] : INITIAL_WEIGHT;
-    end
-  end
-
-  assign m1_count = set_valid_q[t3_set_q] ? count_q[t3_set_q] : 4'd0;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      term[i] = m1_weight[i] * t3_stretch_q[i];
+      term[i] = t3_weight_q[i] * t3_stretch_q[i];
     end
   end
 
@@ -256,10 +283,10 @@ module mixer
       t4_first_q <= t3_first_q;
       t4_last_q <= t3_last_q;
       t4_dot_q <= dot[29:14];
-      t4_count_q <= m1_count;
+      t4_count_q <= t3_count_q;
       for (int i = 0; i < 3; i++) begin
         t4_stretch_q[i] <= t3_stretch_q[i];
-        t4_weight_q[i] <= m1_weight[i];
+        t4_weight_q[i] <= t3_weight_q[i];
       end
     end
   end
@@ -280,8 +307,13 @@ module mixer
   // Squash by interpolation between table points
   assign squash_index = {~mixed[11], mixed[10:7]};
   assign squash_fraction = mixed[6:0];
-  assign squash_low = SQUASH[6'(squash_index)];
-  assign squash_slope = 13'(SQUASH[6'(squash_index) + 6'd1] - SQUASH[6'(squash_index)]);
+  assign squash_low = SQUASH[squash_index];
+
+  // Fold the slope lookup
+  // The table is symmetric about x = 0, so segment 31 - i has the slope of
+  // segment i and half of the slopes are kept.
+  assign slope_index = squash_index[4] ? ~squash_index[3:0] : squash_index[3:0];
+  assign squash_slope = SLOPE[slope_index];
   assign squash_step = squash_slope * squash_fraction;
   assign squashed = squash_low + 16'(squash_step >> 7);
 
@@ -324,8 +356,11 @@ module mixer
   assign mix_probability = t5_probability_q;
 
   // M3: error and weight deltas
-  assign error = $signed({1'b0, t5_bit_q, 16'd0}) - $signed({2'b00, t5_probability_q});
-  assign error_scaled = 13'(error >>> 4);
+  // Scale the error
+  // pmix lies within 256 to 65280, so 65536 - pmix fits 16 bits and the bit
+  // alone gives the sign of (d << 16) - pmix.
+  assign error_magnitude = ~t5_probability_q[15:4] + 12'(t5_probability_q[3:0] == 4'd0);
+  assign error_scaled = $signed({~t5_bit_q, error_magnitude});
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -364,8 +399,17 @@ module mixer
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       updated[i] = 17'(t6_weight_q[i]) + 17'(t6_delta_q[i]);
+      if (updated[i] > 17'sd32767) begin
+        written[i] = 16'sh7fff;
+      end else if (updated[i] < -17'sd32768) begin
+        written[i] = 16'sh8000;
+      end else begin
+        written[i] = updated[i][15:0];
+      end
     end
   end
+
+  assign written_count = (t6_count_q == 4'd15) ? 4'd15 : t6_count_q + 4'd1;
 
   // Write the set back
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,21 +422,16 @@ module mixer
       end
     end else if (t6_valid_q) begin
       for (int i = 0; i < 3; i++) begin
-        if (updated[i] > 17'sd32767) begin
-          weight_q[t6_set_q][i] <= 16'sh7fff;
-        end else if (updated[i] < -17'sd32768) begin
-          weight_q[t6_set_q][i] <= 16'sh8000;
-        end else begin
-          weight_q[t6_set_q][i] <= updated[i][15:0];
-        end
+        weight_q[t6_set_q][i] <= written[i];
       end
-      count_q[t6_set_q] <= (t6_count_q == 4'd15) ? 4'd15 : t6_count_q + 4'd1;
+      count_q[t6_set_q] <= written_count;
     end
   end
 
   // Keep the set valid bits
-  // A restart clears its stream's four sets at T2, after the previous decision
-  // of the stream wrote back at its T6 in the same cycle.
+  // A restart clears its stream's four sets at T2.  The previous decision of
+  // the stream writes back at its T6, no later than this cycle, and the clear
+  // is placed after the write to win when both fall in one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid_q <= '0;
@@ -407,10 +446,11 @@ module mixer
   end
 
   // Check that no set is read while its write-back is pending
-  // The weight loop has no bypass, so M1 to M3 must never hold the set in M4.
+  // Only the read at T2 has a bypass, so M1 to M3 must never hold the set in M4.
   // verilator lint_off SYNCASYNCNET
   no_set_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
-    !t6_valid_q || (!(t3_valid_q && t3_set_q == t6_set_q)
+    !t6_valid_q || (!(!WRITE_BYPASS && t2_valid_q && t2_set == t6_set_q)
+                    && !(t3_valid_q && t3_set_q == t6_set_q)
                     && !(t4_valid_q && t4_set_q == t6_set_q)
                     && !(t5_valid_q && t5_set_q == t6_set_q)))
     else $error("mixer: set %0d read before its write-back", t6_set_q);

@@ -35,7 +35,9 @@ module model_table
   output logic                   bist_fail_flag
 );
 
-  localparam int ENTRIES = 96;
+  localparam int CONTEXT_BITS = 9 - 4 - STREAM_BITS;
+  localparam int ENTRY_BITS = 4 + CONTEXT_BITS;
+  localparam int ENTRIES = 12 << CONTEXT_BITS;
   localparam logic [19:0] INITIAL_WORD = {4'd0, 16'd32768};
 
   logic [ENTRIES-1:0]     entry_valid_q [STREAMS];
@@ -55,17 +57,17 @@ module model_table
   logic                   unused_read_bits;
   logic [8:0]             read_index;
   logic                   t1_entry_valid;
-  logic [19:0]            word;
-  logic [15:0]            old_p;
-  logic [3:0]             old_n;
-  logic [3:0]             shift;
-  logic [15:0]            up_step;
-  logic [15:0]            down_step;
-  logic [15:0]            new_p;
-  logic [3:0]             new_n;
+  logic [15:0]            stored_p;
+  logic [3:0]             stored_n;
+  logic [2:0]             shift;
+  logic [15:0]            step;
+  logic                   round_up;
+  logic [15:0]            adapted_p;
+  logic [3:0]             adapted_n;
+  logic [19:0]            new_word;
 
-  // Form the read index
-  assign read_index = {decision_stream, decision_bitplane, decision_ctx};
+  // Form the read index from the upper context bits
+  assign read_index = {decision_stream, decision_bitplane, decision_ctx[2 -: CONTEXT_BITS]};
 
   // Carry the decision to T2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +89,7 @@ module model_table
   end
 
   // Look up the valid bit at T1
-  assign t1_entry_valid = entry_valid_q[t1_index_q[8:7]][t1_index_q[6:0]];
+  assign t1_entry_valid = entry_valid_q[t1_index_q[8 -: STREAM_BITS]][t1_index_q[ENTRY_BITS-1:0]];
 
   // Capture the read word at the macro
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,18 +103,30 @@ module model_table
   end
 
   // Replace unwritten entries by the initial word
-  assign word = t2_entry_valid_q ? t2_word_q : INITIAL_WORD;
-  assign old_p = word[15:0];
-  assign old_n = word[19:16];
-  assign probability = old_p;
+  assign probability = t2_entry_valid_q ? t2_word_q[15:0] : INITIAL_WORD[15:0];
   assign unused_read_bits = ^{read_data[31:20], unused_b_read_data};
 
-  // Adapt the probability
-  assign shift = (old_n > 4'd6) ? 4'd7 : old_n + 4'd1;
-  assign up_step = 16'((17'h10000 - {1'b0, old_p}) >> shift);
-  assign down_step = old_p >> shift;
-  assign new_p = t2_bit_q ? old_p + up_step : old_p - down_step;
-  assign new_n = (old_n == 4'd15) ? 4'd15 : old_n + 4'd1;
+  // Adapt the stored word
+  // Both directions use one adder: p + (~p >> s) + round_up for a 1 and
+  // p + ~(p >> s) + 1 for a 0, where the shift fills with the complement of
+  // the bit.  The initial word is handled after the adder to keep the valid
+  // bit off the long path.
+  assign stored_p = t2_word_q[15:0];
+  assign stored_n = t2_word_q[19:16];
+  assign shift = (stored_n > 4'd6) ? 3'd7 : 3'(stored_n) + 3'd1;
+  assign step = 16'({{16{~t2_bit_q}}, ~stored_p} >> shift);
+  assign round_up = ~t2_bit_q || ((stored_p & ~(16'hFFFF << shift)) == 16'd0);
+  assign adapted_p = stored_p + step + 16'(round_up);
+  assign adapted_n = (stored_n == 4'd15) ? 4'd15 : stored_n + 4'd1;
+
+  // Select the update of the initial word
+  always_comb begin
+    if (!t2_entry_valid_q) begin
+      new_word = t2_bit_q ? {4'd1, 16'd49152} : {4'd1, 16'd16384};
+    end else begin
+      new_word = {adapted_n, adapted_p};
+    end
+  end
 
   // Register the write for port B
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +137,7 @@ module model_table
     end else begin
       t3_write_q <= t2_valid_q;
       t3_index_q <= t2_index_q;
-      t3_word_q <= {new_n, new_p};
+      t3_word_q <= new_word;
     end
   end
 
@@ -137,7 +151,7 @@ module model_table
       end
     end else begin
       if (t3_write_q) begin
-        entry_valid_q[t3_index_q[8:7]][t3_index_q[6:0]] <= 1'b1;
+        entry_valid_q[t3_index_q[8 -: STREAM_BITS]][t3_index_q[ENTRY_BITS-1:0]] <= 1'b1;
       end
       if (decision_valid && decision_restart) begin
         entry_valid_q[decision_stream] <= '0;

@@ -3,35 +3,35 @@
 module pixel_distributor
   import faujasite_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
 
   // pixel port
-  input  logic [11:0]           pix_data,
-  input  logic                  pix_valid,
-  input  logic                  pix_line_start,
-  input  logic                  pix_frame_start,
+  input  logic [11:0]            pix_data,
+  input  logic                   pix_valid,
+  input  logic                   pix_line_start,
+  input  logic                   pix_frame_start,
 
   // control from the lanes and the BIST controller
-  input  logic [LANES-1:0][3:0] rows_in_use,
-  input  logic                  bist_running,
+  input  logic [LANES-1:0][3:0]  rows_in_use,
+  input  logic                   bist_running,
 
   // broadcast to the lanes
-  output logic [LANES-1:0]      pixel_valid,
-  output logic [11:0]           pixel_data,
-  output logic [8:0]            pixel_address,
-  output logic [1:0]            pixel_row,
-  output logic                  line_done,
-  output line_info_t            line_info,
+  output logic [LANES-1:0]       pixel_valid,
+  output logic [11:0]            pixel_data,
+  output logic [STREAM_BITS+6:0] pixel_address,
+  output logic [1:0]             pixel_row,
+  output logic                   line_done,
+  output line_info_t             line_info,
 
   // status
-  output logic                  short_line,
-  output logic                  long_line,
-  output logic                  row_busy,
-  output logic                  bist_drop,
-  output logic                  idle,
-  output logic [7:0]            frame_number,
-  output logic [11:0]           line_number
+  output logic                   short_line,
+  output logic                   long_line,
+  output logic                   row_busy,
+  output logic                   bist_drop,
+  output logic                   idle,
+  output logic [7:0]             frame_number,
+  output logic [11:0]            line_number
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
@@ -178,7 +178,7 @@ module pixel_distributor
         pixel_valid[l] <= taken & (lane == LANE_BITS'(l));
       end
       pixel_data <= input_data_q;
-      pixel_address <= {column[10:9], column[6:0]};
+      pixel_address <= {column[10 : 7 + LANE_BITS], column[6:0]};
       pixel_row <= row_q;
       line_done <= last;
     end

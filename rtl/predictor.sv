@@ -14,11 +14,11 @@ module predictor
 
   // line buffer
   output logic                          read_valid,
-  output logic [8:0]                    read_address,
+  output logic [STREAM_BITS+6:0]        read_address,
   input  logic [63:0]                   read_data,
   input  logic                          read_data_valid,
   output logic                          wb_valid,
-  output logic [8:0]                    wb_address,
+  output logic [STREAM_BITS+6:0]        wb_address,
   output logic [1:0]                    wb_row,
   output logic [3:0]                    wb_bits,
 
@@ -35,7 +35,10 @@ module predictor
 );
 
   // A step every 10 cycles keeps the line buffer accesses at 2 in 10, so a
-  // 128-pixel burst leaves at most 26 pixels in the 32-pixel queue.
+  // 128-pixel burst leaves at most 27 pixels in the 32-pixel queue. With two
+  // lanes the next burst is 128 cycles away, which drains the queue again.
+  // A line of 129 rounds then takes 10 x 129 cycles per stream, against the
+  // sequencer's 12 x 128.
   localparam int STEP_CYCLES = 10;
   localparam int RECORD_DEPTH = 2;
   localparam int STREAM_INDEX_BITS = $clog2(STREAMS);

@@ -178,7 +178,7 @@ module back_end_tb;
     string directory;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "build/r2/vectors";
+      directory = "build/rw_back/vectors";
     end
 
     // Load the expected tokens
@@ -189,11 +189,17 @@ module back_end_tb;
       $fatal(1);
     end
     while ($fscanf(handle, "%d %d\n", stream, token) == 2) begin
+      if (stream >= STREAMS) begin
+        $display("expected tokens name stream %0d, but a lane has %0d streams", stream, STREAMS);
+        $display("0 passed, 1 failed");
+        $fatal(1);
+      end
       expected[stream].push_back(token);
     end
     $fclose(handle);
-    $display("loaded expected tokens: %0d %0d %0d %0d", expected[0].size(),
-             expected[1].size(), expected[2].size(), expected[3].size());
+    for (int s = 0; s < STREAMS; s++) begin
+      $display("stream %0d: %0d expected tokens loaded", s, expected[s].size());
+    end
 
     // Release reset
     repeat (4) @(posedge clk);

@@ -2,14 +2,16 @@
 """Lane back-end reference: models, mixer and range coder.
 
 Writes a decision stimulus file and the expected coder events per stream
-for tests/unit/back_end_tb.sv.  Usage: back_reference.py OUTPUT_DIR [SEED]
+for tests/unit/back_end_tb.sv.  Usage: back_reference.py OUTPUT_DIR [SEED] [LANES]
 """
 
 import random
 import sys
 from pathlib import Path
 
-STREAMS = 4
+LANES = 2
+STREAMS = 16 // LANES
+CONTEXT_BITS = 9 - 4 - (STREAMS.bit_length() - 1)
 STATISTICS = {"carries": 0, "longest_run": 0, "emissions": 0}
 PLANES = 12
 INITIAL_WORD = (32768, 0)
@@ -112,7 +114,9 @@ class BackEnd:
             self.restart(stream)
         if first:
             self.coders[stream] = Coder()
-        keys = [(stream, plane, ctx_act), (stream, plane, ctx_sign), (stream, plane)]
+        drop = 3 - CONTEXT_BITS
+        keys = [(stream, plane, ctx_act >> drop), (stream, plane, ctx_sign >> drop),
+                (stream, plane)]
         tables = [self.activity, self.sign, self.bitplane]
         words = [table.get(key, INITIAL_WORD) for table, key in zip(tables, keys)]
         for table, key, word in zip(tables, keys, words):
@@ -151,26 +155,36 @@ def pixel_bits(rng, style):
 
 def build_lines(rng):
     """Lines of (pixels per stream, style, restart mask, gap before, bubbles)."""
+    every = (1 << STREAMS) - 1
+    alternate = int("10" * STREAMS, 2) & every
     lines = [
-        (6, "smooth", 0b1111, 0, False),
-        (6, "noisy", 0b0000, 0, False),
+        (6, "smooth", every, 0, False),
+        (6, "noisy", 0, 0, False),
         (9, "flip", 0b0100, 0, False),
-        (5, "edge", 0b0000, 7, True),
-        (128, "noisy", 0b0000, 0, False),
-        (20, "flip", 0b1010, 0, False),
+        (5, "edge", 0, 7, True),
+        (128, "noisy", 0, 0, False),
+        (20, "flip", alternate, 0, False),
         (128, "smooth", 0b0001, 0, False),
-        (12, "edge", 0b0000, 3, True),
-        (40, "noisy", 0b1111, 0, False),
+        (12, "edge", 0, 3, True),
+        (40, "noisy", every, 0, False),
+        (1, "flip", 0, 0, False),
+        (1, "flip", 1 << (STREAMS - 1), 0, False),
     ]
     for _ in range(6):
         lines.append((rng.randrange(1, 30), rng.choice(["smooth", "noisy", "flip", "edge"]),
-                      rng.randrange(16), rng.choice([0, 0, 1, 5]), rng.random() < 0.3))
+                      rng.randrange(every + 1), rng.choice([0, 0, 1, 5]), rng.random() < 0.3))
     return lines
 
 
 def main():
+    global LANES, STREAMS, CONTEXT_BITS
     out = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    if len(sys.argv) > 3:
+        LANES = int(sys.argv[3])
+        STREAMS = 16 // LANES
+        CONTEXT_BITS = 9 - 4 - (STREAMS.bit_length() - 1)
+    print(f"LANES = {LANES}: {STREAMS} streams, {CONTEXT_BITS} context bits")
     rng = random.Random(seed)
     out.mkdir(parents=True, exist_ok=True)
     back = BackEnd()
@@ -179,15 +193,16 @@ def main():
 
     lines = build_lines(rng)
     for number, (pixels, style, restarts, gap, bubbles) in enumerate(lines):
-        print(f"line {number}: {pixels} pixels a stream, {style}, restart mask {restarts:04b}")
-        cycles.extend([idle] * (4 * gap))
+        print(f"line {number}: {pixels} pixels a stream, {style}, "
+              f"restart mask {restarts:0{STREAMS}b}")
+        cycles.extend([idle] * (STREAMS * gap))
         residuals = [[pixel_bits(rng, style) for _ in range(pixels)] for _ in range(STREAMS)]
         contexts = [[(rng.randrange(8), rng.randrange(8)) for _ in range(pixels)]
                     for _ in range(STREAMS)]
         for column in range(pixels):
             for plane in range(11, -1, -1):
                 if bubbles and rng.random() < 0.2:
-                    cycles.extend([idle] * 4)
+                    cycles.extend([idle] * STREAMS)
                 for stream in range(STREAMS):
                     z = residuals[stream][column]
                     bit = (z >> plane) & 1

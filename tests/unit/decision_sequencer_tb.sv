@@ -4,7 +4,7 @@ module decision_sequencer_tb;
   import faujasite_pkg::*;
 
   localparam int MAX_LINES = 12;
-  localparam int LINE_PERIOD = 6144;
+  localparam int LINE_PERIOD = 12 * 2048 / LANES;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -21,7 +21,7 @@ module decision_sequencer_tb;
   logic [LANES-1:0][3:0] rows_in_use;
   logic [LANES-1:0]      pixel_valid;
   logic [11:0]           pixel_data;
-  logic [8:0]            pixel_address;
+  logic [STREAM_BITS+6:0] pixel_address;
   logic [1:0]            pixel_row;
   logic                  line_done;
   line_info_t            line_info;
@@ -75,11 +75,11 @@ module decision_sequencer_tb;
     logic                     line_ready;
     line_info_t               ready_info;
     logic                     read_valid;
-    logic [8:0]               read_address;
+    logic [STREAM_BITS+6:0]   read_address;
     logic [63:0]              read_data;
     logic                     read_data_valid;
     logic                     wb_valid;
-    logic [8:0]               wb_address;
+    logic [STREAM_BITS+6:0]   wb_address;
     logic [1:0]               wb_row;
     logic [3:0]               wb_bits;
     logic                     line_start;
@@ -95,7 +95,7 @@ module decision_sequencer_tb;
     logic [STREAMS-1:0]       record_last;
     logic [STREAMS-1:0]       record_restart;
     logic                     record_pop;
-    logic                     bist_fail_flag;
+    logic [BUFFER_MACROS-1:0] bist_fail_flags;
 
     line_buffer u_line_buffer (
       .clk(clk),
@@ -130,7 +130,7 @@ module decision_sequencer_tb;
       .bist_compare(1'b0),
       .bist_expect(1'b0),
       .bist_clear(1'b0),
-      .bist_fail_flag(bist_fail_flag)
+      .bist_fail_flags(bist_fail_flags)
     );
 
     predictor u_predictor (
@@ -208,8 +208,10 @@ module decision_sequencer_tb;
   int last_cycle [LANES][STREAMS];
   int gaps [LANES];
   int line_first_cycle [LANES][MAX_LINES];
+  int line_last_cycle [LANES][MAX_LINES];
   int events = 0;
   int first_pixel_cycle = 0;
+  event check_layout;
 
   task automatic check(input bit condition, input string message);
     if (condition) begin
@@ -221,6 +223,44 @@ module decision_sequencer_tb;
       end
     end
   endtask
+
+  // Record the deepest line-buffer queue of each lane
+  int queue_peak [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : u_queue_watch
+    always @(posedge clk) begin
+      int depth;
+      depth = int'(6'(u_lane[l].u_line_buffer.write_pointer_q - u_lane[l].u_line_buffer.read_pointer_q));
+      if (depth > queue_peak[l]) begin
+        queue_peak[l] = depth;
+      end
+    end
+  end
+
+  // Check that stream s sits in macro s div 4 at word 128 * (s mod 4) + c
+  for (genvar l = 0; l < LANES; l++) begin : u_layout_check
+    for (genvar m = 0; m < BUFFER_MACROS; m++) begin : u_bank
+      always @(check_layout) begin
+        int wrong;
+        wrong = 0;
+        for (int y = line_count - 4; y < line_count; y++) begin
+          for (int j = 0; j < 4; j++) begin
+            for (int c = 0; c < 128; c++) begin
+              logic [63:0] word;
+              int x;
+              word = u_lane[l].u_line_buffer.u_ram_bank[m].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[128 * j + c];
+              x = 128 * (LANES * (4 * m + j) + l) + c;
+              if (word[16 * (y % 4) +: 12] != vector_sample[y][x]) begin
+                wrong++;
+              end
+            end
+          end
+        end
+        check(wrong == 0, $sformatf("lane %0d macro %0d: %0d pixels not at their word", l, m, wrong));
+        $display("lane %0d macro %0d: last four lines checked in place", l, m);
+      end
+    end
+  end
 
   task automatic load_vectors();
     int file;
@@ -307,6 +347,9 @@ module decision_sequencer_tb;
                   coding_info[l].frame_start == vector_frame_start[y] && coding_info[l].restart == '0,
                   $sformatf("lane %0d coding info of line %0d", l, y));
           end
+          if (decision_last[l] && s == STREAMS - 1) begin
+            line_last_cycle[l][y] = cycle;
+          end
           last_cycle[l][s] = cycle;
           decisions[l][s]++;
         end
@@ -333,10 +376,12 @@ module decision_sequencer_tb;
         @(negedge clk);
       end
       $display("line %0d sent, frame %0d line %0d, lane 0 has %0d decisions", y, frame_number, line_number,
-               decisions[0][0] + decisions[0][1] + decisions[0][2] + decisions[0][3]);
+               decisions[0].sum());
     end
     while (!(&lane_idle) || !(&buffer_idle)) @(negedge clk);
     repeat (20) @(negedge clk);
+    -> check_layout;
+    @(negedge clk);
 
     // Check counts, slot gaps and the sustained line period
     for (int l = 0; l < LANES; l++) begin
@@ -345,12 +390,18 @@ module decision_sequencer_tb;
               $sformatf("lane %0d stream %0d made %0d decisions, expected %0d", l, s, decisions[l][s], line_count * 128 * 12));
       end
       check(gaps[l] == 0, $sformatf("lane %0d lost %0d slots", l, gaps[l]));
-      for (int y = 1; y < line_count; y++) begin
-        check(line_first_cycle[l][y] - line_first_cycle[l][y - 1] <= LINE_PERIOD,
-              $sformatf("lane %0d line %0d period %0d", l, y, line_first_cycle[l][y] - line_first_cycle[l][y - 1]));
+      // Time every line from its first to its last decision, and from one start to the next
+      for (int y = 0; y < line_count; y++) begin
+        int length;
+        int period;
+        length = line_last_cycle[l][y] - line_first_cycle[l][y] + 1;
+        period = (y + 1 < line_count) ? line_first_cycle[l][y + 1] - line_first_cycle[l][y] : length;
+        check(length == LINE_PERIOD && period == LINE_PERIOD,
+              $sformatf("lane %0d line %0d took %0d cycles, period %0d, expected %0d", l, y, length, period, LINE_PERIOD));
+        $display("lane %0d line %0d: %0d cycles, next line %0d cycles later", l, y, length, period);
       end
-      $display("lane %0d: first decision %0d cycles after the first pixel, line period %0d cycles", l,
-               line_first_cycle[l][0] - first_pixel_cycle, line_first_cycle[l][line_count - 1] - line_first_cycle[l][line_count - 2]);
+      $display("lane %0d: first decision %0d cycles after the first pixel, %0d slots lost, queue peak %0d of 32", l,
+               line_first_cycle[l][0] - first_pixel_cycle, gaps[l], queue_peak[l]);
     end
     check(events == 0, $sformatf("%0d unexpected status events", events));
     $display("%0d passed, %0d failed", passed, failed);

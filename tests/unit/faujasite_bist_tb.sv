@@ -174,27 +174,37 @@ module faujasite_bist_tb;
     reg_rst_n = 1'b1;
     #(2 * REG_CLK_PERIOD);
     check("outputs known after reset", !$isunknown({out_valid, reg_ack, bist_done, bist_fail, scan_out}));
-    read_register(8'h00, 32'hFA05_0004);
+    read_register(8'h00, 32'hFA05_0002);
     read_register(8'h1C, 32'h1);
 
     $display("faujasite_bist_tb: clean BIST on all macros");
     run_bist("clean run", 16'h0000);
     read_register(8'h08, 32'h0);
 
-    $display("faujasite_bist_tb: stuck read bit in lane 2 sign table, port B");
-    force u_dut.u_lane[2].u_unit.u_sign_table.u_ram.u_macro.B_DOUT[5] = 1'b1;
-    run_bist("lane 2 sign table", 16'h0400);
-    release u_dut.u_lane[2].u_unit.u_sign_table.u_ram.u_macro.B_DOUT[5];
+    $display("faujasite_bist_tb: stuck read bit in lane 1 sign table, port B");
+    force u_dut.u_lane[1].u_unit.u_sign_table.u_ram.u_macro.B_DOUT[5] = 1'b1;
+    run_bist("lane 1 sign table", 16'h0800);
+    release u_dut.u_lane[1].u_unit.u_sign_table.u_ram.u_macro.B_DOUT[5];
 
-    $display("faujasite_bist_tb: stuck read bit in lane 1 line buffer");
-    force u_dut.u_lane[1].u_unit.u_line_buffer.u_ram.u_macro.A_DOUT[40] = 1'b0;
-    run_bist("lane 1 line buffer", 16'h0010);
-    release u_dut.u_lane[1].u_unit.u_line_buffer.u_ram.u_macro.A_DOUT[40];
+    $display("faujasite_bist_tb: stuck read bit in lane 0 activity table, port A");
+    force u_dut.u_lane[0].u_unit.u_activity_table.u_ram.u_macro.A_DOUT[17] = 1'b0;
+    run_bist("lane 0 activity table", 16'h0004);
+    release u_dut.u_lane[0].u_unit.u_activity_table.u_ram.u_macro.A_DOUT[17];
 
-    $display("faujasite_bist_tb: stuck read bit in lane 3 FIFO");
-    force u_dut.u_lane[3].u_unit.u_fifo.u_ram.u_macro.A_DOUT[31] = 1'b0;
-    run_bist("lane 3 FIFO", 16'h8000);
-    release u_dut.u_lane[3].u_unit.u_fifo.u_ram.u_macro.A_DOUT[31];
+    $display("faujasite_bist_tb: stuck read bit in lane 0 second line buffer");
+    force u_dut.u_lane[0].u_unit.u_line_buffer.u_ram_bank[1].u_ram.u_macro.A_DOUT[40] = 1'b0;
+    run_bist("lane 0 line buffer 1", 16'h0002);
+    release u_dut.u_lane[0].u_unit.u_line_buffer.u_ram_bank[1].u_ram.u_macro.A_DOUT[40];
+
+    $display("faujasite_bist_tb: stuck read bits in lane 1 first line buffer and lane 1 FIFO");
+    force u_dut.u_lane[1].u_unit.u_line_buffer.u_ram_bank[0].u_ram.u_macro.A_DOUT[3] = 1'b1;
+    force u_dut.u_lane[1].u_unit.u_fifo.u_ram.u_macro.A_DOUT[31] = 1'b0;
+    run_bist("lane 1 line buffer 0 and FIFO", 16'h1100);
+    release u_dut.u_lane[1].u_unit.u_line_buffer.u_ram_bank[0].u_ram.u_macro.A_DOUT[3];
+    release u_dut.u_lane[1].u_unit.u_fifo.u_ram.u_macro.A_DOUT[31];
+
+    $display("faujasite_bist_tb: clean run clears the map");
+    run_bist("second clean run", 16'h0000);
 
     $display("faujasite_bist_tb: BIST refused while a line is coded");
     send_line(1'b1);
@@ -202,7 +212,7 @@ module faujasite_bist_tb;
     read_register(8'h1C, 32'h0);
     write_register(8'h0C, 32'h1);
     read_register(8'h08, 32'h40);
-    read_register(8'h0C, 32'h6);
+    read_register(8'h0C, 32'h2);
     write_register(8'h08, 32'h40);
 
     $display("faujasite_bist_tb: wait for idle");

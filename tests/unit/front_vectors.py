@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Vectors for the lane front-end unit benches.
 
-Usage: front_vectors.py OUTPUT_DIR [SEED]
+Usage: front_vectors.py OUTPUT_DIR [SEED] [LANES]
 
 Writes predictor_vectors.txt (lines placed straight into a line memory) and
-front_vectors.txt (a pixel stream for lane 0 with its expected decisions).
+front_vectors.txt (a pixel stream with the expected records of every lane).
+LANES defaults to 2, the built size.
 The prediction follows the specification section Prediction and Contexts.
 """
 
@@ -14,8 +15,8 @@ import sys
 
 STRIPE = 128
 LINE = 2048
-STREAMS = 4
-LANES = 4
+LANES = 2
+STREAMS = 16 // LANES
 
 
 def bit_length(value):
@@ -138,7 +139,8 @@ class StripeState:
 
 def write_predictor_vectors(path, rng):
     # Each entry: fresh mask per stream. Restarts hit single streams mid-run.
-    plan = [0xF, 0x0, 0x0, 0x0, 0x2, 0x0, 0x9, 0x0, 0x0, 0xF, 0x0, 0x0]
+    every = (1 << STREAMS) - 1
+    plan = [every, 0, 0, 0, 0x2 | (0x40 & every), 0, 0x9 | (0x80 & every), 0, 0, every, 0, 0]
     kinds = ["ramp", "noise", "ramp", "extreme", "ramp", "flat", "noise", "ramp", "extreme", "ramp", "ramp", "noise"]
     states = [StripeState() for _ in range(STREAMS)]
     with open(path, "w") as out:
@@ -178,13 +180,18 @@ def write_front_vectors(path, rng):
 
 
 def main():
+    global LANES, STREAMS
     if len(sys.argv) < 2:
-        sys.exit("usage: front_vectors.py OUTPUT_DIR [SEED]")
+        sys.exit("usage: front_vectors.py OUTPUT_DIR [SEED] [LANES]")
     out_dir = sys.argv[1]
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    LANES = int(sys.argv[3]) if len(sys.argv) > 3 else LANES
+    if LANES not in (2, 4):
+        sys.exit(f"LANES must be 2 or 4, not {LANES}")
+    STREAMS = 16 // LANES
     os.makedirs(out_dir, exist_ok=True)
     rng = random.Random(seed)
-    print(f"writing predictor vectors (seed {seed})")
+    print(f"writing predictor vectors (seed {seed}, {LANES} lanes, {STREAMS} streams a lane)")
     write_predictor_vectors(os.path.join(out_dir, "predictor_vectors.txt"), rng)
     print("writing front-end vectors")
     write_front_vectors(os.path.join(out_dir, "front_vectors.txt"), rng)

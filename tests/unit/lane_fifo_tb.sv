@@ -97,6 +97,14 @@ module lane_fifo_tb;
   bit           reader_enable = 1'b1;
   int           reader_gap = 0;
   int unsigned  line_number = 0;
+  int           queue_peak = 0;
+
+  // Track the event queue level
+  always @(posedge clk) begin
+    if (int'(dut.queue_count_q) > queue_peak) begin
+      queue_peak = int'(dut.queue_count_q);
+    end
+  end
 
   task automatic check(input bit condition, input string message);
     if (condition) begin
@@ -284,7 +292,7 @@ module lane_fifo_tb;
         if (!open_segment[s] && done[s] < segments_per_stream && outstanding_segments[s] < 2
             && $urandom_range(3) == 0) begin
           start(s, $urandom_range(7) == 0, 1'b0);
-          events_left[s] = $urandom_range(60, 1);
+          events_left[s] = $urandom_range(REGION_WORDS * 15 / 32, 1);
           tick();
           tick();
           continue;
@@ -293,7 +301,7 @@ module lane_fifo_tb;
 
       slot = 0;
       for (int s = 0; s < STREAMS && slot < 2; s++) begin
-        if (open_segment[s] && events_left[s] > 0 && $urandom_range(11) == 0) begin
+        if (open_segment[s] && events_left[s] > 0 && $urandom_range(3 * STREAMS - 1) == 0) begin
           int kind;
           int count;
           kind = $urandom_range(9);
@@ -330,14 +338,16 @@ module lane_fifo_tb;
     end
   endtask
 
-  // Line-end flushes of four streams, five bytes each
+  localparam int REGION_BYTES = 4 * REGION_WORDS;
+
+  // Line-end flushes of every stream, five bytes each
   task automatic flush_burst();
     for (int s = 0; s < STREAMS; s++) begin
       start(s, 1'b0, s == 0);
       tick();
       tick();
     end
-    for (int cycle = 0; cycle < 12; cycle++) begin
+    for (int cycle = 0; cycle < 3 * STREAMS; cycle++) begin
       for (int slot = 0; slot < 2; slot++) begin
         int index;
         index = 2 * cycle + slot;
@@ -345,9 +355,29 @@ module lane_fifo_tb;
           emit(slot, index % STREAMS, 8'($urandom), (index % 3 == 0) ? 8'h00 : 8'hFF, index % 3);
         end
       end
-      if (cycle >= 8) begin
-        finish(cycle - 8, 1'b0, 1'b0, 1'b0);
+      if (cycle >= 2 * STREAMS) begin
+        finish(cycle - 2 * STREAMS, 1'b0, 1'b0, 1'b0);
       end
+      tick();
+    end
+  endtask
+
+  // Line-end flushes in the order the coder sends them: in the first cycle the
+  // last decision's bytes and the held byte with its run, in the second two
+  // byte pairs and the end
+  task automatic coder_flush();
+    for (int s = 0; s < STREAMS; s++) begin
+      start(s, 1'b0, s == 0);
+      tick();
+      tick();
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      emit(0, s, 8'($urandom), 8'hFF, 0);
+      emit(1, s, 8'($urandom), 8'hFF, 1);
+      tick();
+      emit(0, s, 8'($urandom), 8'($urandom), 1);
+      emit(1, s, 8'($urandom), 8'($urandom), 1);
+      finish(s, 1'b0, 1'b0, 1'b0);
       tick();
     end
   endtask
@@ -406,7 +436,7 @@ module lane_fifo_tb;
     check(lost_events == 0 && discard_events == 0 && stream_lost_pulses == 0, "packing: no loss");
     $display("packing: %0d passed, %0d failed so far", passed, failed);
 
-    $display("flush: four streams end together");
+    $display("flush: every stream ends together");
     reader_gap = 0;
     for (int i = 0; i < 4; i++) begin
       flush_burst();
@@ -417,21 +447,30 @@ module lane_fifo_tb;
     end_and_start();
     wait_drained(2000);
     check(lost_events == 0 && discard_events == 0, "flush: no loss");
+    for (int i = 0; i < 4; i++) begin
+      coder_flush();
+      while (dut.queue_count_q != 0) begin
+        tick();
+      end
+    end
+    wait_drained(2000);
+    $display("flush: event queue peak %0d entries", queue_peak);
+    check(lost_events == 0 && discard_events == 0, "coder flush: no loss");
     $display("flush: %0d passed, %0d failed so far", passed, failed);
 
     $display("loss: region overflow with the reader stopped");
     reader_enable = 1'b0;
     lost_before = lost_events;
     pulses_before = stream_lost_pulses;
-    segment_of(0, 300, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
-    segment_of(0, 300, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0);
+    segment_of(0, REGION_BYTES * 5 / 8, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    segment_of(0, REGION_BYTES * 5 / 8, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0);
     check(stream_lost_pulses > pulses_before, "overflow: stream_lost pulse");
     segment_of(0, 20, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0);
     segment_of(0, 40, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
     check(lost_events == lost_before + 2, $sformatf("overflow: %0d lost events", lost_events - lost_before));
 
     $display("loss: segment longer than the region");
-    segment_of(1, 600, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0);
+    segment_of(1, REGION_BYTES + 88, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0);
     segment_of(1, 9, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0);
     check(lost_events == lost_before + 3, "long segment lost");
 
@@ -455,7 +494,7 @@ module lane_fifo_tb;
     start(3, 1'b1, 1'b0);
     tick();
     tick();
-    emit(0, 3, 8'h00, 8'hFF, 480);
+    emit(0, 3, 8'h00, 8'hFF, REGION_BYTES - 32);
     tick();
     for (int s = 0; s < 3; s++) begin
       start(s, 1'b1, 1'b0);
@@ -468,7 +507,7 @@ module lane_fifo_tb;
       emit(1, (i + 1) % 3, 8'($urandom), 8'hFF, 0);
       tick();
     end
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < 4; s++) begin
       finish(s, 1'b0, s < 3, 1'b0);
       tick();
     end

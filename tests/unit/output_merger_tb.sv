@@ -166,7 +166,7 @@ module output_merger_tb;
       head.line = 12'(line);
       head.length_words = head.lost ? 8'd0 : 8'($urandom_range(max_words));
       if ($urandom_range(15) == 0 && !head.lost) begin
-        head.length_words = 8'd128;
+        head.length_words = 8'(REGION_WORDS);
       end
       head.pad_bytes = (head.length_words == 0) ? 2'd0 : 2'($urandom_range(3));
       segment.head = head;

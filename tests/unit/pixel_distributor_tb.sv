@@ -16,7 +16,7 @@ module pixel_distributor_tb;
   logic                  bist_running = 1'b0;
   logic [LANES-1:0]      pixel_valid;
   logic [11:0]           pixel_data;
-  logic [8:0]            pixel_address;
+  logic [STREAM_BITS+6:0] pixel_address;
   logic [1:0]            pixel_row;
   logic                  line_done;
   line_info_t            line_info;
@@ -56,7 +56,7 @@ module pixel_distributor_tb;
     if (|pixel_valid) begin
       int x;
       x = int'(pixel_data);
-      if (pixel_valid != LANES'(1 << ((x / 128) % LANES)) || pixel_address != 9'(128 * (x / 512) + x % 128) ||
+      if (pixel_valid != LANES'(1 << ((x / 128) % LANES)) || pixel_address != (STREAM_BITS+7)'(128 * (x / (128 * LANES)) + x % 128) ||
           pixel_row != expected_row) begin
         bad_pixels++;
       end
@@ -123,11 +123,11 @@ module pixel_distributor_tb;
 
     // A busy ring row drops the whole line
     expected_row = 2'd3;
-    rows_in_use[2] = 4'b1000;
+    rows_in_use[LANES - 1] = 4'b1000;
     send_line(2048, 1'b0);
     expect_line("line into a busy row", 0, 0, '0);
     check(busy_count == 1, $sformatf("row_busy pulsed %0d times", busy_count));
-    rows_in_use[2] = 4'b0000;
+    rows_in_use[LANES - 1] = 4'b0000;
     send_line(2048, 1'b0);
     expect_line("line after the row was freed", 2048, 1, '{frame_start: 1'b0, frame: 8'd0, line: 12'd5, row: 2'd3});
 

@@ -14,11 +14,11 @@ module predictor_tb;
   logic [STREAMS-1:0]       line_fresh = '0;
   logic                     line_busy;
   logic                     read_valid;
-  logic [8:0]               read_address;
+  logic [STREAM_BITS+6:0]   read_address;
   logic [63:0]              read_data;
   logic                     read_data_valid;
   logic                     wb_valid;
-  logic [8:0]               wb_address;
+  logic [STREAM_BITS+6:0]   wb_address;
   logic [1:0]               wb_row;
   logic [3:0]               wb_bits;
   logic [STREAMS-1:0]       record_valid;
@@ -38,12 +38,12 @@ module predictor_tb;
   // vectors
   int          line_count;
   logic [1:0]  vector_row [MAX_LINES];
-  logic [3:0]  vector_fresh [MAX_LINES];
+  logic [STREAMS-1:0] vector_fresh [MAX_LINES];
   logic [11:0] vector_sample [MAX_LINES][LINE_WORDS];
   logic [20:0] vector_record [MAX_LINES][STREAMS][128];
 
   // line memory with the line buffer's read latency
-  logic [63:0] memory [512];
+  logic [63:0] memory [LINE_WORDS];
   logic [63:0] stage_data;
   logic        stage_valid;
 
@@ -89,7 +89,7 @@ module predictor_tb;
     for (int l = 0; l < line_count; l++) begin
       status = $fscanf(file, "%d %h", value, fresh);
       vector_row[l] = 2'(value);
-      vector_fresh[l] = 4'(fresh);
+      vector_fresh[l] = STREAMS'(fresh);
       for (int i = 0; i < LINE_WORDS; i++) begin
         status = $fscanf(file, "%h", value);
         vector_sample[l][i] = 12'(value);
@@ -125,7 +125,7 @@ module predictor_tb;
       int s;
       int c;
       int l;
-      s = int'(wb_address[8:7]);
+      s = int'(wb_address[STREAM_BITS+6:7]);
       c = int'(wb_address[6:0]);
       l = written[s] / 128;
       if (c != written[s] % 128 || wb_row != vector_row[l] ||
@@ -177,7 +177,7 @@ module predictor_tb;
     int start_cycle;
     int cycle;
     load_vectors();
-    for (int i = 0; i < 512; i++) begin
+    for (int i = 0; i < LINE_WORDS; i++) begin
       memory[i] = {$urandom(), $urandom()};
     end
     store_line(0);
@@ -199,7 +199,7 @@ module predictor_tb;
       @(negedge clk);
       while (line_busy) @(negedge clk);
       $display("line %0d (row %0d, fresh %b) predicted in %0d cycles, %0d records checked", l, vector_row[l],
-               vector_fresh[l], $time / 10 - start_cycle, checked[0] + checked[1] + checked[2] + checked[3]);
+               vector_fresh[l], $time / 10 - start_cycle, checked.sum());
     end
     repeat (400) @(posedge clk);
     for (int s = 0; s < STREAMS; s++) begin
