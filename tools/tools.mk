@@ -1,0 +1,18 @@
+# Tool commands
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+FLOW_THREADS ?= 8
+
+# Stage commands: synthesis takes the output folder, the SDC and the RTL files;
+# layout stages take a Tcl script in OpenROAD's commands
+FLOW_SYNTH = FLOW_THREADS=$(FLOW_THREADS) $(SYNTH) tools/synth.tcl
+FLOW_LAYOUT = FLOW_THREADS=$(FLOW_THREADS) $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+endif
