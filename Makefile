@@ -1,0 +1,38 @@
+# Faujasite-LIC
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+JOBS ?= 8
+BUILD := build
+SIGNOFF_CONFIG := signoff/faujasite.toml
+
+.PHONY: all test bench-ci flow-ci early-ci signoff model vectors clean
+
+all: flow-place
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# Run what CI runs
+test: bench-ci flow-ci early-ci
+
+# Check the lock, the design files, the bench and its mutants
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+
+# Build the layout at full size as far as the flow goes, then hold it to the floorplan
+flow-ci: flow-place
+	$(FLOW_CHECK_FLOORPLAN)
+
+# Judge constraints and taps on the placed design
+early-ci: flow-place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+# Run the whole sign-off
+signoff: flow-place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/faujasite $(BUILD)/signoff

@@ -1,0 +1,314 @@
+Floorplan and power grid
+========================
+
+Faujasite-LIC is placed flat in a rectangle of 1.4:1. The sixteen SRAM macros
+stand in four rows, one row for each lane, and two rows at a time are placed
+back to back in a wall. Each lane's logic sits in the strip that its macro pins
+face. The scripts ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
+``flow/pdn.tcl`` and ``flow/place.tcl`` build the layout, and every size that
+they use is set in ``flow/settings.tcl``.
+
+Running the flow
+----------------
+
+You build the layout up to placement with ``make flow-place``. Each stage
+saves a database in its own folder under ``build/faujasite/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Folder
+     - Result
+   * - ``synth``
+     - ``1_synth``
+     - netlist ``faujasite.v``, cell counts in ``cell_summary.rpt``
+   * - ``floorplan``
+     - ``2_floorplan``
+     - die, rows, macros and pins, then scan flops swapped in
+   * - ``pdn``
+     - ``3_pdn``
+     - power grid and supply taps
+   * - ``place``
+     - ``4_place``
+     - placed database and DEF, scan chains, ``timing.rpt``
+
+A stage runs again only when the content of its inputs changes, so a new
+checkout or a touched file rebuilds nothing. Each stage writes a hash of its
+inputs to ``inputs.sha`` and compares it with the last one. ``make
+flow-picture`` draws ``doc/images/placed.png`` from the placed DEF.
+
+``scripts/check_floorplan.tcl`` holds the placed DEF to the floorplan and
+scan rules below. It exits with 1 on a violation and with 2 when its input is
+missing. Run it with ``make flow-ci``.
+
+Outline
+-------
+
+The die is 3,200 x 2,285.7 um with a core of 3,179.5 x 2,218.9 um. The
+outline is sized from the placed area at two lanes. After the scan swap the
+cells take 2.78 mm2 and the ten macros 1.50 mm2, and placement adds about 4 %
+to the cells, so 4.40 mm2 at 62 % gives 7.09 mm2 of core and a die 3,200 um
+wide at 1.4:1. The placement of run 6 then measured 63.3 %. The outline is
+fixed once the RTL is frozen, from the placed area of that RTL. Utilization is
+counted after placement, before the clock tree, as cells and macros over the
+core area.
+
+The core stands 32 um inside the die on the north and south edges, which
+leaves room for the supply tap bars, and 10 um on the east and west edges.
+
+Macro rows
+----------
+
+The macros stand in four rows, A to D from north to south, in two walls.
+Rows A and C face north (MX) and rows B and D face south (R0), so in each wall
+two rows stand back to back with a 4 um gap between their back edges. A wall
+is two table macros deep (2 x 219.77 um). Within a row the pin edges line up,
+so a shorter line buffer leaves a notch on its back side, and the macros
+stand 10 um apart.
+
+.. list-table:: Rows at two lanes
+   :header-rows: 1
+
+   * - Row
+     - Lane
+     - Macros from west to east
+     - Faces
+   * - A
+     - 0
+     - activity table, sign table, FIFO
+     - north strip (lane 0 back end)
+   * - B
+     - 0
+     - line buffers 0 and 1
+     - middle band (lane 0 front end)
+   * - C
+     - 1
+     - line buffers 0 and 1
+     - middle band (lane 1 front end)
+   * - D
+     - 1
+     - activity table, sign table, FIFO
+     - south strip (lane 1 back end)
+
+At two lanes a lane's two line buffers and three two-port macros would need
+3,665 um in one row, so each lane takes two rows. The line buffers face the
+distributor and the predictors in the middle band, and the tables and FIFO
+face the mixer and coder of their lane in the outer strip. A wall is centred
+on its longer row (2,076.5 um), and both rows start at its west end, which
+leaves a channel of 552 um at each end of each wall. The shorter line buffer
+rows leave room at the east end of the middle band for logic. At four lanes
+each row holds one lane (line buffer, activity table, sign table, FIFO), and
+``flow/settings.tcl`` keeps both arrangements.
+
+.. list-table:: Bands from north to south at two lanes
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Content
+   * - North strip
+     - 520
+     - lane 0 back end
+   * - Wall 1
+     - 443.5
+     - rows A and B
+   * - Middle band
+     - 300
+     - both front ends, distributor at the west end, merger at the east end
+   * - Wall 2
+     - 443.5
+     - rows C and D
+   * - South strip
+     - 512
+     - lane 1 back end, register block, BIST controller, clock and reset
+       control
+
+The strips are sized from the register area of each unit in the netlist. A
+lane's back end (FIFO, mixer, bitplane model, coder and tables) holds about
+three quarters of its cells.
+
+Keep-outs
+---------
+
+Each macro row, with 10 um on its pin side and 20 um at its ends, is a hard
+placement blockage that reaches back to the middle of its wall, and the rows
+under it are cut. That keeps cells out of the line buffer notch and the
+narrow gaps between macros. The channels beside the walls are partial
+blockages at 50 % density, so that placement leaves half their tracks to the
+wires that pass through them.
+
+Pins
+----
+
+Signal pins are placed by name on Metal3 (east and west) and Metal4 (south).
+No signal pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``pix_*``
+     - west
+     - middle band
+   * - ``out_*``
+     - east
+     - middle band
+   * - ``reg_*`` but ``reg_clk``, ``reg_rst_n``
+     - south
+     - from 15 % of the width to 60 um west of the centre
+   * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``test_mode``
+     - south
+     - within 40 um of the centre
+   * - ``scan_*``, ``bist_*``
+     - south
+     - from 60 um east of the centre to 85 % of the width
+
+Power grid
+----------
+
+The grid has Metal1 followpins (0.44 um), TopMetal1 straps of 10 um across
+the whole core at a pitch of 60 um for each rail, and a Metal5 grid over each
+macro. The macro grid runs 4 um Metal5 straps at a 12 um pitch across the
+macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and the
+TopMetal1 straps pass over it. Nothing is drawn on TopMetal2.
+
+Metal5 carries no straps over the rows. Metal5 straps there lie on the via
+stacks that join the followpins to TopMetal1, and the grid generator then
+could not join the rails (PDN-0179). The lateral spread that such straps
+would give is not needed at this current density, as the drop figures below
+show.
+
+Each rail has six taps, the block's only supply pins, three on the north edge
+and three on the south edge. A tap is a 20 um TopMetal1 pin at the end of a
+bar 500 um long and 24 um wide in the margin between core and die. The VDD bar
+ends 3 um west of W/6, W/2 and 5W/6 and the VSS bar starts 3 um east of them.
+The straps of a bar's own rail are lengthened to reach it, while those of
+the other rail end at the core edge, 8 um away. A bar joins 8 straps.
+
+Derivation
+~~~~~~~~~~
+
+Static drop is linear in current, so the limit of 2 % at 1.25 times the power
+is 1.6 % at the power itself, which is 19.2 mV at 1.2 V. The plan estimates
+190 mW, or 160 mA on each rail.
+
+.. list-table:: Drop on one rail at 160 mA
+   :header-rows: 1
+
+   * - Part
+     - Model
+     - Drop (mV)
+   * - Tap bar
+     - 26.7 mA from one end, drawn evenly over 500 um of 24 um TopMetal1
+       (0.021 ohm/sq): I R / 2 with R = 0.44 ohm
+     - 5.8
+   * - Fed straps
+     - 160 mA over the 24 straps that the bars reach, fed from both ends, drawn
+       evenly over 2,219 um of 10 um TopMetal1: I R / 8 with R = 4.7 ohm
+     - 3.9
+   * - Spread to unfed straps
+     - 2.27e-8 A/um2 over the 567 um between the bars of a rail, carried on
+       the followpins (0.44 um every 7.56 um, 2.3 ohm/sq): j Rs w\ :sup:`2` / 8
+     - 2.1
+   * - Via stacks and followpins
+     - 60 um between straps, under 10 uA a row segment
+     - under 0.5
+   * - Sum
+     -
+     - 12.3 (1.03 %)
+
+The sum leaves a third of the budget for the error of the estimate. TopMetal1
+covers 33 % of the area, above its minimum density of 25 %, and no strap or
+bar reaches the 30 um at which slits are needed. The bar carries 1.1 mA per um
+of width at the tap, against 15 mA per um allowed.
+
+Scan
+----
+
+After the floorplan every functional register is swapped for
+``sg13g2_sdfrbp_1``, its SE pin on the registered scan enable of
+``u_clock_control``. The registers of ``u_clock_control`` stay out of the
+chains and are listed in ``2_floorplan/scan_exclusions.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - phase counter, group gate enables
+     - they clock the groups during shift
+   * - scan enable register
+     - its value must hold through the shift period
+   * - reset synchronizers
+     - bypassed in the test modes
+
+After a first global placement the chains are stitched by location. A
+register belongs to the group of the group gate that its clock comes from,
+and the register port's gate counts as group 3. Each group is cut into four
+vertical slabs of equal count, and each slab is walked in 20 um bands from
+south to north, turning at every band. Chain ``4g+i`` runs from
+``scan_in[4g+i]`` to ``scan_out[4g+i]``. The first stage of a synchronizer is
+always followed by its own second stage, so no chain ends on a first stage.
+The group counts must lie within 5 % of each other.
+
+Figures
+-------
+
+.. list-table:: Placements at full size
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 3
+     - Run 6
+   * - Lanes
+     - 4
+     - 4
+     - 2
+   * - Die (um)
+     - 3,390 x 2,474
+     - 3,840 x 2,743
+     - 3,200 x 2,286
+   * - Cells after synthesis
+     - 196,515
+     - 188,557
+     - 133,298
+   * - Cells without buffers
+     - 150,358
+     - 143,703
+     - 99,801
+   * - Registers
+     - 33,529
+     - 34,117
+     - 26,287
+   * - Utilization after placement
+     - 78.3 %
+     - 62.1 % (run 2)
+     - 63.3 %
+   * - Scan group counts
+     - 8,201, 8,311, 8,573, 8,431
+     - 8,348, 8,458, 8,720, 8,578
+     - 7,060, 6,045, 7,322, 6,275
+   * - Group spread
+     - 4.5 %
+     - 4.5 %
+     - 21.1 %
+   * - WNS, TNS at placement (ns)
+     - -0.47, -7.0
+     - -1.04, -1,631
+     - -1.27, -1,572
+   * - Worst path on clk (ns)
+     - -0.47, FIFO read data
+     - -0.89, mixer dot product
+     - -0.59, predictor
+
+Run 1 used the plan's outline and constraints that did not yet time the reset
+pins. Run 2 had the netlist and outline of run 3 but no fanout limit, so the
+repair chained 45 buffers on the reset net (WNS -3.22 ns). Runs 3 and 6 time ``rst_n`` through the test-mode bypass, and their
+worst paths are that reset's recovery checks. Timing is at the slow corner
+with the flow constraints, 5 % derates and 0.23 ns of setup uncertainty, on
+ideal clocks. Each run took under three minutes from RTL to placement on eight
+threads, of which placement took 70 to 100 s and synthesis about 20 s.

@@ -1,0 +1,188 @@
+# Scan stitching by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+# Trace each register clock to its group gate
+# Buffers, inverters and functional clock gates are passed through; the first gate
+# named in the settings decides the group.
+set gate_groups {}
+foreach {gate group} $group_gates {
+    dict set gate_groups $gate $group
+}
+set net_groups {}
+proc net_group {net} {
+    global net_groups gate_groups
+    set key [$net getName]
+    if {[dict exists $net_groups $key]} {
+        return [dict get $net_groups $key]
+    }
+    set group -1
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set name [plain_name $inst]
+        dict for {gate gate_group} $gate_groups {
+            if {[string match $gate.* $name]} {
+                set group $gate_group
+            }
+        }
+        if {$group < 0} {
+            set master [[$inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set input [$inst findITerm CLK]
+            } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
+                set input [$inst findITerm A]
+            } else {
+                set input ""
+            }
+            if {$input ne "" && [$input getNet] ne "NULL"} {
+                set group [net_group [$input getNet]]
+            }
+        }
+    }
+    dict set net_groups $key $group
+    return $group
+}
+
+set scan_master_name $scan_flop
+set groups {}
+set orphans {}
+set partners {}
+set followers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_master_name} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set group [net_group $clock_net]
+    if {$group < 0} {
+        lappend orphans [plain_name $inst]
+        continue
+    }
+    dict lappend groups $group $inst
+}
+if {[llength $orphans] > 0} {
+    error "[llength $orphans] scan registers reach no group gate, such as [lindex $orphans 0]"
+}
+
+# Pair synchronizer stages
+# A chain must never end on a first stage, so each first stage is stitched
+# straight into its own second stage.
+dict for {group members} $groups {
+    foreach inst $members {
+        if {![string match *stage1_q* [plain_name $inst]]} {
+            continue
+        }
+        set q_net [[$inst findITerm Q] getNet]
+        foreach load [$q_net getITerms] {
+            set other [$load getInst]
+            if {[string match *stage2_q* [plain_name $other]] && [[$load getMTerm] getName] eq "D"} {
+                dict set partners [$inst getName] $other
+                dict set followers [$other getName] 1
+            }
+        }
+        if {![dict exists $partners [$inst getName]]} {
+            error "synchronizer stage [plain_name $inst] has no second stage"
+        }
+    }
+}
+
+# Report group sizes
+set counts {}
+dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
+    lappend counts [llength $members]
+}
+set largest [tcl::mathfunc::max {*}$counts]
+set smallest [tcl::mathfunc::min {*}$counts]
+set spread [expr {double($largest) / $smallest - 1}]
+set report [open $build/4_place/scan_groups.rpt w]
+puts $report "# Scan groups and chains"
+puts $report "group\tregisters"
+dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
+    puts $report "$group\t[llength $members]"
+    puts [format "Scan group %d: %d registers" $group [llength $members]]
+}
+puts $report [format "spread\t%.2f %%" [expr {100 * $spread}]]
+puts [format "Group spread %.2f %% (limit %.0f %%)" [expr {100 * $spread}] [expr {100 * $group_spread_limit}]]
+
+# Order each group into chains
+# A group is cut into vertical slabs of equal count, one chain each, and each slab is
+# walked in horizontal bands from south to north, turning at every band.
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+puts $report "chain\tgroup\tregisters\tfirst\tlast"
+dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
+    set units {}
+    foreach inst $members {
+        if {[dict exists $followers [$inst getName]]} {
+            continue
+        }
+        lassign [location $inst] x y
+        lappend units [list $x $y $inst]
+    }
+    set units [lsort -integer -index 0 $units]
+    set unit_count [llength $units]
+    for {set index 0} {$index < $chains_per_group} {incr index} {
+        set first [expr {$index * $unit_count / $chains_per_group}]
+        set last [expr {($index + 1) * $unit_count / $chains_per_group - 1}]
+        set band [expr {round($scan_stitch_band * $dbu)}]
+        set slab {}
+        foreach unit [lrange $units $first $last] {
+            lassign $unit x y inst
+            set row [expr {$y / $band}]
+            set key [expr {$row % 2 == 0 ? $x : -$x}]
+            lappend slab [list $row $key $inst]
+        }
+        set slab [lsort -integer -index 1 $slab]
+        set slab [lsort -integer -index 0 $slab]
+        set chain {}
+        foreach unit $slab {
+            set inst [lindex $unit 2]
+            lappend chain $inst
+            if {[dict exists $partners [$inst getName]]} {
+                lappend chain [dict get $partners [$inst getName]]
+            }
+        }
+
+        # Stitch scan_in through the chain to scan_out
+        set chain_index [expr {$group * $chains_per_group + $index}]
+        set previous [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+        foreach inst $chain {
+            [$inst findITerm SCD] connect $previous
+            set q [$inst findITerm Q]
+            set previous [$q getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain_${chain_index}_[llength $chain]_[$inst getId]"]
+                $q connect $previous
+            }
+        }
+        set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain_index"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $out_net
+        lassign [location [lindex $chain end]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts $report "$chain_index\t$group\t[llength $chain]\t[plain_name [lindex $chain 0]]\t[plain_name [lindex $chain end]]"
+    }
+}
+close $report
+puts "Stitched [expr {[dict size $groups] * $chains_per_group}] chains"

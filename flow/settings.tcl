@@ -1,0 +1,85 @@
+# Flow settings
+
+set top faujasite
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set line_buffer_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_lefs [list $kit/sg13g2_sram/lef/$line_buffer_macro.lef $kit/sg13g2_sram/lef/$table_macro.lef]
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${line_buffer_macro}_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${table_macro}_slow_1p08V_125C.lib]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Floorplan
+# The outline holds the first placed area at 62 % until the RTL is frozen.
+set die_width 3200.0
+set aspect_ratio 1.4
+set target_utilization 0.62
+set core_margin_x 10.0
+set core_margin_y 32.0
+# North strip and middle band heights by lane count; the south strip takes the rest
+set band_heights {
+    4 {420.0 880.0}
+    2 {520.0 300.0}
+}
+set macro_gap 10.0
+set wall_gap 4.0
+set macro_halo 10.0
+set channel_halo 20.0
+# Macro rows from north to south, each a lane and its units from west to east.
+# Rows A and C face north, B and D face south. At two lanes a lane's tables and
+# FIFO face its back end in the outer strip and its line buffers face the
+# distributor in the middle band.
+set macro_rows {
+    4 {
+        {0 {u_line_buffer* u_activity_table u_sign_table u_fifo}}
+        {1 {u_line_buffer* u_activity_table u_sign_table u_fifo}}
+        {2 {u_line_buffer* u_activity_table u_sign_table u_fifo}}
+        {3 {u_line_buffer* u_activity_table u_sign_table u_fifo}}
+    }
+    2 {
+        {0 {u_activity_table u_sign_table u_fifo}}
+        {0 {u_line_buffer*}}
+        {1 {u_line_buffer*}}
+        {1 {u_activity_table u_sign_table u_fifo}}
+    }
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Power grid
+set followpin_width 0.44
+set strap_layer TopMetal1
+set strap_width 10.0
+set strap_pitch 60.0
+set mesh_layer Metal5
+set macro_mesh_width 4.0
+set macro_mesh_pitch 12.0
+set tap_bar_width 24.0
+set tap_bar_length 500.0
+set tap_bar_gap 6.0
+set tap_pin_length 20.0
+
+# Scan
+set scan_flop sg13g2_sdfrbp_1
+set chains_per_group 4
+set group_gates {
+    u_clock_control.u_group_gate_0 0
+    u_clock_control.u_group_gate_1 1
+    u_clock_control.u_group_gate_2 2
+    u_clock_control.u_group_gate_3 3
+    u_clock_control.u_reg_gate 3
+}
+set group_spread_limit 0.05
+set scan_stitch_band 20.0
+
+# Placement
+set place_density 0.70
+set max_fanout 16
+set setup_derate 0.05
+set timing_path_count 20

@@ -1,0 +1,408 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+set failures 0
+
+proc fail {message} {
+    global failures
+    incr failures
+    puts "FAIL $message"
+}
+
+proc pass {message} {
+    puts "ok   $message"
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+# Read the placed design
+foreach name {FLOW_DEF} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "FAIL missing input $name"
+        exit 2
+    }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL no design in $::env(FLOW_DEF)"
+    exit 2
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+puts [format "Die %.1f x %.1f um" $die_width $die_height]
+
+# Check outline and utilization
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect / $aspect_ratio - 1) > 0.01} {
+    fail [format "aspect ratio %.3f, not %.2f" $aspect $aspect_ratio]
+} else {
+    pass [format "aspect ratio %.3f" $aspect]
+}
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "Utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.0f %%)" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}]]
+if {$utilization > 1} {
+    fail "cells and macros exceed the core"
+}
+
+# Check macro rows and orientations
+set lane_macros {}
+foreach inst $macros {
+    if {![regexp {^u_lane\[(\d+)\]\.u_unit\.(.+)\.u_ram\.u_macro$} [plain_name $inst] -> lane unit]} {
+        fail "macro [plain_name $inst] is not in a lane"
+        continue
+    }
+    dict set lane_macros $lane $unit $inst
+}
+set lane_count [dict size $lane_macros]
+set previous_bottom ""
+set index 0
+foreach row [dict get $macro_rows $lane_count] {
+    lassign $row lane patterns
+    set orientation [expr {$index % 2 == 0 ? "MX" : "R0"}]
+    set expected {}
+    foreach pattern $patterns {
+        foreach unit [lsort -dictionary [dict keys [dict get $lane_macros $lane] $pattern]] {
+            lappend expected [dict get $lane_macros $lane $unit]
+        }
+    }
+    set members [lmap inst $expected {list [[$inst getBBox] xMin] $inst}]
+    set found [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+    if {$found ne $expected || [llength $expected] == 0} {
+        fail "row $index does not run [join $patterns {, }] of lane $lane from west to east"
+    }
+    set pin_edges {}
+    set top 0
+    set bottom ""
+    foreach inst $expected {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne $orientation} {
+            fail "[plain_name $inst] is [$inst getOrient], not $orientation"
+        }
+        lappend pin_edges [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+        set top [expr {max($top, [$box yMax])}]
+        set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+    }
+    if {[llength [lsort -unique $pin_edges]] != 1} {
+        fail "row $index macros do not line up on their pin edge"
+    }
+    if {$previous_bottom ne "" && $top > $previous_bottom} {
+        fail "row $index is not south of row [expr {$index - 1}]"
+    }
+    set previous_bottom $bottom
+    pass "row $index: lane $lane, [llength $expected] macros, $orientation"
+    incr index
+}
+
+# Check keep-outs
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
+            [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "[plain_name $inst] lies in the keep-out of [plain_name $macro]"
+            }
+        }
+    }
+}
+if {$intruders == 0} {
+    pass "no cell within $macro_halo um of a macro"
+} else {
+    fail "$intruders cells in macro keep-outs"
+}
+
+# Check pin edges
+set die_centre [expr {[$die xMax] / 2.0}]
+set centre_pins {clk rst_n reg_clk reg_rst_n test_mode}
+set pin_faults 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+                fail "pin $name on $layer"
+                incr pin_faults
+            }
+            if {[$box xMin] <= [$die xMin]} {
+                set edge west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set edge east
+            } elseif {[$box yMin] <= [$die yMin]} {
+                set edge south
+            } else {
+                set edge north
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            if {$name in $centre_pins} {
+                set wanted [expr {$edge eq "south" && abs($x - $die_centre) < 100 * $dbu}]
+            } elseif {[string match pix_* $name]} {
+                set wanted [expr {$edge eq "west"}]
+            } elseif {[string match out_* $name]} {
+                set wanted [expr {$edge eq "east"}]
+            } elseif {[string match reg_* $name]} {
+                set wanted [expr {$edge eq "south" && $x < $die_centre}]
+            } elseif {[string match scan_* $name] || [string match bist_* $name]} {
+                set wanted [expr {$edge eq "south" && $x > $die_centre}]
+            } else {
+                set wanted 0
+            }
+            if {!$wanted} {
+                fail "pin $name on the $edge edge at x [expr {$x / $dbu}]"
+                incr pin_faults
+            }
+        }
+    }
+}
+if {$pin_faults == 0} {
+    pass "signal pins on their edges, Metal2 to Metal5"
+}
+
+# Check supply taps
+foreach rail {VDD VSS} {
+    set bterm [$block findBTerm $rail]
+    if {$bterm eq "NULL"} {
+        fail "no $rail pin"
+        continue
+    }
+    set taps {north {} south {}}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $strap_layer} {
+                fail "$rail tap on [[$box getTechLayer] getName]"
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die xMax]}]
+            if {[$box yMax] >= [$die yMax]} {
+                dict lappend taps north $x
+            } elseif {[$box yMin] <= [$die yMin]} {
+                dict lappend taps south $x
+            } else {
+                fail "$rail tap away from the north and south edges"
+            }
+        }
+    }
+    foreach edge {north south} {
+        set positions [lsort -real [dict get $taps $edge]]
+        if {[llength $positions] != 3} {
+            fail "$rail has [llength $positions] taps on the $edge edge"
+            continue
+        }
+        foreach position $positions wanted {0.1667 0.5 0.8333} {
+            if {abs($position - $wanted) > 0.03} {
+                fail [format "%s tap on the %s edge at %.3f W, not %.3f W" $rail $edge $position $wanted]
+            }
+        }
+    }
+    pass "$rail taps: [llength [dict get $taps north]] north, [llength [dict get $taps south]] south"
+}
+
+# Check layers in the DEF
+set section ""
+set high_signals 0
+set top_supply 0
+set def [open $::env(FLOW_DEF)]
+while {[gets $def line] >= 0} {
+    if {[regexp {^(SPECIALNETS|NETS|PINS) } $line -> section]} {
+        continue
+    }
+    if {[regexp {^END (SPECIALNETS|NETS|PINS)} $line]} {
+        set section ""
+        continue
+    }
+    if {$section eq "NETS" && [regexp {(ROUTED|NEW|FIXED|COVER) (TopMetal1|TopMetal2)} $line]} {
+        incr high_signals
+    }
+    if {$section ne "" && [string match *TopMetal2* $line]} {
+        incr top_supply
+    }
+}
+close $def
+if {$high_signals > 0} {
+    fail "$high_signals signal wires above Metal5"
+} else {
+    pass "no signal wire above Metal5"
+}
+if {$top_supply > 0} {
+    fail "$top_supply shapes on TopMetal2"
+} else {
+    pass "nothing on TopMetal2"
+}
+
+# Trace each register clock to its group gate
+set gate_groups {}
+foreach {gate group} $group_gates {
+    dict set gate_groups $gate $group
+}
+set net_groups {}
+proc clock_group {net} {
+    global net_groups gate_groups
+    if {[dict exists $net_groups [$net getName]]} {
+        return [dict get $net_groups [$net getName]]
+    }
+    set group -1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        dict for {gate gate_group} $gate_groups {
+            if {[string match $gate.* [plain_name $inst]]} {
+                set group $gate_group
+            }
+        }
+        set master [[$inst getMaster] getName]
+        set input ""
+        if {$group >= 0} {
+        } elseif {[string match *lgcp* $master]} {
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
+            set input [$inst findITerm A]
+        }
+        if {$input ne "" && [$input getNet] ne "NULL"} {
+            set group [clock_group [$input getNet]]
+        }
+    }
+    dict set net_groups [$net getName] $group
+    return $group
+}
+
+# Follow a scan net through buffers to its next scan input
+proc next_scan_load {net} {
+    global scan_flop
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$master eq $scan_flop && $pin eq "SCD"} {
+            lappend found $inst
+        } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            if {[$output getNet] ne "NULL"} {
+                set found [concat $found [next_scan_load [$output getNet]]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [$bterm getName]
+        }
+    }
+    return $found
+}
+
+# Check scan chains and groups
+set scan_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_flop} {
+        incr scan_count
+    }
+}
+set chained 0
+set group_counts {}
+set chain_count [expr {4 * $chains_per_group}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set group [expr {$chain / $chains_per_group}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no scan_in\[$chain\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set crossed 0
+    set end ""
+    while {1} {
+        set loads [next_scan_load $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain forks or breaks after $length registers"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match scan_out* $load]} {
+            set end $load
+            break
+        }
+        incr length
+        if {[clock_group [[$load findITerm CLK] getNet]] != $group} {
+            incr crossed
+        }
+        set net [[$load findITerm Q] getNet]
+        if {$length > $scan_count} {
+            fail "chain $chain loops"
+            break
+        }
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at '$end'"
+    }
+    if {$crossed > 0} {
+        fail "chain $chain holds $crossed registers of other groups"
+    }
+    dict incr group_counts $group $length
+    incr chained $length
+}
+if {$chained != $scan_count} {
+    fail "$chained of $scan_count scan registers are in chains"
+} else {
+    pass "$chain_count chains hold all $scan_count scan registers"
+}
+set counts [dict values $group_counts]
+if {[llength $counts] == 4} {
+    set spread [expr {double([tcl::mathfunc::max {*}$counts]) / [tcl::mathfunc::min {*}$counts] - 1}]
+    set message [format "group counts %s, spread %.1f %%" [join $counts {, }] [expr {100 * $spread}]]
+    if {$spread > $group_spread_limit} {
+        fail $message
+    } else {
+        pass $message
+    }
+} else {
+    fail "[llength $counts] scan groups, not 4"
+}
+
+# Report the verdict
+if {$failures > 0} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: passed"
+exit 0
