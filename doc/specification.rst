@@ -568,13 +568,13 @@ Floorplan
 ---------
 
 The core holds four macro rows in two back-to-back walls. Each lane has a row
-of its two line buffers and a row of its activity table, sign table and FIFO.
-Wall 1 holds lane 0's line-buffer row (pins north) and its table row (pins
-south); wall 2 holds lane 1's table row (pins north) and its line-buffer row
-(pins south). Lane 0's front end lies in the north strip, both lanes' back ends
-in the middle band with the distributor at its west end and the merger at its
-east end, and lane 1's front end in the south strip with the register block,
-the BIST controller and the clock control. Pixel pins are on the west edge, coded-output pins on
+of its activity table, sign table and FIFO and a row of its two line buffers.
+Wall 1 holds lane 0's table row (pins north) and its line-buffer row (pins
+south); wall 2 holds lane 1's line-buffer row (pins north) and its table row
+(pins south). Lane 0's back end lies in the north strip and lane 1's in the
+south strip, with the register block, the BIST controller and the clock
+control. Both front ends share the middle band with the distributor at its west
+end and the merger at its east end. Pixel pins are on the west edge, coded-output pins on
 the east edge, and the register, scan, BIST, clock and reset pins on the south
 edge. The power grid has Metal1 followpins, Metal5 horizontal straps and
 TopMetal1 vertical straps, and each rail is fed by three TopMetal1 taps on the
