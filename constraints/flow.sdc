@@ -41,8 +41,10 @@ set_output_delay {*}$core_clock -max $core_half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# Time both reset pins as test modes do, through the bypass to every flop.
-# That is stricter than their asynchronous bound in func.
+# Both reset pins are asynchronous. Bound each, through its synchronizer or the
+# test bypass, to one core period, so that repair builds a reset tree that the
+# synchronized resets share, and drop hold, because neither pin is clocked.
 set reset_inputs [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core_clock -max $core_half_period $reset_inputs
-set_input_delay {*}$core_clock -min 0.0 $reset_inputs
+set_input_delay {*}$core_clock 0.0 $reset_inputs
+set_max_delay 7.75 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -27,6 +27,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # to their enable flops and turns the reset bypass on. scan_en high holds the
 # scan_en register in shift.
 set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds both reset pins high through shift and capture, and tests
+# the asynchronous resets with slow patterns of their own, so the reset bypass
+# is not timed at speed.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]
@@ -61,10 +67,3 @@ set_output_delay {*}$register_clock -min 0.0 $register_outputs
 # that the mux ignores.
 set_input_delay {*}$core_clock -max $core_half_period [get_ports reg_clk]
 set_input_delay {*}$core_clock -min 0.0 [get_ports reg_clk]
-
-# Resets
-# The bypass takes both reset pins straight to their flops, the synchronizer
-# stages on clk among them, so both are timed like data on clk.
-set reset_inputs [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core_clock -max $core_half_period $reset_inputs
-set_input_delay {*}$core_clock -min 0.0 $reset_inputs

@@ -45,7 +45,7 @@ reason = "each reset pin is asserted at once and released through a two-flop res
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test modes the reset pins bypass the synchronizers and are timed as inputs on clk and on the register-port test clock"
+reason = "in test modes the reset pins bypass the synchronizers and the tester holds them high through shift and capture"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
