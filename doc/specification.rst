@@ -356,9 +356,9 @@ A stream enters every ``STREAMS`` cycles (8 at ``LANES = 2``, 4 at
    * - T4
      - M2: dot product added and squashed to ``pmix``
    * - T5
-     - M3: error and three weight deltas; coder C1: ``range >> 16`` times ``pmix``
+     - M3: error and three weight deltas; coder C1: state read, ``(range >> 16) * pmix`` reduced to a sum row and a carry row
    * - T6
-     - M4: weights clamped and written back; coder C2: low and range updated
+     - M4: weights clamped and written back; coder C2: the two rows added into ``bound``, low and range updated
    * - T7
      - coder C3: normalization, up to two bytes
    * - T8
@@ -368,6 +368,13 @@ At ``LANES = 4`` the stream's next decision reads its weights in M1 at T7,
 after M4 wrote them at T6, and its coder state in C1 at T9, after C4 wrote it
 at T8, so neither loop needs a bypass. At ``LANES = 2`` both loops have four
 cycles more.
+
+The bound product does not fit in one cycle with the state select ahead of
+it, so C1 stops at the carry-save form and C2 folds the final addition into
+the low and range updates (``low + sum + carry`` and
+``range - sum - carry``). A stream's flush is queued behind its last C4 and
+its segment start behind its first, so splitting the product changes neither
+the state loop nor the order of the coder's events.
 
 Output
 ------
@@ -557,10 +564,24 @@ Scan
 ----
 
 Every functional flop is a muxed scan flop (sg13g2_sdfrbp_1). At ``LANES = 2``
-each lane holds two scan groups: group ``2l`` takes lane ``l``'s line buffer,
-predictor, sequencer, model tables and FIFO, and group ``2l+1`` its bitplane
-model, mixer and coder. The common logic is shared out among the groups so
-that the four group flop counts lie within 5 % of each other. There are 16 chains,
+each lane holds two scan groups, and each common unit joins one of them:
+
+.. list-table:: Scan groups
+   :header-rows: 1
+
+   * - Group
+     - Units
+   * - 0
+     - lane 0 line buffer, predictor, sequencer, activity table and FIFO; pixel distributor
+   * - 1
+     - lane 0 sign table, bitplane model, mixer and coder; output merger
+   * - 2
+     - lane 1 line buffer, predictor, sequencer, activity table and FIFO; register block
+   * - 3
+     - lane 1 sign table, bitplane model, mixer and coder; register port and BIST controller
+
+The register port stays in group 3 because its test clock is gated there. The
+four group flop counts must lie within 5 % of each other. There are 16 chains,
 four per group, stitched by location within their group; no chain crosses a
 group, and no chain ends on a synchronizer's first stage.
 

@@ -33,6 +33,10 @@ module arithmetic_coder
   localparam int DEPTH = 2 * STREAMS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // Rows of the carry-save product at each level of 3:2 compression
+  localparam int LEVELS = 6;
+  localparam int ROWS [LEVELS + 1] = '{16, 11, 8, 6, 4, 3, 2};
+
   typedef struct packed {
     logic [STREAM_BITS-1:0] stream;
     logic                   start;
@@ -61,7 +65,8 @@ module arithmetic_coder
   logic                   c2_bit_q;
   logic                   c2_first_q;
   logic                   c2_last_q;
-  logic [31:0]            c2_bound_q;
+  logic [30:0]            c2_bound_sum_q;
+  logic [31:7]            c2_bound_carry_q;
   logic [32:0]            c2_low_q;
   logic [31:0]            c2_range_q;
   logic                   c3_valid_q;
@@ -92,6 +97,7 @@ module arithmetic_coder
 
   logic [32:0]            c1_low;
   logic [31:0]            c1_range;
+  logic [31:0]            rows [LEVELS + 1][16] /* verilator split_var */;
   logic [31:0]            bound;
   logic [32:0]            split_low;
   logic [31:0]            split_range;
@@ -113,13 +119,36 @@ module arithmetic_coder
   logic [7:0]             flush_run;
   logic [31:0]            flush_bytes;
 
-  // C1: read the state and split the range
+  // C1: read the state and form the bound in carry-save form
   // Low and range are read here rather than in C2 to keep the stream select
   // off the low adder.  The stream's previous decision wrote them back at
   // least one cycle earlier.
   assign c1_low = mix_first ? 33'd0 : low_q[mix_stream];
   assign c1_range = mix_first ? 32'hFFFF_FFFF : range_q[mix_stream];
-  assign bound = c1_range[31:16] * mix_probability;
+
+  // Form one row per probability bit
+  for (genvar r = 0; r < 16; r++) begin : g_row
+    assign rows[0][r] = mix_probability[r] ? 32'(c1_range[31:16]) << r : 32'd0;
+  end
+
+  // Compress the rows three into two, down to a sum and a carry row
+  // Every row is non-negative and the rows add up to less than 2^32, so no
+  // row ever needs a 33rd bit. By the shape of the tree, bit 31 of the sum
+  // row and bits 6:0 of the carry row are always zero and are not registered.
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    for (genvar g = 0; g < ROWS[l] / 3; g++) begin : g_adder
+      assign rows[l + 1][2 * g] = rows[l][3 * g] ^ rows[l][3 * g + 1] ^ rows[l][3 * g + 2];
+      assign rows[l + 1][2 * g + 1] = ((rows[l][3 * g] & rows[l][3 * g + 1])
+                                      | (rows[l][3 * g] & rows[l][3 * g + 2])
+                                      | (rows[l][3 * g + 1] & rows[l][3 * g + 2])) << 1;
+    end
+    for (genvar k = 0; k < ROWS[l] % 3; k++) begin : g_pass
+      assign rows[l + 1][2 * (ROWS[l] / 3) + k] = rows[l][3 * (ROWS[l] / 3) + k];
+    end
+    for (genvar k = ROWS[l + 1]; k < 16; k++) begin : g_unused
+      assign rows[l + 1][k] = 32'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +157,8 @@ module arithmetic_coder
       c2_bit_q <= 1'b0;
       c2_first_q <= 1'b0;
       c2_last_q <= 1'b0;
-      c2_bound_q <= '0;
+      c2_bound_sum_q <= '0;
+      c2_bound_carry_q <= '0;
       c2_low_q <= '0;
       c2_range_q <= '0;
     end else begin
@@ -137,15 +167,17 @@ module arithmetic_coder
       c2_bit_q <= mix_bit;
       c2_first_q <= mix_first;
       c2_last_q <= mix_last;
-      c2_bound_q <= bound;
+      c2_bound_sum_q <= rows[LEVELS][0][30:0];
+      c2_bound_carry_q <= rows[LEVELS][1][31:7];
       c2_low_q <= c1_low;
       c2_range_q <= c1_range;
     end
   end
 
-  // C2: update low and range
-  assign split_low = c2_bit_q ? c2_low_q : c2_low_q + 33'(c2_bound_q);
-  assign split_range = c2_bit_q ? c2_bound_q : c2_range_q - c2_bound_q;
+  // C2: finish the bound and update low and range
+  assign bound = 32'(c2_bound_sum_q) + {c2_bound_carry_q, 7'd0};
+  assign split_low = c2_bit_q ? c2_low_q : c2_low_q + 33'(c2_bound_sum_q) + 33'({c2_bound_carry_q, 7'd0});
+  assign split_range = c2_bit_q ? bound : c2_range_q - 32'(c2_bound_sum_q) - {c2_bound_carry_q, 7'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

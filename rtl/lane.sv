@@ -243,7 +243,7 @@ module lane
   );
 
   model_table u_sign_table (
-    .clk(clk_a),
+    .clk(clk_b),
     .macro_clk(macro_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),

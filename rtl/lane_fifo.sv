@@ -229,8 +229,8 @@ module lane_fifo
 
       // bytes that fit in the free part of the region
       live = active_d[s] && !lost_d[s];
-      fit_0 = length_0 <= 13'(free_start);
-      fit_1 = slot_0 ? (length_both <= 14'(free_start)) : (length_1 <= 13'(free_start));
+      fit_0 = 13'(byte_count_q[0]) < 13'(free_start);
+      fit_1 = slot_0 ? (length_both <= 14'(free_start)) : (13'(byte_count_q[1]) < 13'(free_start));
       lose = 1'b0;
       taken = '0;
 
@@ -350,13 +350,23 @@ module lane_fifo
   end
 
   // Event queue
+  // Admitted entries are written into the queue one cycle later, to keep the
+  // free-space compare out of the queue write. queue_count_q counts them from
+  // admission on, so the room check covers the staged entries too.
 
   entry_t                queue_q [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write_q;
   logic [QUEUE_BITS-1:0] queue_read_q;
+  logic [QUEUE_BITS:0]   queue_fill_q;
+  logic [1:0]            staged_accept_q;
+  logic                  staged_end_q;
+  entry_t                staged_entry_0_q;
+  entry_t                staged_entry_1_q;
+  entry_t                staged_entry_end_q;
   logic [QUEUE_BITS-1:0] index_1;
   logic [QUEUE_BITS-1:0] index_end;
   logic [1:0]            entries_in;
+  logic [1:0]            entries_written;
   logic                  queue_pop;
   entry_t                head;
   logic                  head_valid;
@@ -387,35 +397,57 @@ module lane_fifo
     return sum[QUEUE_BITS-1:0];
   endfunction
 
-  assign index_1 = advance(queue_write_q, 2'(accept[0]));
-  assign index_end = advance(index_1, 2'(accept[1]));
   assign entries_in = 2'(accept[0]) + 2'(accept[1]) + 2'(end_accept);
+
+  // Stage the admitted entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_accept_q <= '0;
+      staged_end_q <= 1'b0;
+      staged_entry_0_q <= '0;
+      staged_entry_1_q <= '0;
+      staged_entry_end_q <= '0;
+      queue_count_q <= '0;
+    end else begin
+      staged_accept_q <= accept;
+      staged_end_q <= end_accept;
+      staged_entry_0_q <= entry_0;
+      staged_entry_1_q <= entry_1;
+      staged_entry_end_q <= entry_end;
+      queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(entries_in) - (QUEUE_BITS + 1)'(queue_pop);
+    end
+  end
+
+  // Write the staged entries in order
+  assign index_1 = advance(queue_write_q, 2'(staged_accept_q[0]));
+  assign index_end = advance(index_1, 2'(staged_accept_q[1]));
+  assign entries_written = 2'(staged_accept_q[0]) + 2'(staged_accept_q[1]) + 2'(staged_end_q);
   assign head = queue_q[queue_read_q];
-  assign head_valid = queue_count_q != '0;
+  assign head_valid = queue_fill_q != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write_q <= '0;
       queue_read_q <= '0;
-      queue_count_q <= '0;
+      queue_fill_q <= '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_q[i] <= '0;
       end
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (accept[0] && (queue_write_q == QUEUE_BITS'(i))) begin
-          queue_q[i] <= entry_0;
+        if (staged_accept_q[0] && (queue_write_q == QUEUE_BITS'(i))) begin
+          queue_q[i] <= staged_entry_0_q;
         end
-        if (accept[1] && (index_1 == QUEUE_BITS'(i))) begin
-          queue_q[i] <= entry_1;
+        if (staged_accept_q[1] && (index_1 == QUEUE_BITS'(i))) begin
+          queue_q[i] <= staged_entry_1_q;
         end
-        if (end_accept && (index_end == QUEUE_BITS'(i))) begin
-          queue_q[i] <= entry_end;
+        if (staged_end_q && (index_end == QUEUE_BITS'(i))) begin
+          queue_q[i] <= staged_entry_end_q;
         end
       end
-      queue_write_q <= advance(queue_write_q, entries_in);
+      queue_write_q <= advance(queue_write_q, entries_written);
       queue_read_q <= advance(queue_read_q, 2'(queue_pop));
-      queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(entries_in) - (QUEUE_BITS + 1)'(queue_pop);
+      queue_fill_q <= queue_fill_q + (QUEUE_BITS + 1)'(entries_written) - (QUEUE_BITS + 1)'(queue_pop);
     end
   end
 
@@ -604,16 +636,23 @@ module lane_fifo
       read_pointer_q <= '0;
       read_pending_q <= 1'b0;
       read_data_valid <= 1'b0;
-      read_data <= '0;
     end else begin
       if (read_request) begin
         read_pointer_q[read_stream] <= read_pointer_q[read_stream] + 1'b1;
       end
       read_pending_q <= read_request;
       read_data_valid <= read_pending_q;
-      if (read_pending_q) begin
-        read_data <= macro_read_data;
-      end
+    end
+  end
+
+  // Capture DOUT at the macro every cycle
+  // The flop takes no enable, because a mux ahead of it would eat into the
+  // macro read path. Its value counts only with read_data_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_read_data;
     end
   end
 

@@ -1,7 +1,8 @@
 // Memory BIST collar
 
 module mbist_collar #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int PORTS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +21,8 @@ module mbist_collar #(
   output logic             bist_fail_flag,
 
   // macro side
-  input  logic [WIDTH-1:0] read_data,
+  input  logic                   port_b_select,
+  input  logic [PORTS*WIDTH-1:0] read_data,
   output logic             macro_bist_enable,
   output logic             macro_bist_men,
   output logic             macro_bist_wen,
@@ -30,8 +32,10 @@ module mbist_collar #(
 );
 
   logic             capture_clk;
-  logic [WIDTH-1:0] captured_q;
-  logic             mismatch;
+  logic [PORTS*WIDTH-1:0] captured_q;
+  logic [WIDTH-1:0]       compared;
+  logic                   mismatch;
+  logic                   port_present;
 
   // drive the BIST pins
   assign macro_bist_enable = bist_active;
@@ -41,7 +45,9 @@ module mbist_collar #(
   assign macro_bist_address = bist_address;
   assign macro_bist_data = {WIDTH{bist_data}};
 
-  // capture the read word at the macro
+  // Capture the read word at the macro
+  // Each port has its own capture flops, so DOUT meets nothing but a flop and
+  // the port select comes after the capture.
   clock_gate #(
     .TEST_ENABLE(1)
   ) u_gate_capture (
@@ -60,7 +66,10 @@ module mbist_collar #(
   end
 
   // compare against the background
-  assign mismatch = |(captured_q ^ {WIDTH{bist_expect}});
+  // A one-port macro has nothing to compare in the port B phase.
+  assign compared = captured_q[WIDTH * int'(port_b_select && PORTS > 1) +: WIDTH];
+  assign mismatch = |(compared ^ {WIDTH{bist_expect}});
+  assign port_present = !port_b_select || PORTS > 1;
 
   // keep the sticky fail flag
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +77,7 @@ module mbist_collar #(
       bist_fail_flag <= 1'b0;
     end else if (bist_clear) begin
       bist_fail_flag <= 1'b0;
-    end else if (bist_compare && mismatch) begin
+    end else if (bist_compare && port_present && mismatch) begin
       bist_fail_flag <= 1'b1;
     end
   end

@@ -82,7 +82,7 @@ module predictor
   logic                           step_prologue_q;
   logic                           step_read_q;
   logic                           step_final_q;
-  logic [7:0]                     pipe_q;
+  logic [8:0]                     pipe_q;
 
   // windows and the column read ahead
   window_t                        window_q [STREAMS];
@@ -112,12 +112,12 @@ module predictor
   logic [3:0]                     n_bits;
   logic                           ne_sign;
   logic [3:0]                     w_bits;
-  logic signed [12:0]             s1_w_ww_q;
-  logic signed [12:0]             s1_n_nw_q;
-  logic signed [12:0]             s1_n_ne_q;
-  logic signed [12:0]             s1_w_nw_q;
-  logic signed [12:0]             s1_n_nn_q;
-  logic signed [12:0]             s1_ne_nne_q;
+  logic [11:0]                    s1_w_ww_q;
+  logic [11:0]                    s1_n_nw_q;
+  logic [11:0]                    s1_n_ne_q;
+  logic [11:0]                    s1_w_nw_q;
+  logic [11:0]                    s1_n_nn_q;
+  logic [11:0]                    s1_ne_nne_q;
   logic [12:0]                    s1_w_plus_n_q;
   logic signed [12:0]             s1_ne_minus_nw_q;
   logic [11:0]                    s1_x_q;
@@ -141,36 +141,58 @@ module predictor
 
   // stage 3
   logic signed [14:0]             gradient;
+  logic                           s3_w_strong_q;
+  logic                           s3_n_strong_q;
+  logic                           s3_w_half_q;
+  logic                           s3_w_quarter_q;
+  logic                           s3_n_half_q;
+  logic                           s3_n_quarter_q;
   logic signed [17:0]             w16;
   logic signed [17:0]             n16;
-  logic signed [17:0]             t16;
   logic signed [17:0]             half_t16;
   logic signed [17:0]             three_quarter_t16;
-  // Bits 2:0 of p16 lie below the rounding bit and are never read.
+  // Bits 2:0 of the candidates lie below the rounding bit and are never read.
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [17:0]             p16;
+  logic signed [17:0]             t16;
+  logic signed [17:0]             half_w;
+  logic signed [17:0]             quarter_w;
+  logic signed [17:0]             half_n;
+  logic signed [17:0]             quarter_n;
   // verilator lint_on UNUSEDSIGNAL
-  logic signed [17:3]             s3_p16_q;
+  logic signed [17:3]             s3_w16_q;
+  logic signed [17:3]             s3_n16_q;
+  logic signed [17:3]             s3_t16_q;
+  logic signed [17:3]             s3_half_w_q;
+  logic signed [17:3]             s3_quarter_w_q;
+  logic signed [17:3]             s3_half_n_q;
+  logic signed [17:3]             s3_quarter_n_q;
   logic [14:0]                    s3_activity_q;
   logic [11:0]                    s3_x_q;
   logic [3:0]                     s3_class_sum_q;
   logic [2:0]                     s3_ctx_sign_q;
 
   // stage 4
+  logic signed [17:3]             p16;
+  logic [3:0]                     activity_length;
+  logic [3:0]                     activity_half;
+  logic [2:0]                     ctx_act;
+  logic signed [17:3]             s4_p16_q;
+  logic [11:0]                    s4_x_q;
+  logic [2:0]                     s4_ctx_act_q;
+  logic [2:0]                     s4_ctx_sign_q;
+
+  // stage 5
   logic signed [13:0]             coarse;
   logic                           round_up;
   logic                           clamp_low;
   logic                           clamp_high;
   logic [11:0]                    residual;
   logic [11:0]                    z;
-  logic [3:0]                     activity_length;
-  logic [3:0]                     activity_half;
-  logic [2:0]                     ctx_act;
-  logic [11:0]                    s4_z_q;
-  logic [2:0]                     s4_ctx_act_q;
-  logic [2:0]                     s4_ctx_sign_q;
+  logic [11:0]                    s5_z_q;
+  logic [2:0]                     s5_ctx_act_q;
+  logic [2:0]                     s5_ctx_sign_q;
 
-  // stage 5
+  // result
   logic [3:0]                     z_length;
   logic [2:0]                     z_class;
   logic [3:0]                     result_bits;
@@ -191,8 +213,8 @@ module predictor
     end
   endfunction
 
-  function automatic logic [13:0] magnitude(input logic signed [12:0] value);
-    magnitude = value[12] ? 14'(-value) : 14'(value);
+  function automatic logic [11:0] distance(input logic [11:0] a, input logic [11:0] b);
+    distance = (a >= b) ? a - b : b - a;
   endfunction
 
   // Start a line
@@ -214,7 +236,7 @@ module predictor
             rows_above_q[s] <= rows_above_q[s] + 2'd1;
           end
         end
-      end else if (pipe_q[7] && step_final_q) begin
+      end else if (pipe_q[8] && step_final_q) begin
         busy_q <= 1'b0;
       end
     end
@@ -243,7 +265,7 @@ module predictor
       read_valid <= 1'b0;
       read_address <= '0;
     end else begin
-      pipe_q <= {pipe_q[6:0], launch};
+      pipe_q <= {pipe_q[7:0], launch};
       read_valid <= launch & needs_read;
       if (timer_q != 4'd0) begin
         timer_q <= timer_q - 4'd1;
@@ -339,15 +361,15 @@ module predictor
     end
   end
 
-  // Stage 1: differences
+  // Stage 1: distances between neighbours
   always_ff @(posedge clk) begin
     if (pipe_q[3]) begin
-      s1_w_ww_q <= 13'(w) - 13'(ww);
-      s1_n_nw_q <= 13'(n) - 13'(nw);
-      s1_n_ne_q <= 13'(n) - 13'(ne);
-      s1_w_nw_q <= 13'(w) - 13'(nw);
-      s1_n_nn_q <= 13'(n) - 13'(nn);
-      s1_ne_nne_q <= 13'(ne) - 13'(nne);
+      s1_w_ww_q <= distance(w, ww);
+      s1_n_nw_q <= distance(n, nw);
+      s1_n_ne_q <= distance(n, ne);
+      s1_w_nw_q <= distance(w, nw);
+      s1_n_nn_q <= distance(n, nn);
+      s1_ne_nne_q <= distance(ne, nne);
       s1_w_plus_n_q <= 13'(w) + 13'(n);
       s1_ne_minus_nw_q <= 13'(ne) - 13'(nw);
       s1_x_q <= head.x;
@@ -359,8 +381,8 @@ module predictor
   end
 
   // Stage 2: gradients
-  assign dh = magnitude(s1_w_ww_q) + magnitude(s1_n_nw_q) + magnitude(s1_n_ne_q);
-  assign dv = magnitude(s1_w_nw_q) + magnitude(s1_n_nn_q) + magnitude(s1_ne_nne_q);
+  assign dh = 14'(s1_w_ww_q) + 14'(s1_n_nw_q) + 14'(s1_n_ne_q);
+  assign dv = 14'(s1_w_nw_q) + 14'(s1_n_nn_q) + 14'(s1_ne_nne_q);
   assign u = signed'({3'b000, s1_w_plus_n_q}) * 16'sd2 + 16'(s1_ne_minus_nw_q);
 
   always_ff @(posedge clk) begin
@@ -376,35 +398,35 @@ module predictor
     end
   end
 
-  // Stage 3: gradient-adjusted prediction, in sixteenths
+  // Stage 3: compare the gradients and form the candidates, in sixteenths
+  // The candidates are registered apart, so that synthesis cannot share one
+  // adder between them behind the gradient select.
   assign gradient = signed'({1'b0, s2_dv_q}) - signed'({1'b0, s2_dh_q});
   assign w16 = signed'({2'b00, s2_w_q, 4'b0000});
   assign n16 = signed'({2'b00, s2_n_q, 4'b0000});
   assign t16 = 18'(s2_u_q) * 18'sd4;
   assign half_t16 = 18'(s2_u_q) * 18'sd2;
   assign three_quarter_t16 = 18'(s2_u_q) * 18'sd3;
-
-  always_comb begin
-    if (gradient > 15'sd80) begin
-      p16 = w16;
-    end else if (gradient < -15'sd80) begin
-      p16 = n16;
-    end else if (gradient > 15'sd32) begin
-      p16 = half_t16 + (w16 >>> 1);
-    end else if (gradient > 15'sd8) begin
-      p16 = three_quarter_t16 + (w16 >>> 2);
-    end else if (gradient < -15'sd32) begin
-      p16 = half_t16 + (n16 >>> 1);
-    end else if (gradient < -15'sd8) begin
-      p16 = three_quarter_t16 + (n16 >>> 2);
-    end else begin
-      p16 = t16;
-    end
-  end
+  assign half_w = half_t16 + (w16 >>> 1);
+  assign quarter_w = three_quarter_t16 + (w16 >>> 2);
+  assign half_n = half_t16 + (n16 >>> 1);
+  assign quarter_n = three_quarter_t16 + (n16 >>> 2);
 
   always_ff @(posedge clk) begin
     if (pipe_q[5]) begin
-      s3_p16_q <= p16[17:3];
+      s3_w_strong_q <= gradient > 15'sd80;
+      s3_n_strong_q <= gradient < -15'sd80;
+      s3_w_half_q <= gradient > 15'sd32;
+      s3_w_quarter_q <= gradient > 15'sd8;
+      s3_n_half_q <= gradient < -15'sd32;
+      s3_n_quarter_q <= gradient < -15'sd8;
+      s3_w16_q <= w16[17:3];
+      s3_n16_q <= n16[17:3];
+      s3_t16_q <= t16[17:3];
+      s3_half_w_q <= half_w[17:3];
+      s3_quarter_w_q <= quarter_w[17:3];
+      s3_half_n_q <= half_n[17:3];
+      s3_quarter_n_q <= quarter_n[17:3];
       s3_activity_q <= 15'(s2_dh_q) + 15'(s2_dv_q);
       s3_x_q <= s2_x_q;
       s3_class_sum_q <= s2_class_sum_q;
@@ -412,50 +434,81 @@ module predictor
     end
   end
 
-  // Stage 4: clamp, residual, zigzag map and activity context.
-  // The rounding add is folded into the residual subtraction as a carry-in.
-  assign coarse = s3_p16_q[17:4];
-  assign round_up = s3_p16_q[3];
-  assign clamp_low = coarse[13] && !(coarse == -14'sd1 && round_up);
-  assign clamp_high = !coarse[13] && (coarse[12] || (coarse[11:0] == 12'hFFF && round_up));
-
+  // Stage 4: select the prediction and form the activity context
   always_comb begin
-    if (clamp_low) begin
-      residual = s3_x_q;
-    end else if (clamp_high) begin
-      residual = s3_x_q + 12'd1;
+    if (s3_w_strong_q) begin
+      p16 = s3_w16_q;
+    end else if (s3_n_strong_q) begin
+      p16 = s3_n16_q;
+    end else if (s3_w_half_q) begin
+      p16 = s3_half_w_q;
+    end else if (s3_w_quarter_q) begin
+      p16 = s3_quarter_w_q;
+    end else if (s3_n_half_q) begin
+      p16 = s3_half_n_q;
+    end else if (s3_n_quarter_q) begin
+      p16 = s3_quarter_n_q;
     end else begin
-      residual = s3_x_q + ~coarse[11:0] + {11'd0, ~round_up};
+      p16 = s3_t16_q;
     end
   end
 
-  assign z = {residual[10:0], 1'b0} ^ {12{residual[11]}};
   assign activity_length = bit_length(s3_activity_q);
   assign activity_half = 4'((5'(activity_length) + 5'(s3_class_sum_q)) >> 1);
   assign ctx_act = activity_half[3] ? 3'd7 : activity_half[2:0];
 
   always_ff @(posedge clk) begin
     if (pipe_q[6]) begin
-      s4_z_q <= z;
+      s4_p16_q <= p16;
+      s4_x_q <= s3_x_q;
       s4_ctx_act_q <= ctx_act;
       s4_ctx_sign_q <= s3_ctx_sign_q;
     end
   end
 
-  // Stage 5: class and sign of the residual
-  assign z_length = bit_length({3'b000, s4_z_q});
+  // Stage 5: clamp, residual and zigzag map
+  // The rounding add is folded into the residual subtraction as a carry-in.
+  assign coarse = s4_p16_q[17:4];
+  assign round_up = s4_p16_q[3];
+  assign clamp_low = coarse[13] && !(coarse == -14'sd1 && round_up);
+  assign clamp_high = !coarse[13] && (coarse[12] || (coarse[11:0] == 12'hFFF && round_up));
+
+  always_comb begin
+    if (clamp_low) begin
+      residual = s4_x_q;
+    end else if (clamp_high) begin
+      residual = s4_x_q + 12'd1;
+    end else begin
+      residual = s4_x_q + ~coarse[11:0] + {11'd0, ~round_up};
+    end
+  end
+
+  assign z = {residual[10:0], 1'b0} ^ {12{residual[11]}};
+
+  always_ff @(posedge clk) begin
+    if (pipe_q[7]) begin
+      s5_z_q <= z;
+      s5_ctx_act_q <= s4_ctx_act_q;
+      s5_ctx_sign_q <= s4_ctx_sign_q;
+    end
+  end
+
+  // Class and sign of the residual
+  assign z_length = bit_length({3'b000, s5_z_q});
   assign z_class = 3'(z_length >> 1);
-  assign result_bits = {z_class, s4_z_q[0]};
+  assign result_bits = {z_class, s5_z_q[0]};
   assign result = '{
-    z: s4_z_q,
-    ctx_act: s4_ctx_act_q,
-    ctx_sign: s4_ctx_sign_q,
+    z: s5_z_q,
+    ctx_act: s5_ctx_act_q,
+    ctx_sign: s5_ctx_sign_q,
     first: first_column,
     last: last_column,
     restart: fresh_q[step_stream_q] & first_column
   };
 
   // Write the class and sign back into the row slot
+  // The write-back leaves in the cycle before the next step's column read at
+  // the earliest, so the pipeline has no room for another stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -463,7 +516,7 @@ module predictor
       wb_row <= '0;
       wb_bits <= '0;
     end else begin
-      wb_valid <= pipe_q[7] & ~step_prologue_q;
+      wb_valid <= pipe_q[8] & ~step_prologue_q;
       wb_address <= {step_stream_q, step_column_q};
       wb_row <= row_q;
       wb_bits <= result_bits;
@@ -493,7 +546,7 @@ module predictor
       for (int s = 0; s < STREAMS; s++) begin
         window_q[s] <= '0;
       end
-    end else if (pipe_q[7]) begin
+    end else if (pipe_q[8]) begin
       for (int s = 0; s < STREAMS - 1; s++) begin
         window_q[s] <= window_q[s + 1];
       end
@@ -504,7 +557,7 @@ module predictor
   // Queue the records per stream
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      push[s] = pipe_q[7] && !step_prologue_q && step_stream_q == STREAM_INDEX_BITS'(s);
+      push[s] = pipe_q[8] && !step_prologue_q && step_stream_q == STREAM_INDEX_BITS'(s);
       pop[s] = record_pop && count_q[s] != 2'd0;
     end
   end

@@ -39,7 +39,6 @@ module sram_2p_512x32 (
 
   logic        a_memory_enable;
   logic        b_memory_enable;
-  logic [31:0] collar_read_data;
   logic        collar_enable;
   logic        collar_men;
   logic        collar_wen;
@@ -51,11 +50,9 @@ module sram_2p_512x32 (
   assign a_memory_enable = a_enable & ~scan_enable & ~bist_guard;
   assign b_memory_enable = b_enable & ~scan_enable & ~bist_guard;
 
-  // select the port under test
-  assign collar_read_data = bist_port_b ? b_read_data : a_read_data;
-
   mbist_collar #(
-    .WIDTH(32)
+    .WIDTH(32),
+    .PORTS(2)
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
@@ -70,7 +67,8 @@ module sram_2p_512x32 (
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
     .bist_fail_flag(bist_fail_flag),
-    .read_data(collar_read_data),
+    .port_b_select(bist_port_b),
+    .read_data({b_read_data, a_read_data}),
     .macro_bist_enable(collar_enable),
     .macro_bist_men(collar_men),
     .macro_bist_wen(collar_wen),

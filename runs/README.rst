@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow at full size. A run that decided something
+has a record of its own in this folder. Slack is at the slow corner
+(1.08 V, 125 C) with the flow constraints, 5 % derates and 0.23 ns of setup
+uncertainty. Runs before clock tree synthesis use ideal clocks, so hold is
+not reported there. Areas are cells and macros, after the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / utilization
+     - Record
+   * - place-1
+     - LANES = 4
+     - placement
+     - -0.47
+     - -7.0
+     - not run
+     - not run
+     - not run
+     - 196,515 / 78.3 %
+     - :doc:`lanes`
+   * - place-3
+     - LANES = 4
+     - placement
+     - -1.04
+     - -1,631
+     - not run
+     - not run
+     - not run
+     - 188,557 / 62.1 %
+     - :doc:`lanes`
+   * - place-6
+     - LANES = 2
+     - placement
+     - -1.27
+     - -1,572
+     - not run
+     - not run
+     - not run
+     - 133,298 / 63.3 %
+     - :doc:`first_placement`
