@@ -1,0 +1,191 @@
+Faujasite-LIC verification
+==========================
+
+The top-level testbench, ``tb/faujasite_tb.sv``, drives the ports of
+``faujasite`` and checks what comes out against the reference model and
+against :doc:`interface`. It was written from the specification alone and
+never reaches inside the design. The expected words come from the vector files
+in ``tests/cases/``, which the reference model writes (see the README there).
+The bench chooses the timing of the pixels, the stalls and the resets itself.
+
+Running the testbench
+---------------------
+
+The bench runs from the project root, once for each test, and reads its vector
+files from ``tests/cases/`` at that path. You build it with Verilator from the
+kit's models of the standard cells and of the two SRAM macros that the RTL
+instantiates, the RTL files listed in ``design.json``, and the bench::
+
+   KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+   MODELS="$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v
+           $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+           $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+           $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+           $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+           $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+   RTL=$(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+   verilator --binary --timing -j 4 -Wno-fatal -Mdir build/bench --top-module faujasite_tb \
+       $MODELS $RTL tb/faujasite_tb.sv
+   build/bench/Vfaujasite_tb +test=workload +seed=1 +period_ns=7.75
+
+The four-state simulator takes the same files. Delays are written in ns, so
+the bench works under any timescale, but the time precision must be 1 ps or
+finer (``--timescale 1ns/1ps``), or the 7.75 ns period is rounded.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the test to run
+   * - ``+seed=N``
+     - 1
+     - seed of the random gaps, stalls, scan data and reg_clk phase
+   * - ``+period_ns=P``
+     - 7.75
+     - clk period in ns
+
+``reg_clk`` runs at 40 ns with a random phase against ``clk``.
+
+A test prints each check as it completes, with ``ok`` or ``FAIL``, and a
+mismatch gives the word index, the line and stripe it belongs to, and the
+expected and received words. The test ends with ``N passed, M failed`` and then
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails a test that runs past its
+cycle limit.
+
+Tests
+-----
+
+Every test starts from both resets and reads ID. The line period is
+12 x 2,048 / LANES cycles, with LANES taken from ID (6,144 cycles at
+LANES = 4). Lines are sent at one pixel per cycle with a new line every line
+period, and ``out_ready`` is held high, unless the table says otherwise. When ``pix_valid`` is low, the bench drives random data and
+flags on the other pixel inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10
+
+   * - Test
+     - What it drives and checks
+     - Review
+   * - ``workload``
+     - ``noise16``, 16 lines at the maximum line rate. Every word is checked,
+       STATUS and LOST_COUNT stay 0, and ``FIGURE line_cycles`` gives the
+       line period measured between the first headers of the first and last
+       lines, which must be at most the line period.
+     - R2, R3
+   * - ``shift``
+     - ``test_mode`` high, three loads of 400 cycles of random ``scan_in``
+       with ``scan_en`` high, each followed by a capture, then a return to func
+       through both resets and all of ``smooth8``, checked word for word.
+       ``scan_out`` is not checked.
+     - R5
+   * - ``bist``
+     - BIST started while idle, with a frame start during the run and a line
+       after it. The BIST register, BIST_MAP and the pins must show a clean
+       run, ``bist_drop`` must be set, and the next frame must be coded word
+       for word with nothing emitted for the dropped lines. A start while a
+       line is coded is refused and sets ``bist_refused``. BIST started in an
+       idle gap inside a frame drops the rest of that frame, and the frame
+       after it is coded word for word.
+     - R8
+   * - ``resets``
+     - Reset from random inputs, then ``rst_n`` alone, ``reg_rst_n`` alone and
+       both together, each at its minimum length in mid-traffic, with a frame
+       start and a register access in the first cycle after the reset ends.
+       Then a core reset in each clk cycle of a register write and of a read,
+       and ``reg_rst_n`` alone and both resets in each reg_clk cycle of a
+       write. The checks follow the rules below.
+     - R6
+   * - ``registers``
+     - Reset values of every register, SCRATCH patterns, writes to read-only
+       registers, reads and writes of every unlisted byte address, FRAME and
+       IDLE, and the STATUS bits ``short_line``, ``long_line`` and
+       ``bist_refused`` with their write-1-to-clear. A clear of ``short_line``
+       is swept against a new event from 10 cycles before to 40 cycles after
+       the request.
+     -
+   * - ``stalls``
+     - ``smooth8`` and then ``edges8`` as a second frame, with ``out_ready``
+       low in 30 % of the cycles. ``edges8`` also has random gaps inside its
+       lines. Every word is checked.
+     - R2
+   * - ``errors``
+     - The ``errors`` case, word for word, and the STATUS bits that its lines
+       call for.
+     -
+   * - ``frames``
+     - Three frames of four lines back to back at the maximum line rate, word
+       for word, with FRAME and IDLE read during and after them.
+     - R1
+   * - ``long_stall``
+     - Six lines of ``noise16`` with ``out_ready`` low for four line periods.
+       Every header must be well formed (sync, CRC, reserved bits, length), the
+       stripes must come in order and the line numbers of a stripe must not
+       decrease. A lost segment has no data, the first segment of a stripe
+       after a loss or a discarded segment has ``restart`` set, and every
+       segment before the first loss of its stripe matches the model.
+       STATUS must show ``segment_lost`` (and ``segment_discarded`` when a
+       line number is missing), and LOST_COUNT must equal the lost and
+       discarded segments. Two lines of ``smooth8`` as a new frame must then
+       match the model.
+     - R7
+   * - ``carry``
+     - The ``carry`` case, word for word.
+     - R3
+   * - ``overrun``
+     - Six lines of ``smooth8`` at twice the maximum line rate. ``row_busy``
+       must be set, every line that is emitted must be whole with well-formed
+       headers, line 0 must match the model, and a new frame afterwards must
+       match the model.
+     -
+
+Port checks
+-----------
+
+These checks run in every test once the first reset has ended, and stop while
+``test_mode`` is high.
+
+* ``out_valid`` and ``out_data`` hold while ``out_ready`` is low.
+* ``out_valid`` is low while ``rst_n`` is low.
+* ``reg_ack`` rises only while ``reg_req`` is high, falls only after
+  ``reg_req`` has fallen, is low while ``reg_rst_n`` is low, and
+  ``reg_rdata`` holds while ``reg_ack`` is high.
+* ``out_valid``, ``reg_ack``, ``bist_done`` and ``bist_fail`` are never
+  unknown, and neither are ``out_data`` and ``reg_rdata`` while they are
+  valid.
+* Every register transfer completes within 200 reg_clk cycles.
+
+Reset rules
+-----------
+
+A register write hit by a core reset must leave SCRATCH at either the reset
+value or the written value. It must be the written value when the reset
+starts before the request rises, and the reset value when the reset starts
+after the bench has seen ``reg_ack`` high. A read hit by a core reset must
+return either the value held before the reset or the reset value, with the
+same two bounds, and a read of ID always returns ID. After ``reg_rst_n`` alone,
+SCRATCH holds the old or the written value, and after both resets it holds 0.
+
+A frame whose first pixel comes in the first clk cycle after ``rst_n`` rises
+may be taken or discarded whole, because the release passes through the reset
+synchronizer. The bench accepts either, and then requires a correct frame
+afterwards.
+
+Limits
+------
+
+* Segments coded after a restart are checked for their headers only, since
+  the vector files assume that no segment is lost. The same holds for the lines
+  that follow a ``row_busy`` drop.
+* The spec does not say whether a frame start that BIST drops counts in the
+  frame number. The bench accepts both, reports which, and then holds the
+  design to its choice.
+* A clear of a STATUS bit that meets its event in the same cycle cannot be
+  told apart at the port from one that comes a cycle earlier. The sweep
+  checks only that an event after the acknowledge is never lost and that one
+  well before the request is cleared.
