@@ -2,11 +2,18 @@
 
 set top faujasite
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set line_buffer_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set table_macro RM_IHPSG13_2P_512x32_c2_bm_bist
-set macro_lefs [list $kit/sg13g2_sram/lef/$line_buffer_macro.lef $kit/sg13g2_sram/lef/$table_macro.lef]
+
+# Read the views that sign-off reads
+# Sign-off takes the technology, cell and single-port macro LEFs of the open
+# flow's platform, whose via rules differ from the kit's copy, and the
+# two-port macro LEF from the kit. A layout built with other views writes vias
+# that sign-off cannot read.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
+set macro_lefs [list $platform_lef/$line_buffer_macro.lef $kit/sg13g2_sram/lef/$table_macro.lef]
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${line_buffer_macro}_slow_1p08V_125C.lib \
@@ -83,3 +90,17 @@ set place_density 0.70
 set max_fanout 16
 set setup_derate 0.05
 set timing_path_count 20
+
+# Clock tree
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${line_buffer_macro}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+    sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set macro_branch_buffer sg13g2_buf_8
+set macro_branch_offset 5.0
+set macro_clock_lead 1.2
+set hold_margin 0.1
