@@ -6,6 +6,9 @@ PYTHON ?= python3
 JOBS ?= 8
 BUILD := build
 SIGNOFF_CONFIG := signoff/faujasite.toml
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
 
 .PHONY: all test bench-ci flow-ci early-ci signoff model vectors clean
 
@@ -16,7 +19,7 @@ include flow/flow.mk
 include model/model.mk
 
 # Run what CI runs
-test: bench-ci flow-ci early-ci
+test: model bench-ci flow-ci early-ci
 
 # Check the lock, the design files, the bench and its mutants
 bench-ci:
