@@ -53,7 +53,7 @@ module lane_fifo
 );
 
   // Hold a line-end flush of every stream on top of the end reservation
-  // (24 entries at LANES = 4, 32 at LANES = 2).
+  // (24 entries at LANES = 4, 40 at LANES = 2).
   localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int REGION_BITS = $clog2(REGION_WORDS);
@@ -472,20 +472,59 @@ module lane_fifo
   logic [3:0][7:0]                     padded;
   logic                                complete;
   logic [COUNT_BITS-1:0]               left;
+  logic                                offload;
+  logic                                end_hold;
+  logic                                resume;
+  logic                                head_go;
+  logic                                bytes_go;
+  logic                                park;
+  logic                                end_now;
+  logic [STREAM_BITS-1:0]              packer_stream;
+  end_payload_t                        end_payload;
   logic                                word_write;
   logic [31:0]                         word_data;
   logic                                push;
 
+  logic                                run_busy_q;
+  logic [STREAM_BITS-1:0]              run_stream_q;
+  logic [REGION_BITS-1:0]              run_pointer_q;
+  logic [REGION_BITS-1:0]              run_words_q;
+  logic [7:0]                          run_byte_q;
+  logic                                run_write;
+  logic                                parked_q;
+  logic [STREAM_BITS-1:0]              parked_stream_q;
+  end_payload_t                        parked_end_q;
+
   assign head_bytes = head.payload;
   assign head_end = head.payload[1:0];
   assign head_stream = head.stream;
-  assign partial = partial_q[head_stream];
-  assign partial_count = partial_count_q[head_stream];
+
+  // Finish a parked end as soon as the run writer is done, ahead of the head
+  assign resume = parked_q && !run_busy_q;
+  assign head_go = head_valid && !resume && !(parked_q && (parked_stream_q == head_stream));
+  assign bytes_go = head_go && !head.end_marker;
+  assign packer_stream = resume ? parked_stream_q : head_stream;
+  assign partial = partial_q[packer_stream];
+  assign partial_count = partial_count_q[packer_stream];
   assign first_pending = !started_q;
   assign remaining = started_q ? remaining_q : head_bytes.count;
   assign total = 11'(partial_count) + 11'(first_pending) + 11'(remaining);
   assign complete = total >= 11'd4;
   assign left = COUNT_BITS'(total - 11'd4);
+
+  // Hand the whole words of a long run to the run writer
+  // A carry can release a run of up to a region of equal bytes. Writing it
+  // from the queue head would hold every other stream's events behind it for
+  // up to a region of cycles, so the head pops after its first word.
+  assign offload = complete && (left >= COUNT_BITS'(4)) && !run_busy_q;
+
+  // Park a segment end whose stream still has run words to write
+  // The end follows the flush run at once, so holding it at the head would
+  // stop the other streams' flushes behind it.
+  assign end_hold = run_busy_q && (run_stream_q == head_stream);
+  assign park = head_go && head.end_marker && end_hold;
+  assign end_now = resume || (head_go && head.end_marker && !end_hold);
+  assign end_payload = resume ? parked_end_q : head_end;
 
   // Line up the held bytes, the first byte and the run byte
   always_comb begin
@@ -508,16 +547,21 @@ module lane_fifo
     word_write = 1'b0;
     word_data = assembled;
     push = 1'b0;
-    if (head_valid && !head.end_marker) begin
+    if (bytes_go) begin
       word_write = complete;
-      queue_pop = !complete || (left == '0);
-    end else if (head_valid) begin
-      word_write = !head_end.drop && (partial_count != '0);
+      queue_pop = !complete || (left == '0) || offload;
+    end else if (end_now) begin
+      word_write = !end_payload.drop && (partial_count != '0);
       word_data = padded;
-      push = head_end.push;
+      push = end_payload.push;
+      queue_pop = !resume;
+    end else if (park) begin
       queue_pop = 1'b1;
     end
   end
+
+  // Write run words in the cycles that the head leaves free
+  assign run_write = run_busy_q && !word_write;
 
   logic                   write_valid_q;
   logic [8:0]             write_address_q;
@@ -535,15 +579,23 @@ module lane_fifo
       write_address_q <= '0;
       write_data_q <= '0;
     end else begin
-      write_valid_q <= word_write;
+      write_valid_q <= word_write || run_write;
       if (word_write) begin
-        write_address_q <= {head_stream, write_pointer_q[head_stream]};
+        write_address_q <= {packer_stream, write_pointer_q[packer_stream]};
         write_data_q <= word_data;
+      end else if (run_write) begin
+        write_address_q <= {run_stream_q, run_pointer_q};
+        write_data_q <= {4{run_byte_q}};
       end
 
       // bytes
-      if (head_valid && !head.end_marker) begin
-        if (complete) begin
+      if (bytes_go) begin
+        if (offload) begin
+          write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1 + REGION_BITS'(left >> 2);
+          partial_q[head_stream] <= {3{head_bytes.run}};
+          partial_count_q[head_stream] <= left[1:0];
+          started_q <= 1'b0;
+        end else if (complete) begin
           write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
           partial_count_q[head_stream] <= '0;
           started_q <= left != '0;
@@ -556,17 +608,53 @@ module lane_fifo
       end
 
       // segment end
-      if (head_valid && head.end_marker) begin
-        partial_count_q[head_stream] <= '0;
-        if (head_end.drop) begin
-          write_pointer_q[head_stream] <= segment_base_q[head_stream];
+      if (end_now) begin
+        partial_count_q[packer_stream] <= '0;
+        if (end_payload.drop) begin
+          write_pointer_q[packer_stream] <= segment_base_q[packer_stream];
         end else if (word_write) begin
-          write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
-          segment_base_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+          write_pointer_q[packer_stream] <= write_pointer_q[packer_stream] + 1'b1;
+          segment_base_q[packer_stream] <= write_pointer_q[packer_stream] + 1'b1;
         end else begin
-          segment_base_q[head_stream] <= write_pointer_q[head_stream];
+          segment_base_q[packer_stream] <= write_pointer_q[packer_stream];
         end
       end
+    end
+  end
+
+  // Run writer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_busy_q <= 1'b0;
+      run_stream_q <= '0;
+      run_pointer_q <= '0;
+      run_words_q <= '0;
+      run_byte_q <= '0;
+    end else if (bytes_go && offload) begin
+      run_busy_q <= 1'b1;
+      run_stream_q <= head_stream;
+      run_pointer_q <= write_pointer_q[head_stream] + 1'b1;
+      run_words_q <= REGION_BITS'(left >> 2);
+      run_byte_q <= head_bytes.run;
+    end else if (run_write) begin
+      run_busy_q <= run_words_q != REGION_BITS'(1);
+      run_pointer_q <= run_pointer_q + 1'b1;
+      run_words_q <= run_words_q - 1'b1;
+    end
+  end
+
+  // Parked end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked_q <= 1'b0;
+      parked_stream_q <= '0;
+      parked_end_q <= '0;
+    end else if (park) begin
+      parked_q <= 1'b1;
+      parked_stream_q <= head_stream;
+      parked_end_q <= head_end;
+    end else if (resume) begin
+      parked_q <= 1'b0;
     end
   end
 
@@ -587,7 +675,15 @@ module lane_fifo
       push_stream_q <= '0;
     end else begin
       push_q <= push;
-      push_stream_q <= head_stream;
+      push_stream_q <= packer_stream;
+    end
+  end
+
+  logic [STREAMS-1:0]                        pushes;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      pushes[s] = push_q && (push_stream_q == STREAM_BITS'(s));
     end
   end
 
@@ -603,8 +699,6 @@ module lane_fifo
       end
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        logic pushes;
-        pushes = push_q && (push_stream_q == STREAM_BITS'(s));
         if (admit_descriptor[s]) begin
           descriptors_q[s][descriptor_fill_q[s]] <= admitted;
           descriptor_fill_q[s] <= descriptor_fill_q[s] + 1'b1;
@@ -612,7 +706,7 @@ module lane_fifo
         if (descriptor_pop[s]) begin
           descriptor_read_q[s] <= descriptor_read_q[s] + 1'b1;
         end
-        descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(pushes) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
+        descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(pushes[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
       end
     end
   end
@@ -690,7 +784,7 @@ module lane_fifo
   );
 
   assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && (active_q == '0)
-              && (queue_count_q == '0) && !write_valid_q && !push_q && (descriptor_valid == '0);
+              && (queue_count_q == '0) && !write_valid_q && !run_busy_q && !parked_q && !push_q && (descriptor_valid == '0);
 
   // Checks
   // verilator lint_off SYNCASYNCNET

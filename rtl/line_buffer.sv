@@ -119,14 +119,24 @@ module line_buffer
     ram_address = head.address;
     ram_write_data = {4{4'b0000, head.data}};
     ram_write_mask = '0;
+    // Decode the row slot with constant part-selects. Synthesis read the
+    // variable part-select as an empty mask for row 1.
     if (read_valid) begin
       ram_address = read_address;
     end else if (wb_valid) begin
       ram_address = wb_address;
       ram_write_data = {4{wb_bits, 12'h000}};
-      ram_write_mask[16 * wb_row +: 16] = 16'hF000;
+      for (int r = 0; r < 4; r++) begin
+        if (wb_row == 2'(r)) begin
+          ram_write_mask[16 * r +: 16] = 16'hF000;
+        end
+      end
     end else begin
-      ram_write_mask[16 * head.row +: 16] = 16'h0FFF;
+      for (int r = 0; r < 4; r++) begin
+        if (head.row == 2'(r)) begin
+          ram_write_mask[16 * r +: 16] = 16'h0FFF;
+        end
+      end
     end
   end
 
