@@ -388,7 +388,13 @@ at ``LANES = 2``) through port A. It
 takes a byte with a repeat count, since a carry can release a run of bytes at
 once. The coder's events enter a queue of ``8 + 4 x STREAMS`` entries (40 at
 ``LANES = 2``) ahead of the packer, which absorbs the line-end flushes of every
-stream (up to 48 events in 16 cycles) while the packer writes one word a cycle. A byte event that finds the queue nearly
+stream (up to 48 events in 16 cycles) while the packer writes one word a cycle.
+A long run would hold the queue head for a quarter of its length in cycles, so
+once the word that holds a run's first byte is written, a run writer takes
+over the run's remaining whole words and writes them in the cycles that the
+packer leaves free. The segment end that follows such a run is parked until
+the run writer has finished that stream. On the carry scene (runs of up to 183
+bytes) the queue then holds at most 23 entries, and 27 on the noisiest scene. A byte event that finds the queue nearly
 full marks its segment lost, so the queue cannot overflow. Each finished segment leaves a descriptor (frame and line number, length,
 flags) in a queue of four per stream. Port B reads words for the merger.
 
