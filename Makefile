@@ -17,6 +17,8 @@ all: flow-place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
+include tools/equivalence.mk
 
 # Run what CI runs
 test: model bench-ci flow-ci early-ci

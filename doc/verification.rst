@@ -79,19 +79,27 @@ flags on the other pixel inputs.
        lines, which must be at most the line period.
      - R2, R3
    * - ``shift``
-     - ``test_mode`` high, three loads of 400 cycles of random ``scan_in``
-       with ``scan_en`` high, each followed by a capture, then a return to func
-       through both resets and all of ``smooth8``, checked word for word.
-       ``scan_out`` is not checked.
+     - SCRATCH written in func, then ``reg_clk`` stopped and ``test_mode``
+       raised with ``scan_en`` low and both resets high. In capture, ID,
+       the SCRATCH value from func, six SCRATCH patterns and IDLE are read
+       back through the register port. Then three loads of 400 cycles of
+       random ``scan_in`` with ``scan_en`` high, each followed by a capture,
+       and a return to func through both resets. SCRATCH must then read 0,
+       and all of ``smooth8`` is checked word for word. ``scan_out`` is not
+       checked.
      - R5
    * - ``bist``
      - BIST started while idle, with a frame start during the run and a line
        after it. The BIST register, BIST_MAP and the pins must show a clean
        run, ``bist_drop`` must be set, and the next frame must be coded word
        for word with nothing emitted for the dropped lines. A start while a
-       line is coded is refused and sets ``bist_refused``. BIST started in an
-       idle gap inside a frame drops the rest of that frame, and the frame
-       after it is coded word for word.
+       line is coded is refused and sets ``bist_refused``, and so is a start
+       while a line is sent. STATUS after the first run must hold
+       ``bist_drop`` alone, since a start while idle is not refused. IDLE is
+       then read back to back through the end of the line. It must read 0
+       until the last word is out, and a start right after it reads 1 must
+       run. This BIST, in an idle gap inside a frame, drops the rest of that
+       frame, and the frame after it is coded word for word.
      - R8
    * - ``resets``
      - Reset from random inputs, then ``rst_n`` alone, ``reg_rst_n`` alone and
@@ -120,7 +128,12 @@ flags on the other pixel inputs.
      -
    * - ``frames``
      - Three frames of four lines back to back at the maximum line rate, word
-       for word, with FRAME and IDLE read during and after them.
+       for word, with FRAME and IDLE read during and after them. Then frames
+       3 to 254 each carry one short line of one to four pixels, which is
+       dropped, and FRAME must read 254. One line is coded as frame 255 and
+       one as frame 0 after the wrap, word for word with the frame field and
+       CRC of each header moved, since the coded content does not depend on
+       the frame number. STATUS must then hold ``short_line`` alone.
      - R1
    * - ``long_stall``
      - Six lines of ``noise16`` with ``out_ready`` low for four line periods.
@@ -160,6 +173,11 @@ These checks run in every test once the first reset has ended, and stop while
   valid.
 * Every register transfer completes within 200 reg_clk cycles.
 
+In capture the register-port flops run on ``clk`` behind the group 3 gate and
+``reg_clk`` is stopped, as on a tester. The bench then drives and samples the
+handshake on ``clk``, and a transfer must complete within 800 clk cycles
+(200 capture periods) with ``reg_rdata`` held while ``reg_ack`` is high.
+
 Reset rules
 -----------
 
@@ -189,3 +207,161 @@ Limits
   told apart at the port from one that comes a cycle earlier. The sweep
   checks only that an event after the acknowledge is never lost and that one
   well before the request is cleared.
+Netlist checks
+--------------
+
+Sign-off does not trace scan chains or measure the macro clock lead, so the
+project runs its own checks on the netlists and the layout. Each one prints
+its progress, ends with a line ``N passed, M failed``, and exits with 1 on a
+violation and with 2 when it cannot run (a missing netlist, report or
+database, or a simulation that ends without a result). Make fails in both
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+   * - ``make scan-sim``
+     - ``scripts/scan_shift_sim``
+     - final netlist, else the placed one, and ``4_place/scan_groups.rpt``
+   * - ``make reset-check``
+     - ``scripts/reset_xcheck``
+     - RTL and ``1_synth/faujasite.v``
+   * - ``make clock-lead``
+     - ``scripts/macro_clock_lead.tcl``
+     - the latest database with a clock tree (``final``, ``6_route`` or
+       ``5_cts``)
+   * - ``make equivalence``
+     - ``tools/equivalence.mk``
+     - final netlist, else the placed one
+
+The simulations take the kit's cell and SRAM models without their specify
+blocks and run in four states. ``tools/README.rst`` names the simulator and
+the equivalence checker.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``tests/scan/scan_shift_tb.sv`` drives the pins as a tester
+does. It holds ``test_mode`` and ``scan_en`` high, pulses both resets once and
+then holds them high, and runs ``clk`` at 7.75 ns. The clock control of the
+netlist makes the staggered group pulses, so the bench only counts core
+cycles from the end of reset. Once every four-cycle period, after the group 3
+edge, it samples ``scan_out`` and drives new random bits on ``scan_in``.
+
+The bench keeps a model of every chain, with the length that the script reads
+from the chain report. Each ``scan_out`` bit must equal the ``scan_in`` bit of
+the same chain from as many shift periods earlier as the chain is long. In
+every core cycle the bench also checks that a chain output moves only on the
+edge of its own group (group ``g`` in cycle ``g`` of the period) or on the
+capture edge.
+
+After the longest chain plus 64 periods, ``scan_en`` is held low over two
+group 3 edges. This gives the period with every gate closed and the capture
+in phase 0 of the next period. Shift then resumes for as many periods again.
+The captured bits are not compared, but every bit shifted in after the
+capture must come out after exactly the chain length, so a missing or extra
+pulse around the capture fails the run. A chain passes with at least 128 bits
+compared, no mismatch and no output change on a wrong edge. ``SCAN_SEED``
+changes the pattern.
+
+Reset X check
+~~~~~~~~~~~~~
+
+The testbench ``tests/reset/reset_xcheck_tb.sv`` starts the design from
+unknown state in func mode with all inputs idle and ``out_ready`` high.
+Both resets are asserted together for 160 ns, the minimum length of both
+resets together, and then released. ``reg_clk`` runs at a random phase to
+``clk``. The resets are asserted before the first clock edge, because the
+RTL's assertions fire on unknown state while a reset pin is still unknown.
+From the release on, for 200 ``reg_clk`` cycles, these outputs are sampled on
+every falling edge of both clocks and must never be unknown: ``out_valid``,
+``reg_ack``, ``bist_done``, ``bist_fail`` and ``scan_out``. If ``out_valid``
+is already known before reset, the simulator did not start in four states and
+the check cannot run.
+
+The RTL and the synthesized netlist tie ``scan_out`` low, so it is checked
+there. In a stitched netlist ``scan_out`` follows the last flop of each chain,
+which in func mode carries data that can stay unknown after reset (captured
+SRAM read data, for example). It is therefore not checked on the placed or
+final netlist, and the chip top must not use ``scan_out`` in func mode.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The SRAM input hold at the slow corner needs the macro clock pins
+(``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) to see the clock at
+least 1.2 ns before the mean register clock. The script reads the database
+with the flow SDC and propagated clocks at the slow corner, with parasitics
+estimated from placement, or from the SPEF named in ``CLOCK_LEAD_SPEF``. It
+averages the late rising arrival over every edge-triggered register clock pin
+and subtracts the arrival at each of the 32 macro clock pins. A database whose
+register clock nets drive more than 64 pins has no clock tree and is refused.
+The table of every pin goes to ``build/checks/macro_clock_lead.rpt``.
+
+Equivalence
+~~~~~~~~~~~
+
+``make equivalence`` proves the final netlist, or the placed one until the
+final one exists, equal to the RTL. It runs the synthesis again for its inner
+stages, which guide the proof, and stops if that synthesis no longer gives the
+flow's netlist. ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out``
+is taken off both designs. Both clocks are listed, so glitches and clock
+domain crossings are left to sign-off. Only a proof passes.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+     - Time
+   * - Scan shift
+     - placed netlist, 16 chains of 1,681 to 1,741 flops
+     - 16 passed, 0 failed
+     - 7 to 11 s
+   * - Scan shift
+     - placed netlist after a trial clock tree
+     - 16 passed, 0 failed
+     - 9 s
+   * - Reset X check
+     - RTL and synthesized netlist
+     - 5 passed, 0 failed on each
+     - 2 s
+   * - Macro clock lead
+     - placed database after a trial clock tree
+     - 0 passed, 32 failed, least lead -0.046 ns
+     - 3 s
+   * - Equivalence
+     - placed netlist
+     - no answer (exit 2), so the target fails
+     - 49 min at 2 threads
+
+Each check was shown to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan shift
+     - a group 0 flop and a group 1 flop of lane 0 exchange chain places
+     - chains 1 and 5 fail, 103 and 65 mismatches
+   * - Scan shift
+     - the SE pin of one coder flop tied low
+     - chain 14 fails, 125 mismatches
+   * - Reset X check
+     - the ``out_valid`` flop loads a register without reset
+     - ``out_valid`` unknown from 27 ns after release
+   * - Reset X check
+     - a simulator that starts registers at 0
+     - cannot run, exit 2
+   * - Macro clock lead
+     - the placed database without a clock tree
+     - cannot run, exit 2

@@ -52,8 +52,25 @@ for {set depth 0} {$depth < 6 && $scan_en_register eq ""} {incr depth} {
 if {$scan_en_register eq ""} {
     error "no register in u_clock_control takes scan_en"
 }
-set scan_enable_net [[$scan_en_register findITerm Q] getNet]
-puts "Scan enable register [plain_name $scan_en_register], net [$scan_enable_net getName]"
+# Take the scan enable after its gate with test_mode
+# The register's output is ANDed with test_mode, so that test_mode low holds
+# every SE pin low in func. The functional clock gates' SCE pins sit on that
+# gated net, so take it from them rather than from the register.
+set scan_enable_net ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set scan_enable_net [[$inst findITerm SCE] getNet]
+        break
+    }
+}
+if {$scan_enable_net eq "" || $scan_enable_net eq "NULL"} {
+    error "no functional clock gate shows the gated scan enable net"
+}
+set register_net [[$scan_en_register findITerm Q] getNet]
+if {[$scan_enable_net getName] eq [$register_net getName]} {
+    error "the scan enable net is the register's own output, not gated by test_mode"
+}
+puts "Scan enable register [plain_name $scan_en_register], gated net [$scan_enable_net getName]"
 
 # Sort registers into swapped and kept
 set swap {}

@@ -41,12 +41,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted at once and released through a two-flop reset synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test modes the reset pins bypass the synchronizers and the tester holds them high through shift and capture"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,36 @@
+# Scan, reset and clock checks
+
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/faujasite
+FLOW_TOP ?= faujasite
+CHECK_BUILD ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# Take the final netlist once it exists. The chains are stitched at placement
+# and keep their order after it.
+CHECK_FINAL := $(FLOW_BUILD)/final/$(FLOW_TOP).v
+CHECK_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(CHECK_FINAL),$(FLOW_BUILD)/4_place/$(FLOW_TOP).v)
+CHECK_CHAIN_REPORT ?= $(FLOW_BUILD)/4_place/scan_groups.rpt
+CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v
+
+# Take the latest database that holds a clock tree
+CHECK_CLOCK_DATABASES := $(FLOW_BUILD)/final/$(FLOW_TOP).odb $(FLOW_BUILD)/6_route/$(FLOW_TOP).odb $(FLOW_BUILD)/5_cts/$(FLOW_TOP).odb
+CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
+
+.PHONY: checks scan-sim reset-check clock-lead
+
+checks: scan-sim reset-check clock-lead
+
+# Flush every chain in shift mode, with a capture in between
+scan-sim:
+	SIM_THREADS=$(CHECK_THREADS) scripts/scan_shift_sim $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) $(CHECK_BUILD)/scan_shift
+
+# Look for unknown control outputs after reset on the RTL and the synthesized netlist
+reset-check:
+	SIM_THREADS=$(CHECK_THREADS) scripts/reset_xcheck $(CHECK_SYNTH_NETLIST) $(CHECK_BUILD)/reset_xcheck
+
+# Measure the lead of the macro clocks over the registers
+clock-lead: FLOW_THREADS = $(CHECK_THREADS)
+clock-lead:
+	CLOCK_LEAD_DB=$(CHECK_CLOCK_DATABASE) CLOCK_LEAD_REPORT=$(CHECK_BUILD)/macro_clock_lead.rpt \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) $(FLOW_LAYOUT) scripts/macro_clock_lead.tcl
