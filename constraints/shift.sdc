@@ -27,19 +27,37 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # to their enable flops and turns the reset bypass on. scan_en high holds the
 # scan_en register in shift.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold the scan_en register high. It loads the pin, which is high through the
+# whole shift, once a period, so every SE pin stays high and only the chains
+# are timed. The timer does not carry case analysis through a register.
+set_case_analysis 1 [get_pins u_clock_control.scan_enable_q*/Q]
 
 # The tester holds both reset pins high through shift and capture, and tests
 # the asynchronous resets with slow patterns of their own, so the reset bypass
 # is not timed at speed.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]
 
 # A generated clock has no period until the timer updates, so take the group
 # period from clk.
 set group_half_period [expr {2 * [get_property [get_clocks clk] period]}]
+
+# Pixel input and coded output
+# In test modes the port registers run on group clocks, the distributor's on
+# group 0 and the merger's on group 1, so their budgets count from those
+# clocks' registers rather than from the few registers left on clk.
+set pixel_clock [at_mean_arrival group_clk0]
+set_input_delay {*}$pixel_clock -max 3.1 $pixel_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $pixel_inputs
+set output_clock [at_mean_arrival group_clk1]
+set_output_delay {*}$output_clock -max 5.04 $coded_outputs
+set_output_delay {*}$output_clock -min 0.0 $coded_outputs
+set_input_delay {*}$output_clock -max 5.04 [get_ports out_ready]
+set_input_delay {*}$output_clock -min 0.0 [get_ports out_ready]
 
 # Scan chains
 # Chain 4g+i belongs to group g.
