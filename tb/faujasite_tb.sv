@@ -6,6 +6,7 @@ module faujasite_tb;
   localparam int STRIPES = 16;
   localparam int MEM_WORDS = 1 << 18;
   localparam int REG_TIMEOUT = 200;
+  localparam int CAPTURE_TIMEOUT = 800;
   localparam int PRINT_LIMIT = 8;
 
   localparam logic [15:0] SYNC = 16'hFA57;
@@ -108,6 +109,7 @@ module faujasite_tb;
   bit reg_port_busy = 1'b0;
   int frames_sent = 0;
   bit compare_ok = 1'b0;
+  bit reg_clk_stopped = 1'b0;
 
   logic [31:0] got_word [$];
   longint got_cycle [$];
@@ -352,6 +354,45 @@ module faujasite_tb;
     reg_read(addr, data);
     check((data & mask) === (expected & mask),
           $sformatf("%s: register 0x%02h reads %08h, expected %08h (mask %08h)", what, addr, data, expected, mask));
+  endtask
+
+  // Register transfer in capture
+  // The port flops then run on clk behind the group 3 gate, so the bench
+  // drives and samples the handshake on clk and never waits on reg_clk.
+  task automatic capture_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit done);
+    int waited = 0;
+    done = 1'b0;
+    rdata = '0;
+    @(negedge clk);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && waited < CAPTURE_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      reg_req = 1'b0;
+      $display("[%0d] capture %s of 0x%02h: no reg_ack after %0d clk cycles", cycle,
+               write ? "write" : "read", addr, CAPTURE_TIMEOUT);
+      return;
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < CAPTURE_TIMEOUT) begin
+      @(negedge clk);
+      if (reg_ack === 1'b1 && reg_rdata !== rdata)
+        assertion_failed("reg_rdata changed while reg_ack was high in capture");
+      waited++;
+    end
+    done = reg_ack === 1'b0;
+    if (!done)
+      $display("[%0d] capture access of 0x%02h: reg_ack still high %0d clk cycles after reg_req fell",
+               cycle, addr, CAPTURE_TIMEOUT);
   endtask
 
   task automatic wait_idle(input string what, input int limit_cycles = 0);
@@ -689,14 +730,50 @@ module faujasite_tb;
 
   task automatic run_shift();
     real shift_start;
+    logic [31:0] data;
+    logic [31:0] before_capture = 32'h5CA7_0F0C;
+    logic [31:0] pattern [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0000_0001,
+                                 32'h8000_0000, 32'h3C96_E187};
+    bit done;
+    int faults = 0;
+
     load_case("smooth8");
+    reg_write_word(ADDR_SCRATCH, before_capture);
+
+    // Stop reg_clk and enter capture
+    @(negedge reg_clk);
+    reg_clk_stopped = 1'b1;
     core_checks = 1'b0;
     reg_checks = 1'b0;
     capture_on = 1'b0;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    repeat (12) @(negedge clk);
+    $display("[%0d] capture mode, reg_clk held at %b, rst_n %b, reg_rst_n %b", cycle, reg_clk, rst_n, reg_rst_n);
+
+    // Read and write registers in capture
+    capture_access(1'b0, ADDR_ID, '0, data, done);
+    check(done && data === id_value, $sformatf("capture: ID reads %08h", data));
+    capture_access(1'b0, ADDR_SCRATCH, '0, data, done);
+    check(done && data === before_capture,
+          $sformatf("capture: SCRATCH keeps %08h written in func, reads %08h", before_capture, data));
+    foreach (pattern[i]) begin
+      capture_access(1'b1, ADDR_SCRATCH, pattern[i], data, done);
+      if (!done)
+        faults++;
+      capture_access(1'b0, ADDR_SCRATCH, '0, data, done);
+      if (!done || data !== pattern[i]) begin
+        faults++;
+        $display("  capture: SCRATCH wrote %08h, read %08h (transfer done %b)", pattern[i], data, done);
+      end
+    end
+    check(faults == 0, $sformatf("capture: SCRATCH keeps %0d patterns with reg_clk stopped", $size(pattern)));
+    capture_access(1'b0, ADDR_IDLE, '0, data, done);
+    check(done && data === 32'h1, $sformatf("capture: IDLE reads %08h", data));
 
     // Shift random patterns with capture pulses
     @(negedge clk);
-    test_mode = 1'b1;
     shift_start = $realtime / ns;
     $display("FIGURE shift_from_ns %0d", int'(shift_start));
     for (int load = 0; load < 3; load++) begin
@@ -726,6 +803,7 @@ module faujasite_tb;
     reg_rst_n = 1'b0;
     repeat (2) @(negedge clk);
     test_mode = 1'b0;
+    reg_clk_stopped = 1'b0;
     repeat (8) @(negedge reg_clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -737,6 +815,7 @@ module faujasite_tb;
     capture_on = 1'b1;
 
     check_reg(ADDR_STATUS, 0, "STATUS after the return to func");
+    check_reg(ADDR_SCRATCH, 0, "SCRATCH cleared by both resets after capture");
     code_and_check("smooth8 after scan shift", 0, line_begin.size());
   endtask
 
@@ -754,6 +833,8 @@ module faujasite_tb;
   task automatic run_bist();
     logic [31:0] data;
     int mark;
+    int polls;
+    bit sending;
 
     // Check the state after reset
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done and bist_fail low after reset");
@@ -776,7 +857,7 @@ module faujasite_tb;
 
     // Drop a line after BIST that has no frame start
     send_lines(1, 1, line_cycles);
-    check_reg(ADDR_STATUS, 1 << BIST_DROP, "bist_drop set", 1 << BIST_DROP);
+    check_reg(ADDR_STATUS, 1 << BIST_DROP, "bist_drop set, and the start while idle not refused");
     reg_write_word(ADDR_STATUS, '1);
 
     // Code the next frame, with no words before it from the dropped lines
@@ -795,16 +876,37 @@ module faujasite_tb;
     check_reg(ADDR_STATUS, 1 << BIST_REFUSED, "bist_refused set", 1 << BIST_REFUSED);
     reg_write_word(ADDR_STATUS, '1);
 
-    // Start BIST in a gap between lines of a frame
+    // Refuse a start while a line is sent
     load_case("smooth8");
     clear_expected();
     mark = got_word.size();
     queue_expected(0, 2, frames_sent - int'(model_frame(0)));
     send_lines(0, 2, line_cycles);
-    finish_output("smooth8 lines 0 and 1 before the gap", mark);
+    wait_words(mark + expect_line_start[1] + 1);
+    reg_write_word(ADDR_BIST, 1);
+    sending = got_word.size() < mark + expect_word.size();
+    reg_read(ADDR_BIST, data);
+    check(sending && data[0] === 1'b0,
+          $sformatf("BIST start refused while line 1 is sent (%0d of %0d words out), register %08h",
+                    got_word.size() - mark, expect_word.size(), data));
+    check_reg(ADDR_STATUS, 1 << BIST_REFUSED, "bist_refused set by the start during output");
+    reg_write_word(ADDR_STATUS, '1);
+
+    // Poll IDLE, then start BIST at once
+    polls = 0;
+    do begin
+      reg_read(ADDR_IDLE, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 400);
+    $display("[%0d] IDLE read %0d times, last value %08h, %0d of %0d words out", cycle, polls, data,
+             got_word.size() - mark, expect_word.size());
+    check(data[0] === 1'b1 && polls > 1 && got_word.size() >= mark + expect_word.size(),
+          "IDLE reads 0 until the last word of line 1 is out, then 1");
     reg_write_word(ADDR_BIST, 1);
     reg_read(ADDR_BIST, data);
-    check(data[0] === 1'b1, $sformatf("BIST starts in a gap between lines, register %08h", data));
+    check(data[0] === 1'b1, $sformatf("BIST starts right after IDLE reads 1, register %08h", data));
+    check_reg(ADDR_STATUS, 0, "start allowed by IDLE not refused", 1 << BIST_REFUSED);
+    compare_output("smooth8 lines 0 and 1 before the gap", mark);
     send_lines(2, 1, line_cycles);
     wait_bist_done(data);
     check(data[2:0] === 3'b010, $sformatf("second BIST done without fault, register %08h", data));
@@ -1306,6 +1408,23 @@ module faujasite_tb;
     reg_read(ADDR_FRAME, data);
     check(data[7:0] === 8'd2 && data[27:16] === 12'd3, $sformatf("FRAME after three frames reads %08h", data));
     check_reg(ADDR_STATUS, 0, "STATUS after the frames");
+
+    // Count frames whose only line is dropped
+    while (frames_sent < 255) begin
+      pixel_cycle(1'b1, 32'h3000 | 32'($urandom_range(4095)));
+      repeat ($urandom_range(3)) pixel_cycle(1'b1, 32'($urandom_range(4095)));
+      pixel_cycle(1'b0, '0);
+    end
+    $display("[%0d] frame starts up to frame %0d sent, each with a short line", cycle, frames_sent - 1);
+    check_reg(ADDR_FRAME, 32'h0000_00FE, "FRAME after frame 254 with one short line");
+
+    // Code frames 255 and 0 after the wrap
+    code_and_check("frames line 4 as frame 255", 4, 1);
+    check_reg(ADDR_FRAME, 32'h0000_00FF, "FRAME after frame 255");
+    code_and_check("frames line 8 as frame 0 after the wrap", 8, 1);
+    check_reg(ADDR_FRAME, 32'h0000_0000, "FRAME after the wrap to frame 0");
+    check_reg(ADDR_STATUS, 1 << SHORT_LINE, "only short_line set by the dropped lines");
+    check_reg(ADDR_LOST_COUNT, 0, "no segment lost over 257 frames");
   endtask
 
   task automatic run_carry();
@@ -1499,7 +1618,7 @@ module faujasite_tb;
         #(($urandom_range(39000) / 1000.0 + 0.123) * ns);
         forever begin
           #(reg_period / 2 * ns);
-          reg_clk = ~reg_clk;
+          reg_clk = !reg_clk_stopped && !reg_clk;
         end
       end
     join_none
@@ -1523,7 +1642,7 @@ module faujasite_tb;
       "workload":   watchdog_cycles = cycle + 25 * line_cycles;
       "stalls":     watchdog_cycles = cycle + 25 * line_cycles;
       "shift":      watchdog_cycles = cycle + 14 * line_cycles;
-      "frames":     watchdog_cycles = cycle + 18 * line_cycles;
+      "frames":     watchdog_cycles = cycle + 24 * line_cycles;
       "registers":  watchdog_cycles = cycle + 12 * line_cycles;
       default:      watchdog_cycles = cycle + 34 * line_cycles;
     endcase
