@@ -33,24 +33,16 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
+# Take port budgets from the group clocks of the port registers
+# In test modes the distributor's registers run on group 0 and the merger's
+# on group 1, so the pixel and coded-output budgets count from those clocks.
+set pixel_reference group_clk0
+set output_reference group_clk1
 source [file join [file dirname [info script]] common.tcl]
 
 # A generated clock has no period until the timer updates, so take the group
 # period from clk.
 set group_half_period [expr {2 * [get_property [get_clocks clk] period]}]
-
-# Pixel input and coded output
-# In test modes the port registers run on group clocks, the distributor's on
-# group 0 and the merger's on group 1, so their budgets count from those
-# clocks' registers rather than from the few registers left on clk.
-set pixel_clock [at_mean_arrival group_clk0]
-set_input_delay {*}$pixel_clock -max 3.1 $pixel_inputs
-set_input_delay {*}$pixel_clock -min 0.0 $pixel_inputs
-set output_clock [at_mean_arrival group_clk1]
-set_output_delay {*}$output_clock -max 5.04 $coded_outputs
-set_output_delay {*}$output_clock -min 0.0 $coded_outputs
-set_input_delay {*}$output_clock -max 5.04 [get_ports out_ready]
-set_input_delay {*}$output_clock -min 0.0 [get_ports out_ready]
 
 # Scan chains
 # Chain 4g+i belongs to group g.

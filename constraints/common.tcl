@@ -21,16 +21,26 @@ set core_clock [at_mean_arrival clk]
 set core_half_period [expr {0.5 * [get_property [get_clocks clk] period]}]
 
 # Pixel input
+# A test mode names the group clock of the port registers before it sources
+# this file, since there they run on group clocks and not on clk.
+if {![info exists pixel_reference]} {
+    set pixel_reference clk
+}
+set pixel_clock [at_mean_arrival $pixel_reference]
 set pixel_inputs [get_ports {pix_data[*] pix_valid pix_line_start pix_frame_start}]
-set_input_delay {*}$core_clock -max 3.1 $pixel_inputs
-set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
+set_input_delay {*}$pixel_clock -max 3.1 $pixel_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $pixel_inputs
 
 # Coded output
+if {![info exists output_reference]} {
+    set output_reference clk
+}
+set output_clock [at_mean_arrival $output_reference]
 set coded_outputs [get_ports {out_data[*] out_valid}]
-set_output_delay {*}$core_clock -max 5.04 $coded_outputs
-set_output_delay {*}$core_clock -min 0.0 $coded_outputs
-set_input_delay {*}$core_clock -max 5.04 [get_ports out_ready]
-set_input_delay {*}$core_clock -min 0.0 [get_ports out_ready]
+set_output_delay {*}$output_clock -max 5.04 $coded_outputs
+set_output_delay {*}$output_clock -min 0.0 $coded_outputs
+set_input_delay {*}$output_clock -max 5.04 [get_ports out_ready]
+set_input_delay {*}$output_clock -min 0.0 [get_ports out_ready]
 
 # Mode pins
 set mode_inputs [get_ports {test_mode scan_en}]

@@ -86,7 +86,88 @@ $(FLOW_PLACED): $(FLOW_BUILD)/4_place/inputs.sha
 # Picture of the placed layout
 flow-picture: $(FLOW_PLACED)
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE=$(FLOW_PICTURE) \
+	    FLOW_PICTURE_DEF=$(PLACED_DEF) FLOW_PICTURE_ROUTED=0 \
 	    openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_BUILD)/4_place/picture.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Layout stages after placement
+FLOW_ECO ?= 0
+FLOW_LAYOUT_PICTURE ?= doc/images/layout.png
+FLOW_CTS := $(FLOW_BUILD)/5_cts/$(FLOW_TOP).odb
+FLOW_ROUTE := $(FLOW_BUILD)/6_route/$(FLOW_TOP).odb
+FLOW_ECO_DB := $(FLOW_BUILD)/8_eco/$(FLOW_TOP).odb
+FLOW_ROUTED := $(if $(filter 1,$(FLOW_ECO)),8_eco,6_route)
+FLOW_FINAL := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_VIEW_SDC := $(FLOW_BUILD)/views_model/func.sdc
+
+.PHONY: cts route eco final views flow-route flow-final layout-picture
+
+cts: $(FLOW_CTS)
+route: $(FLOW_ROUTE)
+eco: $(FLOW_ECO_DB)
+final: $(FLOW_FINAL)
+views: $(FLOW_VIEWS)/views.done
+flow-route: flow-place cts route
+flow-final: flow-route final
+
+# Clock tree and timing repair
+$(FLOW_BUILD)/5_cts/inputs.sha: $(FLOW_PLACED) FORCE
+	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/cts.tcl,$(FLOW_TOOL_VERSIONS))
+
+$(FLOW_CTS): $(FLOW_BUILD)/5_cts/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	$(call flow_run,$(@D),cts,$(FLOW_ENV) $(FLOW_LAYOUT) flow/cts.tcl)
+	@cat $(@D)/clock.rpt $(@D)/timing.rpt
+
+# Global and detailed routing
+$(FLOW_BUILD)/6_route/inputs.sha: $(FLOW_CTS) FORCE
+	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/route.tcl,$(FLOW_TOOL_VERSIONS))
+
+$(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	$(call flow_run,$(@D),route,$(FLOW_ENV) $(FLOW_LAYOUT) flow/route.tcl)
+	@cat $(@D)/timing.rpt
+	@echo "flow: $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"
+
+# Timing ECO on the routed layout
+$(FLOW_BUILD)/8_eco/inputs.sha: $(FLOW_ROUTE) FORCE
+	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/eco.tcl,$(FLOW_TOOL_VERSIONS))
+
+$(FLOW_ECO_DB): $(FLOW_BUILD)/8_eco/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	$(call flow_run,$(@D),eco,$(FLOW_ENV) $(FLOW_LAYOUT) flow/eco.tcl)
+	@cat $(@D)/timing.rpt
+
+# Final database, DEF, netlist, abstract, parasitics and GDS
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb FORCE
+	$(call flow_stamp,$@,$(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb flow/settings.tcl flow/final.tcl flow/stream_gds.py,$(FLOW_ROUTED) $(FLOW_TOOL_VERSIONS))
+
+$(FLOW_FINAL): $(FLOW_BUILD)/final/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	$(call flow_run,$(@D),final,$(FLOW_ENV) FLOW_ROUTED=$(FLOW_ROUTED) $(FLOW_LAYOUT) flow/final.tcl)
+
+# Hand-off views
+# The timing models are written from a copy of the constraints without driving
+# cells, one corner a session.
+$(FLOW_VIEWS)/inputs.sha: $(FLOW_FINAL) FORCE
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard constraints/*) flow/settings.tcl flow/views.tcl,$(FLOW_TOOL_VERSIONS))
+
+$(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	@mkdir -p $(@D)/sdc $(dir $(FLOW_VIEW_SDC))
+	cp constraints/*.sdc constraints/*.tcl $(@D)/sdc/
+	for file in constraints/*.sdc constraints/*.tcl; do sed '/set_driving_cell/d' $$file > $(dir $(FLOW_VIEW_SDC))$$(basename $$file); done
+	cp $(addprefix $(FLOW_BUILD)/final/$(FLOW_TOP),.gds .lef .v .spef) $(@D)/
+	$(call flow_run,$(@D),views_slow,$(FLOW_ENV) FLOW_CORNER=slow FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
+	$(call flow_run,$(@D),views_typ,$(FLOW_ENV) FLOW_CORNER=typ FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
+	$(call flow_run,$(@D),views_fast,$(FLOW_ENV) FLOW_CORNER=fast FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
+	@touch $@
+
+# Picture of the routed layout
+layout-picture: $(FLOW_FINAL)
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE=$(FLOW_LAYOUT_PICTURE) \
+	    FLOW_PICTURE_DEF=$(FLOW_BUILD)/final/$(FLOW_TOP).def FLOW_PICTURE_ROUTED=1 \
+	    openroad -exit -no_splash -threads 4 flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1

@@ -96,6 +96,10 @@ set fast_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${line_buffer_macro}_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${line_buffer_macro}_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${table_macro}_typ_1p20V_25C.lib]
 set dont_use_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
     sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
 set cts_cluster_size 8
@@ -103,4 +107,23 @@ set cts_max_skew 0.15
 set macro_branch_buffer sg13g2_buf_8
 set macro_branch_offset 5.0
 set macro_clock_lead 1.2
+set macro_clock_margin 0.15
+set register_delay_buffer sg13g2_buf_4
+set register_delay_limit 12
 set hold_margin 0.1
+
+# Routing
+set route_layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+set route_repair_rounds 5
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# GDS
+# Each layout matches the LEF that the flow reads for the same cell.
+set klayout_tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+set cell_gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+set macro_gds [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$line_buffer_macro.gds $kit/sg13g2_sram/gds/$table_macro.gds]
+set gds_empty_cells {^RM_IHPSG13_\dP_BITKIT_}

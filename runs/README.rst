@@ -50,3 +50,13 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - 133,298 / 63.3 %
      - :doc:`first_placement`
+   * - route-1
+     - LANES = 2
+     - detailed routing
+     - -1.76
+     - -88.4
+     - 0.092
+     - none
+     - 32
+     - 66.3 %
+     - :doc:`first_route`

@@ -1,0 +1,292 @@
+Clock tree, routing and hand-off
+================================
+
+After placement the layout gets its clock tree and timing repair, is routed
+on Metal2 to Metal5, optionally goes through a timing ECO, and is written out
+as DEF, netlist, GDS and hand-off views. The floorplan, grid and placement
+are described in :doc:`floorplan`. Every setting named here is in
+``flow/settings.tcl``, and the tools that run each script are listed in
+``tools/README.rst``.
+
+.. image:: images/layout.png
+   :alt: Routed layout, signal wires on Metal2 to Metal5
+
+Running the flow
+----------------
+
+You build the routed layout with ``make flow-route`` and the GDS with
+``make flow-final``. ``make views`` writes the hand-off views, and ``make
+layout-picture`` draws ``doc/images/layout.png`` from the final DEF. The ECO
+stage runs when you set ``FLOW_ECO=1``, and the final stage then takes its
+database in place of the routed one. Like the stages before them, these run
+again only when the content of their inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Folder
+     - Result
+   * - ``cts``
+     - ``5_cts``
+     - clock tree, repaired database, ``clock.rpt``, ``timing.rpt``
+   * - ``route``
+     - ``6_route``
+     - routed database, DEF and SPEF, ``global_timing.rpt``,
+       ``timing.rpt``, ``drc.rpt``, ``antennas.rpt``
+   * - ``eco``
+     - ``8_eco``
+     - database, DEF and SPEF after one ECO round, ``before.rpt``,
+       ``timing.rpt``
+   * - ``final``
+     - ``final``
+     - ``faujasite.def``, ``.odb``, ``.v``, ``.lef``, ``.spef``, ``.gds``
+   * - ``views``
+     - ``views``
+     - GDS, LEF, netlist, SPEF, Liberty for ``slow``, ``typ`` and ``fast``,
+       and the constraints in ``sdc/``
+
+Timing in these stages is read with the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C; SRAM -55 C) libraries loaded together, and wires are
+estimated from the extraction rules of the kit's flow, so that the estimates
+agree with the extracted parasitics that sign-off uses. The hold slack at the
+fast corner was checked in a session with only the fast libraries loaded and
+came out the same (0.083 ns on the same layout), because the flow constraints
+hold no generated clock.
+
+Clock tree
+----------
+
+The clock pin ``clk`` feeds two branches: the register tree and the macro
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Structure
+   * - Register tree
+     - 27,444 registers below the four group gates, the register-port gate
+       and the root registers of ``u_clock_control``
+     - four delay buffers (``register_clock_delay*``) at the clock pin, then
+       the tree of the clock tree builder, at most 8 sinks a leaf and 150 ps
+       of skew
+   * - Macro branch
+     - the 32 clock pins ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+       ``B_BIST_CLK`` of the ten SRAMs
+     - one buffer at the clock pin, one in the middle of each macro row,
+       one at the pins of each macro, with repeaters on the long run north
+
+The macro clock pins are taken off the root before the tree is built and put
+back afterwards on a branch of their own. The SRAM inputs need 0.92 ns
+(address) to 1.06 ns (data and mask) of hold at the slow corner, against
+0.35 ns of clock-to-output at the registers that drive them, so the macro
+clock must arrive at least 1.2 ns before the mean register clock at the slow
+corner (see :doc:`specification`, "Budgets"). The script aims 0.15 ns beyond
+that, for the change from estimated to extracted wires. The built tree alone
+gave 0.96 ns, so buffers are added at the clock pin ahead of the register
+tree until the aim is reached, and the stage fails if the lead after repair
+is short of 1.2 ns. Because the read data of each SRAM are captured by a
+register on the later register clock, the lead also adds to the read path.
+
+Lead and spread are measured halfway between the early and late arrival, as
+the port budgets count them.
+
+.. list-table:: Clock arrivals after repair (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Register mean
+     - Macros
+     - Lead
+   * - slow
+     - 2.488 to 2.634
+     - 2.563
+     - 0.770 to 0.942
+     - 1.621
+   * - fast
+     - 1.066 to 1.271
+     - 1.164
+     - 0.335 to 0.494
+     - 0.670
+
+Every register lies within 0.08 ns of the mean at the slow corner, inside
+the 300 ps that sign-off allows at port registers.
+
+Reset and scan enable trees
+---------------------------
+
+Setup repair at placement, on ideal clocks, left the reset and scan enable
+nets as chains of about 40 buffers. Once the tree is built, the port budget of
+``rst_n`` counts from the mean register clock (2.5 ns at slow), and the reset
+path through the test bypass missed its 7.75 ns bound by 2.2 ns. The clock
+tree stage therefore removes every buffer between the reset and scan enable
+pins and their drivers and buffers the nets again at a fanout of 16. The scan
+enable of ``u_clock_control`` then reaches its 27,444 loads through a tree of
+3,259 buffers.
+
+Timing repair
+-------------
+
+After the tree the flow constraints are read again with the clock tree
+marked as built, setup is repaired at the slow corner and hold at both
+corners with a hold margin of 0.1 ns. That margin was needed for hold into
+the SRAMs. Cells keep their logic and pins (no pin swaps or rebuilt cones),
+so that the equivalence check stays simple.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. Metal1 carries cell pins and
+followpins only, TopMetal1 holds the grid, and TopMetal2 belongs to the chip.
+The stage runs these steps:
+
+#. global routing, which stops the stage if any gcell edge overflows
+#. repair of slew, capacitance, setup and hold on the global routes, with
+   incremental rerouting, repeated up to five rounds while the worst slack
+   gains more than 10 ps, because rerouting the repaired nets moves the
+   detours
+#. antenna repair with ``sg13g2_antennanp`` diodes and a ratio margin of 10 %
+#. plain fill cells (``sg13g2_fill_1`` to ``_8``), because the decap cells
+   break Metal1 spacing (M1.b) beside some cells
+#. detailed routing on eight threads, which also cures the antenna faults
+   that remain
+#. extraction with the kit's rules for the final timing report
+
+Global routing runs with the full capacity of every layer. Reductions were
+judged at global route on the same placement:
+
+.. list-table:: Capacity reductions at global route
+   :header-rows: 1
+
+   * - Metal2, Metal3, Metal4, Metal5
+     - Overflow
+     - Setup at slow (ns)
+   * - 0.65, 0.5, 0.15, 0.15
+     - 13,968 edges
+     - -3.00
+   * - 0.3 on every layer
+     - 10,257 edges
+     - -1.63
+   * - 0.4, 0.3, 0.1, 0.1
+     - 3,293 edges
+     - -0.48
+   * - 0.15, 0.1, 0, 0
+     - 358 edges
+     - -0.11
+   * - 0.05 on every layer
+     - 607 edges
+     - 0.00
+   * - none
+     - none
+     - -0.18
+
+About 3 % of the die still asks for more than detailed routing can fill, up
+to 134 % near the pin edges of the table rows and in the lane 1 FIFO area,
+and the router places some upper-layer wires between the tracks there.
+
+ECO
+---
+
+``flow/eco.tcl`` runs one repair round on the routed database. It reads the
+SPEF of the routed stage for both corners, removes the fill, repairs slew,
+setup and hold with the standing cells locked, so that only new and resized
+cells move, removes the wires of every net on a changed cell, and routes
+them again with antenna repair and new fill. It writes its own database, DEF
+and SPEF even when it finds nothing to repair.
+
+Hand-off views
+--------------
+
+The final stage writes the database, the DEF (which sign-off reads), the
+netlist without fill, a LEF abstract, the SPEF and the GDS.
+``flow/stream_gds.py`` merges the DEF with the cell and SRAM layouts in
+KLayout. It gives the LEF files by full path and fails when a placed cell has
+no layout, except the SRAM bit-cell kit cells, which are empty in the kit.
+
+Each Liberty view is written in a session with only its own corner loaded.
+With several corners loaded the fast view would take the slow clock-to-output
+delays and hide hold misses at the chip top. The views are timed in the
+functional mode from a copy of the constraints without ``set_driving_cell``,
+which would otherwise add the clock driver's delay to every arc. The SPEF is
+extracted once with the nominal rules.
+
+Figures
+-------
+
+.. list-table:: Full-size run on eight threads, without the ECO
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at slow (ns)
+     - Hold at fast (ns)
+     - Run time (s)
+   * - Placement (ideal clocks)
+     - -0.231
+     - not timed
+     - 62
+   * - Clock tree and repair
+     - 0.022, 0
+     - 0.100
+     - 134
+   * - Global route, before repair
+     - -1.289, -61.6
+     - 0.012
+     -
+   * - Global route, after three repair rounds
+     - -0.876, -22.9
+     - 0.100
+     -
+   * - Detailed route, extracted
+     - -1.755, -88.4
+     - 0.092
+     - 417
+   * - Final database, views and GDS
+     -
+     -
+     - 43
+
+Synthesis, floorplan and grid take about 20 s more, so the flow takes about
+ten minutes from RTL through detailed routing, of which detailed routing took
+250 s. Global routing ended without overflow. The router left 32 markers, all
+of them off-grid ends of the TopMetal1 supply tap bars, and no antenna fault
+remains after detailed routing (seven diodes at global route, nine during
+detailed routing). Cells and macros take 66.3 % of the core after routing,
+and the signal wires are 13.5 m long (Metal2 17 %, Metal3 33 %, Metal4 28 %,
+Metal5 20 %).
+
+.. list-table:: Earlier netlists of the same RTL freeze, same scripts
+   :header-rows: 1
+
+   * - Netlist
+     - Routed setup at slow (ns)
+     - After the ECO (ns)
+   * - before the FIFO and merger fixes
+     - -0.131
+     - 0.007
+   * - after the FIFO and merger fixes, five repair rounds
+     - -0.264
+     - -0.611
+
+Known problems
+--------------
+
+The tap bars of the grid start at fractions of the die width that are not on
+the 5 nm manufacturing grid (x = 30.344 um, for example), and the router
+reports each bar end as off-grid. The bar ends must be snapped to the grid in
+the power grid script.
+
+Setup at the slow corner is not closed after routing, and it moves by up to
+1.5 ns between netlists that differ little. About 5 % of the die asks for more
+tracks than detailed routing can fill, up to 144 % at the east end of the
+middle band and beside the pin edges of the table rows. Weak gates on the
+worst paths (lane 1 predictor, output merger, FIFO counters, ``out_ready``
+to ``out_data``) drive wires that detour around these areas, and neither the
+repair at global route nor the ECO closes them. The ECO round can also make
+the worst slack worse, because the nets that it reroutes detour again. The
+crowding has to be taken out at placement.
+
+The output ports have no buffer between the port and the logic, which the
+electrical sign-off check requires.

@@ -1,0 +1,249 @@
+# Clock tree synthesis
+
+source flow/corners.tcl
+read_db $build/4_place/$top.odb
+read_sdc $sdc_file
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_extraction_rules_file $rc_rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Take the macro clock pins off the root
+# The macros get a short branch of their own after the register tree is built, so
+# that their clock leads the registers that drive their inputs (SRAM input hold).
+set root_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "Took [llength $macro_pins] macro clock pins off the root"
+
+# Build the register tree
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+report_cts -out_file $build/5_cts/cts.rpt
+
+# Hang the macros back on the root
+set root_net [[$block findBTerm clk] getNet]
+foreach iterm $macro_pins {
+    $iterm connect $root_net
+}
+
+# Group the macro pins by macro and by row
+# A macro row shares one pin edge, so its clock pins share one y.
+set macro_groups {}
+foreach iterm $macro_pins {
+    dict lappend macro_groups [[$iterm getInst] getName] $iterm
+}
+set row_groups {}
+dict for {name iterms} $macro_groups {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach iterm $iterms {
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [llength $iterms]}]
+        set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [llength $iterms]}]
+    }
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2.0} {
+        set buffer_y [expr {[microns [$box yMax]] + $macro_halo + $macro_branch_offset}]
+    } else {
+        set buffer_y [expr {[microns [$box yMin]] - $macro_halo - $macro_branch_offset}]
+    }
+    dict lappend row_groups [expr {round([microns $pin_y])}] [list $name [microns $pin_x] $buffer_y]
+}
+
+# Build the macro branch
+# One buffer at the pins of each macro, one for each row in the middle of its
+# macros, and one at the clock pin that drives the rows.
+set row_buffers {}
+dict for {row members} $row_groups {
+    set leaf_inputs {}
+    set row_x 0.0
+    foreach member $members {
+        lassign $member name x y
+        set loads [lmap iterm [dict get $macro_groups $name] {sta_pin $iterm}]
+        set leaf [insert_buffer -buffer_cell $macro_branch_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name macro_clock_leaf -net_name macro_clock_leaf]
+        lappend leaf_inputs [get_pins [get_full_name $leaf]/A]
+        set row_x [expr {$row_x + $x / [llength $members]}]
+    }
+    set row_buffer [insert_buffer -buffer_cell $macro_branch_buffer -load_pins $leaf_inputs -location [list $row_x $y] \
+        -buffer_name macro_clock_row -net_name macro_clock_row]
+    lappend row_buffers [get_pins [get_full_name $row_buffer]/A]
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y [expr {[microns [[$block getCoreArea] yMin]] + $macro_branch_offset}]
+set macro_root [insert_buffer -buffer_cell $macro_branch_buffer -load_pins $row_buffers -location [list $root_x $root_y] \
+    -buffer_name macro_clock_root -net_name macro_clock_root]
+repair_clock_nets
+detailed_placement
+
+# Time with the tree
+# Port budgets count from the mean register clock, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Measure clock arrivals
+# Arrivals are taken midway between early and late, as the port budgets take them.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] ref_name] ni [list $line_buffer_macro $table_macro]} {
+        lappend register_pins $pin
+    }
+}
+
+proc macro_lead {corner} {
+    global register_pins macro_pins
+    set arrivals [lmap pin $register_pins {clock_arrival $pin $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set macro_last [tcl::mathfunc::max {*}[lmap iterm $macro_pins {clock_arrival [sta_pin $iterm] $corner}]]
+    return [expr {$mean - $macro_last}]
+}
+
+# Delay the register tree
+# Where the lead falls short, buffers at the clock pin delay the whole register tree.
+# The margin covers the change from estimated to extracted wires.
+proc register_root_pins {} {
+    set macro_input [get_full_name $::macro_root]/A
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $macro_input]]] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $macro_input} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set register_root [lindex [register_root_pins] 0]
+set lead [macro_lead slow]
+set root_arrival [clock_arrival $register_root slow]
+set aim [expr {$macro_clock_lead + $macro_clock_margin}]
+puts [format "Macro clock lead at slow %.3f ns before delay, aim %.3f ns" $lead $aim]
+for {set count 0} {$lead < $aim} {incr count} {
+    if {$count == $register_delay_limit} {
+        error "the register tree needs more than $register_delay_limit delay buffers"
+    }
+    insert_buffer -buffer_cell $register_delay_buffer -load_pins [register_root_pins] -location [list $root_x $root_y] \
+        -buffer_name register_clock_delay -net_name register_clock_delay
+    estimate_parasitics -placement
+    set arrival [clock_arrival $register_root slow]
+    set lead [expr {$lead + $arrival - $root_arrival}]
+    set root_arrival $arrival
+}
+puts [format "Delayed the register tree by %d buffers, lead %.3f ns" $count $lead]
+detailed_placement
+estimate_parasitics -placement
+
+# Rebuild the reset and scan enable trees
+# Setup repair at placement strung these trees into chains of 40 buffers, which
+# the port budgets of the reset pins no longer allow once they follow the clock
+# tree. Their buffers are removed and the nets buffered again as trees.
+proc tree_buffers {pin_names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        foreach pin_name $pin_names {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set visited {}
+    set buffers {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend nets [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return $buffers
+}
+
+set tree_buffers [tree_buffers {RESET_B SCE}]
+puts "Rebuilding reset and scan enable trees of [llength $tree_buffers] buffers"
+# An empty list would strip every buffer of the design, the clock tree too.
+if {[llength $tree_buffers]} {
+    remove_buffers {*}$tree_buffers
+}
+set_max_fanout $max_fanout [current_design]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the clock arrivals
+set clock_report [open $build/5_cts/clock.rpt w]
+puts $clock_report "corner\tregister_first\tregister_mean\tregister_last\tmacro_first\tmacro_last\tmacro_lead"
+foreach corner {slow fast} {
+    set arrivals [lmap pin $register_pins {clock_arrival $pin $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set macro_arrivals [lmap iterm $macro_pins {clock_arrival [sta_pin $iterm] $corner}]
+    set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
+    set final_lead($corner) [expr {$mean - $macro_last}]
+    set row [list $corner [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+        [tcl::mathfunc::min {*}$macro_arrivals] $macro_last $final_lead($corner)]
+    puts $clock_report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" {*}$row]
+    puts [format "Clock at %s: registers %.3f to %.3f ns (mean %.3f), macros %.3f to %.3f ns, lead %.3f ns" \
+        $corner [lindex $row 1] [lindex $row 3] [lindex $row 2] {*}[lrange $row 4 6]]
+}
+set scan_enable_loads [llength [get_pins -quiet */SCE]]
+set scan_enable_buffers [llength [tree_buffers SCE]]
+puts $clock_report "\nscan enable tree: $scan_enable_buffers buffers, $scan_enable_loads loads"
+puts "Scan enable tree: $scan_enable_buffers buffers, $scan_enable_loads loads"
+close $clock_report
+
+# Report slack
+report_slack $build/5_cts/timing.rpt "Clock tree"
+report_checks -path_delay max -scene slow -group_path_count 5 > $build/5_cts/setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 > $build/5_cts/hold.rpt
+
+# Check the macro clock lead
+if {$final_lead(slow) < $macro_clock_lead} {
+    error [format "the macro clock leads the registers by %.3f ns at slow, under %.2f ns" $final_lead(slow) $macro_clock_lead]
+}
+
+# Save
+write_db $build/5_cts/$top.odb
