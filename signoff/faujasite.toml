@@ -46,3 +46,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; test_mode low also holds the registered scan enable low"
+
+# Workload for power and IR drop: the sustained coding of the noisiest scene in
+# func. Shift-mode IR runs again with -D power_workload="test=shift,seed=1"
+# -D power_mode=shift -D power_from=shift_from_ns -D power_to=shift_to_ns.
+[vars]
+power_workload = "test=workload"
+power_mode = "func"
+power_from = "power_from_ns"
+power_to = "power_to_ns"
+
+[power]
+workload = "$power_workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
