@@ -33,6 +33,11 @@ set_tie_cells -per_port
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Aim 1 ns short of the period
+# Built at the whole period, the adders came out as ripple chains with about
+# 0.1 ns to spare, and routed timing lost 1 to 2 ns against the estimate.
+set_layout_estimate -figures {aim 0.871}
+
 synthesize -effort medium
 
 # Write netlist and reports
