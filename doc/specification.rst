@@ -582,9 +582,9 @@ each lane holds two scan groups, and each common unit joins one of them:
    * - 1
      - lane 0 sign table, bitplane model, mixer and coder; output merger
    * - 2
-     - lane 1 line buffer, predictor, sequencer, activity table and FIFO; register block
+     - lane 1 line buffer, predictor, sequencer, activity table and FIFO
    * - 3
-     - lane 1 sign table, bitplane model, mixer and coder; register port and BIST controller
+     - lane 1 sign table, bitplane model, mixer and coder; register port, register block and BIST controller
 
 The register port stays in group 3 because its test clock is gated there. The
 four group flop counts must lie within 5 % of each other. There are 16 chains,

@@ -91,6 +91,7 @@ module arithmetic_coder
   // event queue
   entry_t                 queue_q [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [POINTER_BITS-1:0] second_pointer_q;
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS:0]  occupancy_q;
   logic                   flush_phase_q;
@@ -301,7 +302,7 @@ module arithmetic_coder
   };
 
   assign head = queue_q[read_pointer_q];
-  assign second = queue_q[read_pointer_q + POINTER_BITS'(1)];
+  assign second = queue_q[second_pointer_q];
   assign has_second = occupancy_q >= (POINTER_BITS + 1)'(2);
   assign flush_stream = head.stream;
   assign flush_run = flush_carry_q[flush_stream] ? 8'h00 : 8'hFF;
@@ -379,6 +380,7 @@ module arithmetic_coder
         queue_q[e] <= '0;
       end
       read_pointer_q <= '0;
+      second_pointer_q <= POINTER_BITS'(1);
       write_pointer_q <= '0;
       occupancy_q <= '0;
       flush_phase_q <= 1'b0;
@@ -388,6 +390,7 @@ module arithmetic_coder
         write_pointer_q <= write_pointer_q + POINTER_BITS'(1);
       end
       read_pointer_q <= read_pointer_q + POINTER_BITS'(pop_count);
+      second_pointer_q <= second_pointer_q + POINTER_BITS'(pop_count);
       occupancy_q <= occupancy_q + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop_count);
       if (occupancy_q != '0 && head.flush) begin
         flush_phase_q <= !flush_phase_q;

@@ -39,7 +39,7 @@ module faujasite
   // group clock of each common unit
   localparam int DISTRIBUTOR_GROUP = 0;
   localparam int MERGER_GROUP = 1;
-  localparam int REGISTER_GROUP = 2;
+  localparam int REGISTER_GROUP = 3;
   localparam int BIST_GROUP = 3;
 
   // Give each lane 4 / LANES group clocks, the front end on the first and the back end on the last.

@@ -122,46 +122,115 @@ module lane_fifo
     end
   end
 
+  // Decode the events per stream and prepare the lengths
+  // The admission compares each length with the stream's free space at once,
+  // so the add of two lengths for one stream is done a cycle ahead. Lengths
+  // are held at 1023 at most, which still exceeds any region.
+
+  logic                        event_valid_q;
+  logic [STREAMS-1:0]          event_start_q;
+  logic [STREAMS-1:0]          event_end_q;
+  logic [STREAMS-1:0]          event_slot_0_q;
+  logic [STREAMS-1:0]          event_slot_1_q;
+  logic [9:0]                  event_length_0_q;
+  logic [9:0]                  event_length_1_q;
+  coding_info_t                event_info_q;
+  entry_t                      entry_0;
+  entry_t                      entry_1;
+  entry_t                      event_entry_0_q;
+  entry_t                      event_entry_1_q;
+  logic [12:0]                 length_0;
+  logic [12:0]                 length_1;
+  logic [13:0]                 length_shared;
+  logic                        shared_stream;
+
+  function automatic logic [9:0] saturate(input logic [13:0] length);
+    return (length > 14'd1023) ? 10'd1023 : length[9:0];
+  endfunction
+
+  assign length_0 = 13'(byte_count_q[0]) + 13'd1;
+  assign length_1 = 13'(byte_count_q[1]) + 13'd1;
+  assign shared_stream = byte_valid_q[0] && (byte_stream_q[0] == byte_stream_q[1]);
+  assign length_shared = shared_stream ? 14'(length_0) + 14'(length_1) : 14'(length_1);
+
+  always_comb begin
+    byte_payload_t payload_0;
+    byte_payload_t payload_1;
+    payload_0.first = byte_first_q[0];
+    payload_0.run = byte_run_q[0];
+    payload_0.count = byte_count_q[0][COUNT_BITS-1:0];
+    payload_1.first = byte_first_q[1];
+    payload_1.run = byte_run_q[1];
+    payload_1.count = byte_count_q[1][COUNT_BITS-1:0];
+    entry_0.end_marker = 1'b0;
+    entry_0.stream = byte_stream_q[0];
+    entry_0.payload = payload_0;
+    entry_1.end_marker = 1'b0;
+    entry_1.stream = byte_stream_q[1];
+    entry_1.payload = payload_1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid_q <= 1'b0;
+      event_start_q <= '0;
+      event_end_q <= '0;
+      event_slot_0_q <= '0;
+      event_slot_1_q <= '0;
+      event_length_0_q <= '0;
+      event_length_1_q <= '0;
+      event_info_q <= '0;
+      event_entry_0_q <= '0;
+      event_entry_1_q <= '0;
+    end else begin
+      event_valid_q <= start_valid_q || (byte_valid_q != '0) || end_valid_q;
+      for (int s = 0; s < STREAMS; s++) begin
+        event_start_q[s] <= start_valid_q && (start_stream_q == STREAM_BITS'(s));
+        event_end_q[s] <= end_valid_q && (end_stream_q == STREAM_BITS'(s));
+        event_slot_0_q[s] <= byte_valid_q[0] && (byte_stream_q[0] == STREAM_BITS'(s));
+        event_slot_1_q[s] <= byte_valid_q[1] && (byte_stream_q[1] == STREAM_BITS'(s));
+      end
+      event_length_0_q <= saturate(14'(length_0));
+      event_length_1_q <= saturate(length_shared);
+      event_info_q <= coding_info;
+      event_entry_0_q <= entry_0;
+      event_entry_1_q <= entry_1;
+    end
+  end
+
   // Admission state per stream
 
   logic [STREAMS-1:0]       active_q;
   logic [STREAMS-1:0]       lost_q;
   logic [STREAMS-1:0]       awaiting_restart_q;
-  logic [STREAMS-1:0][9:0]  segment_bytes_q;
   logic [STREAMS-1:0][9:0]  free_bytes_q;
+  // region_free_q is the free space with the open segment's bytes given back,
+  // so a lost or discarded segment restores it without an add.
+  logic [STREAMS-1:0][9:0]  region_free_q;
   logic [STREAMS-1:0][2:0]  reserved_q;
   coding_info_t             segment_info_q [STREAMS];
 
   logic [STREAMS-1:0]       active_d;
   logic [STREAMS-1:0]       lost_d;
   logic [STREAMS-1:0]       awaiting_restart_d;
-  logic [STREAMS-1:0][9:0]  segment_bytes_d;
   logic [STREAMS-1:0][9:0]  free_bytes_d;
+  logic [STREAMS-1:0][9:0]  region_free_d;
   logic [STREAMS-1:0][2:0]  reserved_d;
   logic [STREAMS-1:0]       capture_info;
   logic [STREAMS-1:0]       stream_lost_d;
 
   logic [QUEUE_BITS:0]      queue_count_q;
-  logic                     room_0;
-  logic                     room_1;
-  logic [12:0]              length_0;
-  logic [12:0]              length_1;
-  logic [13:0]              length_both;
+  logic                     room_0_q;
+  logic                     room_1_q;
   logic [1:0]               accept;
   logic                     end_accept;
-  entry_t                   entry_0;
-  entry_t                   entry_1;
   entry_t                   entry_end;
   logic                     lost_event_d;
   logic                     discard_event_d;
   logic [STREAMS-1:0]       admit_descriptor;
   descriptor_t              admitted;
-
-  assign room_0 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_0);
-  assign room_1 = queue_count_q <= (QUEUE_BITS + 1)'(BYTE_LIMIT_1);
-  assign length_0 = 13'(byte_count_q[0]) + 13'd1;
-  assign length_1 = 13'(byte_count_q[1]) + 13'd1;
-  assign length_both = 14'(length_0) + 14'(length_1);
+  logic [9:0]               admitted_region;
+  logic [9:0]               admitted_free;
 
   // Apply start, bytes and end in order for each stream. When one stream
   // ends and starts in the same cycle, the end is taken first.
@@ -173,6 +242,8 @@ module lane_fifo
     entry_end = '0;
     admit_descriptor = '0;
     admitted = '0;
+    admitted_region = '0;
+    admitted_free = '0;
     capture_info = '0;
     stream_lost_d = '0;
     reserved_d = '0;
@@ -191,30 +262,38 @@ module lane_fifo
       logic        discard;
       logic [9:0]  free_start;
       logic [9:0]  restored;
-      logic [13:0] taken;
+      logic [9:0]  returned;
+      logic [9:0]  kept;
+      logic [9:0]  kept_0;
+      logic [9:0]  kept_1;
       logic [9:0]  reserved_next;
       logic        closing_lost;
-      logic [9:0]  closing_bytes;
       end_payload_t closing;
 
-      starts = start_valid_q && (start_stream_q == STREAM_BITS'(s));
-      ends = end_valid_q && (end_stream_q == STREAM_BITS'(s));
-      slot_0 = byte_valid_q[0] && (byte_stream_q[0] == STREAM_BITS'(s));
-      slot_1 = byte_valid_q[1] && (byte_stream_q[1] == STREAM_BITS'(s));
+      starts = event_start_q[s];
+      ends = event_end_q[s];
+      slot_0 = event_slot_0_q[s];
+      slot_1 = event_slot_1_q[s];
       end_first = starts && ends;
-      fresh = coding_info.restart[s] || coding_info.frame_start;
+      fresh = event_info_q.restart[s] || event_info_q.frame_start;
+      // Words read by the merger this cycle return to both counts. The
+      // candidate counts for every outcome are formed before the admission
+      // decides, which then only selects one.
+      returned = (read_request && (read_stream == STREAM_BITS'(s))) ? 10'd4 : 10'd0;
       free_start = free_bytes_q[s];
-      restored = free_bytes_q[s] + segment_bytes_q[s];
+      restored = region_free_q[s] + returned;
+      kept = free_bytes_q[s] + returned;
+      kept_0 = free_bytes_q[s] + returned - event_length_0_q;
+      kept_1 = free_bytes_q[s] + returned - event_length_1_q;
 
       discard = 1'b0;
       closing = '0;
       closing_lost = 1'b0;
-      closing_bytes = '0;
       active_d[s] = active_q[s];
       lost_d[s] = lost_q[s];
       awaiting_restart_d[s] = awaiting_restart_q[s];
-      segment_bytes_d[s] = segment_bytes_q[s];
       free_bytes_d[s] = free_bytes_q[s];
+      region_free_d[s] = restored;
       reserved_next = 10'(reserved_q[s]);
 
       // start before the bytes
@@ -224,29 +303,29 @@ module lane_fifo
         lost_d[s] = awaiting_restart_q[s] && !fresh;
         awaiting_restart_d[s] = awaiting_restart_q[s] && !fresh;
         stream_lost_d[s] = awaiting_restart_q[s] && !fresh;
-        segment_bytes_d[s] = '0;
       end
 
       // bytes that fit in the free part of the region
       live = active_d[s] && !lost_d[s];
-      fit_0 = 13'(byte_count_q[0]) < 13'(free_start);
-      fit_1 = slot_0 ? (length_both <= 14'(free_start)) : (13'(byte_count_q[1]) < 13'(free_start));
+      fit_0 = event_length_0_q <= free_start;
+      fit_1 = event_length_1_q <= free_start;
       lose = 1'b0;
-      taken = '0;
+      free_bytes_d[s] = kept;
 
       if (slot_0 && live) begin
-        if (fit_0 && room_0) begin
+        if (fit_0 && room_0_q) begin
           accept[0] = 1'b1;
-          taken = 14'(length_0);
+          free_bytes_d[s] = kept_0;
         end else begin
           lose = 1'b1;
         end
       end
 
       if (slot_1 && live && !lose) begin
-        if (fit_1 && room_1) begin
+        // slot 1's length already holds slot 0's when they share the stream
+        if (fit_1 && room_1_q) begin
           accept[1] = 1'b1;
-          taken = taken + 14'(length_1);
+          free_bytes_d[s] = kept_1;
         end else begin
           lose = 1'b1;
         end
@@ -257,17 +336,12 @@ module lane_fifo
         awaiting_restart_d[s] = 1'b1;
         stream_lost_d[s] = 1'b1;
         free_bytes_d[s] = restored;
-        segment_bytes_d[s] = '0;
-      end else begin
-        free_bytes_d[s] = free_start - taken[9:0];
-        segment_bytes_d[s] = segment_bytes_d[s] + taken[9:0];
       end
 
       // end after the bytes
       if (ends) begin
         discard = reserved_q[s] == 3'(DESCRIPTOR_DEPTH);
         closing_lost = lost_d[s] || !active_d[s];
-        closing_bytes = closing_lost ? 10'd0 : segment_bytes_d[s];
         closing.drop = closing_lost || discard;
         closing.push = !discard;
         admit_descriptor[s] = !discard;
@@ -276,8 +350,8 @@ module lane_fifo
         admitted.lost = closing_lost;
         admitted.frame = segment_info_q[s].frame;
         admitted.line = segment_info_q[s].line;
-        admitted.length_words = 8'((11'(closing_bytes) + 11'd3) >> 2);
-        admitted.pad_bytes = 2'(3'd4 - 3'(closing_bytes[1:0]));
+        admitted_region = region_free_d[s];
+        admitted_free = free_bytes_d[s];
         end_accept = 1'b1;
         entry_end.end_marker = 1'b1;
         entry_end.stream = STREAM_BITS'(s);
@@ -291,10 +365,10 @@ module lane_fifo
           lost_event_d = closing_lost;
           reserved_next = reserved_next + 10'd1;
           free_bytes_d[s] = free_bytes_d[s] & ~10'd3;
+          region_free_d[s] = free_bytes_d[s];
         end
         active_d[s] = 1'b0;
         lost_d[s] = 1'b0;
-        segment_bytes_d[s] = '0;
       end
 
       // start after an end in the same cycle
@@ -307,9 +381,6 @@ module lane_fifo
       end
 
       // words read and descriptors popped by the merger
-      if (read_request && (read_stream == STREAM_BITS'(s))) begin
-        free_bytes_d[s] = free_bytes_d[s] + 10'd4;
-      end
       if (descriptor_pop[s]) begin
         reserved_next = reserved_next - 10'd1;
       end
@@ -322,8 +393,8 @@ module lane_fifo
       active_q <= '0;
       lost_q <= '0;
       awaiting_restart_q <= '0;
-      segment_bytes_q <= '0;
       free_bytes_q <= {STREAMS{10'(REGION_BYTES)}};
+      region_free_q <= {STREAMS{10'(REGION_BYTES)}};
       reserved_q <= '0;
       stream_lost <= '0;
       segment_lost <= 1'b0;
@@ -335,15 +406,15 @@ module lane_fifo
       active_q <= active_d;
       lost_q <= lost_d;
       awaiting_restart_q <= awaiting_restart_d;
-      segment_bytes_q <= segment_bytes_d;
       free_bytes_q <= free_bytes_d;
+      region_free_q <= region_free_d;
       reserved_q <= reserved_d;
       stream_lost <= stream_lost_d;
       segment_lost <= lost_event_d;
       segment_discarded <= discard_event_d;
       for (int s = 0; s < STREAMS; s++) begin
         if (capture_info[s]) begin
-          segment_info_q[s] <= coding_info;
+          segment_info_q[s] <= event_info_q;
         end
       end
     end
@@ -371,23 +442,6 @@ module lane_fifo
   entry_t                head;
   logic                  head_valid;
 
-  always_comb begin
-    byte_payload_t payload_0;
-    byte_payload_t payload_1;
-    payload_0.first = byte_first_q[0];
-    payload_0.run = byte_run_q[0];
-    payload_0.count = byte_count_q[0][COUNT_BITS-1:0];
-    payload_1.first = byte_first_q[1];
-    payload_1.run = byte_run_q[1];
-    payload_1.count = byte_count_q[1][COUNT_BITS-1:0];
-    entry_0.end_marker = 1'b0;
-    entry_0.stream = byte_stream_q[0];
-    entry_0.payload = payload_0;
-    entry_1.end_marker = 1'b0;
-    entry_1.stream = byte_stream_q[1];
-    entry_1.payload = payload_1;
-  end
-
   function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] index, input logic [1:0] step);
     logic [QUEUE_BITS:0] sum;
     sum = (QUEUE_BITS + 1)'(index) + (QUEUE_BITS + 1)'(step);
@@ -399,6 +453,29 @@ module lane_fifo
 
   assign entries_in = 2'(accept[0]) + 2'(accept[1]) + 2'(end_accept);
 
+  // Compare the count with each limit it can reach next cycle
+  // The room flags are registered, so that the admission does not wait for
+  // the count update. The compares take only queue_count_q, and the entries
+  // of this cycle pick the result.
+  logic [3:0]            room_0_kept;
+  logic [3:0]            room_0_popped;
+  logic [3:0]            room_1_kept;
+  logic [3:0]            room_1_popped;
+  logic                  room_0_next;
+  logic                  room_1_next;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      room_0_kept[e] = 32'(queue_count_q) + e <= BYTE_LIMIT_0;
+      room_0_popped[e] = 32'(queue_count_q) + e <= BYTE_LIMIT_0 + 1;
+      room_1_kept[e] = 32'(queue_count_q) + e <= BYTE_LIMIT_1;
+      room_1_popped[e] = 32'(queue_count_q) + e <= BYTE_LIMIT_1 + 1;
+    end
+  end
+
+  assign room_0_next = queue_pop ? room_0_popped[entries_in] : room_0_kept[entries_in];
+  assign room_1_next = queue_pop ? room_1_popped[entries_in] : room_1_kept[entries_in];
+
   // Stage the admitted entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,13 +485,17 @@ module lane_fifo
       staged_entry_1_q <= '0;
       staged_entry_end_q <= '0;
       queue_count_q <= '0;
+      room_0_q <= 1'b1;
+      room_1_q <= 1'b1;
     end else begin
       staged_accept_q <= accept;
       staged_end_q <= end_accept;
-      staged_entry_0_q <= entry_0;
-      staged_entry_1_q <= entry_1;
+      staged_entry_0_q <= event_entry_0_q;
+      staged_entry_1_q <= event_entry_1_q;
       staged_entry_end_q <= entry_end;
       queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(entries_in) - (QUEUE_BITS + 1)'(queue_pop);
+      room_0_q <= room_0_next;
+      room_1_q <= room_1_next;
     end
   end
 
@@ -661,9 +742,14 @@ module lane_fifo
   // Descriptor queues
 
   descriptor_t                               descriptors_q [STREAMS][DESCRIPTOR_DEPTH];
-  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_fill_q;
-  logic [STREAMS-1:0][DESCRIPTOR_BITS-1:0]   descriptor_read_q;
+  logic [STREAMS-1:0][DESCRIPTOR_BITS:0]     descriptor_stored_q;
   logic [STREAMS-1:0][DESCRIPTOR_BITS:0]     descriptor_count_q;
+  logic [STREAMS-1:0]                        admit_q;
+  descriptor_t                               admitted_q;
+  logic [9:0]                                admitted_region_q;
+  logic [9:0]                                admitted_free_q;
+  logic [9:0]                                admitted_bytes;
+  descriptor_t                               written;
   logic                                      push_q;
   logic [STREAM_BITS-1:0]                    push_stream_q;
 
@@ -687,10 +773,35 @@ module lane_fifo
     end
   end
 
+  // Hold the admitted descriptor for a cycle before it is written
+  // The segment's bytes are the region space less the free space. The
+  // subtraction, word count and pad are left to this cycle, out of the
+  // admission.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_fill_q <= '0;
-      descriptor_read_q <= '0;
+      admit_q <= '0;
+      admitted_q <= '0;
+      admitted_region_q <= '0;
+      admitted_free_q <= '0;
+    end else begin
+      admit_q <= admit_descriptor;
+      admitted_q <= admitted;
+      admitted_region_q <= admitted_region;
+      admitted_free_q <= admitted_free;
+    end
+  end
+
+  always_comb begin
+    admitted_bytes = admitted_q.lost ? 10'd0 : admitted_region_q - admitted_free_q;
+    written = admitted_q;
+    written.length_words = 8'((11'(admitted_bytes) + 11'd3) >> 2);
+    written.pad_bytes = 2'(3'd4 - 3'(admitted_bytes[1:0]));
+  end
+
+  // Shift each queue towards its head, so the merger reads entry 0 directly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_stored_q <= '0;
       descriptor_count_q <= '0;
       for (int s = 0; s < STREAMS; s++) begin
         for (int i = 0; i < DESCRIPTOR_DEPTH; i++) begin
@@ -699,13 +810,15 @@ module lane_fifo
       end
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (admit_descriptor[s]) begin
-          descriptors_q[s][descriptor_fill_q[s]] <= admitted;
-          descriptor_fill_q[s] <= descriptor_fill_q[s] + 1'b1;
+        for (int i = 0; i < DESCRIPTOR_DEPTH; i++) begin
+          if (descriptor_pop[s] && i < DESCRIPTOR_DEPTH - 1) begin
+            descriptors_q[s][i] <= descriptors_q[s][(i + 1) % DESCRIPTOR_DEPTH];
+          end
+          if (admit_q[s] && (descriptor_stored_q[s] == (DESCRIPTOR_BITS + 1)'(i + (descriptor_pop[s] ? 1 : 0)))) begin
+            descriptors_q[s][i] <= written;
+          end
         end
-        if (descriptor_pop[s]) begin
-          descriptor_read_q[s] <= descriptor_read_q[s] + 1'b1;
-        end
+        descriptor_stored_q[s] <= descriptor_stored_q[s] + (DESCRIPTOR_BITS + 1)'(admit_q[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
         descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(pushes[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
       end
     end
@@ -714,7 +827,7 @@ module lane_fifo
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       descriptor_valid[s] = descriptor_count_q[s] != '0;
-      descriptor[s] = descriptors_q[s][descriptor_read_q[s]];
+      descriptor[s] = descriptors_q[s][0];
     end
   end
 
@@ -783,7 +896,7 @@ module lane_fifo
     .bist_fail_flag(bist_fail_flag)
   );
 
-  assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && (active_q == '0)
+  assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && !event_valid_q && (active_q == '0) && (admit_q == '0)
               && (queue_count_q == '0) && !write_valid_q && !run_busy_q && !parked_q && !push_q && (descriptor_valid == '0);
 
   // Checks
@@ -803,7 +916,7 @@ module lane_fifo
       else $error("lane_fifo: descriptor queue %0d overflow", s);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(start_valid_q && start_stream_q == STREAM_BITS'(s)) || !active_q[s] || (end_valid_q && end_stream_q == STREAM_BITS'(s)))
+      !event_start_q[s] || !active_q[s] || event_end_q[s])
       else $error("lane_fifo: stream %0d starts a segment twice", s);
   end
 

@@ -65,7 +65,13 @@ module line_buffer
   logic [POINTER_BITS:0]   write_pointer_next;
   logic                    queue_empty;
   logic                    queue_full;
-  queue_entry_t            head;
+  logic [11:0]             head_data_q;
+  logic [ADDRESS_BITS-1:0] head_address_q;
+  logic [3:0]              head_rows_q;
+  logic                    head_valid_q;
+  logic [POINTER_BITS:0]   read_pointer_next;
+  logic [POINTER_BITS-1:0] head_index;
+  queue_entry_t            head_next;
   logic                    queue_write;
 
   logic                    pending_q;
@@ -87,11 +93,11 @@ module line_buffer
   assign queue_empty = (write_pointer_q == read_pointer_q);
   assign queue_full = (write_pointer_q[POINTER_BITS] != read_pointer_q[POINTER_BITS]) &&
                       (write_pointer_q[POINTER_BITS-1:0] == read_pointer_q[POINTER_BITS-1:0]);
-  assign head = queue_q[read_pointer_q[POINTER_BITS-1:0]];
   assign write_pointer_next = write_pointer_q + (POINTER_BITS + 1)'(pixel_valid);
+  assign read_pointer_next = read_pointer_q + (POINTER_BITS + 1)'(queue_write);
 
   // Predictor accesses first, queued pixels in the free cycles
-  assign queue_write = ~read_valid & ~wb_valid & ~queue_empty;
+  assign queue_write = ~read_valid & ~wb_valid & head_valid_q;
 
   // Store incoming pixels
   always_ff @(posedge clk) begin
@@ -106,8 +112,34 @@ module line_buffer
       read_pointer_q <= '0;
     end else begin
       write_pointer_q <= write_pointer_next;
-      if (queue_write) begin
-        read_pointer_q <= read_pointer_q + 1'b1;
+      read_pointer_q <= read_pointer_next;
+    end
+  end
+
+  // Fetch the next head a cycle ahead
+  // The macro inputs then come from these flops through the access select alone.
+  // A pixel written into the slot that becomes the head passes straight in.
+  assign head_index = read_pointer_next[POINTER_BITS-1:0];
+
+  always_comb begin
+    head_next = queue_q[head_index];
+    if (pixel_valid && write_pointer_q[POINTER_BITS-1:0] == head_index) begin
+      head_next = '{data: pixel_data, address: pixel_address, row: pixel_row};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_q <= '0;
+      head_address_q <= '0;
+      head_rows_q <= '0;
+      head_valid_q <= 1'b0;
+    end else begin
+      head_data_q <= head_next.data;
+      head_address_q <= head_next.address;
+      head_valid_q <= write_pointer_next != read_pointer_next;
+      for (int r = 0; r < 4; r++) begin
+        head_rows_q[r] <= head_next.row == 2'(r);
       end
     end
   end
@@ -116,8 +148,8 @@ module line_buffer
   always_comb begin
     ram_enable = read_valid | wb_valid | queue_write;
     ram_write = ~read_valid;
-    ram_address = head.address;
-    ram_write_data = {4{4'b0000, head.data}};
+    ram_address = head_address_q;
+    ram_write_data = {4{4'b0000, head_data_q}};
     ram_write_mask = '0;
     // Decode the row slot with constant part-selects. Synthesis read the
     // variable part-select as an empty mask for row 1.
@@ -133,7 +165,7 @@ module line_buffer
       end
     end else begin
       for (int r = 0; r < 4; r++) begin
-        if (head.row == 2'(r)) begin
+        if (head_rows_q[r]) begin
           ram_write_mask[16 * r +: 16] = 16'h0FFF;
         end
       end

@@ -33,7 +33,9 @@ module mbist_collar #(
 
   logic             capture_clk;
   logic [PORTS*WIDTH-1:0] captured_q;
-  logic [WIDTH-1:0]       compared;
+  logic [PORTS-1:0]       any_one;
+  logic [PORTS-1:0]       any_zero;
+  logic                   port_b_compared;
   logic                   mismatch;
   logic                   port_present;
 
@@ -67,8 +69,18 @@ module mbist_collar #(
 
   // compare against the background
   // A one-port macro has nothing to compare in the port B phase.
-  assign compared = captured_q[WIDTH * int'(port_b_select && PORTS > 1) +: WIDTH];
-  assign mismatch = |(compared ^ {WIDTH{bist_expect}});
+  // The OR trees see only the captured word, and the broadcast expect and
+  // port select come in at the last gates, because they cross the die.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      any_one[p] = |captured_q[WIDTH * p +: WIDTH];
+      any_zero[p] = ~&captured_q[WIDTH * p +: WIDTH];
+    end
+  end
+
+  assign port_b_compared = port_b_select && PORTS > 1;
+  assign mismatch = bist_expect ? (port_b_compared ? any_zero[PORTS - 1] : any_zero[0])
+                                : (port_b_compared ? any_one[PORTS - 1] : any_one[0]);
   assign port_present = !port_b_select || PORTS > 1;
 
   // keep the sticky fail flag

@@ -29,6 +29,7 @@ module output_merger
 
   typedef enum logic [2:0] {
     VISIT,
+    SELECT,
     LOOK,
     HEADER_0,
     HEADER_1,
@@ -40,6 +41,8 @@ module output_merger
   logic [3:0]              stripe_q;
   logic [LANE_BITS-1:0]    lane;
   logic [STREAM_BITS-1:0]  stream;
+  logic [LANES-1:0]        lane_found_q;
+  descriptor_t [LANES-1:0] lane_descriptor_q;
   logic                    found_q;
   descriptor_t             selected_q;
   logic [31:0]             header_0;
@@ -63,14 +66,23 @@ module output_merger
   assign lane = LANE_BITS'(stripe_q % 4'(LANES));
   assign stream = STREAM_BITS'(stripe_q / 4'(LANES));
 
-  // Sample the visited stripe's descriptor
+  // Sample the visited stripe's descriptor in two steps
+  // The descriptors come from flops in the lanes across the die, so the stream
+  // select and the lane select are registered apart. VISIT and SELECT cover
+  // the two steps before LOOK reads found_q.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lane_found_q <= '0;
+      lane_descriptor_q <= '0;
       found_q <= 1'b0;
       selected_q <= '0;
     end else begin
-      found_q <= descriptor_valid[lane][stream];
-      selected_q <= descriptor[lane][stream];
+      for (int l = 0; l < LANES; l++) begin
+        lane_found_q[l] <= descriptor_valid[l][stream];
+        lane_descriptor_q[l] <= descriptor[l][stream];
+      end
+      found_q <= lane_found_q[lane];
+      selected_q <= lane_descriptor_q[lane];
     end
   end
 
@@ -108,6 +120,9 @@ module output_merger
       descriptor_pop <= '0;
       case (state_q)
         VISIT: begin
+          state_q <= SELECT;
+        end
+        SELECT: begin
           state_q <= LOOK;
         end
         LOOK: begin
@@ -199,27 +214,44 @@ module output_merger
     end
   end
 
-  // Skid buffer at the east pins. out_ready only enables these flops.
+  // Skid buffer at the east pins
+  // out_ready arrives late, so it only selects between two next values that
+  // are prepared from flops: one for a taken word and one for a held word.
   logic        skid_valid_q;
   logic [31:0] skid_data_q;
-  logic        advance;
+  logic [31:0] head_word;
+  logic        load_valid;
+  logic [31:0] load_data;
+  logic        held_valid;
+  logic [31:0] held_data;
+  logic        held_skid_valid;
 
+  assign head_word = queue_q[queue_read_q];
   assign skid_ready = !skid_valid_q;
-  assign advance = out_ready || !out_valid;
+  assign load_valid = skid_valid_q || queue_pop;
+  assign load_data = skid_valid_q ? skid_data_q : head_word;
+  assign held_valid = out_valid || load_valid;
+  assign held_data = out_valid ? out_data : load_data;
+  assign held_skid_valid = out_valid && load_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
       skid_valid_q <= 1'b0;
+    end else begin
+      out_valid <= out_ready ? load_valid : held_valid;
+      out_data <= out_ready ? load_data : held_data;
+      skid_valid_q <= out_ready ? 1'b0 : held_skid_valid;
+    end
+  end
+
+  // Load the skid word while it is empty
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       skid_data_q <= '0;
-    end else if (advance) begin
-      out_valid <= skid_valid_q || queue_pop;
-      out_data <= skid_valid_q ? skid_data_q : queue_q[queue_read_q];
-      skid_valid_q <= 1'b0;
-    end else if (queue_pop) begin
-      skid_valid_q <= 1'b1;
-      skid_data_q <= queue_q[queue_read_q];
+    end else if (!skid_valid_q) begin
+      skid_data_q <= head_word;
     end
   end
 

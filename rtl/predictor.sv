@@ -82,6 +82,11 @@ module predictor
   logic                           step_prologue_q;
   logic                           step_read_q;
   logic                           step_final_q;
+  logic [1:0]                     step_rows_above_q;
+  logic                           step_fresh_q;
+  logic                           step_first_q;
+  logic                           step_second_q;
+  logic                           step_last_q;
   logic [8:0]                     pipe_q;
 
   // windows and the column read ahead
@@ -150,7 +155,6 @@ module predictor
   logic signed [17:0]             w16;
   logic signed [17:0]             n16;
   logic signed [17:0]             half_t16;
-  logic signed [17:0]             three_quarter_t16;
   // Bits 2:0 of the candidates lie below the rounding bit and are never read.
   // verilator lint_off UNUSEDSIGNAL
   logic signed [17:0]             t16;
@@ -176,16 +180,19 @@ module predictor
   logic [3:0]                     activity_length;
   logic [3:0]                     activity_half;
   logic [2:0]                     ctx_act;
-  logic signed [17:3]             s4_p16_q;
+  logic [11:0]                    s4_operand_q;
+  logic                           s4_carry_q;
   logic [11:0]                    s4_x_q;
   logic [2:0]                     s4_ctx_act_q;
   logic [2:0]                     s4_ctx_sign_q;
 
   // stage 5
-  logic signed [13:0]             coarse;
+  logic [11:0]                    coarse;
   logic                           round_up;
   logic                           clamp_low;
   logic                           clamp_high;
+  logic [11:0]                    operand;
+  logic                           carry;
   logic [11:0]                    residual;
   logic [11:0]                    z;
   logic [11:0]                    s5_z_q;
@@ -261,6 +268,11 @@ module predictor
       step_prologue_q <= 1'b0;
       step_read_q <= 1'b0;
       step_final_q <= 1'b0;
+      step_rows_above_q <= '0;
+      step_fresh_q <= 1'b0;
+      step_first_q <= 1'b0;
+      step_second_q <= 1'b0;
+      step_last_q <= 1'b0;
       pipe_q <= '0;
       read_valid <= 1'b0;
       read_address <= '0;
@@ -282,6 +294,11 @@ module predictor
         step_prologue_q <= next_prologue_q;
         step_read_q <= needs_read;
         step_final_q <= ~next_prologue_q && next_column_q == 7'd127 && next_stream_q == STREAM_INDEX_BITS'(STREAMS - 1);
+        step_rows_above_q <= rows_above_q[next_stream_q];
+        step_fresh_q <= fresh_q[next_stream_q];
+        step_first_q <= next_column_q == 7'd0;
+        step_second_q <= next_column_q == 7'd1;
+        step_last_q <= next_column_q == 7'd127;
         read_address <= {next_stream_q, next_prologue_q ? 7'd0 : next_column_q + 7'd1};
         next_stream_q <= next_stream_q + 1'b1;
         if (next_stream_q == STREAM_INDEX_BITS'(STREAMS - 1)) begin
@@ -316,11 +333,13 @@ module predictor
   end
 
   // Substitute missing neighbours
+  // The stream's row count and the column flags are registered at launch, to
+  // keep the stream select out of stage 1. They hold for the whole line.
   assign head = window_q[0];
-  assign first_column = (step_column_q == 7'd0);
-  assign second_column = (step_column_q == 7'd1);
-  assign last_column = (step_column_q == 7'd127);
-  assign rows_above = rows_above_q[step_stream_q];
+  assign first_column = step_first_q;
+  assign second_column = step_second_q;
+  assign last_column = step_last_q;
+  assign rows_above = step_rows_above_q;
 
   always_comb begin
     w_raw = first_column ? 12'd0 : head.w;
@@ -406,11 +425,10 @@ module predictor
   assign n16 = signed'({2'b00, s2_n_q, 4'b0000});
   assign t16 = 18'(s2_u_q) * 18'sd4;
   assign half_t16 = 18'(s2_u_q) * 18'sd2;
-  assign three_quarter_t16 = 18'(s2_u_q) * 18'sd3;
   assign half_w = half_t16 + (w16 >>> 1);
-  assign quarter_w = three_quarter_t16 + (w16 >>> 2);
+  assign quarter_w = half_t16 + 18'(s2_u_q) + (w16 >>> 2);
   assign half_n = half_t16 + (n16 >>> 1);
-  assign quarter_n = three_quarter_t16 + (n16 >>> 2);
+  assign quarter_n = half_t16 + 18'(s2_u_q) + (n16 >>> 2);
 
   always_ff @(posedge clk) begin
     if (pipe_q[5]) begin
@@ -457,31 +475,40 @@ module predictor
   assign activity_half = 4'((5'(activity_length) + 5'(s3_class_sum_q)) >> 1);
   assign ctx_act = activity_half[3] ? 3'd7 : activity_half[2:0];
 
+  // Prepare the residual add of stage 5
+  // The residual is x plus the complement of the rounded prediction. A clamp
+  // turns the operand to 0 with a carry of 0 (low) or 1 (high), so that stage 5
+  // holds one adder with no select in front of it.
+  assign coarse = p16[15:4];
+  assign round_up = p16[3];
+  assign clamp_low = p16[17] && !(p16[17:4] == -14'sd1 && round_up);
+  assign clamp_high = !p16[17] && (p16[16] || (coarse == 12'hFFF && round_up));
+
+  always_comb begin
+    if (clamp_low) begin
+      operand = 12'd0;
+      carry = 1'b0;
+    end else if (clamp_high) begin
+      operand = 12'd0;
+      carry = 1'b1;
+    end else begin
+      operand = ~coarse;
+      carry = ~round_up;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pipe_q[6]) begin
-      s4_p16_q <= p16;
+      s4_operand_q <= operand;
+      s4_carry_q <= carry;
       s4_x_q <= s3_x_q;
       s4_ctx_act_q <= ctx_act;
       s4_ctx_sign_q <= s3_ctx_sign_q;
     end
   end
 
-  // Stage 5: clamp, residual and zigzag map
-  // The rounding add is folded into the residual subtraction as a carry-in.
-  assign coarse = s4_p16_q[17:4];
-  assign round_up = s4_p16_q[3];
-  assign clamp_low = coarse[13] && !(coarse == -14'sd1 && round_up);
-  assign clamp_high = !coarse[13] && (coarse[12] || (coarse[11:0] == 12'hFFF && round_up));
-
-  always_comb begin
-    if (clamp_low) begin
-      residual = s4_x_q;
-    end else if (clamp_high) begin
-      residual = s4_x_q + 12'd1;
-    end else begin
-      residual = s4_x_q + ~coarse[11:0] + {11'd0, ~round_up};
-    end
-  end
+  // Stage 5: residual and zigzag map
+  assign residual = s4_x_q + s4_operand_q + {11'd0, s4_carry_q};
 
   assign z = {residual[10:0], 1'b0} ^ {12{residual[11]}};
 
@@ -503,7 +530,7 @@ module predictor
     ctx_sign: s5_ctx_sign_q,
     first: first_column,
     last: last_column,
-    restart: fresh_q[step_stream_q] & first_column
+    restart: step_fresh_q & first_column
   };
 
   // Write the class and sign back into the row slot
