@@ -27,8 +27,8 @@ test: model bench-ci flow-ci early-ci
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
 
-# Build the layout at full size as far as the flow goes, then hold it to the floorplan
-flow-ci: flow-place
+# Build the layout at full size through detailed routing, then hold it to the floorplan
+flow-ci: flow-route
 	$(FLOW_CHECK_FLOORPLAN)
 
 # Judge constraints and taps on the placed design

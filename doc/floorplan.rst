@@ -38,9 +38,11 @@ checkout or a touched file rebuilds nothing. Each stage writes a hash of its
 inputs to ``inputs.sha`` and compares it with the last one. ``make
 flow-picture`` draws ``doc/images/placed.png`` from the placed DEF.
 
-``scripts/check_floorplan.tcl`` holds the placed DEF to the floorplan and
-scan rules below. It exits with 1 on a violation and with 2 when its input is
-missing. Run it with ``make flow-ci``.
+``scripts/check_floorplan.tcl`` holds a DEF to the floorplan and scan rules
+below. It exits with 1 on a violation and with 2 when its input is missing.
+``make flow-ci`` builds the layout through detailed routing and runs it on the
+routed DEF, where it follows the scan chains through the delay cells of hold
+repair as well as through buffers.
 
 Outline
 -------
@@ -166,6 +168,24 @@ No signal pin is on the north edge.
      - south
      - from 60 um east of the centre to 85 % of the width
 
+Port buffers and output registers
+---------------------------------
+
+After timing-driven placement every input and output port gets a
+``sg13g2_buf_1`` of its own, as the electrical sign-off check requires. The
+clock pin ``clk`` gets none there, because its net becomes the root of the
+clock tree, whose first buffers stand at the pin. Later repairs keep the port
+buffers, and the clock tree stage leaves the one at ``rst_n`` in place when it
+rebuilds the reset tree.
+
+The coded output registers (``out_data``, ``out_valid`` and the skid buffer
+registers that ``out_ready`` enables) are fenced into a strip 40 um deep along
+the east edge of the core, spanning the ``out_*`` pins with 10 um to spare at
+each end. The output delay of 5.04 ns leaves them about 2.5 ns from the clock
+to the pin, and ``out_ready`` as long to reach their enables, so they must sit
+beside the pins. The fence is found by query from the ports, so it follows the
+merger's RTL.
+
 Power grid
 ----------
 
@@ -185,6 +205,8 @@ Each rail has six taps, the block's only supply pins, three on the north edge
 and three on the south edge. A tap is a 20 um TopMetal1 pin at the end of a
 bar 500 um long and 24 um wide in the margin between core and die. The VDD bar
 ends 3 um west of W/6, W/2 and 5W/6 and the VSS bar starts 3 um east of them.
+Every bar and pin coordinate is rounded to the 5 nm manufacturing grid,
+because W/6 is not on it and the router flags an off-grid bar end.
 The straps of a bar's own rail are lengthened to reach it, while those of
 the other rail end at the core edge, 8 um away. A bar joins 8 straps.
 

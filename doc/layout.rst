@@ -125,7 +125,8 @@ path through the test bypass missed its 7.75 ns bound by 2.2 ns. The clock
 tree stage therefore removes every buffer between the reset and scan enable
 pins and their drivers and buffers the nets again at a fanout of 16. The scan
 enable of ``u_clock_control`` then reaches its 27,444 loads through a tree of
-3,259 buffers.
+3,259 buffers. The buffer at the ``rst_n`` port is kept, because sign-off
+requires a buffer at every port (see :doc:`floorplan`, "Port buffers").
 
 Timing repair
 -------------
@@ -216,7 +217,7 @@ extracted once with the nominal rules.
 Figures
 -------
 
-.. list-table:: Full-size run on eight threads, without the ECO
+.. list-table:: Run route-2 at full size on eight threads, without the ECO
    :header-rows: 1
 
    * - Stage
@@ -224,38 +225,33 @@ Figures
      - Hold at fast (ns)
      - Run time (s)
    * - Placement (ideal clocks)
-     - -0.231
+     - -0.157, -0.7
      - not timed
-     - 62
+     - 63
    * - Clock tree and repair
-     - 0.022, 0
+     - 0.026, 0
      - 0.100
-     - 134
+     - 157
    * - Global route, before repair
-     - -1.289, -61.6
-     - 0.012
+     - -3.062, -140.5
+     - 0.042
      -
-   * - Global route, after three repair rounds
-     - -0.876, -22.9
+   * - Global route, after two repair rounds
+     - -1.961, -15.8
      - 0.100
      -
    * - Detailed route, extracted
-     - -1.755, -88.4
-     - 0.092
-     - 417
-   * - Final database, views and GDS
-     -
-     -
-     - 43
+     - -1.957, -58.0
+     - 0.073
+     - 160
 
 Synthesis, floorplan and grid take about 20 s more, so the flow takes about
-ten minutes from RTL through detailed routing, of which detailed routing took
-250 s. Global routing ended without overflow. The router left 32 markers, all
-of them off-grid ends of the TopMetal1 supply tap bars, and no antenna fault
-remains after detailed routing (seven diodes at global route, nine during
-detailed routing). Cells and macros take 66.3 % of the core after routing,
-and the signal wires are 13.5 m long (Metal2 17 %, Metal3 33 %, Metal4 28 %,
-Metal5 20 %).
+seven minutes from RTL through detailed routing. Global routing ended without
+overflow. The router left no marker and no antenna fault (one diode at global
+route, ten diodes and 464 jumpers during detailed routing). Cells and macros
+take 66.7 % of the core after routing, and the signal wires are 13.4 m long
+(Metal2 17 %, Metal3 33 %, Metal4 29 %, Metal5 20 %). The record of the run
+is :doc:`../runs/second_route`.
 
 .. list-table:: Earlier netlists of the same RTL freeze, same scripts
    :header-rows: 1
@@ -273,20 +269,12 @@ Metal5 20 %).
 Known problems
 --------------
 
-The tap bars of the grid start at fractions of the die width that are not on
-the 5 nm manufacturing grid (x = 30.344 um, for example), and the router
-reports each bar end as off-grid. The bar ends must be snapped to the grid in
-the power grid script.
-
-Setup at the slow corner is not closed after routing, and it moves by up to
-1.5 ns between netlists that differ little. About 5 % of the die asks for more
-tracks than detailed routing can fill, up to 144 % at the east end of the
-middle band and beside the pin edges of the table rows. Weak gates on the
-worst paths (lane 1 predictor, output merger, FIFO counters, ``out_ready``
-to ``out_data``) drive wires that detour around these areas, and neither the
-repair at global route nor the ECO closes them. The ECO round can also make
-the worst slack worse, because the nets that it reroutes detour again. The
-crowding has to be taken out at placement.
-
-The output ports have no buffer between the port and the logic, which the
-electrical sign-off check requires.
+Setup at the slow corner is not closed after routing. The worst paths run
+from the merger's read stream to the free-space counters of the lane 0 FIFO,
+from the east end of the middle band to the north strip, and the placer puts
+part of the lane 1 mixer and coder into the middle band, where their nets
+detour round the wall ends. Lowering the density at the east end of the middle
+band and moving the line buffer rows east both made global routing worse (see
+:doc:`../runs/second_route`). Repair at global route can end on a round that
+is worse than an earlier one, because the loop stops after the first round
+that gains nothing and keeps that round's result.

@@ -187,10 +187,16 @@ proc tree_buffers {pin_names} {
         dict set visited [$net getName] 1
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend buffers [$inst getName]
-                lappend nets [[$inst findITerm A] getNet]
+            if {![$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
             }
+            # Keep the buffer at a port, which sign-off requires
+            set input_net [[$inst findITerm A] getNet]
+            if {[llength [$input_net getBTerms]] > 0} {
+                continue
+            }
+            lappend buffers [$inst getName]
+            lappend nets $input_net
         }
     }
     return $buffers

@@ -16,7 +16,9 @@ FLOW_PDN := $(FLOW_BUILD)/3_pdn/$(FLOW_TOP).odb
 FLOW_PLACED := $(FLOW_BUILD)/4_place/$(FLOW_TOP).odb
 PLACED_DEF := $(FLOW_BUILD)/4_place/$(FLOW_TOP).def
 
-FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(PLACED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
+ROUTED_DEF := $(FLOW_BUILD)/6_route/$(FLOW_TOP).def
+
+FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(ROUTED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
 
 .PHONY: synth floorplan pdn place flow-place flow-picture flow-clean FORCE
 

@@ -44,8 +44,13 @@ set core [$block getCoreArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
+# Round to the manufacturing grid
+# The tap positions are fractions of the die width, which the router flags as
+# off grid unless every bar and pin coordinate is a multiple of 5 nm.
+set grid [expr {round(0.005 * $dbu)}]
+
 proc um {value} {
-    return [expr {round($value * $::dbu)}]
+    return [expr {$::grid * round($value * $::dbu / $::grid)}]
 }
 
 foreach rail {VDD VSS} {

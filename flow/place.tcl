@@ -13,6 +13,44 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Remove synthesis buffers
 remove_buffers
 
+# Keep the coded output registers by their pins
+# The output delay leaves the out_data and out_valid registers about 2.5 ns to
+# reach the east pins, and out_ready as long to reach their enables, so these
+# registers are fenced into a strip along the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set output_registers [get_fanin -to [get_ports {out_data[*] out_valid}] -startpoints_only -only_cells -flat]
+set ready_registers [get_fanout -from [get_ports out_ready] -endpoints_only -only_cells -flat]
+set pin_low ""
+set pin_high ""
+foreach port [get_ports {out_*}] {
+    foreach bpin [[$block findBTerm [get_name $port]] getBPins] {
+        set box [$bpin getBBox]
+        set pin_low [expr {$pin_low eq "" ? [$box yMin] : min($pin_low, [$box yMin])}]
+        set pin_high [expr {$pin_high eq "" ? [$box yMax] : max($pin_high, [$box yMax])}]
+    }
+}
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block output_registers]
+odb::dbBox_create $region [expr {[$core xMax] - round($output_region_depth * $dbu)}] \
+    [expr {$pin_low - round($output_region_margin * $dbu)}] [$core xMax] \
+    [expr {$pin_high + round($output_region_margin * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region output_registers]
+set fenced {}
+foreach cell [concat $output_registers $ready_registers] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [dict exists $fenced $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        dict set fenced $name 1
+    }
+}
+puts [format "Fenced %d output registers into %.0f um along the east pins" [dict size $fenced] $output_region_depth]
+
 # Place without timing for the stitch
 global_placement -density $place_density -skip_nesterov_place
 
@@ -21,6 +59,10 @@ source flow/scan_stitch.tcl
 
 # Place for timing
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Buffer the ports
+# Every port that switches gets a buffer of its own, which the later repairs keep.
+buffer_ports -inputs -outputs
 
 # Repair and legalize
 # A fanout limit makes the reset and scan enable nets into buffer trees. Without it

@@ -87,6 +87,8 @@ set scan_stitch_band 20.0
 
 # Placement
 set place_density 0.70
+set output_region_depth 40.0
+set output_region_margin 10.0
 set max_fanout 16
 set setup_derate 0.05
 set timing_path_count 20

@@ -60,3 +60,33 @@ not reported there. Areas are cells and macros, after the scan swap.
      - 32
      - 66.3 %
      - :doc:`first_route`
+   * - route-2
+     - LANES = 2
+     - detailed routing
+     - -1.96
+     - -58.0
+     - 0.073
+     - none
+     - 0
+     - 66.7 %
+     - :doc:`second_route`
+   * - route-2, line buffers east
+     - LANES = 2
+     - global routing
+     - -9.48
+     - -3,973
+     - -0.68
+     - 7 % over 100 %
+     - not run
+     - not measured
+     - :doc:`second_route`
+   * - route-2, east band at 50 %
+     - LANES = 2
+     - global routing
+     - not timed
+     - not timed
+     - not timed
+     - overflow
+     - not run
+     - not measured
+     - :doc:`second_route`

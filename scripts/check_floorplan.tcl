@@ -315,7 +315,8 @@ proc next_scan_load {net} {
         set pin [[$iterm getMTerm] getName]
         if {$master eq $scan_flop && $pin eq "SCD"} {
             lappend found $inst
-        } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
+        } elseif {[regexp {_(buf|inv|dlygate4sd\d)_\d+$} $master]} {
+            # Hold repair puts delay cells into the chains of a routed layout
             set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
             if {[$output getNet] ne "NULL"} {
                 set found [concat $found [next_scan_load [$output getNet]]]
