@@ -13,6 +13,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die; a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
