@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 # Repair the last violations
 # Standing cells are locked, so that only new and resized cells move.
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -95,7 +95,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Layout stages after placement
-FLOW_ECO ?= 0
+FLOW_ECO ?= 1
 FLOW_LAYOUT_PICTURE ?= doc/images/layout.png
 FLOW_CTS := $(FLOW_BUILD)/5_cts/$(FLOW_TOP).odb
 FLOW_ROUTE := $(FLOW_BUILD)/6_route/$(FLOW_TOP).odb

@@ -114,6 +114,13 @@ set register_delay_buffer sg13g2_buf_4
 set register_delay_limit 12
 set hold_margin 0.1
 
+# ECO margins
+# Sign-off's extraction reads about 0.5 ns slower than the flow's on the worst
+# routed paths, and slews a tenth higher, so the ECO repairs against both with
+# that much to spare.
+set eco_setup_margin 0.6
+set eco_slew_margin 15
+
 # Routing
 set route_layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 set route_repair_rounds 5

@@ -90,3 +90,33 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - not measured
      - :doc:`second_route`
+   * - route-3
+     - LANES = 2, long paths split
+     - GDS and views
+     - -0.20 (flow's reset bound)
+     - -0.20
+     - 0.092
+     - none
+     - 0
+     - 139,465 / 64.7 %
+     - :doc:`signoff_first`
+   * - signoff-1
+     - as route-3
+     - sign-off, ended by memory before DRC
+     - -0.715
+     - -4.19
+     - met
+     - none
+     - not run
+     - 57,518 endpoints
+     - :doc:`signoff_first`
+   * - route-4
+     - as route-3
+     - ECO, GDS and views
+     - -0.20 (flow's reset bound)
+     - -0.20
+     - 0.101
+     - none
+     - 0
+     - 66.6 %
+     - :doc:`signoff_first`
