@@ -35,9 +35,11 @@ flow-ci: flow-route
 early-ci: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-# Run the whole sign-off
-signoff: flow-place
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Run the whole sign-off and the project's own checks
+# Four jobs, because with fourteen the sign-off ran out of the machine's memory.
+signoff: flow-final views
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/faujasite $(BUILD)/signoff
