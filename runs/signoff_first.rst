@@ -65,3 +65,15 @@ cells and added 757 hold buffers, but found nothing to gain on setup by its
 own extraction, so the paths above stay open. The next step is to register
 ``line_start`` and the line descriptor's load enable once more in the RTL,
 and to bind repair to sign-off's extraction.
+
+Run signoff-2 repeated slack, electrical, clocks, routing, antenna and
+equivalence on the route-4 layout: equivalence and antenna passed, setup in
+func at slow read -0.722 ns on 31 endpoints, and the same 11 pins exceed the
+slew limit, so the ECO's margins on the flow's extraction changed nothing
+that sign-off measures.
+
+The project's own checks on the route-4 netlist and database all passed:
+the scan flush simulation (16 chains, with a capture in between), the reset
+X check on the RTL and the synthesized netlist, and the macro clock lead
+(least 1.369 ns against 1.2 ns, at u_lane[0].u_unit.u_activity_table's
+B_CLK).
