@@ -16,7 +16,7 @@ FLOW_PDN := $(FLOW_BUILD)/3_pdn/$(FLOW_TOP).odb
 FLOW_PLACED := $(FLOW_BUILD)/4_place/$(FLOW_TOP).odb
 PLACED_DEF := $(FLOW_BUILD)/4_place/$(FLOW_TOP).def
 
-ROUTED_DEF := $(FLOW_BUILD)/6_route/$(FLOW_TOP).def
+ROUTED_DEF = $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).def
 
 FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(ROUTED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
 
@@ -61,7 +61,7 @@ $(FLOW_NETLIST): $(FLOW_BUILD)/1_synth/inputs.sha
 
 # Floorplan and scan flop swap
 $(FLOW_BUILD)/2_floorplan/inputs.sha: $(FLOW_NETLIST) FORCE
-	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_FLOORPLAN): $(FLOW_BUILD)/2_floorplan/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -70,7 +70,7 @@ $(FLOW_FLOORPLAN): $(FLOW_BUILD)/2_floorplan/inputs.sha
 
 # Power grid
 $(FLOW_BUILD)/3_pdn/inputs.sha: $(FLOW_FLOORPLAN) FORCE
-	$(call flow_stamp,$@,$(FLOW_FLOORPLAN) flow/settings.tcl flow/load.tcl flow/pdn.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_FLOORPLAN) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/pdn.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_PDN): $(FLOW_BUILD)/3_pdn/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -78,7 +78,7 @@ $(FLOW_PDN): $(FLOW_BUILD)/3_pdn/inputs.sha
 
 # Placement, scan stitching and timing
 $(FLOW_BUILD)/4_place/inputs.sha: $(FLOW_PDN) FORCE
-	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_PLACED): $(FLOW_BUILD)/4_place/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -117,7 +117,7 @@ flow-final: flow-route final
 
 # Clock tree and timing repair
 $(FLOW_BUILD)/5_cts/inputs.sha: $(FLOW_PLACED) FORCE
-	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/cts.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_CTS): $(FLOW_BUILD)/5_cts/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -126,7 +126,7 @@ $(FLOW_CTS): $(FLOW_BUILD)/5_cts/inputs.sha
 
 # Global and detailed routing
 $(FLOW_BUILD)/6_route/inputs.sha: $(FLOW_CTS) FORCE
-	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/route.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/route.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -136,16 +136,17 @@ $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 
 # Timing ECO on the routed layout
 $(FLOW_BUILD)/8_eco/inputs.sha: $(FLOW_ROUTE) FORCE
-	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/corners.tcl flow/eco.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ECO_DB): $(FLOW_BUILD)/8_eco/inputs.sha
 	@rm -f $(@D)/runtime.txt
 	$(call flow_run,$(@D),eco,$(FLOW_ENV) $(FLOW_LAYOUT) flow/eco.tcl)
 	@cat $(@D)/timing.rpt
+	@echo "flow: $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"
 
 # Final database, DEF, netlist, abstract, parasitics and GDS
 $(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb flow/settings.tcl flow/final.tcl flow/stream_gds.py,$(FLOW_ROUTED) $(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb flow/settings.tcl flow/rc.tcl flow/final.tcl flow/stream_gds.py,$(FLOW_ROUTED) $(FLOW_TOOL_VERSIONS))
 
 $(FLOW_FINAL): $(FLOW_BUILD)/final/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -155,7 +156,7 @@ $(FLOW_FINAL): $(FLOW_BUILD)/final/inputs.sha
 # The timing models are written from a copy of the constraints without driving
 # cells, one corner a session.
 $(FLOW_VIEWS)/inputs.sha: $(FLOW_FINAL) FORCE
-	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard constraints/*) flow/settings.tcl flow/views.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard constraints/*) flow/settings.tcl flow/rc.tcl flow/views.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	@rm -f $(@D)/runtime.txt

@@ -5,7 +5,8 @@ read_db $build/5_cts/$top.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_extraction_rules_file $rc_rules
+set_extraction_rules_file [max_rc_rules]
+set_opt_config -area_per_period $area_per_period
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -68,7 +69,7 @@ write_def $build/6_route/$top.def
 # Extract and time
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/6_route/$top.spef
-read_spef $build/6_route/$top.spef
+read_corner_spef $build/6_route/$top.spef
 report_slack $build/6_route/timing.rpt "Routed"
 report_checks -path_delay max -scene slow -group_path_count 5 > $build/6_route/setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 > $build/6_route/hold.rpt

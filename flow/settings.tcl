@@ -21,16 +21,22 @@ set slow_libs [list \
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Floorplan
-# The outline holds the first placed area at 62 % until the RTL is frozen.
-set die_width 3200.0
+# The outline holds the frozen RTL's placed area (standard cells and macros,
+# with scan, before the clock tree: 4.566 mm2) at 62 % in a 1.4:1 die. With
+# the core margins below, (W - 20)(W / 1.4 - 64) = 4.566 / 0.62 mm2 gives a die
+# of 3,266 x 2,332.9 um (doc/floorplan.rst).
+set die_width 3266.0
 set aspect_ratio 1.4
 set target_utilization 0.62
 set core_margin_x 10.0
 set core_margin_y 32.0
-# North strip and middle band heights by lane count; the south strip takes the rest
+# North strip and middle band heights by lane count; the south strip takes the rest.
+# At two lanes the middle band takes the 47 um that the 62 % outline adds in
+# height: it carries both lanes' FIFO traffic to the merger, and at 300 um its
+# east end overflowed in global routing (runs/outline.rst).
 set band_heights {
     4 {420.0 880.0}
-    2 {520.0 300.0}
+    2 {520.0 347.0}
 }
 set macro_gap 10.0
 set wall_gap 4.0
@@ -115,10 +121,9 @@ set register_delay_limit 12
 set hold_margin 0.1
 
 # ECO margins
-# Sign-off's extraction reads about 0.5 ns slower than the flow's on the worst
-# routed paths, and slews a tenth higher, so the ECO repairs against both with
-# that much to spare.
-set eco_setup_margin 0.6
+# The ECO times each corner on its own wire capacitance (flow/rc.tcl), as
+# sign-off does, and keeps a little in hand for the fill and the reroute.
+set eco_setup_margin 0.1
 set eco_slew_margin 15
 
 # Routing
@@ -128,6 +133,12 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Wire corners: capacitance at the slow, typical and fast corners over the
+# nominal rules (flow/rc.tcl)
+set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Repair values area lightly, since the core has room: 1 % of the period is
+# worth this many per cent of cell area.
+set area_per_period 20
 
 # GDS
 # Each layout matches the LEF that the flow reads for the same cell.
@@ -136,3 +147,6 @@ set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set cell_gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 set macro_gds [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$line_buffer_macro.gds $kit/sg13g2_sram/gds/$table_macro.gds]
 set gds_empty_cells {^RM_IHPSG13_\dP_BITKIT_}
+
+# Wire parasitics by corner
+source flow/rc.tcl

@@ -18,7 +18,7 @@ read_db $build/final/$top.odb
 # Time the routed block
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
-read_spef $build/final/$top.spef
+read_spef [corner_spef $build/final/$top.spef $corner]
 
 # Write the model
 write_timing_model -library_name ${top}_$corner $build/views/${top}_$corner.lib

@@ -25,7 +25,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_LEAD_SPEF)] && $::env(CLOCK_LEAD_SPEF) ne ""} {
     puts "macro_clock_lead: parasitics from $::env(CLOCK_LEAD_SPEF)"
-    read_spef $::env(CLOCK_LEAD_SPEF)
+    read_spef [corner_spef $::env(CLOCK_LEAD_SPEF) slow]
 } else {
     puts "macro_clock_lead: parasitics estimated from placement"
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
