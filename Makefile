@@ -10,7 +10,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
-.PHONY: all test bench-ci flow-ci early-ci signoff model vectors clean
+.PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff model vectors clean
 
 all: flow-place
 
@@ -21,15 +21,21 @@ include scripts/checks.mk
 include tools/equivalence.mk
 
 # Run what CI runs
-test: model bench-ci flow-ci early-ci
+test: model bench-ci flow-ci equivalence-ci early-ci
 
-# Check the lock, the design files, the bench and its mutants
+# Check the lock, the design files, the bench, its coverage and its mutants
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
-# Build the layout at full size through detailed routing, then hold it to the floorplan
-flow-ci: flow-route
+# Build the layout at full size through detailed routing and the ECO, then hold it
+# to the floorplan, its timing and the router's check
+flow-ci: flow-route $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).odb
 	$(FLOW_CHECK_FLOORPLAN)
+	scripts/check_routed $(FLOW_BUILD)/$(FLOW_ROUTED)/timing.rpt $(FLOW_BUILD)/$(FLOW_ROUTED)/drc.rpt signoff/pending
+
+# Prove the routed netlist equal to the RTL
+equivalence-ci: flow-ci final
+	$(MAKE) equivalence
 
 # Judge constraints and taps on the placed design
 early-ci: flow-place
