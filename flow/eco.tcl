@@ -1,9 +1,9 @@
 # Timing ECO on the routed layout
 #
-# The router's repair extracts the routed wires with the maximum RC rules,
-# repairs setup, hold, slew and capacitance on them, routes the changes in
-# detail and extracts again, and keeps a round only where it gains. Fill comes
-# out before and goes back after.
+# The routed repair (a hook of the tool, named in FLOW_HOOKS) extracts the
+# routed wires with the maximum RC rules, repairs setup, hold, slew and
+# capacitance on them, routes the changes in detail and extracts again, and
+# keeps a round only where it gains. Fill comes out before and goes back after.
 
 source flow/corners.tcl
 read_db $build/6_route/$top.odb
@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_extraction_rules_file $rc_rules
-set_opt_config -area_per_period $area_per_period
+source_hooks
+set_repair_area_weight $area_per_period
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -21,10 +22,8 @@ report_slack $build/8_eco/before.rpt "Before the ECO"
 
 # Repair and route
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file [max_rc_rules]] \
-    -design_args [list -slew_margin $eco_slew_margin] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_routed_layout [max_rc_rules] $eco_setup_margin $hold_margin $eco_slew_margin \
+    $min_routing_layer $max_routing_layer
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -78,7 +78,7 @@ $(FLOW_PDN): $(FLOW_BUILD)/3_pdn/inputs.sha
 
 # Placement, scan stitching and timing
 $(FLOW_BUILD)/4_place/inputs.sha: $(FLOW_PDN) FORCE
-	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_PLACED): $(FLOW_BUILD)/4_place/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -117,7 +117,7 @@ flow-final: flow-route final
 
 # Clock tree and timing repair
 $(FLOW_BUILD)/5_cts/inputs.sha: $(FLOW_PLACED) FORCE
-	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_CTS): $(FLOW_BUILD)/5_cts/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -126,7 +126,7 @@ $(FLOW_CTS): $(FLOW_BUILD)/5_cts/inputs.sha
 
 # Global and detailed routing
 $(FLOW_BUILD)/6_route/inputs.sha: $(FLOW_CTS) FORCE
-	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/route.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/route.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -136,7 +136,7 @@ $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 
 # Timing ECO on the routed layout
 $(FLOW_BUILD)/8_eco/inputs.sha: $(FLOW_ROUTE) FORCE
-	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ECO_DB): $(FLOW_BUILD)/8_eco/inputs.sha
 	@rm -f $(@D)/runtime.txt

@@ -5,7 +5,8 @@ read_db $build/3_pdn/$top.odb
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_extraction_rules_file [max_rc_rules]
-set_opt_config -area_per_period $area_per_period
+source_hooks
+set_repair_area_weight $area_per_period
 set_timing_derate -early [expr {1 - $setup_derate}]
 set_timing_derate -late [expr {1 + $setup_derate}]
 set_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2

@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_extraction_rules_file [max_rc_rules]
-set_opt_config -area_per_period $area_per_period
+source_hooks
+set_repair_area_weight $area_per_period
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

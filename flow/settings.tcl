@@ -150,3 +150,12 @@ set gds_empty_cells {^RM_IHPSG13_\dP_BITKIT_}
 
 # Wire parasitics by corner
 source flow/rc.tcl
+
+# Steps that the layout tool adds to OpenROAD's commands stand in a hook
+# script, which the environment names in FLOW_HOOKS.
+proc source_hooks {} {
+    if {![info exists ::env(FLOW_HOOKS)] || ![file isfile $::env(FLOW_HOOKS)]} {
+        error "FLOW_HOOKS names no hook script"
+    }
+    uplevel #0 [list source $::env(FLOW_HOOKS)]
+}
