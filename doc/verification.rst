@@ -236,6 +236,10 @@ cases.
    * - ``make equivalence``
      - ``tools/equivalence.mk``
      - final netlist, else the placed one
+   * - ``make flow-ci``
+     - ``scripts/check_routed``
+     - the routed layout's slack table and router report (after the ECO), and
+       ``signoff/pending``
 
 The simulations take the kit's cell and SRAM models without their specify
 blocks and run in four states. ``tools/README.rst`` names the simulator and
@@ -299,7 +303,13 @@ estimated from placement, or from the SPEF named in ``CLOCK_LEAD_SPEF``. It
 averages the late rising arrival over every edge-triggered register clock pin
 and subtracts the arrival at each of the 32 macro clock pins. A database whose
 register clock nets drive more than 64 pins has no clock tree and is refused.
-The table of every pin goes to ``build/checks/macro_clock_lead.rpt``.
+The table of every pin goes to ``build/checks/macro_clock_lead.rpt``. With
+``CLOCK_LEAD_SPEF`` the SPEF is read with its capacitance scaled to the slow
+corner's maximum RC, as the flow reads it.
+
+The constraints set no slew limit on clock paths, so the project has no
+clock-path slew check of its own; the libraries' limits and sign-off's clock
+check (clock-pin slew at the typical corner) cover clock slew.
 
 Equivalence
 ~~~~~~~~~~~
@@ -310,6 +320,16 @@ stages, which guide the proof, and stops if that synthesis no longer gives the
 flow's netlist. ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out``
 is taken off both designs. Both clocks are listed, so glitches and clock
 domain crossings are left to sign-off. Only a proof passes.
+
+Routed layout
+~~~~~~~~~~~~~
+
+``scripts/check_routed`` reads the slack table that the flow writes after
+timing the routed layout on its extracted wires at the slow and fast
+corners, and the detailed router's violation report. It fails on any router
+violation, any hold miss, and any setup miss, except a setup miss at the slow
+corner while the sign-off item for it stands in ``signoff/pending``. A missing
+file, a row it cannot read or a missing corner stops it with exit 2.
 
 Results
 ~~~~~~~
@@ -338,9 +358,18 @@ Results
      - 0 passed, 32 failed, least lead -0.046 ns
      - 3 s
    * - Equivalence
-     - placed netlist
+     - placed netlist, before the scan enables were driven from the gated
+       clock net
      - no answer (exit 2), so the target fails
      - 49 min at 2 threads
+   * - Equivalence
+     - final netlist of run route-4
+     - equivalent (exit 0)
+     - 21 s proof, 40 s in all, at 4 threads
+   * - Equivalence
+     - final netlist of run route-6 (62 % outline, routed repair)
+     - equivalent (exit 0)
+     - 24 s proof, at 4 threads
 
 Each check was shown to fail on a bad input:
 
@@ -364,4 +393,16 @@ Each check was shown to fail on a bad input:
      - cannot run, exit 2
    * - Macro clock lead
      - the placed database without a clock tree
+     - cannot run, exit 2
+   * - Equivalence
+     - the final netlist of run route-4 with one ``and2`` cell made an ``or2``
+     - no answer in the 600 s budget (exit 2), so the target fails
+   * - Routed layout (``scripts/check_routed``)
+     - a slack table with a hold miss and a router report with one violation
+     - both named, exit 1
+   * - Routed layout (``scripts/check_routed``)
+     - a slow setup miss with and without the pending sign-off item
+     - passes with it, fails without it
+   * - Routed layout (``scripts/check_routed``)
+     - a slack table without its header, and a missing file
      - cannot run, exit 2

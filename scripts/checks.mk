@@ -16,6 +16,8 @@ CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v
 # Take the latest database that holds a clock tree
 CHECK_CLOCK_DATABASES := $(FLOW_BUILD)/final/$(FLOW_TOP).odb $(FLOW_BUILD)/6_route/$(FLOW_TOP).odb $(FLOW_BUILD)/5_cts/$(FLOW_TOP).odb
 CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
+# The final database is timed on its extracted wires
+CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
 .PHONY: checks scan-sim reset-check clock-lead
 
@@ -32,5 +34,5 @@ reset-check:
 # Measure the lead of the macro clocks over the registers
 clock-lead: FLOW_THREADS = $(CHECK_THREADS)
 clock-lead:
-	CLOCK_LEAD_DB=$(CHECK_CLOCK_DATABASE) CLOCK_LEAD_REPORT=$(CHECK_BUILD)/macro_clock_lead.rpt \
+	CLOCK_LEAD_DB=$(CHECK_CLOCK_DATABASE) CLOCK_LEAD_SPEF=$(CHECK_CLOCK_SPEF) CLOCK_LEAD_REPORT=$(CHECK_BUILD)/macro_clock_lead.rpt \
 	    FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) $(FLOW_LAYOUT) scripts/macro_clock_lead.tcl
