@@ -83,12 +83,16 @@ run covers it. Bench runs are those of ``tb/faujasite_tb.sv`` (see
      - medium
      - Cells re-estimated at about 2.6 mm2, core fixed from the placed area at
        RTL freeze.
-     - first synthesis and placement (``runs/``)
+     - first synthesis and placement (``runs/``); outline fixed at the RTL
+       freeze from the placed area, 62.1 % placed in run route-6
+       (``runs/outline.rst``)
    * - R11
      - At ``LANES = 2`` a lane's macros do not fit in one row.
      - medium
      - Two macro rows per lane at ``LANES = 2``.
-     - not built: ``LANES = 4`` is used
+     - built at ``LANES = 2``: rows A to D, two a lane (``doc/floorplan.rst``),
+       held by ``scripts/check_floorplan.tcl`` on the routed DEF in CI; run
+       route-6 routed with no violation
    * - S1
      - Residuals of +1 and -1 coded in two's complement give planes 11 to 1
        equal to the sign, and the models, which see no bits of the residual

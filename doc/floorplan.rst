@@ -47,14 +47,15 @@ repair as well as through buffers.
 Outline
 -------
 
-The die is 3,200 x 2,285.7 um with a core of 3,179.5 x 2,218.9 um. The
-outline is sized from the placed area at two lanes. After the scan swap the
-cells take 2.78 mm2 and the ten macros 1.50 mm2, and placement adds about 4 %
-to the cells, so 4.40 mm2 at 62 % gives 7.09 mm2 of core and a die 3,200 um
-wide at 1.4:1. The placement of run 6 then measured 63.3 %. The outline is
-fixed once the RTL is frozen, from the placed area of that RTL. Utilization is
-counted after placement, before the clock tree, as cells and macros over the
-core area.
+The outline is fixed from the placed area of the frozen RTL. Placement with
+scan, before the clock tree, takes 3.042 mm2 of standard cells and 1.523 mm2
+of macros and fixed cells, 4.566 mm2 in all. At 62 % utilization that asks
+for a core of 7.364 mm2. With the core margins below, a die of width W at
+1.4:1 gives (W - 20)(W / 1.4 - 64) = 7.364 mm2, so W = 3,266 um: the die is
+3,266 x 2,332.855 um (7.619 mm2). The rows snap the core to 3,245.76 x
+2,264.22 um (7.349 mm2), and placement measures 62.1 % (run route-6,
+:doc:`../runs/outline`). Utilization is counted after placement, before the
+clock tree, as cells and macros over the core area.
 
 The core stands 32 um inside the die on the north and south edges, which
 leaves room for the supply tap bars, and 10 um on the east and west edges.
@@ -116,13 +117,15 @@ each row holds one lane (line buffer, activity table, sign table, FIFO), and
      - 443.5
      - rows A and B
    * - Middle band
-     - 300
-     - both front ends, distributor at the west end, merger at the east end
+     - 347
+     - both front ends, distributor at the west end, merger at the east end;
+       at 300 um its east end overflowed in global routing
+       (:doc:`../runs/outline`)
    * - Wall 2
      - 443.5
      - rows C and D
    * - South strip
-     - 512
+     - 510.1
      - lane 1 back end, register block, BIST controller, clock and reset
        control
 

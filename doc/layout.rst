@@ -2,7 +2,7 @@ Clock tree, routing and hand-off
 ================================
 
 After placement the layout gets its clock tree and timing repair, is routed
-on Metal2 to Metal5, optionally goes through a timing ECO, and is written out
+on Metal2 to Metal5, goes through a timing ECO, and is written out
 as DEF, netlist, GDS and hand-off views. The floorplan, grid and placement
 are described in :doc:`floorplan`. Every setting named here is in
 ``flow/settings.tcl``, and the tools that run each script are listed in
@@ -17,9 +17,10 @@ Running the flow
 You build the routed layout with ``make flow-route`` and the GDS with
 ``make flow-final``. ``make views`` writes the hand-off views, and ``make
 layout-picture`` draws ``doc/images/layout.png`` from the final DEF. The ECO
-stage runs when you set ``FLOW_ECO=1``, and the final stage then takes its
-database in place of the routed one. Like the stages before them, these run
-again only when the content of their inputs changes.
+stage runs by default (``FLOW_ECO=1``), and the final stage then takes its
+database in place of the routed one; ``FLOW_ECO=0`` leaves it out. Like the
+stages before them, these run again only when the content of their inputs
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,8 @@ again only when the content of their inputs changes.
        ``timing.rpt``, ``drc.rpt``, ``antennas.rpt``
    * - ``eco``
      - ``8_eco``
-     - database, DEF and SPEF after one ECO round, ``before.rpt``,
-       ``timing.rpt``
+     - database, DEF and SPEF after the routed repair, ``before.rpt``,
+       ``timing.rpt``, ``drc.rpt``, ``limits.rpt``
    * - ``final``
      - ``final``
      - ``faujasite.def``, ``.odb``, ``.v``, ``.lef``, ``.spef``, ``.gds``
@@ -47,12 +48,20 @@ again only when the content of their inputs changes.
        and the constraints in ``sdc/``
 
 Timing in these stages is read with the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C; SRAM -55 C) libraries loaded together, and wires are
-estimated from the extraction rules of the kit's flow, so that the estimates
-agree with the extracted parasitics that sign-off uses. The hold slack at the
-fast corner was checked in a session with only the fast libraries loaded and
-came out the same (0.083 ns on the same layout), because the flow constraints
-hold no generated clock.
+(1.32 V, -40 C; SRAM -55 C) libraries loaded together. The slow corner is
+timed on maximum RC and the fast corner on minimum RC, whose capacitance lies
+12 % above and below the kit's nominal extraction rules, as in sign-off
+(``flow/rc.tcl``). Estimates at placement, clock tree and global routing use
+a copy of the rules with every capacitance scaled to the maximum, and each
+extraction is written at nominal and read at each corner with its
+capacitance unit scaled. Repair weighs 1 % of the period at 20 % of cell
+area. The hold slack at the fast corner was checked in a session with only the
+fast libraries loaded and came out the same (0.083 ns on the route-2 layout),
+because the flow constraints hold no generated clock.
+
+The design is one flat level: the flow and sign-off time the whole block
+flat, with the macros by their Liberty views, so sign-off's timing is the
+flat timing of the block.
 
 Clock tree
 ----------
@@ -191,12 +200,17 @@ and the router places some upper-layer wires between the tracks there.
 ECO
 ---
 
-``flow/eco.tcl`` runs one repair round on the routed database. It reads the
-SPEF of the routed stage for both corners, removes the fill, repairs slew,
-setup and hold with the standing cells locked, so that only new and resized
-cells move, removes the wires of every net on a changed cell, and routes
-them again with antenna repair and new fill. It writes its own database, DEF
-and SPEF even when it finds nothing to repair.
+``flow/eco.tcl`` repairs the routed database on its extracted wires. It
+reports the routed timing per corner, removes the fill and calls the routed
+repair of the layout tool (``repair_routed_layout`` in
+``tools/layout_hooks.tcl``). Each round extracts with the maximum RC rules,
+repairs setup (0.1 ns margin), hold (0.1 ns), slew (15 % margin) and
+capacitance, routes the changed nets in detail with antenna repair, extracts
+again, and is kept only where it gains. The fill goes back in, the router's
+check runs again over the whole layout with the fill in place
+(``drc.rpt``), and the result is extracted and timed per corner
+(``timing.rpt``, ``limits.rpt``). It writes its own database, DEF and SPEF
+even when it finds nothing to repair.
 
 Hand-off views
 --------------
@@ -216,6 +230,36 @@ extracted once with the nominal rules.
 
 Figures
 -------
+
+.. list-table:: Run route-6 at full size on eight threads, at the 62 % outline
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at slow (ns)
+     - Hold at fast (ns)
+     - Run time (s)
+   * - Placement (ideal clocks, maximum RC estimates)
+     - 0.059, 0
+     - not timed
+     - 54
+   * - Clock tree and repair
+     - 0.196, 0
+     - 0.100
+     - 93
+   * - Detailed route, extracted per corner
+     - -0.303, -0.65
+     - 0.084
+     - 150
+   * - ECO, extracted per corner
+     - 0.242, 0
+     - 0.084
+     - 35
+
+Synthesis through GDS and views takes about ten minutes. Global routing
+ended without overflow, the router left no violation, and the ECO's check of
+the filled layout found none. Placement measured 62.1 % before the clock tree.
+The record of the runs that led here is :doc:`../runs/outline`. The tables
+below are from route-2, before the wire corners and the routed repair.
 
 .. list-table:: Run route-2 at full size on eight threads, without the ECO
    :header-rows: 1
@@ -269,12 +313,9 @@ is :doc:`../runs/second_route`.
 Known problems
 --------------
 
-Setup at the slow corner is not closed after routing. The worst paths run
-from the merger's read stream to the free-space counters of the lane 0 FIFO,
-from the east end of the middle band to the north strip, and the placer puts
-part of the lane 1 mixer and coder into the middle band, where their nets
-detour round the wall ends. Lowering the density at the east end of the middle
-band and moving the line buffer rows east both made global routing worse (see
-:doc:`../runs/second_route`). Repair at global route can end on a round that
-is worse than an earlier one, because the loop stops after the first round
-that gains nothing and keeps that round's result.
+Repair at global route can end on a round that is worse than an earlier one,
+because the loop stops after the first round that gains nothing and keeps
+that round's result; the routed repair makes up for it on route-6. The east
+end of the middle band is the most crowded part of the die: at 300 um it
+overflowed at the 62 % outline, and at 347 um it routes
+(:doc:`../runs/outline`).

@@ -639,3 +639,22 @@ Budgets
    * - Static IR drop
      - 2 % at 1.25 times the power is 1.6 % at the power itself
      - sign-off limit 1.6 %
+
+RTL freeze
+----------
+
+The RTL is frozen at the 24 files that ``design.json`` lists, whose contents,
+hashed in that order with SHA-256, give
+``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``. At the
+freeze the bench reaches 90 % line and branch coverage or more (sign-off item
+``coverage``), and the outline is sized from the placed area of this RTL
+(``doc/floorplan.rst``). A later RTL change needs a reason from a report, a
+review finding or a failing test, and is listed here with that reason.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - none
+     -

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size. A run that decided something
 has a record of its own in this folder. Slack is at the slow corner
 (1.08 V, 125 C) with the flow constraints, 5 % derates and 0.23 ns of setup
-uncertainty. Runs before clock tree synthesis use ideal clocks, so hold is
+uncertainty; from route-5 on, on maximum RC as sign-off times it, before that
+on nominal wires. Runs before clock tree synthesis use ideal clocks, so hold is
 not reported there. Areas are cells and macros, after the scan swap.
 
 .. list-table::
@@ -120,3 +121,63 @@ not reported there. Areas are cells and macros, after the scan swap.
      - 0
      - 66.6 %
      - :doc:`signoff_first`
+   * - drc-1
+     - as route-4
+     - sign-off DRC alone (kit's main rules, four jobs)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 (3 of 3 items, 1,563 s)
+     - 66.6 %
+     - :doc:`outline`
+   * - eco-trial
+     - as route-4
+     - routed repair on route-4's routed database
+     - 0.126 (maximum RC)
+     - 0
+     - 0.105
+     - none
+     - not run
+     - not measured
+     - :doc:`outline`
+   * - route-5, route-5b
+     - frozen
+     - global routing at the 62 % outline, middle band 300 um
+     - not routed
+     - not routed
+     - not routed
+     - up to 150 %
+     - not run
+     - 62.0 %
+     - :doc:`outline`
+   * - route-5c
+     - frozen
+     - ECO, flow of route-4 at the 62 % outline
+     - -1.793
+     - -216
+     - 0.094
+     - none
+     - 0
+     - not measured
+     - :doc:`outline`
+   * - route-5d
+     - frozen
+     - ECO, new wire model at route-4's outline
+     - 0.141
+     - 0
+     - 0.085
+     - none
+     - 0
+     - 64.7 %
+     - :doc:`outline`
+   * - route-6
+     - frozen
+     - ECO, GDS and views at the 62 % outline, middle band 347 um
+     - 0.242
+     - 0
+     - 0.084
+     - none
+     - 0
+     - 139,465 / 62.1 %
+     - :doc:`outline`
