@@ -15,6 +15,8 @@ source_hooks
 set_repair_area_weight $area_per_period
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Time each corner on its own wire capacitance
 read_corner_spef $build/6_route/$top.spef
@@ -24,6 +26,44 @@ report_slack $build/8_eco/before.rpt "Before the ECO"
 remove_fillers
 repair_routed_layout [max_rc_rules] $eco_setup_margin $hold_margin $eco_slew_margin \
     $min_routing_layer $max_routing_layer
+
+# Buffer clock pins at the end of long leaf wires
+# A register whose clock pin the repair left far from its leaf buffer gets a
+# buffer of its own beside it, on the same leaf net.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/8_eco/repaired.spef
+read_corner_spef $build/8_eco/repaired.spef
+set slow_pins {}
+foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+        lappend slow_pins $pin
+    }
+}
+puts "ECO: [llength $slow_pins] clock pins over $clock_pin_slew_limit ns of slew"
+if {[llength $slow_pins] > 0} {
+    global_route -start_incremental
+    set index 0
+    foreach pin $slow_pins {
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        set leaf [$iterm getNet]
+        set origin [[$iterm getInst] getLocation]
+        set x [expr {[lindex $origin 0] / double($dbu)}]
+        set y [expr {[lindex $origin 1] / double($dbu)}]
+        puts [format "ECO: clock pin %s at slew %.3f ns gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
+        insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list [get_full_name $pin]] \
+            -location [list $x $y] -buffer_name eco_clock_pin_$index -net_name eco_clock_pin_$index
+        set wire [$leaf getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr index
+    }
+    # The later clock eats into the hold slack of the paths into these registers.
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -125,6 +125,12 @@ set hold_margin 0.1
 # sign-off does, and keeps a little in hand for the fill and the reroute.
 set eco_setup_margin 0.1
 set eco_slew_margin 15
+# Sign-off holds register clock pins to 150 ps of slew at typical. The ECO
+# gives a register whose clock pin reads over this slew at slow a buffer of
+# its own: the one pin that sign-off put at 186 ps read 0.162 ns here, and
+# the rest at most 0.125 ns (run signoff-3).
+set clock_pin_slew_limit 0.14
+set clock_pin_buffer sg13g2_buf_4
 
 # Routing
 set route_layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
