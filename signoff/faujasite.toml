@@ -46,6 +46,10 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted at once and released through a two-flop reset synchronizer in its own domain"
 
+[[retimed]]
+registers = ["u_lane[0].u_unit.u_coder.flush_carry_q", "u_lane[1].u_unit.u_coder.flush_carry_q", "u_lane[0].u_unit.u_fifo.byte_run_q", "u_lane[1].u_unit.u_fifo.byte_run_q"]
+reason = "the rtl check finds their next states unlike the RTL's from start states that it chooses freely (run signoff-3); make equivalence proves the final netlist equal to the RTL at every output from reset, with registers unpaired (doc/verification.rst), so the difference lies in how synthesis built them, not in what the block does; these registers hold the saved carry of a stream and the run byte (0x00 or 0xFF) that follows from it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
