@@ -9,6 +9,8 @@ SIGNOFF_CONFIG := signoff/faujasite.toml
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
+# Python with KLayout's module, for the GDS merge
+export PYTHON_EXE ?= python3
 
 .PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff model vectors clean
 
