@@ -206,7 +206,11 @@ repair of the layout tool (``repair_routed_layout`` in
 ``tools/layout_hooks.tcl``). Each round extracts with the maximum RC rules,
 repairs setup (0.1 ns margin), hold (0.1 ns), slew (15 % margin) and
 capacitance, routes the changed nets in detail with antenna repair, extracts
-again, and is kept only where it gains. The fill goes back in, the router's
+again, and is kept only where it gains. A register whose clock pin then reads
+over 0.14 ns of slew at slow, which stands for sign-off's 150 ps at typical,
+gets a buffer of its own beside it on the same leaf net, and hold is repaired
+behind it; in route-7 one pin, which the repair had hung on a leaf 260 um
+away, got one. The fill goes back in, the router's
 check runs again over the whole layout with the fill in place
 (``drc.rpt``), and the result is extracted and timed per corner
 (``timing.rpt``, ``limits.rpt``). It writes its own database, DEF and SPEF
@@ -231,7 +235,7 @@ extracted once with the nominal rules.
 Figures
 -------
 
-.. list-table:: Run route-6 at full size on eight threads, at the 62 % outline
+.. list-table:: Run route-7 at full size on eight threads, at the 62 % outline
    :header-rows: 1
 
    * - Stage
@@ -251,9 +255,9 @@ Figures
      - 0.084
      - 150
    * - ECO, extracted per corner
-     - 0.242, 0
-     - 0.084
-     - 35
+     - 0.243, 0
+     - 0.109
+     - 82
 
 Synthesis through GDS and views takes about ten minutes. Global routing
 ended without overflow, the router left no violation, and the ECO's check of
@@ -315,7 +319,7 @@ Known problems
 
 Repair at global route can end on a round that is worse than an earlier one,
 because the loop stops after the first round that gains nothing and keeps
-that round's result; the routed repair makes up for it on route-6. The east
+that round's result; the routed repair makes up for it on route-6 and route-7. The east
 end of the middle band is the most crowded part of the die: at 300 um it
 overflowed at the 62 % outline, and at 347 um it routes
 (:doc:`../runs/outline`).

@@ -181,3 +181,23 @@ not reported there. Areas are cells and macros, after the scan swap.
      - 0
      - 139,465 / 62.1 %
      - :doc:`outline`
+   * - signoff-3
+     - as route-6
+     - whole sign-off
+     - 0.026
+     - 0
+     - 0.060
+     - none
+     - 0 (3 of 3 items)
+     - 223,510 endpoints
+     - :doc:`outline`
+   * - route-7
+     - frozen
+     - ECO with the clock pin buffer, GDS and views
+     - 0.243
+     - 0
+     - 0.109
+     - none
+     - 0
+     - 139,465 / 62.1 %
+     - :doc:`outline`

@@ -136,3 +136,36 @@ clock tree (65,117 um2 of cells in 300 x 250 um). Lower density in the placer
 (route-6b) did not clear it; giving the band the 47 um that the new outline
 adds in height did (route-6). The band heights are now 520 um north and
 347 um in the middle at two lanes.
+
+Sign-off of route-6 and the clock pin buffer
+--------------------------------------------
+
+Run signoff-3 took route-6 through the whole sign-off (six jobs, 63 minutes).
+Setup and hold were met in every mode and corner (worst setup +0.026 ns,
+worst hold +0.060 ns), the slew, capacitance and fanout limits held, and DRC,
+LVS, antennas, routing, power (265.5 mW, typical) and IR drop passed. IR drop
+was 0.74 % on VDD and 0.79 % on VSS, with the supply taken in over all the
+top straps, the sign-off's default; the runs after it feed each rail at its
+six tap pins alone. It failed:
+
+.. code-block:: text
+
+   FAIL clocks  slew/func/typ_1p20V_25C: 186.09 ps (at most 150),
+                u_lane[1].u_unit.u_fifo.read_data[23]$_DFF_PP0_/CLK; 1 of 27951 pins over
+   FAIL rtl     registers: 48 of 27942 registers' next states differ from the RTL:
+                u_lane[0].u_unit.u_coder.flush_carry_q[0] ... (flush_carry_q and
+                u_fifo.byte_run_q of both lanes)
+   FAIL slack, electrical, record: the pending rows for setup, slew and the
+                record had nothing left under them
+
+The one clock pin sat 260 um from its leaf buffer, across the lane 1 FIFO
+macro's edge, where the repair had hung its register for skew; every other
+clock pin read at most 82 ps. Run route-7 adds a step to the ECO that gives
+such a pin (over 0.14 ns at slow in the flow's timing, where this one read
+0.162 ns and the next 0.125 ns) a buffer of its own and repairs hold behind
+it: setup +0.243 ns and hold +0.109 ns after it, with no router violation.
+
+The rtl check compares next states from start states that it chooses
+freely. ``make equivalence`` proves the final netlist equal to the RTL at
+every output from reset, so these registers stand under ``[[retimed]]`` in
+the sign-off configuration with that proof as the reason.
