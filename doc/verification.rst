@@ -366,10 +366,26 @@ Results
      - final netlist of run route-4
      - equivalent (exit 0)
      - 21 s proof, 40 s in all, at 4 threads
+   * - Scan shift
+     - final netlist of run route-7, 16 chains of 1,706 to 1,774 flops
+     - 16 passed, 0 failed
+     -
+   * - Reset X check
+     - RTL and synthesized netlist of the frozen RTL
+     - 5 passed, 0 failed on each
+     -
+   * - Macro clock lead
+     - final database of run route-7 with its extracted wires at slow
+     - 32 passed, least lead 1.690 ns
+     -
    * - Equivalence
      - final netlist of run route-6 (62 % outline, routed repair)
      - equivalent (exit 0)
      - 24 s proof, at 4 threads
+   * - Equivalence
+     - final netlist of run route-7, as CI builds it in a clean clone
+     - equivalent (exit 0)
+     - 41 s proof, at 4 threads
 
 Each check was shown to fail on a bad input:
 

@@ -1,6 +1,9 @@
 Runs
 ====
 
+``signoff.csv`` holds the figures of the last whole sign-off run and is
+written by ``signoff run signoff/faujasite.toml --record`` (run signoff-4).
+
 Each row is one run of the flow at full size. A run that decided something
 has a record of its own in this folder. Slack is at the slow corner
 (1.08 V, 125 C) with the flow constraints, 5 % derates and 0.23 ns of setup
@@ -200,4 +203,24 @@ not reported there. Areas are cells and macros, after the scan swap.
      - none
      - 0
      - 139,465 / 62.1 %
+     - :doc:`outline`
+   * - signoff-4
+     - as route-7
+     - whole sign-off, SIGNOFF OPEN (goals only)
+     - 0.024
+     - 0
+     - 0.095
+     - none
+     - 0 (3 of 3 items)
+     - 223,510 endpoints
+     - :doc:`outline`
+   * - shift-ir
+     - as route-7
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 72.5 mW, 0.25 % drop
      - :doc:`outline`

@@ -169,3 +169,34 @@ The rtl check compares next states from start states that it chooses
 freely. ``make equivalence`` proves the final netlist equal to the RTL at
 every output from reset, so these registers stand under ``[[retimed]]`` in
 the sign-off configuration with that proof as the reason.
+
+Sign-off of route-7
+-------------------
+
+Run signoff-4 took route-7 through the whole sign-off (six jobs, 83 minutes
+on a shared machine), with the supply fed at the six tap pins of each rail.
+It is the run recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed
+   PASS  clocks       45 of 45 items passed   (clock-pin slew 81.3 ps at most)
+   PASS  electrical   28 of 28 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed     (VDD 0.737 %, VSS 0.793 %)
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed     (28 of 30, 18 of 20)
+   OPEN  goals        bench_line_cycles: 12288 (at most 6144)
+   figures: setup_slack_ns=0.024173 hold_slack_ns=0.095222 power_mw=265.64
+            die_area_um2=7.6191e+06 core_area_um2=7.3491e+06
+   SIGNOFF OPEN faujasite (not signed off): 28 passed; open: goals;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Run shift-ir ran power and IR drop alone on the same layout with the shift
+workload (``-D power_workload="test=shift,seed=1" -D power_mode=shift
+-D power_from=shift_from_ns -D power_to=shift_to_ns``): 72.5 mW at typical,
+0.254 % on VDD and 0.205 % on VSS against 1.6 %. Run ir-taps, before it, had
+repeated power and IR drop on route-6 with the supply at the tap pins alone:
+0.737 % and 0.792 %, the same as with the sign-off's default feed to within
+0.01 %.
