@@ -289,51 +289,62 @@ Figures
      - Run 1
      - Run 3
      - Run 6
+     - Route-7
    * - Lanes
      - 4
      - 4
+     - 2
      - 2
    * - Die (um)
      - 3,390 x 2,474
      - 3,840 x 2,743
      - 3,200 x 2,286
+     - 3,266 x 2,333
    * - Cells after synthesis
      - 196,515
      - 188,557
      - 133,298
+     - 139,465
    * - Cells without buffers
      - 150,358
      - 143,703
      - 99,801
+     - 104,355
    * - Registers
      - 33,529
      - 34,117
      - 26,287
+     - 27,951
    * - Utilization after placement
      - 78.3 %
      - 62.1 % (run 2)
      - 63.3 %
+     - 62.1 %
    * - Scan group counts
      - 8,201, 8,311, 8,573, 8,431
      - 8,348, 8,458, 8,720, 8,578
      - 7,060, 6,045, 7,322, 6,275
+     - 7,094, 7,034, 6,985, 6,825
    * - Group spread
      - 4.5 %
      - 4.5 %
      - 21.1 %
+     - 3.9 %
    * - WNS, TNS at placement (ns)
      - -0.47, -7.0
      - -1.04, -1,631
      - -1.27, -1,572
+     - 0.059, 0 (maximum RC)
    * - Worst path on clk (ns)
      - -0.47, FIFO read data
      - -0.89, mixer dot product
      - -0.59, predictor
+     - 0.059, SRAM read data
 
 Run 1 used the plan's outline and constraints that did not yet time the reset
 pins. Run 2 had the netlist and outline of run 3 but no fanout limit, so the
 repair chained 45 buffers on the reset net (WNS -3.22 ns). Runs 3 and 6 time ``rst_n`` through the test-mode bypass, and their
 worst paths are that reset's recovery checks. Timing is at the slow corner
 with the flow constraints, 5 % derates and 0.23 ns of setup uncertainty, on
-ideal clocks. Each run took under three minutes from RTL to placement on eight
+ideal clocks; route-7 estimates the wires at maximum RC (``flow/rc.tcl``). Each run took under three minutes from RTL to placement on eight
 threads, of which placement took 70 to 100 s and synthesis about 20 s.
