@@ -37,12 +37,16 @@ for the chip's mesh.
 Supply
 ------
 
-Each rail has six taps, three on the north edge and three on the south edge,
-at about W/6, W/2 and 5W/6. A tap is a TopMetal1 pin on a bar that ties its
+The block's outline is 3,266 x 2,332.855 um (the LEF abstract in the
+hand-off views). Each rail has six taps, three on the north edge and three on
+the south edge, at about W/6, W/2 and 5W/6 (VDD pins centred at x = 531.345,
+1,620.0 and 2,708.655 um, VSS at 557.345, 1,646.0 and 2,734.655 um). A tap is a TopMetal1 pin on a bar that ties its
 rail's straps together. Connect each tap from the chip's TopMetal2 mesh with
 a via array, and keep 5 um between TopMetal2 lines that are wider than 5 um
 and run side by side for more than 50 um. The block's static IR drop is
-signed off at 1.6 % of the supply with the taps as ideal sources; the drop of
+signed off at 1.6 % of the supply with the taps as ideal sources (run
+signoff-4: 0.74 % on VDD and 0.79 % on VSS at 265.6 mW in func; run shift-ir:
+0.25 % and 0.21 % at 72.5 mW in shift); the drop of
 the chip's mesh down to the taps comes on top, so the chip must share out the
 2 % budget between the two levels.
 
