@@ -71,7 +71,13 @@ output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Sustained line period at LANES = 4 (21 kHz)
+# Sustained line period, 12 x 2,048 / LANES cycles: the block is built at
+# LANES = 2 after trial synthesis (10.5 kHz)
 [[goal]]
 figure = "bench_line_cycles"
-max = 6144
+max = 12288
+
+# Outline at RTL freeze: 62 % utilization in a 1.4:1 die, 3,266 x 2,332.855 um
+[[goal]]
+figure = "die_area_um2"
+max = 7620000
