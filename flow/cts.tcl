@@ -37,7 +37,10 @@ foreach iterm $macro_pins {
 puts "Took [llength $macro_pins] macro clock pins off the root"
 
 # Build the register tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# Leaves are kept small and aimed under the clock-pin slew limit, so that no
+# leaf wire has to run round a macro to reach its register.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_sink_slew $clock_pin_slew_limit -max_skew $cts_max_skew
 report_cts -out_file $build/5_cts/cts.rpt
 
 # Hang the macros back on the root
@@ -222,6 +225,61 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Collect the clock-tree pins
+# Walk from the clock pin through buffers, inverters, clock gates and muxes to
+# the register and macro clock pins.
+proc clock_tree_pins {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk] getNet]]
+    set visited {}
+    set pins {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            lappend pins $name
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|mux2|lgcp|slgcp)_} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Find the worst slew at one corner, at the register clock pins and at all pins
+proc worst_slews {tree_pins register_pins corner} {
+    set registers {}
+    foreach pin $register_pins {
+        dict set registers [get_full_name $pin] 1
+    }
+    lassign {0.0 "" 0.0 ""} register_slew register_pin tree_slew tree_pin
+    foreach name $tree_pins {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 4 [get_pins [string map {[ \\[ ] \\]} $name]]]
+        set slew [tcl::mathfunc::max 0.0 {*}[regexp -all -inline {\d+\.\d+} [string range $text [string length $name] end]]]
+        if {$slew > $tree_slew} {
+            set tree_slew $slew
+            set tree_pin $name
+        }
+        if {$slew > $register_slew && [dict exists $registers $name]} {
+            set register_slew $slew
+            set register_pin $name
+        }
+    }
+    return [list $register_slew $register_pin $tree_slew $tree_pin]
+}
+
 # Report the clock arrivals
 set clock_report [open $build/5_cts/clock.rpt w]
 puts $clock_report "corner\tregister_first\tregister_mean\tregister_last\tmacro_first\tmacro_last\tmacro_lead"
@@ -241,6 +299,18 @@ set scan_enable_loads [llength [get_pins -quiet */SCE]]
 set scan_enable_buffers [llength [tree_buffers SCE]]
 puts $clock_report "\nscan enable tree: $scan_enable_buffers buffers, $scan_enable_loads loads"
 puts "Scan enable tree: $scan_enable_buffers buffers, $scan_enable_loads loads"
+
+# Report the clock slews
+# The flow times one SDC (constraints/flow.sdc) for all modes, and loads the
+# slow and fast corners only.
+set tree_pins [clock_tree_pins]
+puts $clock_report "\nmode\tcorner\tregister_pin_slew\tregister_pin\ttree_pin_slew\ttree_pin"
+foreach corner {slow fast} {
+    lassign [worst_slews $tree_pins $register_pins $corner] register_slew($corner) register_pin tree_slew tree_pin
+    puts $clock_report [format "flow.sdc\t%s\t%.3f\t%s\t%.3f\t%s" $corner $register_slew($corner) $register_pin $tree_slew $tree_pin]
+    puts [format "Clock slew at %s: %.3f ns at register pin %s, %.3f ns at tree pin %s (%d register pins, %d tree pins)" \
+        $corner $register_slew($corner) $register_pin $tree_slew $tree_pin [llength $register_pins] [llength $tree_pins]]
+}
 close $clock_report
 
 # Report slack
@@ -251,6 +321,11 @@ report_checks -path_delay min -scene fast -group_path_count 5 > $build/5_cts/hol
 # Check the macro clock lead
 if {$final_lead(slow) < $macro_clock_lead} {
     error [format "the macro clock leads the registers by %.3f ns at slow, under %.2f ns" $final_lead(slow) $macro_clock_lead]
+}
+
+# Check the clock-pin slew
+if {$register_slew(slow) > $clock_pin_slew_limit} {
+    error [format "a register clock pin reads %.3f ns of slew at slow, over %.2f ns" $register_slew(slow) $clock_pin_slew_limit]
 }
 
 # Save

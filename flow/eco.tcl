@@ -58,8 +58,10 @@ if {[llength $slow_pins] > 0} {
         }
         incr index
     }
-    # The later clock eats into the hold slack of the paths into these registers.
-    repair_timing -hold -hold_margin $hold_margin
+    # The later clock eats into the hold slack of the paths into these
+    # registers. Only ends under the margin are repaired, because a plain hold
+    # repair also pads the many scan ends that meet it narrowly.
+    repair_hold_misses $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
@@ -85,3 +87,4 @@ report_slack $build/8_eco/timing.rpt "After the ECO"
 report_checks -path_delay max -scene slow -group_path_count 5 > $build/8_eco/setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 > $build/8_eco/hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/8_eco/limits.rpt
+report_power -scene slow -digits 4 > $build/8_eco/power.rpt

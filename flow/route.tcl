@@ -29,8 +29,16 @@ report_slack $build/6_route/global_timing.rpt "Global route"
 # Repair on global routes
 # Rerouting the repaired nets moves the detours around the crowded areas, so
 # repair runs again on the new routes for as long as the worst slack gains.
-set last_slack -inf
+# A round that leaves the worst or total setup slack worse than the best so
+# far is taken back, wires and all, and the loop ends there.
+set best_slack [worst_slack -max -scene slow]
+set best_total [total_negative_slack -max -scene slow]
+set rounds [open $build/6_route/repair_rounds.rpt w]
+puts $rounds "round\tsetup_wns\tsetup_tns\thold_wns_fast\tcells\tresult"
+puts $rounds [format "0\t%.3f\t%.3f\t%.3f\t%d\tglobal route" $best_slack $best_total \
+    [worst_slack -min -scene fast] [llength [get_cells *]]]
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    begin_repair_round
     global_route -start_incremental
     repair_design
     repair_timing -setup -skip_pin_swap
@@ -39,12 +47,26 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     set slack [worst_slack -max -scene slow]
-    puts [format "Repair round %d: setup %.3f ns at slow" $round $slack]
-    if {$slack >= 0 || $slack <= $last_slack + 0.01} {
+    set total [total_negative_slack -max -scene slow]
+    set row [format "%d\t%.3f\t%.3f\t%.3f\t%d" $round $slack $total [worst_slack -min -scene fast] [llength [get_cells *]]]
+    if {$slack < $best_slack || $total < $best_total} {
+        end_repair_round undo
+        puts $rounds "$row\ttaken back"
+        puts [format "Repair round %d: setup %.3f ns (TNS %.3f) at slow, worse than %.3f ns (TNS %.3f), taken back" \
+            $round $slack $total $best_slack $best_total]
         break
     }
-    set last_slack $slack
+    end_repair_round keep
+    puts $rounds "$row\tkept"
+    puts [format "Repair round %d: setup %.3f ns (TNS %.3f) at slow, kept" $round $slack $total]
+    set gain [expr {$slack - $best_slack}]
+    set best_slack $slack
+    set best_total $total
+    if {$slack >= 0 || $gain <= 0.01} {
+        break
+    }
 }
+close $rounds
 report_slack $build/6_route/repaired_timing.rpt "Repaired"
 
 # Repair antennas

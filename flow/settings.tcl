@@ -111,6 +111,14 @@ set typ_libs [list \
 set dont_use_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
     sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
 set cts_cluster_size 8
+# Leaf clusters span at most this many microns, so that no leaf wire runs
+# round a macro to its register (the 260 um leaf of route-6).
+set cts_cluster_diameter 60.0
+# Sign-off holds register clock pins to 150 ps of slew at typical. The tree
+# aims under this slew at slow, and the clock tree stage fails above it.
+# The pin that sign-off put at 186 ps read 0.162 ns at slow in the flow, and
+# the rest at most 0.125 ns (run signoff-3).
+set clock_pin_slew_limit 0.14
 set cts_max_skew 0.15
 set macro_branch_buffer sg13g2_buf_8
 set macro_branch_offset 5.0
@@ -125,11 +133,8 @@ set hold_margin 0.1
 # sign-off does, and keeps a little in hand for the fill and the reroute.
 set eco_setup_margin 0.1
 set eco_slew_margin 15
-# Sign-off holds register clock pins to 150 ps of slew at typical. The ECO
-# gives a register whose clock pin reads over this slew at slow a buffer of
-# its own: the one pin that sign-off put at 186 ps read 0.162 ns here, and
-# the rest at most 0.125 ns (run signoff-3).
-set clock_pin_slew_limit 0.14
+# A register whose clock pin still reads over clock_pin_slew_limit at slow
+# after the routed repair gets a buffer of its own.
 set clock_pin_buffer sg13g2_buf_4
 
 # Routing
