@@ -48,7 +48,7 @@ reason = "each reset pin is asserted at once and released through a two-flop res
 
 [[retimed]]
 registers = ["u_lane[0].u_unit.u_coder.flush_carry_q", "u_lane[1].u_unit.u_coder.flush_carry_q", "u_lane[0].u_unit.u_fifo.byte_run_q", "u_lane[1].u_unit.u_fifo.byte_run_q"]
-reason = "the rtl check finds their next states unlike the RTL's from start states that it chooses freely (run signoff-3); make equivalence proves the final netlist equal to the RTL at every output from reset, with registers unpaired (doc/verification.rst), so the difference lies in how synthesis built them, not in what the block does; these registers hold the saved carry of a stream and the run byte (0x00 or 0xFF) that follows from it"
+reason = "Synthesis names the bits of the one-bit unpacked array flush_carry_q (rtl/arithmetic_coder.sv line 58) by element, so its flush_carry_q[s] holds the carry of stream s, while the rtl check reads the RTL through slang, which packs that array with element 0 as its top bit, so that the check pairs the carry of stream s with the netlist register of stream 7 - s. The byte_run_q registers (rtl/lane_fifo.sv line 118) are the only other registers that read these carries, through flush_run (rtl/arithmetic_coder.sv line 308), and no register is changed in value or polarity. make equivalence pairs the registers by function and proves the final netlist equal to the RTL at every output from reset (doc/verification.rst)."
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
