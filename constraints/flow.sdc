@@ -34,6 +34,16 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$core_clock -max $core_half_period $register_outputs
 set_output_delay {*}$core_clock -min 0.0 $register_outputs
 
+# Register-port crossings
+# In func the register-port flops run on reg_clk, and every path into or out of
+# them is bounded to one core period without clock latency. The mux is pinned
+# to clk here, so the same bound is set on those flops; without it their paths
+# are credited with the tree's latency at the capturing flop, and the worst
+# func path (scan_in into the acknowledge synchronizer) went unseen.
+set register_port_flops [get_cells {u_register_port.* u_clock_control.u_reg_reset_sync.*} -filter "is_sequential"]
+set_max_delay 7.75 -ignore_clock_latency -from [concat [all_registers] [get_ports {scan_in[*] scan_en}]] -to $register_port_flops
+set_max_delay 7.75 -ignore_clock_latency -from $register_port_flops -to [all_registers]
+
 # Scan ports
 set_input_delay {*}$core_clock -max $core_half_period [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
