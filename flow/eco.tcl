@@ -66,6 +66,49 @@ if {[llength $slow_pins] > 0} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
+
+# Buffer input ports that repair left bare
+# A repair can move a port's input buffer down a branch and leave logic on
+# the port net itself (rst_n after placement in cts-2). Each such port gets a
+# buffer of its own beside its pin that takes over its loads other than
+# buffers, delay cells and diodes.
+set bare_loads {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $loads] > 0} {
+        dict set bare_loads [$bterm getName] $loads
+    }
+}
+puts "ECO: [dict size $bare_loads] input ports without a buffer of their own"
+if {[dict size $bare_loads] > 0} {
+    global_route -start_incremental
+    dict for {port loads} $bare_loads {
+        set bterm [$block findBTerm $port]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts "ECO: port $port gets a buffer for [llength $loads] loads"
+        insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_port_$port -net_name eco_port_$port
+        set wire [[$bterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

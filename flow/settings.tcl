@@ -136,6 +136,8 @@ set eco_slew_margin 15
 # A register whose clock pin still reads over clock_pin_slew_limit at slow
 # after the routed repair gets a buffer of its own.
 set clock_pin_buffer sg13g2_buf_4
+# An input port whose net repair left with logic on it gets this buffer.
+set port_buffer sg13g2_buf_4
 
 # Routing
 set route_layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
