@@ -225,12 +225,241 @@ netlist without fill, a LEF abstract, the SPEF and the GDS.
 KLayout. It gives the LEF files by full path and fails when a placed cell has
 no layout, except the SRAM bit-cell kit cells, which are empty in the kit.
 
+``make views`` then writes what chip integration receives into
+``build/faujasite/views`` and checks it against the layout. Like the other
+stages, it runs again only when the content of its inputs changes, and each
+timing session uses four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``faujasite.gds``
+     - the merged layout
+   * - ``faujasite.v``
+     - the routed netlist with the stitched scan chains, without fill
+   * - ``faujasite.spef``
+     - parasitics extracted once with the kit's nominal rules
+   * - ``faujasite.lef``
+     - the abstract, with every used layer blocked over the die
+   * - ``faujasite_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, one corner a session
+   * - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - the constraints of each mode with every value resolved
+   * - ``faujasite.scan``
+     - the scan chains and the test protocol
+   * - ``checks/``
+     - the reports of the three checks below
+
+The SPEF carries nominal capacitance. The slow corner is timed at 1.12 times
+and the fast corner at 0.88 times that capacitance, which you get by scaling
+the ``*C_UNIT`` line of the file (``corner_spef`` in ``flow/rc.tcl`` does
+this).
+
+Constraints
+~~~~~~~~~~~
+
+The files in ``constraints/`` count the port budgets from the mean clock
+arrival at the block's registers through a helper of the sign-off command,
+which a chip top does not have. ``flow/views_sdc.tcl`` reads each mode on
+the final layout with the clock tree built and writes it back with every
+value resolved: clocks, generated clocks, uncertainty, derates, case
+analysis, disabled arcs, exceptions, loads, driving cells, and port delays
+with the register clock pin that they count from (``-reference_pin``). Each
+exception, each case analysis and each generated clock carries the reason
+that ``constraints/`` gives for it as a comment above it, and the script
+stops if one has none. Times are in ns and capacitances in pF.
+
+Sign-off resolves the reference pins in one session per corner, and the
+pin nearest the mean differs between slow and fast. The hand-off file is
+therefore written in a session with both corners loaded, where the helper
+takes the pin that lies nearest the mean at both. The open timer (OpenROAD)
+writes it, because the layout tool resolves the helper differently from
+sign-off: in the test modes it took an SRAM clock pin as the reference for
+``clk``, which put the ``scan_en`` budget 1.8 ns early and gave a capture
+hold slack of -1.164 ns where sign-off reads +0.328 ns.
+
+``scripts/check_view_sdc`` compares the worst setup and hold slack of the
+hand-off file, timed by the layout tool, with that of the project's own
+constraints as sign-off reads them, timed by the open timer, each at one
+corner a session on the final netlist and SPEF. It fails on a difference
+over 1 ps, and ``make views`` stops there. The run on route-7 fails on
+seven of the twelve values:
+
+.. list-table:: Worst slack, own constraints against hand-off SDC (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, own
+     - Setup, hand-off
+     - Hold, own
+     - Hold, hand-off
+   * - func
+     - slow
+     - 0.0858
+     - 0.0825
+     - 0.3184
+     - 0.3155
+   * - func
+     - fast
+     - 1.6465
+     - 1.6465
+     - 0.1086
+     - 0.1086
+   * - shift
+     - slow
+     - 0.2751
+     - 0.2729
+     - 0.3277
+     - 0.3277
+   * - shift
+     - fast
+     - 3.0579
+     - 2.9860
+     - 0.1086
+     - 0.1086
+   * - capture
+     - slow
+     - 0.8046
+     - 0.8014
+     - 0.3277
+     - 0.3277
+   * - capture
+     - fast
+     - 2.8622
+     - 2.8606
+     - 0.0648
+     - 0.0746
+
+Two causes remain. The differences of 1.5 to 3.3 ps, and the 9.8 ps of
+capture hold at fast, come from the reference pins: the pin chosen for both
+corners lies some ps from each corner's own mean, and the worst paths start
+or end at a port. Note that the hand-off file is the optimistic one for
+capture hold at fast. The 72 ps in shift at the fast corner is a difference
+between the two timers, because the open timer gives 3.0595 ns for the same
+hand-off file. Until both are resolved, you should allow 10 ps on port paths
+when you time the block with the hand-off constraints, and read the
+shift-mode setup slack at fast from the open timer.
+
+Scan definition
+~~~~~~~~~~~~~~~
+
+``flow/views_scan.tcl`` walks each chain in the final database from
+``scan_in[c]`` through the scan-data pins (``SCD``) of the flops to
+``scan_out[c]``. It passes the buffers, delay cells and inverter pairs that
+repair has put between them, counts their inversions, and fails where a
+chain forks, loops, ends before its scan output, or differs in group,
+length or end flops from the chain report of placement
+(``4_place/scan_groups.rpt``).
+
+``faujasite.scan`` is a tab-separated text file. Lines that begin with
+``#`` are comments, and the first word of every other line gives its kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``protocol``
+     - name, value
+   * - ``chain``
+     - chain, group, scan input, scan output, length, 1 where the path from
+       the last flop to the scan output inverts
+   * - ``flop``
+     - chain, position (1 is driven by the scan input), instance, 1 where
+       the path into its ``SCD`` pin inverts
+
+The protocol records restate the test mode of :doc:`specification` ("Clocks,
+modes and resets" and "Scan") and :doc:`interface` ("Ports"):
+``test_mode`` high, ``scan_en`` high in shift and low in capture, both reset
+pins held high, group ``g`` pulsed in core cycle ``g`` of each four-cycle
+period (31.0 ns, 32.256 MHz per group), ``scan_en`` sampled at the end of a
+period, one closed period after it falls, and capture by every group in core
+cycle 0 of the next period. On route-7 the 16 chains hold 27,938 flops, from
+1,706 to 1,774 a chain, with no inversion.
+
+Views against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 Each Liberty view is written in a session with only its own corner loaded.
 With several corners loaded the fast view would take the slow clock-to-output
-delays and hide hold misses at the chip top. The views are timed in the
-functional mode from a copy of the constraints without ``set_driving_cell``,
-which would otherwise add the clock driver's delay to every arc. The SPEF is
-extracted once with the nominal rules.
+delays and hide hold misses at the chip top. The models are written from the
+resolved functional constraints without ``set_driving_cell``, which would
+otherwise add the clock driver's delay to every arc. The same session
+measures the port arcs on the flat block, and ``scripts/check_liberty``
+compares them with the model read at an ideal clock and data edge and at the
+20 fF output load. The model's setup and hold already hold the block's 5 %
+derates. Its delay arcs hold none, because the top derates them as it does a
+cell's, so the check applies 1.05 to the late and 0.95 to the early arcs. It
+fails where an arc differs by more than 20 ps or 2 %. On route-7 all 98
+arcs agree at every corner:
+
+.. list-table:: Model against flat timing, widest difference (ps)
+   :header-rows: 1
+
+   * - Arc
+     - Ports
+     - slow
+     - typ
+     - fast
+   * - setup, hold
+     - ``pix_*``, ``out_ready``
+     - 0.0
+     - 0.0
+     - 0.0
+   * - clock to output, late
+     - ``out_data``, ``out_valid``
+     - 4.1
+     - 1.2
+     - 0.3
+   * - clock to output, early
+     - ``out_data``, ``out_valid``
+     - -2.9
+     - -2.0
+     - -1.3
+
+The clock-to-output on ``out_valid`` is 4.30 ns at slow and 1.78 ns at fast
+(late), so each model carries its own corner.
+
+``scripts/check_lef_def`` reads the abstract and the final DEF. Every pin
+must have the same shapes on the same layers in both, on the die edge, and
+the abstract must be the size of the die. The obstructions must cover
+Metal1 to Metal4 and TopMetal1 over the whole die, and every other layer
+that the DEF draws on over the extent of its shapes. On route-7 the check
+passes:
+
+.. list-table:: Abstract pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pin shapes
+   * - west
+     - Metal3
+     - 15
+   * - east
+     - Metal3
+     - 34
+   * - south
+     - Metal4
+     - 115
+   * - south, north
+     - TopMetal1
+     - 6 each (supply taps)
+
+Metal1 to Metal5 and TopMetal1 are each blocked by one rectangle over the
+die. Nothing is drawn on TopMetal2.
+
+Each check was shown to fail once on a damaged copy: ``check_lef_def`` on an
+abstract with ``clk`` moved by 0.48 um and the Metal2 obstruction removed
+(two mismatches), ``check_liberty`` on a typical model with the setup of
+``out_ready`` raised by 0.1 ns, ``check_view_sdc`` on a functional file with
+a late derate of 1.06 (setup 0.0498 ns at slow, 36 ps off), and the scan
+definition on a
+chain report that gives chain 5 one flop more. The chain walk itself was not
+shown to fail on a broken chain.
 
 Figures
 -------

@@ -152,21 +152,95 @@ $(FLOW_FINAL): $(FLOW_BUILD)/final/inputs.sha
 	@rm -f $(@D)/runtime.txt
 	$(call flow_run,$(@D),final,$(FLOW_ENV) FLOW_ROUTED=$(FLOW_ROUTED) $(FLOW_LAYOUT) flow/final.tcl)
 
+# Slack of each mode at each corner, one session apiece as sign-off times them
+FLOW_MODE_TIMING := $(FLOW_BUILD)/final/timing/summary.rpt
+
+.PHONY: mode-timing
+mode-timing: $(FLOW_MODE_TIMING)
+
+$(FLOW_BUILD)/final/timing/inputs.sha: $(FLOW_VIEWS)/views.done FORCE
+	$(call flow_stamp,$@,$(FLOW_BUILD)/final/$(FLOW_TOP).spef $(wildcard $(FLOW_VIEWS)/sdc/*.sdc) flow/settings.tcl flow/rc.tcl flow/mode_timing.tcl,$(FLOW_TOOL_VERSIONS))
+
+$(FLOW_MODE_TIMING): FLOW_THREADS = 4
+$(FLOW_MODE_TIMING): $(FLOW_BUILD)/final/timing/inputs.sha
+	@rm -f $(@D)/runtime.txt
+	@for mode in func shift capture; do \
+	    pids=""; \
+	    for corner in slow typ fast; do \
+	        FLOW_BUILD=$(FLOW_BUILD) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	            $(FLOW_LAYOUT) flow/mode_timing.tcl > $(@D)/$${mode}_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    if [ $$status -ne 0 ]; then echo "flow: timing of $$mode failed, see $(@D)/$${mode}_*.log"; exit 1; fi; \
+	done
+	@{ printf "mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\n"; \
+	    for mode in func shift capture; do for corner in slow typ fast; do head -1 $(@D)/$${mode}_$$corner.rpt; done; done; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
 # Hand-off views
-# The timing models are written from a copy of the constraints without driving
-# cells, one corner a session.
+# The timing models are written from the resolved functional constraints
+# without driving cells, one corner a session. The open timer resolves the
+# port budgets of constraints/ as sign-off does, so it writes the hand-off
+# SDC and times both the project's own constraints and the hand-off SDC for
+# the comparison.
+FLOW_VIEW_THREADS ?= 4
+FLOW_OPEN_TIMER ?= openroad -exit -no_splash -threads $(FLOW_VIEW_THREADS)
+FLOW_VIEW_DB := $(FLOW_VIEWS)/timer/$(FLOW_TOP).odb
+FLOW_VIEW_MODES := func shift capture
+FLOW_VIEW_SCRIPTS := flow/settings.tcl flow/rc.tcl flow/views.tcl flow/views_db.tcl flow/views_sdc.tcl \
+    flow/views_scan.tcl flow/view_slack.tcl scripts/check_view_sdc scripts/check_liberty scripts/check_lef_def
+VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_VIEW_THREADS)
+
+# Write the resolved constraints of one mode
+# $(call view_sdc_run,mode)
+define view_sdc_run
+	$(call flow_run,$(FLOW_VIEWS),views_sdc_$(1),$(VIEW_ENV) FLOW_VIEW_DB=$(FLOW_VIEW_DB) FLOW_MODE=$(1) $(FLOW_OPEN_TIMER) flow/views_sdc.tcl)
+
+endef
+
+# Write the timing model of one corner and measure its port arcs flat
+# $(call view_model_run,corner)
+define view_model_run
+	$(call flow_run,$(FLOW_VIEWS),views_$(1),$(VIEW_ENV) FLOW_CORNER=$(1) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
+
+endef
+
+# Time one mode at one corner with the project's own constraints and the hand-off copy
+# $(call view_slack_runs,mode,corner)
+define view_slack_runs
+	$(call flow_run,$(FLOW_VIEWS),slack_$(1)_$(2)_own,$(VIEW_ENV) FLOW_VIEW_DB=$(FLOW_VIEW_DB) FLOW_CORNER=$(2) \
+	    FLOW_SLACK_SDC=constraints/$(1).sdc FLOW_SLACK_REPORT=$(FLOW_VIEWS)/checks/slack/$(1).$(2).constraints.tsv \
+	    $(FLOW_OPEN_TIMER) flow/view_slack.tcl)
+	$(call flow_run,$(FLOW_VIEWS),slack_$(1)_$(2)_handoff,$(VIEW_ENV) FLOW_VIEW_DB=$(FLOW_VIEW_DB) FLOW_CORNER=$(2) \
+	    FLOW_SLACK_SDC=$(FLOW_VIEWS)/sdc/$(1).sdc FLOW_SLACK_REPORT=$(FLOW_VIEWS)/checks/slack/$(1).$(2).handoff.tsv \
+	    $(FLOW_OPEN_TIMER) flow/view_slack.tcl)
+
+endef
+
+$(FLOW_VIEWS)/views.done: private FLOW_THREADS = $(FLOW_VIEW_THREADS)
+
 $(FLOW_VIEWS)/inputs.sha: $(FLOW_FINAL) FORCE
-	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard constraints/*) flow/settings.tcl flow/rc.tcl flow/views.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_BUILD)/4_place/scan_groups.rpt $(wildcard constraints/*) $(FLOW_VIEW_SCRIPTS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
-	@rm -f $(@D)/runtime.txt
-	@mkdir -p $(@D)/sdc $(dir $(FLOW_VIEW_SDC))
-	cp constraints/*.sdc constraints/*.tcl $(@D)/sdc/
-	for file in constraints/*.sdc constraints/*.tcl; do sed '/set_driving_cell/d' $$file > $(dir $(FLOW_VIEW_SDC))$$(basename $$file); done
+	@rm -f $(@D)/runtime.txt $@
+	@rm -rf $(@D)/sdc $(@D)/checks
+	@mkdir -p $(@D)/sdc $(@D)/checks/slack $(dir $(FLOW_VIEW_SDC))
 	cp $(addprefix $(FLOW_BUILD)/final/$(FLOW_TOP),.gds .lef .v .spef) $(@D)/
-	$(call flow_run,$(@D),views_slow,$(FLOW_ENV) FLOW_CORNER=slow FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
-	$(call flow_run,$(@D),views_typ,$(FLOW_ENV) FLOW_CORNER=typ FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
-	$(call flow_run,$(@D),views_fast,$(FLOW_ENV) FLOW_CORNER=fast FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(FLOW_LAYOUT) flow/views.tcl)
+	$(call flow_run,$(@D),views_db,$(VIEW_ENV) FLOW_VIEW_DB=$(FLOW_VIEW_DB) $(FLOW_OPEN_TIMER) flow/views_db.tcl)
+	$(foreach mode,$(FLOW_VIEW_MODES),$(call view_sdc_run,$(mode)))
+	sed '/^set_driving_cell/d' $(@D)/sdc/func.sdc > $(FLOW_VIEW_SDC)
+	$(foreach corner,slow typ fast,$(call view_model_run,$(corner)))
+	$(call flow_run,$(@D),views_scan,$(VIEW_ENV) $(FLOW_LAYOUT) flow/views_scan.tcl)
+	$(foreach mode,$(FLOW_VIEW_MODES),$(foreach corner,slow fast,$(call view_slack_runs,$(mode),$(corner))))
+	scripts/check_view_sdc $(@D)/checks/slack | tee $(@D)/checks/sdc.rpt
+	for corner in slow typ fast; do \
+	    echo "check_liberty: $$corner"; \
+	    scripts/check_liberty $(@D)/$(FLOW_TOP)_$$corner.lib $(@D)/checks/flat_ports_$$corner.tsv | tee $(@D)/checks/liberty_$$corner.rpt; \
+	done
+	scripts/check_lef_def $(@D)/$(FLOW_TOP).lef $(FLOW_BUILD)/final/$(FLOW_TOP).def | tee $(@D)/checks/lef_def.rpt
 	@touch $@
 
 # Picture of the routed layout
