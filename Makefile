@@ -43,11 +43,31 @@ equivalence-ci: flow-ci final
 early-ci: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-# Run the whole sign-off and the project's own checks
-# Four jobs, because with fourteen the sign-off ran out of the machine's memory.
-signoff: flow-final views
-	signoff run $(SIGNOFF_CONFIG) -j 4
+# Run the whole sign-off in func, power and IR drop on the shift workload, the
+# views and the project's own checks
+# The shift run and the views go beside the whole run. Seven sign-off jobs in
+# all, because with fourteen the sign-off ran out of the machine's memory.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 5
+SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-shift
+SHIFT_WORKLOAD := -D power_workload="test=shift,seed=1" -D power_mode=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
+
+signoff: flow-final
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 2 --only power,ir $(SHIFT_WORKLOAD) --out $(SIGNOFF_SHIFT) > $(SIGNOFF_SHIFT).log 2>&1 & \
+	shift_run=$$!; \
+	$(MAKE) views mode-timing > $(BUILD)/signoff/views.log 2>&1 & \
+	views_run=$$!; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$shift_run || status=1; \
+	echo "signoff: power and IR drop in shift"; \
+	cat $(SIGNOFF_SHIFT).log; \
+	wait $$views_run || { status=1; echo "signoff: the views failed"; }; \
+	tail -60 $(BUILD)/signoff/views.log; \
+	exit $$status
 	$(MAKE) checks
+	$(MAKE) ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir
 
 clean:
 	rm -rf $(BUILD)/faujasite $(BUILD)/signoff
