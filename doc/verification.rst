@@ -207,6 +207,92 @@ Limits
   told apart at the port from one that comes a cycle earlier. The sweep
   checks only that an event after the acknowledge is never lost and that one
   well before the request is cleared.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
+every test against each. Four survived the last whole run. None of them
+changes what you see at the ports with the kit's SRAM models, for the reasons
+given below, so no test was added for them.
+
+``tools/prove_mutant NUMBER`` copies the RTL to ``build/mutant_proof/NUMBER``,
+makes the change in the one instance that the mutant names, synthesizes the
+copy and asks the equivalence checker to prove it equal to the unchanged RTL
+from reset at every output, with ``scan_en`` and ``test_mode`` held at 0.
+Only a proof passes. A difference and no answer both exit with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 48 20
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+     - Proof
+   * - 10
+     - ``rtl/lane.sv``, lane 0: bit 1 of ``in_flight_q - 1`` stuck at 0, so
+       the count runs 5, 4, 1, 0
+     - ``in_flight_q`` feeds only ``lane_idle``, and reaches 0 in the fourth
+       and fifth cycles after the last decision instead of the sixth.
+       ``active_q`` changes only at the end of a round, so decisions come in
+       whole rounds of eight. In both cycles the coder therefore holds a mixed
+       decision (``mix_valid``), and its own idle flag keeps ``lane_idle`` low.
+     - no answer in 1,200 s
+   * - 31
+     - ``rtl/arithmetic_coder.sv``, lane 0: ``pending_q`` is not reset
+     - ``pending_q`` is read only for a decision without ``first``. A stream's
+       first decision of every line has ``first`` set, takes 1 in place of
+       ``pending_q`` and writes it, so a value left over from before a core
+       reset is never read.
+     - no answer in 1,500 s
+   * - 99
+     - ``rtl/lane_fifo.sv``, lane 0: ``remaining_q`` takes ``left`` whenever
+       ``complete`` is set and ``offload`` is not, also without ``bytes_go``
+     - ``remaining_q`` is read only while ``started_q`` is set, and
+       ``started_q`` is set only with ``bytes_go``. While it stays set, the
+       head entry stays and writes a word every cycle, so the run writer
+       cannot finish and a parked end cannot resume. ``bytes_go`` is
+       therefore high in every cycle in which ``remaining_q`` is read.
+     - no answer in 1,500 s
+   * - 105
+     - ``rtl/sram_2p_512x32.sv``, lane 1 FIFO macro: ``A_BIST_MEN`` is no
+       longer gated off in the port B phase
+     - In the port B phase, port A repeats every port B operation at the same
+       address with the same data. The word written is the same, and port A's
+       read data reach only the collar's port A compare, which is unused in
+       that phase and follows a fresh read in every later run. The kit's model
+       gives such a same-address access from both ports a defined result.
+     - no answer in 600 s
+
+None of the four is settled. Every proof at the top level ended without an
+answer, because each argument above rests on an invariant that
+spans several registers (the round alignment of the sequencer, the ``first``
+flags, the packer's parked and run state), and the checker found no relation
+between the registers by itself. At the lane FIFO alone, with the coder events
+free, the checker reports a difference for mutant 99 at port A's address
+after 150 ticks, which has not been traced to events that the coder can give.
+
+Mutant 105 changes a macro pin, which the checker compares, so it cannot be
+proved equal at all. It is harmless only if the macro accepts the same write
+from both ports in one cycle. If the macro
+data sheet leaves that undefined, the mutant can be caught only with a macro
+model that gives such an access an unknown word.
+
+The script was run once on a mutant that the bench catches. It failed, but
+because the checker ran out of budget and not because it found the
+difference, so a known difference in this design is also beyond its reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench (``+test=carry``)
+     - ``tools/prove_mutant``
+   * - 90, ``rtl/lane_fifo.sv``, lane 1: ``run_pointer_q`` never advances
+     - 4 passed, 396 failed, ``BENCH FAIL`` (unchanged RTL: 5 passed)
+     - no answer in 900 s (exit 2), ``NOT PROVED``, exit 1
+
 Netlist checks
 --------------
 
@@ -255,6 +341,19 @@ netlist makes the staggered group pulses, so the bench only counts core
 cycles from the end of reset. Once every four-cycle period, after the group 3
 edge, it samples ``scan_out`` and drives new random bits on ``scan_in``.
 
+Before it simulates, the script reads the netlist and the cell library. It
+traces every chain from ``scan_in`` to ``scan_out`` through buffers and
+inverter pairs, and stops with exit 2 if a chain's length differs from the
+chain report. It then predicts the value that each scan flop captures, where
+that value is a function of at most four loaded scan flops, tie cells and the
+pins that the bench holds (``test_mode`` and both resets high, every
+functional input low). The prediction covers the D input, the reset input and
+the enables of the functional clock gates on the flop's clock path, so a flop
+whose gate stays closed is expected to keep its loaded value. Flops that
+capture SRAM read data, or whose D cone is wider, are not predicted. The
+predictions go to ``build/checks/scan_shift/capture_checks.txt``, one line a
+flop with its chain, position, truth table and source flops.
+
 The bench keeps a model of every chain, with the length that the script reads
 from the chain report. Each ``scan_out`` bit must equal the ``scan_in`` bit of
 the same chain from as many shift periods earlier as the chain is long. In
@@ -262,14 +361,32 @@ every core cycle the bench also checks that a chain output moves only on the
 edge of its own group (group ``g`` in cycle ``g`` of the period) or on the
 capture edge.
 
-After the longest chain plus 64 periods, ``scan_en`` is held low over two
-group 3 edges. This gives the period with every gate closed and the capture
-in phase 0 of the next period. Shift then resumes for as many periods again.
-The captured bits are not compared, but every bit shifted in after the
-capture must come out after exactly the chain length, so a missing or extra
-pulse around the capture fails the run. A chain passes with at least 128 bits
-compared, no mismatch and no output change on a wrong edge. ``SCAN_SEED``
-changes the pattern.
+After the longest chain plus 64 periods, every chain holds a known random
+load, and ``scan_en`` is held low over two group 3 edges. The registered copy
+then keeps every group gate closed for one whole period, as the specification
+requires ("Clocks, modes and resets"), and all four groups capture together
+in phase 0 of the next period. At the capture the bench works out each
+predicted bit from the loaded chains and marks every other flop unknown.
+Shift then resumes for as many periods again. Each predicted bit must reach
+``scan_out`` in the period that its chain position gives, and every bit
+shifted in after the capture must come out after exactly the chain length, so
+a missing or extra pulse around the capture fails the run.
+
+A chain passes with at least 128 shifted bits compared, no mismatch, no
+output change on a wrong edge and no captured bit mismatched. The run ends
+with ``chains: N passed, M failed`` and ``capture: N bits compared, M
+mismatched``, and passes only when every chain passes and every predicted bit
+arrived and matched. A chain on which no captured bit can be predicted stops
+the script with exit 2. ``SCAN_SEED`` changes the pattern.
+
+You run it with ``make scan-sim``. Run scan-sim, on the final netlist of run
+route-7, predicted 3,454 captured bits: 64 constants, 1,121 copies or
+inverted copies of one flop and 2,269 functions of two to four flops. Chains
+3 and 11 get two predicted bits each, because they hold mostly the FIFO queue
+and descriptor registers, whose write enables decode more than four flops. The
+other chains get 12 to 813. Every chain passed and all 3,454 captured bits
+arrived as predicted, in 17 s at 4 threads (7 s of simulation). The same held
+with ``SCAN_SEED=7``.
 
 Reset X check
 ~~~~~~~~~~~~~
@@ -370,6 +487,11 @@ Results
      - final netlist of run route-7, 16 chains of 1,706 to 1,774 flops
      - 16 passed, 0 failed
      -
+   * - Scan shift with capture (run scan-sim)
+     - final netlist of run route-7, 16 chains of 1,706 to 1,774 flops,
+       3,454 predicted captured bits
+     - 16 passed, 0 failed, 3,454 captured bits compared, 0 mismatched
+     - 17 s at 4 threads
    * - Reset X check
      - RTL and synthesized netlist of the frozen RTL
      - 5 passed, 0 failed on each
@@ -401,6 +523,14 @@ Each check was shown to fail on a bad input:
    * - Scan shift
      - the SE pin of one coder flop tied low
      - chain 14 fails, 125 mismatches
+   * - Scan shift
+     - one predicted captured bit with its truth table inverted (chain 3,
+       position 32)
+     - chain 3 fails with one captured mismatch, exit 1
+   * - Scan shift
+     - every predicted flop expected to keep its loaded value, as if no
+       capture took place
+     - 14 chains fail, 1,185 captured mismatches
    * - Reset X check
      - the ``out_valid`` flop loads a register without reset
      - ``out_valid`` unknown from 27 ns after release

@@ -19,7 +19,7 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim reset-check clock-lead
+.PHONY: checks scan-sim reset-check clock-lead ir-maps
 
 checks: scan-sim reset-check clock-lead
 
@@ -36,3 +36,12 @@ clock-lead: FLOW_THREADS = $(CHECK_THREADS)
 clock-lead:
 	CLOCK_LEAD_DB=$(CHECK_CLOCK_DATABASE) CLOCK_LEAD_SPEF=$(CHECK_CLOCK_SPEF) CLOCK_LEAD_REPORT=$(CHECK_BUILD)/macro_clock_lead.rpt \
 	    FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) $(FLOW_LAYOUT) scripts/macro_clock_lead.tcl
+
+# Draw the static IR drop maps of both rails in both modes
+IR_FUNC_DIR ?= $(BUILD)/signoff/faujasite/ir
+IR_SHIFT_DIR ?= $(BUILD)/signoff/faujasite-shift/ir
+IR_IMAGE_DIR ?= doc/images
+
+ir-maps:
+	scripts/ir_maps func $(IR_FUNC_DIR) $(IR_IMAGE_DIR) $(CHECK_BUILD)/ir
+	scripts/ir_maps shift $(IR_SHIFT_DIR) $(IR_IMAGE_DIR) $(CHECK_BUILD)/ir

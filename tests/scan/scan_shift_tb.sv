@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int CHAINS_PER_GROUP = 4;
   localparam int MAX_LENGTH = 4096;
+  localparam int MAX_SOURCES = 4;
   localparam real CLK_PERIOD = 7.75;
   localparam real REG_CLK_PERIOD = 40.0;
 
@@ -56,8 +57,23 @@ module scan_shift_tb;
 
   typedef enum {GAP, SHIFT, CAPTURE} period_kind_t;
 
+  // A flop whose captured value is a known function of loaded bits
+  typedef struct {
+    int chain;
+    int position;
+    int truth_table;
+    int sources;
+    int source_chain[MAX_SOURCES];
+    int source_position[MAX_SOURCES];
+  } capture_check_t;
+
   int           chain_length[CHAINS];
   logic         chain_model[CHAINS][$];
+  logic         chain_captured[CHAINS][$];
+  capture_check_t capture_checks[$];
+  logic         captured_value[];
+  int           captured_compared[CHAINS];
+  int           captured_mismatches[CHAINS];
   int           compared[CHAINS];
   int           mismatches[CHAINS];
   int           misplaced[CHAINS];
@@ -74,6 +90,7 @@ module scan_shift_tb;
   int           period;
   int           edge_index;
   int           failed_chains;
+  int           capture_period;
 
   // Read chain lengths and run options
   initial begin
@@ -96,7 +113,56 @@ module scan_shift_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    read_capture_checks();
   end
+
+  // Read the predicted captures
+  // Each line holds chain, position, truth table, source count and the source
+  // chain and position pairs. Bit k of the table index is source k.
+  task automatic read_capture_checks();
+    string path;
+    int file;
+    capture_check_t check;
+    if (!$value$plusargs("capture_checks=%s", path)) begin
+      $fatal(1, "scan: no capture_checks file given");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "scan: cannot open %s", path);
+    end
+    while ($fscanf(file, "%d %d %d %d", check.chain, check.position, check.truth_table, check.sources) == 4) begin
+      if (check.chain < 0 || check.chain >= CHAINS || check.position < 0 || check.position >= chain_length[check.chain]
+          || check.sources < 0 || check.sources > MAX_SOURCES) begin
+        $fatal(1, "scan: bad capture check %0d in %s", capture_checks.size(), path);
+      end
+      for (int source = 0; source < check.sources; source++) begin
+        if ($fscanf(file, "%d %d", check.source_chain[source], check.source_position[source]) != 2) begin
+          $fatal(1, "scan: capture check %0d in %s is cut short", capture_checks.size(), path);
+        end
+      end
+      capture_checks.push_back(check);
+    end
+    $fclose(file);
+    if (capture_checks.size() == 0) begin
+      $fatal(1, "scan: no capture checks in %s", path);
+    end
+    captured_value = new[capture_checks.size()];
+  endtask
+
+  // Predict a captured bit from the loaded chains
+  function automatic logic predict(capture_check_t check);
+    int index;
+    logic source_bit;
+    index = 0;
+    for (int source = 0; source < check.sources; source++) begin
+      source_bit = chain_model[check.source_chain[source]][check.source_position[source]];
+      if (source_bit === 1'bx) begin
+        return 1'bx;
+      end
+      index |= int'(source_bit) << source;
+    end
+    return check.truth_table[index];
+  endfunction
 
   // Classify a shift period from the scan_en samples
   // The clock control loads scan_en on the group 3 edge, so a period acts on the
@@ -126,6 +192,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < chain_length[chain]; position++) begin
         chain_model[chain].push_back(1'bx);
+        chain_captured[chain].push_back(1'b0);
       end
     end
     $display("scan: %0d chains, longest %0d, %0d periods, seed %0d", CHAINS, longest, last_period, seed);
@@ -174,14 +241,28 @@ module scan_shift_tb;
 
       // Update the chain model for this period
       sampled_scan_en.push_back(scan_en);
+      if (kind == CAPTURE) begin
+        capture_period = period;
+        foreach (capture_checks[number]) begin
+          captured_value[number] = predict(capture_checks[number]);
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (kind == SHIFT) begin
           chain_model[chain].push_front(driven_in[chain]);
           void'(chain_model[chain].pop_back());
+          chain_captured[chain].push_front(1'b0);
+          void'(chain_captured[chain].pop_back());
         end else if (kind == CAPTURE) begin
           for (int position = 0; position < chain_length[chain]; position++) begin
             chain_model[chain][position] = 1'bx;
           end
+        end
+      end
+      if (kind == CAPTURE) begin
+        foreach (capture_checks[number]) begin
+          chain_model[capture_checks[number].chain][capture_checks[number].position] = captured_value[number];
+          chain_captured[capture_checks[number].chain][capture_checks[number].position] = 1'b1;
         end
       end
 
@@ -189,7 +270,16 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         logic expected;
         expected = chain_model[chain][chain_length[chain] - 1];
-        if (expected !== 1'bx) begin
+        if (expected !== 1'bx && chain_captured[chain][chain_length[chain] - 1]) begin
+          captured_compared[chain]++;
+          if (scan_out[chain] !== expected) begin
+            captured_mismatches[chain]++;
+            if (captured_mismatches[chain] <= 3) begin
+              $error("scan: chain %0d period %0d: captured bit at position %0d is %b, expected %b", chain, period,
+                     chain_length[chain] - 1 - (period - capture_period), scan_out[chain], expected);
+            end
+          end
+        end else if (expected !== 1'bx) begin
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
             mismatches[chain]++;
@@ -205,7 +295,8 @@ module scan_shift_tb;
       scan_in = driven_in;
       scan_en = !(period == shift_before_capture || period == shift_before_capture + 1);
       if (kind == CAPTURE) begin
-        $display("scan: period %0d capture, %0d chain outputs moved", period, capture_changes);
+        $display("scan: period %0d capture, %0d chain outputs moved, %0d captured bits predicted", period,
+                 capture_changes, capture_checks.size());
       end else if (period % 500 == 0) begin
         $display("scan: period %0d of %0d, %0d bits compared", period, last_period, compared.sum());
       end
@@ -216,14 +307,18 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic flushed;
       flushed = compared[chain] >= 2 * margin;
-      $display("scan: chain %0d group %0d length %0d: %0d compared, %0d mismatched, %0d misplaced%s", chain,
-               chain / CHAINS_PER_GROUP, chain_length[chain], compared[chain], mismatches[chain], misplaced[chain],
-               flushed ? "" : ", not flushed");
-      if (mismatches[chain] != 0 || misplaced[chain] != 0 || !flushed) begin
+      $display("scan: chain %0d group %0d length %0d: %0d compared, %0d mismatched, %0d misplaced, %0d captured, %0d mismatched%s",
+               chain, chain / CHAINS_PER_GROUP, chain_length[chain], compared[chain], mismatches[chain],
+               misplaced[chain], captured_compared[chain], captured_mismatches[chain], flushed ? "" : ", not flushed");
+      if (mismatches[chain] != 0 || misplaced[chain] != 0 || !flushed || captured_mismatches[chain] != 0) begin
         failed_chains++;
       end
     end
     $display("chains: %0d passed, %0d failed", CHAINS - failed_chains, failed_chains);
+    $display("capture: %0d bits compared, %0d mismatched", captured_compared.sum(), captured_mismatches.sum());
+    if (captured_compared.sum() != capture_checks.size()) begin
+      $error("scan: %0d of %0d predicted captured bits reached scan_out", captured_compared.sum(), capture_checks.size());
+    end
     if (failed_chains != 0) begin
       $error("scan: %0d of %0d chains failed", failed_chains, CHAINS);
     end
