@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again
 later from a second reading of the plan. Each finding below was worked through
-as a concrete case, the plan or the specification was changed, and a test or
-run covers it. Bench runs are those of ``tb/faujasite_tb.sv`` (see
-:doc:`verification`).
+as a concrete case, and the plan or the specification was changed. The last
+column tells you which test or run covers it. Bench runs are those of
+``tb/faujasite_tb.sv`` (see :doc:`verification`). Rows R1 to R11 were found
+on the four-lane plan, and their figures are those of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +84,15 @@ run covers it. Bench runs are those of ``tb/faujasite_tb.sv`` (see
      - medium
      - Cells re-estimated at about 2.6 mm2, core fixed from the placed area at
        RTL freeze.
-     - first synthesis and placement (``runs/``); outline fixed at the RTL
-       freeze from the placed area, 62.1 % placed in run route-6
-       (``runs/outline.rst``)
+     - first synthesis and placement (``runs/``), and the outline fixed at
+       the RTL freeze from the placed area, 62.1 % placed in run route-6
+       (:doc:`../runs/outline`)
    * - R11
      - At ``LANES = 2`` a lane's macros do not fit in one row.
      - medium
      - Two macro rows per lane at ``LANES = 2``.
-     - built at ``LANES = 2``: rows A to D, two a lane (``doc/floorplan.rst``),
-       held by ``scripts/check_floorplan.tcl`` on the routed DEF in CI; run
+     - rows A to D at ``LANES = 2``, two a lane (:doc:`floorplan`), held by
+       ``scripts/check_floorplan.tcl`` on the routed DEF in CI, and run
        route-6 routed with no violation
    * - S1
      - Residuals of +1 and -1 coded in two's complement give planes 11 to 1

@@ -1,10 +1,10 @@
 Floorplan and power grid
 ========================
 
-Faujasite-LIC is placed flat in a rectangle of 1.4:1. The sixteen SRAM macros
-stand in four rows, one row for each lane, and two rows at a time are placed
-back to back in a wall. Each lane's logic sits in the strip that its macro pins
-face. The scripts ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
+Faujasite-LIC is placed flat in a rectangle of 1.4:1. The ten SRAM macros
+stand in four rows, two for each lane, and the rows are placed back to back in
+pairs, each pair forming a wall. Each row faces the logic that uses its
+macros. The scripts ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
 ``flow/pdn.tcl`` and ``flow/place.tcl`` build the layout, and every size that
 they use is set in ``flow/settings.tcl``.
 
@@ -51,7 +51,7 @@ The outline is fixed from the placed area of the frozen RTL. Placement with
 scan, before the clock tree, takes 3.042 mm2 of standard cells and 1.523 mm2
 of macros and fixed cells, 4.566 mm2 in all. At 62 % utilization that asks
 for a core of 7.364 mm2. With the core margins below, a die of width W at
-1.4:1 gives (W - 20)(W / 1.4 - 64) = 7.364 mm2, so W = 3,266 um: the die is
+1.4:1 gives (W - 20)(W / 1.4 - 64) = 7.364 mm2, so W = 3,266 um and the die is
 3,266 x 2,332.855 um (7.619 mm2). The rows snap the core to 3,245.76 x
 2,264.22 um (7.349 mm2), and placement measures 62.1 % (run route-6,
 :doc:`../runs/outline`). Utilization is counted after placement, before the
@@ -118,9 +118,9 @@ each row holds one lane (line buffer, activity table, sign table, FIFO), and
      - rows A and B
    * - Middle band
      - 347
-     - both front ends, distributor at the west end, merger at the east end;
-       at 300 um its east end overflowed in global routing
-       (:doc:`../runs/outline`)
+     - both front ends, with the distributor at the west end and the merger
+       at the east end. At 300 um its east end overflowed in global routing
+       (:doc:`../runs/outline`).
    * - Wall 2
      - 443.5
      - rows C and D
@@ -147,7 +147,8 @@ Pins
 ----
 
 Signal pins are placed by name on Metal3 (east and west) and Metal4 (south).
-No signal pin is on the north edge.
+No signal pin is on the north edge. The placer chooses each pin's place within
+its region, and :doc:`integration` lists where every pin ended up.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +201,8 @@ TopMetal1 straps pass over it. Nothing is drawn on TopMetal2.
 
 Metal5 carries no straps over the rows. Metal5 straps there lie on the via
 stacks that join the followpins to TopMetal1, and the grid generator then
-could not join the rails (PDN-0179). The lateral spread that such straps
-would give is not needed at this current density, as the drop figures below
-show.
+could not join the rails. The lateral spread that such straps would give is
+not needed at this current density, as the derivation below shows.
 
 Each rail has six taps, the block's only supply pins, three on the north edge
 and three on the south edge. A tap is a 20 um TopMetal1 pin at the end of a
@@ -245,7 +245,9 @@ is 1.6 % at the power itself, which is 19.2 mV at 1.2 V. The plan estimates
      -
      - 12.3 (1.03 %)
 
-The sum leaves a third of the budget for the error of the estimate. TopMetal1
+The sum leaves a third of the budget for the error of the estimate. The drop
+that sign-off measured at the tap pins is given in :doc:`integration`, "IR
+drop budget". TopMetal1
 covers 33 % of the area, above its minimum density of 25 %, and no strap or
 bar reaches the 30 um at which slits are needed. The bar carries 1.1 mA per um
 of width at the tap, against 15 mA per um allowed.
@@ -286,10 +288,10 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Run 1
-     - Run 3
-     - Run 6
-     - Route-7
+     - place-1
+     - place-3
+     - place-6
+     - route-7
    * - Lanes
      - 4
      - 4
@@ -317,7 +319,7 @@ Figures
      - 27,951
    * - Utilization after placement
      - 78.3 %
-     - 62.1 % (run 2)
+     - 62.1 % (place-2)
      - 63.3 %
      - 62.1 %
    * - Scan group counts
@@ -341,10 +343,12 @@ Figures
      - -0.59, predictor
      - 0.059, SRAM read data
 
-Run 1 used the plan's outline and constraints that did not yet time the reset
-pins. Run 2 had the netlist and outline of run 3 but no fanout limit, so the
-repair chained 45 buffers on the reset net (WNS -3.22 ns). Runs 3 and 6 time ``rst_n`` through the test-mode bypass, and their
+Run place-1 used the plan's outline and constraints that did not yet time the
+reset pins. Run place-2 had the netlist and outline of place-3 but no fanout
+limit, so the repair chained 45 buffers on the reset net (WNS -3.22 ns). Runs
+place-3 and place-6 time ``rst_n`` through the test-mode bypass, and their
 worst paths are that reset's recovery checks. Timing is at the slow corner
 with the flow constraints, 5 % derates and 0.23 ns of setup uncertainty, on
-ideal clocks; route-7 estimates the wires at maximum RC (``flow/rc.tcl``). Each run took under three minutes from RTL to placement on eight
-threads, of which placement took 70 to 100 s and synthesis about 20 s.
+ideal clocks. Route-7 estimates the wires at maximum RC (``flow/rc.tcl``).
+Each run took under three minutes from RTL to placement on eight threads, of
+which placement took 70 to 100 s and synthesis about 20 s.

@@ -1,96 +1,344 @@
 Integration notes
 =================
 
-Faujasite-LIC is delivered as a hard block for the chip top: a GDS, a LEF
-abstract, Liberty timing views for the slow, typical and fast corners, the
-scan-inserted netlist with its group and chain definitions, SPEF and the
-constraints of its three modes. ``make views`` builds them in
-``build/faujasite/views`` from a clean checkout.
+Faujasite-LIC is delivered to the chip top as a hard block. It is a rectangle
+of 3,266 x 2,332.855 um (1.4:1) that holds its ten SRAM macros, its own power
+grid on Metal5 and TopMetal1, and its signal wiring on Metal1 to Metal5. The
+LEF abstract blocks Metal1 to TopMetal1 over the whole outline and leaves
+TopMetal2 free for the chip's supply mesh. Unless a figure names another run,
+it comes from the final layout of run route-7 and from its sign-off, run
+signoff-4.
 
-Placement at the top
---------------------
+Pins
+----
 
-The block is a rectangle of 1.4:1. Its pins are on Metal3 (west and east
-edges) and Metal4 (south edge), and no signal pin is on the north edge.
+The signal pins are on Metal3 on the west and east edges and on Metal4 on the
+south edge. No signal pin is on the north edge. The pixel input on the west
+edge faces the detector front end, and the coded output on the east edge
+faces the mass-memory controller, which sits across the die beside its pads.
+The south edge carries the register port, the clocks and resets, and the
+test and BIST pins, for the register bus, the clock and reset generation and
+the test controller.
 
-.. list-table::
+Positions are the pin centres in um from the lower-left corner of the block.
+The pin placer puts the bits of a bus in no particular order, so the second
+table lists every bit. The clock columns name the clock that the block's
+constraints time each port against in each mode (see `Port budgets`_).
+``scripts/pin_table`` writes both tables from the final DEF and the
+constraints of the three modes, and the tables below are those of run
+route-7.
+
+.. include:: pins.rst
+
+Supply taps
+-----------
+
+Each rail has six taps, three on the north edge and three on the south edge,
+and the taps are the block's only supply pins. A tap is a TopMetal1 pin of
+20 x 24 um at the inner end of a TopMetal1 bar that is 500 um long and 24 um
+wide. The bar lies in the margin between core and die and ties the
+TopMetal1 straps of its rail together. The VDD bars run west from 3 um west of
+W/6, W/2 and 5W/6, and the VSS bars run east from 3 um east of them, so the
+VDD and VSS pins of a pair are 6 um apart. The pin table gives the tap
+centres, which are also the supply points of the IR drop analysis.
+
+You connect each tap from the chip's TopMetal2 mesh with a via array on the
+pin. TopMetal2 belongs to the chip, and the block draws nothing on it. The
+kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them is
+wider than 5 um and they run side by side for more than 50 um. Keep each line
+that lands on a tap within the 20 um width of its pin, because the 6 um
+between the pins of a pair then leaves 1 um to spare. Take the supply in at
+the taps only, since the block's grid was analysed with its supply at the
+taps alone.
+
+IR drop budget
+--------------
+
+The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
+1.25 times the power of the worse of two workloads. The block's drop is
+measured with the six taps of each rail as ideal sources, and the drop of
+the chip's mesh down to the taps adds to it. The functional workload is the
+worse one, so the last column of its row is what the chip's mesh may take. At
+265.6 mW the block draws 221 mA on each rail, or 277 mA at 1.25 times the
+power.
+
+.. list-table:: Static IR drop of the block, typical corner
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Neighbour at the top
-   * - West
-     - ``pix_*``
-     - detector front end
-   * - East
-     - ``out_*``
-     - mass-memory controller, across the die beside its pads
-   * - South
-     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,
-       ``test_mode``, ``scan_*``, ``bist_*``
-     - register bus, clock and reset generation, test controller
+   * - Mode and workload
+     - Run
+     - Power
+     - VDD drop
+     - VSS drop
+     - At 1.25 times the power, VDD and VSS
+     - Left for the chip's mesh, VDD and VSS
+   * - func, sustained coding of the noisiest scene
+     - signoff-4
+     - 265.6 mW
+     - 0.737 % (8.84 mV)
+     - 0.793 % (9.51 mV)
+     - 11.06 mV, 11.89 mV
+     - 12.94 mV, 12.11 mV
+   * - shift, random patterns
+     - shift-ir
+     - 72.5 mW
+     - 0.254 % (3.05 mV)
+     - 0.205 % (2.46 mV)
+     - 3.81 mV, 3.08 mV
+     - 20.19 mV, 20.92 mV
 
-Signals use Metal1 to Metal5 inside the block. The block's own grid uses
-Metal5 over the macros and TopMetal1 across the core. TopMetal2 is left empty
-for the chip's mesh.
+The power comes from gate-level activity without cell delays, so glitch
+power is left out.
 
-Supply
+Clocks
 ------
 
-The block's outline is 3,266 x 2,332.855 um (the LEF abstract in the
-hand-off views). Each rail has six taps, three on the north edge and three on
-the south edge, at about W/6, W/2 and 5W/6 (VDD pins centred at x = 531.345,
-1,620.0 and 2,708.655 um, VSS at 557.345, 1,646.0 and 2,734.655 um). A tap is a TopMetal1 pin on a bar that ties its
-rail's straps together. Connect each tap from the chip's TopMetal2 mesh with
-a via array, and keep 5 um between TopMetal2 lines that are wider than 5 um
-and run side by side for more than 50 um. The block's static IR drop is
-signed off at 1.6 % of the supply with the taps as ideal sources (run
-signoff-4: 0.74 % on VDD and 0.79 % on VSS at 265.6 mW in func; run shift-ir:
-0.25 % and 0.21 % at 72.5 mW in shift); the drop of
-the chip's mesh down to the taps comes on top, so the chip must share out the
-2 % budget between the two levels.
+Both clocks come from the chip through pins on the south edge. ``clk`` runs at
+129.024 MHz (7.75 ns) in every mode. ``reg_clk`` runs at 25 MHz (40 ns) in
+func and is asynchronous to ``clk``. In the test modes a clock mux gives the
+register-port flops ``clk`` in place of ``reg_clk``, so ``reg_clk`` is not
+used there. The block makes four group clocks from ``clk`` in the test modes
+(``group_clk0`` to ``group_clk3``, 31 ns each), and a fifth for the register
+port that opens with group 3 (``group_clk3_reg``). They never leave the
+block.
 
-Clocks and resets
------------------
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The table gives that arrival as sign-off
+measured it from the clock pin on the extracted layout.
 
-``clk`` (129.024 MHz) and ``reg_clk`` (25 MHz) are asynchronous. Both reset
-pins are asserted asynchronously and released inside the block through
-two-flop synchronizers, so the chip needs no reset synchronizer of its own.
-The minimum lengths are in :doc:`specification` ("Clocks, modes and resets").
+.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-4)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - func
+     - 2.716
+     - 1.762
+     - 1.214
+   * - ``clk``, registers clocked straight from the root
+     - shift, capture
+     - 2.640
+     - 1.629
+     - 1.068
+   * - ``reg_clk``
+     - func
+     - 1.194
+     - 0.738
+     - 0.478
+   * - ``group_clk0``
+     - shift, capture
+     - 2.718
+     - 1.771
+     - 1.227
+   * - ``group_clk1``
+     - shift, capture
+     - 2.761
+     - 1.813
+     - 1.265
+   * - ``group_clk2``
+     - shift, capture
+     - 2.733
+     - 1.774
+     - 1.226
+   * - ``group_clk3``
+     - shift, capture
+     - 2.652
+     - 1.685
+     - 1.137
+   * - ``group_clk3_reg``
+     - shift, capture
+     - 2.657
+     - 1.649
+     - 1.094
+
+In the same run the registers on port paths lie within 0.228 ns of this
+mean on ``clk`` at the slow corner, against the 0.5 ns that sign-off allows,
+and within 0.01 ns on ``reg_clk``.
+
+Balance the chip's clock tree so that ``clk`` reaches the block's pin one
+insertion delay from the table ahead of the chip's registers that drive or
+capture the block's ports. Any skew that remains between those registers and
+the block's mean arrival is taken from the budget outside the block. The
+same holds for ``reg_clk`` and the register bus.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and
+released inside the block through a two-flop synchronizer in its own
+domain, so the chip needs no reset synchronizer of its own. The reset
+lengths that you must keep are given in :doc:`specification`, "Clocks, modes
+and resets". In the test modes both pins bypass their synchronizers.
 
 Port budgets
 ------------
 
-The block's constraints assume these budgets outside it, counted from the mean
-clock arrival at the block's registers.
+The block's constraints take these delays outside the block, counted from
+the mean register clock arrival of the clock in the pin table. Every minimum
+delay outside the block is 0 ns. Inputs are driven by a ``sg13g2_buf_4`` and
+every output drives 20 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
+     - func
+     - shift and capture
    * - ``pix_*``
-     - 3.1 ns input delay on ``clk``
+     - input 3.1 ns
+     - input 3.1 ns
    * - ``out_data``, ``out_valid``
-     - 5.04 ns output delay on ``clk``
+     - output 5.04 ns
+     - output 5.04 ns
    * - ``out_ready``
-     - 5.04 ns input delay on ``clk``
-   * - ``reg_*``
-     - 20 ns on ``reg_clk``
-   * - every other port
-     - half the period of its clock
+     - input 5.04 ns
+     - input 5.04 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 20 ns
+     - 15.5 ns
+   * - ``scan_in``, ``scan_out``
+     - 3.875 ns
+     - 15.5 ns
+   * - ``scan_en``
+     - 3.875 ns
+     - 3.875 ns in capture, held high in shift
+   * - ``bist_done``, ``bist_fail``
+     - 3.875 ns
+     - 3.875 ns
+   * - ``test_mode``
+     - static
+     - static
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous, bounded to 7.75 ns inside the block
+     - held high
 
-Test
-----
+Test procedure
+--------------
 
-In test mode (``test_mode`` high) the block is clocked by ``clk`` alone. With
-``scan_en`` high it shifts its 16 chains, four per group, and group ``g`` is
-pulsed in core cycle ``g`` of every four, so no more than a quarter of the
-flops switch on one edge. ``scan_en`` is sampled at the end of each
-four-cycle period. After it falls, every group stays still for one period and
-then captures in core cycle 0 of the next. The chains are listed in the
-flow's chain report, chain ``4g + i`` from ``scan_in[4g + i]`` to
-``scan_out[4g + i]``. Hold both reset pins high through shift and capture.
+In the test modes the block runs on ``clk`` alone, at the full 7.75 ns
+period. The flops form four scan groups with four chains each, and no more
+than a quarter of them switch on one edge, because group ``g`` is pulsed
+only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
+``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-Memory BIST is started by a register write (see :doc:`interface`), and its
-result is on ``bist_done`` and ``bist_fail`` as well as in the registers.
+.. list-table:: Scan chains (run route-7)
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - Flops in each chain
+   * - 0
+     - 0 to 3
+     - 1,773 to 1,774
+   * - 1
+     - 4 to 7
+     - 1,758 to 1,759
+   * - 2
+     - 8 to 11
+     - 1,746 to 1,747
+   * - 3
+     - 12 to 15
+     - 1,706 to 1,707
+
+The tester runs a pattern as follows.
+
+#. With the clocks stopped, set ``test_mode`` high. It must not change while
+   ``clk`` runs.
+#. Pulse ``rst_n`` low once to clear the phase counter, then hold ``rst_n``
+   and ``reg_rst_n`` high through shift and capture. The asynchronous resets
+   are tested with slow patterns of their own.
+#. Count the rising ``clk`` edges from 1 after ``rst_n`` rises. The block
+   samples ``scan_en`` at every edge ``n`` with ``n mod 4 = 3``, which is also
+   the edge that pulses group 3. A sample of 1 opens the next four-cycle
+   period for shift, in which group ``g`` is pulsed at the edge with
+   ``n mod 4 = g``, group 0 first.
+#. Change ``scan_in[4g + i]`` no earlier than group ``g``'s pulse and no later
+   than 15.5 ns after it, and strobe ``scan_out[4g + i]`` between 15.5 ns
+   after that pulse and the next pulse of group ``g``. These times count from
+   the mean group clock arrival in the clock table. The longest chain takes
+   1,774 shift periods of 31 ns to load.
+#. For capture, hold ``scan_en`` low at two samples in a row. Every group gate
+   then stays closed for one whole period, and every group captures at the
+   first edge of the period after it, 38.75 ns after group 3's last shift
+   pulse. Drive ``scan_en`` high at the next sample to unload.
+
+The macros' functional enables are held low while the registered
+``scan_en`` is high. The shift simulation of every chain on the final
+netlist is run by ``make checks``.
+
+Memory BIST
+-----------
+
+You run the BIST of all ten macros from the register port in func, with both
+resets released. The registers are specified in :doc:`interface`,
+"Registers".
+
+#. Read IDLE (0x1C). Bit 0 must be 1, because a start while lines are being
+   received, coded or sent is refused and sets ``bist_refused`` (STATUS bit 6).
+#. Write 1 to bit 0 of BIST (0x0C).
+#. Poll BIST until bit 1 (done) is set, or wait for the ``bist_done`` pin. Bit
+   0 reads 1 while the run lasts.
+#. Read the result in BIST bit 2 or on the ``bist_fail`` pin. After a failed
+   run, BIST_MAP (0x10) shows each failing macro as bit ``8l + m`` for lane
+   ``l`` and macro ``m`` (0 and 1 the line buffers, 2 the activity table, 3 the
+   sign table and 4 the FIFO).
+#. Clear STATUS by writing 1 to its bits. Lines that arrive during the run
+   are dropped until the first frame start after it, and set ``bist_drop``
+   (STATUS bit 3).
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout into
+``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
+runs. The views in the build are those of run route-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``faujasite.gds``
+     - Merge it into the chip GDS. It holds the SRAM and cell layouts and
+       fill cells but no metal fill, so the chip's fill step must cover the
+       block.
+   * - Abstract
+     - ``faujasite.lef``
+     - Place and route the chip top with it. It gives the outline, the pins
+       and the obstructions from Metal1 to TopMetal1.
+   * - Netlist
+     - ``faujasite.v``
+     - The scan-inserted netlist of the final layout, without fill cells, for
+       gate-level simulation and flat timing.
+   * - Parasitics
+     - ``faujasite.spef``
+     - The nominal extraction with the kit's rules. For the slow corner set the
+       header line ``*C_UNIT`` to ``1.12 PF`` in a copy, and for the fast
+       corner to ``0.88 PF``, because sign-off times the slow corner on
+       maximum RC and the fast corner on minimum RC. Typical uses it as it is.
+   * - Timing models
+     - ``faujasite_slow.lib``, ``faujasite_typ.lib``, ``faujasite_fast.lib``
+     - Models of func at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C, each written with only its own corner loaded. Time the test modes
+       flat with the netlist, the SPEF and their constraints.
+   * - Constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
+     - The constraints of each mode, resolved on the final layout. Port delays
+       count from the register clock pin named by ``-reference_pin``, which
+       stands at the mean arrival.
+   * - Scan definition
+     - ``faujasite.scan``
+     - The scan groups and chains with their ports, for pattern generation.
+   * - IR drop
+     - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
+       ``ir_vdd_shift.png``, ``ir_vss_shift.png``
+     - Maps of the static drop of each rail in each mode, drawn by ``make
+       ir-maps`` from the sign-off's results of runs signoff-4 (func) and
+       shift-ir (shift).

@@ -2,7 +2,9 @@ Faujasite-LIC interface
 =======================
 
 This document specifies what you see at the ports and registers of
-Faujasite-LIC. The coding itself is specified in :doc:`specification`.
+Faujasite-LIC as built, at ``LANES = 2``. The coding itself is specified in
+:doc:`specification`, and the pin places and port budgets for the chip top in
+:doc:`integration`.
 
 Ports
 -----
@@ -134,13 +136,13 @@ Ports
 Pixel input
 -----------
 
-A pixel is taken in every ``clk`` cycle in which ``pix_valid`` is high; there
-is no backpressure. ``pix_line_start`` marks a line's first pixel, and
+A pixel is taken in every ``clk`` cycle in which ``pix_valid`` is high, and
+there is no backpressure. ``pix_line_start`` marks a line's first pixel, and
 ``pix_frame_start`` (with ``pix_line_start``) a frame's first line. Both flags
 are read only with ``pix_valid``. A line has 2,048 pixels, and may arrive at
 one pixel per cycle. Lines may follow each other with no gap, and frames too,
-down to a line period of ``12 x 2,048 / LANES`` cycles (12,288 cycles, or
-10,500 lines per second, at ``LANES = 2``).
+as long as each line period is at least the cycles per line of the
+specification's "Sizes" table.
 
 Coded output
 ------------
@@ -186,13 +188,17 @@ to them are ignored.
      - BIST
      - RW
      - 0
-     - write [0] = 1 starts a run; read [0] running, [1] done, [2] fail
+     - [0] starts a run when written with 1 and reads 1 while a run lasts,
+       [1] done, [2] fail
    * - 0x10
      - BIST_MAP
      - RO
      - 0
      - [15:0] failing macros, bit ``8l + m`` for lane ``l`` and macro ``m``
-       (0 and 1 line buffers, 2 activity table, 3 sign table, 4 FIFO)
+       (0 and 1 line buffers, 2 activity table, 3 sign table, 4 FIFO), so
+       bits 0 to 4 and 8 to 12 are used. At ``LANES = 4`` the bit is
+       ``4l + m``, with ``m`` 0 for the line buffer, 1 the activity table,
+       2 the sign table and 3 the FIFO
    * - 0x14
      - FRAME
      - RO
@@ -224,13 +230,14 @@ once ``reg_ack`` is low.
 Output stalls
 -------------
 
-The lane FIFO holds 64 words of each stream at ``LANES = 2``, and the noisiest
-scene (uniform 12-bit noise) gives segments of 49 to 53 data words. When
+A stream's region of the lane FIFO has the size given in the specification's
+"Sizes" table, and the noisiest scene (uniform 12-bit noise) gives segments of
+49 to 53 data words. When
 ``out_ready`` falls at a line end, every region holds a whole segment while its
 stream starts on the next line. On that scene at the maximum line rate you can
 hold ``out_ready`` low for up to 1,720 cycles (13.3 us) once per line before a
 segment is lost. The merger then needs about 870 cycles with ``out_ready`` high
-to send the line. The derivation is in ``model/README.rst`` ("Output stall"),
+to send the line. The derivation is in the reference model's README, section "Output stall",
 and ``make model`` replays it on the coded bytes.
 
 A longer stall loses segments. Each one is sent as a header with ``lost`` set

@@ -7,10 +7,9 @@ stripe is coded as an independent stream, so a bit error on the downlink costs
 one stripe of one line. The block is clocked at 129.024 MHz (7.75 ns) and codes
 one binary decision per cycle in each of its lanes.
 
-This document is the specification that the RTL, the reference model in
-``model/`` and the testbench are written from. The port-level behaviour is
-specified in :doc:`interface`, and the findings of the plan review in
-:doc:`design_review`.
+The RTL, the reference model in ``model/`` and the testbench are written
+from this specification. You find the behaviour at the ports and registers in
+:doc:`interface`, and the findings of the plan review in :doc:`design_review`.
 
 Data flow
 ---------
@@ -90,12 +89,13 @@ held in line-buffer macro ``s div 4`` at word ``128 * (s mod 4) + c``.
 A line is accepted when its first pixel arrives and its ring row is free (see
 below). It is complete when its 2,048th pixel is received. Pixels after the
 2,048th and before the next line start are discarded and set the sticky
-``long_line`` status bit; the line itself is coded. A line start that comes
-before the current line is complete drops the incomplete line and sets
-``short_line``; the new line takes the same ring row.
+``long_line`` status bit, and the line itself is coded. A line start that
+comes before the current line is complete drops the incomplete line and sets
+``short_line``, and the new line takes the same ring row.
 
 Line numbers count the line starts since the frame start, from 0, in 12 bits.
-Frame numbers count frame starts since reset, in 8 bits; the first frame is 0.
+Frame numbers count frame starts since reset, in 8 bits, and the first frame
+is 0.
 A pixel with ``pix_valid`` set before the first frame start after reset, after
 BIST, or while its line is dropped, is discarded. ``pix_frame_start`` without
 ``pix_line_start`` is ignored. When the first line of a frame is dropped, the
@@ -136,9 +136,9 @@ Prediction
 ~~~~~~~~~~
 
 The predictor works on each stream as on an image 128 pixels wide. For pixel
-``X`` at stripe column ``c`` of line ``y`` the neighbours are ``W`` (c-1),
-``WW`` (c-2) on line ``y``; ``NW``, ``N``, ``NE`` (c-1, c, c+1) on the line
-above; and ``NN``, ``NNE`` (c, c+1) on the line two above. "The line above"
+``X`` at stripe column ``c`` of line ``y`` the neighbours are ``W`` (c-1) and
+``WW`` (c-2) on line ``y``, ``NW``, ``N`` and ``NE`` (c-1, c, c+1) on the line
+above, and ``NN`` and ``NNE`` (c, c+1) on the line two above. "The line above"
 is the previous coded line of the frame in the ring, not the previous line
 number, since dropped lines leave no row.
 
@@ -220,8 +220,8 @@ Probability words
 
 Every model entry is a 20-bit word: a 16-bit probability ``p`` that the bit is
 1, in units of 1/65,536, and a 4-bit adaptation count ``n``. In a model table
-the word occupies bits 19:0 of the 32-bit memory word; bits 31:20 are written
-as zero. The initial word is ``p = 32768, n = 0``. After a decision with bit
+the word occupies bits 19:0 of the 32-bit memory word, and bits 31:20 are
+written as zero. The initial word is ``p = 32768, n = 0``. After a decision with bit
 ``d`` the entry becomes::
 
     s  = min(n, 6) + 1
@@ -344,25 +344,48 @@ A stream enters every ``STREAMS`` cycles (8 at ``LANES = 2``, 4 at
    :header-rows: 1
 
    * - Cycle
-     - Work
+     - Sequencer and models
+     - Mixer
+     - Coder
    * - T0
-     - stream, bitplane and bit chosen; table addresses registered at the macro pins
+     - stream, bitplane and bit chosen, table addresses registered at the macro
+       pins
+     -
+     -
    * - T1
      - both model tables read on port A
+     -
+     -
    * - T2
-     - read words captured, or the initial word where the valid bit is clear; new model words formed; three stretches
+     - read words captured, or the initial word where the valid bit is clear,
+       new model words formed, three stretches
+     -
+     -
    * - T3
-     - new model words written on port B; mixer M1: weight set selected, three products
+     - new model words written on port B
+     - M1, weight set selected and three products formed
+     -
    * - T4
-     - M2: dot product added and squashed to ``pmix``
+     -
+     - M2, dot product added and squashed to ``pmix``
+     -
    * - T5
-     - M3: error and three weight deltas; coder C1: state read, ``(range >> 16) * pmix`` reduced to a sum row and a carry row
+     -
+     - M3, error and three weight deltas
+     - C1, state read and ``(range >> 16) * pmix`` reduced to a sum row and a
+       carry row
    * - T6
-     - M4: weights clamped and written back; coder C2: the two rows added into ``bound``, low and range updated
+     -
+     - M4, weights clamped and written back
+     - C2, the two rows added into ``bound``, low and range updated
    * - T7
-     - coder C3: normalization, up to two bytes
+     -
+     -
+     - C3, normalization of up to two bytes
    * - T8
-     - coder C4: state written back
+     -
+     -
+     - C4, state written back
 
 At ``LANES = 4`` the stream's next decision reads its weights in M1 at T7,
 after M4 wrote them at T6, and its coder state in C1 at T9, after C4 wrote it
@@ -485,11 +508,11 @@ side when the synchronized acknowledge rises.
 Memory BIST
 -----------
 
-The controller runs March C- on all 16 macros at once, first on port A of
-every macro, then on port B of the two-port macros, through the macros' BIST
-pins. A collar at each macro drives its BIST pins and compares the captured
+The controller runs March C- on all ten macros at once (five in each lane),
+first on port A of every macro, then on port B of the six two-port macros,
+through the macros' BIST pins. A collar at each macro drives its BIST pins and compares the captured
 read word with the expected pattern. A run takes about 11,000 cycles. It can
-be started by a register write only while the compressor is idle; otherwise
+be started by a register write only while the compressor is idle. Otherwise
 the start is refused and sets ``bist_refused``. Functional ``MEN`` is held low
 from one cycle before to one cycle after each change of ``BIST_EN``. From the
 start of BIST, every line is dropped until the first frame start after BIST
@@ -514,11 +537,13 @@ Clocks, modes and resets
    * - shift
      - 1
      - 1
-     - clk 7.75 ns; group_clk0 to group_clk3, 31.0 ns, group g in core cycle g of four
+     - clk 7.75 ns, with group_clk0 to group_clk3 at 31.0 ns, group g in core
+       cycle g of four
    * - capture
      - 1
      - 0
-     - clk 7.75 ns; group_clk0 to group_clk3, 31.0 ns, all in core cycle 0
+     - clk 7.75 ns, with group_clk0 to group_clk3 at 31.0 ns, all in core
+       cycle 0
 
 The macros' clock pins hang on the ungated root of ``clk``. Four group clock
 gates feed the four scan groups, and functional clock gates with a test enable
@@ -578,17 +603,19 @@ each lane holds two scan groups, and each common unit joins one of them:
    * - Group
      - Units
    * - 0
-     - lane 0 line buffer, predictor, sequencer, activity table and FIFO; pixel distributor
+     - pixel distributor, and lane 0 line buffer, predictor, sequencer,
+       activity table and FIFO
    * - 1
-     - lane 0 sign table, bitplane model, mixer and coder; output merger
+     - output merger, and lane 0 sign table, bitplane model, mixer and coder
    * - 2
      - lane 1 line buffer, predictor, sequencer, activity table and FIFO
    * - 3
-     - lane 1 sign table, bitplane model, mixer and coder; register port, register block and BIST controller
+     - register port, register block and BIST controller, and lane 1 sign
+       table, bitplane model, mixer and coder
 
 The register port stays in group 3 because its test clock is gated there. The
 four group flop counts must lie within 5 % of each other. There are 16 chains,
-four per group, stitched by location within their group; no chain crosses a
+four per group, stitched by location within their group. No chain crosses a
 group, and no chain ends on a synchronizer's first stage.
 
 Floorplan
@@ -597,16 +624,16 @@ Floorplan
 The core holds four macro rows in two back-to-back walls. Each lane has a row
 of its activity table, sign table and FIFO and a row of its two line buffers.
 Wall 1 holds lane 0's table row (pins north) and its line-buffer row (pins
-south); wall 2 holds lane 1's line-buffer row (pins north) and its table row
-(pins south). Lane 0's back end lies in the north strip and lane 1's in the
+south), and wall 2 holds lane 1's line-buffer row (pins north) and its table
+row (pins south). Lane 0's back end lies in the north strip and lane 1's in the
 south strip, with the register block, the BIST controller and the clock
 control. Both front ends share the middle band with the distributor at its west
 end and the merger at its east end. Pixel pins are on the west edge, coded-output pins on
 the east edge, and the register, scan, BIST, clock and reset pins on the south
-edge. The power grid has Metal1 followpins, Metal5 horizontal straps and
-TopMetal1 vertical straps, and each rail is fed by three TopMetal1 taps on the
-north edge and three on the south edge. The placement scripts and
-``doc/floorplan.rst`` give the figures.
+edge. The power grid has Metal1 followpins, TopMetal1 vertical straps and a
+Metal5 grid over the macros, and each rail is fed by three TopMetal1 taps on
+the north edge and three on the south edge. You find the figures in
+:doc:`floorplan`.
 
 Budgets
 -------

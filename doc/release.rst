@@ -1,0 +1,122 @@
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Faujasite-LIC, the lossless image
+compressor of the space imager chip, as a hard block in IHP SG13G2 at
+129.024 MHz. It is built at ``LANES = 2`` from the frozen RTL, placed flat
+with ten SRAM macros and staggered-shift scan, and its layout is run route-7.
+The sign-off figures of the release run are given in the README.
+
+Contents
+--------
+
+You build everything from a clean checkout with the installed tools named in
+``tools/README.rst``. ``make signoff`` builds the layout, the GDS and the views
+and then runs the whole sign-off and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Notes
+   * - RTL
+     - ``rtl/``, listed in ``design.json``
+     - 24 SystemVerilog files, frozen, with their hash in
+       :doc:`specification`, "RTL freeze"
+   * - Testbench
+     - ``tb/``, ``tests/``
+     - the self-checking top-level bench, the unit benches and the test
+       vectors in ``tests/cases`` (:doc:`verification`)
+   * - Reference model
+     - ``model/``
+     - ``make model`` codes and decodes every scene
+   * - Constraints
+     - ``constraints/``
+     - one SDC for each of the modes func, shift and capture, and one for
+       the layout flow
+   * - Flow
+     - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
+     - synthesis, floorplan, scan, power grid, placement, clock tree, routing,
+       ECO, GDS and views, and the project's own checks
+   * - Sign-off configuration
+     - ``signoff/``
+     - the block's configuration and its locked limits
+   * - Views
+     - ``build/faujasite/views/``, written by ``make views``
+     - GDS, LEF, scan-inserted netlist, SPEF, Liberty at the slow, typical and
+       fast corners, the SDC of each mode and the scan definition
+       (:doc:`integration`, "Views"), and the IR drop maps in
+       ``doc/images/``
+   * - Documents
+     - ``doc/``
+     - specification, interface, floorplan, layout, verification, design
+       review, integration notes and this note
+   * - Run records
+     - ``runs/``
+     - the table of runs and a record of each run that decided something
+
+Known limitations
+-----------------
+
+The line rate is 10.5 kHz, half the 21 kHz of the four-lane plan. The first
+synthesis at four lanes gave 188,557 cells against the planned 105,000, more
+than the sign-off fits on its machine at 130 nm, so the block is built at two
+lanes (``runs/lanes.rst``). The specification and the floorplan settings
+describe both values of ``LANES``.
+
+Metal5 carries supply straps only over the macros. Over the standard-cell rows
+Metal5 straps would sit on the via stacks from the followpins to TopMetal1, and
+the grid generator could not then join the rails. The drop without them stays
+well inside the limit (:doc:`floorplan`, "Power grid").
+
+DRC at sign-off runs the kit's main rules only. The kit's extra rules run on
+one core and take over an hour on this die, and a release run leaves them out
+above 10,000 cells. Metal density was not checked, and the flow inserts fill
+cells but no metal fill, so the chip's fill step must cover the block.
+
+LVS is run by the sign-off alone, and the flow's ``make lvs`` is not used,
+because the project keeps no second copy of a sign-off check. DRC and LVS take
+the kit's SRAM macros as black boxes.
+
+Four mutants survived the bench in run signoff-4, two of all mutants and two
+of the control mutants, which is within the sign-off's bars. No bench run yet
+makes these faults visible at the ports.
+
+.. list-table:: Surviving mutants (run signoff-4)
+   :header-rows: 1
+
+   * - Set
+     - Place
+     - Fault
+   * - all
+     - ``rtl/lane.sv``, line 374
+     - bit 1 of ``in_flight_q - 3'd1`` stuck at 0
+   * - all
+     - ``rtl/arithmetic_coder.sv``, line 257
+     - ``pending_q`` never reset
+   * - control
+     - ``rtl/lane_fifo.sv``, line 674
+     - ``bytes_go`` stuck at 1 as the condition of ``if (offload)``
+   * - control
+     - ``rtl/sram_2p_512x32.sv``, line 92
+     - ``~bist_port_b`` stuck at 1
+
+Power and IR drop are estimates on typical models. Both are measured at the
+typical corner only, and the activity comes from a simulation without cell
+delays, so glitch power is left out. The IR drop is taken with the six taps of
+each rail as ideal sources, and the chip's mesh adds its own drop
+(:doc:`integration`, "IR drop budget").
+
+Equivalence is proven with ``scan_en`` and ``test_mode`` low, and the scan
+outputs are not compared. The sign-off's register check is not a full proof,
+because 136 of its 86,902 compare points rest on 20,000 random cycles. It
+does not pair the coder's saved-carry registers and the FIFO's run-byte
+registers with the RTL, and the sign-off configuration lists them with the
+reason.
+
+The crossing check looks at structure only. Gray coding, pulse widths and the
+stability of the data are left to the bench, and shift mode is not searched.
+
+The Liberty models cover func only. You time the test modes flat, with the
+netlist, the SPEF and the SDC of each mode.
