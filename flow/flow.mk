@@ -153,22 +153,24 @@ $(FLOW_FINAL): $(FLOW_BUILD)/final/inputs.sha
 	$(call flow_run,$(@D),final,$(FLOW_ENV) FLOW_ROUTED=$(FLOW_ROUTED) $(FLOW_LAYOUT) flow/final.tcl)
 
 # Slack of each mode at each corner, one session apiece as sign-off times them
+# The open timer extracts the layout and times it, as sign-off does.
 FLOW_MODE_TIMING := $(FLOW_BUILD)/final/timing/summary.rpt
 
 .PHONY: mode-timing
 mode-timing: $(FLOW_MODE_TIMING)
 
 $(FLOW_BUILD)/final/timing/inputs.sha: $(FLOW_VIEWS)/views.done FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/final/$(FLOW_TOP).spef $(wildcard $(FLOW_VIEWS)/sdc/*.sdc) flow/settings.tcl flow/rc.tcl flow/mode_timing.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/final/$(FLOW_TOP).def constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl flow/settings.tcl flow/rc.tcl flow/open_extract.tcl flow/mode_timing.tcl,$(FLOW_TOOL_VERSIONS))
 
-$(FLOW_MODE_TIMING): FLOW_THREADS = 4
 $(FLOW_MODE_TIMING): $(FLOW_BUILD)/final/timing/inputs.sha
 	@rm -f $(@D)/runtime.txt
+	$(call flow_run,$(@D),open_extract,FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=8 FLOW_VIEW_DB=$(FLOW_VIEW_DB) \
+	    openroad -exit -no_splash -threads 8 flow/open_extract.tcl)
 	@for mode in func shift capture; do \
 	    pids=""; \
 	    for corner in slow typ fast; do \
-	        FLOW_BUILD=$(FLOW_BUILD) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-	            $(FLOW_LAYOUT) flow/mode_timing.tcl > $(@D)/$${mode}_$$corner.log 2>&1 & \
+	        FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_VIEW_THREADS) FLOW_VIEW_DB=$(FLOW_VIEW_DB) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	            $(FLOW_OPEN_TIMER) flow/mode_timing.tcl > $(@D)/$${mode}_$$corner.log 2>&1 & \
 	        pids="$$pids $$!"; \
 	    done; \
 	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \

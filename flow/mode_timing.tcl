@@ -10,7 +10,7 @@ file mkdir $build/final/timing
 # Load one corner only
 # Sign-off times each mode and corner in a session of its own. With two corners
 # loaded, a group clock takes the slow latency up to its gate at the fast
-# corner too, and capture-mode hold reads up to 0.6 ns worse than it is.
+# corner too.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -19,15 +19,14 @@ foreach lef $macro_lefs {
 foreach lib [dict get [dict create slow $slow_libs typ $typ_libs fast $fast_libs] $corner] {
     read_liberty $lib
 }
-read_db $build/final/$top.odb
+read_db $::env(FLOW_VIEW_DB)
 
-# Time the extracted layout with the mode's resolved constraints
-# The hand-off copy holds the port budgets as sign-off resolves them. The
-# layout tool resolves them from constraints/ with other reference pins, which
-# put capture-mode hold 1.1 ns under sign-off's reading.
-read_spef [corner_spef $build/final/$top.spef $corner]
+# Time the open extraction with the mode's own constraints
+# The parasitics come first, because the port budgets pick their reference
+# pins from the extracted clock arrivals.
+read_spef [corner_spef $build/final/open/$top.spef $corner]
 set ::clock_tree_built 1
-read_sdc $build/views/sdc/$mode.sdc
+read_sdc constraints/$mode.sdc
 
 # Write the slack and the worst paths
 set report [open $build/final/timing/${mode}_$corner.rpt w]

@@ -1,7 +1,6 @@
 # Flow timing of sign-off's worst paths
 
 source flow/settings.tcl
-set build $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
 set_thread_count $threads
 
@@ -14,16 +13,12 @@ foreach lef $macro_lefs {
 foreach lib [dict get [dict create slow $slow_libs typ $typ_libs fast $fast_libs] $corner] {
     read_liberty $lib
 }
-read_db $build/final/$top.odb
+read_db $::env(PATH_DB)
+
+# Read the parasitics, already scaled to the corner, ahead of the constraints
+read_spef $::env(PATH_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATH_SDC)
-
-# Read the flow's extraction at this corner, or sign-off's own file as it is
-if {$::env(PATH_SPEF) eq "flow"} {
-    read_spef [corner_spef $build/final/$top.spef $corner]
-} else {
-    read_spef $::env(PATH_SPEF)
-}
 
 # Time each path between the same start and end
 # Lines of the list: side, sign-off slack, end pin, start pin or port.
@@ -38,7 +33,8 @@ while {[gets $in line] >= 0} {
         set from [list -through [get_pins $start]]
     }
     set paths [find_timing_paths {*}$from -to [get_pins $end] -path_delay $side]
-    # A path that these constraints leave untimed is shown as such
+
+    # Show a path that these constraints leave untimed as such
     set slack untimed
     if {[llength $paths] > 0} {
         set slack [format %.4f [get_property [lindex $paths 0] slack]]
