@@ -160,7 +160,7 @@ FLOW_MODE_TIMING := $(FLOW_BUILD)/final/timing/summary.rpt
 mode-timing: $(FLOW_MODE_TIMING)
 
 $(FLOW_BUILD)/final/timing/inputs.sha: $(FLOW_VIEWS)/views.done FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/final/$(FLOW_TOP).def constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl flow/settings.tcl flow/rc.tcl flow/open_extract.tcl flow/mode_timing.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/final/$(FLOW_TOP).def constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl flow/settings.tcl flow/rc.tcl flow/open_extract.tcl flow/signoff_libs.tcl flow/mode_timing.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_MODE_TIMING): $(FLOW_BUILD)/final/timing/inputs.sha
 	@rm -f $(@D)/runtime.txt

@@ -1,6 +1,7 @@
 # Timing of one mode at one corner
 
 source flow/settings.tcl
+source flow/signoff_libs.tcl
 set build $::env(FLOW_BUILD)
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)

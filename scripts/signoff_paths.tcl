@@ -1,6 +1,9 @@
 # Flow timing of sign-off's worst paths
 
 source flow/settings.tcl
+if {$::env(PATH_LIBS) eq "signoff"} {
+    source flow/signoff_libs.tcl
+}
 set corner $::env(FLOW_CORNER)
 set_thread_count $threads
 
