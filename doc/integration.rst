@@ -6,8 +6,8 @@ of 3,266 x 2,332.855 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, and its signal wiring on Metal1 to Metal5. The
 LEF abstract blocks Metal1 to TopMetal1 over the whole outline and leaves
 TopMetal2 free for the chip's supply mesh. Unless a figure names another run,
-it comes from the final layout of run route-7 and from its sign-off, run
-signoff-4.
+it comes from the final layout of run route-9 and from its release sign-off,
+run signoff-6.
 
 Pins
 ----
@@ -26,7 +26,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-7.
+route-9.
 
 .. include:: pins.rst
 
@@ -59,7 +59,7 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-265.6 mW the block draws 221 mA on each rail, or 277 mA at 1.25 times the
+269.1 mW the block draws 224 mA on each rail, or 280 mA at 1.25 times the
 power.
 
 .. list-table:: Static IR drop of the block, typical corner
@@ -73,19 +73,19 @@ power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-4
-     - 265.6 mW
-     - 0.737 % (8.84 mV)
-     - 0.793 % (9.51 mV)
-     - 11.06 mV, 11.89 mV
-     - 12.94 mV, 12.11 mV
+     - signoff-6
+     - 269.1 mW
+     - 0.739 % (8.87 mV)
+     - 0.803 % (9.63 mV)
+     - 11.09 mV, 12.04 mV
+     - 12.91 mV, 11.96 mV
    * - shift, random patterns
-     - shift-ir
-     - 72.5 mW
-     - 0.254 % (3.05 mV)
-     - 0.205 % (2.46 mV)
-     - 3.81 mV, 3.08 mV
-     - 20.19 mV, 20.92 mV
+     - signoff-6-shift
+     - 73.6 mW
+     - 0.256 % (3.07 mV)
+     - 0.208 % (2.49 mV)
+     - 3.84 mV, 3.11 mV
+     - 20.16 mV, 20.89 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -106,7 +106,7 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
 
-.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-4)
+.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-6)
    :header-rows: 1
 
    * - Clock
@@ -116,46 +116,46 @@ measured it from the clock pin on the extracted layout.
      - Fast
    * - ``clk``
      - func
-     - 2.716
-     - 1.762
-     - 1.214
+     - 2.669
+     - 1.727
+     - 1.185
    * - ``clk``, registers clocked straight from the root
      - shift, capture
-     - 2.640
-     - 1.629
-     - 1.068
+     - 2.639
+     - 1.611
+     - 1.034
    * - ``reg_clk``
      - func
-     - 1.194
-     - 0.738
-     - 0.478
+     - 1.247
+     - 0.769
+     - 0.498
    * - ``group_clk0``
      - shift, capture
-     - 2.718
-     - 1.771
-     - 1.227
+     - 2.624
+     - 1.694
+     - 1.162
    * - ``group_clk1``
      - shift, capture
-     - 2.761
-     - 1.813
-     - 1.265
+     - 2.742
+     - 1.811
+     - 1.273
    * - ``group_clk2``
      - shift, capture
-     - 2.733
-     - 1.774
-     - 1.226
+     - 2.675
+     - 1.723
+     - 1.176
    * - ``group_clk3``
      - shift, capture
-     - 2.652
-     - 1.685
-     - 1.137
+     - 2.635
+     - 1.676
+     - 1.128
    * - ``group_clk3_reg``
      - shift, capture
-     - 2.657
-     - 1.649
-     - 1.094
+     - 2.636
+     - 1.623
+     - 1.059
 
-In the same run the registers on port paths lie within 0.228 ns of this
+In the same run the registers on port paths lie within 0.183 ns of this
 mean on ``clk`` at the slow corner, against the 0.5 ns that sign-off allows,
 and within 0.01 ns on ``reg_clk``.
 
@@ -226,7 +226,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-7)
+.. list-table:: Scan chains (run route-9)
    :header-rows: 1
 
    * - Group
@@ -296,7 +296,7 @@ Views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-7.
+runs. The views in the build are those of run route-9.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +319,13 @@ runs. The views in the build are those of run route-7.
        gate-level simulation and flat timing.
    * - Parasitics
      - ``faujasite.spef``
-     - The nominal extraction with the kit's rules. For the slow corner set the
-       header line ``*C_UNIT`` to ``1.12 PF`` in a copy, and for the fast
-       corner to ``0.88 PF``, because sign-off times the slow corner on
-       maximum RC and the fast corner on minimum RC. Typical uses it as it is.
+     - The layout tool's nominal extraction with the kit's rules. For the slow
+       corner set the header line ``*C_UNIT`` to ``1.12 PF`` in a copy, and for
+       the fast corner to ``0.88 PF``, because sign-off times the slow corner
+       on maximum RC and the fast corner on minimum RC. Typical uses it as it
+       is. It holds 3 to 6 % more capacitance than sign-off's own extraction;
+       ``make mode-timing`` writes the open timer's extraction, which equals
+       sign-off's, to ``build/faujasite/final/open/faujasite.spef``.
    * - Timing models
      - ``faujasite_slow.lib``, ``faujasite_typ.lib``, ``faujasite_fast.lib``
      - Models of func at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
@@ -340,5 +343,5 @@ runs. The views in the build are those of run route-7.
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-4 (func) and
-       shift-ir (shift).
+       ir-maps`` from the sign-off's results of runs signoff-6 (func) and
+       signoff-6-shift (shift).

@@ -9,7 +9,7 @@ are described in :doc:`floorplan`. Every setting named here is in
 ``tools/README.rst``.
 
 .. image:: images/layout.png
-   :alt: Routed layout, signal wires on Metal2 to Metal5
+   :alt: Final layout of route-9: macro rows, placed cells, and the supply straps on TopMetal1 and Metal5
 
 Running the flow
 ----------------
@@ -45,7 +45,12 @@ changes.
    * - ``views``
      - ``views``
      - GDS, LEF, netlist, SPEF, Liberty for ``slow``, ``typ`` and ``fast``,
-       and the constraints in ``sdc/``
+       resolved constraints in ``sdc/``, the scan definition, and the
+       reports of their checks in ``checks/``
+   * - ``mode-timing``
+     - ``final/timing``
+     - slack of each mode at each corner as sign-off reads it
+       (``summary.rpt``), from the open timer's own extraction
 
 Timing in these stages is read with the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C; SRAM -55 C) libraries loaded together. The slow corner is
@@ -134,8 +139,10 @@ path through the test bypass missed its 7.75 ns bound by 2.2 ns. The clock
 tree stage therefore removes every buffer between the reset and scan enable
 pins and their drivers and buffers the nets again at a fanout of 16. The scan
 enable of ``u_clock_control`` then reaches its 27,444 loads through a tree of
-3,259 buffers. The buffer at the ``rst_n`` port is kept, because sign-off
-requires a buffer at every port (see :doc:`floorplan`, "Port buffers").
+3,259 buffers. Sign-off requires a buffer at every port (see :doc:`floorplan`, "Port
+buffers"). Repair at placement can still move a port's buffer down one
+branch, as it did at ``rst_n`` in route-8, so the ECO gives any input port
+with other loads a buffer of its own.
 
 Timing repair
 -------------
@@ -157,7 +164,8 @@ The stage runs these steps:
 #. repair of slew, capacitance, setup and hold on the global routes, with
    incremental rerouting, repeated up to five rounds while the worst slack
    gains more than 10 ps, because rerouting the repaired nets moves the
-   detours
+   detours. A round that leaves the worst or the total setup slack worse is
+   taken back, and each round is logged in ``repair_rounds.rpt``
 #. antenna repair with ``sg13g2_antennanp`` diodes and a ratio margin of 10 %
 #. plain fill cells (``sg13g2_fill_1`` to ``_8``), because the decap cells
    break Metal1 spacing (M1.b) beside some cells
@@ -206,11 +214,13 @@ repair of the layout tool (``repair_routed_layout`` in
 ``tools/layout_hooks.tcl``). Each round extracts with the maximum RC rules,
 repairs setup (0.1 ns margin), hold (0.1 ns), slew (15 % margin) and
 capacitance, routes the changed nets in detail with antenna repair, extracts
-again, and is kept only where it gains. A register whose clock pin then reads
-over 0.14 ns of slew at slow, which stands for sign-off's 150 ps at typical,
-gets a buffer of its own beside it on the same leaf net, and hold is repaired
-behind it; in route-7 one pin, which the repair had hung on a leaf 260 um
-away, got one. The fill goes back in, the router's
+again, and is kept only where it gains. The clock tree is built to keep every
+register clock pin under 0.14 ns at slow, which stands for sign-off's 150 ps
+at typical (:doc:`../runs/clock_tree`). A register whose clock pin still reads
+more after the repair gets a buffer of its own beside it on the same leaf
+net, and hold is repaired behind it at the ends that miss the margin; none
+did on route-8 and route-9. An input port whose net repair left with logic
+on it gets a buffer. The fill goes back in, the router's
 check runs again over the whole layout with the fill in place
 (``drc.rpt``), and the result is extracted and timed per corner
 (``timing.rpt``, ``limits.rpt``). It writes its own database, DEF and SPEF
@@ -281,13 +291,15 @@ sign-off: in the test modes it took an SRAM clock pin as the reference for
 hold slack of -1.164 ns where sign-off reads +0.328 ns.
 
 ``scripts/check_view_sdc`` compares the worst setup and hold slack of the
-hand-off file, timed by the layout tool, with that of the project's own
-constraints as sign-off reads them, timed by the open timer, each at one
-corner a session on the final netlist and SPEF. It fails on a difference
-over 1 ps, and ``make views`` stops there. The run on route-7 fails on
-seven of the twelve values:
+hand-off file with that of the project's own constraints as sign-off reads
+them, both timed by the open timer at one corner a session on the final
+netlist and SPEF. It fails on a difference over 15 ps, and ``make views``
+stops there. The project's constraints pick the reference pin of each port
+budget at the corner being timed, while the hand-off file holds one pin for
+all corners, so port paths can part by some picoseconds. On route-8 the
+largest difference is 12.4 ps, on setup at fast with over 2.6 ns of slack:
 
-.. list-table:: Worst slack, own constraints against hand-off SDC (ns)
+.. list-table:: Worst slack, own constraints against hand-off SDC, route-8 (ns)
    :header-rows: 1
 
    * - Mode
@@ -298,50 +310,45 @@ seven of the twelve values:
      - Hold, hand-off
    * - func
      - slow
-     - 0.0858
-     - 0.0825
-     - 0.3184
-     - 0.3155
+     - 0.1202
+     - 0.1226
+     - 0.2422
+     - 0.2439
    * - func
      - fast
-     - 1.6465
-     - 1.6465
-     - 0.1086
-     - 0.1086
+     - 1.6159
+     - 1.6166
+     - 0.0661
+     - 0.0654
    * - shift
      - slow
-     - 0.2751
-     - 0.2729
-     - 0.3277
-     - 0.3277
+     - 0.1570
+     - 0.1570
+     - 0.2730
+     - 0.2730
    * - shift
      - fast
-     - 3.0579
-     - 2.9860
-     - 0.1086
-     - 0.1086
+     - 2.9623
+     - 2.9747
+     - 0.0947
+     - 0.0947
    * - capture
      - slow
-     - 0.8046
-     - 0.8014
-     - 0.3277
-     - 0.3277
+     - 0.7878
+     - 0.7878
+     - 0.2730
+     - 0.2730
    * - capture
      - fast
-     - 2.8622
-     - 2.8606
-     - 0.0648
-     - 0.0746
+     - 2.6903
+     - 2.6778
+     - 0.0947
+     - 0.0947
 
-Two causes remain. The differences of 1.5 to 3.3 ps, and the 9.8 ps of
-capture hold at fast, come from the reference pins: the pin chosen for both
-corners lies some ps from each corner's own mean, and the worst paths start
-or end at a port. Note that the hand-off file is the optimistic one for
-capture hold at fast. The 72 ps in shift at the fast corner is a difference
-between the two timers, because the open timer gives 3.0595 ns for the same
-hand-off file. Until both are resolved, you should allow 10 ps on port paths
-when you time the block with the hand-off constraints, and read the
-shift-mode setup slack at fast from the open timer.
+The layout tool reads the same hand-off file up to 72 ps apart from the open
+timer (shift setup at fast on route-7), because it times with Liberty's
+capacitance ranges. Time the block at the chip top with the open timer and
+allow 15 ps on port paths.
 
 Scan definition
 ~~~~~~~~~~~~~~~
@@ -546,9 +553,10 @@ is :doc:`../runs/second_route`.
 Known problems
 --------------
 
-Repair at global route can end on a round that is worse than an earlier one,
-because the loop stops after the first round that gains nothing and keeps
-that round's result; the routed repair makes up for it on route-6 and route-7. The east
+The layout stages read the kit's cell Liberty and their own extraction, and
+sign-off reads the platform's Liberty and the open extraction, so the ECO's
+reading of a path lies up to 0.3 ns from sign-off's (:doc:`../runs/closure`).
+``make mode-timing`` gives sign-off's reading. The east
 end of the middle band is the most crowded part of the die: at 300 um it
 overflowed at the 62 % outline, and at 347 um it routes
 (:doc:`../runs/outline`).

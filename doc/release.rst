@@ -4,8 +4,11 @@ Release 1.0
 Release 1.0 is the first hand-off of Faujasite-LIC, the lossless image
 compressor of the space imager chip, as a hard block in IHP SG13G2 at
 129.024 MHz. It is built at ``LANES = 2`` from the frozen RTL, placed flat
-with ten SRAM macros and staggered-shift scan, and its layout is run route-7.
-The sign-off figures of the release run are given in the README.
+with ten SRAM macros and staggered-shift scan, and its layout is run route-9.
+The release run (``make signoff`` in a clean clone, run signoff-6 on
+route-9) gives SIGNOFF PASS with nothing open, and power and IR drop with
+the shift workload pass beside it (signoff-6-shift). The README gives its
+figures and the commit they come from.
 
 Contents
 --------
@@ -75,15 +78,18 @@ one core and take over an hour on this die, and a release run leaves them out
 above 10,000 cells. Metal density was not checked, and the flow inserts fill
 cells but no metal fill, so the chip's fill step must cover the block.
 
-LVS is run by the sign-off alone, and the flow's ``make lvs`` is not used,
-because the project keeps no second copy of a sign-off check. DRC and LVS take
+LVS is run by the sign-off alone. The open flow's own ``make lvs`` fails as
+installed on the build machine, and the project keeps no second copy of a
+sign-off check. DRC and LVS take
 the kit's SRAM macros as black boxes.
 
-Four mutants survived the bench in run signoff-4, two of all mutants and two
-of the control mutants, which is within the sign-off's bars. No bench run yet
-makes these faults visible at the ports.
+Four mutants survived the bench in runs signoff-4 to signoff-6, two of all
+mutants and two of the control mutants, which is within the sign-off's bars.
+No stimulus at the ports shows them, and the equivalence checker gave no
+answer on any of them (:doc:`verification`, "Mutants"). They stay listed as
+misses.
 
-.. list-table:: Surviving mutants (run signoff-4)
+.. list-table:: Surviving mutants (run signoff-6)
    :header-rows: 1
 
    * - Set
@@ -110,10 +116,17 @@ each rail as ideal sources, and the chip's mesh adds its own drop
 
 Equivalence is proven with ``scan_en`` and ``test_mode`` low, and the scan
 outputs are not compared. The sign-off's register check is not a full proof,
-because 136 of its 86,902 compare points rest on 20,000 random cycles. It
-does not pair the coder's saved-carry registers and the FIFO's run-byte
-registers with the RTL, and the sign-off configuration lists them with the
-reason.
+because 135 of its 86,902 compare points rest on 20,000 random cycles
+(run signoff-6). It does not pair the coder's saved-carry registers and the
+FIFO's run-byte registers with the RTL, because it names the bits of one
+unpacked array in the opposite order to synthesis, and the sign-off
+configuration lists them with that reason.
+
+The layout stages time with the kit's cell Liberty and their own extraction,
+while sign-off reads the open flow platform's Liberty and the open
+extraction, so the ECO judges each path up to 0.3 ns from sign-off's reading
+(``runs/closure.rst``). ``make mode-timing`` gives sign-off's reading, and
+the release was judged on it and on sign-off itself.
 
 The crossing check looks at structure only. Gray coding, pulse widths and the
 stability of the data are left to the bench, and shift mode is not searched.

@@ -293,6 +293,40 @@ difference, so a known difference in this design is also beyond its reach:
      - 4 passed, 396 failed, ``BENCH FAIL`` (unchanged RTL: 5 passed)
      - no answer in 900 s (exit 2), ``NOT PROVED``, exit 1
 
+Final-netlist simulations
+-------------------------
+
+These runs show that BIST and scan work on the final netlist of the release
+layout (run route-9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Run
+     - Result
+   * - BIST of all ten macros from the register port
+     - sign-off's gatesim check in run signoff-6: the bench's ``bist`` run on
+       the final netlist with the kit's SRAM models, from three random start
+       states and from all ones
+     - 22 of 22 items passed: every run of the bench, ``bist`` included, on
+       the synthesized and the final netlist, from each of the four starts
+   * - Every bench run on the synthesized and final netlists
+     - the same check, all eleven runs
+     - same as above
+   * - Scan shift through all 16 chains, and a capture
+     - ``make scan-sim`` on the final netlist of route-9, run by ``make
+       signoff`` in the release run
+     - 16 chains flushed with the groups staggered, 3,454 captured bits
+       compared, 0 mismatched
+
+The ``bist`` run starts BIST from the register port and checks the BIST
+register, BIST_MAP and the ``bist_done`` and ``bist_fail`` pins after a
+clean run. The controller steps through the ten macros in turn before it
+sets ``bist_done``. That a fault in a macro is flagged is shown on the RTL by
+``tests/unit/mbist_tb.sv``, with a forced read bit on a single-port and a
+two-port macro. No fault is planted in the final netlist.
+
 Netlist checks
 --------------
 
@@ -508,6 +542,15 @@ Results
      - final netlist of run route-7, as CI builds it in a clean clone
      - equivalent (exit 0)
      - 41 s proof, at 4 threads
+   * - Equivalence
+     - final netlist of run route-9
+     - equivalent (exit 0)
+     - 36 s proof, at 4 threads
+   * - Scan shift with capture, reset X check, macro clock lead
+     - final netlist and database of run route-9, in the release run
+     - 16 chains passed, 3,454 captured bits matched; 5 and 5 outputs
+       passed; 32 pins passed, least lead 1.620 ns
+     -
 
 Each check was shown to fail on a bad input:
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is
-written by ``signoff run signoff/faujasite.toml --record`` (run signoff-4).
+written by ``signoff run signoff/faujasite.toml --record`` (run signoff-5).
+The release run signoff-6 of route-9 lies within 2 % of it (its record check).
 
 Each row is one run of the flow at full size. A run that decided something
 has a record of its own in this folder. Slack is at the slow corner
@@ -224,3 +225,75 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - 72.5 mW, 0.25 % drop
      - :doc:`outline`
+   * - cts-1
+     - frozen
+     - ECO of route-7 replayed, hold repair of missed ends only
+     - 0.243
+     - 0
+     - 0.101
+     - none
+     - not run
+     - 15 hold buffers in place of 1,106
+     - :doc:`clock_tree`
+   * - route-8
+     - frozen
+     - flow constraints with the register-port bound, clock tree to the
+       slew limit, ECO, GDS and views (run cts-2 gave the same layout)
+     - 0.078
+     - 0
+     - 0.084
+     - none
+     - 0
+     - 139,465 / 62.1 %
+     - :doc:`clock_tree`, :doc:`closure`
+   * - signoff-5
+     - as route-8
+     - whole sign-off, SIGNOFF FAIL (rst_n port buffer)
+     - 0.056
+     - 0
+     - 0.068
+     - none
+     - 0 (3 of 3 items)
+     - 223,514 endpoints, 269.1 mW
+     - :doc:`closure`
+   * - signoff-5-shift
+     - as route-8
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 73.6 mW, 0.26 % drop
+     - :doc:`closure`
+   * - route-9
+     - frozen
+     - route-8 with a buffer at ``rst_n`` by the ECO, built by ``make
+       signoff`` in a clean clone, GDS, views and mode timing
+     - 0.078
+     - 0
+     - 0.084
+     - none
+     - 0
+     - 139,465 / 62.1 %
+     - :doc:`closure`
+   * - signoff-6
+     - as route-9
+     - release sign-off, SIGNOFF PASS
+     - 0.056
+     - 0
+     - 0.068
+     - none
+     - 0 (3 of 3 items)
+     - 223,514 endpoints, 269.1 mW
+     - :doc:`closure`
+   * - signoff-6-shift
+     - as route-9
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 73.6 mW, 0.26 % drop
+     - :doc:`closure`

@@ -193,3 +193,7 @@ less than the flow. The typical corner is not loaded in the flow, so the
 150 ps clock-pin limit of sign-off is covered only through 0.14 ns at slow.
 The 0.5 ns slew at the macro row buffer input was left as it is. The undo
 path of the repair loop ran only in a test session, not in a flow run.
+
+Route-8, built by ``make`` with the same scripts, gave the layout of cts-2,
+and its whole sign-off (signoff-5, :doc:`closure`) read a worst register
+clock-pin slew of 73.7 ps at typical and hold +0.068 ns at fast.
