@@ -314,6 +314,9 @@ layout (run route-9).
    * - Every bench run on the synthesized and final netlists
      - the same check, all eleven runs
      - same as above
+   * - BIST flags a stuck read bit in each of the ten macros
+     - ``make bist-faults`` on the final netlist of route-9
+     - 11 of 11 runs passed (ten faults, one clean run)
    * - Scan shift through all 16 chains, and a capture
      - ``make scan-sim`` on the final netlist of route-9, run by ``make
        signoff`` in the release run
@@ -325,7 +328,21 @@ register, BIST_MAP and the ``bist_done`` and ``bist_fail`` pins after a
 clean run. The controller steps through the ten macros in turn before it
 sets ``bist_done``. That a fault in a macro is flagged is shown on the RTL by
 ``tests/unit/mbist_tb.sv``, with a forced read bit on a single-port and a
-two-port macro. No fault is planted in the final netlist.
+two-port macro.
+
+``make bist-faults`` plants the faults in the final netlist. The testbench
+``tests/netlist/bist_fault_tb.sv`` holds ``test_mode`` and ``scan_en`` low,
+sticks one read data bit of one macro (at 0 in five macros and at 1 in the
+other five, on port A and on port B of the two-port macros) and runs BIST from
+the register port as :doc:`integration` describes. ``scripts/bist_fault_sim``
+runs the ten faults and a clean run, one simulation each. A run passes when
+``bist_done`` rises, ``bist_fail`` and the BIST fail bit match the case, and
+BIST_MAP holds only the faulty macro's bit (no bit in the clean run). The
+expected map is computed from the rule in :doc:`interface`, not taken from the
+testbench. On the final netlist of run route-9 all eleven runs passed in 76 s
+at four threads, two runs at a time. The script fails on a netlist in which
+the two line buffers of lane 0 exchange one read bit (lane 0's first line
+buffer then reports 0x0002 against 0x0001).
 
 Netlist checks
 --------------

@@ -19,13 +19,17 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim reset-check clock-lead ir-maps
+.PHONY: checks scan-sim reset-check clock-lead bist-faults ir-maps
 
-checks: scan-sim reset-check clock-lead
+checks: scan-sim reset-check clock-lead bist-faults
 
 # Flush every chain in shift mode, with a capture in between
 scan-sim:
 	SIM_THREADS=$(CHECK_THREADS) scripts/scan_shift_sim $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) $(CHECK_BUILD)/scan_shift
+
+# Plant a stuck read bit in each macro and check that BIST flags it
+bist-faults:
+	SIM_THREADS=$(CHECK_THREADS) scripts/bist_fault_sim $(CHECK_NETLIST) $(CHECK_BUILD)/bist_faults
 
 # Look for unknown control outputs after reset on the RTL and the synthesized netlist
 reset-check:
