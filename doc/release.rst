@@ -83,30 +83,15 @@ installed on the build machine, and the project keeps no second copy of a
 sign-off check. DRC and LVS take
 the kit's SRAM macros as black boxes.
 
-Four mutants survived the bench in runs signoff-4 to signoff-6, two of all
-mutants and two of the control mutants, which is within the sign-off's bars.
-No stimulus at the ports shows them, and the equivalence checker gave no
-answer on any of them (:doc:`verification`, "Mutants"). They stay listed as
-misses.
-
-.. list-table:: Surviving mutants (run signoff-6)
-   :header-rows: 1
-
-   * - Set
-     - Place
-     - Fault
-   * - all
-     - ``rtl/lane.sv``, line 374
-     - bit 1 of ``in_flight_q - 3'd1`` stuck at 0
-   * - all
-     - ``rtl/arithmetic_coder.sv``, line 257
-     - ``pending_q`` never reset
-   * - control
-     - ``rtl/lane_fifo.sv``, line 674
-     - ``bytes_go`` stuck at 1 as the condition of ``if (offload)``
-   * - control
-     - ``rtl/sram_2p_512x32.sv``, line 92
-     - ``~bist_port_b`` stuck at 1
+Four mutants survived the bench in runs signoff-4 to signoff-7, within the
+sign-off's bars (:doc:`verification`, "Mutants"). The two-port macro's port
+check now catches the one in ``rtl/sram_2p_512x32.sv``. The ones in
+``rtl/lane.sv`` (``in_flight_q``) and ``rtl/arithmetic_coder.sv``
+(``pending_q`` reset) are proved equal to the RTL in func mode. The one in
+``rtl/lane_fifo.sv`` (``bytes_go``) is proved equal only under the bound that
+the FIFO's event queue never overflows, which the specification states and the
+FIFO's assertion checks in every bench run, but which no proof covers yet. The
+proofs do not cover the test modes.
 
 Power and IR drop are estimates on typical models. Both are measured at the
 typical corner only, and the activity comes from a simulation without cell

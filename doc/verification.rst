@@ -22,11 +22,27 @@ instantiates, the RTL files listed in ``design.json``, and the bench::
            $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
            $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
            $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-           $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+           $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+           tb/sram_2p_port_check.sv"
    RTL=$(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
    verilator --binary --timing -j 4 -Wno-fatal -Mdir build/bench --top-module faujasite_tb \
        $MODELS $RTL tb/faujasite_tb.sv
    build/bench/Vfaujasite_tb +test=workload +seed=1 +period_ns=7.75
+
+The data sheet of the two-port macro (RM_IHPSG13_2P_512x32_c2_bm_bist,
+"Description") gives no conflict handling between its ports, so an access of
+one address from both ports in one cycle with a write on either has no defined
+result, and the design must never make one. The kit's model returns a defined
+word for it. ``tb/sram_2p_port_check.sv`` is therefore read with the macro's
+model (``[[macro]]`` in ``signoff/faujasite.toml``) and bound to every
+two-port macro by module name, so it checks RTL and netlist runs alike. At
+each clock edge it takes each port's functional or BIST pins, as that port's
+``BIST_EN`` selects, and raises an error when both ports access one address
+and either writes. The bench arms it when the first reset ends, prints the
+number of macros checked, accesses and collisions, and fails unless all six
+two-port macros were checked and no collision occurred. Every run of the
+unchanged RTL has six macros checked and no collision (the ``bist`` run makes
+122,880 BIST accesses and the ``workload`` run 1,598,432 functional ones).
 
 The four-state simulator takes the same files. Delays are written in ns, so
 the bench works under any timescale, but the time precision must be 1 ps or
@@ -212,86 +228,102 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
-every test against each. Four survived the last whole run. None of them
-changes what you see at the ports with the kit's SRAM models, for the reasons
-given below, so no test was added for them.
-
-``tools/prove_mutant NUMBER`` copies the RTL to ``build/mutant_proof/NUMBER``,
-makes the change in the one instance that the mutant names, synthesizes the
-copy and asks the equivalence checker to prove it equal to the unchanged RTL
-from reset at every output, with ``scan_en`` and ``test_mode`` held at 0.
-Only a proof passes. A difference and no answer both exit with 1.
+every test against each. Four survived the whole runs up to signoff-7. One is
+now caught by a bench check, two are proved equal to the RTL in func mode, and
+one is proved equal only under a bound that is not proved yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 24 48 20
+   :widths: 8 30 40 22
 
    * - Mutant
      - Change
-     - Why the ports do not show it
-     - Proof
+     - How it is settled
+     - Status
+   * - 105
+     - ``rtl/sram_2p_512x32.sv``, lane 1 FIFO macro: ``A_BIST_MEN`` is no
+       longer gated off in the port B phase of BIST, so port A repeats every
+       port B access at the same address
+     - The two-port port check (see "Running the testbench") fails the
+       ``bist`` run at the first write of the port B phase
+     - caught by the bench
    * - 10
      - ``rtl/lane.sv``, lane 0: bit 1 of ``in_flight_q - 1`` stuck at 0, so
        the count runs 5, 4, 1, 0
-     - ``in_flight_q`` feeds only ``lane_idle``, and reaches 0 in the fourth
-       and fifth cycles after the last decision instead of the sixth.
-       ``active_q`` changes only at the end of a round, so decisions come in
-       whole rounds of eight. In both cycles the coder therefore holds a mixed
-       decision (``mix_valid``), and its own idle flag keeps ``lane_idle`` low.
-     - no answer in 1,200 s
+     - ``tests/formal/mutant_10/run``
+     - proved equal in func
    * - 31
      - ``rtl/arithmetic_coder.sv``, lane 0: ``pending_q`` is not reset
-     - ``pending_q`` is read only for a decision without ``first``. A stream's
-       first decision of every line has ``first`` set, takes 1 in place of
-       ``pending_q`` and writes it, so a value left over from before a core
-       reset is never read.
-     - no answer in 1,500 s
+     - ``tests/formal/mutant_31/run``
+     - proved equal in func
    * - 99
      - ``rtl/lane_fifo.sv``, lane 0: ``remaining_q`` takes ``left`` whenever
        ``complete`` is set and ``offload`` is not, also without ``bytes_go``
-     - ``remaining_q`` is read only while ``started_q`` is set, and
-       ``started_q`` is set only with ``bytes_go``. While it stays set, the
-       head entry stays and writes a word every cycle, so the run writer
-       cannot finish and a parked end cannot resume. ``bytes_go`` is
-       therefore high in every cycle in which ``remaining_q`` is read.
-     - no answer in 1,500 s
-   * - 105
-     - ``rtl/sram_2p_512x32.sv``, lane 1 FIFO macro: ``A_BIST_MEN`` is no
-       longer gated off in the port B phase
-     - In the port B phase, port A repeats every port B operation at the same
-       address with the same data. The word written is the same, and port A's
-       read data reach only the collar's port A compare, which is unused in
-       that phase and follows a fresh read in every later run. The kit's model
-       gives such a same-address access from both ports a defined result.
-     - no answer in 600 s
+     - ``tests/formal/mutant_99/run``
+     - proved equal under the event queue bound, which is not proved
 
-None of the four is settled. Every proof at the top level ended without an
-answer, because each argument above rests on an invariant that
-spans several registers (the round alignment of the sequencer, the ``first``
-flags, the packer's parked and run state), and the checker found no relation
-between the registers by itself. At the lane FIFO alone, with the coder events
-free, the checker reports a difference for mutant 99 at port A's address
-after 150 ticks, which has not been traced to events that the coder can give.
+The proofs use SymbiYosys with Yices, Z3 and ABC's PDR, and ``make formal``
+runs all of them (CI runs it too). Each ``run`` script makes its mutated copy
+of the RTL under ``build/formal/``, never in ``rtl/``, and exits 0 only if
+every task reports PASS. A failed task, an unknown result, an error, a missing
+tool and a time-out all exit non-zero. ``make formal-bad`` runs each script
+with ``--bad`` on a variant that is not equal, and each of these fails with a
+counterexample trace. The SRAM macros and the BIST collars are black boxes
+whose outputs are free, which covers every content of the memories. Func mode
+means ``test_mode`` low, as the port table of :doc:`interface` requires in
+function. Every group clock gate is then open, so ``clk_a``, ``clk_b`` and
+``macro_clk`` of a lane are one clock. The core reset is low in the first
+cycle and free in every later cycle, so a reset in mid-line is covered. Test
+modes, where the group clocks of a lane pulse at different edges, are not
+covered by any of the proofs.
 
-Mutant 105 changes a macro pin, which the checker compares, so it cannot be
-proved equal at all. It is harmless only if the macro accepts the same write
-from both ports in one cycle. If the macro
-data sheet leaves that undefined, the mutant can be caught only with a macro
-model that gives such an access an unknown word.
+Mutant 10 is proved on lane 0 with all its submodules and every input free. A
+shadow of the mutated counter, driven by the lane's ``decision_valid``, gives
+the mutant's ``lane_idle``, and the proof shows it equal to ``lane_idle`` in
+every cycle (k-induction with Yices, and again with PDR). A count of 1 or 2
+always meets ``mix_valid``, because decisions come in whole rounds of eight. A
+second task shows that the counter of the mutated copy of ``lane.sv`` equals
+the shadow, and ``in_flight_q`` is read by nothing but ``lane_idle``. The run
+takes about 80 s on two cores. With ``--bad`` the harness meets a sequencer
+that issues one decision a round, and the early idle shows at step 21 (the
+bench also fails that variant).
 
-The script was run once on a mutant that the bench catches. It failed, but
-because the checker ran out of budget and not because it found the
-difference, so a known difference in this design is also beyond its reach:
+Mutant 31 is proved by a miter of the arithmetic coder and its mutated copy,
+with the inputs shared. k-induction (Yices, depth 2) shows every output equal,
+helped by proved equalities of the other register pairs and of ``pending_q``
+for each stream written since reset. The miter assumes one rule at the coder's
+input: after a reset, a decision without ``first`` for a stream comes two or
+more cycles after one with ``first``. ``lane_first.sby`` proves that rule on
+the unchanged ``lane.sv``: k-induction shows that the predictor and the
+sequencer queue a first record for every stream before the first column is
+taken, and PDR shows that the sequencer and the mixer then give the rule. To
+let the miter converge, the mutated copy's carry-save tree takes its rows from
+the original's, which is exact because the rows depend only on ``c1_range``
+and ``mix_probability`` and the miter proves ``c1_range`` equal. The run takes
+about 100 s. With ``--bad`` each rule is dropped in turn, and the miter then
+shows a decision without ``first`` right after a reset that reads the left-over
+``pending_q`` (the flush's byte count is 4,095 against 4,094).
 
-.. list-table::
-   :header-rows: 1
+Mutant 99 is proved at the lane FIFO with every coder event, merger input,
+BIST signal and ``scan_enable`` free. A k-induction on the original alone shows
+the queue pointers consistent and ``bytes_go`` high whenever ``started_q`` is
+set. A second one (Z3, about 6 minutes) shows every register equal in both
+copies, with ``remaining_q`` equal while ``started_q`` is set, and every macro
+pin and output equal. Both assume that the event queue never holds more than
+its 40 entries, which is the FIFO's own assertion (``rtl/lane_fifo.sv``, "event
+queue overflow") and the statement of :doc:`specification` that the queue
+cannot overflow. That bound is not proved. With free events the queue does
+overflow: ``run --overflow`` replays a held head while ends of one stream keep
+arriving, and the mutant then writes port A at another address. The coder
+alone does not rule it out, since with free decisions it ends ten segments of
+one stream in 29 cycles (``run --coder-ends``). The bench checks the assertion
+in every run, and it has never fired. ``run --bad`` takes mutant 90, which the
+bench catches, and fails at step 7.
 
-   * - Mutant
-     - Bench (``+test=carry``)
-     - ``tools/prove_mutant``
-   * - 90, ``rtl/lane_fifo.sv``, lane 1: ``run_pointer_q`` never advances
-     - 4 passed, 396 failed, ``BENCH FAIL`` (unchanged RTL: 5 passed)
-     - no answer in 900 s (exit 2), ``NOT PROVED``, exit 1
+The equivalence checker was tried first, on the whole block from reset with
+``tools/prove_mutant NUMBER``. It gave no answer on any of the four in 600 to
+1,500 s, nor on mutant 90, which the bench catches, so it is kept only as a
+record of that attempt.
 
 Final-netlist simulations
 -------------------------

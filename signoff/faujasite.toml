@@ -10,8 +10,13 @@ gds = "build/faujasite/final/faujasite.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The two-port macro's model carries a check of the data sheet's rule that
+# both ports never access one address in a cycle with a write on either.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram_2p_port_check.sv"]
 
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die; a release run leaves them out above 10,000 cells as well.

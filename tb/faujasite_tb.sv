@@ -145,10 +145,23 @@ module faujasite_tb;
       $display("[%0d] FAIL  assertion: %s", cycle, what);
   endfunction
 
+  // Report the two-port macro check
+  // Every 2P macro carries the bound port check, three a lane. A count that
+  // differs means that the check was not attached.
+  function automatic void sram_2p_ports();
+    $display("two-port macros: %0d checked, %0d functional and %0d BIST port accesses, %0d edges with both ports, %0d collisions",
+             sram_2p_port_check_pkg::macros, sram_2p_port_check_pkg::functional_accesses,
+             sram_2p_port_check_pkg::bist_accesses, sram_2p_port_check_pkg::shared_edges,
+             sram_2p_port_check_pkg::collisions);
+    check(sram_2p_port_check_pkg::macros == 3 * lanes && sram_2p_port_check_pkg::collisions == 0,
+          $sformatf("two-port macros: %0d of %0d checked, no port collision", sram_2p_port_check_pkg::macros, 3 * lanes));
+  endfunction
+
   task automatic finish_bench();
     if (finished)
       return;
     finished = 1'b1;
+    sram_2p_ports();
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0)
       $display("BENCH PASS");
@@ -444,6 +457,7 @@ module faujasite_tb;
     @(negedge clk);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    sram_2p_port_check_pkg::armed = 1'b1;
 
     if (random_inputs) begin
       repeat (400) begin
