@@ -320,6 +320,19 @@ one stream in 29 cycles (``run --coder-ends``). The bench checks the assertion
 in every run, and it has never fired. ``run --bad`` takes mutant 90, which the
 bench catches, and fails at step 7.
 
+A partial proof of the bound stands beside it and is not part of ``run``.
+``run --queue-bound`` checks the bound on the lane FIFO alone by k-induction
+(Yices), with every input free except one rule: two segment ends of one
+stream reach the FIFO at least 5,217 cycles apart. Its lemmas show that byte
+entries never exceed 32, and that no entry can hold the head for more than
+130 cycles, so an end leaves the queue within 5,216 cycles and no stream has
+two ends in the queue at once. The induction gave no answer in 1,500 s, so it
+proves nothing yet. The spacing rule is not proved on the coder and the
+sequencer either: lines of 128 columns space a stream's ends about 12,288
+cycles apart at the coder's input, but the coder's own event queue would have
+to be shown not to overflow as well. ``run --queue-bound-bad`` drops the
+spacing rule and fails at step 23, where the count reaches 41.
+
 The equivalence checker was tried first, on the whole block from reset with
 ``tools/prove_mutant NUMBER``. It gave no answer on any of the four in 600 to
 1,500 s, nor on mutant 90, which the bench catches, so it is kept only as a
