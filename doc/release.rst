@@ -1,14 +1,19 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the first hand-off of Faujasite-LIC, the lossless image
-compressor of the space imager chip, as a hard block in IHP SG13G2 at
-129.024 MHz. It is built at ``LANES = 2`` from the frozen RTL, placed flat
-with ten SRAM macros and staggered-shift scan, and its layout is run route-9.
-The release run (``make signoff`` in a clean clone, run signoff-6 on
-route-9) gives SIGNOFF PASS with nothing open, and power and IR drop with
-the shift workload pass beside it (signoff-6-shift). The README gives its
-figures and the commit they come from.
+Release 1.1 is the hand-off of Faujasite-LIC, the lossless image compressor
+of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
+built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros
+and staggered-shift scan, and its layout is run route-9, the layout of
+release 1.0. The release run (``make signoff`` in a clean clone, run
+signoff-8, which rebuilt route-9 byte for byte) gives SIGNOFF PASS with
+nothing open, and power and IR drop with the shift workload pass beside it
+(signoff-8-shift). The README gives its figures and the commit they come from.
+
+Release 1.1 changes no design file. It adds a check of the two-port macros'
+port rule to the bench (read with the macro's model), the proofs of the
+surviving mutants (``make formal``, in CI) and the BIST fault simulation of
+the final netlist (``make bist-faults``, part of ``make checks``).
 
 Contents
 --------

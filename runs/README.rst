@@ -297,3 +297,56 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - 73.6 mW, 0.26 % drop
      - :doc:`closure`
+   * - signoff-7
+     - as route-9
+     - whole sign-off again with sign-off 1.6d, unchanged project (commit
+       18c482a), SIGNOFF PASS, 29 passed
+     - 0.056
+     - 0
+     - 0.068
+     - none
+     - 0 (3 of 3 items)
+     - 223,514 endpoints, 269.1 mW
+     - :doc:`closure`
+   * - signoff-7-shift
+     - as route-9
+     - power and IR drop in shift mode, sign-off 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 73.6 mW, 0.26 % drop
+     - :doc:`closure`
+   * - route-9, rebuilt
+     - frozen
+     - ``make signoff`` in a clean clone at commit 4bb9420, the same
+       netlist and DEF as route-9 byte for byte
+     - 0.078
+     - 0
+     - 0.084
+     - none
+     - 0
+     - 139,465 / 62.1 %
+     - :doc:`closure`
+   * - signoff-8
+     - as route-9
+     - release sign-off of release 1.1 (two-port port check in the bench),
+       SIGNOFF PASS, 30 passed with the lock
+     - 0.056
+     - 0
+     - 0.068
+     - none
+     - 0 (3 of 3 items)
+     - 223,514 endpoints, 269.1 mW
+     - :doc:`closure`
+   * - signoff-8-shift
+     - as route-9
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 73.6 mW, 0.26 % drop
+     - :doc:`closure`

@@ -148,10 +148,15 @@ carries. The synthesized and final netlists agree on the D functions of all
 (``1_synth/registers.tsv``). A synthesis option that names arrays by bit
 (``tools/`` would hold it) renames 19,666 registers, so it was not taken.
 
-The four surviving mutants were not killed. No stimulus at the ports shows
-them (doc/verification.rst, "Mutants"), and the equivalence checker gave no
-answer on any of them within 600 to 1,500 s (``tools/prove_mutant``), nor on
-a mutant that the bench does catch. They stay listed as misses.
+The four surviving mutants are settled as far as doc/verification.rst,
+"Mutants", records. The two-port macros' port check, which enforces the data
+sheet's rule against a same-address access from both ports with a write,
+catches mutant 105 in the ``bist`` run (control mutants 18 to 19 of 20 in
+signoff-8). Mutants 10 and 31 are proved equal to the RTL in func mode by
+SymbiYosys (``make formal``). Mutant 99 is proved equal at the lane FIFO only
+under the event queue bound, which is not proved. The equivalence checker gave
+no answer on any of the four within 600 to 1,500 s (``tools/prove_mutant``),
+nor on a mutant that the bench does catch.
 
 Release run
 -----------
@@ -235,6 +240,35 @@ worst hold path ends at the scan input of
 shift 0.256 % and 0.208 % at 73.6 mW, against
 1.6 % at the workload's power.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 keeps route-9 and adds the two-port port check to the bench's
+macro model. ``make signoff`` in a clean clone inside the project's folder at
+commit 4bb9420 rebuilt route-9 to the same netlist and DEF byte for byte in
+12 minutes, and ran the release sign-off (signoff-8, sign-off 1.6d), the shift
+run (signoff-8-shift), the views, the mode timing and the project's checks in
+another 98 minutes. Every figure of signoff-6 came out again:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        51 of 51 items passed, 2950 s
+   PASS  gatesim      22 of 22 items passed, 4574 s
+   PASS  mutants      2 of 2 items passed, 5050 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS faujasite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  power        4 of 4 items passed, 898 s
+   PASS  ir           2 of 2 items passed, 1662 s
+   bist_fault_sim: PASS, every fault flagged in its own macro's BIST_MAP bit, and the clean run passed
+   scan_shift_sim: PASS, every chain flushed and 3454 captured bits arrived as predicted
+   reset_xcheck: PASS, no control output unknown after reset on the RTL or the netlist
+   macro_clock_lead: least lead 1.620 ns at u_lane[0].u_unit.u_fifo.u_ram.u_macro/B_CLK, limit 1.2 ns
+
+Before it, the unchanged project of release 1.0 (commit 18c482a) ran the whole
+sign-off again with sign-off 1.6d (signoff-7), with the same result as
+signoff-6.
+
 Before and after
 ----------------
 
@@ -272,8 +306,9 @@ Before and after
      - cause not found
      - cause stated
    * - Surviving mutants
-     - 4
-     - 4
+     - 4, none settled
+     - 3 in signoff-8, two proved equal in func, one equal under an
+       unproved bound
 
 Not checked
 -----------
