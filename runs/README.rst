@@ -1,9 +1,13 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last whole sign-off run and is
-written by ``signoff run signoff/faujasite.toml --record`` (run signoff-5).
-The release run signoff-6 of route-9 lies within 2 % of it (its record check).
+``signoff.csv`` holds the main sign-off figures and is written by ``signoff
+run signoff/faujasite.toml --record``, which a release run cannot do. After
+the release run signoff-8 (whose record check passed against the file of
+signoff-5), a run of its own on the same build of route-9 renewed the bench,
+size, placement, routing, slack and exception figures (``--only
+bench,size,placement,routing,slack,exceptions --record``). The power figure
+is still that of signoff-5, which signoff-6 to signoff-8 repeat to 0.1 mW.
 
 Each row is one run of the flow at full size. A run that decided something
 has a record of its own in this folder. Slack is at the slow corner
