@@ -12,12 +12,20 @@ formal:
 	done; \
 	exit $$status
 
-# Run each proof on its non-equivalent variant, which must fail
+# Run each proof on its failing variants, which must all fail
+# Mutant 99 rests on three proofs of the event queue bound, and each of
+# them has a variant of its own.
 formal-bad:
 	@test -n "$(FORMAL_PROOFS)" || { echo "formal: no proof found"; exit 1; }
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
-	    if BUILD=$(BUILD) $$proof --bad; then status=1; echo "formal: $$proof --bad passed"; \
-	    else echo "formal: $$proof --bad failed, as it must"; fi; \
+	    case $$proof in \
+	        */mutant_99/run) options="--bad --lane-bad --coder-bad --queue-bound-bad" ;; \
+	        *) options="--bad" ;; \
+	    esac; \
+	    for option in $$options; do \
+	        if BUILD=$(BUILD) $$proof $$option; then status=1; echo "formal: $$proof $$option passed"; \
+	        else echo "formal: $$proof $$option failed, as it must"; fi; \
+	    done; \
 	done; \
 	exit $$status

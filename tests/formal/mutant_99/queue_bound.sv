@@ -37,12 +37,18 @@ module queue_bound
 
   localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int AGE_MAX = 8191;
+
+  // Segment ends of one stream reach the FIFO at least END_GAP + 1 cycles apart
+  localparam int END_GAP = 5217;
 
   // Cycles that any entry can hold the head, with the parked end ahead of it
   localparam int ENTRY_CYCLES = 130;
-  localparam int WAIT_LIMIT = QUEUE_DEPTH * ENTRY_CYCLES + 16;
-  localparam int AGE_MAX = 8191;
-  localparam int END_GAP = WAIT_LIMIT + 1;
+
+  // An end is three cycles old in its first cycle in the queue, and it has
+  // at most 39 entries ahead of it
+  localparam int QUEUED_AGE = 3;
+  localparam int QUEUED_LIMIT = QUEUED_AGE + (QUEUE_DEPTH - 1) * ENTRY_CYCLES;
 
   lane_fifo u_fifo (
     .clk(clk),
@@ -98,17 +104,17 @@ module queue_bound
   end
 
   // Count the cycles since each stream's last segment end at the input
-  logic [STREAMS-1:0][12:0] age_q;
+  logic [STREAMS-1:0][12:0] end_age_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_q <= {STREAMS{13'(AGE_MAX)}};
+      end_age_q <= {STREAMS{13'(AGE_MAX)}};
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (segment_end_valid && segment_end_stream == STREAM_BITS'(s)) begin
-          age_q[s] <= '0;
-        end else if (age_q[s] != 13'(AGE_MAX)) begin
-          age_q[s] <= age_q[s] + 13'd1;
+          end_age_q[s] <= '0;
+        end else if (end_age_q[s] != 13'(AGE_MAX)) begin
+          end_age_q[s] <= end_age_q[s] + 13'd1;
         end
       end
     end
@@ -118,7 +124,7 @@ module queue_bound
   // Take the end spacing of each stream as given
   always_comb begin
     if (rst_n && segment_end_valid) begin
-      end_gap: assume (age_q[segment_end_stream] >= 13'(END_GAP));
+      end_gap: assume (end_age_q[segment_end_stream] >= 13'(END_GAP));
     end
   end
 `endif
@@ -138,37 +144,105 @@ module queue_bound
   assign head_cycles = !u_fifo.head_valid ? 16'(ENTRY_CYCLES)
                      : (u_fifo.head.end_marker ? 16'd1 : run_cycles) + park_cycles;
 
+  // Count the cycles that the head entry has waited
+  logic [7:0] head_age_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_age_q <= '0;
+    end else if (u_fifo.queue_pop || !u_fifo.head_valid) begin
+      head_age_q <= '0;
+    end else begin
+      head_age_q <= head_age_q + 8'd1;
+    end
+  end
+
+  // Mark the queue slots that hold an entry
+  logic [QUEUE_DEPTH-1:0] live_q;
+  logic [QUEUE_DEPTH-1:0] written;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      written[i] = (u_fifo.staged_accept_q[0] && u_fifo.queue_write_q == QUEUE_BITS'(i))
+                || (u_fifo.staged_accept_q[1] && u_fifo.index_1 == QUEUE_BITS'(i))
+                || (u_fifo.staged_end_q && u_fifo.index_end == QUEUE_BITS'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_q <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (u_fifo.queue_pop && u_fifo.queue_read_q == QUEUE_BITS'(i)) begin
+          live_q[i] <= 1'b0;
+        end
+        if (written[i]) begin
+          live_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Follow each queued segment end
   // An end is written at index_end in the cycle after its admission and
-  // leaves when it pops from the head, parked or not.
-  logic [STREAMS-1:0]                  queued_q;
-  logic [STREAMS-1:0][5:0]             slot_q;
-  logic [STREAMS-1:0][5:0]             offset;
-  logic [STREAMS-1:0]                  staged;
-  logic [STREAMS-1:0][1:0]             in_flight;
-  logic [4:0]                          end_entries;
-  logic signed [8:0]                   byte_entries;
+  // leaves when it pops from the head, parked or not. ahead_q counts the
+  // entries in front of it, and wait_q gives each of them its head time.
+  logic [STREAMS-1:0]            queued_q;
+  logic [STREAMS-1:0][5:0]       slot_q;
+  logic [STREAMS-1:0][5:0]       ahead_q;
+  logic [STREAMS-1:0][15:0]      wait_q;
+  logic [5:0]                    read_next;
+  logic [5:0]                    end_ahead;
+
+  assign read_next = !u_fifo.queue_pop ? 6'(u_fifo.queue_read_q)
+                   : (u_fifo.queue_read_q == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? 6'd0
+                   : 6'(u_fifo.queue_read_q) + 6'd1;
+  assign end_ahead = (6'(u_fifo.index_end) >= read_next) ? 6'(u_fifo.index_end) - read_next
+                                                         : 6'(u_fifo.index_end) + 6'(QUEUE_DEPTH) - read_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_q <= '0;
       slot_q <= '0;
+      ahead_q <= '0;
+      wait_q <= '0;
     end else begin
+      if (u_fifo.queue_pop) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (ahead_q[s] != '0) begin
+            ahead_q[s] <= ahead_q[s] - 6'd1;
+            wait_q[s] <= wait_q[s] - 16'(ENTRY_CYCLES);
+          end
+        end
+      end
       if (u_fifo.queue_pop && u_fifo.head_valid && u_fifo.head.end_marker) begin
         queued_q[u_fifo.head_stream] <= 1'b0;
       end
       if (u_fifo.staged_end_q) begin
         queued_q[u_fifo.staged_entry_end_q.stream] <= 1'b1;
         slot_q[u_fifo.staged_entry_end_q.stream] <= 6'(u_fifo.index_end);
+        ahead_q[u_fifo.staged_entry_end_q.stream] <= end_ahead;
+        wait_q[u_fifo.staged_entry_end_q.stream] <= 16'(end_ahead) * 16'(ENTRY_CYCLES);
       end
     end
   end
 
+  // Split the queue count into ends and bytes
+  logic [STREAMS-1:0][6:0]       reach;
+  logic [STREAMS-1:0][5:0]       place;
+  logic [STREAMS-1:0]            staged;
+  logic [STREAMS-1:0][1:0]       in_flight;
+  logic [4:0]                    end_entries;
+  logic signed [8:0]             byte_entries;
+  logic [7:0]                    queue_distance;
+  logic [2:0]                    queue_staged;
+
   always_comb begin
     end_entries = 5'(u_fifo.staged_end_q);
     for (int s = 0; s < STREAMS; s++) begin
-      offset[s] = (slot_q[s] >= 6'(u_fifo.queue_read_q)) ? slot_q[s] - 6'(u_fifo.queue_read_q)
-                                                         : slot_q[s] + 6'(QUEUE_DEPTH) - 6'(u_fifo.queue_read_q);
+      reach[s] = 7'(u_fifo.queue_read_q) + 7'(ahead_q[s]);
+      place[s] = (reach[s] >= 7'(QUEUE_DEPTH)) ? 6'(reach[s] - 7'(QUEUE_DEPTH)) : 6'(reach[s]);
       staged[s] = u_fifo.staged_end_q && u_fifo.staged_entry_end_q.stream == STREAM_BITS'(s);
       in_flight[s] = 2'(u_fifo.end_valid_q && u_fifo.end_stream_q == STREAM_BITS'(s)) + 2'(u_fifo.event_end_q[s]);
       end_entries = end_entries + 5'(queued_q[s]);
@@ -176,82 +250,214 @@ module queue_bound
     byte_entries = 9'(u_fifo.queue_count_q) - 9'(end_entries);
   end
 
-  // FIFO's own bound
-  always_comb begin
-    if (rst_n) begin
-      queue_bound: assert (u_fifo.queue_count_q <= 7'(QUEUE_DEPTH));
-    end
-  end
-
-`ifndef NO_END_GAP
-  // Queue lemmas
-  logic [7:0] queue_distance;
-  logic [2:0] queue_staged;
-
   assign queue_distance = (u_fifo.queue_write_q >= u_fifo.queue_read_q)
                         ? 8'(u_fifo.queue_write_q) - 8'(u_fifo.queue_read_q)
                         : 8'(u_fifo.queue_write_q) + 8'(QUEUE_DEPTH) - 8'(u_fifo.queue_read_q);
   assign queue_staged = 3'(u_fifo.staged_accept_q[0]) + 3'(u_fifo.staged_accept_q[1]) + 3'(u_fifo.staged_end_q);
 
+  // Lemmas on the queue and the packer
+  typedef struct packed {
+    logic bound;
+    logic pointers;
+    logic fill;
+    logic count;
+    logic byte_part;
+    logic room_0;
+    logic room_1;
+    logic event_markers;
+    logic staged_markers;
+    logic single_end;
+    logic started_head;
+    logic started_left;
+    logic started_whole;
+    logic run_idle;
+    logic run_words;
+    logic head_live;
+    logic head_hold;
+    logic head_short;
+  } queue_facts_t;
+
+  queue_facts_t queue_facts;
+
   always_comb begin
-    if (rst_n) begin
-      queue_pointers: assert (u_fifo.queue_write_q < QUEUE_DEPTH && u_fifo.queue_read_q < QUEUE_DEPTH);
-      queue_fill: assert ((u_fifo.queue_fill_q == QUEUE_DEPTH) ? (u_fifo.queue_write_q == u_fifo.queue_read_q)
-                                                              : (8'(u_fifo.queue_fill_q) == queue_distance));
-      queue_count: assert (8'(u_fifo.queue_count_q) == 8'(u_fifo.queue_fill_q) + 8'(queue_staged));
-      byte_part: assert (byte_entries <= 9'sd32);
-      room_0: assert (u_fifo.room_0_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_0)));
-      room_1: assert (u_fifo.room_1_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_1)));
-      event_markers: assert (!u_fifo.event_entry_0_q.end_marker && !u_fifo.event_entry_1_q.end_marker);
-      staged_markers: assert (!u_fifo.staged_entry_0_q.end_marker && !u_fifo.staged_entry_1_q.end_marker
-                              && (!u_fifo.staged_end_q || u_fifo.staged_entry_end_q.end_marker));
-      started_head: assert (!u_fifo.started_q || u_fifo.bytes_go);
-      started_left: assert (!u_fifo.started_q || u_fifo.remaining_q != '0);
-      started_whole: assert (!u_fifo.started_q || u_fifo.partial_count_q[u_fifo.head_stream] == '0);
-      run_idle: assert (u_fifo.run_busy_q || u_fifo.run_words_q == '0);
-      run_words: assert (!u_fifo.run_busy_q || u_fifo.run_words_q != '0);
-      single_end: assert ((u_fifo.event_end_q & (u_fifo.event_end_q - 1'b1)) == '0);
+    queue_facts.bound = u_fifo.queue_count_q <= 7'(QUEUE_DEPTH);
+    queue_facts.pointers = u_fifo.queue_write_q < QUEUE_DEPTH && u_fifo.queue_read_q < QUEUE_DEPTH;
+    queue_facts.fill = (u_fifo.queue_fill_q == QUEUE_DEPTH) ? (u_fifo.queue_write_q == u_fifo.queue_read_q)
+                                                            : (8'(u_fifo.queue_fill_q) == queue_distance);
+    queue_facts.count = 8'(u_fifo.queue_count_q) == 8'(u_fifo.queue_fill_q) + 8'(queue_staged);
+    queue_facts.byte_part = byte_entries <= 9'sd32;
+    queue_facts.room_0 = u_fifo.room_0_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_0));
+    queue_facts.room_1 = u_fifo.room_1_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_1));
+    queue_facts.event_markers = !u_fifo.event_entry_0_q.end_marker && !u_fifo.event_entry_1_q.end_marker;
+    queue_facts.staged_markers = !u_fifo.staged_entry_0_q.end_marker && !u_fifo.staged_entry_1_q.end_marker
+                                 && (!u_fifo.staged_end_q || u_fifo.staged_entry_end_q.end_marker);
+    queue_facts.single_end = (u_fifo.event_end_q & (u_fifo.event_end_q - 1'b1)) == '0;
+    queue_facts.started_head = !u_fifo.started_q || u_fifo.bytes_go;
+    queue_facts.started_left = !u_fifo.started_q || u_fifo.remaining_q != '0;
+    queue_facts.started_whole = !u_fifo.started_q || u_fifo.partial_count_q[u_fifo.head_stream] == '0;
+    queue_facts.run_idle = u_fifo.run_busy_q || u_fifo.run_words_q == '0;
+    queue_facts.run_words = !u_fifo.run_busy_q || u_fifo.run_words_q != '0;
+    queue_facts.head_live = u_fifo.head_valid == live_q[u_fifo.queue_read_q];
+    queue_facts.head_hold = 16'(head_age_q) + head_cycles <= 16'(ENTRY_CYCLES);
+    queue_facts.head_short = u_fifo.head_valid ? head_age_q < 8'(ENTRY_CYCLES) : head_age_q == '0;
+  end
+
+  // Lemmas on each stream's segment end
+  typedef struct packed {
+    logic one_end;
+    logic input_age;
+    logic event_age;
+    logic staged_age;
+    logic slot;
+    logic head;
+    logic young;
+    logic place;
+    logic wait_time;
+    logic ready;
+    logic leaves;
+  } stream_facts_t;
+
+  stream_facts_t [STREAMS-1:0] stream_facts;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_facts[s].one_end = 3'(in_flight[s]) + 3'(staged[s]) + 3'(queued_q[s]) <= 3'd1;
+      stream_facts[s].input_age = !(u_fifo.end_valid_q && u_fifo.end_stream_q == STREAM_BITS'(s)) || end_age_q[s] == 13'd0;
+      stream_facts[s].event_age = !u_fifo.event_end_q[s] || end_age_q[s] == 13'd1;
+      stream_facts[s].staged_age = !staged[s] || end_age_q[s] == 13'd2;
+      stream_facts[s].slot = !queued_q[s] || slot_q[s] < 6'(QUEUE_DEPTH);
+      stream_facts[s].head = !queued_q[s] || u_fifo.head_valid;
+      stream_facts[s].young = !queued_q[s] || end_age_q[s] < 13'(QUEUED_LIMIT + ENTRY_CYCLES);
+      stream_facts[s].place = !queued_q[s] || slot_q[s] == place[s];
+      stream_facts[s].wait_time = !queued_q[s] || wait_q[s] == 16'(ahead_q[s]) * 16'(ENTRY_CYCLES);
+      stream_facts[s].ready = !queued_q[s] || ahead_q[s] != '0
+                              || (u_fifo.head_valid && u_fifo.head.end_marker && u_fifo.head_stream == STREAM_BITS'(s));
+      stream_facts[s].leaves = !queued_q[s] || 16'(end_age_q[s]) + wait_q[s] <= 16'(QUEUED_LIMIT) + 16'(head_age_q);
     end
   end
 
-  // One end of each stream at a time, and each end leaves in time
-  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    always_comb begin
-      if (rst_n) begin
-        one_end: assert (3'(in_flight[s]) + 3'(staged[s]) + 3'(queued_q[s]) <= 3'd1);
-        input_age: assert (!(u_fifo.end_valid_q && u_fifo.end_stream_q == STREAM_BITS'(s)) || age_q[s] == 13'd0);
-        event_age: assert (!u_fifo.event_end_q[s] || age_q[s] == 13'd1);
-        staged_age: assert (!staged[s] || age_q[s] == 13'd2);
-        if (queued_q[s]) begin
-          end_slot: assert (slot_q[s] < 6'(QUEUE_DEPTH) && offset[s] < 6'(u_fifo.queue_fill_q));
-          end_leaves: assert (16'(age_q[s]) + head_cycles + 16'(offset[s]) * 16'(ENTRY_CYCLES) <= 16'(WAIT_LIMIT));
-        end
-      end
-    end
-  end
+  // Lemmas on each queue slot, and on each slot and stream
+  typedef struct packed {
+    logic live;
+    logic kept;
+  } slot_facts_t;
 
-  // Every queued end is followed
+  typedef struct packed {
+    logic followed;
+    logic entry;
+  } pair_facts_t;
+
+  slot_facts_t [QUEUE_DEPTH-1:0]              slot_facts;
+  pair_facts_t [QUEUE_DEPTH-1:0][STREAMS-1:0] pair_facts;
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
     logic [5:0] slot_offset;
+    logic       slot_end;
 
     assign slot_offset = (i >= 32'(u_fifo.queue_read_q)) ? 6'(i) - 6'(u_fifo.queue_read_q)
                                                          : 6'(i) + 6'(QUEUE_DEPTH) - 6'(u_fifo.queue_read_q);
-
-    always_comb begin
-      if (rst_n && slot_offset < 6'(u_fifo.queue_fill_q) && u_fifo.queue_q[i].end_marker) begin
-        slot_followed: assert (queued_q[u_fifo.queue_q[i].stream] && slot_q[u_fifo.queue_q[i].stream] == 6'(i));
-      end
-    end
+    assign slot_end = live_q[i] && u_fifo.queue_q[i].end_marker;
+    assign slot_facts[i].live = live_q[i] == (slot_offset < 6'(u_fifo.queue_fill_q));
+    assign slot_facts[i].kept = !(live_q[i] && written[i]);
 
     for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+      assign pair_facts[i][s].followed = !(slot_end && u_fifo.queue_q[i].stream == STREAM_BITS'(s))
+                                         || (queued_q[s] && slot_q[s] == 6'(i));
+      assign pair_facts[i][s].entry = !(queued_q[s] && slot_q[s] == 6'(i))
+                                      || (slot_end && u_fifo.queue_q[i].stream == STREAM_BITS'(s));
+    end
+  end
+
+  // Prove the FIFO's own bound
+  always_comb begin
+    if (rst_n) begin
+      queue_bound: assert (queue_facts.bound);
+    end
+  end
+
+`ifndef NO_END_GAP
+  // Take every lemma as held in the cycle before
+  // Each task proves its own group of lemmas in a cycle from all groups in
+  // the cycle before, so the tasks together make one induction over time.
+  // The bound is proved only when the tasks bound, ends and slots all pass.
+  logic lemmas_held_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    lemmas_held_q <= !rst_n || (&queue_facts && &stream_facts && &slot_facts && &pair_facts);
+  end
+
+  always_comb begin
+    held: assume (lemmas_held_q);
+  end
+
+`ifdef PROVE_QUEUE
+  // Prove the queue and packer lemmas
+  always_comb begin
+    if (rst_n) begin
+      queue_pointers: assert (queue_facts.pointers);
+      queue_fill: assert (queue_facts.fill);
+      queue_count: assert (queue_facts.count);
+      byte_part: assert (queue_facts.byte_part);
+      room_0: assert (queue_facts.room_0);
+      room_1: assert (queue_facts.room_1);
+      event_markers: assert (queue_facts.event_markers);
+      staged_markers: assert (queue_facts.staged_markers);
+      single_end: assert (queue_facts.single_end);
+      started_head: assert (queue_facts.started_head);
+      started_left: assert (queue_facts.started_left);
+      started_whole: assert (queue_facts.started_whole);
+      run_idle: assert (queue_facts.run_idle);
+      run_words: assert (queue_facts.run_words);
+      head_live: assert (queue_facts.head_live);
+      head_hold: assert (queue_facts.head_hold);
+      head_short: assert (queue_facts.head_short);
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot_check
+    always_comb begin
+      if (rst_n) begin
+        slot_live: assert (slot_facts[i].live);
+        slot_kept: assert (slot_facts[i].kept);
+      end
+    end
+  end
+`endif
+
+`ifdef PROVE_ENDS
+  // Prove that each stream has one end at a time and that it leaves in time
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream_check
+    always_comb begin
+      if (rst_n) begin
+        one_end: assert (stream_facts[s].one_end);
+        input_age: assert (stream_facts[s].input_age);
+        event_age: assert (stream_facts[s].event_age);
+        staged_age: assert (stream_facts[s].staged_age);
+        end_slot: assert (stream_facts[s].slot);
+        end_head: assert (stream_facts[s].head);
+        end_young: assert (stream_facts[s].young);
+        end_place: assert (stream_facts[s].place);
+        end_wait: assert (stream_facts[s].wait_time);
+        end_ready: assert (stream_facts[s].ready);
+        end_leaves: assert (stream_facts[s].leaves);
+      end
+    end
+  end
+`endif
+
+`ifdef PROVE_SLOTS
+  // Prove that every queued end is followed
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_pair_check
+    for (genvar s = 0; s < STREAMS; s++) begin : g_stream
       always_comb begin
-        if (rst_n && queued_q[s] && slot_q[s] == 6'(i)) begin
-          end_entry: assert (u_fifo.queue_q[i].end_marker && u_fifo.queue_q[i].stream == STREAM_BITS'(s));
+        if (rst_n) begin
+          slot_followed: assert (pair_facts[i][s].followed);
+          end_entry: assert (pair_facts[i][s].entry);
         end
       end
     end
   end
-
+`endif
 `endif
 
 endmodule
