@@ -39,7 +39,8 @@ on the four-lane plan, and their figures are those of the plan.
      - The packer takes a byte with a repeat count, behind an event queue
        that absorbs the flushes of every stream.
      - bench run ``carry`` (longest pending run found by the model), FIFO unit
-       bench
+       bench, and the proof that the event queue never overflows
+       (``tests/formal/mutant_99/run``, :doc:`verification`, "Mutants")
    * - R4
      - A bit error in a length field makes the decoder read data as headers
        for the rest of the line.

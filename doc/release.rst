@@ -93,10 +93,9 @@ sign-off's bars (:doc:`verification`, "Mutants"). The two-port macro's port
 check now catches the one in ``rtl/sram_2p_512x32.sv``. The ones in
 ``rtl/lane.sv`` (``in_flight_q``) and ``rtl/arithmetic_coder.sv``
 (``pending_q`` reset) are proved equal to the RTL in func mode. The one in
-``rtl/lane_fifo.sv`` (``bytes_go``) is proved equal only under the bound that
-the FIFO's event queue never overflows, which the specification states and the
-FIFO's assertion checks in every bench run, but which no proof covers yet. The
-proofs do not cover the test modes.
+``rtl/lane_fifo.sv`` (``bytes_go``) is proved equal in func mode too, with the
+FIFO's event queue bound proved on the lane from the sequencer's decision
+order through the coder. The proofs do not cover the test modes.
 
 Power and IR drop are estimates on typical models. Both are measured at the
 typical corner only, and the activity comes from a simulation without cell

@@ -229,8 +229,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
 every test against each. Four survived the whole runs up to signoff-7. One is
-now caught by a bench check, two are proved equal to the RTL in func mode, and
-one is proved equal only under a bound that is not proved yet.
+now caught by a bench check, and three are proved equal to the RTL in func
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ one is proved equal only under a bound that is not proved yet.
      - ``rtl/lane_fifo.sv``, lane 0: ``remaining_q`` takes ``left`` whenever
        ``complete`` is set and ``offload`` is not, also without ``bytes_go``
      - ``tests/formal/mutant_99/run``
-     - proved equal under the event queue bound, which is not proved
+     - proved equal in func
 
 The proofs use SymbiYosys with Yices, Z3 and ABC's PDR, and ``make formal``
 runs all of them (CI runs it too). Each ``run`` script makes its mutated copy
@@ -311,27 +311,80 @@ set. A second one (Z3, about 6 minutes) shows every register equal in both
 copies, with ``remaining_q`` equal while ``started_q`` is set, and every macro
 pin and output equal. Both assume that the event queue never holds more than
 its 40 entries, which is the FIFO's own assertion (``rtl/lane_fifo.sv``, "event
-queue overflow") and the statement of :doc:`specification` that the queue
-cannot overflow. That bound is not proved. With free events the queue does
-overflow: ``run --overflow`` replays a held head while ends of one stream keep
-arriving, and the mutant then writes port A at another address. The coder
-alone does not rule it out, since with free decisions it ends ten segments of
-one stream in 29 cycles (``run --coder-ends``). The bench checks the assertion
-in every run, and it has never fired. ``run --bad`` takes mutant 90, which the
-bench catches, and fails at step 7.
+queue overflow"). With free events the queue does overflow: ``run --overflow``
+replays a held head while ends of one stream keep arriving, and the mutant then
+writes port A at another address. So the bound is proved on the lane itself,
+in three links that each take the rule proved by the link before:
 
-A partial proof of the bound stands beside it and is not part of ``run``.
-``run --queue-bound`` checks the bound on the lane FIFO alone by k-induction
-(Yices), with every input free except one rule: two segment ends of one
-stream reach the FIFO at least 5,217 cycles apart. Its lemmas show that byte
-entries never exceed 32, and that no entry can hold the head for more than
-130 cycles, so an end leaves the queue within 5,216 cycles and no stream has
-two ends in the queue at once. The induction gave no answer in 1,500 s, so it
-proves nothing yet. The spacing rule is not proved on the coder and the
-sequencer either: lines of 128 columns space a stream's ends about 12,288
-cycles apart at the coder's input, but the coder's own event queue would have
-to be shown not to overflow as well. ``run --queue-bound-bad`` drops the
-spacing rule and fails at step 23, where the count reaches 41.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Link
+     - Takes as given
+     - Proves
+     - Tasks
+   * - Lane (predictor, sequencer and mixer)
+     - nothing: every lane input is free, and the line buffer, model tables,
+       bitplane model, coder and FIFO are black boxes
+     - at the coder's input, stream ``s`` decides only in the cycles of its
+       slot, and a stream's flagged decisions alternate first and last, a
+       first at least 8 cycles after the stream's last and a last at least
+       6,000 cycles after its first
+     - ``lane_spacing.sby``: ``records``, ``decisions``
+   * - Coder
+     - the rule at its input
+     - the coder's event queue never overflows, and two segment ends of one
+       stream leave the coder at least 5,218 cycles apart
+     - ``coder_spacing.sby``: ``global``, ``stream0`` to ``stream7``
+   * - Lane FIFO
+     - the end spacing at its input
+     - the event queue never holds more than 40 entries
+     - ``queue_bound.sby``: ``bound``, ``ends``, ``slots``
+
+The lane link first shows by k-induction (Yices, depth 2) that the predictor
+and the sequencer take columns 0 to 127 of each line in order, with ``first``
+only on column 0 and ``last`` only on column 127. With that order taken as
+given and the predictor as a black box, a second k-induction (depth 8, helped
+by a six-cycle shadow of the sequencer's slot state) proves the rule at the
+mixer's outputs. In the design a last follows its first by 12,280 cycles or
+more. The two tasks take about 15 s together.
+
+The coder link cuts the coder's low, range, cache, pending and flush
+registers, so that any decision may emit a byte, which covers every real
+coding. Its lemmas follow each queued flush and start entry, and charge every
+cycle in which the queue does not pop a pair of emits to the flush or start
+that holds it. Only a flush in its first head cycle lets the queue grow, once
+per stream in a busy period, so the queue holds at most 9 entries. A flush
+leaves within 40 cycles of its last decision, so the ends of one stream leave
+at least 5,968 cycles apart. The coder's own queue assertion is proved with
+them. The nine tasks take about 10 minutes together.
+
+The FIFO link rests on the byte admission: bytes enter only while the count
+is 31 or less, so byte entries never exceed 32, and the count can pass 40 only
+with more than eight ends queued. No entry holds the head for more than 130
+cycles, and an end has at most 39 entries ahead of it, so it leaves the queue
+within 5,203 cycles of reaching the FIFO, before the stream's next end can
+arrive. The three tasks take about 2 minutes.
+
+The coder and FIFO links each split their lemmas over several k-induction
+tasks (Yices, depth 1), because one task with every lemma gave no answer in
+18 to 40 minutes. Every task assumes that all lemmas of the link held in the cycle
+before, through a register of the harness, and proves its own group in the
+present cycle. The tasks together are then one induction over time: in the
+first cycle where any lemma failed, all had held before, so the task that
+owns that lemma would have failed. A link is proved only when all of its
+tasks pass, and ``run`` passes only when all 19 tasks do.
+
+Each link has a failing case. ``run --lane-bad`` drops the column order, and
+the first column after a reset then carries ``last`` (step 103). ``run
+--coder-bad`` drops the spacing of last decisions, and a stream's two ends
+come 8 cycles apart (step 14). ``run --queue-bound-bad`` drops the end
+spacing, and the count reaches 41 at step 23. ``run --bad`` takes mutant 90,
+which the bench catches, and the miter fails at step 7. ``make formal-bad``
+runs all four. ``run --coder-ends`` shows that the coder alone, with free
+decisions, ends ten segments of one stream in 29 cycles, so the lane link is
+needed.
 
 The equivalence checker was tried first, on the whole block from reset with
 ``tools/prove_mutant NUMBER``. It gave no answer on any of the four in 600 to

@@ -153,8 +153,9 @@ The four surviving mutants are settled as far as doc/verification.rst,
 sheet's rule against a same-address access from both ports with a write,
 catches mutant 105 in the ``bist`` run (control mutants 18 to 19 of 20 in
 signoff-8). Mutants 10 and 31 are proved equal to the RTL in func mode by
-SymbiYosys (``make formal``). Mutant 99 is proved equal at the lane FIFO only
-under the event queue bound, which is not proved. The equivalence checker gave
+SymbiYosys (``make formal``). Mutant 99 is proved equal at the lane FIFO under
+the event queue bound, and the bound is proved on the lane in three links
+(sequencer and mixer, coder, FIFO). The equivalence checker gave
 no answer on any of the four within 600 to 1,500 s (``tools/prove_mutant``),
 nor on a mutant that the bench does catch.
 
