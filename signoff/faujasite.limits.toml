@@ -81,3 +81,10 @@ max = 12288
 [[goal]]
 figure = "die_area_um2"
 max = 7620000
+
+# Func power of the sustained workload with the datapath registers clock-gated.
+# Without gating the block drew 269.1 mW (run signoff-8), three quarters of it
+# in flops and the clock tree.
+[[goal]]
+figure = "power_mw"
+max = 200
