@@ -6,7 +6,7 @@ EQUIVALENCE_MK := 1
 BUILD ?= build
 FLOW_BUILD ?= $(BUILD)/faujasite
 FLOW_TOP ?= faujasite
-FLOW_SDC ?= constraints/flow.sdc
+FLOW_SYNTH_SDC ?= constraints/synth.sdc
 FLOW_DESIGN ?= design.json
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 3600
@@ -40,8 +40,8 @@ equivalence:
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/synth
 	@echo "equivalence: synthesis with stages"
-	FLOW_THREADS=$(EQUIV_THREADS) gatesyn tools/equivalence_stages.tcl $(EQUIV_DIR)/in/stages \
-	    $(EQUIV_DIR)/synth $(FLOW_SDC) $(EQUIV_RTL) > $(EQUIV_DIR)/synth.log 2>&1
+	FLOW_THREADS=$(EQUIV_THREADS) gatesyn tools/equivalence_stages.tcl $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/in/hints \
+	    $(EQUIV_DIR)/synth $(FLOW_SYNTH_SDC) $(EQUIV_RTL) > $(EQUIV_DIR)/synth.log 2>&1
 	@cmp -s $(EQUIV_DIR)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/1_synth/$(FLOW_TOP).v || \
 	    { echo "equivalence: synthesis now gives another netlist than the flow's, rerun the flow"; exit 2; }
 	@echo "equivalence: reference and netlist copy"
