@@ -4,6 +4,7 @@ BUILD ?= build
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= $(BUILD)/faujasite
 FLOW_SDC ?= constraints/flow.sdc
+FLOW_SYNTH_SDC ?= constraints/synth.sdc
 FLOW_PICTURE ?= doc/images/placed.png
 FLOW_TOP := faujasite
 FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
@@ -52,11 +53,11 @@ FORCE:
 
 # Synthesis
 $(FLOW_BUILD)/1_synth/inputs.sha: FORCE
-	$(call flow_stamp,$@,$(FLOW_DESIGN) $(FLOW_RTL) $(FLOW_SDC_FILES) tools/synth.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_DESIGN) $(FLOW_RTL) $(FLOW_SYNTH_SDC) $(FLOW_SDC_FILES) tools/synth.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/1_synth/inputs.sha
 	@rm -f $(@D)/runtime.txt
-	$(call flow_run,$(@D),synth,$(FLOW_SYNTH) $(@D) $(FLOW_SDC) $(FLOW_RTL))
+	$(call flow_run,$(@D),synth,$(FLOW_SYNTH) $(@D) $(FLOW_SYNTH_SDC) $(FLOW_RTL))
 	@grep -h "^cells\|^registers\|^area\|^buffers\|^logic" $(@D)/cell_summary.rpt
 
 # Floorplan and scan flop swap
