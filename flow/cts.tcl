@@ -38,9 +38,11 @@ puts "Took [llength $macro_pins] macro clock pins off the root"
 
 # Build the register tree
 # Leaves are kept small and aimed under the clock-pin slew limit, so that no
-# leaf wire has to run round a macro to reach its register.
+# leaf wire has to run round a macro to reach its register. A clock gate whose
+# registers spread beyond a leaf cluster is copied, so that each copy sits
+# beside its own registers.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_sink_slew $clock_pin_slew_limit -max_skew $cts_max_skew
+    -max_sink_slew $clock_pin_slew_limit -max_skew $cts_max_skew -clone_clock_gates
 report_cts -out_file $build/5_cts/cts.rpt
 
 # Hang the macros back on the root
@@ -98,6 +100,27 @@ set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_y [expr {[microns [[$block getCoreArea] yMin]] + $macro_branch_offset}]
 set macro_root [insert_buffer -buffer_cell $macro_branch_buffer -load_pins $row_buffers -location [list $root_x $root_y] \
     -buffer_name macro_clock_root -net_name macro_clock_root]
+
+# Buffer the long runs of the macro branch
+# Unbuffered, the run from the root buffer to a far macro row read 0.5 ns of
+# slew at the row buffer's input at slow. Repeaters stand on the straight line
+# from each row buffer to the root, one every macro_branch_wire_length microns.
+set block [ord::get_db_block]
+foreach row_pin $row_buffers {
+    set row_name [string range [get_full_name $row_pin] 0 end-2]
+    set row_box [[$block findInst $row_name] getBBox]
+    set row_x [microns [$row_box xMin]]
+    set row_y [microns [$row_box yMin]]
+    set distance [expr {abs($row_x - $root_x) + abs($row_y - $root_y)}]
+    set load $row_pin
+    for {set step 1} {$step * $macro_branch_wire_length < $distance} {incr step} {
+        set share [expr {$step * $macro_branch_wire_length / $distance}]
+        set location [list [expr {$row_x + ($root_x - $row_x) * $share}] [expr {$row_y + ($root_y - $row_y) * $share}]]
+        set repeater [insert_buffer -buffer_cell $macro_branch_buffer -load_pins [list $load] -location $location \
+            -buffer_name macro_clock_repeater -net_name macro_clock_repeater]
+        set load [get_pins [get_full_name $repeater]/A]
+    }
+}
 repair_clock_nets
 detailed_placement
 
@@ -225,6 +248,9 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Keep the database for a look before the checks below
+write_db $build/5_cts/unchecked.odb
+
 # Collect the clock-tree pins
 # Walk from the clock pin through buffers, inverters, clock gates and muxes to
 # the register and macro clock pins.
@@ -280,20 +306,115 @@ proc worst_slews {tree_pins register_pins corner} {
     return [list $register_slew $register_pin $tree_slew $tree_pin]
 }
 
+# Find each register's group and branch
+# A register clock is traced back through buffers, inverters and clock gates to
+# its group gate. It is gated when a functional or BIST collar gate lies on the way.
+proc clock_source {net} {
+    global clock_sources group_gate_of
+    set key [$net getName]
+    if {[dict exists $clock_sources $key]} {
+        return [dict get $clock_sources $key]
+    }
+    set result {-1 0}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [string map {\\ ""} [$inst getName]]
+        set master [[$inst getMaster] getName]
+        dict for {gate group} $group_gate_of {
+            if {[string match $gate.* $name]} {
+                set result [list $group 0]
+            }
+        }
+        if {[lindex $result 0] >= 0} {
+            break
+        }
+        if {$master eq "sg13g2_slgcp_1"} {
+            set result [list [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] 1]
+        } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
+            set result [clock_source [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set clock_sources $key $result
+    return $result
+}
+
+set clock_sources {}
+set group_gate_of {}
+foreach {gate group} $group_gates {
+    dict set group_gate_of $gate $group
+}
+set register_branches {}
+set orphans {}
+foreach pin $register_pins {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set branch [clock_source [$iterm getNet]]
+    if {[lindex $branch 0] < 0 && ![string match u_clock_control.* [get_full_name $pin]]} {
+        lappend orphans [get_full_name $pin]
+    }
+    lappend register_branches $branch
+}
+if {[llength $orphans]} {
+    error "[llength $orphans] register clocks reach no group gate, such as [lrange $orphans 0 4]"
+}
+
 # Report the clock arrivals
 set clock_report [open $build/5_cts/clock.rpt w]
 puts $clock_report "corner\tregister_first\tregister_mean\tregister_last\tmacro_first\tmacro_last\tmacro_lead"
 foreach corner {slow fast} {
-    set arrivals [lmap pin $register_pins {clock_arrival $pin $corner}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set arrivals($corner) [lmap pin $register_pins {clock_arrival $pin $corner}]
+    set arrivals_of_corner $arrivals($corner)
+    set mean [expr {[tcl::mathop::+ {*}$arrivals_of_corner] / [llength $arrivals_of_corner]}]
     set macro_arrivals [lmap iterm $macro_pins {clock_arrival [sta_pin $iterm] $corner}]
     set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
     set final_lead($corner) [expr {$mean - $macro_last}]
-    set row [list $corner [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+    set row [list $corner [tcl::mathfunc::min {*}$arrivals_of_corner] $mean [tcl::mathfunc::max {*}$arrivals_of_corner] \
         [tcl::mathfunc::min {*}$macro_arrivals] $macro_last $final_lead($corner)]
     puts $clock_report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" {*}$row]
     puts [format "Clock at %s: registers %.3f to %.3f ns (mean %.3f), macros %.3f to %.3f ns, lead %.3f ns" \
         $corner [lindex $row 1] [lindex $row 3] [lindex $row 2] {*}[lrange $row 4 6]]
+}
+
+# Report gated against free branches by group
+# The skew between the branches is the larger of the latest gated arrival less
+# the earliest free one and the latest free arrival less the earliest gated one.
+puts $clock_report "\ncorner\tgroup\tbranch\tregisters\tfirst\tmean\tlast"
+set worst_branch_skew 0.0
+set worst_branch_group ""
+foreach corner {slow fast} {
+    set groups_seen {}
+    foreach branch $register_branches arrival $arrivals($corner) {
+        lassign $branch group gated
+        if {$group < 0} {
+            continue
+        }
+        dict lappend groups_seen $group,$gated $arrival
+    }
+    foreach group [lsort -integer -unique [lmap key [dict keys $groups_seen] {lindex [split $key ,] 0}]] {
+        foreach gated {0 1} branch_name {free gated} {
+            if {![dict exists $groups_seen $group,$gated]} {
+                set stats($gated) {}
+                continue
+            }
+            set values [dict get $groups_seen $group,$gated]
+            set stats($gated) [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [tcl::mathfunc::max {*}$values]]
+            puts $clock_report [format "%s\t%d\t%s\t%d\t%.3f\t%.3f\t%.3f" $corner $group $branch_name [llength $values] {*}$stats($gated)]
+        }
+        if {[llength $stats(0)] && [llength $stats(1)]} {
+            set skew [tcl::mathfunc::max [expr {[lindex $stats(1) 2] - [lindex $stats(0) 0]}] \
+                [expr {[lindex $stats(0) 2] - [lindex $stats(1) 0]}]]
+            puts $clock_report [format "%s\t%d\tskew\t-\t-\t%.3f\t-" $corner $group $skew]
+            puts [format "Group %d at %s: gated against free skew %.3f ns, mean gated %.3f ns, mean free %.3f ns" \
+                $group $corner $skew [lindex $stats(1) 1] [lindex $stats(0) 1]]
+            if {$skew > $worst_branch_skew} {
+                set worst_branch_skew $skew
+                set worst_branch_group "group $group at $corner"
+            }
+        }
+    }
 }
 set scan_enable_loads [llength [get_pins -quiet */SCE]]
 set scan_enable_buffers [llength [tree_buffers SCE]]
@@ -321,6 +442,11 @@ report_checks -path_delay min -scene fast -group_path_count 5 > $build/5_cts/hol
 # Check the macro clock lead
 if {$final_lead(slow) < $macro_clock_lead} {
     error [format "the macro clock leads the registers by %.3f ns at slow, under %.2f ns" $final_lead(slow) $macro_clock_lead]
+}
+
+# Check the skew between gated and free branches
+if {$worst_branch_skew > $gated_skew_limit} {
+    error [format "gated and free branches of %s are %.3f ns apart, over %.2f ns" $worst_branch_group $worst_branch_skew $gated_skew_limit]
 }
 
 # Check the clock-pin slew

@@ -137,19 +137,6 @@ foreach members $rows index {0 1 2 3} {
 }
 cut_rows -halo_width_x $channel_halo -halo_width_y $macro_halo
 
-# Thin out the channels
-# Logic in the channels at the wall ends takes the tracks that the distributor and
-# merger need, so placement there is held to half density.
-foreach wall $walls {
-    lassign $wall top bottom west east
-    foreach {x1 x2} [list $core_x [expr {$west - $channel_halo}] [expr {$east + $channel_halo}] [expr {$core_x + $core_width}]] {
-        set blockage [odb::dbBlockage_create $block \
-            [expr {round($x1 * $dbu)}] [expr {round($bottom * $dbu)}] \
-            [expr {round($x2 * $dbu)}] [expr {round($top * $dbu)}]]
-        $blockage setMaxDensity 50
-    }
-}
-
 # Place pins by edge
 set middle_top [expr {[lindex $walls 0 1] - $macro_halo}]
 set middle_bottom [expr {[lindex $walls 1 0] + $macro_halo}]

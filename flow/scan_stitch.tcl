@@ -116,44 +116,85 @@ puts $report [format "spread\t%.2f %%" [expr {100 * $spread}]]
 puts [format "Group spread %.2f %% (limit %.0f %%)" [expr {100 * $spread}] [expr {100 * $group_spread_limit}]]
 
 # Order each group into chains
-# A group is cut into vertical slabs of equal count, one chain each, and each slab is
+# The registers behind one functional clock gate form one unit at their mean
+# location and stay together in the chain, so that a shift hop crosses between a
+# gated and a free branch only at the ends of a unit. A group is cut into
+# vertical slabs of equal register count, one chain each, and each slab is
 # walked in horizontal bands from south to north, turning at every band.
 proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc functional_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 puts $report "chain\tgroup\tregisters\tfirst\tlast"
+set gated_units 0
 dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
+    set gate_members {}
     set units {}
     foreach inst $members {
         if {[dict exists $followers [$inst getName]]} {
             continue
         }
+        set gate [functional_gate $inst]
+        if {$gate ne ""} {
+            dict lappend gate_members $gate $inst
+            continue
+        }
         lassign [location $inst] x y
-        lappend units [list $x $y $inst]
+        lappend units [list $x $y [list $inst]]
+    }
+    dict for {gate insts} $gate_members {
+        set sum_x 0
+        set sum_y 0
+        set sorted {}
+        foreach inst $insts {
+            lassign [location $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend sorted [list $x $inst]
+        }
+        set count [llength $insts]
+        lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 1}]]
+        incr gated_units
     }
     set units [lsort -integer -index 0 $units]
-    set unit_count [llength $units]
+    set register_count 0
+    foreach unit $units {
+        incr register_count [llength [lindex $unit 2]]
+    }
+    set band [expr {round($scan_stitch_band * $dbu)}]
+    set unit_index 0
+    set taken 0
     for {set index 0} {$index < $chains_per_group} {incr index} {
-        set first [expr {$index * $unit_count / $chains_per_group}]
-        set last [expr {($index + 1) * $unit_count / $chains_per_group - 1}]
-        set band [expr {round($scan_stitch_band * $dbu)}]
+        set target [expr {($index + 1) * $register_count / $chains_per_group}]
         set slab {}
-        foreach unit [lrange $units $first $last] {
-            lassign $unit x y inst
+        while {$unit_index < [llength $units] && ($taken < $target || $index == $chains_per_group - 1)} {
+            lassign [lindex $units $unit_index] x y insts
             set row [expr {$y / $band}]
             set key [expr {$row % 2 == 0 ? $x : -$x}]
-            lappend slab [list $row $key $inst]
+            lappend slab [list $row $key $insts]
+            incr taken [llength $insts]
+            incr unit_index
         }
         set slab [lsort -integer -index 1 $slab]
         set slab [lsort -integer -index 0 $slab]
         set chain {}
         foreach unit $slab {
-            set inst [lindex $unit 2]
-            lappend chain $inst
-            if {[dict exists $partners [$inst getName]]} {
-                lappend chain [dict get $partners [$inst getName]]
+            foreach inst [lindex $unit 2] {
+                lappend chain $inst
+                if {[dict exists $partners [$inst getName]]} {
+                    lappend chain [dict get $partners [$inst getName]]
+                }
             }
         }
 
@@ -185,4 +226,4 @@ dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
     }
 }
 close $report
-puts "Stitched [expr {[dict size $groups] * $chains_per_group}] chains"
+puts "Stitched [expr {[dict size $groups] * $chains_per_group}] chains, keeping the registers of each of $gated_units clock gates together"

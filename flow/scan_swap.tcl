@@ -54,23 +54,42 @@ if {$scan_en_register eq ""} {
 }
 # Take the scan enable after its gate with test_mode
 # The register's output is ANDed with test_mode, so that test_mode low holds
-# every SE pin low in func. The functional clock gates' SCE pins sit on that
-# gated net, so take it from them rather than from the register.
+# every SE pin low in func. The BIST collar gates of the RTL take that gated net
+# on their SCE pins, so take it from them rather than from the register.
 set scan_enable_net ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *u_collar.u_gate_capture* [plain_name $inst]]} {
         set scan_enable_net [[$inst findITerm SCE] getNet]
         break
     }
 }
 if {$scan_enable_net eq "" || $scan_enable_net eq "NULL"} {
-    error "no functional clock gate shows the gated scan enable net"
+    error "no BIST collar gate shows the gated scan enable net"
 }
 set register_net [[$scan_en_register findITerm Q] getNet]
 if {[$scan_enable_net getName] eq [$register_net getName]} {
     error "the scan enable net is the register's own output, not gated by test_mode"
 }
 puts "Scan enable register [plain_name $scan_en_register], gated net [$scan_enable_net getName]"
+
+# Hold the functional clock gates open in shift
+# Synthesis ties the test enable of each gate it infers low. Each one now takes
+# the gated scan enable, as the collar gates do, so that shift passes every
+# pulse of the group gate and capture clocks only the banks whose enable is high.
+set functional_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_pin [$inst findITerm SCE]
+    if {[$test_pin getNet] eq $scan_enable_net} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable_net
+    incr functional_gates
+}
+puts "Connected the test enable of $functional_gates functional clock gates"
 
 # Sort registers into swapped and kept
 set swap {}

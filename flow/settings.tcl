@@ -9,34 +9,40 @@ set table_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 # Sign-off takes the technology, cell and single-port macro LEFs of the open
 # flow's platform, whose via rules differ from the kit's copy, and the
 # two-port macro LEF from the kit. A layout built with other views writes vias
-# that sign-off cannot read.
+# that sign-off cannot read. Every stage times the cells with the platform's
+# Liberty (revision 0.1.3), as sign-off does, and the macros with the kit's.
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
 set macro_lefs [list $platform_lef/$line_buffer_macro.lef $kit/sg13g2_sram/lef/$table_macro.lef]
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${line_buffer_macro}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${table_macro}_slow_1p08V_125C.lib]
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Floorplan
-# The outline holds the frozen RTL's placed area (standard cells and macros,
-# with scan, before the clock tree: 4.566 mm2) at 62 % in a 1.4:1 die. With
-# the core margins below, (W - 20)(W / 1.4 - 64) = 4.566 / 0.62 mm2 gives a die
-# of 3,266 x 2,332.9 um (doc/floorplan.rst).
-set die_width 3266.0
+# The outline holds the placed area of the clock-gated netlist (standard cells
+# and macros, with scan, before the clock tree: 4.250 mm2 in a trial
+# placement) at 62 % in a 1.4:1 die. With the core margins below,
+# (W - 20)(W / 1.4 - 64) = 4.250 / 0.618 mm2, where 0.618 leaves room for the
+# rows that the core loses to snapping, gives a die of 3,158 x 2,255.715 um
+# (doc/floorplan.rst).
+set die_width 3158.0
 set aspect_ratio 1.4
 set target_utilization 0.62
 set core_margin_x 10.0
 set core_margin_y 32.0
 # North strip and middle band heights by lane count; the south strip takes the rest.
-# At two lanes the middle band takes the 47 um that the 62 % outline adds in
-# height: it carries both lanes' FIFO traffic to the merger, and at 300 um its
-# east end overflowed in global routing (runs/outline.rst).
+# At two lanes the north and south strips each hold one lane's back end and
+# share the height that the walls and middle band leave in proportion to their
+# cells. The middle band carries both lanes' FIFO traffic to the merger and
+# keeps 347 um, since at 300 um its east end overflowed in global routing
+# (runs/outline.rst).
 set band_heights {
     4 {420.0 880.0}
-    2 {520.0 347.0}
+    2 {480.0 347.0}
 }
 set macro_gap 10.0
 set wall_gap 4.0
@@ -101,11 +107,11 @@ set timing_path_count 20
 
 # Clock tree
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${line_buffer_macro}_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/${table_macro}_fast_1p32V_m55C.lib]
 set typ_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/${line_buffer_macro}_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/${table_macro}_typ_1p20V_25C.lib]
 set dont_use_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
@@ -120,7 +126,11 @@ set cts_cluster_diameter 60.0
 # the rest at most 0.125 ns (run signoff-3).
 set clock_pin_slew_limit 0.14
 set cts_max_skew 0.15
+# Within a group, registers behind clock gates and free registers may differ in
+# clock arrival by at most this much at either corner, and the stage fails above it.
+set gated_skew_limit 0.2
 set macro_branch_buffer sg13g2_buf_8
+set macro_branch_wire_length 400
 set macro_branch_offset 5.0
 set macro_clock_lead 1.2
 set macro_clock_margin 0.15
