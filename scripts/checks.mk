@@ -19,9 +19,9 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim reset-check clock-lead bist-faults ir-maps
+.PHONY: checks scan-sim reset-check clock-lead bist-faults clock-groups clock-groups-bad ir-maps
 
-checks: scan-sim reset-check clock-lead bist-faults
+checks: scan-sim reset-check clock-lead bist-faults clock-groups
 
 # Flush every chain in shift mode, with a capture in between
 scan-sim:
@@ -34,6 +34,27 @@ bist-faults:
 # Look for unknown control outputs after reset on the RTL and the synthesized netlist
 reset-check:
 	SIM_THREADS=$(CHECK_THREADS) scripts/reset_xcheck $(CHECK_SYNTH_NETLIST) $(CHECK_BUILD)/reset_xcheck
+
+# Trace every chain and walk each flop's clock back to its group gate
+clock-groups:
+	scripts/check_clock_groups $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT)
+
+# Plant a clock from another group and a cut clock, and expect the check to fail on each
+CLOCK_GROUP_FAULTS := wrong-group cut-clock
+
+clock-groups-bad:
+	mkdir -p $(CHECK_BUILD)/clock_groups
+	for fault in $(CLOCK_GROUP_FAULTS); do \
+	    netlist=$(CHECK_BUILD)/clock_groups/$$fault.v; \
+	    scripts/check_clock_groups --plant $$fault $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) $$netlist || exit 1; \
+	    status=0; \
+	    scripts/check_clock_groups $$netlist $(CHECK_CHAIN_REPORT) || status=$$?; \
+	    if [ $$status -ne 1 ]; then \
+	        echo "clock-groups-bad: the check exited $$status on $$fault, not 1"; \
+	        exit 1; \
+	    fi; \
+	    echo "clock-groups-bad: the check failed on $$fault as it should"; \
+	done
 
 # Measure the lead of the macro clocks over the registers
 clock-lead: FLOW_THREADS = $(CHECK_THREADS)
