@@ -77,5 +77,5 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # The supply enters at the six TopMetal1 tap pins of each rail, three on the
 # north edge and three on the south edge, at their centres (flow/pdn.tcl).
-sources.VDD = [["TopMetal1", 531.345, 2320.855], ["TopMetal1", 1620.0, 2320.855], ["TopMetal1", 2708.655, 2320.855], ["TopMetal1", 531.345, 12.0], ["TopMetal1", 1620.0, 12.0], ["TopMetal1", 2708.655, 12.0]]
-sources.VSS = [["TopMetal1", 557.345, 2320.855], ["TopMetal1", 1646.0, 2320.855], ["TopMetal1", 2734.655, 2320.855], ["TopMetal1", 557.345, 12.0], ["TopMetal1", 1646.0, 12.0], ["TopMetal1", 2734.655, 12.0]]
+sources.VDD = [["TopMetal1", 513.345, 2243.715], ["TopMetal1", 1566.0, 2243.715], ["TopMetal1", 2618.655, 2243.715], ["TopMetal1", 513.345, 12.0], ["TopMetal1", 1566.0, 12.0], ["TopMetal1", 2618.655, 12.0]]
+sources.VSS = [["TopMetal1", 539.345, 2243.715], ["TopMetal1", 1592.0, 2243.715], ["TopMetal1", 2644.655, 2243.715], ["TopMetal1", 539.345, 12.0], ["TopMetal1", 1592.0, 12.0], ["TopMetal1", 2644.655, 12.0]]
