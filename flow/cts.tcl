@@ -315,7 +315,7 @@ proc clock_source {net} {
     if {[dict exists $clock_sources $key]} {
         return [dict get $clock_sources $key]
     }
-    set result {-1 0}
+    set result {-1 0 ""}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
@@ -325,14 +325,14 @@ proc clock_source {net} {
         set master [[$inst getMaster] getName]
         dict for {gate group} $group_gate_of {
             if {[string match $gate.* $name]} {
-                set result [list $group 0]
+                set result [list $group 0 ""]
             }
         }
         if {[lindex $result 0] >= 0} {
             break
         }
         if {$master eq "sg13g2_slgcp_1"} {
-            set result [list [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] 1]
+            set result [list [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] 1 [$inst getName]]
         } elseif {[regexp {_(buf|inv)_\d+$} $master]} {
             set result [clock_source [[$inst findITerm A] getNet]]
         }
@@ -376,6 +376,28 @@ foreach corner {slow fast} {
     puts [format "Clock at %s: registers %.3f to %.3f ns (mean %.3f), macros %.3f to %.3f ns, lead %.3f ns" \
         $corner [lindex $row 1] [lindex $row 3] [lindex $row 2] {*}[lrange $row 4 6]]
 }
+
+# Report the delay from each gate to its registers
+# Synthesis keeps a mux for any enable that would miss the gate's clock by
+# this delay, through its clock gating setup check.
+set gate_registers {}
+foreach branch $register_branches arrival $arrivals(slow) {
+    set gate [lindex $branch 2]
+    if {$gate ne ""} {
+        dict lappend gate_registers $gate $arrival
+    }
+}
+set gate_delays {}
+dict for {gate values} $gate_registers {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend gate_delays [expr {$mean - [clock_arrival [get_pins $gate/CLK] slow]}]
+}
+set gate_delays [lsort -real $gate_delays]
+set gate_delay_mean [expr {[tcl::mathop::+ {*}$gate_delays] / [llength $gate_delays]}]
+puts $clock_report [format "\ngate to register delay at slow: mean %.3f ns, median %.3f ns, largest %.3f ns over %d gates" \
+    $gate_delay_mean [lindex $gate_delays [expr {[llength $gate_delays] / 2}]] [lindex $gate_delays end] [llength $gate_delays]]
+puts [format "Gate to register delay at slow: mean %.3f ns, largest %.3f ns over %d gates" \
+    $gate_delay_mean [lindex $gate_delays end] [llength $gate_delays]]
 
 # Report gated against free branches by group
 # The skew between the branches is the larger of the latest gated arrival less

@@ -180,7 +180,9 @@ $(FLOW_MODE_TIMING): $(FLOW_BUILD)/final/timing/inputs.sha
 	@{ printf "mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\n"; \
 	    for mode in func shift capture; do for corner in slow typ fast; do head -1 $(@D)/$${mode}_$$corner.rpt; done; done; } > $@.new
 	@mv $@.new $@
-	@cat $@
+	@{ printf "mode\tcorner\tgates\tenable_setup_wns\tenable_hold_wns\n"; \
+	    for mode in func shift capture; do for corner in slow typ fast; do cat $(@D)/$${mode}_$${corner}_enables.rpt; done; done; } > $(@D)/enables.rpt
+	@cat $@ $(@D)/enables.rpt
 
 # Hand-off views
 # The timing models are written from the resolved functional constraints

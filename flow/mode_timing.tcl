@@ -38,3 +38,26 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
     >> $build/final/timing/${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     >> $build/final/timing/${mode}_$corner.rpt
+
+# Write the slack of the clock gate enables
+# An enable must reach its gate ahead of the gate's clock, which the tree puts
+# ahead of the gate's registers.
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "direction == input"]
+set enable_pins [lsearch -all -inline -glob [lmap pin $enable_pins {get_full_name $pin}] */GATE]
+set slacks {}
+foreach side {max min} {
+    set worst ""
+    foreach path [find_timing_paths -to [get_pins $enable_pins] -path_delay $side -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no timed path ends at a clock gate enable in $mode at $corner"
+    }
+    lappend slacks $worst
+}
+set report [open $build/final/timing/${mode}_${corner}_enables.rpt w]
+puts $report [format "%s\t%s\t%d\t%.3f\t%.3f" $mode $corner [llength $enable_pins] {*}$slacks]
+close $report
