@@ -122,6 +122,46 @@ foreach macro [lsort $macro_names] {
         }
     }
 }
+
+# Read the slew at every pin of the clock tree
+# The walk goes from the clock pin through buffers, inverters, clock gates and
+# muxes to the register and macro clock pins.
+set nets [list [[$block findBTerm clk] getNet]]
+set visited {}
+set tree_pins {}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend tree_pins [$inst getName]/[[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|mux2|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                lappend tree_pins [$inst getName]/[[$output getMTerm] getName]
+            }
+        }
+    }
+}
+set worst_slew 0.0
+set worst_pin ""
+foreach name [lsort -unique $tree_pins] {
+    with_output_to_variable text [list report_slews -digits 4 [get_pins [string map {[ \\[ ] \\]} $name]]]
+    set slew [tcl::mathfunc::max 0.0 {*}[regexp -all -inline {\d+\.\d+} [string range $text [string length $name] end]]]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+    }
+}
+puts $report [format "clock tree slew at slow: worst %.3f ns at %s over %d pins" $worst_slew $worst_pin [llength [lsort -unique $tree_pins]]]
+puts [format "macro_clock_lead: worst clock-tree slew at slow %.3f ns at %s over %d pins" $worst_slew $worst_pin [llength [lsort -unique $tree_pins]]]
 close $report
 if {$passed + $failed == 0} {
     cannot_run "no macro clock pins"
