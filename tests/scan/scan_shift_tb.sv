@@ -65,6 +65,11 @@ module scan_shift_tb;
     int sources;
     int source_chain[MAX_SOURCES];
     int source_position[MAX_SOURCES];
+    // -1 for a free branch, -2 for a gate enable that is not predicted
+    int enable_sources;
+    int enable_table;
+    int enable_chain[MAX_SOURCES];
+    int enable_position[MAX_SOURCES];
   } capture_check_t;
 
   int           chain_length[CHAINS];
@@ -73,6 +78,8 @@ module scan_shift_tb;
   capture_check_t capture_checks[$];
   logic         captured_value[];
   int           captured_compared[CHAINS];
+  int           gated_low;
+  int           gated_high;
   int           captured_mismatches[CHAINS];
   int           compared[CHAINS];
   int           mismatches[CHAINS];
@@ -140,6 +147,19 @@ module scan_shift_tb;
           $fatal(1, "scan: capture check %0d in %s is cut short", capture_checks.size(), path);
         end
       end
+      if ($fscanf(file, "%d", check.enable_sources) != 1 || check.enable_sources < -2 || check.enable_sources > MAX_SOURCES) begin
+        $fatal(1, "scan: capture check %0d in %s has no enable field", capture_checks.size(), path);
+      end
+      if (check.enable_sources >= 0) begin
+        if ($fscanf(file, "%d", check.enable_table) != 1) begin
+          $fatal(1, "scan: capture check %0d in %s is cut short", capture_checks.size(), path);
+        end
+        for (int source = 0; source < check.enable_sources; source++) begin
+          if ($fscanf(file, "%d %d", check.enable_chain[source], check.enable_position[source]) != 2) begin
+            $fatal(1, "scan: capture check %0d in %s is cut short", capture_checks.size(), path);
+          end
+        end
+      end
       capture_checks.push_back(check);
     end
     $fclose(file);
@@ -162,6 +182,21 @@ module scan_shift_tb;
       index |= int'(source_bit) << source;
     end
     return check.truth_table[index];
+  endfunction
+
+  // Predict the enable of a captured bit's clock gates from the loaded chains
+  function automatic logic predict_enable(capture_check_t check);
+    int index;
+    logic source_bit;
+    index = 0;
+    for (int source = 0; source < check.enable_sources; source++) begin
+      source_bit = chain_model[check.enable_chain[source]][check.enable_position[source]];
+      if (source_bit === 1'bx) begin
+        return 1'bx;
+      end
+      index |= int'(source_bit) << source;
+    end
+    return check.enable_table[index];
   endfunction
 
   // Classify a shift period from the scan_en samples
@@ -245,6 +280,13 @@ module scan_shift_tb;
         capture_period = period;
         foreach (capture_checks[number]) begin
           captured_value[number] = predict(capture_checks[number]);
+          if (capture_checks[number].enable_sources >= 0) begin
+            case (predict_enable(capture_checks[number]))
+              1'b0: gated_low++;
+              1'b1: gated_high++;
+              default: ;
+            endcase
+          end
         end
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -316,6 +358,7 @@ module scan_shift_tb;
     end
     $display("chains: %0d passed, %0d failed", CHAINS - failed_chains, failed_chains);
     $display("capture: %0d bits compared, %0d mismatched", captured_compared.sum(), captured_mismatches.sum());
+    $display("gated: %0d captures with the enable low, %0d with it high", gated_low, gated_high);
     if (captured_compared.sum() != capture_checks.size()) begin
       $error("scan: %0d of %0d predicted captured bits reached scan_out", captured_compared.sum(), capture_checks.size());
     end
