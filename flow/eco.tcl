@@ -18,21 +18,74 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time each corner on its own wire capacitance
-read_corner_spef $build/6_route/$top.spef
+# Read the layout's extraction by the open timer
+# Sign-off extracts with the open timer, and the layout tool's own extraction
+# reads long wires differently (0.09 ns on the worst path of route-10), so the
+# ECO judges on the open extraction. The layout goes over as DEF.
+proc read_open_extraction {name} {
+    write_def $::build/8_eco/$name.def
+    set ::env(OPEN_DEF) $::build/8_eco/$name.def
+    set ::env(OPEN_SPEF) $::build/8_eco/$name.spef
+    exec {*}$::env(FLOW_OPEN_TIMER) flow/open_spef.tcl > $::build/8_eco/$name.extract.log 2>@1
+    read_corner_spef $::build/8_eco/$name.spef
+}
+
+# Time each corner on the open extraction
+read_open_extraction routed
 report_slack $build/8_eco/before.rpt "Before the ECO"
 
-# Repair and route
+# Find how much the repair's own reading of the worst ends lies above the open one
+# Each end of the worst paths is timed on both extractions, and the largest
+# difference is added to the repair's setup margin.
+proc extraction_offset {own_spef count} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -scene slow] {
+        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    read_corner_spef $own_spef
+    set offset 0.0
+    foreach end $ends {
+        lassign $end pin open_slack
+        set own_slack [get_property [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack]
+        set offset [expr {max($offset, $own_slack - $open_slack)}]
+    }
+    return $offset
+}
+
+# Repair and route until the open extraction meets the margin
+# The repair extracts on its own, so each round sets its margin from the
+# difference between the two readings on the worst ends of the round before.
 remove_fillers
-repair_routed_layout [max_rc_rules] $eco_setup_margin $hold_margin $eco_slew_margin \
-    $min_routing_layer $max_routing_layer
+set own_spef $build/6_route/$top.spef
+for {set round 1} {1} {incr round} {
+    set open_setup [worst_slack -max -scene slow]
+    set open_hold [tcl::mathfunc::min [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+    if {$round > 1 && $open_setup >= $eco_setup_margin && $open_hold >= 0} {
+        break
+    }
+    if {$round > 2 && $open_setup <= $last_setup + 0.001 && $open_hold >= 0} {
+        puts [format "ECO: round %d gained nothing on the open extraction (%.3f ns setup)" [expr {$round - 1}] $open_setup]
+        break
+    }
+    set last_setup $open_setup
+    if {$round > $eco_rounds} {
+        puts [format "ECO: open extraction at %.3f ns setup and %.3f ns hold after %d rounds" $open_setup $open_hold $eco_rounds]
+        break
+    }
+    set offset [extraction_offset $own_spef $timing_path_count]
+    set margin [expr {$eco_setup_margin + $offset}]
+    puts [format "ECO round %d: open setup %.3f ns, hold %.3f ns; own reading %.3f ns above it, repair margin %.3f ns" \
+        $round $open_setup $open_hold $offset $margin]
+    repair_routed_layout [max_rc_rules] $margin $hold_margin $eco_slew_margin $min_routing_layer $max_routing_layer
+    extract_parasitics -ext_model_file $rc_rules
+    set own_spef $build/8_eco/own_$round.spef
+    write_spef $own_spef
+    read_open_extraction round_$round
+}
 
 # Buffer clock pins at the end of long leaf wires
 # A register whose clock pin the repair left far from its leaf buffer gets a
 # buffer of its own beside it, on the same leaf net.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/8_eco/repaired.spef
-read_corner_spef $build/8_eco/repaired.spef
 set slow_pins {}
 foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
     if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
@@ -125,7 +178,7 @@ write_def $build/8_eco/$top.def
 # Extract and time
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/8_eco/$top.spef
-read_corner_spef $build/8_eco/$top.spef
+read_open_extraction final
 report_slack $build/8_eco/timing.rpt "After the ECO"
 report_checks -path_delay max -scene slow -group_path_count 5 > $build/8_eco/setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 > $build/8_eco/hold.rpt

@@ -137,11 +137,11 @@ $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 
 # Timing ECO on the routed layout
 $(FLOW_BUILD)/8_eco/inputs.sha: $(FLOW_ROUTE) FORCE
-	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl flow/open_spef.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ECO_DB): $(FLOW_BUILD)/8_eco/inputs.sha
 	@rm -f $(@D)/runtime.txt
-	$(call flow_run,$(@D),eco,$(FLOW_ENV) $(FLOW_LAYOUT) flow/eco.tcl)
+	$(call flow_run,$(@D),eco,$(FLOW_ENV) FLOW_OPEN_TIMER="$(FLOW_OPEN_TIMER)" $(FLOW_LAYOUT) flow/eco.tcl)
 	@cat $(@D)/timing.rpt
 	@echo "flow: $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"
 

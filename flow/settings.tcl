@@ -142,6 +142,7 @@ set hold_margin 0.1
 # The ECO times each corner on its own wire capacitance (flow/rc.tcl), as
 # sign-off does, and keeps a little in hand for the fill and the reroute.
 set eco_setup_margin 0.1
+set eco_rounds 3
 set eco_slew_margin 15
 # A register whose clock pin still reads over clock_pin_slew_limit at slow
 # after the routed repair gets a buffer of its own.
