@@ -144,3 +144,69 @@ on the four-lane plan, and their figures are those of the plan.
        cleared only when both resets are asserted, and no request is taken
        during a core reset.
      - bench run ``resets``, register-port unit bench
+
+Rows C1 to C5 come from the review of the clock gating change of release 2.0
+(synthesis-inferred gates below the group gates, a new outline, the clock
+tree and the layout stages on sign-off's Liberty). Their runs are recorded in
+``runs/clock_gating.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gated bank launches into a free register that loads every cycle.
+       With gated and free branches balanced only coarsely (130 to 330 ps),
+       the setup and hold margins of release 1.1 are gone, and a shift hop
+       between a free and a gated flop of one chain fails hold.
+     - high
+     - The clock tree stage measures every group's gated and free registers
+       at slow and fast and fails above 0.2 ns between the branches. Each
+       gate's registers stand together in their chain, and the flow's one
+       constraint set leaves scan_en free, so shift hops get hold repair.
+     - ``5_cts/clock.rpt`` per group, sign-off setup and hold in func, shift
+       and capture
+   * - C2
+     - A gated bank split across two scan groups would pulse some flops in
+       the wrong phase and break the chain flush. Each unit's registers sit on
+       one group clock, and synthesis gives a gate only registers of one
+       clock net.
+     - low
+     - ``scripts/check_clock_groups`` walks every scan flop's clock back to
+       its group gate and compares it with its chain's group.
+       ``make clock-groups-bad`` shows it failing on a clock from another
+       group and on a cut clock.
+     - ``make clock-groups`` on the final netlist, and the chain flush of
+       ``make scan-sim``
+   * - C3
+     - Gates on the pixel input and coded output registers move their launch
+       and capture onto a gated branch, which eats the 2.5 ns budget of
+       ``out_ready`` and lets the port registers drift from the mean clock.
+     - high
+     - The port registers (pixel input, coded output, skid buffer, register
+       port) keep their muxes and are listed with that reason in the gating
+       report.
+     - sign-off timing and clocks checks at the ports
+   * - C4
+     - Synthesis keeps a mux only for an enable that it sees as late with
+       ideal clocks, so an enable with 0.1 to 0.4 ns of synthesis slack fails
+       once the tree puts the gate ahead of its registers.
+     - high
+     - Synthesis reads sign-off's cell Liberty and sets a clock gating setup
+       check of 0.35 ns, the expected delay from a gate to its registers at
+       slow.
+     - enable paths at placement and in sign-off's timing of every mode and
+       corner
+   * - C5
+     - The die is sized from the synthesized cells, but utilization is
+       measured after placement, where repair and upsizing add area, so the
+       placed figure lands above 62 % and the outline moves again.
+     - medium
+     - The core is sized from a trial placement of the gated netlist,
+       measured as the freeze record measures it.
+     - ``runs/clock_gating.rst`` (outline), the floorplan check in CI

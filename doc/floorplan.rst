@@ -47,15 +47,18 @@ repair as well as through buffers.
 Outline
 -------
 
-The outline is fixed from the placed area of the frozen RTL. Placement with
-scan, before the clock tree, takes 3.042 mm2 of standard cells and 1.523 mm2
-of macros and fixed cells, 4.566 mm2 in all. At 62 % utilization that asks
-for a core of 7.364 mm2. With the core margins below, a die of width W at
-1.4:1 gives (W - 20)(W / 1.4 - 64) = 7.364 mm2, so W = 3,266 um and the die is
-3,266 x 2,332.855 um (7.619 mm2). The rows snap the core to 3,245.76 x
-2,264.22 um (7.349 mm2), and placement measures 62.1 % (run route-6,
-:doc:`../runs/outline`). Utilization is counted after placement, before the
-clock tree, as cells and macros over the core area.
+The outline is fixed from the placed area of the clock-gated netlist of the
+frozen RTL. A trial placement with scan, before the clock tree, takes
+4.250 mm2 of standard cells, macros and fixed cells. At 62 % utilization that
+asks for a core of 6.854 mm2. With the core margins below, a die of width W at
+1.4:1 gives (W - 20)(W / 1.4 - 64) = 4.250 / 0.618 mm2, where 0.618 in place
+of 0.62 leaves room for the area that repair adds at placement, so
+W = 3,158 um and the die is 3,158 x 2,255.715 um (7.124 mm2). The core is
+3,138 x 2,189 um (6.867 mm2), and placement measures 62.0 % (run route-10,
+``runs/clock_gating.rst``). Utilization is counted after placement, before
+the clock tree, as cells and macros over the core area. The outline of
+release 1.1 (3,266 x 2,332.855 um) was sized in the same way for the netlist
+without clock gates.
 
 The core stands 32 um inside the die on the north and south edges, which
 leaves room for the supply tap bars, and 10 um on the east and west edges.
@@ -99,7 +102,7 @@ At two lanes a lane's two line buffers and three two-port macros would need
 distributor and the predictors in the middle band, and the tables and FIFO
 face the mixer and coder of their lane in the outer strip. A wall is centred
 on its longer row (2,076.5 um), and both rows start at its west end, which
-leaves a channel of 552 um at each end of each wall. The shorter line buffer
+leaves a channel of 531 um at each end of each wall. The shorter line buffer
 rows leave room at the east end of the middle band for logic. At four lanes
 each row holds one lane (line buffer, activity table, sign table, FIFO), and
 ``flow/settings.tcl`` keeps both arrangements.
@@ -111,7 +114,7 @@ each row holds one lane (line buffer, activity table, sign table, FIFO), and
      - Height (um)
      - Content
    * - North strip
-     - 520
+     - 480
      - lane 0 back end
    * - Wall 1
      - 443.5
@@ -125,13 +128,14 @@ each row holds one lane (line buffer, activity table, sign table, FIFO), and
      - 443.5
      - rows C and D
    * - South strip
-     - 510.1
+     - 477.7
      - lane 1 back end, register block, BIST controller, clock and reset
        control
 
-The strips are sized from the register area of each unit in the netlist. A
-lane's back end (FIFO, mixer, bitplane model, coder and tables) holds about
-three quarters of its cells.
+The strips are sized from the cell area of each unit in the trial placement.
+A lane's back end (FIFO, mixer, bitplane model, coder and table logic) holds
+738,000 um2, about three quarters of the lane, and the outer strips share the
+height that the walls and the middle band leave in that proportion.
 
 Keep-outs
 ---------
@@ -139,9 +143,11 @@ Keep-outs
 Each macro row, with 10 um on its pin side and 20 um at its ends, is a hard
 placement blockage that reaches back to the middle of its wall, and the rows
 under it are cut. That keeps cells out of the line buffer notch and the
-narrow gaps between macros. The channels beside the walls are partial
-blockages at 50 % density, so that placement leaves half their tracks to the
-wires that pass through them.
+narrow gaps between macros. The channels at the wall ends are open to
+placement. They are the only rows between a lane's front end in the middle
+band and its back end in the outer strip, so cells placed there shorten the
+paths that cross the walls. In release 1.1 they carried a 50 % placement
+limit and held no cells.
 
 Pins
 ----
@@ -257,7 +263,10 @@ Scan
 
 After the floorplan every functional register is swapped for
 ``sg13g2_sdfrbp_1``, its SE pin on the registered scan enable of
-``u_clock_control``. The registers of ``u_clock_control`` stay out of the
+``u_clock_control`` after its AND with ``test_mode``. The same step connects
+the test enable (SCE) of every clock gate that synthesis inferred to that net,
+as the BIST collar gates have it in the RTL, so that every gate is open in
+shift and follows its enable in capture. The registers of ``u_clock_control`` stay out of the
 chains and are listed in ``2_floorplan/scan_exclusions.rpt``.
 
 .. list-table::
@@ -274,9 +283,12 @@ chains and are listed in ``2_floorplan/scan_exclusions.rpt``.
 
 After a first global placement the chains are stitched by location. A
 register belongs to the group of the group gate that its clock comes from,
-and the register port's gate counts as group 3. Each group is cut into four
-vertical slabs of equal count, and each slab is walked in 20 um bands from
-south to north, turning at every band. Chain ``4g+i`` runs from
+and the register port's gate counts as group 3. The registers behind one
+clock gate form one unit at their mean location and stay together in the
+chain, so a shift hop crosses between a gated and a free branch only at the
+ends of a unit. Each group is cut into four vertical slabs of equal register
+count, and each slab is walked in 20 um bands from south to north, turning at
+every band. Chain ``4g+i`` runs from
 ``scan_in[4g+i]`` to ``scan_out[4g+i]``. The first stage of a synchronizer is
 always followed by its own second stage, so no chain ends on a first stage.
 The group counts must lie within 5 % of each other.

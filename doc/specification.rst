@@ -615,8 +615,9 @@ each lane holds two scan groups, and each common unit joins one of them:
 
 The register port stays in group 3 because its test clock is gated there. The
 four group flop counts must lie within 5 % of each other. There are 16 chains,
-four per group, stitched by location within their group. No chain crosses a
-group, and no chain ends on a synchronizer's first stage.
+four per group, stitched by location within their group. The registers
+behind one functional clock gate stand together in their chain. No chain
+crosses a group, and no chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -685,3 +686,15 @@ review finding or a failing test, and is listed here with that reason.
      - Reason
    * - none
      -
+
+Release 2.0 leaves every RTL file as frozen. It adds clock gating as a
+synthesis setting, which answers the requirement of full scan and clock
+gating (Targets). Synthesis turns the load enable of each register bank of
+four bits or more into an ``sg13g2_slgcp_1`` gate for at most eight registers,
+below the group gate of the bank's scan group. The port registers (pixel
+input, coded output and its skid buffer, register port) and the test control
+in ``u_clock_control`` keep their muxes. The layout connects each gate's test
+enable to the registered scan enable after its AND with ``test_mode``, as the
+BIST collar gates have it in the RTL, so every gate is open in shift and
+follows its enable in capture. The outline was sized again from a trial
+placement of the gated netlist (:doc:`floorplan`).

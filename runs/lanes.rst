@@ -45,3 +45,35 @@ FIFO (3,247 registers a lane at LANES = 2, its event queue and descriptor
 queues), the mixer's weight sets and pipeline (2,136), the bitplane model
 (2,071) and the coder (1,838). Synthesis also adds about a third again in
 buffers.
+
+Counts with clock gating
+------------------------
+
+Release 2.0 infers clock gates in synthesis (``tools/synth.tcl``) and reads
+the cells' Liberty that sign-off reads. The muxes behind every load enable
+give way to 2,907 gates at two lanes, so the count falls by about a third.
+Both counts come from that synthesis script on the RTL of release 1.1, which
+is unchanged; the four-lane count was taken on a copy with ``LANES = 4`` in
+``rtl/faujasite_pkg.sv`` and was not placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LANES = 4
+     - LANES = 2
+   * - Cells after synthesis
+     - 142,279
+     - 97,255
+   * - Cells without buffers
+     - 122,811
+     - 83,242
+   * - Registers
+     - 36,121
+     - 27,951
+   * - Clock gates inferred (bits behind them)
+     - 3,382 (24,945)
+     - 2,907 (21,477)
+
+Two lanes stay nearest the planned 105,000 cells (7,745 below it, against
+37,279 above it at four lanes), so the block stays at ``LANES = 2``.
