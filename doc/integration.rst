@@ -2,12 +2,12 @@ Integration notes
 =================
 
 Faujasite-LIC is delivered to the chip top as a hard block. It is a rectangle
-of 3,266 x 2,332.855 um (1.4:1) that holds its ten SRAM macros, its own power
+of 3,158 x 2,255.715 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, and its signal wiring on Metal1 to Metal5. The
 LEF abstract blocks Metal1 to TopMetal1 over the whole outline and leaves
 TopMetal2 free for the chip's supply mesh. Unless a figure names another run,
-it comes from the final layout of run route-9 and from its release sign-off,
-run signoff-6.
+it comes from the final layout of run route-11 and from its release sign-off,
+run signoff-9.
 
 Pins
 ----
@@ -26,7 +26,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-9.
+route-11.
 
 .. include:: pins.rst
 
@@ -59,8 +59,8 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-269.1 mW the block draws 224 mA on each rail, or 280 mA at 1.25 times the
-power.
+164.9 mW the block draws 137 mA on each rail, or 172 mA at 1.25 times
+the power.
 
 .. list-table:: Static IR drop of the block, typical corner
    :header-rows: 1
@@ -73,19 +73,19 @@ power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-6
-     - 269.1 mW
-     - 0.739 % (8.87 mV)
-     - 0.803 % (9.63 mV)
-     - 11.09 mV, 12.04 mV
-     - 12.91 mV, 11.96 mV
+     - signoff-9
+     - 164.9 mW
+     - 0.471 % (5.65 mV)
+     - 0.629 % (7.55 mV)
+     - 7.06 mV, 9.44 mV
+     - 16.94 mV, 14.56 mV
    * - shift, random patterns
-     - signoff-6-shift
-     - 73.6 mW
-     - 0.256 % (3.07 mV)
-     - 0.208 % (2.49 mV)
-     - 3.84 mV, 3.11 mV
-     - 20.16 mV, 20.89 mV
+     - signoff-9-shift
+     - 71.0 mW
+     - 0.264 % (3.17 mV)
+     - 0.264 % (3.17 mV)
+     - 3.96 mV, 3.96 mV
+     - 20.04 mV, 20.04 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -106,7 +106,7 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
 
-.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-6)
+.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-9)
    :header-rows: 1
 
    * - Clock
@@ -116,46 +116,46 @@ measured it from the clock pin on the extracted layout.
      - Fast
    * - ``clk``
      - func
-     - 2.669
-     - 1.727
-     - 1.185
+     - 2.904
+     - 1.867
+     - 1.284
    * - ``clk``, registers clocked straight from the root
      - shift, capture
-     - 2.639
-     - 1.611
-     - 1.034
+     - 2.881
+     - 1.804
+     - 1.210
    * - ``reg_clk``
      - func
-     - 1.247
-     - 0.769
-     - 0.498
+     - 0.882
+     - 0.546
+     - 0.354
    * - ``group_clk0``
      - shift, capture
-     - 2.624
-     - 1.694
-     - 1.162
+     - 2.897
+     - 1.843
+     - 1.255
    * - ``group_clk1``
      - shift, capture
-     - 2.742
-     - 1.811
-     - 1.273
+     - 2.921
+     - 1.898
+     - 1.318
    * - ``group_clk2``
      - shift, capture
-     - 2.675
-     - 1.723
-     - 1.176
+     - 2.913
+     - 1.876
+     - 1.293
    * - ``group_clk3``
      - shift, capture
-     - 2.635
-     - 1.676
-     - 1.128
+     - 2.883
+     - 1.849
+     - 1.271
    * - ``group_clk3_reg``
      - shift, capture
-     - 2.636
-     - 1.623
-     - 1.059
+     - 2.881
+     - 1.809
+     - 1.212
 
-In the same run the registers on port paths lie within 0.183 ns of this
+In the same run the registers on port paths lie within 0.144 ns of this
 mean on ``clk`` at the slow corner, against the 0.5 ns that sign-off allows,
 and within 0.01 ns on ``reg_clk``.
 
@@ -226,7 +226,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-9)
+.. list-table:: Scan chains (run route-11)
    :header-rows: 1
 
    * - Group
@@ -234,16 +234,19 @@ only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
      - Flops in each chain
    * - 0
      - 0 to 3
-     - 1,773 to 1,774
+     - 1,770 to 1,777
    * - 1
      - 4 to 7
-     - 1,758 to 1,759
+     - 1,752 to 1,765
    * - 2
      - 8 to 11
-     - 1,746 to 1,747
+     - 1,742 to 1,751
    * - 3
      - 12 to 15
-     - 1,706 to 1,707
+     - 1,701 to 1,711
+
+The registers behind one clock gate stand together in their chain, so the
+chains of a group differ by up to 13 flops.
 
 The tester runs a pattern as follows.
 
@@ -296,7 +299,7 @@ Views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-9.
+runs. The views in the build are those of run route-11.
 
 .. list-table::
    :header-rows: 1
@@ -343,5 +346,5 @@ runs. The views in the build are those of run route-9.
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-6 (func) and
-       signoff-6-shift (shift).
+       ir-maps`` from the sign-off's results of runs signoff-9 (func) and
+       signoff-9-shift (shift).

@@ -9,7 +9,7 @@ are described in :doc:`floorplan`. Every setting named here is in
 ``tools/README.rst``.
 
 .. image:: images/layout.png
-   :alt: Final layout of route-9: macro rows, placed cells, and the supply straps on TopMetal1 and Metal5
+   :alt: Final layout of route-11: macro rows, placed cells, and the supply straps on TopMetal1 and Metal5
 
 Running the flow
 ----------------
@@ -81,16 +81,18 @@ branch.
      - Sinks
      - Structure
    * - Register tree
-     - 27,444 registers below the four group gates, the register-port gate
-       and the root registers of ``u_clock_control``
-     - four delay buffers (``register_clock_delay*``) at the clock pin, then
-       the tree of the clock tree builder, at most 8 sinks a leaf and 150 ps
-       of skew
+     - 27,951 registers below the four group gates, the register-port gate,
+       the 2,907 inferred clock gates and the ten BIST collar gates, and the
+       root registers of ``u_clock_control``
+     - three delay buffers (``register_clock_delay*``) at the clock pin, then
+       the tree of the clock tree builder, at most 8 sinks a leaf, 60 um a
+       leaf cluster and 150 ps of skew, with a subtree behind every gate
    * - Macro branch
      - the 32 clock pins ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
        ``B_BIST_CLK`` of the ten SRAMs
      - one buffer at the clock pin, one in the middle of each macro row,
-       one at the pins of each macro, with repeaters on the long run north
+       one at the pins of each macro, with a repeater every 400 um on the
+       line from the clock pin to each row buffer
 
 The macro clock pins are taken off the root before the tree is built and put
 back afterwards on a branch of their own. The SRAM inputs need 0.92 ns
@@ -116,18 +118,30 @@ the port budgets count them.
      - Macros
      - Lead
    * - slow
-     - 2.488 to 2.634
-     - 2.563
-     - 0.770 to 0.942
-     - 1.621
+     - 2.728 to 2.883
+     - 2.802
+     - 0.733 to 1.415
+     - 1.386
    * - fast
-     - 1.066 to 1.271
-     - 1.164
-     - 0.335 to 0.494
-     - 0.670
+     - 1.168 to 1.332
+     - 1.248
+     - 0.301 to 0.640
+     - 0.607
 
-Every register lies within 0.08 ns of the mean at the slow corner, inside
-the 300 ps that sign-off allows at port registers.
+These are the placement estimates of the clock tree stage of route-11.
+Every register lies within 0.09 ns of the mean at the slow corner, inside the
+300 ps that sign-off allows at port registers. On the extracted final layout
+the least lead is the one that ``make clock-lead`` reports.
+
+The tree builder counts the delay of each clock gate and its subtree, and
+places the gate's clock pin earlier by that much, so that gated and free
+registers arrive together. The stage measures every scan group's gated and
+free registers at slow and fast, writes their first, mean and last arrival
+to ``clock.rpt``, and fails when the two branches of a group lie more than
+0.2 ns apart (``gated_skew_limit``). It also reports the delay from each gate
+to its registers (0.328 ns on average at slow on route-11), against which the
+0.35 ns clock gating check of synthesis is set, and the worst slew at every
+clock-tree pin, buffers, gates, muxes and macro pins included.
 
 Reset and scan enable trees
 ---------------------------
@@ -138,8 +152,8 @@ nets as chains of about 40 buffers. Once the tree is built, the port budget of
 path through the test bypass missed its 7.75 ns bound by 2.2 ns. The clock
 tree stage therefore removes every buffer between the reset and scan enable
 pins and their drivers and buffers the nets again at a fanout of 16. The scan
-enable of ``u_clock_control`` then reaches its 27,444 loads through a tree of
-3,259 buffers. Sign-off requires a buffer at every port (see :doc:`floorplan`, "Port
+enable of ``u_clock_control`` then reaches its 30,855 loads (the scan flops'
+SE pins and the clock gates' test enables) through a tree of 3,989 buffers. Sign-off requires a buffer at every port (see :doc:`floorplan`, "Port
 buffers"). Repair at placement can still move a port's buffer down one
 branch, as it did at ``rst_n`` in route-8, so the ECO gives any input port
 with other loads a buffer of its own.
@@ -208,13 +222,19 @@ and the router places some upper-layer wires between the tracks there.
 ECO
 ---
 
-``flow/eco.tcl`` repairs the routed database on its extracted wires. It
-reports the routed timing per corner, removes the fill and calls the routed
-repair of the layout tool (``repair_routed_layout`` in
-``tools/layout_hooks.tcl``). Each round extracts with the maximum RC rules,
-repairs setup (0.1 ns margin), hold (0.1 ns), slew (15 % margin) and
-capacitance, routes the changed nets in detail with antenna repair, extracts
-again, and is kept only where it gains. The clock tree is built to keep every
+``flow/eco.tcl`` repairs the routed database on its extracted wires and
+judges the result on the open timer's extraction, the one that sign-off
+makes. It writes the layout as DEF, has the open timer extract it
+(``flow/open_spef.tcl``), reports the routed timing per corner on that
+extraction, removes the fill and calls the routed repair of the layout tool
+(``repair_routed_layout`` in ``tools/layout_hooks.tcl``). Each repair round
+extracts with the maximum RC rules, repairs setup, hold (0.1 ns), slew (15 %
+margin) and capacitance, routes the changed nets in detail with antenna
+repair, extracts again, and is kept only where it gains. Its setup margin is
+0.1 ns plus the largest amount by which its own extraction reads the 20
+worst ends of the open extraction better, and the ECO repeats the round, at
+most three times, until the open extraction meets 0.1 ns of setup and hold
+or a round gains nothing. The clock tree is built to keep every
 register clock pin under 0.14 ns at slow, which stands for sign-off's 150 ps
 at typical (:doc:`../runs/clock_tree`). A register whose clock pin still reads
 more after the repair gets a buffer of its own beside it on the same leaf
@@ -223,8 +243,8 @@ did on route-8 and route-9. An input port whose net repair left with logic
 on it gets a buffer. The fill goes back in, the router's
 check runs again over the whole layout with the fill in place
 (``drc.rpt``), and the result is extracted and timed per corner
-(``timing.rpt``, ``limits.rpt``). It writes its own database, DEF and SPEF
-even when it finds nothing to repair.
+(``timing.rpt`` on the open extraction, ``limits.rpt``). It writes its own
+database, DEF and SPEF even when it finds nothing to repair.
 
 Hand-off views
 --------------

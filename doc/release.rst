@@ -1,19 +1,39 @@
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 is the hand-off of Faujasite-LIC, the lossless image compressor
+Release 2.0 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
 built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros
-and staggered-shift scan, and its layout is run route-9, the layout of
-release 1.0. The release run (``make signoff`` in a clean clone, run
-signoff-8, which rebuilt route-9 byte for byte) gives SIGNOFF PASS with
-nothing open, and power and IR drop with the shift workload pass beside it
-(signoff-8-shift). The README gives its figures and the commit they come from.
+and staggered-shift scan, and its layout is run route-11. The release run
+(``make signoff`` in a clean clone, run signoff-9) passes 29 checks and fails only the record check against the figures of release 1.1, and power
+and IR drop with the shift workload pass beside it (signoff-9-shift). The
+README gives its figures and the commit they come from.
 
-Release 1.1 changes no design file. It adds a check of the two-port macros'
-port rule to the bench (read with the macro's model), the proofs of the
-surviving mutants (``make formal``, in CI) and the BIST fault simulation of
-the final netlist (``make bist-faults``, part of ``make checks``).
+What changed from release 1.1
+-----------------------------
+
+The RTL is unchanged. These changes reach chip integration:
+
+- Clock gating. Synthesis gates the clock of every register bank of four bits
+  or more that has a load enable, with an ``sg13g2_slgcp_1`` gate for at most
+  eight registers below the group gate of its scan group (2,907 gates for
+  76.8 % of the flops). The layout ties each gate's test enable to the
+  registered scan enable, so scan shift and capture work as before
+  (:doc:`specification`, "RTL freeze").
+- Outline and pins. The die is 3,158 x 2,255.715 um (release 1.1:
+  3,266 x 2,332.855 um), sized again at 62 % for the gated netlist. The pins
+  keep their edges but move with the outline, and the supply taps stand at
+  W/6, W/2 and 5W/6 of the new width (:doc:`pins`, :doc:`integration`).
+- Power. Func power with the sustained workload falls from 269.1 mW to
+  164.9 mW, mostly in the flops and the clock tree, and the IR drop falls
+  with it (:doc:`integration`, "IR drop budget").
+- Layout stages. Placement, the clock tree, routing repair and the ECO read
+  the cell Liberty that sign-off reads, and the ECO judges its rounds on the
+  open extraction that sign-off makes, so its reading lies within 2 ps of
+  sign-off's on the worst paths (``runs/clock_gating.rst``).
+- Checks. A netlist check walks every scan flop's clock to the group gate of
+  its own chain (``make clock-groups``), and the scan simulation counts the
+  captures behind closed and open clock gates.
 
 Contents
 --------
@@ -70,8 +90,9 @@ Known limitations
 The line rate is 10.5 kHz, half the 21 kHz of the four-lane plan. The first
 synthesis at four lanes gave 188,557 cells against the planned 105,000, more
 than the sign-off fits on its machine at 130 nm, so the block is built at two
-lanes (``runs/lanes.rst``). The specification and the floorplan settings
-describe both values of ``LANES``.
+lanes (``runs/lanes.rst``). With clock gating, four lanes come to 142,279
+cells and two lanes to 97,255, so two lanes remain nearer the plan. The
+specification and the floorplan settings describe both values of ``LANES``.
 
 Metal5 carries supply straps only over the macros. Over the standard-cell rows
 Metal5 straps would sit on the via stacks from the followpins to TopMetal1, and
@@ -111,11 +132,17 @@ FIFO's run-byte registers with the RTL, because it names the bits of one
 unpacked array in the opposite order to synthesis, and the sign-off
 configuration lists them with that reason.
 
-The layout stages time with the kit's cell Liberty and their own extraction,
-while sign-off reads the open flow platform's Liberty and the open
-extraction, so the ECO judges each path up to 0.3 ns from sign-off's reading
-(``runs/closure.rst``). ``make mode-timing`` gives sign-off's reading, and
-the release was judged on it and on sign-off itself.
+The routing repair inside the ECO still extracts the wires on its own, and
+that reading lies up to 0.23 ns above sign-off's on the reset tree's worst
+path. The ECO times every round on the open extraction and widens the
+repair's margin by that difference, but a path that the repair cannot
+shorten stays at the slack that the open extraction shows
+(``runs/clock_gating.rst``).
+
+The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
+is a synthesis setting and is covered by the equivalence proof of the final
+netlist and by sign-off's equivalence and register checks, not by the mutant
+proofs.
 
 The crossing check looks at structure only. Gray coding, pulse widths and the
 stability of the data are left to the bench, and shift mode is not searched.

@@ -395,7 +395,7 @@ Final-netlist simulations
 -------------------------
 
 These runs show that BIST and scan work on the final netlist of the release
-layout (run route-9).
+layout (run route-11, with 2,907 inferred clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ layout (run route-9).
      - Run
      - Result
    * - BIST of all ten macros from the register port
-     - sign-off's gatesim check in run signoff-6: the bench's ``bist`` run on
+     - sign-off's gatesim check in run signoff-9: the bench's ``bist`` run on
        the final netlist with the kit's SRAM models, from three random start
        states and from all ones
      - 22 of 22 items passed: every run of the bench, ``bist`` included, on
@@ -413,13 +413,26 @@ layout (run route-9).
      - the same check, all eleven runs
      - same as above
    * - BIST flags a stuck read bit in each of the ten macros
-     - ``make bist-faults`` on the final netlist of route-9
+     - ``make bist-faults`` on the final netlist of route-11
      - 11 of 11 runs passed (ten faults, one clean run)
    * - Scan shift through all 16 chains, and a capture
-     - ``make scan-sim`` on the final netlist of route-9, run by ``make
-       signoff`` in the release run
-     - 16 chains flushed with the groups staggered, 3,454 captured bits
-       compared, 0 mismatched
+     - ``make scan-sim`` on the final netlist of route-11, in the release
+       run's clone
+     - 16 chains flushed with the groups staggered, 3,450 captured bits
+       compared, 0 mismatched; 980 of them behind a clock gate whose enable
+       was low at capture, which kept the shifted value, and 1,002 behind
+       an open one
+   * - Every scan flop's clock passes its own chain's group gate
+     - ``make clock-groups`` on the final netlist of route-11
+     - 16 chains, 27,938 flops, no violation
+
+The scan capture predicts each captured bit from the loaded chains, through
+the flop's data cone and the enables of the clock gates on its clock path.
+A gate's test enable is the registered scan enable, which is low at capture,
+so a bank whose enable is low keeps its loaded value. The testbench evaluates
+each predicted bit's gate enable on the loaded chains and counts the captures
+behind closed and open gates. ``scripts/scan_shift_sim`` fails unless both
+counts are above zero.
 
 The ``bist`` run starts BIST from the register port and checks the BIST
 register, BIST_MAP and the ``bist_done`` and ``bist_fail`` pins after a
@@ -666,6 +679,16 @@ Results
      - 16 chains passed, 3,454 captured bits matched; 5 and 5 outputs
        passed; 32 pins passed, least lead 1.620 ns
      -
+   * - Equivalence
+     - final netlist of run route-11, with 2,907 inferred clock gates, in the
+       release run's clone
+     - equivalent (exit 0), in ``make equivalence`` of a local CI run of the same commit, whose flow gives the same netlist; sign-off's equiv and rtl checks passed in signoff-9
+     -
+   * - Scan shift with capture, reset X check, macro clock lead, clock
+       groups
+     - final netlist and database of run route-11, in the release run
+     - 16 chains flushed, 3,450 captured bits matched (980 behind a closed clock gate, 1,002 behind an open one); 5 and 5 outputs passed; 32 pins passed, least lead 1.446 ns, worst clock-tree slew 0.259 ns at slow; every scan flop on its own group gate; BIST faults 11 of 11
+     -
 
 Each check was shown to fail on a bad input:
 
@@ -710,3 +733,11 @@ Each check was shown to fail on a bad input:
    * - Routed layout (``scripts/check_routed``)
      - a slack table without its header, and a missing file
      - cannot run, exit 2
+   * - Scan capture behind clock gates
+     - the final netlist of route-10 with the test enable of all 2,907
+       inferred clock gates tied high, so that every gate opens at capture
+     - 5 chains fail, 486 captured mismatches, exit 1
+   * - Clock groups (``make clock-groups-bad``)
+     - the clock of chain 0's first flop moved to the clock net of a group 2
+       flop, and the clock of chain 4's first flop cut
+     - one wrong group, one undriven clock, exit 1 each

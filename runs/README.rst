@@ -354,3 +354,75 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - 73.6 mW, 0.26 % drop
      - :doc:`closure`
+   * - place-10a
+     - frozen, clock gates in synthesis
+     - placement on the outline of release 1.1, to size the outline
+     - 0.133
+     - 0
+     - not run
+     - not run
+     - not run
+     - 97,255 / 58.0 % (4.250 mm2 placed)
+     - :doc:`clock_gating`
+   * - cts-10a
+     - as place-10a
+     - clock tree, failed: a 400 um wire limit on every clock net put 165
+       buffers into the register tree (registers 3.959 to 6.812 ns)
+     - -2.811
+     - -10,197
+     - not reported
+     - not run
+     - not run
+     - 62.0 %
+     - :doc:`clock_gating`
+   * - route-10
+     - as place-10a
+     - detailed routing and ECO on the new outline, ECO on its own
+       extraction, then on the open one
+     - 0.141 (own), 0.021 (open)
+     - 0
+     - 0.099
+     - none
+     - 0
+     - 97,255 / 62.0 %
+     - :doc:`clock_gating`
+   * - signoff-9a
+     - as route-10, ECO on its own extraction
+     - ``--only slack,electrical,clocks,power,ir``, 5 passed
+     - 0.016
+     - 0
+     - 0.112
+     - none
+     - not run
+     - 164.9 mW, 0.63 % drop
+     - :doc:`clock_gating`
+   * - route-11
+     - as route-10
+     - ``make signoff`` in a clean clone at commit @COMMIT@
+     - @R11_SETUP@
+     - 0
+     - @R11_HOLD@
+     - none
+     - @R11_DRC@
+     - 97,255 / @UTIL@ %
+     - :doc:`clock_gating`
+   * - signoff-9
+     - as route-11
+     - release sign-off of release 2.0, @VERDICT_SHORT@
+     - @SETUP@
+     - 0
+     - @HOLD@
+     - none
+     - @DRC_ITEMS@
+     - @ENDPOINTS@, @POWER@ mW
+     - :doc:`clock_gating`
+   * - signoff-9-shift
+     - as route-11
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - @POWER_SHIFT@ mW, @IRS_WORST@ drop
+     - :doc:`clock_gating`

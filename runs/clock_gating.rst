@@ -153,3 +153,162 @@ a gated and a free register sees no more skew than the tree itself gives.
 Within a chain each gate's registers stand together, so a shift hop crosses
 between branches only at a unit's ends, and those hops get hold repair like
 any other because the flow's constraints leave ``scan_en`` free (review C1).
+
+Layout stages on sign-off's Liberty
+-----------------------------------
+
+Placement, the clock tree, routing and the ECO now read the platform's cell
+Liberty (revision 0.1.3), the one that sign-off reads, in place of the kit's
+(0.1.4). With the same Liberty the ECO of route-10 still read the worst path
+0.09 ns away from sign-off (+0.106 ns against +0.016 ns, ``scan_in[12]`` into
+the first register of chain 12). Timing the same paths in the layout tool on
+the open timer's extraction gave sign-off's slack to 1.5 ps, so the gap was
+the layout tool's own extraction of long wires, not its timer or the
+constraints. Scaling that extraction's capacitance to the open one's total
+(0.964) did not close it: the port paths stayed 0.125 ns optimistic and the
+internal paths 0.03 ns pessimistic.
+
+The ECO now writes its layout as DEF before and after each round, has the
+open timer extract it (``flow/open_spef.tcl``), and judges on that
+extraction. The routing repair inside a round still extracts on its own, so
+its setup margin is the ECO margin (0.1 ns) plus the largest amount by which
+its own reading lies above the open one on the 20 worst ends. On route-10
+that offset was 0.22 ns on the reset tree's worst path (``rst_n`` to a BIST
+capture flop's recovery check), which the repair could not shorten in its own
+view, and the ECO ended at +0.021 ns on the open extraction.
+
+.. code-block:: text
+
+   Before the ECO at slow: setup 0.030 ns (TNS 0.000), hold 0.292 ns (TNS 0.000)
+   ECO round 1: open setup 0.030 ns, hold 0.065 ns; own reading 0.220 ns above it, repair margin 0.320 ns
+   ECO round 2: open setup 0.021 ns, hold 0.099 ns; own reading 0.230 ns above it, repair margin 0.330 ns
+
+``scripts/flow_vs_signoff`` timed the 20 worst setup paths of each mode at
+slow of run signoff-9 in the layout tool, on the ECO's last open extraction
+with the flow's constraints, as the ECO judges them (route-11,
+``PATH_CORNERS=slow``). The gap is the ECO's slack less sign-off's.
+
+.. list-table:: The ECO's reading against sign-off's, 20 worst paths of each mode at slow
+   :header-rows: 1
+
+   * - Mode
+     - Worst slack, sign-off
+     - Worst slack, ECO
+     - Largest gap
+     - Mean gap
+   * - func
+     - +0.0178 ns
+     - +0.0189 ns
+     - 2.0 ps
+     - 0.7 ps
+   * - shift
+     - +0.8444 ns
+     - +0.8432 ns
+     - 4.2 ps
+     - 1.6 ps
+   * - capture
+     - +0.6321 ns
+     - +0.6296 ns
+     - 35.2 ps
+     - 2.5 ps
+
+59 of the 60 paths lie within 4.2 ps. The one outside is the ``scan_en``
+input into the scan enable register in capture mode, which the ECO reads at
++0.833 ns and sign-off at +0.869 ns. The flow's single constraint set counts
+that port's budget from the mean clock of ``clk``, and the capture constraints
+from their own reference, so the gap is one of constraints, not of
+extraction, and it lies on the safe side. The open timer's reading of the
+same paths with the mode constraints (the table's third column in
+``paths.tsv``) finished for func only in this run, where it equals sign-off's.
+
+Power and area, before and after
+--------------------------------
+
+Release 1.1 is run route-9 with its release sign-off signoff-8 and
+signoff-8-shift; the gated build is run route-11 with signoff-9 and
+signoff-9-shift. Power is sign-off's, at the typical corner, from the
+gate-level activity of the bench's sustained workload (func) and of random
+shift patterns (shift), without glitches, so it is an estimate on typical
+models. Buffers are counted by name in the final database: the clock tree
+(tree, macro branch and register delay buffers), hold (delay cells and hold
+buffers) and the remaining buffers and inverters, which are the fanout,
+slew and timing repair and synthesis's own.
+
+.. list-table:: Release 1.1 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (route-9)
+     - Release 2.0 (route-11)
+   * - Cells after synthesis (synthesis count; sign-off's ``synth_cells``)
+     - 139,465; 139,455
+     - 97,255; 97,245
+   * - Cells after placement (instances other than fill)
+     - 155,485
+     - 114,357
+   * - Cells in the final layout (other than fill)
+     - 166,900
+     - 127,443
+   * - Clock gates (RTL and inferred)
+     - 10
+     - 2,917
+   * - Clock tree buffers
+     - 5,017
+     - 9,825
+   * - Fanout and slew repair buffers
+     - 13,871
+     - 10,411
+   * - Timing repair buffers
+     - 19,688
+     - 13,280
+   * - Hold delay cells and buffers
+     - 589
+     - 835
+   * - Buffers and inverters from synthesis
+     - 21,297
+     - 7,369
+   * - Cell area without macros and fill (sign-off's ``cell_area_um2``)
+     - 3.172 mm2
+     - 2.871 mm2
+   * - Die area
+     - 7.619 mm2 (3,266 x 2,332.855 um)
+     - 7.124 mm2 (3,158 x 2,255.715 um)
+   * - Utilization after placement, cells and macros over the core
+     - 62.1 %
+     - 62.0 %
+   * - Func power, sustained workload
+     - 269.1 mW
+     - 164.9 mW
+   * - Clock network
+     - 60.9 mW
+     - 34.7 mW
+   * - Sequential
+     - 141.5 mW
+     - 69.8 mW
+   * - Combinational
+     - 24.4 mW
+     - 18.0 mW
+   * - Macros
+     - 42.4 mW
+     - 42.4 mW
+   * - Shift power, random patterns
+     - 73.6 mW
+     - 71.0 mW
+   * - Static IR drop in func, VDD and VSS
+     - 0.739 %, 0.803 %
+     - 0.471 %, 0.629 %
+   * - Static IR drop in shift, VDD and VSS
+     - 0.256 %, 0.208 %
+     - 0.264 %, 0.264 %
+   * - Worst setup and hold slack at sign-off
+     - +0.056 ns, +0.068 ns
+     - +0.018 ns, +0.112 ns
+
+The gates take three quarters of the sequential power and half the clock
+power away. Each gate stops the clock pins of its registers in every cycle
+in which their enable is low, which in the sustained workload is most
+cycles: a lane decides one bit a cycle, and most banks load once per
+decision group, pixel or stripe. The clock tree has twice the buffers of
+release 1.1, because every gate's registers get a subtree of their own, but
+that tree switches less. Combinational power falls with the muxes and their
+select buffering. The macros draw the same.
