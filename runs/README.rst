@@ -2,7 +2,10 @@ Runs
 ====
 
 ``signoff.csv`` holds the main sign-off figures and is written by ``signoff
-run signoff/faujasite.toml --record``, which a release run cannot do. After
+run signoff/faujasite.toml --record``, which a release run cannot do. It now
+holds the figures of release 2.0 from run signoff-9r on the build of
+route-11; the text below tells how the figures of release 1.1 were
+recorded. After
 the release run signoff-8 (whose record check passed against the file of
 signoff-5), a run of its own on the same build of route-9 renewed the bench,
 size, placement, routing, slack and exception figures (``--only
@@ -398,23 +401,23 @@ not reported there. Areas are cells and macros, after the scan swap.
      - :doc:`clock_gating`
    * - route-11
      - as route-10
-     - ``make signoff`` in a clean clone at commit @COMMIT@
-     - @R11_SETUP@
+     - ``make signoff`` in a clean clone at commit a17c4f9
+     - 0.021
      - 0
-     - @R11_HOLD@
+     - 0.099
      - none
-     - @R11_DRC@
-     - 97,255 / @UTIL@ %
+     - 0
+     - 97,255 / 62.0 %
      - :doc:`clock_gating`
    * - signoff-9
      - as route-11
-     - release sign-off of release 2.0, @VERDICT_SHORT@
-     - @SETUP@
+     - release sign-off of release 2.0, passes 29 checks and fails only the record check against the figures of release 1.1
+     - +0.018
      - 0
-     - @HOLD@
+     - +0.112
      - none
-     - @DRC_ITEMS@
-     - @ENDPOINTS@, @POWER@ mW
+     - 0 (3 of 3 items)
+     - 235,031 endpoints, 164.9 mW
      - :doc:`clock_gating`
    * - signoff-9-shift
      - as route-11
@@ -424,5 +427,18 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not timed
      - none
      - not run
-     - @POWER_SHIFT@ mW, @IRS_WORST@ drop
+     - 71.0 mW, 0.26 % drop
+     - :doc:`clock_gating`
+   * - signoff-9r
+     - as route-11
+     - ``--only bench,size,placement,routing,exceptions,slack,power
+       --record`` and ``--only constrained --record`` (for
+       ``timed_endpoints``), which renewed ``signoff.csv`` after signoff-9
+       failed its record check on the figures of release 1.1
+     - 0.018
+     - 0
+     - 0.112
+     - none
+     - not run
+     - 164.9 mW
      - :doc:`clock_gating`
