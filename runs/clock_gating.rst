@@ -312,3 +312,34 @@ decision group, pixel or stripe. The clock tree has twice the buffers of
 release 1.1, because every gate's registers get a subtree of their own, but
 that tree switches less. Combinational power falls with the muxes and their
 select buffering. The macros draw the same.
+
+Sign-off
+--------
+
+``make signoff`` in a clean clone at commit a17c4f9 rebuilt the layout
+(route-11, the same figures as route-10 with the ECO on the open extraction)
+and ran the release sign-off (signoff-9) with power and IR drop in shift
+beside it (signoff-9-shift). The project's checks then ran in the same clone.
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       12 of 20 items passed
+           fail power_mw: 164.93, recorded as 269.11 (within 5.38)
+   SIGNOFF FAIL faujasite (not signed off): 29 passed; failed: record;
+           not applicable: frozen, rebuilt, levels, faults
+
+The one failure is the record check: ``runs/signoff.csv`` still held the
+figures of release 1.1, and a release run cannot record. Two ``--record``
+runs on the same build (signoff-9r) renewed the file. The release run has not
+been repeated on it, so release 2.0 is not yet signed off. The shift run
+gave 71.0 mW and a drop of 0.26 % on both rails. The scan simulation, the
+reset X check, the BIST fault simulation, the macro clock lead (1.446 ns,
+worst clock-tree slew 0.259 ns at slow), the clock-group check and its bad
+cases passed on the final netlist and database.
