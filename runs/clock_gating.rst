@@ -184,42 +184,73 @@ view, and the ECO ended at +0.021 ns on the open extraction.
    ECO round 2: open setup 0.021 ns, hold 0.099 ns; own reading 0.230 ns above it, repair margin 0.330 ns
 
 ``scripts/flow_vs_signoff`` timed the 20 worst setup paths of each mode at
-slow of run signoff-9 in the layout tool, on the ECO's last open extraction
-with the flow's constraints, as the ECO judges them (route-11,
-``PATH_CORNERS=slow``). The gap is the ECO's slack less sign-off's.
+slow and the 20 worst hold paths at fast of run signoff-9 twice: in the
+layout tool, on the ECO's last open extraction with the flow's constraints,
+as the ECO judges them, and in the open timer, on its own extraction with the
+mode's constraints, as ``make mode-timing`` reports (route-11 and
+signoff-9, timed with the script of commit 87d0488; its table is
+``paths.tsv``). The gap is the ECO's slack less sign-off's.
 
-.. list-table:: The ECO's reading against sign-off's, 20 worst paths of each mode at slow
+.. list-table:: The ECO's reading against sign-off's, 20 worst paths of each mode and corner
    :header-rows: 1
 
-   * - Mode
+   * - Mode, corner
      - Worst slack, sign-off
      - Worst slack, ECO
      - Largest gap
      - Mean gap
-   * - func
+     - Largest gap, open timer
+   * - func, slow (setup)
      - +0.0178 ns
      - +0.0189 ns
      - 2.0 ps
      - 0.7 ps
-   * - shift
+     - 0.0 ps
+   * - shift, slow (setup)
      - +0.8444 ns
      - +0.8432 ns
      - 4.2 ps
      - 1.6 ps
-   * - capture
+     - 0.0 ps
+   * - capture, slow (setup)
      - +0.6321 ns
      - +0.6296 ns
      - 35.2 ps
      - 2.5 ps
+     - 0.0 ps
+   * - func, fast (hold)
+     - +0.1118 ns
+     - +0.1118 ns
+     - 3.8 ps
+     - 0.3 ps
+     - 0.0 ps
+   * - shift, fast (hold)
+     - +0.1118 ns
+     - +0.1118 ns
+     - 5.3 ps
+     - 1.6 ps
+     - 0.0 ps
+   * - capture, fast (hold)
+     - +0.1118 ns
+     - +0.1118 ns
+     - 82.7 ps
+     - 5.9 ps
+     - 0.0 ps
 
-59 of the 60 paths lie within 4.2 ps. The one outside is the ``scan_en``
-input into the scan enable register in capture mode, which the ECO reads at
-+0.833 ns and sign-off at +0.869 ns. The flow's single constraint set counts
-that port's budget from the mean clock of ``clk``, and the capture constraints
-from their own reference, so the gap is one of constraints, not of
-extraction, and it lies on the safe side. The open timer's reading of the
-same paths with the mode constraints (the table's third column in
-``paths.tsv``) finished for func only in this run, where it equals sign-off's.
+At slow, 59 of the 60 paths lie within 4.2 ps; at fast, 59 of the 60 within
+5.3 ps. The two outside are both ``scan_en`` input paths in capture mode: into
+the scan enable register at slow, which the ECO reads at +0.833 ns and
+sign-off at +0.869 ns, and into the first group enable register at fast, which
+the ECO reads at +0.201 ns of hold and sign-off at +0.118 ns. The flow's
+single constraint set counts that port's budget from the mean clock of
+``clk``, and the capture constraints from their own reference, so both gaps
+are of constraints, not of extraction. The setup gap lies on the safe side;
+the hold gap does not, and sign-off's own reading of that path (+0.118 ns) is
+met. The open timer, on its own extraction with each mode's constraints and
+sign-off's Liberty, equals sign-off on all 120 paths to the fourth decimal.
+Until commit 87d0488 its shift and capture sessions did not end (a search
+``-through`` a register pin under the test controls' case analysis), so the
+earlier record of this table had the open column for func only.
 
 Power and area, before and after
 --------------------------------
