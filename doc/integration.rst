@@ -6,8 +6,10 @@ of 3,158 x 2,255.715 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, and its signal wiring on Metal1 to Metal5. The
 LEF abstract blocks Metal1 to TopMetal1 over the whole outline and leaves
 TopMetal2 free for the chip's supply mesh. Unless a figure names another run,
-it comes from the final layout of run route-11 and from its release sign-off,
-run signoff-9.
+it comes from the final layout of run route-11 and from its sign-off, run
+signoff-9. The release build of commit e990dcc (layout route-12, release
+sign-off signoff-10, SIGNOFF PASS) repeats each of those figures, since its
+flow inputs are the same.
 
 Pins
 ----

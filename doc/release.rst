@@ -4,10 +4,13 @@ Release 2.0
 Release 2.0 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
 built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros
-and staggered-shift scan, and its layout is run route-11. The release run
-(``make signoff`` in a clean clone, run signoff-9) passes 29 checks and fails only the record check against the figures of release 1.1, and power
-and IR drop with the shift workload pass beside it (signoff-9-shift). The
-README gives its figures and the commit they come from.
+and staggered-shift scan, and its layout is run route-12. The release run
+(``make signoff`` in a clean clone of commit e990dcc, run signoff-10) gives
+SIGNOFF PASS with 30 checks passed, and power and IR drop with the shift
+workload pass beside it (signoff-10-shift). An earlier build of the same flow
+inputs (commit a17c4f9, route-11, signoff-9) gave the same figures and failed
+only the record check, while ``runs/signoff.csv`` held release 1.1's figures.
+The README gives the figures and the commit they come from.
 
 What changed from release 1.1
 -----------------------------
@@ -126,8 +129,8 @@ each rail as ideal sources, and the chip's mesh adds its own drop
 
 Equivalence is proven with ``scan_en`` and ``test_mode`` low, and the scan
 outputs are not compared. The sign-off's register check is not a full proof,
-because 135 of its 86,902 compare points rest on 20,000 random cycles
-(run signoff-6). It does not pair the coder's saved-carry registers and the
+because 137 of its 86,902 compare points rest on 20,000 random cycles
+(run signoff-10; 135 in run signoff-6 of release 1.1). It does not pair the coder's saved-carry registers and the
 FIFO's run-byte registers with the RTL, because it names the bits of one
 unpacked array in the opposite order to synthesis, and the sign-off
 configuration lists them with that reason.
@@ -138,6 +141,13 @@ path. The ECO times every round on the open extraction and widens the
 repair's margin by that difference, but a path that the repair cannot
 shorten stays at the slack that the open extraction shows
 (``runs/clock_gating.rst``).
+
+The flow times all three modes with one constraint set. On sign-off's 20
+worst paths of each mode its reading lies within 5.3 ps of sign-off's but on
+the ``scan_en`` input in capture mode, which it reads 35 ps low in setup at
+slow and 83 ps high in hold at fast (sign-off: +0.118 ns, met). A hold miss
+on that input in capture mode would so show only at sign-off
+(``runs/clock_gating.rst``, "Layout stages on sign-off's Liberty").
 
 The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
 is a synthesis setting and is covered by the equivalence proof of the final

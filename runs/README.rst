@@ -4,8 +4,8 @@ Runs
 ``signoff.csv`` holds the main sign-off figures and is written by ``signoff
 run signoff/faujasite.toml --record``, which a release run cannot do. It now
 holds the figures of release 2.0 from run signoff-9r on the build of
-route-11; the text below tells how the figures of release 1.1 were
-recorded. After
+route-11, against which the release run signoff-10 passed its record check;
+the text below tells how the figures of release 1.1 were recorded. After
 the release run signoff-8 (whose record check passed against the file of
 signoff-5), a run of its own on the same build of route-9 renewed the bench,
 size, placement, routing, slack and exception figures (``--only
@@ -441,4 +441,36 @@ not reported there. Areas are cells and macros, after the scan swap.
      - none
      - not run
      - 164.9 mW
+     - :doc:`clock_gating`
+   * - route-12
+     - as route-11
+     - ``make signoff`` in a clean clone at commit e990dcc, whose flow
+       inputs equal a17c4f9's
+     - 0.021
+     - 0
+     - 0.099
+     - none
+     - 0
+     - 97,255 / 62.0 %
+     - :doc:`clock_gating`
+   * - signoff-10
+     - as route-12
+     - release sign-off of release 2.0, SIGNOFF PASS, 30 passed, the record
+       check among them; every figure equals signoff-9's
+     - +0.018
+     - 0
+     - +0.112
+     - none
+     - 0 (3 of 3 items)
+     - 235,031 endpoints, 164.9 mW
+     - :doc:`clock_gating`
+   * - signoff-10-shift
+     - as route-12
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 71.0 mW, 0.26 % drop
      - :doc:`clock_gating`

@@ -368,9 +368,37 @@ beside it (signoff-9-shift). The project's checks then ran in the same clone.
 
 The one failure is the record check: ``runs/signoff.csv`` still held the
 figures of release 1.1, and a release run cannot record. Two ``--record``
-runs on the same build (signoff-9r) renewed the file. The release run has not
-been repeated on it, so release 2.0 is not yet signed off. The shift run
+runs on the same build (signoff-9r) renewed the file. The shift run
 gave 71.0 mW and a drop of 0.26 % on both rails. The scan simulation, the
 reset X check, the BIST fault simulation, the macro clock lead (1.446 ns,
 worst clock-tree slew 0.259 ns at slow), the clock-group check and its bad
 cases passed on the final netlist and database.
+
+``make signoff`` then ran again in a new clean clone at commit e990dcc, whose
+flow inputs equal those of a17c4f9. It rebuilt the layout (route-12, the same
+ECO slack, 0.021 ns, and the same 127,443 cells as route-11) and ran the
+release sign-off (signoff-10) on the renewed ``runs/signoff.csv``, with power
+and IR drop in shift beside it (signoff-10-shift), in 92 min 53 s.
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed, 748 s
+   PASS  lvs          11 of 11 items passed, 1511 s
+   PASS  drc          3 of 3 items passed, 2267 s
+   PASS  rtl          7 of 7 items passed, 4086 s
+   PASS  power        4 of 4 items passed, 4462 s
+   PASS  ir           2 of 2 items passed, 4739 s
+   PASS  gatesim      22 of 22 items passed, 4826 s
+   PASS  mutants      2 of 2 items passed, 5109 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS faujasite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of signoff-10 equals signoff-9's but the RTL simulation's run
+time (10.5 s against 10.8 s), and signoff-10-shift equals signoff-9-shift
+(71.0 mW, 0.264 % on both rails). The project's checks passed again in that
+clone on the final netlist and database: 16 chains flushed and 3,450 captured
+bits (980 behind a closed gate, 1,002 behind an open one), the reset X check,
+11 of 11 BIST fault cases, the macro clock lead (1.446 ns) and the
+clock-group check of 27,938 scan flops. Release 2.0 is signed off by
+signoff-10.
