@@ -21,7 +21,7 @@ ROUTED_DEF = $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).def
 
 FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(ROUTED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn place flow-place flow-picture flow-clean FORCE
+.PHONY: synth floorplan pdn place flow-place flow-picture flow-clean floorplan-bad FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN)
@@ -62,12 +62,14 @@ $(FLOW_NETLIST): $(FLOW_BUILD)/1_synth/inputs.sha
 
 # Floorplan and scan flop swap
 $(FLOW_BUILD)/2_floorplan/inputs.sha: $(FLOW_NETLIST) FORCE
-	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl,$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_FLOORPLAN): $(FLOW_BUILD)/2_floorplan/inputs.sha
 	@rm -f $(@D)/runtime.txt
 	$(call flow_run,$(@D),floorplan,$(FLOW_ENV) $(FLOW_LAYOUT) flow/floorplan.tcl)
 	$(call flow_run,$(@D),scan_swap,$(FLOW_ENV) $(FLOW_LAYOUT) flow/scan_swap.tcl)
+	$(call flow_run,$(@D),spares,$(FLOW_ENV) $(FLOW_LAYOUT) flow/spares.tcl)
+	@grep -h "^Spare clusters\|^Inserted" $(@D)/spares.log
 
 # Power grid
 $(FLOW_BUILD)/3_pdn/inputs.sha: $(FLOW_FLOORPLAN) FORCE
@@ -79,7 +81,7 @@ $(FLOW_PDN): $(FLOW_BUILD)/3_pdn/inputs.sha
 
 # Placement, scan stitching and timing
 $(FLOW_BUILD)/4_place/inputs.sha: $(FLOW_PDN) FORCE
-	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_PDN) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_stitch.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_PLACED): $(FLOW_BUILD)/4_place/inputs.sha
 	@rm -f $(@D)/runtime.txt
@@ -247,6 +249,21 @@ $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	done
 	scripts/check_lef_def $(@D)/$(FLOW_TOP).lef $(FLOW_BUILD)/final/$(FLOW_TOP).def | tee $(@D)/checks/lef_def.rpt
 	@touch $@
+
+# Move a spare cell onto a macro and expect the floorplan check to fail
+FLOORPLAN_BAD_DEF := $(FLOW_BUILD)/checks/spare_on_macro.def
+
+floorplan-bad:
+	@mkdir -p $(dir $(FLOORPLAN_BAD_DEF))
+	origin=$$(awk '/^ *- .*u_fifo\.u_ram\.u_macro / { for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i + 1) + 20000, $$(i + 2) + 20000; exit } }' $(ROUTED_DEF)); \
+	test -n "$$origin"; \
+	sed -E "/^ *- spare_000_inv_2_0 /s/\( [0-9]+ [0-9]+ \)/( $$origin )/" $(ROUTED_DEF) > $(FLOORPLAN_BAD_DEF); \
+	! cmp -s $(FLOORPLAN_BAD_DEF) $(ROUTED_DEF); \
+	status=0; \
+	FLOW_DEF=$(FLOORPLAN_BAD_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DEF).log 2>&1 || status=$$?; \
+	grep "spare" $(FLOORPLAN_BAD_DEF).log; \
+	if [ $$status -ne 1 ]; then echo "floorplan-bad: the check exited $$status, not 1"; exit 1; fi; \
+	echo "floorplan-bad: the check failed on a spare moved onto a macro as it should"
 
 # Picture of the routed layout
 layout-picture: $(FLOW_FINAL)

@@ -63,6 +63,9 @@ source flow/scan_stitch.tcl
 # Place for timing
 global_placement -density $place_density -timing_driven -routability_driven
 
+# Stitch the spare flops
+source flow/spare_stitch.tcl
+
 # Buffer the ports
 # Every port that switches gets a buffer of its own, which the later repairs keep.
 buffer_ports -inputs -outputs

@@ -60,7 +60,7 @@ set orphans {}
 set partners {}
 set followers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_master_name} {
+    if {[[$inst getMaster] getName] ne $scan_master_name || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -188,6 +188,37 @@ dict for {group members} [lsort -stride 2 -integer -index 0 $groups] {
         }
         set slab [lsort -integer -index 1 $slab]
         set slab [lsort -integer -index 0 $slab]
+
+        # Keep register-port flops off the head of the chain
+        # In func the scan input into a register-port flop crosses into reg_clk
+        # and is bounded to one core period without clock latency, which after
+        # the input budget leaves it about 0.3 ns, less than its hold buffers
+        # take. The chain then starts at the other unit nearest its scan input.
+        set chain_index [expr {$group * $chains_per_group + $index}]
+        if {[string match u_register_port.* [plain_name [lindex $slab 0 2 0]]]} {
+            set pin [[$block findBTerm "scan_in\[$chain_index\]"] getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set head ""
+            set head_distance ""
+            foreach unit $slab position [lsearch -all $slab *] {
+                set inst [lindex $unit 2 0]
+                if {[string match u_register_port.* [plain_name $inst]]} {
+                    continue
+                }
+                lassign [location $inst] x y
+                set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+                if {$head eq "" || $distance < $head_distance} {
+                    set head $position
+                    set head_distance $distance
+                }
+            }
+            if {$head eq ""} {
+                error "chain $chain_index holds only register-port flops"
+            }
+            set slab [linsert [lreplace $slab $head $head] 0 [lindex $slab $head]]
+            puts "Chain $chain_index starts at [plain_name [lindex $slab 0 2 0]] rather than a register-port flop"
+        }
         set chain {}
         foreach unit $slab {
             foreach inst [lindex $unit 2] {

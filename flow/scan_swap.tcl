@@ -140,4 +140,4 @@ foreach entry [lsort -index 0 $kept] {
 close $report
 
 report_design_area
-write_db $build/2_floorplan/$top.odb
+write_db $build/2_floorplan/swapped.odb

@@ -23,13 +23,13 @@ set slow_libs [list \
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Floorplan
-# The outline holds the placed area of the clock-gated netlist (standard cells
-# and macros, with scan, before the clock tree: 4.250 mm2 in a trial
-# placement) at 62 % in a 1.4:1 die. With the core margins below,
-# (W - 20)(W / 1.4 - 64) = 4.250 / 0.618 mm2, where 0.618 leaves room for the
-# rows that the core loses to snapping, gives a die of 3,158 x 2,255.715 um
-# (doc/floorplan.rst).
-set die_width 3158.0
+# The outline holds the placed area of the clock-gated netlist with its spare
+# cells (standard cells, spares and macros, with scan, before the clock tree:
+# 4.290 mm2 in a trial placement) at 62 % in a 1.4:1 die. With the core
+# margins below, (W - 20)(W / 1.4 - 64) = 4.290 / 0.619 mm2, where 0.619
+# leaves room for the rows that the core loses to snapping, gives a die of
+# 3,170 x 2,264.285 um (doc/floorplan.rst).
+set die_width 3170.0
 set aspect_ratio 1.4
 set target_utilization 0.62
 set core_margin_x 10.0
@@ -96,6 +96,21 @@ set group_gates {
 }
 set group_spread_limit 0.05
 set scan_stitch_band 20.0
+
+# Spare cells
+# A cluster stands in three rows of 54 sites: the two spare flops each in a
+# row of its own with a tie cell and small gates, the other gates in the third.
+# Its tie cells drive no more than the fanout limit, so the inputs of the
+# gates listed as high inputs take the high tie, and all others, the flops' D
+# among them, the low one.
+set spare_rows {
+    {sdfrbp_1 tielo nand2_1 nand2_1 inv_2}
+    {sdfrbp_1 tiehi nor2_1 nor2_1 inv_2}
+    {mux2_1 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 buf_4}
+}
+set spare_high_inputs {nand2_1/A nand2_1/B and2_1/A and2_1/B xnor2_1/A xnor2_1/B
+    o21ai_1/A1 o21ai_1/A2 o21ai_1/B1 mux2_1/A0 mux2_1/A1 mux2_1/S}
+set spare_reach 130.0
 
 # Placement
 set place_density 0.70
