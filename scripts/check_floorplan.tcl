@@ -144,6 +144,73 @@ if {$intruders == 0} {
     fail "$intruders cells in macro keep-outs"
 }
 
+# Check spare cells
+# Each spare must stand FIXED on a row, clear of blockages, macro keep-outs
+# and fences.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend keepouts [list "fence [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend keepouts [list "keep-out of [plain_name $macro]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set spare_count 0
+set spare_faults 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    incr spare_count
+    set box [$inst getBBox]
+    set faults {}
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "is [$inst getPlacementStatus], not FIXED"
+    }
+    set on_row 0
+    if {[dict exists $row_spans [$box yMin]]} {
+        foreach span [dict get $row_spans [$box yMin]] {
+            if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+                set on_row 1
+            }
+        }
+    }
+    if {!$on_row} {
+        lappend faults "stands on no row"
+    }
+    foreach keepout $keepouts {
+        lassign $keepout what x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            lappend faults "lies in the $what"
+        }
+    }
+    if {[llength $faults] > 0} {
+        incr spare_faults
+        if {$spare_faults <= 5} {
+            fail "spare [$inst getName] [join $faults {, }]"
+        }
+    }
+}
+if {$spare_count == 0} {
+    fail "no spare cells"
+} elseif {$spare_faults > 0} {
+    fail "$spare_faults of $spare_count spare cells misplaced"
+} else {
+    pass "$spare_count spare cells FIXED on rows, clear of blockages, keep-outs and fences"
+}
+
 # Check pin edges
 set die_centre [expr {[$die xMax] / 2.0}]
 set centre_pins {clk rst_n reg_clk reg_rst_n test_mode}

@@ -19,9 +19,9 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim reset-check clock-lead bist-faults clock-groups clock-groups-bad ir-maps
+.PHONY: checks scan-sim reset-check clock-lead bist-faults clock-groups clock-groups-bad spares spares-bad ir-maps
 
-checks: scan-sim reset-check clock-lead bist-faults clock-groups
+checks: scan-sim reset-check clock-lead bist-faults clock-groups spares
 
 # Flush every chain in shift mode, with a capture in between
 scan-sim:
@@ -54,6 +54,36 @@ clock-groups-bad:
 	        exit 1; \
 	    fi; \
 	    echo "clock-groups-bad: the check failed on $$fault as it should"; \
+	done
+
+# Hold the spare cells of the final layout to those inserted
+CHECK_SPARES_INSERTED ?= $(FLOW_BUILD)/2_floorplan/spares.rpt
+CHECK_SPARES_DEF ?= $(FLOW_BUILD)/final/$(FLOW_TOP).def
+
+spares:
+	scripts/check_spares $(CHECK_SPARES_INSERTED) $(CHECK_SPARES_DEF)
+
+# Move, resize, untie and remove a spare, and expect the check to fail on each
+SPARE_FAULTS := moved resized untied missing
+
+spares-bad:
+	mkdir -p $(CHECK_BUILD)/spares
+	for fault in $(SPARE_FAULTS); do \
+	    def=$(CHECK_BUILD)/spares/$$fault.def; \
+	    case $$fault in \
+	        moved) sed -E '/^ *- spare_000_xor2_1_0 /s/\( ([0-9]+) ([0-9]+) \)/( \1 999960 )/' $(CHECK_SPARES_DEF) > $$def ;; \
+	        resized) sed -E '/^ *- spare_000_nand2_1_0 /s/sg13g2_nand2_1/sg13g2_nand2_2/' $(CHECK_SPARES_DEF) > $$def ;; \
+	        untied) sed -E 's/ \( spare_000_or2_1_0 A \)//' $(CHECK_SPARES_DEF) > $$def ;; \
+	        missing) sed -E '/^ *- spare_000_buf_4_0 /d' $(CHECK_SPARES_DEF) > $$def ;; \
+	    esac; \
+	    if cmp -s $$def $(CHECK_SPARES_DEF); then echo "spares-bad: planting $$fault changed nothing"; exit 1; fi; \
+	    status=0; \
+	    scripts/check_spares $(CHECK_SPARES_INSERTED) $$def || status=$$?; \
+	    if [ $$status -ne 1 ]; then \
+	        echo "spares-bad: the check exited $$status on $$fault, not 1"; \
+	        exit 1; \
+	    fi; \
+	    echo "spares-bad: the check failed on $$fault as it should"; \
 	done
 
 # Measure the lead of the macro clocks over the registers

@@ -18,11 +18,6 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
          "tb/sram_2p_port_check.sv"]
 
-# The kit's extra DRC rules run on one core and take over an hour on this
-# die; a release run leaves them out above 10,000 cells as well.
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -77,5 +72,5 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # The supply enters at the six TopMetal1 tap pins of each rail, three on the
 # north edge and three on the south edge, at their centres (flow/pdn.tcl).
-sources.VDD = [["TopMetal1", 513.345, 2243.715], ["TopMetal1", 1566.0, 2243.715], ["TopMetal1", 2618.655, 2243.715], ["TopMetal1", 513.345, 12.0], ["TopMetal1", 1566.0, 12.0], ["TopMetal1", 2618.655, 12.0]]
-sources.VSS = [["TopMetal1", 539.345, 2243.715], ["TopMetal1", 1592.0, 2243.715], ["TopMetal1", 2644.655, 2243.715], ["TopMetal1", 539.345, 12.0], ["TopMetal1", 1592.0, 12.0], ["TopMetal1", 2644.655, 12.0]]
+sources.VDD = [["TopMetal1", 515.345, 2252.285], ["TopMetal1", 1572.0, 2252.285], ["TopMetal1", 2628.655, 2252.285], ["TopMetal1", 515.345, 12.0], ["TopMetal1", 1572.0, 12.0], ["TopMetal1", 2628.655, 12.0]]
+sources.VSS = [["TopMetal1", 541.345, 2252.285], ["TopMetal1", 1598.0, 2252.285], ["TopMetal1", 2654.655, 2252.285], ["TopMetal1", 541.345, 12.0], ["TopMetal1", 1598.0, 12.0], ["TopMetal1", 2654.655, 12.0]]
