@@ -12,7 +12,7 @@ export TMPDIR ?= /tmp
 # Python with KLayout's module, for the GDS merge
 export PYTHON_EXE ?= python3
 
-.PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff model vectors clean
+.PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff drc-extra model vectors clean
 
 all: flow-place
 
@@ -67,8 +67,24 @@ signoff: flow-final
 	wait $$views_run || { status=1; echo "signoff: the views failed"; }; \
 	tail -60 $(BUILD)/signoff/views.log; \
 	exit $$status
+	$(MAKE) drc-extra
 	$(MAKE) checks
 	$(MAKE) ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir
+
+# Run the kit's extra DRC rules, which a release run of this size leaves out
+# It follows the release run rather than running beside it, because the two
+# together need more memory than the machine has.
+SIGNOFF_DRC_CONFIG := signoff/faujasite-drc.toml
+SIGNOFF_DRC := $(BUILD)/signoff/faujasite-drc
+
+drc-extra: flow-final
+	@mkdir -p $(BUILD)/signoff
+	start=$$(date +%s); \
+	status=0; \
+	signoff run $(SIGNOFF_DRC_CONFIG) -j 4 --only drc --out $(SIGNOFF_DRC) > $(SIGNOFF_DRC).log 2>&1 || status=$$?; \
+	cat $(SIGNOFF_DRC).log; \
+	echo "drc-extra: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/faujasite $(BUILD)/signoff
