@@ -2,13 +2,12 @@
 #
 # The routed repair (a hook of the tool, named in FLOW_HOOKS) extracts the
 # routed wires with the maximum RC rules, repairs setup, hold, slew and
-# capacitance on them, routes the changes in detail and extracts again, and
-# keeps a round only where it gains. Fill comes out before and goes back after.
+# capacitance on them in every scene at once, routes the changes in detail
+# and extracts again. Fill comes out before and goes back after.
 
-source flow/corners.tcl
+source flow/eco_scenes.tcl
 read_db $build/6_route/$top.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
+read_scene_modes $build/8_eco/sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_extraction_rules_file $rc_rules
 source_hooks
@@ -27,39 +26,59 @@ proc read_open_extraction {name} {
     set ::env(OPEN_DEF) $::build/8_eco/$name.def
     set ::env(OPEN_SPEF) $::build/8_eco/$name.spef
     exec {*}$::env(FLOW_OPEN_TIMER) flow/open_spef.tcl > $::build/8_eco/$name.extract.log 2>@1
-    read_corner_spef $::build/8_eco/$name.spef
+    read_scene_spef $::build/8_eco/$name.spef
 }
 
-# Time each corner on the open extraction
-read_open_extraction routed
+# Time every scene on the open extraction of the routed layout
+read_scene_spef $build/8_eco/routed.spef
 report_slack $build/8_eco/before.rpt "Before the ECO"
 
 # Find how much the repair's own reading of the worst ends lies above the open one
-# Each end of the worst paths is timed on both extractions, and the largest
-# difference is added to the repair's setup margin.
+# Each end of the worst paths of each mode at slow is timed on both
+# extractions, and the largest difference is added to the repair's setup margin.
 proc extraction_offset {own_spef count} {
     set ends {}
-    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -scene slow] {
-        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    foreach scene [corner_scenes slow] {
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -scenes $scene] {
+            lappend ends [list $scene [get_property $path endpoint] [get_property $path slack]]
+        }
     }
-    read_corner_spef $own_spef
+    read_scene_spef $own_spef
     set offset 0.0
     foreach end $ends {
-        lassign $end pin open_slack
-        set own_slack [get_property [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack]
+        lassign $end scene pin open_slack
+        set own_slack [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes $scene] 0] slack]
         set offset [expr {max($offset, $own_slack - $open_slack)}]
     }
     return $offset
 }
 
+# Worst setup and hold slack over all scenes
+proc worst_scene_slack {slacks column} {
+    tcl::mathfunc::min {*}[lmap row [dict values $slacks] {lindex $row $column}]
+}
+
 # Repair and route until the open extraction meets the margin
 # The repair extracts on its own, so each round sets its margin from the
 # difference between the two readings on the worst ends of the round before.
+# A round is kept only if no scene gets worse on the open extraction, and is
+# otherwise undone with its wires. The repair ends there, since the same round
+# would come again.
+#
+# A scene gets worse where its worst setup or worst hold slack falls more than
+# eco_round_tolerance below the lower of its last kept value and the margin that
+# the repair aims at. Slack above the margin may be spent: hold buffers for the
+# fast corner take setup slack at fast, where every mode has over 1.6 ns, and
+# a plain comparison undid the first round on the routed layout of release
+# 2.0 for that alone.
+set eco_round_tolerance 0.001
 remove_fillers
 set own_spef $build/6_route/$top.spef
+set open_spef $build/8_eco/routed.spef
+set kept [scene_slacks]
 for {set round 1} {1} {incr round} {
-    set open_setup [worst_slack -max -scene slow]
-    set open_hold [tcl::mathfunc::min [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+    set open_setup [worst_scene_slack $kept 0]
+    set open_hold [worst_scene_slack $kept 2]
     if {$round > 1 && $open_setup >= $eco_setup_margin && $open_hold >= 0} {
         break
     }
@@ -76,18 +95,48 @@ for {set round 1} {1} {incr round} {
     set margin [expr {$eco_setup_margin + $offset}]
     puts [format "ECO round %d: open setup %.3f ns, hold %.3f ns; own reading %.3f ns above it, repair margin %.3f ns" \
         $round $open_setup $open_hold $offset $margin]
+    begin_repair_round
     repair_routed_layout [max_rc_rules] $margin $hold_margin $eco_slew_margin $min_routing_layer $max_routing_layer
     extract_parasitics -ext_model_file $rc_rules
-    set own_spef $build/8_eco/own_$round.spef
-    write_spef $own_spef
+    write_spef $build/8_eco/own_$round.spef
     read_open_extraction round_$round
+
+    # Compare every scene with the last kept round
+    set slacks [scene_slacks]
+    set worse {}
+    dict for {scene row} $slacks {
+        lassign [dict get $kept $scene] setup_before - hold_before -
+        lassign $row setup_after - hold_after -
+        puts [format "ECO round %d, %s: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+            $round $scene $setup_before $setup_after $hold_before $hold_after]
+        set setup_floor [expr {min($setup_before, $eco_setup_margin) - $eco_round_tolerance}]
+        set hold_floor [expr {min($hold_before, $hold_margin) - $eco_round_tolerance}]
+        if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
+            lappend worse $scene
+        }
+    }
+    if {[llength $worse] > 0} {
+        end_repair_round undo
+        read_scene_spef $open_spef
+        puts "ECO round $round undone: worse in [join $worse {, }]"
+        break
+    }
+    end_repair_round keep
+    puts "ECO round $round kept"
+    set kept $slacks
+    set own_spef $build/8_eco/own_$round.spef
+    set open_spef $build/8_eco/round_$round.spef
 }
 
 # Buffer clock pins at the end of long leaf wires
 # A register whose clock pin the repair left far from its leaf buffer gets a
-# buffer of its own beside it, on the same leaf net.
+# buffer of its own beside it, on the same leaf net. Spare flops are
+# dont_touch and keep their connections.
 set slow_pins {}
 foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
+    if {[[$block findInst [get_full_name [$pin instance]]] isDoNotTouch]} {
+        continue
+    }
     if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
         lappend slow_pins $pin
     }
@@ -180,7 +229,7 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $build/8_eco/$top.spef
 read_open_extraction final
 report_slack $build/8_eco/timing.rpt "After the ECO"
-report_checks -path_delay max -scene slow -group_path_count 5 > $build/8_eco/setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 5 > $build/8_eco/hold.rpt
+report_checks -path_delay max -scenes [corner_scenes slow] -group_path_count 5 > $build/8_eco/setup.rpt
+report_checks -path_delay min -scenes [corner_scenes fast] -group_path_count 5 > $build/8_eco/hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/8_eco/limits.rpt
-report_power -scene slow -digits 4 > $build/8_eco/power.rpt
+report_power -scene func_slow -digits 4 > $build/8_eco/power.rpt

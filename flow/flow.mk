@@ -31,11 +31,12 @@ flow-place: synth floorplan pdn place
 
 # Stamp the inputs of a stage
 # A stamp holds the hash of the stage's input files and settings and is rewritten only
-# when that hash changes, so a stage reruns on new content, never on a new date.
+# when that hash changes, so a stage reruns on new content, never on a new date
+# or a new path to the build folder.
 # $(call flow_stamp,stamp,files,settings)
 define flow_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@{ sha256sum $(2) | cut -d ' ' -f 1; echo '$(3)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(patsubst %/,%,$(dir $(1)))) changed"; fi
 endef
 
@@ -138,11 +139,30 @@ $(FLOW_ROUTE): $(FLOW_BUILD)/6_route/inputs.sha
 	@echo "flow: $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"
 
 # Timing ECO on the routed layout
+# The open timer extracts the routed layout and resolves the constraints of
+# each mode at each corner, as sign-off times them, FLOW_THREADS sessions of
+# one thread at a time. The ECO repairs with these.
+FLOW_ECO_MODES := func shift capture
+FLOW_ECO_SDC_TIMER = openroad -exit -no_splash -threads 1
+
 $(FLOW_BUILD)/8_eco/inputs.sha: $(FLOW_ROUTE) FORCE
-	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_SDC_FILES) flow/settings.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl flow/open_spef.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_ROUTE) $(FLOW_BUILD)/6_route/$(FLOW_TOP).def $(addprefix constraints/,$(addsuffix .sdc,$(FLOW_ECO_MODES)) common.tcl) \
+	    flow/settings.tcl flow/rc.tcl flow/eco_open.tcl flow/eco_sdc.tcl flow/eco_scenes.tcl flow/eco.tcl flow/open_spef.tcl $(FLOW_HOOKS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_ECO_DB): $(FLOW_BUILD)/8_eco/inputs.sha
 	@rm -f $(@D)/runtime.txt
+	@rm -rf $(@D)/sdc
+	$(call flow_run,$(@D),eco_open,$(FLOW_ENV) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_OPEN_TIMER) flow/eco_open.tcl)
+	@echo "flow: eco_sdc in $(@D)"
+	@start=$$(date +%s); \
+	if ! printf '%s\n' $(foreach mode,$(FLOW_ECO_MODES),$(mode):slow $(mode):fast) | xargs -P $(FLOW_THREADS) -n 1 sh -c \
+	    'mode=$${0%:*}; corner=$${0#*:}; \
+	    $(FLOW_ENV) FLOW_THREADS=1 FLOW_MODE=$$mode FLOW_CORNER=$$corner $(FLOW_ECO_SDC_TIMER) flow/eco_sdc.tcl \
+	        > $(@D)/eco_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(@D)/eco_sdc_$${mode}_$$corner.log; exit 1; }'; then \
+	    echo "flow: eco_sdc failed, see $(@D)/eco_sdc_*.log"; exit 1; \
+	fi; \
+	echo "eco_sdc $$(( $$(date +%s) - start )) s" >> $(@D)/runtime.txt; \
+	echo "flow: eco_sdc done in $$(( $$(date +%s) - start )) s"
 	$(call flow_run,$(@D),eco,$(FLOW_ENV) FLOW_OPEN_TIMER="$(FLOW_OPEN_TIMER)" $(FLOW_LAYOUT) flow/eco.tcl)
 	@cat $(@D)/timing.rpt
 	@echo "flow: $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"
@@ -197,7 +217,8 @@ FLOW_OPEN_TIMER ?= openroad -exit -no_splash -threads $(FLOW_VIEW_THREADS)
 FLOW_VIEW_DB := $(FLOW_VIEWS)/timer/$(FLOW_TOP).odb
 FLOW_VIEW_MODES := func shift capture
 FLOW_VIEW_SCRIPTS := flow/settings.tcl flow/rc.tcl flow/views.tcl flow/views_db.tcl flow/views_sdc.tcl \
-    flow/views_scan.tcl flow/view_slack.tcl scripts/check_view_sdc scripts/check_liberty scripts/check_lef_def
+    flow/views_scan.tcl flow/view_slack.tcl scripts/check_view_sdc scripts/check_liberty scripts/check_lef_def \
+    scripts/check_spares
 VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_VIEW_THREADS)
 
 # Write the resolved constraints of one mode
@@ -229,7 +250,7 @@ endef
 $(FLOW_VIEWS)/views.done: private FLOW_THREADS = $(FLOW_VIEW_THREADS)
 
 $(FLOW_VIEWS)/inputs.sha: $(FLOW_FINAL) FORCE
-	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_BUILD)/4_place/scan_groups.rpt $(wildcard constraints/*) $(FLOW_VIEW_SCRIPTS),$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_BUILD)/4_place/scan_groups.rpt $(FLOW_BUILD)/2_floorplan/spares.rpt $(wildcard constraints/*) $(FLOW_VIEW_SCRIPTS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	@rm -f $(@D)/runtime.txt $@
@@ -248,6 +269,7 @@ $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	    scripts/check_liberty $(@D)/$(FLOW_TOP)_$$corner.lib $(@D)/checks/flat_ports_$$corner.tsv | tee $(@D)/checks/liberty_$$corner.rpt; \
 	done
 	scripts/check_lef_def $(@D)/$(FLOW_TOP).lef $(FLOW_BUILD)/final/$(FLOW_TOP).def | tee $(@D)/checks/lef_def.rpt
+	scripts/check_spares $(FLOW_BUILD)/2_floorplan/spares.rpt $(FLOW_BUILD)/final/$(FLOW_TOP).def $(@D)/$(FLOW_TOP)_spares.tsv
 	@touch $@
 
 # Move a spare cell onto a macro and expect the floorplan check to fail
