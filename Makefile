@@ -12,7 +12,7 @@ export TMPDIR ?= /tmp
 # Python with KLayout's module, for the GDS merge
 export PYTHON_EXE ?= python3
 
-.PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff drc-extra model vectors clean
+.PHONY: all test bench-ci flow-ci equivalence-ci early-ci signoff drc-extra drc-extra-run model vectors clean
 
 all: flow-place
 
@@ -45,20 +45,23 @@ early-ci: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Run the whole sign-off in func, power and IR drop on the shift workload, the
-# views and the project's own checks
-# The shift run and the views go beside the whole run. Seven sign-off jobs in
-# all, because with fourteen the sign-off ran out of the machine's memory.
+# kit's extra DRC rules, the views and the project's own checks
+# The shift run, the extra DRC rules and the views go beside the whole run.
+# Eight sign-off jobs in all, because with fourteen the sign-off ran out of the
+# machine's memory.
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-shift
 SHIFT_WORKLOAD := -D power_workload="test=shift,seed=1" -D power_mode=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 2 --only power,ir $(SHIFT_WORKLOAD) --out $(SIGNOFF_SHIFT) > $(SIGNOFF_SHIFT).log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(SIGNOFF_SHIFT) > $(SIGNOFF_SHIFT).log 2>&1 & \
 	shift_run=$$!; \
 	$(MAKE) views mode-timing > $(BUILD)/signoff/views.log 2>&1 & \
 	views_run=$$!; \
+	$(MAKE) drc-extra-run > $(BUILD)/signoff/drc-extra.log 2>&1 & \
+	drc_run=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$shift_run || status=1; \
@@ -66,22 +69,30 @@ signoff: flow-final
 	cat $(SIGNOFF_SHIFT).log; \
 	wait $$views_run || { status=1; echo "signoff: the views failed"; }; \
 	tail -60 $(BUILD)/signoff/views.log; \
+	wait $$drc_run || { status=1; echo "signoff: the extra DRC rules failed"; }; \
+	echo "signoff: the kit's extra DRC rules"; \
+	tail -40 $(BUILD)/signoff/drc-extra.log; \
 	exit $$status
-	$(MAKE) drc-extra
 	$(MAKE) checks
 	$(MAKE) ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir
 
 # Run the kit's extra DRC rules, which a release run of this size leaves out
-# It follows the release run rather than running beside it, because the two
-# together need more memory than the machine has.
+# Beside the release run it is the first to give way when memory runs short,
+# so that the kernel stops it rather than the release run.
 SIGNOFF_DRC_CONFIG := signoff/faujasite-drc.toml
 SIGNOFF_DRC := $(BUILD)/signoff/faujasite-drc
+SIGNOFF_DRC_JOBS ?= 3
 
 drc-extra: flow-final
+	$(MAKE) drc-extra-run
+
+# Run the rules on the layout as it stands
+drc-extra-run:
 	@mkdir -p $(BUILD)/signoff
+	echo 1000 > /proc/self/oom_score_adj; \
 	start=$$(date +%s); \
 	status=0; \
-	signoff run $(SIGNOFF_DRC_CONFIG) -j 4 --only drc --out $(SIGNOFF_DRC) > $(SIGNOFF_DRC).log 2>&1 || status=$$?; \
+	signoff run $(SIGNOFF_DRC_CONFIG) -j $(SIGNOFF_DRC_JOBS) --only drc --out $(SIGNOFF_DRC) > $(SIGNOFF_DRC).log 2>&1 || status=$$?; \
 	cat $(SIGNOFF_DRC).log; \
 	echo "drc-extra: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
