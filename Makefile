@@ -87,14 +87,27 @@ drc-extra: flow-final
 	$(MAKE) drc-extra-run
 
 # Run the rules on the layout as it stands
+# A pass is stamped with the hash of the GDS, the DEF and the configuration,
+# and the same inputs are not checked twice.
+SIGNOFF_DRC_INPUTS = $(FLOW_BUILD)/final/$(FLOW_TOP).gds $(FLOW_BUILD)/final/$(FLOW_TOP).def \
+    $(SIGNOFF_DRC_CONFIG) $(SIGNOFF_CONFIG) signoff/faujasite.limits.toml
+
 drc-extra-run:
 	@mkdir -p $(BUILD)/signoff
+	@stamp=$$(sha256sum $(SIGNOFF_DRC_INPUTS) | cut -d ' ' -f 1 | sha256sum); \
+	if [ -f $(SIGNOFF_DRC).passed ] && [ "$$(cat $(SIGNOFF_DRC).passed)" = "$$stamp" ]; then \
+	    echo "drc-extra: these inputs passed in an earlier run"; \
+	    cat $(SIGNOFF_DRC).log; \
+	    exit 0; \
+	fi; \
+	rm -f $(SIGNOFF_DRC).passed; \
 	echo 1000 > /proc/self/oom_score_adj; \
 	start=$$(date +%s); \
 	status=0; \
 	signoff run $(SIGNOFF_DRC_CONFIG) -j $(SIGNOFF_DRC_JOBS) --only drc --out $(SIGNOFF_DRC) > $(SIGNOFF_DRC).log 2>&1 || status=$$?; \
+	echo "drc-extra: $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_DRC).log; \
 	cat $(SIGNOFF_DRC).log; \
-	echo "drc-extra: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ] && grep -q "^PASS  drc" $(SIGNOFF_DRC).log; then echo "$$stamp" > $(SIGNOFF_DRC).passed; fi; \
 	exit $$status
 
 clean:
