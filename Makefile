@@ -88,13 +88,16 @@ drc-extra: flow-final
 
 # Run the rules on the layout as it stands
 # A pass is stamped with the hash of the GDS, the DEF and the configuration,
-# and the same inputs are not checked twice.
+# and the same inputs are not checked twice. A second call waits for a run
+# that is under way and then takes its stamp.
 SIGNOFF_DRC_INPUTS = $(FLOW_BUILD)/final/$(FLOW_TOP).gds $(FLOW_BUILD)/final/$(FLOW_TOP).def \
     $(SIGNOFF_DRC_CONFIG) $(SIGNOFF_CONFIG) signoff/faujasite.limits.toml
 
 drc-extra-run:
 	@mkdir -p $(BUILD)/signoff
-	@stamp=$$(sha256sum $(SIGNOFF_DRC_INPUTS) | cut -d ' ' -f 1 | sha256sum); \
+	@exec 9> $(SIGNOFF_DRC).lock; \
+	flock 9; \
+	stamp=$$(sha256sum $(SIGNOFF_DRC_INPUTS) | cut -d ' ' -f 1 | sha256sum); \
 	if [ -f $(SIGNOFF_DRC).passed ] && [ "$$(cat $(SIGNOFF_DRC).passed)" = "$$stamp" ]; then \
 	    echo "drc-extra: these inputs passed in an earlier run"; \
 	    cat $(SIGNOFF_DRC).log; \
