@@ -4,16 +4,16 @@ faujasite,bench_power_from_ns,96144
 faujasite,bench_power_to_ns,1.44527e+06
 faujasite,bench_shift_from_ns,6766
 faujasite,bench_shift_to_ns,19375
-faujasite,cell_area_um2,2.87082e+06
-faujasite,core_area_um2,6.86736e+06
-faujasite,die_area_um2,7.12355e+06
-faujasite,excepted_endpoints,332
+faujasite,cell_area_um2,2.92625e+06
+faujasite,core_area_um2,6.91744e+06
+faujasite,die_area_um2,7.17778e+06
+faujasite,excepted_endpoints,320
 faujasite,exceptions,16
-faujasite,hold_slack_ns,0.111806
+faujasite,hold_slack_ns,0.103715
 faujasite,max_delays_ns,7.75
 faujasite,period_ns,7.75
-faujasite,power_mw,164.928
-faujasite,setup_slack_ns,0.01782
+faujasite,power_mw,168.669
+faujasite,setup_slack_ns,0.822894
 faujasite,synth_cells,97245
-faujasite,timed_endpoints,235031
-faujasite,wire_length_um,7.94484e+06
+faujasite,timed_endpoints,236691
+faujasite,wire_length_um,8.11808e+06
