@@ -19,13 +19,23 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim reset-check clock-lead bist-faults clock-groups clock-groups-bad spares spares-bad ir-maps
+.PHONY: checks scan-sim scan-sim-bad reset-check clock-lead bist-faults clock-groups clock-groups-bad spares spares-bad ir-maps
 
 checks: scan-sim reset-check clock-lead bist-faults clock-groups spares
 
 # Flush every chain in shift mode, with a capture in between
 scan-sim:
 	SIM_THREADS=$(CHECK_THREADS) scripts/scan_shift_sim $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) $(CHECK_BUILD)/scan_shift
+
+# Tie a spare flop's D high and expect the scan capture to fail on it
+scan-sim-bad:
+	mkdir -p $(CHECK_BUILD)/scan_shift_bad
+	sed '/ spare_000_sdfrbp_1_0 (/,/;/s/\.D(spare_000_low)/.D(spare_000_high)/' $(CHECK_NETLIST) > $(CHECK_BUILD)/scan_shift_bad/untied.v
+	! cmp -s $(CHECK_BUILD)/scan_shift_bad/untied.v $(CHECK_NETLIST)
+	status=0; \
+	SIM_THREADS=$(CHECK_THREADS) scripts/scan_shift_sim $(CHECK_BUILD)/scan_shift_bad/untied.v $(CHECK_CHAIN_REPORT) $(CHECK_BUILD)/scan_shift_bad || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan-sim-bad: the simulation exited $$status, not 1"; exit 1; fi; \
+	echo "scan-sim-bad: the capture check failed on a spare flop tied high as it should"
 
 # Plant a stuck read bit in each macro and check that BIST flags it
 bist-faults:
