@@ -210,3 +210,33 @@ tree and the layout stages on sign-off's Liberty). Their runs are recorded in
      - The core is sized from a trial placement of the gated netlist,
        measured as the freeze record measures it.
      - ``runs/clock_gating.rst`` (outline), the floorplan check in CI
+   * - S1
+     - The 166 spare clusters add 48,793 um2. On the outline of release 2.0
+       (4,257,439 um2 placed on a core of 6,869,082 um2, 61.98 %) they
+       would carry utilization to about 62.7 % before any new scan hops.
+     - medium
+     - The die is sized again, 1.4:1, from trial placements with the spares
+       in: 3,170 x 2,264.285 um, 62.1 % placed with the spares and 61.4 %
+       without them.
+     - ``runs/spare_cells.rst`` (outline), the floorplan check in CI
+   * - S2
+     - A grid of the plan's pitch over the whole core puts cluster rows inside
+       the walls, where about 36 sites land on macros, halos or cut rows.
+     - medium
+     - The grid is laid band by band over the free rows only (5.156 mm2,
+       pitch 183.6 um from the 130 um reach), outside blockages, macro
+       keep-outs and the output register fence. A cluster that does not fit
+       stops the stage.
+     - ``scripts/check_floorplan.tcl`` on the routed DEF in CI, and ``make
+       floorplan-bad``, where it fails on a spare moved onto a macro
+   * - S3
+     - A release run of over 10,000 cells leaves the kit's extra DRC rules
+       out, so no run that gives the verdict applies them, and a run by hand
+       would not be repeated on a later layout.
+     - low
+     - ``make drc-extra`` runs ``signoff/faujasite-drc.toml`` (the main
+       configuration with the extra rules on) with drc alone, and ``make
+       signoff`` runs it after the release run on every layout that it
+       releases.
+     - ``make drc-extra`` in ``make signoff``, and its record in
+       ``runs/spare_cells.rst``

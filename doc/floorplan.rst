@@ -5,7 +5,7 @@ Faujasite-LIC is placed flat in a rectangle of 1.4:1. The ten SRAM macros
 stand in four rows, two for each lane, and the rows are placed back to back in
 pairs, each pair forming a wall. Each row faces the logic that uses its
 macros. The scripts ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
-``flow/pdn.tcl`` and ``flow/place.tcl`` build the layout, and every size that
+``flow/spares.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl`` build the layout, and every size that
 they use is set in ``flow/settings.tcl``.
 
 Running the flow
@@ -25,7 +25,8 @@ saves a database in its own folder under ``build/faujasite/``.
      - netlist ``faujasite.v``, cell counts in ``cell_summary.rpt``
    * - ``floorplan``
      - ``2_floorplan``
-     - die, rows, macros and pins, then scan flops swapped in
+     - die, rows, macros and pins, then scan flops swapped in and spare
+       cells inserted
    * - ``pdn``
      - ``3_pdn``
      - power grid and supply taps
@@ -48,17 +49,19 @@ Outline
 -------
 
 The outline is fixed from the placed area of the clock-gated netlist of the
-frozen RTL. A trial placement with scan, before the clock tree, takes
-4.250 mm2 of standard cells, macros and fixed cells. At 62 % utilization that
-asks for a core of 6.854 mm2. With the core margins below, a die of width W at
-1.4:1 gives (W - 20)(W / 1.4 - 64) = 4.250 / 0.618 mm2, where 0.618 in place
-of 0.62 leaves room for the area that repair adds at placement, so
-W = 3,158 um and the die is 3,158 x 2,255.715 um (7.124 mm2). The core is
-3,138 x 2,189 um (6.867 mm2), and placement measures 62.0 % (run route-10,
-``runs/clock_gating.rst``). Utilization is counted after placement, before
-the clock tree, as cells and macros over the core area. The outline of
-release 1.1 (3,266 x 2,332.855 um) was sized in the same way for the netlist
-without clock gates.
+frozen RTL with its spare cells. A trial placement with scan and spares,
+before the clock tree, on the outline of release 2.0 took 4.310 mm2 of
+standard cells, spares and macros, which a die 3,180 um wide placed at
+61.6 %. A second trial at that width took 4.290 mm2, since repair adds less
+area where the core has more room. A die of width W at 1.4:1 with the core
+margins below gives (W - 20)(W / 1.4 - 64) = 4.290 / 0.619 mm2, where 0.619
+in place of 0.62 allows for the rows that the core loses to snapping, so
+W = 3,170 um and the die is 3,170 x 2,264.285 um (7.178 mm2). The core is
+3,150 x 2,196 um (6.917 mm2) after snapping, and placement measures 62.1 % with
+the spares and 61.4 % without them (``runs/spare_cells.rst``). Utilization
+is counted after placement, before the clock tree, as cells and macros over
+the core area. Release 2.0 (3,158 x 2,255.715 um) and release 1.1
+(3,266 x 2,332.855 um) were sized in the same way for their netlists.
 
 The core stands 32 um inside the die on the north and south edges, which
 leaves room for the supply tap bars, and 10 um on the east and west edges.
@@ -291,7 +294,84 @@ count, and each slab is walked in 20 um bands from south to north, turning at
 every band. Chain ``4g+i`` runs from
 ``scan_in[4g+i]`` to ``scan_out[4g+i]``. The first stage of a synchronizer is
 always followed by its own second stage, so no chain ends on a first stage.
+No chain starts on a register-port flop. In func the path from a scan input
+into such a flop crosses into ``reg_clk`` and is bounded to one core period
+without clock latency, which after the input budget leaves it about 0.3 ns,
+less than the buffers that hold repair adds to give it its margin in shift
+mode. A slab that would
+start there starts at its other unit nearest the chain's scan input instead.
 The group counts must lie within 5 % of each other.
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a later fix of a
+few gates and flops can be made in the metal and via layers alone. They stand
+in clusters of 18 cells (293.9 um2 by the LEF) in three rows of 54 sites.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Row
+     - Cells
+   * - 1
+     - ``sdfrbp_1``, ``tielo``, 2 ``nand2_1``, ``inv_2``
+   * - 2
+     - ``sdfrbp_1``, ``tiehi``, 2 ``nor2_1``, ``inv_2``
+   * - 3
+     - ``mux2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``buf_4``
+
+The mix is that of the architecture's plan. The lanes' control logic is
+mapped mostly to two-input NAND and NOR gates, AOI and OAI gates and
+inverters (in the synthesized netlist 4,904 ``nand2_1``, 5,324 ``nor2_1``,
+4,056 ``a21oi_1`` and 8,187 ``inv_1``), which a fix of a few gates rebuilds
+from the same kinds. The mux serves a changed select, the XOR and XNOR a
+changed compare or parity bit, the ``buf_4`` a new long net, and the two
+flops a new state bit.
+
+The clusters lie on a grid over the rows that can take cells, which are the
+rows outside blockages, macro keep-outs and the output register fence
+(5.156 mm2). A square grid of pitch P leaves no point farther than
+P / sqrt(2) from a grid site, so the pitch must stay under 184 um to keep
+every register within 130 um of a cluster. That asks for 153 clusters at
+183.6 um. The grid is laid band by band, where a band is a run of rows with
+the same free spans: each band gets round(height / P) lines and each free span
+on a line round(length / P) clusters, spaced evenly. That places 166
+clusters (2,988 cells, 48,793 um2, 1.7 % of the placed cell area) in the
+strips, the middle band, the wall-end channels and the open rows beside the
+line-buffer rows. A cluster that does not fit wholly on free rows stops the
+stage.
+
+``flow/spares.tcl`` inserts the clusters after the scan swap and before the
+power grid and placement. Each cell is FIXED, named
+``spare_NNN_CELL_K``, and marked dont_touch, as are its two tie nets, so no
+repair, resizing or buffer removal touches it. Every input of a gate takes
+one of its cluster's tie cells, and the outputs stay open. The low tie drives
+the flops' D pins and the NOR, OR, XOR, AOI, inverter and buffer inputs, and
+the high tie the NAND, AND, XNOR, OAI and mux inputs, so neither drives more
+than 16 pins. ``2_floorplan/spares.rpt`` lists every spare with its place
+and ties.
+
+The spare flops are scan flops. Their RESET_B is on the core reset and SE on
+the registered scan enable from insertion. After the timing-driven placement
+``flow/spare_stitch.tcl`` gives each one the group that clocks most of the
+registers within 130 um of it, connects its clock to that group gate's
+output, which is the group's free branch, and stitches it into that group's
+chain behind the nearest register of the group. An ECO can then take a spare
+flop with no change to the clock tree or the chains. The chain report is
+written again with the spares counted, and the group counts must still lie
+within 5 % of each other.
+
+``scripts/check_floorplan.tcl`` fails on a spare that is not FIXED on a row
+or that overlaps a blockage, a macro keep-out or a fence, and ``make
+floorplan-bad`` shows it failing on a spare moved onto a macro.
+``scripts/check_spares`` (``make spares``) holds the final DEF to the
+inserted list and fails on a spare that is missing, moved, turned, resized,
+not FIXED, or off its tie, or a spare flop whose clock reaches no group gate.
+``make spares-bad`` shows it failing on a moved, a resized, an untied and a
+removed spare. The same script writes the spare list of the hand-off views
+(:doc:`integration`).
 
 Figures
 -------

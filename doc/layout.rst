@@ -222,29 +222,45 @@ and the router places some upper-layer wires between the tracks there.
 ECO
 ---
 
-``flow/eco.tcl`` repairs the routed database on its extracted wires and
-judges the result on the open timer's extraction, the one that sign-off
-makes. It writes the layout as DEF, has the open timer extract it
-(``flow/open_spef.tcl``), reports the routed timing per corner on that
-extraction, removes the fill and calls the routed repair of the layout tool
-(``repair_routed_layout`` in ``tools/layout_hooks.tcl``). Each repair round
-extracts with the maximum RC rules, repairs setup, hold (0.1 ns), slew (15 %
-margin) and capacitance, routes the changed nets in detail with antenna
-repair, extracts again, and is kept only where it gains. Its setup margin is
-0.1 ns plus the largest amount by which its own extraction reads the 20
-worst ends of the open extraction better, and the ECO repeats the round, at
-most three times, until the open extraction meets 0.1 ns of setup and hold
-or a round gains nothing. The clock tree is built to keep every
+``flow/eco.tcl`` repairs the routed database on its extracted wires with
+the constraints of every mode and judges the result on the open timer's
+extraction, the one that sign-off makes. Before it, ``flow/eco_open.tcl`` has
+the open timer extract the routed DEF, and ``flow/eco_sdc.tcl`` resolves the
+constraints of func, shift and capture at the slow and at the fast corner,
+one open-timer session each with only that corner loaded, as sign-off
+resolves them (``8_eco/sdc/MODE_CORNER.sdc``). The ECO reads these six files
+as six scenes (``flow/eco_scenes.tcl``), each with its own mode and
+libraries, writes each mode back and stops if a command of the file was not
+taken. It reports the slack of every scene on the open extraction, removes
+the fill and calls the routed repair of the layout tool
+(``repair_routed_layout`` in ``tools/layout_hooks.tcl``), which repairs all
+six scenes in one pass. Each round extracts with the maximum RC rules,
+repairs setup, hold (0.1 ns), slew (15 % margin) and capacitance, routes the
+changed nets in detail with antenna repair and extracts again. Its setup
+margin is 0.1 ns plus the largest amount by which its own extraction reads
+the 20 worst ends of each mode at slow better than the open extraction.
+
+After each round the open timer extracts the layout again and every scene is
+compared with the last kept round. A scene gets worse where its worst setup
+or hold slack falls more than 1 ps below both its last kept value and the
+margin of 0.1 ns; slack above the margin may be spent, since hold buffers for
+the fast corner take setup slack at fast, where every mode has over 1.6 ns.
+A round that makes any scene worse is undone with its wires, and the repair
+ends there. Otherwise the ECO repeats the round, at most three times, until
+the open extraction meets 0.1 ns of setup and 0 of hold in every scene or a
+round gains nothing. The clock tree is built to keep every
 register clock pin under 0.14 ns at slow, which stands for sign-off's 150 ps
 at typical (:doc:`../runs/clock_tree`). A register whose clock pin still reads
 more after the repair gets a buffer of its own beside it on the same leaf
-net, and hold is repaired behind it at the ends that miss the margin; none
-did on route-8 and route-9. An input port whose net repair left with logic
+net, and hold is repaired behind it at the ends that miss the margin; spare
+flops are left as they are. An input port whose net repair left with logic
 on it gets a buffer. The fill goes back in, the router's
 check runs again over the whole layout with the fill in place
-(``drc.rpt``), and the result is extracted and timed per corner
-(``timing.rpt`` on the open extraction, ``limits.rpt``). It writes its own
-database, DEF and SPEF even when it finds nothing to repair.
+(``drc.rpt``), and the result is extracted and timed per scene
+(``timing.rpt`` on the open extraction, ``limits.rpt``). ``timing.rpt``
+gives the worst of the modes at each corner and then each mode at each
+corner. The stage writes its own database, DEF and SPEF even when it finds
+nothing to repair. It needs about 16 GB of memory for the six scenes.
 
 Hand-off views
 --------------
@@ -279,6 +295,10 @@ timing session uses four threads.
      - the constraints of each mode with every value resolved
    * - ``faujasite.scan``
      - the scan chains and the test protocol
+   * - ``faujasite_spares.tsv``
+     - every spare cell with its cell, place, orientation and, for a flop,
+       its scan group, written by ``scripts/check_spares`` once the spares of
+       the final DEF match those inserted
    * - ``checks/``
      - the reports of the three checks below
 
