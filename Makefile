@@ -46,9 +46,10 @@ early-ci: flow-place
 
 # Run the whole sign-off in func, power and IR drop on the shift workload, the
 # kit's extra DRC rules, the views and the project's own checks
-# The shift run, the extra DRC rules and the views go beside the whole run.
-# Eight sign-off jobs in all, because with fourteen the sign-off ran out of the
-# machine's memory.
+# The shift run and the views go beside the whole run, five sign-off jobs in
+# all, because with fourteen the sign-off ran out of the machine's memory.
+# The extra DRC rules follow it: beside it, the kernel stopped one of their
+# decks for memory in run signoff-12.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-shift
@@ -60,8 +61,6 @@ signoff: flow-final
 	shift_run=$$!; \
 	$(MAKE) views mode-timing > $(BUILD)/signoff/views.log 2>&1 & \
 	views_run=$$!; \
-	$(MAKE) drc-extra-run > $(BUILD)/signoff/drc-extra.log 2>&1 & \
-	drc_run=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$shift_run || status=1; \
@@ -69,16 +68,14 @@ signoff: flow-final
 	cat $(SIGNOFF_SHIFT).log; \
 	wait $$views_run || { status=1; echo "signoff: the views failed"; }; \
 	tail -60 $(BUILD)/signoff/views.log; \
-	wait $$drc_run || { status=1; echo "signoff: the extra DRC rules failed"; }; \
-	echo "signoff: the kit's extra DRC rules"; \
-	tail -40 $(BUILD)/signoff/drc-extra.log; \
 	exit $$status
 	$(MAKE) checks
 	$(MAKE) ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir
+	$(MAKE) drc-extra-run
 
 # Run the kit's extra DRC rules, which a release run of this size leaves out
-# Beside the release run it is the first to give way when memory runs short,
-# so that the kernel stops it rather than the release run.
+# Should anything run beside it, it is the first to give way when memory runs
+# short.
 SIGNOFF_DRC_CONFIG := signoff/faujasite-drc.toml
 SIGNOFF_DRC := $(BUILD)/signoff/faujasite-drc
 SIGNOFF_DRC_JOBS ?= 3
