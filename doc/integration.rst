@@ -2,14 +2,14 @@ Integration notes
 =================
 
 Faujasite-LIC is delivered to the chip top as a hard block. It is a rectangle
-of 3,158 x 2,255.715 um (1.4:1) that holds its ten SRAM macros, its own power
-grid on Metal5 and TopMetal1, and its signal wiring on Metal1 to Metal5. The
-LEF abstract blocks Metal1 to TopMetal1 over the whole outline and leaves
-TopMetal2 free for the chip's supply mesh. Unless a figure names another run,
-it comes from the final layout of run route-11 and from its sign-off, run
-signoff-9. The release build of commit e990dcc (layout route-12, release
-sign-off signoff-10, SIGNOFF PASS) repeats each of those figures, since its
-flow inputs are the same.
+of 3,170 x 2,264.285 um (1.4:1) that holds its ten SRAM macros, its own power
+grid on Metal5 and TopMetal1, its spare cells, and its signal wiring on
+Metal1 to Metal5. The LEF abstract blocks Metal1 to TopMetal1 over the whole
+outline and leaves TopMetal2 free for the chip's supply mesh. Unless a figure
+names another run, it comes from the final layout of run route-14 and from
+its sign-off. The release build (layout route-15, release sign-off signoff-12,
+SIGNOFF PASS) repeats route-14 net for net, since its flow inputs are the
+same.
 
 Pins
 ----
@@ -28,7 +28,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-11.
+route-14.
 
 .. include:: pins.rst
 
@@ -61,7 +61,7 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-164.9 mW the block draws 137 mA on each rail, or 172 mA at 1.25 times
+168.7 mW the block draws 141 mA on each rail, or 176 mA at 1.25 times
 the power.
 
 .. list-table:: Static IR drop of the block, typical corner
@@ -75,19 +75,19 @@ the power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-9
-     - 164.9 mW
-     - 0.471 % (5.65 mV)
-     - 0.629 % (7.55 mV)
-     - 7.06 mV, 9.44 mV
-     - 16.94 mV, 14.56 mV
+     - signoff-12
+     - 168.7 mW
+     - 0.463 % (5.56 mV)
+     - 0.583 % (7.00 mV)
+     - 6.95 mV, 8.75 mV
+     - 17.05 mV, 15.25 mV
    * - shift, random patterns
-     - signoff-9-shift
-     - 71.0 mW
-     - 0.264 % (3.17 mV)
-     - 0.264 % (3.17 mV)
-     - 3.96 mV, 3.96 mV
-     - 20.04 mV, 20.04 mV
+     - signoff-12-shift
+     - 72.2 mW
+     - 0.288 % (3.46 mV)
+     - 0.250 % (3.00 mV)
+     - 4.33 mV, 3.75 mV
+     - 19.67 mV, 20.25 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -108,7 +108,7 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
 
-.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-9)
+.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-12)
    :header-rows: 1
 
    * - Clock
@@ -118,48 +118,48 @@ measured it from the clock pin on the extracted layout.
      - Fast
    * - ``clk``
      - func
-     - 2.904
-     - 1.867
-     - 1.284
+     - 3.021
+     - 1.970
+     - 1.379
    * - ``clk``, registers clocked straight from the root
      - shift, capture
-     - 2.881
-     - 1.804
-     - 1.210
+     - 3.002
+     - 1.926
+     - 1.329
    * - ``reg_clk``
      - func
-     - 0.882
-     - 0.546
-     - 0.354
+     - 0.824
+     - 0.514
+     - 0.337
    * - ``group_clk0``
      - shift, capture
-     - 2.897
-     - 1.843
-     - 1.255
+     - 3.031
+     - 1.977
+     - 1.379
    * - ``group_clk1``
      - shift, capture
-     - 2.921
-     - 1.898
-     - 1.318
+     - 3.014
+     - 1.964
+     - 1.372
    * - ``group_clk2``
      - shift, capture
-     - 2.913
-     - 1.876
-     - 1.293
+     - 3.014
+     - 1.952
+     - 1.365
    * - ``group_clk3``
      - shift, capture
-     - 2.883
-     - 1.849
-     - 1.271
+     - 3.026
+     - 1.988
+     - 1.400
    * - ``group_clk3_reg``
      - shift, capture
-     - 2.881
-     - 1.809
-     - 1.212
+     - 2.990
+     - 1.919
+     - 1.325
 
-In the same run the registers on port paths lie within 0.144 ns of this
-mean on ``clk`` at the slow corner, against the 0.5 ns that sign-off allows,
-and within 0.01 ns on ``reg_clk``.
+In the same run the registers on port paths lie within 0.128 ns of their
+clock's mean arrival (sign-off's ``port_skew_ns``), against the 0.5 ns that
+sign-off allows.
 
 Balance the chip's clock tree so that ``clk`` reaches the block's pin one
 insertion delay from the table ahead of the chip's registers that drive or
@@ -228,7 +228,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-11)
+.. list-table:: Scan chains (run route-14)
    :header-rows: 1
 
    * - Group
@@ -236,19 +236,20 @@ only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
      - Flops in each chain
    * - 0
      - 0 to 3
-     - 1,770 to 1,777
+     - 1,791 to 1,795
    * - 1
      - 4 to 7
-     - 1,752 to 1,765
+     - 1,776 to 1,786
    * - 2
      - 8 to 11
-     - 1,742 to 1,751
+     - 1,761 to 1,768
    * - 3
      - 12 to 15
-     - 1,701 to 1,711
+     - 1,720 to 1,735
 
 The registers behind one clock gate stand together in their chain, so the
-chains of a group differ by up to 13 flops.
+chains of a group differ by up to 15 flops. The spare flops are in the
+chains of their group.
 
 The tester runs a pattern as follows.
 
@@ -296,12 +297,35 @@ resets released. The registers are specified in :doc:`interface`,
    are dropped until the first frame start after it, and set ``bist_drop``
    (STATUS bit 3).
 
+Spare cells
+-----------
+
+The block holds 166 clusters of spare cells in its base layers, so that a
+fix of a few gates and flops after tape-out changes only the metal and via
+layers. A cluster stands in three rows and holds two ``sg13g2_sdfrbp_1``
+flops, ``mux2_1``, two ``nand2_1``, two ``nor2_1``, two ``inv_2``,
+``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``,
+``buf_4``, and its own ``tielo`` and ``tiehi``. The clusters lie about
+184 um apart over every area of rows, so every register is within about
+130 um of one. Every gate input is tied to the cluster's tie cells and every
+gate output is open. A spare flop has D tied low, RESET_B on the core reset
+and SE on the registered scan enable, and it is clocked from the free branch
+of its region's scan group and stitched into a chain of that group.
+
+A fix takes the nearest free spares of the kinds it needs, cuts their tie
+connections, and routes the changed nets in the existing metal. A spare flop
+is used as it stands, because its clock, reset and scan connections are
+those of a functional register of its group; only D and Q change. The spare
+list of the views gives every spare with its cell, place and orientation, and
+the group of each flop. The spares are FIXED and dont_touch in the database,
+and they appear in the GDS, the DEF and the netlist like any other cell.
+
 Views
 -----
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-11.
+runs. The views in the build are those of run route-14.
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +368,15 @@ runs. The views in the build are those of run route-11.
    * - Scan definition
      - ``faujasite.scan``
      - The scan groups and chains with their ports, for pattern generation.
+       The spare flops are in the chains.
+   * - Spare list
+     - ``faujasite_spares.tsv``
+     - Every spare cell with its cell, place in um, orientation and, for a
+       flop, its scan group, written by ``scripts/check_spares`` from the
+       final DEF after it has checked the spares against those inserted.
    * - IR drop
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-9 (func) and
-       signoff-9-shift (shift).
+       ir-maps`` from the sign-off's results of runs signoff-12 (func) and
+       signoff-12-shift (shift).

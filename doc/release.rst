@@ -1,42 +1,46 @@
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 is the hand-off of Faujasite-LIC, the lossless image compressor
+Release 2.1 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
-built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros
-and staggered-shift scan, and its layout is run route-12. The release run
-(``make signoff`` in a clean clone of commit e990dcc, run signoff-10) gives
-SIGNOFF PASS with 30 checks passed, and power and IR drop with the shift
-workload pass beside it (signoff-10-shift). An earlier build of the same flow
-inputs (commit a17c4f9, route-11, signoff-9) gave the same figures and failed
-only the record check, while ``runs/signoff.csv`` held release 1.1's figures.
-The README gives the figures and the commit they come from.
+built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros,
+staggered-shift scan and 166 clusters of spare cells, and its function is
+that of release 2.0. Its release run (``make signoff`` in a clean clone of main,
+layout route-15, run signoff-12) gives SIGNOFF PASS with 30 checks passed, and
+power and IR drop with the shift workload pass beside it (signoff-12-shift).
+The kit's extra DRC rules have not yet passed on the release layout and stand
+in ``signoff/pending`` (``runs/spare_cells.rst``). The README gives the figures and the
+commit they come from. Release 2.0 (route-12, SIGNOFF PASS in run signoff-10)
+stays buildable from commit 060ec17 with ``make signoff``.
 
-What changed from release 1.1
+What changed from release 2.0
 -----------------------------
 
 The RTL is unchanged. These changes reach chip integration:
 
-- Clock gating. Synthesis gates the clock of every register bank of four bits
-  or more that has a load enable, with an ``sg13g2_slgcp_1`` gate for at most
-  eight registers below the group gate of its scan group (2,907 gates for
-  76.8 % of the flops). The layout ties each gate's test enable to the
-  registered scan enable, so scan shift and capture work as before
-  (:doc:`specification`, "RTL freeze").
-- Outline and pins. The die is 3,158 x 2,255.715 um (release 1.1:
-  3,266 x 2,332.855 um), sized again at 62 % for the gated netlist. The pins
-  keep their edges but move with the outline, and the supply taps stand at
-  W/6, W/2 and 5W/6 of the new width (:doc:`pins`, :doc:`integration`).
-- Power. Func power with the sustained workload falls from 269.1 mW to
-  164.9 mW, mostly in the flops and the clock tree, and the IR drop falls
-  with it (:doc:`integration`, "IR drop budget").
-- Layout stages. Placement, the clock tree, routing repair and the ECO read
-  the cell Liberty that sign-off reads, and the ECO judges its rounds on the
-  open extraction that sign-off makes, so its reading lies within 2 ps of
-  sign-off's on the worst paths (``runs/clock_gating.rst``).
-- Checks. A netlist check walks every scan flop's clock to the group gate of
-  its own chain (``make clock-groups``), and the scan simulation counts the
-  captures behind closed and open clock gates.
+- Spare cells. 166 clusters of 18 cells (2,988 cells, 48,793 um2) stand in
+  the base layers, about 184 um apart over every area of rows, so that every
+  register lies within about 130 um of one. A cluster holds two scan flops,
+  twelve gates, a ``buf_4`` and its own tie cells. The gates' inputs are tied
+  and their outputs open. The spare flops are clocked from the free branch of
+  their region's scan group and stitched into its chains, so the chains are
+  longer by 78, 92, 78 and 84 flops (:doc:`floorplan`, "Spare cells").
+  The spare list is a new hand-off view (:doc:`integration`, "Spare cells").
+- Outline, pins and taps. The die is 3,170 x 2,264.285 um (release 2.0:
+  3,158 x 2,255.715 um), sized again so that cells, spares and macros fill
+  62.1 % after placement. The pins keep their edges and move with the
+  outline, and the supply taps stand at W/6, W/2 and 5W/6 of the new width
+  (:doc:`pins`, :doc:`integration`).
+- Scan chains. No chain starts on a register-port flop, whose scan input path
+  in func is a crossing into ``reg_clk`` with about 0.3 ns to spare. Chain 12
+  now starts at ``u_register_block.status_q[0]``.
+- ECO. The routed repair reads the constraints of func, shift and capture at
+  the slow and fast corners, resolved as sign-off resolves them, and keeps a
+  round only when no mode and corner falls below both its last slack and the
+  margin (:doc:`layout`, "ECO").
+- DRC. ``make signoff`` runs the kit's extra DRC rules after the release run
+  (``make drc-extra``, ``signoff/faujasite-drc.toml``). They have not yet
+  passed on the release layout and stand in ``signoff/pending``.
 
 Contents
 --------
@@ -72,11 +76,13 @@ and then runs the whole sign-off and the project's own checks.
        ECO, GDS and views, and the project's own checks
    * - Sign-off configuration
      - ``signoff/``
-     - the block's configuration and its locked limits
+     - the block's configuration, its locked limits, and the configuration
+       that adds the kit's extra DRC rules
    * - Views
      - ``build/faujasite/views/``, written by ``make views``
      - GDS, LEF, scan-inserted netlist, SPEF, Liberty at the slow, typical and
-       fast corners, the SDC of each mode and the scan definition
+       fast corners, the SDC of each mode, the scan definition and the spare
+       list
        (:doc:`integration`, "Views"), and the IR drop maps in
        ``doc/images/``
    * - Documents
@@ -102,10 +108,10 @@ Metal5 straps would sit on the via stacks from the followpins to TopMetal1, and
 the grid generator could not then join the rails. The drop without them stays
 well inside the limit (:doc:`floorplan`, "Power grid").
 
-DRC at sign-off runs the kit's main rules only. The kit's extra rules run on
-one core and take over an hour on this die, and a release run leaves them out
-above 10,000 cells. Metal density was not checked, and the flow inserts fill
-cells but no metal fill, so the chip's fill step must cover the block.
+The release run checks the kit's main DRC rules, and ``make drc-extra`` the
+extra rules, which a release run of this size leaves out, in a configuration
+of their own with drc alone. The flow inserts fill cells but no metal fill,
+so the chip's fill step must cover the block.
 
 LVS is run by the sign-off alone. The open flow's own ``make lvs`` fails as
 installed on the build machine, and the project keeps no second copy of a
@@ -136,18 +142,27 @@ unpacked array in the opposite order to synthesis, and the sign-off
 configuration lists them with that reason.
 
 The routing repair inside the ECO still extracts the wires on its own, and
-that reading lies up to 0.23 ns above sign-off's on the reset tree's worst
-path. The ECO times every round on the open extraction and widens the
-repair's margin by that difference, but a path that the repair cannot
+that reading lies up to 0.37 ns above sign-off's on the reset tree's worst
+path (route-14). The ECO times every round on the open extraction and widens
+the repair's margin by that difference, but a path that the repair cannot
 shorten stays at the slack that the open extraction shows
-(``runs/clock_gating.rst``).
+(``runs/spare_cells.rst``).
 
-The flow times all three modes with one constraint set. On sign-off's 20
-worst paths of each mode its reading lies within 5.3 ps of sign-off's but on
-the ``scan_en`` input in capture mode, which it reads 35 ps low in setup at
-slow and 83 ps high in hold at fast (sign-off: +0.118 ns, met). A hold miss
-on that input in capture mode would so show only at sign-off
-(``runs/clock_gating.rst``, "Layout stages on sign-off's Liberty").
+The ECO repairs with each mode's own constraints, and on sign-off's 20
+worst paths of each mode and corner its reading lies within 7.0 ps of
+sign-off's (route-14, ``runs/spare_cells.rst``). The layout tool takes the
+output slew of a gate from its faster input where sign-off takes the slower
+one, so a path through a gate whose inputs arrive with very different slews
+can read some picoseconds better in the ECO than at sign-off; on the routed
+layout of release 2.0 that gave 22 ps on a capture-mode path with 0.63 ns of
+slack. The ECO's six scenes take about 16 GB of memory.
+
+The spare cells are checked for place, cell, orientation and ties on the
+final DEF, and the spare flops in the scan simulation, but a fix that uses
+them has no procedure yet. The procedure, and the comparison of the base
+layers with the released GDS that proves a fix metal-only, come with the
+first fix. The equivalence proofs and sign-off's register check see the
+spare flops only as registers with no observed output in func.
 
 The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
 is a synthesis setting and is covered by the equivalence proof of the final

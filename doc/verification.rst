@@ -395,7 +395,8 @@ Final-netlist simulations
 -------------------------
 
 These runs show that BIST and scan work on the final netlist of the release
-layout (run route-11, with 2,907 inferred clock gates).
+layout (run route-14, with 2,907 inferred clock gates and 332 spare flops in
+the chains).
 
 .. list-table::
    :header-rows: 1
@@ -404,27 +405,36 @@ layout (run route-11, with 2,907 inferred clock gates).
      - Run
      - Result
    * - BIST of all ten macros from the register port
-     - sign-off's gatesim check in run signoff-9: the bench's ``bist`` run on
-       the final netlist with the kit's SRAM models, from three random start
-       states and from all ones
+     - sign-off's gatesim check in run signoff-12: the bench's ``bist``
+       run on the final netlist with the kit's SRAM models, from three random
+       start states and from all ones
      - 22 of 22 items passed: every run of the bench, ``bist`` included, on
        the synthesized and the final netlist, from each of the four starts
    * - Every bench run on the synthesized and final netlists
      - the same check, all eleven runs
      - same as above
    * - BIST flags a stuck read bit in each of the ten macros
-     - ``make bist-faults`` on the final netlist of route-11
+     - ``make bist-faults`` on the final netlist of route-14
      - 11 of 11 runs passed (ten faults, one clean run)
    * - Scan shift through all 16 chains, and a capture
-     - ``make scan-sim`` on the final netlist of route-11, in the release
-       run's clone
-     - 16 chains flushed with the groups staggered, 3,450 captured bits
-       compared, 0 mismatched; 980 of them behind a clock gate whose enable
-       was low at capture, which kept the shifted value, and 1,002 behind
-       an open one
+     - ``make scan-sim`` on the final netlist of route-14
+     - 16 chains flushed with the groups staggered, 3,782 captured bits
+       compared, 0 mismatched; 232 of them behind a clock gate whose enable
+       was low at capture, which kept the shifted value, and 1,750 behind
+       an open one; all 332 spare flops captured their tied 0
    * - Every scan flop's clock passes its own chain's group gate
-     - ``make clock-groups`` on the final netlist of route-11
-     - 16 chains, 27,938 flops, no violation
+     - ``make clock-groups`` on the final netlist of route-14
+     - 16 chains, 28,270 flops, no violation
+   * - Every spare cell in place, unchanged and tied
+     - ``make spares`` on the final DEF of route-14
+     - 2,988 spare cells in 166 clusters, none missing, moved, resized or
+       untied; spare flops in groups 0 to 3: 78, 92, 78, 84
+
+The scan simulation fails when a spare flop does not capture 0, and ``make
+scan-sim-bad`` shows it failing on a netlist in which one spare flop's D is
+tied high. ``make spares-bad`` shows the spare check failing on a moved, a
+resized, an untied and a removed spare, and ``make floorplan-bad`` the
+floorplan check failing on a spare moved onto a macro.
 
 The scan capture predicts each captured bit from the loaded chains, through
 the flop's data cone and the enables of the clock gates on its clock path.
