@@ -8,8 +8,8 @@ staggered-shift scan and 166 clusters of spare cells, and its function is
 that of release 2.0. Its release run (``make signoff`` in a clean clone of main,
 layout route-15, run signoff-12) gives SIGNOFF PASS with 30 checks passed, and
 power and IR drop with the shift workload pass beside it (signoff-12-shift).
-The kit's extra DRC rules have not yet passed on the release layout and stand
-in ``signoff/pending`` (``runs/spare_cells.rst``). The README gives the figures and the
+The kit's extra DRC rules pass on the release layout with 0 markers (run
+drc-3, ``runs/spare_cells.rst``). The README gives the figures and the
 commit they come from. Release 2.0 (route-12, SIGNOFF PASS in run signoff-10)
 stays buildable from commit 060ec17 with ``make signoff``.
 
@@ -39,8 +39,8 @@ The RTL is unchanged. These changes reach chip integration:
   round only when no mode and corner falls below both its last slack and the
   margin (:doc:`layout`, "ECO").
 - DRC. ``make signoff`` runs the kit's extra DRC rules after the release run
-  (``make drc-extra``, ``signoff/faujasite-drc.toml``). They have not yet
-  passed on the release layout and stand in ``signoff/pending``.
+  (``make drc-extra``, ``signoff/faujasite-drc.toml``), which take about
+  107 minutes on this die.
 
 Contents
 --------
@@ -110,8 +110,9 @@ well inside the limit (:doc:`floorplan`, "Power grid").
 
 The release run checks the kit's main DRC rules, and ``make drc-extra`` the
 extra rules, which a release run of this size leaves out, in a configuration
-of their own with drc alone. The flow inserts fill cells but no metal fill,
-so the chip's fill step must cover the block.
+of their own with drc alone (run drc-3, 0 markers). Neither checks metal
+density, and the flow inserts fill cells but no metal fill, so the chip's
+fill step must cover the block.
 
 LVS is run by the sign-off alone. The open flow's own ``make lvs`` fails as
 installed on the build machine, and the project keeps no second copy of a
@@ -135,8 +136,8 @@ each rail as ideal sources, and the chip's mesh adds its own drop
 
 Equivalence is proven with ``scan_en`` and ``test_mode`` low, and the scan
 outputs are not compared. The sign-off's register check is not a full proof,
-because 137 of its 86,902 compare points rest on 20,000 random cycles
-(run signoff-10; 135 in run signoff-6 of release 1.1). It does not pair the coder's saved-carry registers and the
+because 142 of its 86,902 compare points rest on 20,000 random cycles
+(run signoff-12; 137 in run signoff-10 of release 2.0). It does not pair the coder's saved-carry registers and the
 FIFO's run-byte registers with the RTL, because it names the bits of one
 unpacked array in the opposite order to synthesis, and the sign-off
 configuration lists them with that reason.

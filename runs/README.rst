@@ -3,21 +3,21 @@ Runs
 
 ``signoff.csv`` holds the main sign-off figures and is written by ``signoff
 run signoff/faujasite.toml --record``, which a release run cannot do. It now
-holds the figures of release 2.0 from run signoff-9r on the build of
-route-11, against which the release run signoff-10 passed its record check;
-the text below tells how the figures of release 1.1 were recorded. After
-the release run signoff-8 (whose record check passed against the file of
-signoff-5), a run of its own on the same build of route-9 renewed the bench,
-size, placement, routing, slack and exception figures (``--only
-bench,size,placement,routing,slack,exceptions --record``). The power figure
-is still that of signoff-5, which signoff-6 to signoff-8 repeat to 0.1 mW.
+holds the figures of release 2.1 from run signoff-11r on the build of
+route-14 (``--only size,placement,routing,power,lvs,slack,sdc,constrained,
+exceptions --record``); its bench figures are those of release 2.0, whose RTL
+and bench are unchanged. The release run signoff-12 on the build of route-15,
+which repeats route-14, checked its figures against the file. Release 2.0's
+figures came from run signoff-9r on route-11 and release 1.1's from
+signoff-5 and a run of its own on route-9.
 
 Each row is one run of the flow at full size. A run that decided something
 has a record of its own in this folder. Slack is at the slow corner
 (1.08 V, 125 C) with the flow constraints, 5 % derates and 0.23 ns of setup
 uncertainty; from route-5 on, on maximum RC as sign-off times it, before that
-on nominal wires. Runs before clock tree synthesis use ideal clocks, so hold is
-not reported there. Areas are cells and macros, after the scan swap.
+on nominal wires; from route-14 on, the worst over the constraints of the
+three modes as the ECO reads them. Runs before clock tree synthesis use ideal
+clocks, so hold is not reported there. Areas are cells and macros, after the scan swap.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +474,131 @@ not reported there. Areas are cells and macros, after the scan swap.
      - not run
      - 71.0 mW, 0.26 % drop
      - :doc:`clock_gating`
+   * - spare-1
+     - as route-11, with 166 spare clusters
+     - placement on the outline of release 2.0
+     - not kept
+     - not kept
+     - not run
+     - none
+     - not run
+     - 4.310 mm2 placed / 62.8 %
+     - :doc:`spare_cells`
+   * - spare-2
+     - as spare-1
+     - ECO and GDS on a die 3,180 um wide; setup missed on ``scan_in[12]``
+       into a register-port flop behind its hold buffers
+     - -0.054
+     - -0.054
+     - 0.076
+     - none
+     - 0
+     - 4.291 mm2 placed / 61.6 %
+     - :doc:`spare_cells`
+   * - route-13
+     - as spare-1
+     - ECO and GDS on the die of 3,170 um, no chain starting on a
+       register-port flop
+     - 0.766
+     - 0
+     - 0.101
+     - none
+     - 0
+     - 97,255 / 62.1 %
+     - :doc:`spare_cells`
+   * - signoff-11p
+     - as route-13
+     - ``--only`` every timing, logic and layout check but gatesim, drc and
+       lvs: all passed (gatesim stopped unfinished)
+     - passed
+     - 0
+     - passed
+     - none
+     - not run
+     - not recorded
+     - :doc:`spare_cells`
+   * - route-14
+     - as route-13
+     - ECO with the constraints of every mode at both corners
+     - 0.823
+     - 0
+     - 0.104
+     - none
+     - 0
+     - 97,255 / 62.1 %
+     - :doc:`spare_cells`
+   * - drc-1
+     - as route-13
+     - ``make drc-extra``: the kit's extra DRC rules; stopped after 90
+       minutes with the flat deck unfinished
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 markers in every deck that ended
+     - not recorded
+     - :doc:`spare_cells`
+   * - signoff-11r
+     - as route-14
+     - ``--only size,placement,routing,power,lvs,slack,sdc,constrained,
+       exceptions --record``, which renewed ``signoff.csv``; all passed
+     - +0.823
+     - 0
+     - +0.104
+     - none
+     - not run
+     - 236,691 endpoints, 168.7 mW
+     - :doc:`spare_cells`
+   * - route-15
+     - as route-14
+     - ``make signoff`` in a clean clone of main (flow at commit 6a68de5);
+       the same netlist and DEF as route-14
+     - 0.823
+     - 0
+     - 0.104
+     - none
+     - 0
+     - 97,255 / 62.1 %
+     - :doc:`spare_cells`
+   * - signoff-12
+     - as route-15
+     - release sign-off of release 2.1, SIGNOFF PASS, 30 passed, the record
+       check against signoff-11r's figures among them (103 minutes)
+     - +0.823
+     - 0
+     - +0.104
+     - none
+     - 0 (3 of 3 items)
+     - 236,691 endpoints, 168.7 mW
+     - :doc:`spare_cells`
+   * - signoff-12-shift
+     - as route-15
+     - power and IR drop in shift mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 72.2 mW, 0.29 % drop
+     - :doc:`spare_cells`
+   * - drc-2
+     - as route-15
+     - the extra DRC rules beside signoff-12; the kernel stopped a deck for
+       memory
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - failed, no marker
+     - not recorded
+     - :doc:`spare_cells`
+   * - drc-3
+     - as route-15
+     - the extra DRC rules after signoff-12
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 markers, drc PASS (6,420 s)
+     - not recorded
+     - :doc:`spare_cells`
