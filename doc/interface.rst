@@ -170,8 +170,8 @@ to them are ignored.
    * - 0x00
      - ID
      - RO
-     - 0xFA050002
-     - [31:8] 0xFA0500, [7:0] LANES
+     - 0xFA050002 (metal revision 0), 0xFA050102 (metal revision 1)
+     - [31:16] 0xFA05, [15:8] metal revision, [7:0] LANES
    * - 0x04
      - SCRATCH
      - RW
@@ -206,9 +206,11 @@ to them are ignored.
      - [7:0] current frame number, [27:16] current line number
    * - 0x18
      - LOST_COUNT
-     - RO
+     - RO (metal revision 0), RW (metal revision 1)
      - 0
-     - [15:0] segments lost or discarded, saturating
+     - [15:0] segments lost or discarded, saturating at 65,535. In metal
+       revision 1 a write of any data reads and clears the count; see
+       "Metal revisions"
    * - 0x1C
      - IDLE
      - RO
@@ -217,6 +219,64 @@ to them are ignored.
 
 A status bit is set by its event and cleared by writing 1 to it. When a write
 of 1 meets a new event of the same bit in the same cycle, the bit stays set.
+
+Every access, a read or a write, returns in ``reg_rdata`` the value that the
+addressed register held in the ``clk`` cycle in which the block took the
+access. A write to a read-only register returns its value too, and changes
+nothing.
+
+Metal revisions
+---------------
+
+A fix that changes only the metal and via layers is a metal revision of its
+base. ``ID[15:8]`` gives the metal revision, and every metal fix raises it, so
+that software can tell a revision from its base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Metal revision 0 (release 2.1)
+     - Metal revision 1 (release 2.2)
+   * - ID, 0x00
+     - 0xFA050002: [31:8] 0xFA0500, [7:0] LANES
+     - 0xFA050102: [31:16] 0xFA05, [15:8] metal revision (1), [7:0] LANES
+   * - LOST_COUNT, 0x18
+     - RO. Counts the segments lost or discarded, saturating at 65,535.
+       Only the core reset (``rst_n``) clears it, and that reset also drops
+       the line in flight
+     - RW. Reads and saturation as in revision 0. A write of any data reads
+       and clears the count in one access, as below
+
+In metal revision 1 a write to LOST_COUNT, whatever its data, is a clearing
+write. Let cycle *t* be the ``clk`` cycle in which the block takes the write
+(the cycle in which it also samples the read data). Then:
+
+* ``reg_rdata`` of the write returns the count as it stood at the start of
+  cycle *t*: every segment lost or discarded in cycle *t* - 1 or earlier is in
+  it, up to the saturation at 65,535.
+* After cycle *t* the count equals the number of segments lost or discarded
+  in cycle *t* itself, 0 to 2 x LANES (0 to 4). These are not in the returned
+  value, and none is dropped.
+* Segments lost or discarded in cycle *t* + 1 and later add to that count, as
+  in revision 0.
+* A clearing write to a saturated count returns 65,535, and the count then
+  starts again from the losses of cycle *t*.
+
+So software that reads and clears LOST_COUNT with one write, and adds the
+returned values, counts every loss once. A read of LOST_COUNT changes
+nothing.
+
+A register-port reset (``reg_rst_n`` low while ``rst_n`` stays high) resets
+only the ``reg_clk`` side. If it comes while a clearing write is in flight,
+there are two cases. When the block has already taken the write, the count
+is cleared as above, but the returned value never reaches ``reg_rdata``: the
+``reg_clk`` side drops the acknowledge and the read data, and the counts of
+cycle *t* - 1 and earlier are lost to software. When the request falls before
+the block has taken it, the write is not taken and the count is unchanged.
+Software that resets the register port during a clearing write therefore
+reads LOST_COUNT again and treats the losses since its last returned value as
+unknown. A core reset (``rst_n`` low) clears the count in both revisions.
 
 Register port
 -------------
