@@ -22,9 +22,10 @@ include model/model.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 # Run what CI runs
-test: model bench-ci formal flow-ci equivalence-ci early-ci
+test: model bench-ci eco-bench-ci formal flow-ci equivalence-ci early-ci
 
 # Check the lock, the design files, the bench, its coverage and its mutants
 bench-ci:
