@@ -250,7 +250,7 @@ endef
 $(FLOW_VIEWS)/views.done: private FLOW_THREADS = $(FLOW_VIEW_THREADS)
 
 $(FLOW_VIEWS)/inputs.sha: $(FLOW_FINAL) FORCE
-	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_BUILD)/4_place/scan_groups.rpt $(FLOW_BUILD)/2_floorplan/spares.rpt $(wildcard constraints/*) $(FLOW_VIEW_SCRIPTS),$(FLOW_TOOL_VERSIONS))
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_BUILD)/4_place/scan_groups.rpt $(FLOW_BUILD)/2_floorplan/spares.rpt $(FLOW_SPARES_TAKEN) $(wildcard constraints/*) $(FLOW_VIEW_SCRIPTS),$(FLOW_TOOL_VERSIONS))
 
 $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	@rm -f $(@D)/runtime.txt $@
@@ -269,7 +269,8 @@ $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/inputs.sha
 	    scripts/check_liberty $(@D)/$(FLOW_TOP)_$$corner.lib $(@D)/checks/flat_ports_$$corner.tsv | tee $(@D)/checks/liberty_$$corner.rpt; \
 	done
 	scripts/check_lef_def $(@D)/$(FLOW_TOP).lef $(FLOW_BUILD)/final/$(FLOW_TOP).def | tee $(@D)/checks/lef_def.rpt
-	scripts/check_spares $(FLOW_BUILD)/2_floorplan/spares.rpt $(FLOW_BUILD)/final/$(FLOW_TOP).def $(@D)/$(FLOW_TOP)_spares.tsv
+	scripts/check_spares $(if $(FLOW_SPARES_TAKEN),--taken $(FLOW_SPARES_TAKEN)) \
+	    $(FLOW_BUILD)/2_floorplan/spares.rpt $(FLOW_BUILD)/final/$(FLOW_TOP).def $(@D)/$(FLOW_TOP)_spares.tsv
 	@touch $@
 
 # Move a spare cell onto a macro and expect the floorplan check to fail

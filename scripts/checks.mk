@@ -37,13 +37,17 @@ scan-sim-bad:
 	if [ $$status -ne 1 ]; then echo "scan-sim-bad: the simulation exited $$status, not 1"; exit 1; fi; \
 	echo "scan-sim-bad: the capture check failed on a spare flop tied high as it should"
 
+# Run the BIST and reset benches from this folder, which holds the design file,
+# the RTL and the tests that they read (a metal fix gives its patched copy)
+CHECK_ROOT ?= .
+
 # Plant a stuck read bit in each macro and check that BIST flags it
 bist-faults:
-	SIM_THREADS=$(CHECK_THREADS) scripts/bist_fault_sim $(CHECK_NETLIST) $(CHECK_BUILD)/bist_faults
+	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) $(CURDIR)/scripts/bist_fault_sim $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_BUILD))/bist_faults
 
 # Look for unknown control outputs after reset on the RTL and the synthesized netlist
 reset-check:
-	SIM_THREADS=$(CHECK_THREADS) scripts/reset_xcheck $(CHECK_SYNTH_NETLIST) $(CHECK_BUILD)/reset_xcheck
+	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) $(CURDIR)/scripts/reset_xcheck $(abspath $(CHECK_SYNTH_NETLIST)) $(abspath $(CHECK_BUILD))/reset_xcheck
 
 # Trace every chain and walk each flop's clock back to its group gate
 clock-groups:
@@ -69,26 +73,42 @@ clock-groups-bad:
 # Hold the spare cells of the final layout to those inserted
 CHECK_SPARES_INSERTED ?= $(FLOW_BUILD)/2_floorplan/spares.rpt
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/final/$(FLOW_TOP).def
+# Change list of a metal fix, whose spares are taken off their ties
+CHECK_SPARES_TAKEN ?=
+CHECK_SPARES_OPTIONS = $(if $(CHECK_SPARES_TAKEN),--taken $(CHECK_SPARES_TAKEN))
 
 spares:
-	scripts/check_spares $(CHECK_SPARES_INSERTED) $(CHECK_SPARES_DEF)
+	scripts/check_spares $(CHECK_SPARES_OPTIONS) $(CHECK_SPARES_INSERTED) $(CHECK_SPARES_DEF)
 
-# Move, resize, untie and remove a spare, and expect the check to fail on each
-SPARE_FAULTS := moved resized untied missing
+# Move, resize, untie and remove a spare, and expect the check to fail on each.
+# On a metal fix, also drop one taken spare from a copy of the change list.
+SPARE_FAULTS := moved resized untied missing $(if $(CHECK_SPARES_TAKEN),unlisted)
 
 spares-bad:
 	mkdir -p $(CHECK_BUILD)/spares
 	for fault in $(SPARE_FAULTS); do \
 	    def=$(CHECK_BUILD)/spares/$$fault.def; \
+	    taken=$(CHECK_SPARES_TAKEN); \
+	    planted=$$def; \
+	    original=$(CHECK_SPARES_DEF); \
 	    case $$fault in \
 	        moved) sed -E '/^ *- spare_000_xor2_1_0 /s/\( ([0-9]+) ([0-9]+) \)/( \1 999960 )/' $(CHECK_SPARES_DEF) > $$def ;; \
 	        resized) sed -E '/^ *- spare_000_nand2_1_0 /s/sg13g2_nand2_1/sg13g2_nand2_2/' $(CHECK_SPARES_DEF) > $$def ;; \
 	        untied) sed -E 's/ \( spare_000_or2_1_0 A \)//' $(CHECK_SPARES_DEF) > $$def ;; \
 	        missing) sed -E '/^ *- spare_000_buf_4_0 /d' $(CHECK_SPARES_DEF) > $$def ;; \
+	        unlisted) \
+	            def=$(CHECK_SPARES_DEF); \
+	            taken=$(CHECK_BUILD)/spares/unlisted.tsv; \
+	            planted=$$taken; \
+	            original=$(CHECK_SPARES_TAKEN); \
+	            awk '!dropped && /^spare_/ { dropped = 1; next } { print }' $(CHECK_SPARES_TAKEN) > $$taken ;; \
 	    esac; \
-	    if cmp -s $$def $(CHECK_SPARES_DEF); then echo "spares-bad: planting $$fault changed nothing"; exit 1; fi; \
+	    if cmp -s $$planted $$original; then \
+	        echo "spares-bad: planting $$fault changed nothing"; \
+	        exit 1; \
+	    fi; \
 	    status=0; \
-	    scripts/check_spares $(CHECK_SPARES_INSERTED) $$def || status=$$?; \
+	    scripts/check_spares $${taken:+--taken $$taken} $(CHECK_SPARES_INSERTED) $$def || status=$$?; \
 	    if [ $$status -ne 1 ]; then \
 	        echo "spares-bad: the check exited $$status on $$fault, not 1"; \
 	        exit 1; \
