@@ -23,6 +23,7 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+include flow/fix.mk
 
 # Run what CI runs
 test: model bench-ci eco-bench-ci formal flow-ci equivalence-ci early-ci
@@ -45,18 +46,68 @@ equivalence-ci: flow-ci final
 early-ci: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-# Run the whole sign-off in func, power and IR drop on the shift workload, the
-# kit's extra DRC rules, the views and the project's own checks
-# The shift run and the views go beside the whole run, five sign-off jobs in
-# all, because with fourteen the sign-off ran out of the machine's memory.
-# The extra DRC rules follow it: beside it, the kernel stopped one of their
-# decks for memory in run signoff-12.
+# Sign off what ships: release 2.1's layout as make rebuilds it, held to the
+# released hash, with the metal fix of release 2.2
+# The fix's release run goes with power and IR drop on the shift workload and
+# the views beside it, five sign-off jobs in all, because with fourteen the
+# sign-off ran out of the machine's memory. The project's checks, the IR drop
+# maps and the kit's extra DRC rules follow: beside the release run, the kernel
+# stopped one of the extra decks for memory in run signoff-12. Each part's time
+# goes to build/signoff/parts.txt.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-shift
 SHIFT_WORKLOAD := -D power_workload="test=shift,seed=1" -D power_mode=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
+SIGNOFF_PARTS := $(BUILD)/signoff/parts.txt
+FIX_SIGNOFF := $(BUILD)/signoff/faujasite-eco
+FIX_SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-eco-shift
+FIX_VIEW_ARGS = FLOW_BUILD=$(FIX_BUILD) FLOW_SPARES_TAKEN=$(FIX_BUILD)/changes.tsv -o $(FIX_FINAL)
+FIX_CHECK_ARGS = CHECK_NETLIST=$(FIX_BUILD)/final/$(FLOW_TOP).v CHECK_CHAIN_REPORT=$(FLOW_BUILD)/4_place/scan_groups.rpt \
+    CHECK_CLOCK_DATABASE=$(FIX_BUILD)/final/$(FLOW_TOP).odb CHECK_CLOCK_SPEF=$(FIX_BUILD)/final/$(FLOW_TOP).spef \
+    CHECK_SPARES_DEF=$(FIX_BUILD)/final/$(FLOW_TOP).def CHECK_SPARES_TAKEN=$(FIX_BUILD)/changes.tsv \
+    CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_ROOT=$(ECO_SOURCE) CHECK_BUILD=$(BUILD)/checks-fix
 
-signoff: flow-final
+# Run a part of the sign-off and record its time and status
+# $(call signoff_part,name,command)
+define signoff_part
+	@start=$$(date +%s); status=0; \
+	$(2) || status=$$?; \
+	echo "$(1)	$$(( $$(date +%s) - start )) s	exit $$status" >> $(SIGNOFF_PARTS); \
+	echo "signoff: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+endef
+
+.PHONY: signoff-base signoff-start
+
+signoff-start:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_PARTS)
+
+signoff: signoff-start
+	$(call signoff_part,rebuild of release 2.1,$(MAKE) --no-print-directory flow-final)
+	$(call signoff_part,hold to release 2.1's hash,$(MAKE) --no-print-directory fix-start)
+	$(call signoff_part,fix,$(MAKE) --no-print-directory fix eco-synth)
+	$(call signoff_part,release run with shift power and views,\
+	signoff run $(ECO_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(FIX_SIGNOFF_SHIFT) > $(FIX_SIGNOFF_SHIFT).log 2>&1 & \
+	shift_run=$$$$!; \
+	$(MAKE) --no-print-directory views mode-timing $(FIX_VIEW_ARGS) > $(BUILD)/signoff/views-fix.log 2>&1 & \
+	views_run=$$$$!; \
+	result=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || result=1; \
+	wait $$$$shift_run || result=1; \
+	echo "signoff: power and IR drop in shift"; \
+	cat $(FIX_SIGNOFF_SHIFT).log; \
+	wait $$$$views_run || { result=1; echo "signoff: the views failed"; }; \
+	tail -60 $(BUILD)/signoff/views-fix.log; \
+	test $$$$result -eq 0)
+	$(call signoff_part,project checks,$(MAKE) --no-print-directory checks $(FIX_CHECK_ARGS))
+	$(call signoff_part,IR drop maps,$(MAKE) --no-print-directory ir-maps IR_FUNC_DIR=$(FIX_SIGNOFF)/ir IR_SHIFT_DIR=$(FIX_SIGNOFF_SHIFT)/ir CHECK_BUILD=$(BUILD)/checks-fix)
+	$(call signoff_part,extra DRC rules,$(MAKE) --no-print-directory drc-extra-run SIGNOFF_DRC_CONFIG=signoff/faujasite-eco-drc.toml \
+	    SIGNOFF_DRC=$(BUILD)/signoff/faujasite-eco-drc SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_BUILD=$(FIX_BUILD))
+	@cat $(SIGNOFF_PARTS)
+
+# Sign off release 2.1's layout alone, as its own commit did
+signoff-base: flow-final
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(SIGNOFF_SHIFT) > $(SIGNOFF_SHIFT).log 2>&1 & \
 	shift_run=$$!; \
