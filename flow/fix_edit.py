@@ -653,29 +653,32 @@ def release(args):
         box = [round(float(v) * 1000) for v in (x1, y1, x2, y2)]
         nets = re.findall(r"net:(\S+)", sources)
         supply = any(net in ("VDD", "VSS") for net in nets)
-        held = [net for net in nets if net in layout.entries and net not in ("VDD", "VSS")]
+        held = [net for net in nets if net in layout.entries and net not in ("VDD", "VSS") and net not in changed]
         if held and not supply:
             for net in held:
                 entries.append(f"{net}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\n")
             continue
-        # A violation on a supply, or among the fix's new nets, lies at a
-        # spare that the router cannot reach: the plan leaves out the taken
-        # spare under it, else the nearest one on the violating nets.
-        under = [inst for inst, (cell, x, y) in taken_boxes.items()
-                 if x - CELL_REACH <= box[2] and box[0] <= x + sizes[cell][0] * layout.units + CELL_REACH
-                 and y - CELL_REACH <= box[3] and box[1] <= y + sizes[cell][1] * layout.units + CELL_REACH]
-        if under:
-            avoid.update(under)
-            continue
+        # A violation on a supply, or among the fix's new nets, lies on the
+        # way to a taken spare that the router cannot reach: the plan leaves
+        # out the nearest taken spare on the violating nets, else the one
+        # under the violation.
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         near = sorted((abs(px - x) + abs(py - y), inst) for net in nets for inst, px, py in spare_pins.get(net, []))
         if near and near[0][0] <= AVOID_REACH:
             avoid.add(near[0][1])
-        elif held:
-            for net in held:
-                entries.append(f"{net}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\n")
+            continue
+        under = [inst for inst, (cell, x0, y0) in taken_boxes.items()
+                 if x0 - CELL_REACH <= box[2] and box[0] <= x0 + sizes[cell][0] * layout.units + CELL_REACH
+                 and y0 - CELL_REACH <= box[3] and box[1] <= y0 + sizes[cell][1] * layout.units + CELL_REACH]
+        if under:
+            avoid.update(under)
         else:
-            fail(f"no net or taken spare to change at the violation at {x1} {y1}")
+            # cut the changed nets' kept wiring there once more
+            again = [net for net in nets if net in layout.entries and net not in ("VDD", "VSS")]
+            if not again:
+                fail(f"no net or taken spare to change at the violation at {x1} {y1}")
+            for net in again:
+                entries.append(f"{net}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\n")
     with open(args.out, "a") as stream:
         stream.writelines(entries)
     with open(args.avoid, "a") as stream:

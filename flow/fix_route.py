@@ -107,8 +107,7 @@ def shapes_of(net):
 # The router passes over a special net's wires of a signal net, so they are
 # given to it as obstructions on their layers, vias as the boxes of their
 # layers. The net itself becomes special, so that nothing routes it.
-def hold(net):
-    shapes = shapes_of(net)
+def obstruct(shapes):
     for shape in shapes:
         if len(shape) == 3:
             via, x, y = shape
@@ -153,6 +152,7 @@ def pieces_of(shapes):
 
 start = time.time()
 changed = []
+held = []
 held_nets = held_shapes = 0
 found = set()
 for net in block.getNets():
@@ -170,7 +170,9 @@ for net in block.getNets():
         if len(net.getITerms()) != len(keep):
             fail(f"{name} has {len(net.getITerms())} pins to route, not {len(keep)}")
     else:
-        held_shapes += hold(net)
+        shapes = shapes_of(net)
+        held.append(shapes)
+        held_shapes += len(shapes)
         net.setSpecial()
         held_nets += 1
 missing = set(routed_pins) - found
@@ -207,11 +209,26 @@ def run(commands):
         design.evalTclString(command)
 
 
-# Route the changed nets on the lower layers
+# Route the changed nets globally on the lower layers
+# The global router sees the held wires only after it has run: as
+# obstructions they take whole edges of its grid, and the area of the fix
+# then overflows.
 run(f"""
 set_routing_layers -signal Metal2-{top_layer}
 global_route -verbose
+""")
+for shapes in held:
+    obstruct(shapes)
+print(f"fix_route: {held_shapes} held shapes are obstructions")
+
+# Route in detail and check that every changed net has wiring
+run(f"""
 detailed_route -output_drc {build}/route_drc.rpt -droute_end_iter 30 -verbose 1
+""")
+unrouted = [net.getName() for net, shapes in changed if net.getWire() is None]
+if unrouted:
+    fail(f"the router left {len(unrouted)} changed nets without wiring: {' '.join(unrouted[:10])}")
+run(f"""
 write_def {build}/routed.def
 """)
 print("fix_route: done")
