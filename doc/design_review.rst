@@ -240,3 +240,75 @@ tree and the layout stages on sign-off's Liberty). Their runs are recorded in
        releases.
      - ``make drc-extra`` in ``make signoff``, and its record in
        ``runs/spare_cells.rst``
+
+Rows M1 to M5 come from the review of the metal-only fix of release 2.2
+(ID's metal revision and LOST_COUNT's read-and-clear, made in the metal and
+via layers of release 2.1's routed layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The frozen bench checks ID[31:8] = 0xFA0500 at the start of every run,
+       so on the fix it fails in all 11 runs and every gate-level item, and a
+       patched bench run from inside build/ has no lock beside it.
+     - high
+     - ``signoff/faujasite-eco.toml`` runs from the project's root, so the
+       lock compares the frozen ``tb/``, and names the patched copy's RTL and
+       bench (``build/eco/design.json``). The bench hunks of
+       ``eco/release-2.2.patch`` only retarget the ID and add checks of
+       LOST_COUNT, written from :doc:`interface`; none is dropped.
+     - the fix's release run (lock, bench, gate simulation), ``make
+       eco-bench-ci`` in CI, and the patch's diff
+   * - M2
+     - The netlist BIST fault bench expects 0xFA050002 before every planted
+       fault, so on the fix's netlist every fault row fails, and two unit
+       benches hard-code it too.
+     - medium
+     - The patch covers the main bench, the netlist BIST fault bench and
+       both unit benches, which take the expected ID from
+       ``tb/faujasite_id.svh``. ``make checks`` on the fix runs them from the
+       patched copy (``CHECK_ROOT``).
+     - ``make checks`` on the fix's netlist in ``make signoff`` (BIST faults,
+       reset check)
+   * - M3
+     - Taking the nearest free spare of each kind puts 13 ``and2_1`` cells
+       in 13 clusters up to about 530 um away, and the inverted clear then
+       drives 13 to 16 inputs against the kit's fanout limit of 8.
+     - medium
+     - ``flow/fix_plan.py`` takes the five clusters within 250 um and maps
+       each bit onto the kinds they hold; the clear gets two drivers. Changed
+       nets keep their wiring and gain branches; only Metal1 to Metal3 move.
+     - the change list (``make fix``), sign-off's electrical and antenna
+       checks in the fix's release run
+   * - M4
+     - Software reads LOST_COUNT, then writes it to clear about 35 core
+       cycles later; a loss in between is seen in neither value, and a
+       register-port reset during the write loses the count.
+     - medium
+     - A write returns the count that it replaces and restarts the count
+       from the losses of its own cycle. :doc:`interface` ("Metal
+       revisions") gives the rule and the register-port reset case.
+     - bench run ``long_stall`` (read-and-clear after real losses, the sum
+       of returned values, a register-port reset during a clearing write),
+       and ``tests/unit/register_handshake_tb.sv`` (losses placed on each
+       cycle from three before to three after the write, saturation, a
+       register-port reset in each of 60 cycles of a write)
+   * - M5
+     - If a tool version changes and one buffer lands a site over, the
+       rebuilt start differs from the released base layers, the frozen check
+       still passes against the rebuild, and the new metal masks no longer
+       fit the silicon.
+     - medium
+     - ``eco/release-2.1.sha256`` holds the content hash of release 2.1's
+       final DEF and GDS (route-15, dates left out), and make stops before
+       the fix when the rebuild differs.
+     - ``make fix-start`` in ``make fix`` and ``make signoff``; ``make
+       fix-start-bad``, where it stops on a start with one spare moved
+

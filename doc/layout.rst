@@ -262,6 +262,76 @@ gives the worst of the modes at each corner and then each mode at each
 corner. The stage writes its own database, DEF and SPEF even when it finds
 nothing to repair. It needs about 16 GB of memory for the six scenes.
 
+Metal fix
+---------
+
+A metal fix changes the function of a released layout in the metal and via
+layers alone. ``make fix`` makes release 2.2's fix on release 2.1's final
+layout as make rebuilds it. Before anything else it holds that rebuild to the
+released one: ``scripts/layout_hash`` hashes the final DEF and GDS with their
+dates left out, and the stage stops when either differs from
+``eco/release-2.1.sha256`` (``make fix-start``; ``make fix-start-bad`` moves
+one spare by a row and shows the stop).
+
+The change is given as gates, not as a netlist. ``eco/patch_gates.tsv`` lists
+the difference between the old and the new next-state logic in the nets of
+release 2.1's netlist, and the gate kinds that hold it. A bit of kind
+``andnot`` is the old next state ANDed with the inverted clear; the plan maps
+it onto whichever of ``and2_1``, ``mux2_1`` (with the cluster's low tie), or
+``nand2_1`` or ``a21oi_1`` with an ``inv_2`` is free nearest its register. The
+stage then runs these steps:
+
+1. ``flow/fix_plan.py`` takes the clusters within 250 um of the changed
+   registers, nearest first, and gives each gate the nearest free spare of
+   its kind. A net that would drive more than eight loads gets a second
+   driver, so the clear has two. It writes the connection edits and the
+   change list (``changes.tsv``: spare, cell, cluster, place, distance,
+   function and connections).
+2. ``flow/fix_edit.py prepare`` applies the edits to the DEF. From each net
+   that loses a pin it cuts the wiring that served only that pin, back to
+   the nearest branch, a kept pin or a via to Metal4. The tie nets of a
+   cluster in use are routed again in full, but for any wiring on Metal4.
+   Another net's Metal2 that passes within 0.4 um of a pin that the fix
+   connects is cut over that stretch: a spare's output was never reached,
+   so the first layout ran wires over it freely. A cut leaves a piece of
+   at least 0.6 um at each end, so that the via or bend there keeps the
+   layer's minimum area, and the wire that lands on a via to Metal4 stays. No
+   wiring on Metal4 or above is ever cut, and the stage stops if a step
+   would.
+3. ``flow/fix_route.py`` runs in OpenROAD's Python. Every other net
+   becomes a special net, and its wires, vias and patches become
+   obstructions, since the router passes over a signal net's special wires.
+   The kept wiring of each changed net becomes, piece by piece, a pin of
+   that net, so that the router branches from anywhere on it and other nets
+   keep clear of it. The router then joins the new pins and the pieces on
+   Metal2 and Metal3.
+4. ``flow/fix_edit.py splice`` writes the released DEF again with each
+   changed net's final connections, its kept wiring and the router's new
+   wiring. Every other line is the released one. ``flow/fix_check.tcl`` then
+   runs the router's rule check over the area of the new wiring, where every
+   wire is again its own net's, with its patches and rules.
+5. Where the router or the check leaves a violation against another net's
+   wire, that wire is cut near the violation in the next round and its ends
+   joined again; where a violation lies on a supply or among the fix's own
+   nets at a taken spare, the plan leaves that spare out in the next round.
+   Each round starts again from the released layout, and the stage stops
+   after six.
+6. ``flow/fix_final.tcl`` reads that DEF in the layout tool and writes the
+   database, DEF, netlist, abstract, parasitics and GDS as the final stage
+   of the flow does. Its extraction stops on any net that touches another.
+7. ``flow/fix_report.py`` compares the final DEF with the start, net by net,
+   and writes the change list views: the taken spares, the changed nets with
+   their wire length by layer, and the shapes added and removed on each
+   layer, which give the masks that change. It stops when the components,
+   pins or supply nets differ, or when a net changed that the fix does not
+   list.
+
+``make fix-picture`` draws the area of the fix into ``doc/images/fix.png``
+(``scripts/fix_picture``).
+Sign-off's frozen check then compares the final layout with release 2.1's
+(``signoff/faujasite-eco.toml``): base layers, pins, pin order, outline and
+clock tree, and every layer from Metal4 up.
+
 Hand-off views
 --------------
 

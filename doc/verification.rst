@@ -161,8 +161,14 @@ flags on the other pixel inputs.
        STATUS must show ``segment_lost`` (and ``segment_discarded`` when a
        line number is missing), and LOST_COUNT must equal the lost and
        discarded segments. Two lines of ``smooth8`` as a new frame must then
-       match the model.
-     - R7
+       match the model. In metal revision 1 (the fix's patched bench) a
+       second read must give the same count, a write to LOST_COUNT must
+       return it and leave 0, a second stall is read and cleared by back to
+       back writes whose returned values and the final count must add up to
+       the losses seen in the headers, and a register-port reset cuts a
+       clearing write short, one cycle later each time, with the count
+       unchanged until a write is taken.
+     - R7, M4
    * - ``carry``
      - The ``carry`` case, word for word.
      - R3
@@ -751,3 +757,39 @@ Each check was shown to fail on a bad input:
      - the clock of chain 0's first flop moved to the clock net of a group 2
        flop, and the clock of chain 4's first flop cut
      - one wrong group, one undriven clock, exit 1 each
+
+Metal revision 1
+----------------
+
+Release 2.2 changes ID and LOST_COUNT in the metal layers, and its RTL and
+tests are the frozen ones with ``eco/release-2.2.patch`` applied to a copy
+(``make eco-source``, ``build/eco/src``). The patch retargets every check of
+ID to the value in ``tb/faujasite_id.svh`` (0xFA050102) and adds checks of
+the read-and-clear; it drops and weakens none. The new checks were written
+from :doc:`interface`, "Metal revisions", and each fails on release 2.1's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - New checks
+   * - ``tb/faujasite_tb.sv``, run ``long_stall``
+     - read-and-clear after real losses, the sum of returned values against
+       the losses in the headers, a register-port reset during a clearing
+       write
+   * - ``tests/unit/register_handshake_tb.sv``
+     - a burst of losses placed on each cycle from three before to three
+       after the cycle that takes the write (``-1``, ``0`` and ``+1`` must be
+       hit), eight writes with random losses in every cycle, reads during
+       losses, a register-port reset in each of 60 cycles of a write (both
+       outcomes must be seen), and clearing writes at 65,535 with 0, 4 and
+       random losses in the write's cycle
+   * - ``tests/unit/faujasite_bist_tb.sv``, ``tests/netlist/bist_fault_tb.sv``
+     - the ID of metal revision 1
+
+The unit benches now raise ``$error`` on a failed check, so a failure shows
+in the simulator's exit status. The main bench cannot place a loss on the
+exact cycle of a write from its ports, so that case rests on the unit bench
+and, in the main bench, on the sum of returned values.
+
