@@ -450,6 +450,12 @@ def prepare(args):
             full.add(net)
             continue
         kept[net], dropped[net] = cut(statements, lost_rects, kept_rects)
+        # Wiring cut down to vias alone is routed again in full: the router
+        # would join it off the vias' centres, and the extraction then finds
+        # the net open
+        if kept[net] and all(Element(text).via or Element(text).patch for text in kept[net]):
+            dropped[net] += kept[net]
+            kept[net] = []
 
     # Clear the Metal2 over the pins that the fix connects
     # A pin that had no net, such as a spare's output, was never reached, and
@@ -574,6 +580,74 @@ def prepare(args):
         fail("the fix would cut wiring on Metal4 or above")
 
 
+VIA_REACH = 150
+
+
+def element_layers(element):
+    return VIA_LAYERS[element.via_kind] if element.via else (element.layer,)
+
+
+def join(kept, new_statements):
+    """Split each kept wire where new wiring lands on it, so that the two share a point
+
+    The extraction follows a net's wire paths, and a path that starts on a
+    wire away from its points stands apart from it. A landing inside a kept
+    wire but off its centre gets a jog to the centre, within the wire.
+    """
+    landings = []
+    for text in new_statements:
+        element = Element(text)
+        for node in element.nodes:
+            landings.append(node)
+    elements = [Element(text) for text in kept]
+    points = {node for element in elements for node in element.nodes}
+    result = []
+    jogs = []
+    joins = 0
+    covered = set()
+    for element in elements:
+        if element.via:
+            vx, vy = element.points[-1]
+            for layer, x, y in landings:
+                if (layer, x, y) in points or (layer, x, y) in covered:
+                    continue
+                if layer in element_layers(element) and abs(x - vx) <= VIA_REACH and abs(y - vy) <= VIA_REACH:
+                    covered.add((layer, x, y))
+                    if x != vx:
+                        jogs.append(f"{layer} ( {vx} {vy} ) ( {x} * )")
+                    if y != vy:
+                        jogs.append(f"{layer} ( {x} {vy} ) ( * {y} )")
+                    joins += 1
+        if element.via or element.patch or len(element.points) < 2:
+            result.append(element.statement)
+            continue
+        (x1, y1), (x2, y2) = element.points[0], element.points[-1]
+        half = 100
+        cuts = set()
+        for layer, x, y in landings:
+            if layer != element.layer or (layer, x, y) in points or (layer, x, y) in covered:
+                continue
+            if x1 == x2 and min(y1, y2) < y < max(y1, y2) and abs(x - x1) <= half:
+                cuts.add(y)
+                if x != x1:
+                    jogs.append(f"{layer} ( {x1} {y} ) ( {x} * )")
+            elif y1 == y2 and min(x1, x2) < x < max(x1, x2) and abs(y - y1) <= half:
+                cuts.add(x)
+                if y != y1:
+                    jogs.append(f"{layer} ( {x} {y1} ) ( * {y} )")
+        if not cuts:
+            result.append(element.statement)
+            continue
+        joins += len(cuts)
+        if x1 == x2:
+            stops = sorted({y1, y2} | cuts)
+            result.extend(f"{element.layer} ( {x1} {a} ) ( * {b} )" for a, b in zip(stops, stops[1:]))
+        else:
+            stops = sorted({x1, x2} | cuts)
+            result.extend(f"{element.layer} ( {a} {y1} ) ( {b} * )" for a, b in zip(stops, stops[1:]))
+    return result + jogs, joins
+
+
 def splice(args):
     layout = Def(args.def_file)
     prepared = Def(args.prepared)
@@ -592,6 +666,7 @@ def splice(args):
     replaced = {}
     added = []
     total = 0
+    joined = 0
     box = None
     for net in sorted(connections):
         if net not in scratch.entries:
@@ -605,6 +680,9 @@ def splice(args):
             added.append(net)
         else:
             properties = parse_entry(layout.entries[net])[2]
+        if kept and new_statements:
+            kept, joins = join(kept, new_statements)
+            joined += joins
         replaced[net] = entry_text(net, connections[net], properties, kept + new_statements)
         total += len(new_statements)
         for text in new_statements:
@@ -617,7 +695,8 @@ def splice(args):
         with open(args.box, "w") as stream:
             stream.write(" ".join(str(v) for v in (box[0] - CHECK_MARGIN, box[1] - CHECK_MARGIN,
                                                      box[2] + CHECK_MARGIN, box[3] + CHECK_MARGIN)) + "\n")
-    print(f"fix_edit: spliced {len(replaced)} nets, {len(added)} of them new, with {total} new wiring statements")
+    print(f"fix_edit: spliced {len(replaced)} nets, {len(added)} of them new, with {total} new wiring statements; "
+          f"{joined} kept wires split where new wiring lands on them")
 
 
 def release(args):
