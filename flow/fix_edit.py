@@ -618,6 +618,20 @@ def join(kept, new_statements):
                     if y != vy:
                         jogs.append(f"{layer} ( {x} {vy} ) ( * {y} )")
                     joins += 1
+        if element.patch:
+            px, py = element.points[0]
+            dx1, dy1, dx2, dy2 = (int(v) for v in
+                                  element.statement.split("RECT")[1].replace("(", " ").replace(")", " ").split()[:4])
+            for layer, x, y in landings:
+                if layer != element.layer or (layer, x, y) in points or (layer, x, y) in covered:
+                    continue
+                if px + dx1 <= x <= px + dx2 and py + dy1 <= y <= py + dy2:
+                    covered.add((layer, x, y))
+                    if x != px:
+                        jogs.append(f"{layer} ( {px} {py} ) ( {x} * )")
+                    if y != py:
+                        jogs.append(f"{layer} ( {x} {py} ) ( * {y} )")
+                    joins += 1
         if element.via or element.patch or len(element.points) < 2:
             result.append(element.statement)
             continue
