@@ -264,8 +264,9 @@ via layers of release 2.1's routed layout).
        bench (``build/eco/design.json``). The bench hunks of
        ``eco/release-2.2.patch`` only retarget the ID and add checks of
        LOST_COUNT, written from :doc:`interface`; none is dropped.
-     - the fix's release run (lock, bench, gate simulation), ``make
-       eco-bench-ci`` in CI, and the patch's diff
+     - ``make eco-bench-ci`` in CI (lock, design and bench of the patched
+       copy), run signoff-13r (bench passed), and the patch's diff; the
+       release run with its gate simulation is not yet run
    * - M2
      - The netlist BIST fault bench expects 0xFA050002 before every planted
        fault, so on the fix's netlist every fault row fails, and two unit
@@ -275,8 +276,8 @@ via layers of release 2.1's routed layout).
        both unit benches, which take the expected ID from
        ``tb/faujasite_id.svh``. ``make checks`` on the fix runs them from the
        patched copy (``CHECK_ROOT``).
-     - ``make checks`` on the fix's netlist in ``make signoff`` (BIST faults,
-       reset check)
+     - ``make checks`` on the fix's netlist in ``make signoff`` (BIST faults
+       11 of 11 and the reset check passed on fix-6)
    * - M3
      - Taking the nearest free spare of each kind puts 13 ``and2_1`` cells
        in 13 clusters up to about 530 um away, and the inverted clear then
@@ -286,7 +287,8 @@ via layers of release 2.1's routed layout).
        each bit onto the kinds they hold; the clear gets two drivers. Changed
        nets keep their wiring and gain branches; only Metal1 to Metal3 move.
      - the change list (``make fix``), sign-off's electrical and antenna
-       checks in the fix's release run
+       checks (passed on fix-8 in run check-8); the release run is not yet
+       run
    * - M4
      - Software reads LOST_COUNT, then writes it to clear about 35 core
        cycles later; a loss in between is seen in neither value, and a

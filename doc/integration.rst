@@ -324,8 +324,9 @@ netlist like any other cell.
 Metal revisions
 ---------------
 
-Release 2.2 is metal revision 1 of release 2.1: the same base layers, with
-new Metal1 to Metal3 and Via1 and Via2 masks. ``ID[15:8]`` reads the metal
+Release 2.2 is metal revision 1 of release 2.1: the same base layers and
+Metal1, with new Via1, Metal2, Via2 and Metal3 masks, and Via3 and every
+layer above it unchanged. ``ID[15:8]`` reads the metal
 revision, so software can tell the two apart, and :doc:`interface` ("Metal
 revisions") gives both revisions of ID and LOST_COUNT.
 

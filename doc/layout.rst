@@ -307,7 +307,12 @@ stage then runs these steps:
    Metal2 and Metal3.
 4. ``flow/fix_edit.py splice`` writes the released DEF again with each
    changed net's final connections, its kept wiring and the router's new
-   wiring. Every other line is the released one. ``flow/fix_check.tcl`` then
+   wiring. Every other line is the released one. Where new wiring lands on
+   a kept wire away from its points, the kept wire is split there (with a
+   jog to its centre line inside it where needed), because the extraction
+   follows the wire paths and would find the branch apart from the net.
+   Wiring that a cut leaves as vias alone is routed again in full for the
+   same reason. ``flow/fix_check.tcl`` then
    runs the router's rule check over the area of the new wiring, where every
    wire is again its own net's, with its patches and rules.
 5. Where the router or the check leaves a violation against another net's

@@ -1,46 +1,43 @@
-Release 2.1
+Release 2.2
 ===========
 
-Release 2.1 is the hand-off of Faujasite-LIC, the lossless image compressor
+Release 2.2 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
-built at ``LANES = 2`` from the frozen RTL, placed flat with ten SRAM macros,
-staggered-shift scan and 166 clusters of spare cells, and its function is
-that of release 2.0. Its release run (``make signoff`` in a clean clone of main,
-layout route-15, run signoff-12) gives SIGNOFF PASS with 30 checks passed, and
-power and IR drop with the shift workload pass beside it (signoff-12-shift).
-The kit's extra DRC rules pass on the release layout with 0 markers (run
-drc-3, ``runs/spare_cells.rst``). The README gives the figures and the
-commit they come from. Release 2.0 (route-12, SIGNOFF PASS in run signoff-10)
-stays buildable from commit 060ec17 with ``make signoff``.
+metal revision 1 of release 2.1: the same base layers (wells, active, poly,
+implants, contacts and every cell in its place, spares and fill included),
+with a functional fix in Via1, Metal2, Via2 and Metal3. ID reads 0xFA050102,
+and a write to LOST_COUNT returns the count that it replaces and restarts it
+(:doc:`interface`, "Metal revisions"). It has not yet passed its release
+run: on its layout fix-8 setup misses by 0.177 ns on two endpoints of the
+loss count, and the README gives the state, the figures, the runs and the
+commits they come from. Release 2.1 (route-15, SIGNOFF PASS in run
+signoff-12) stays buildable from commit 4131af0 with ``make signoff``, and
+from this commit with ``make signoff-base``.
 
-What changed from release 2.0
+What changed from release 2.1
 -----------------------------
 
-The RTL is unchanged. These changes reach chip integration:
+The base layers, the pins, the outline and the clock tree are those of
+release 2.1. These changes reach chip integration:
 
-- Spare cells. 166 clusters of 18 cells (2,988 cells, 48,793 um2) stand in
-  the base layers, about 184 um apart over every area of rows, so that every
-  register lies within about 130 um of one. A cluster holds two scan flops,
-  twelve gates, a ``buf_4`` and its own tie cells. The gates' inputs are tied
-  and their outputs open. The spare flops are clocked from the free branch of
-  their region's scan group and stitched into its chains, so the chains are
-  longer by 78, 92, 78 and 84 flops (:doc:`floorplan`, "Spare cells").
-  The spare list is a new hand-off view (:doc:`integration`, "Spare cells").
-- Outline, pins and taps. The die is 3,170 x 2,264.285 um (release 2.0:
-  3,158 x 2,255.715 um), sized again so that cells, spares and macros fill
-  62.1 % after placement. The pins keep their edges and move with the
-  outline, and the supply taps stand at W/6, W/2 and 5W/6 of the new width
-  (:doc:`pins`, :doc:`integration`).
-- Scan chains. No chain starts on a register-port flop, whose scan input path
-  in func is a crossing into ``reg_clk`` with about 0.3 ns to spare. Chain 12
-  now starts at ``u_register_block.status_q[0]``.
-- ECO. The routed repair reads the constraints of func, shift and capture at
-  the slow and fast corners, resolved as sign-off resolves them, and keeps a
-  round only when no mode and corner falls below both its last slack and the
-  margin (:doc:`layout`, "ECO").
-- DRC. ``make signoff`` runs the kit's extra DRC rules after the release run
-  (``make drc-extra``, ``signoff/faujasite-drc.toml``), which take about
-  107 minutes on this die.
+- Function. ``ID[15:8]`` is the metal revision, 1, so ID reads 0xFA050102.
+  LOST_COUNT is read-and-clear on a write of any data, and a register-port
+  reset during that write is specified (:doc:`interface`).
+- Masks. The fix changes four masks: Via1, Metal2, Via2 and Metal3
+  (``build/fix/views/faujasite_fix_masks.tsv``, :doc:`integration`, "Metal
+  revisions"). Metal1, Via3, Metal4 and every layer above them are release
+  2.1's.
+- Spares. The fix takes 36 spares in five clusters near the register
+  block, and the spare list marks them taken (:doc:`integration`, "Spare
+  cells").
+- Views. The netlist, the SPEF, the timing models and the GDS are the fix's.
+  The change list is a new hand-off view in three tables.
+- Sign-off. ``signoff/faujasite-eco.toml`` signs off the fix from the
+  project's root with the patched copy's RTL and bench, and holds it to
+  release 2.1's final layout (frozen base layers, pins, pin order, outline,
+  clock tree, and Metal4 up; no cell added, removed, resized or moved).
+  ``make signoff`` signs off what ships: it rebuilds release 2.1's layout,
+  holds it to the released hash, makes the fix and signs it off.
 
 Contents
 --------
@@ -57,8 +54,12 @@ and then runs the whole sign-off and the project's own checks.
      - Notes
    * - RTL
      - ``rtl/``, listed in ``design.json``
-     - 24 SystemVerilog files, frozen, with their hash in
+     - 24 SystemVerilog files of release 2.1, frozen, with their hash in
        :doc:`specification`, "RTL freeze"
+   * - Metal fix
+     - ``eco/``
+     - the patch of metal revision 1 to the RTL and the tests, its
+       gate-level difference, and the hash of release 2.1's final layout
    * - Testbench
      - ``tb/``, ``tests/``
      - the self-checking top-level bench, the unit benches and the test
@@ -159,11 +160,20 @@ layout of release 2.0 that gave 22 ps on a capture-mode path with 0.63 ns of
 slack. The ECO's six scenes take about 16 GB of memory.
 
 The spare cells are checked for place, cell, orientation and ties on the
-final DEF, and the spare flops in the scan simulation, but a fix that uses
-them has no procedure yet. The procedure, and the comparison of the base
-layers with the released GDS that proves a fix metal-only, come with the
-first fix. The equivalence proofs and sign-off's register check see the
-spare flops only as registers with no observed output in func.
+final DEF, the taken ones against the fix's change list, and the spare flops
+in the scan simulation. The equivalence proofs and sign-off's register check
+see the spare flops only as registers with no observed output in func. The
+fix's frozen check compares the final layout with release 2.1's as make
+rebuilds it, and the rebuild is held to the released layout by the hash of
+its DEF and GDS, not by a comparison of the GDS layers themselves.
+
+The fix's routing holds every other wire as an obstruction, and each round
+that meets a wire it cannot pass cuts that wire's Metal2 or Metal3 near the
+violation and joins its ends again, so nets beside the fix change on those
+layers too; ``faujasite_fix_nets.tsv`` lists each as moved. The clusters of
+the fix lie where the supply's via stacks at the rails block Metal2 over part
+of a cluster's top row, and the plan leaves out the spares that the router
+could not reach there.
 
 The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
 is a synthesis setting and is covered by the equivalence proof of the final

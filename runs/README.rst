@@ -602,3 +602,59 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - 0 markers, drc PASS (6,420 s)
      - not recorded
      - :doc:`spare_cells`
+   * - fix-6
+     - release 2.1 with eco/release-2.2.patch
+     - metal fix on route-15 (rebuilt at commit 81c059a), six rounds, no
+       router violation
+     - -0.413 (signoff-13r)
+     - not recorded
+     - not recorded
+     - none
+     - 0
+     - 34 spares taken
+     - :doc:`metal_fix`
+   * - signoff-13r
+     - as fix-6
+     - whole sign-off run with ``--record``, stopped after the timing checks;
+       frozen, equiv, bench, antenna and electrical passed, slack and
+       parasitics failed
+     - -0.413
+     - -0.860
+     - passed
+     - none
+     - not run
+     - 91,959 cells in the final netlist
+     - :doc:`metal_fix`
+   * - fix-7
+     - as fix-6, with the loss XOR of its own
+     - metal fix on route-15, two rounds, no router violation
+     - see fix-8
+     - see fix-8
+     - see fix-8
+     - none
+     - 0
+     - 36 spares taken
+     - :doc:`metal_fix`
+   * - fix-8
+     - as fix-7
+     - fix-7's routing spliced again with the joins of commits 0a535e3 and
+       e98a77e
+     - -0.177 (check-9)
+     - -0.217
+     - +0.104
+     - none
+     - 0 (rule check of the changed area)
+     - 36 spares taken, 95 nets changed, four masks
+     - :doc:`metal_fix`
+   * - check-9
+     - as fix-8
+     - sign-off checks frozen, parasitics and slack on fix-8 (check-8, on
+       the first splice, added equiv, structure, antenna and electrical,
+       which passed)
+     - -0.177
+     - -0.217
+     - +0.104
+     - none
+     - not run
+     - 0 cells added, removed, resized or moved
+     - :doc:`metal_fix`

@@ -1,0 +1,332 @@
+Metal fix: metal revision 1
+===========================
+
+These runs made release 2.2, the block's first metal revision, on release
+2.1's routed layout: ID reads 0xFA050102 and a write to LOST_COUNT reads and
+clears it (:doc:`../doc/interface`, "Metal revisions"). Only Metal1 to Metal3
+and their vias change. The procedure is in :doc:`../doc/layout`, "Metal fix".
+
+Start
+-----
+
+``make flow-final`` at commit 81c059a rebuilt release 2.1 in 429 s (eight
+threads). Its final DEF equals route-15's byte for byte, and its GDS equals
+route-15's but for the dates in the library and structure headers, so
+``scripts/layout_hash`` gives route-15's hashes for both
+(``eco/release-2.1.sha256``). ``make fix-start-bad`` moves one spare in a copy
+of the DEF, and the hold stops on it.
+
+Patch
+-----
+
+The RTL change adds a metal revision byte to ID and a clearing write to
+LOST_COUNT (``eco/release-2.2.patch``). Synthesis of the patched copy with the
+frozen script (``make eco-synth``) gives 97,300 cells against release 2.1's
+97,255, with the same 27,951 registers. In release 2.1's netlist the fix
+needs these nets, each found by its function in a random simulation of the
+register block's input cones and proved by the equivalence checks:
+``_044419_`` (write_access), ``_030203_`` (request_address = 0x18),
+``_047643_`` (request_address = 0x00), ``_047655_`` (read_value[8]) and
+``_006653_`` (lane 1's segment_lost XOR segment_discarded). The count of
+losses in a cycle (0 to 4) exists in no net, since synthesis merged it into
+the count's adder, so the fix builds it again from the four loss flags with
+eight gates.
+
+.. list-table:: The gate-level difference (``eco/patch_gates.tsv``)
+   :header-rows: 1
+
+   * - Signal
+     - Gates
+   * - clear, and its inverse for the AND bits
+     - ``nand2_1`` of write_access and the address decode (two of them, so
+       that each drives at most eight inputs), ``inv_2``
+   * - losses in the write's cycle, 3 bits
+     - two ``xor2_1``, four ``nand2_1``, ``nor2_1``, ``xnor2_1``
+   * - LOST_COUNT bits 0 to 2
+     - ``mux2_1`` of the old next state and the losses, on the clear
+   * - LOST_COUNT bits 3 to 15
+     - the old next state ANDed with the inverse clear: ``and2_1``,
+       ``mux2_1`` with the low tie, or ``nand2_1`` or ``a21oi_1`` with an
+       ``inv_2``, whichever is free nearest
+   * - ID bit 8
+     - ``or2_1`` of read_value[8] and the address decode 0x00
+
+Spares
+------
+
+The five clusters within 250 um of the changed registers lie 53, 122, 154,
+189 and 225 um from their centre. The plan of fix-7 takes 36 spares in them,
+none farther than 233.7 um from that centre (``make spares`` with the change
+list):
+
+.. list-table:: Spares taken (fix-7)
+   :header-rows: 1
+
+   * - Kind
+     - Taken
+     - Functions
+   * - ``nand2_1``
+     - 8
+     - clear (two drivers), the loss count (four), two AND bits
+   * - ``inv_2``
+     - 8
+     - clear, and the inverter of each NAND-type bit
+   * - ``and2_1``, ``a21oi_1``
+     - 5 each
+     - AND bits
+   * - ``mux2_1``
+     - 4
+     - count bits 0 to 2, one AND bit
+   * - ``xor2_1``
+     - 3
+     - the loss count
+   * - ``nor2_1``, ``xnor2_1``
+     - 1 each
+     - the loss count
+   * - ``or2_1``
+     - 1
+     - ID bit 8
+
+By cluster: 007 4, 008 9, 009 8, 024 7, 025 8. The clear is split over two
+``nand2_1`` drivers, and the inverse clear drives the ``mux2_1`` selects.
+2,620 spare cells stay free. The plan of fix-7 left out cluster 008's
+``mux2_1``, under the supply's via stack at the rail, after the first round.
+
+Routing
+-------
+
+The router holds every net that the fix does not change and routes the
+changed ones on Metal2 and Metal3. Six trials found what holding takes:
+
+.. list-table:: Trials of the fix's routing
+   :header-rows: 1
+
+   * - Run
+     - Held wires
+     - Result
+   * - fix-1
+     - special wires; the kept wiring of changed nets as special wires of
+       their own nets
+     - 30 shorts at the spares' outputs: the first layout ran Metal2 over
+       outputs that nothing reached, and the router does not see a changed
+       net's special wires at all (26 minutes, 64 iterations)
+   * - fix-2
+     - as fix-1, Metal2 over the fix's pins cut and joined again, the kept
+       wiring as pins of its net
+     - 3 rounds to no router violation, but the extraction of the final
+       stage found two nets touching others
+   * - fix-3
+     - as fix-2
+     - the router's rule check of the spliced DEF found 33 spacing
+       violations: a net's wire path leaves out its rectangle patches, so the
+       router never saw them
+   * - fix-4
+     - as fix-3, with the patches, and later with cut stretches in place of
+       whole reroutes of the moved nets
+     - 10, and in a second try 21, violations in the first round; the rule
+       check found shorts with held wires that the router had crossed, since
+       it passes over the special wires of a signal net
+   * - fix-5
+     - obstructions
+     - 4, then 1 violation; the last, a cut that left a via's landing below
+       the minimum area, repeated
+   * - fix-6
+     - obstructions; cuts leave 0.6 um at each end
+     - no violation after six rounds (37 minutes); signed off in run
+       signoff-13r, below
+   * - fix-7
+     - as fix-6, with the changes that signoff-13r called for
+     - no violation after two rounds (12 minutes)
+
+Sign-off of fix-6
+-----------------
+
+Run signoff-13r was a whole sign-off run of fix-6 with ``--record``. It gave:
+
+.. list-table:: Run signoff-13r on fix-6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, crossings
+     - pass; the bench is the patched copy's, 11 runs
+   * - equiv (final netlist against the patched RTL's synthesis)
+     - pass, 6 of 6
+   * - frozen (base layers, pins, pin order, outline, clock tree, Metal4 to
+       TopMetal2 against release 2.1's final DEF)
+     - pass, 12 of 12
+   * - antenna, placement, grid, electrical, corners
+     - pass
+   * - parasitics
+     - fail: 5 nets partly extracted (``_035509_``, ``_035519_``,
+       ``_035528_``, ``_047655_``, ``_050576_``)
+   * - slack
+     - fail: setup -0.413 ns in func and shift at slow, 5 endpoints, all on
+       the count's carry chain from lane 1's segment_lost to
+       ``lost_count_q[11]``, ``[2]``, ``[6]``, ``[7]`` and ``[1]``
+
+Both failures came from the plan, and fix-7 removes their causes:
+
+- The five nets each lost their register's D pin, and the cut left only the
+  via on their driver's pin. The router joined the new branch to that via's
+  landing away from its centre, and the extraction, which follows the wire
+  paths, found the branch apart from the rest of the net. Wiring cut down to
+  vias alone is now routed again in full.
+- The fix took lane 1's segment_lost XOR segment_discarded from its
+  ``xor2_1`` (``_006653_``), which starts the count's carry chain, and
+  branched it 130 um to cluster 025. The gate's load grew from about 10 fF to
+  79.8 fF and its delay from about 0.3 ns to 1.10 ns. The fix now forms that
+  XOR with a spare of its own from the buffered loss flags, and the plan
+  takes the gates on the loss flags first, so that they get cluster 008,
+  53 um away.
+
+Fix-7 and fix-8
+---------------
+
+Fix-7 (``make fix`` at commit 0a535e3 but for the splice's joins, in
+``build/fix2``) routed without violation in two rounds: 699 s of rounds and
+15 s of final stage, eight threads. The first round left out cluster 008's
+``mux2_1`` and freed two held wires. Fix-8 is fix-7's routing spliced again
+with the joins of commits 0a535e3 and e98a77e, checked by the router's rule
+check (0 violations) and written by the final stage again.
+
+.. list-table:: Changed nets (fix-8, ``faujasite_fix_nets.tsv``)
+   :header-rows: 1
+
+   * - Kind
+     - Nets
+     - Wire before (um)
+     - Wire after (um)
+   * - new (spare outputs and the fix's own nets)
+     - 36
+     - 0
+     - 7,275
+   * - branch (kept wiring, new branches)
+     - 9
+     - 4,438
+     - 6,645
+   * - rerouted (tie nets of the five clusters, and nets cut down to their
+       driver)
+     - 25
+     - 596
+     - 3,133
+   * - moved (Metal2 or Metal3 cut beside a pin of the fix and joined again)
+     - 25
+     - 2,167
+     - 2,321
+
+In all 95 nets change, and Metal2 gains 4,958 um and Metal3 7,217 um.
+
+.. list-table:: Layers (fix-8, ``faujasite_fix_masks.tsv``)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes removed
+     - Shapes added
+     - Mask
+   * - Metal1
+     - 0
+     - 0
+     - unchanged
+   * - Via1
+     - 122
+     - 158
+     - new
+   * - Metal2
+     - 250
+     - 1,139
+     - new
+   * - Via2
+     - 93
+     - 681
+     - new
+   * - Metal3
+     - 84
+     - 770
+     - new
+   * - Via3 to TopMetal2
+     - 0
+     - 0
+     - unchanged
+
+So the fix needs four masks: Via1, Metal2, Via2 and Metal3.
+
+Checks of fix-8
+---------------
+
+Runs check-8 and check-9 used a copy of ``signoff/faujasite-eco.toml`` that
+names fix-8's files, with ``--only``. Check-8 ran on the first splice of
+fix-8, whose two nets with a branch from inside a kept patch were partly
+extracted; the splice now joins such a branch to the patch's point (commit
+e98a77e), and check-9 ran on the result.
+
+.. list-table:: Checks of fix-8
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - frozen
+     - pass, 12 of 12; cells added, removed, resized and moved 0; 83 nets
+       rerouted
+     - check-9
+   * - equiv, structure, antenna, electrical
+     - pass
+     - check-8
+   * - parasitics
+     - pass, every loaded net extracted
+     - check-9
+   * - hold, every mode and corner
+     - +0.104 ns worst (func, fast), as release 2.1 (+0.104 ns, signoff-12)
+     - check-9
+   * - setup
+     - fail: -0.177 ns in func and shift at slow, ``lost_count_q[12]``
+       (``mux2_1`` in cluster 024, 203 um) and -0.040 ns at
+       ``lost_count_q[11]`` (``nand2_1`` and ``inv_2`` in cluster 024); capture
+       +1.081 ns; typical and fast +1.458 ns and more
+     - check-9
+
+.. list-table:: Worst slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - func
+     - -0.177 (release 2.1: +0.823)
+     - +1.795
+     - +0.329
+     - +0.104 (release 2.1: +0.104)
+   * - shift
+     - -0.177
+     - +3.179
+     - +0.329
+     - +0.110
+   * - capture
+     - +1.081
+     - +2.858
+     - +0.329
+     - +0.110
+
+Check-8 read setup as met, because the two partly extracted nets lacked
+their wire load; with every net extracted, the far gates of the count's
+high bits miss. The count's carry chain starts at lane 1's loss flags, whose
+flops stand in the lane about 350 um from the register block, and each bit
+of the fix adds the round trip from its old driver to its spare and back to
+the register. Cluster 008, 53 um away, holds the gates on the loss flags;
+bits 9 to 12 went to cluster 024 (183 to 203 um). Not yet tried: giving the
+nearest free spares to the highest bits, which have the longest carry
+chain, and moving the clear's second driver and the loss count's later gates
+out of cluster 008 to make room there.
+
+Not run
+-------
+
+- The release run, power and IR drop in both modes, LVS, DRC with the kit's
+  main and extra rules, the gate-level bench, the register check and the
+  mutants on the fix. Run signoff-13r reached them on fix-6 but was stopped
+  after its timing checks, once fix-6 was known to miss setup.
+- ``make signoff`` in a clean clone, and so the time of each of its parts.
+- The renewal of the fix's figures in ``runs/signoff.csv``.
