@@ -43,11 +43,11 @@ CHECK_ROOT ?= .
 
 # Plant a stuck read bit in each macro and check that BIST flags it
 bist-faults:
-	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) $(CURDIR)/scripts/bist_fault_sim $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_BUILD))/bist_faults
+	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) CHECK_SIMULATOR=$(CURDIR)/tools/simulate $(CURDIR)/scripts/bist_fault_sim $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_BUILD))/bist_faults
 
 # Look for unknown control outputs after reset on the RTL and the synthesized netlist
 reset-check:
-	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) $(CURDIR)/scripts/reset_xcheck $(abspath $(CHECK_SYNTH_NETLIST)) $(abspath $(CHECK_BUILD))/reset_xcheck
+	cd $(CHECK_ROOT) && SIM_THREADS=$(CHECK_THREADS) CHECK_SIMULATOR=$(CURDIR)/tools/simulate $(CURDIR)/scripts/reset_xcheck $(abspath $(CHECK_SYNTH_NETLIST)) $(abspath $(CHECK_BUILD))/reset_xcheck
 
 # Trace every chain and walk each flop's clock back to its group gate
 clock-groups:
