@@ -26,11 +26,11 @@ frozen script (``make eco-synth``) gives 97,300 cells against release 2.1's
 needs these nets, each found by its function in a random simulation of the
 register block's input cones and proved by the equivalence checks:
 ``_044419_`` (write_access), ``_030203_`` (request_address = 0x18),
-``_047643_`` (request_address = 0x00), ``_047655_`` (read_value[8]) and
-``_006653_`` (lane 1's segment_lost XOR segment_discarded). The count of
-losses in a cycle (0 to 4) exists in no net, since synthesis merged it into
-the count's adder, so the fix builds it again from the four loss flags with
-eight gates.
+``_047643_`` (request_address = 0x00), ``_047655_`` (read_value[8]), and
+``net3682`` and ``net3681``, buffered copies of lane 1's loss flags. The
+count of losses in a cycle (0 to 4) exists in no net, since synthesis merged
+it into the count's adder, so the fix builds it again from the four loss
+flags with nine gates.
 
 .. list-table:: The gate-level difference (``eco/patch_gates.tsv``)
    :header-rows: 1
@@ -41,7 +41,7 @@ eight gates.
      - ``nand2_1`` of write_access and the address decode (two of them, so
        that each drives at most eight inputs), ``inv_2``
    * - losses in the write's cycle, 3 bits
-     - two ``xor2_1``, four ``nand2_1``, ``nor2_1``, ``xnor2_1``
+     - three ``xor2_1``, four ``nand2_1``, ``nor2_1``, ``xnor2_1``
    * - LOST_COUNT bits 0 to 2
      - ``mux2_1`` of the old next state and the losses, on the clear
    * - LOST_COUNT bits 3 to 15
