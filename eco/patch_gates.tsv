@@ -11,7 +11,11 @@
 # clear; the mapping gives it to and2_1 (with fix_clear_n), mux2_1 (with
 # fix_clear and the low tie), or nand2_1 or a21oi_1 with an inv_2. The plan
 # takes the gates in this order, so the gates on the loss flags, which lie on
-# the count's carry chain, come first and get the nearest spares.
+# the count's carry chain, come first and get the nearest spares. The andnot
+# bits follow in the order of release 2.1's setup slack at their D pins (slow
+# corner, least first; runs/metal_fix.rst, "Slack by bit"), with bit 10 moved
+# up behind 12 and 11 because its old driver also feeds their carry logic, so
+# that the bits with the least slack get the nearest spares and one-cell forms.
 gate	kind	pins
 pair1_sum	xor2_1	A=net3682 B=net3681 X=fix_pair1_sum
 pair1_carry_n	nand2_1	A=net3682 B=net3681 Y=fix_pair1_carry_n
@@ -27,17 +31,17 @@ events_1	nand2_1	A=fix_carry_xnor B=fix_sum_carry_n Y=fix_events_1
 lost_0	mux2_1	A0=@D:u_register_block.lost_count_q\[0\]$_DFF_PP0_ A1=fix_events_0 S=fix_clear X=@D:u_register_block.lost_count_q\[0\]$_DFF_PP0_
 lost_1	mux2_1	A0=@D:u_register_block.lost_count_q\[1\]$_DFF_PP0_ A1=fix_events_1 S=fix_clear X=@D:u_register_block.lost_count_q\[1\]$_DFF_PP0_
 lost_2	mux2_1	A0=@D:u_register_block.lost_count_q\[2\]$_DFF_PP0_ A1=fix_events_2 S=fix_clear X=@D:u_register_block.lost_count_q\[2\]$_DFF_PP0_
+lost_12	andnot	A=@D:u_register_block.lost_count_q\[12\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[12\]$_DFF_PP0_
+lost_11	andnot	A=@D:u_register_block.lost_count_q\[11\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[11\]$_DFF_PP0_
+lost_10	andnot	A=@D:u_register_block.lost_count_q\[10\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[10\]$_DFF_PP0_
 lost_3	andnot	A=@D:u_register_block.lost_count_q\[3\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[3\]$_DFF_PP0_
 lost_4	andnot	A=@D:u_register_block.lost_count_q\[4\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[4\]$_DFF_PP0_
 lost_5	andnot	A=@D:u_register_block.lost_count_q\[5\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[5\]$_DFF_PP0_
-lost_6	andnot	A=@D:u_register_block.lost_count_q\[6\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[6\]$_DFF_PP0_
-lost_7	andnot	A=@D:u_register_block.lost_count_q\[7\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[7\]$_DFF_PP0_
 lost_8	andnot	A=@D:u_register_block.lost_count_q\[8\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[8\]$_DFF_PP0_
 lost_9	andnot	A=@D:u_register_block.lost_count_q\[9\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[9\]$_DFF_PP0_
-lost_10	andnot	A=@D:u_register_block.lost_count_q\[10\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[10\]$_DFF_PP0_
-lost_11	andnot	A=@D:u_register_block.lost_count_q\[11\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[11\]$_DFF_PP0_
-lost_12	andnot	A=@D:u_register_block.lost_count_q\[12\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[12\]$_DFF_PP0_
-lost_13	andnot	A=@D:u_register_block.lost_count_q\[13\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[13\]$_DFF_PP0_
+lost_7	andnot	A=@D:u_register_block.lost_count_q\[7\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[7\]$_DFF_PP0_
+lost_6	andnot	A=@D:u_register_block.lost_count_q\[6\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[6\]$_DFF_PP0_
 lost_14	andnot	A=@D:u_register_block.lost_count_q\[14\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[14\]$_DFF_PP0_
 lost_15	andnot	A=@D:u_register_block.lost_count_q\[15\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[15\]$_DFF_PP0_
+lost_13	andnot	A=@D:u_register_block.lost_count_q\[13\]$_DFF_PP0_ X=@D:u_register_block.lost_count_q\[13\]$_DFF_PP0_
 id_8	or2_1	A=@D:u_register_block.read_data\[8\]$_DFFE_PN0P_ B=_047643_ X=@D:u_register_block.read_data\[8\]$_DFFE_PN0P_

@@ -83,3 +83,20 @@ FIX_PICTURE ?= doc/images/fix.png
 .PHONY: fix-picture
 fix-picture: $(FIX_FINAL)
 	$(PYTHON) scripts/fix_picture $(FIX_BUILD) $(FIX_BUILD)/final/$(FLOW_TOP).def $(FIX_CELL_LEF) $(FIX_PICTURE)
+
+# Setup slack at each bit of the loss count, before and after the fix
+# Estimates on the open extraction (scripts/slack_by_bit.tcl), slow corner,
+# func mode; eco/patch_gates.tsv orders the bits by the start's figures.
+.PHONY: fix-slack-bits
+fix-slack-bits: $(FIX_FINAL)
+	@mkdir -p $(FIX_BUILD)/slack_bits
+	for layout in start:$(FIX_START) fix:$(FIX_BUILD)/final/$(FLOW_TOP).def; do \
+	    name=$${layout%%:*}; \
+	    FLOW_CORNER=slow PATH_DEF=$${layout#*:} PATH_SDC=constraints/func.sdc PATH_WORK=$(FIX_BUILD)/slack_bits/$$name \
+	        openroad -exit -no_splash -threads 2 scripts/slack_by_bit.tcl > $(FIX_BUILD)/slack_bits/$$name.log 2>&1 \
+	        || { tail -20 $(FIX_BUILD)/slack_bits/$$name.log; exit 1; }; \
+	    grep "^bit" $(FIX_BUILD)/slack_bits/$$name.log > $(FIX_BUILD)/slack_bits/$$name.tsv; \
+	    test $$(wc -l < $(FIX_BUILD)/slack_bits/$$name.tsv) -eq 16 || { echo "fix-slack-bits: $$name lacks bits"; exit 1; }; \
+	done
+	paste $(FIX_BUILD)/slack_bits/start.tsv $(FIX_BUILD)/slack_bits/fix.tsv | awk -F '\t' \
+	    'BEGIN { print "bit\tstart_ns\tfix_ns" } { print $$2 "\t" $$3 "\t" $$6 }' | tee $(FIX_BUILD)/slack_bits/slack_bits.tsv

@@ -203,28 +203,25 @@ def main():
         cluster, inst = take("nand2_1", reference)
         reserve.append((cluster, inst))
 
-    # Map each andnot bit onto the cheapest free form by place
+    # Map each andnot bit, in the order of the gate list, onto its cheapest free
+    # form by place. The list puts the bits with the least slack first, so that
+    # they get the nearest spares and the one-cell forms.
     bits = [g for g in gates if g["kind"] == "andnot"]
-    candidates = []
-    for gate in bits:
-        target = net_point(gate["pins"]["A"])
-        for c in in_reach:
-            cost = distance(cluster_centre[c], target)
-            candidates.append((cost, gate["name"], c, "and2_1"))
-            candidates.append((cost, gate["name"], c, "mux2_1"))
-            candidates.append((cost + TWO_CELL_PENALTY_UM, gate["name"], c, "nand2_1"))
-            candidates.append((cost + TWO_CELL_PENALTY_UM, gate["name"], c, "a21oi_1"))
-    candidates.sort()
-    by_name = {g["name"]: g for g in bits}
+    forms = (("and2_1", 0.0), ("mux2_1", 0.0), ("nand2_1", TWO_CELL_PENALTY_UM),
+             ("a21oi_1", TWO_CELL_PENALTY_UM), ("o21ai_1", TWO_CELL_PENALTY_UM))
     done = set()
-    for cost, name, c, form in candidates:
-        if name in done:
+    for gate in bits:
+        name = gate["name"]
+        target = net_point(gate["pins"]["A"])
+        options = []
+        for c in in_reach:
+            for rank, (form, penalty) in enumerate(forms):
+                needs = [form] + (["inv_2"] if penalty else [])
+                if all(free[c].get(kind) for kind in needs):
+                    options.append((distance(cluster_centre[c], target) + penalty, rank, c, form))
+        if not options:
             continue
-        needs = [form] + (["inv_2"] if form in ("nand2_1", "a21oi_1") else [])
-        if any(not free[c].get(kind) or (kind == "inv_2" and form == "inv_2" and len(free[c][kind]) < 1)
-               for kind in needs):
-            continue
-        gate = by_name[name]
+        cost, rank, c, form = min(options)
         source, result = gate["pins"]["A"], gate["pins"]["X"]
         inst = free[c][form].pop(0)
         if form == "and2_1":
@@ -236,8 +233,12 @@ def main():
         else:
             inverter = free[c]["inv_2"].pop(0)
             middle = f"fix_{name}_n"
-            gate_pins = {"A": source, "B": "fix_clear_n", "Y": middle} if form == "nand2_1" else \
-                {"A1": source, "A2": "fix_clear_n", "Y": middle}
+            if form == "nand2_1":
+                gate_pins = {"A": source, "B": "fix_clear_n", "Y": middle}
+            elif form == "a21oi_1":
+                gate_pins = {"A1": source, "A2": "fix_clear_n", "Y": middle}
+            else:
+                gate_pins = {"A1": source, "A2": f"spare_{c}_low", "B1": "fix_clear_n", "Y": middle}
             taken.append({"gate": name, "inst": inst, "cell": form, "cluster": c, "pins": gate_pins})
             taken.append({"gate": name + "_inv", "inst": inverter, "cell": "inv_2", "cluster": c,
                           "pins": {"A": middle, "Y": result}})
