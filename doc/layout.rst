@@ -278,8 +278,12 @@ the difference between the old and the new next-state logic in the nets of
 release 2.1's netlist, and the gate kinds that hold it. A bit of kind
 ``andnot`` is the old next state ANDed with the inverted clear; the plan maps
 it onto whichever of ``and2_1``, ``mux2_1`` (with the cluster's low tie), or
-``nand2_1`` or ``a21oi_1`` with an ``inv_2`` is free nearest its register. The
-stage then runs these steps:
+``nand2_1``, ``a21oi_1`` or ``o21ai_1`` (with the low tie) with an ``inv_2``
+is free nearest its register, a two-cell form counting 15 um farther. It
+takes these bits in the list's order, which puts those with the least setup
+slack in release 2.1 first, so that they get the nearest spares (``make
+fix-slack-bits`` times each bit before and after the fix on the open
+extraction). The stage then runs these steps:
 
 1. ``flow/fix_plan.py`` takes the clusters within 250 um of the changed
    registers, nearest first, and gives each gate the nearest free spare of
@@ -314,13 +318,17 @@ stage then runs these steps:
    Wiring that a cut leaves as vias alone is routed again in full for the
    same reason. ``flow/fix_check.tcl`` then
    runs the router's rule check over the area of the new wiring, where every
-   wire is again its own net's, with its patches and rules.
+   wire is again its own net's, with its patches and rules, and the antenna
+   check on every net.
 5. Where the router or the check leaves a violation against another net's
    wire, that wire is cut near the violation in the next round and its ends
    joined again; where a violation lies on a supply or among the fix's own
    nets at a taken spare, the plan leaves that spare out in the next round.
-   Each round starts again from the released layout, and the stage stops
-   after six.
+   A net moved aside from a pin of the fix that breaks an antenna rule once
+   joined again (fix-9: 280 against 200 on Metal3, after a detour of 633 um)
+   makes the plan leave out the taken spares under its cut stretch; an
+   antenna break on a net of the fix's own stops the stage. Each round
+   starts again from the released layout, and the stage stops after six.
 6. ``flow/fix_final.tcl`` reads that DEF in the layout tool and writes the
    database, DEF, netlist, abstract, parasitics and GDS as the final stage
    of the flow does. Its extraction stops on any net that touches another.

@@ -63,7 +63,8 @@ $(FIX_FINAL): $(FIX_BUILD)/inputs.sha
 	    grep "^fix_check" $(FIX_BUILD)/check_$$round.log; \
 	    cat $(FIX_BUILD)/route_drc.rpt $(FIX_BUILD)/check_drc.rpt > $(FIX_BUILD)/violations_$$round.rpt; \
 	    status=0; \
-	    $(PYTHON) flow/fix_edit.py release --drc $(FIX_BUILD)/violations_$$round.rpt --nets $(FIX_BUILD)/nets.tsv \
+	    $(PYTHON) flow/fix_edit.py release --drc $(FIX_BUILD)/violations_$$round.rpt --antenna $(FIX_BUILD)/check_antenna.rpt \
+	        --nets $(FIX_BUILD)/nets.tsv \
 	        --def $(FIX_START) --plan $(FIX_BUILD)/plan.tsv --lef $(FIX_CELL_LEF) \
 	        --out $(FIX_BUILD)/release.tsv --avoid $(FIX_BUILD)/avoid.tsv || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \

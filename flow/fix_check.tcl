@@ -18,3 +18,10 @@ set box [gets $stream]
 close $stream
 drt::check_drc -box $box -output_file $fix/check_drc.rpt
 puts "fix_check: [llength [regexp -all -inline {violation type} [read [open $fix/check_drc.rpt]]]] violations in $box"
+
+# Check the antenna rules on every net: a net moved aside from a pin of the
+# fix may now reach a gate over a long stretch of Metal2 or Metal3
+check_antennas -report_file $fix/check_antenna.rpt
+set stream [open $fix/check_antenna.rpt]
+puts "fix_check: [llength [regexp -all -inline -line {^Net: } [read $stream]]] nets break an antenna rule"
+close $stream

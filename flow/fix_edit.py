@@ -721,15 +721,22 @@ def release(args):
                             text)
     if text.count("violation type") != len(violations):
         fail(f"unreadable violations in {args.drc}")
-    if not violations:
-        print("fix_edit: the router left no violation")
+    with open(args.antenna) as stream:
+        antenna_text = stream.read()
+    antenna_nets = re.findall(r"^Net: (\S+)", antenna_text, re.M)
+    if antenna_text.count("Net:") != len(antenna_nets) or ("VIOLATED" in antenna_text) != bool(antenna_nets):
+        fail(f"unreadable antenna report {args.antenna}")
+    if not violations and not antenna_nets:
+        print("fix_edit: the router left no violation, and no net breaks an antenna rule")
         return 0
-    print(f"fix_edit: the router left {len(violations)} violations")
+    print(f"fix_edit: the router left {len(violations)} violations; {len(antenna_nets)} nets break an antenna rule")
     changed = set()
+    kinds = {}
     with open(args.nets) as stream:
         for line in stream:
             if not line.startswith("#"):
                 changed.add(line.split("\t")[0])
+                kinds[line.split("\t")[0]] = line.split("\t")[1]
     layout = Def(args.def_file)
     sizes = read_sizes(args.lef)
     spare_pins = defaultdict(list)
@@ -772,6 +779,31 @@ def release(args):
                 fail(f"no net or taken spare to change at the violation at {x1} {y1}")
             for net in again:
                 entries.append(f"{net}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\n")
+    # A net that was moved aside from a pin of the fix and joined again the
+    # long way round can break an antenna rule: the plan leaves out the taken
+    # spares whose pins the cut stretches passed, so that the net keeps its
+    # wire. A net of the fix's own that breaks the rule stops the stage.
+    cut_statements = defaultdict(list)
+    with open(args.nets + ".cut") as stream:
+        for line in stream:
+            net, statement = line.rstrip("\n").split("\t", 1)
+            cut_statements[net].append(statement)
+    for net in antenna_nets:
+        if kinds.get(net) != "moved":
+            fail(f"{net}, a {kinds.get(net, 'held')} net, breaks an antenna rule")
+        under = set()
+        for statement in cut_statements[net]:
+            element = Element(statement)
+            if element.via or element.patch or len(element.points) < 2:
+                continue
+            a, b, c, d = element_box(element)
+            under.update(inst for inst, (cell, x0, y0) in taken_boxes.items()
+                         if x0 - PIN_CLEARANCE <= c and a <= x0 + sizes[cell][0] * layout.units + PIN_CLEARANCE
+                         and y0 - PIN_CLEARANCE <= d and b <= y0 + sizes[cell][1] * layout.units + PIN_CLEARANCE)
+        if not under:
+            fail(f"{net} breaks an antenna rule, and no taken spare lies under its cut wiring")
+        print(f"fix_edit: {net} breaks an antenna rule after its move; its cut wiring passes {' '.join(sorted(under))}")
+        avoid.update(under)
     with open(args.out, "a") as stream:
         stream.writelines(entries)
     with open(args.avoid, "a") as stream:
@@ -790,6 +822,7 @@ def main():
     parser.add_argument("--plan")
     parser.add_argument("--release")
     parser.add_argument("--drc")
+    parser.add_argument("--antenna")
     parser.add_argument("--avoid")
     parser.add_argument("--box")
     parser.add_argument("--lef", action="append", default=[])
