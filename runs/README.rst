@@ -658,3 +658,48 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - 0 cells added, removed, resized or moved
      - :doc:`metal_fix`
+   * - fix-9
+     - as fix-8
+     - metal fix with the AND bits mapped by slack (commit 16de5e4), two
+       rounds, no router violation
+     - +0.109 (check-10)
+     - 0
+     - +0.104
+     - none
+     - 0 (rule check); antenna failed on one moved net
+     - 36 spares taken, 100 nets changed
+     - :doc:`metal_fix`
+   * - check-10
+     - as fix-9
+     - ``--record --only`` of 14 checks, stopped at the antenna failure;
+       slack, frozen, parasitics and electrical passed
+     - +0.109
+     - 0
+     - +0.104
+     - none
+     - antenna failed (ratio 280, at most 200)
+     - not recorded
+     - :doc:`metal_fix`
+   * - fix-10
+     - as fix-8
+     - metal fix with the antenna check in its loop (commit e470b22), three
+       rounds, no router violation or antenna break
+     - +0.103 (signoff-14r)
+     - 0
+     - +0.104
+     - none
+     - 0 (rule check)
+     - 36 spares taken, 99 nets changed, four masks
+     - :doc:`metal_fix`
+   * - signoff-14r
+     - as fix-10
+     - ``--record --only`` of the 14 checks that give the main figures and
+       the fix's frozen, equiv, electrical, structure and antenna; all
+       passed
+     - +0.103
+     - 0
+     - +0.104
+     - none
+     - not run
+     - 97,290 cells after synthesis, 168.682 mW
+     - recorded

@@ -321,12 +321,208 @@ nearest free spares to the highest bits, which have the longest carry
 chain, and moving the clear's second driver and the loss count's later gates
 out of cluster 008 to make room there.
 
-Not run
--------
+Fix-9 and fix-10: spares by slack
+---------------------------------
 
-- The release run, power and IR drop in both modes, LVS, DRC with the kit's
-  main and extra rules, the gate-level bench, the register check and the
-  mutants on the fix. Run signoff-13r reached them on fix-6 but was stopped
-  after its timing checks, once fix-6 was known to miss setup.
-- ``make signoff`` in a clean clone, and so the time of each of its parts.
-- The renewal of the fix's figures in ``runs/signoff.csv``.
+The plan of fix-7 mapped the AND bits of the count by distance alone, so
+bits 11 and 12, which have the least slack, took what was left in cluster
+024. ``make fix-slack-bits`` (``scripts/slack_by_bit.tcl``) times each bit's
+D pin at the slow corner in func mode on the open extraction of a layout.
+The same script on fix-8's DEF gave -0.177 ns at bit 12 and -0.040 ns at bit
+11, sign-off's figures of check-9 to the picosecond, but its figures remain
+estimates. On release 2.1 (the start) bits 12, 11, 3, 4 and 5 have the least
+slack, and bit 10's old driver is also an input of the carry logic of bits
+11 and 12, so a long branch on it slows them too.
+
+Fix-9 (``make fix`` at commit 16de5e4, eight threads) takes the AND bits in
+the order of ``eco/patch_gates.tsv``, which lists them by the start's slack
+with bit 10 moved up behind 12 and 11, and each takes the nearest free form:
+``and2_1`` or ``mux2_1`` with the low tie, or ``nand2_1``, ``a21oi_1`` or now
+also ``o21ai_1`` (its second input on the low tie) with an ``inv_2``. Bits 12,
+11 and 10 then get cluster 008 (``and2_1``, ``a21oi_1`` and ``o21ai_1`` with
+both of its inverters), 43 to 62 um from the registers' centre. It routed
+clean in two rounds (749 s). Run check-10 (``signoff run --record --only``
+on fix-9, stopped once its failure was known) passed size, bench, placement,
+structure, frozen, electrical, parasitics, slack (setup +0.109 ns at func
+and shift slow, hold +0.104 ns at func fast), exceptions and constrained,
+and failed antenna: ``u_lane[1].u_unit.u_mixer.t4_dot_q[4]``, one of the nets
+moved aside from a pin of the fix (here cluster 007's ``xor2_1``), was joined
+again 633 um longer on Metal3 and reached a gate at an area ratio of 280
+against 200. The fix stage's check then gained the antenna check on every
+net, and a moved net that breaks it makes the plan leave out the taken
+spares under its cut stretch; on fix-9's spliced layout the check finds that
+net and leaves out ``spare_007_xor2_1_0``, as it should.
+
+Fix-10 (``make fix`` at commit e470b22, eight threads) routed in three
+rounds (1,046 s, final stage 16 s): the first left out cluster 008's
+``xor2_1`` and freed two held wires, the second left out cluster 007's
+``xor2_1`` for the antenna break, and the third was clean, with no net over
+the antenna rule. Lane 1's loss XOR then comes from cluster 025 and the
+losses' low bit from cluster 024.
+
+.. list-table:: Setup slack at each bit, slow corner, func mode (ns;
+   ``make fix-slack-bits``, estimates on the open extraction)
+   :header-rows: 1
+
+   * - Bit
+     - Release 2.1
+     - Fix-8
+     - Fix-10
+     - Fix-10's gate (cluster)
+   * - 0
+     - +1.599
+     - +0.834
+     - +0.510
+     - ``mux2_1`` (025)
+   * - 1
+     - +1.613
+     - +0.691
+     - +0.839
+     - ``mux2_1`` (008)
+   * - 2
+     - +1.630
+     - +0.500
+     - +0.663
+     - ``mux2_1`` (009)
+   * - 3
+     - +1.560
+     - +0.954
+     - +0.648
+     - ``and2_1`` (025)
+   * - 4
+     - +1.587
+     - +0.967
+     - +0.606
+     - ``a21oi_1`` and ``inv_2`` (025)
+   * - 5
+     - +1.593
+     - +0.719
+     - +0.466
+     - ``and2_1`` (007)
+   * - 6
+     - +1.767
+     - +0.725
+     - +0.739
+     - ``and2_1`` (024)
+   * - 7
+     - +1.766
+     - +0.736
+     - +0.780
+     - ``a21oi_1`` and ``inv_2`` (007)
+   * - 8
+     - +1.737
+     - +0.980
+     - +0.566
+     - ``mux2_1`` (007)
+   * - 9
+     - +1.746
+     - +0.746
+     - +0.947
+     - ``nand2_1`` and ``inv_2`` (007)
+   * - 10
+     - +1.765
+     - +0.803
+     - +0.854
+     - ``o21ai_1`` and ``inv_2`` (008)
+   * - 11
+     - +1.479
+     - -0.040
+     - +0.103
+     - ``a21oi_1`` and ``inv_2`` (008)
+   * - 12
+     - +1.444
+     - -0.177
+     - +0.110
+     - ``and2_1`` (008)
+   * - 13
+     - +2.007
+     - +1.182
+     - +1.136
+     - ``nand2_1`` and ``inv_2`` (024)
+   * - 14
+     - +1.796
+     - +0.900
+     - +0.719
+     - ``mux2_1`` (024)
+   * - 15
+     - +1.808
+     - +0.899
+     - +0.934
+     - ``nand2_1`` and ``inv_2`` (024)
+
+.. list-table:: Fix-10
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spares taken (``faujasite_fix_spares.tsv``)
+     - 36: 9 ``nand2_1``, 8 ``inv_2``, 5 ``mux2_1``, 4 ``and2_1``, 3
+       ``xor2_1``, 3 ``a21oi_1``, 1 each of ``xnor2_1``, ``or2_1``,
+       ``o21ai_1`` and ``nor2_1``; clusters 007 6, 008 11, 009 4, 024 7, 025
+       8; the farthest, ``spare_009_nand2_1_1``, 231.8 um from the changed
+       registers' centre
+   * - changed nets (``faujasite_fix_nets.tsv``)
+     - 99: 36 new (6,602 um), 9 branch (4,438 to 6,314 um), 24 rerouted (560
+       to 3,116 um), 29 moved (2,340 to 2,527 um), and 1 cut: cluster 008's
+       high tie, whose last loads the fix took (35 um removed)
+   * - wire added
+     - Metal2 +4,510 um, Metal3 +6,674 um, Metal4 and above 0
+   * - masks (``faujasite_fix_masks.tsv``)
+     - four: Via1 (123 shapes removed, 158 added), Metal2 (244, 1,092), Via2
+       (92, 636), Metal3 (85, 669); Metal1, Via3 and Metal4 to TopMetal2
+       unchanged
+
+.. image:: ../doc/images/fix.png
+   :width: 640
+   :alt: Area of the fix: cells as outlines, taken spares in orange, the
+         changed registers in blue, the changed nets' Metal2 in red and
+         Metal3 in green, vias in black
+
+The picture (``make fix-picture``, fix-10) shows the five clusters at the
+corners and the register block in the middle; the key in its top left
+corner gives, from the top, taken spare, changed register, Metal1, Metal2 and
+Metal3.
+
+Run signoff-14r (``signoff run signoff/faujasite-eco.toml --record --only
+bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,frozen,equiv,electrical,structure,antenna``
+on fix-10, twelve cores, 1,316 s) passed all 14 checks and wrote the fix's
+18 figures to ``runs/signoff.csv``.
+
+.. list-table:: Signoff-14r against release 2.1 (signoff-12)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Fix-10
+   * - setup slack, worst (``setup_slack_ns``)
+     - +0.823 ns (func, slow, ``out_ready`` to ``out_data[20]``)
+     - +0.103 ns (func and shift, slow, lane 1's ``segment_lost`` to
+       ``lost_count_q[11]``)
+   * - hold slack, worst (``hold_slack_ns``)
+     - +0.104 ns (func, fast)
+     - +0.104 ns (func, fast)
+   * - func power (``power_mw``, typical, an estimate)
+     - 168.669 mW
+     - 168.682 mW
+   * - wire length (``wire_length_um``)
+     - 8,118,080 um
+     - 8,129,270 um
+   * - cells after synthesis (``synth_cells``)
+     - 97,245
+     - 97,290 (the patched RTL)
+   * - excepted endpoints
+     - 320
+     - 352: 32 more, since the count's 16 bits are now also reached from
+       the register port's clock through the clear, under the existing
+       max-delay of that crossing
+   * - frozen
+     - n/a
+     - 12 of 12 items; cells added, removed, resized and moved 0
+
+Not yet run
+-----------
+
+- The release run of the fix, with power and IR drop in both modes, LVS,
+  DRC with the kit's main and extra rules, the gate-level bench, the
+  register check and the mutants, and the project's checks on fix-10: the
+  clean-clone ``make signoff`` runs them.

@@ -17,3 +17,21 @@ faujasite,setup_slack_ns,0.822894
 faujasite,synth_cells,97245
 faujasite,timed_endpoints,236691
 faujasite,wire_length_um,8.11808e+06
+faujasite-eco,bench_line_cycles,12288
+faujasite-eco,bench_power_from_ns,96144
+faujasite-eco,bench_power_to_ns,1.44527e+06
+faujasite-eco,bench_shift_from_ns,6766
+faujasite-eco,bench_shift_to_ns,19375
+faujasite-eco,cell_area_um2,2.92625e+06
+faujasite-eco,core_area_um2,6.91744e+06
+faujasite-eco,die_area_um2,7.17778e+06
+faujasite-eco,excepted_endpoints,352
+faujasite-eco,exceptions,16
+faujasite-eco,hold_slack_ns,0.103684
+faujasite-eco,max_delays_ns,7.75
+faujasite-eco,period_ns,7.75
+faujasite-eco,power_mw,168.682
+faujasite-eco,setup_slack_ns,0.103391
+faujasite-eco,synth_cells,97290
+faujasite-eco,timed_endpoints,236691
+faujasite-eco,wire_length_um,8.12927e+06
