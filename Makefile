@@ -87,24 +87,32 @@ signoff: signoff-start
 	$(call signoff_part,rebuild of release 2.1,$(MAKE) --no-print-directory flow-final)
 	$(call signoff_part,hold to release 2.1's hash,$(MAKE) --no-print-directory fix-start)
 	$(call signoff_part,fix,$(MAKE) --no-print-directory fix eco-synth)
-	$(call signoff_part,release run with shift power and views,\
-	signoff run $(ECO_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(FIX_SIGNOFF_SHIFT) > $(FIX_SIGNOFF_SHIFT).log 2>&1 & \
-	shift_run=$$$$!; \
-	$(MAKE) --no-print-directory views mode-timing $(FIX_VIEW_ARGS) > $(BUILD)/signoff/views-fix.log 2>&1 & \
-	views_run=$$$$!; \
-	result=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || result=1; \
-	wait $$$$shift_run || result=1; \
-	echo "signoff: power and IR drop in shift"; \
-	cat $(FIX_SIGNOFF_SHIFT).log; \
-	wait $$$$views_run || { result=1; echo "signoff: the views failed"; }; \
-	tail -60 $(BUILD)/signoff/views-fix.log; \
-	test $$$$result -eq 0)
+	$(call signoff_part,release run with shift power and views,$(MAKE) --no-print-directory signoff-fix-release)
 	$(call signoff_part,project checks,$(MAKE) --no-print-directory checks $(FIX_CHECK_ARGS))
 	$(call signoff_part,IR drop maps,$(MAKE) --no-print-directory ir-maps IR_FUNC_DIR=$(FIX_SIGNOFF)/ir IR_SHIFT_DIR=$(FIX_SIGNOFF_SHIFT)/ir CHECK_BUILD=$(BUILD)/checks-fix)
 	$(call signoff_part,extra DRC rules,$(MAKE) --no-print-directory drc-extra-run SIGNOFF_DRC_CONFIG=signoff/faujasite-eco-drc.toml \
 	    SIGNOFF_DRC=$(BUILD)/signoff/faujasite-eco-drc SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_BUILD=$(FIX_BUILD))
 	@cat $(SIGNOFF_PARTS)
+
+# The fix's release run, with power and IR drop on the shift workload and the
+# fix's views and mode timing beside it
+# A part of make signoff is passed to $(call) as one argument, so a command
+# with a comma in it, such as a list of checks, stands in a target of its own.
+.PHONY: signoff-fix-release
+signoff-fix-release:
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(ECO_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(FIX_SIGNOFF_SHIFT) > $(FIX_SIGNOFF_SHIFT).log 2>&1 & \
+	shift_run=$$!; \
+	$(MAKE) --no-print-directory views mode-timing $(FIX_VIEW_ARGS) > $(BUILD)/signoff/views-fix.log 2>&1 & \
+	views_run=$$!; \
+	result=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || result=1; \
+	wait $$shift_run || result=1; \
+	echo "signoff: power and IR drop in shift"; \
+	cat $(FIX_SIGNOFF_SHIFT).log; \
+	wait $$views_run || { result=1; echo "signoff: the views failed"; }; \
+	tail -60 $(BUILD)/signoff/views-fix.log; \
+	test $$result -eq 0
 
 # Sign off release 2.1's layout alone, as its own commit did
 signoff-base: flow-final
