@@ -265,8 +265,9 @@ via layers of release 2.1's routed layout).
        ``eco/release-2.2.patch`` only retarget the ID and add checks of
        LOST_COUNT, written from :doc:`interface`; none is dropped.
      - ``make eco-bench-ci`` in CI (lock, design and bench of the patched
-       copy), run signoff-13r (bench passed), and the patch's diff; the
-       release run with its gate simulation is not yet run
+       copy), runs signoff-13r and signoff-14r (bench passed), the patch's
+       diff, and the fix's release run in ``make signoff`` (lock, bench,
+       gatesim)
    * - M2
      - The netlist BIST fault bench expects 0xFA050002 before every planted
        fault, so on the fix's netlist every fault row fails, and two unit
@@ -287,8 +288,9 @@ via layers of release 2.1's routed layout).
        each bit onto the kinds they hold; the clear gets two drivers. Changed
        nets keep their wiring and gain branches; only Metal1 to Metal3 move.
      - the change list (``make fix``), sign-off's electrical and antenna
-       checks (passed on fix-8 in run check-8); the release run is not yet
-       run
+       checks (passed on fix-10 in run signoff-14r), and the antenna check
+       in each round of ``make fix``, which found the one moved net of
+       fix-9 over the rule and left out the spare under it (fix-10)
    * - M4
      - Software reads LOST_COUNT, then writes it to clear about 35 core
        cycles later; a loss in between is seen in neither value, and a

@@ -173,7 +173,16 @@ violation and joins its ends again, so nets beside the fix change on those
 layers too; ``faujasite_fix_nets.tsv`` lists each as moved. The clusters of
 the fix lie where the supply's via stacks at the rails block Metal2 over part
 of a cluster's top row, and the plan leaves out the spares that the router
-could not reach there.
+could not reach there. A moved net can come back longer than it was: the
+stage checks the antenna rule on every net in each round, but not the
+timing of the moved nets, which sign-off's slack check covers.
+
+The fix's worst setup slack is +0.103 ns (run signoff-14r, func and shift at
+slow, ``lost_count_q[11]``) against release 2.1's +0.823 ns: each bit of the
+loss count now goes from its old driver to a spare 43 to 232 um away and
+back, at the end of the count's carry chain from lane 1's loss flags. A
+later fix on these registers has little room unless it frees spares nearer
+the register block.
 
 The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
 is a synthesis setting and is covered by the equivalence proof of the final
