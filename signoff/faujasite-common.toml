@@ -3,7 +3,12 @@
 # Every configuration of the block includes these, the metal fix's as well as
 # the main one.
 include = "signoff/faujasite.limits.toml"
-patience = 4
+# Time-outs are four times the tool's own, and eight for the metal fix's
+# release run: in run signoff-16 the register check of the fix, which passes
+# in 20 minutes alone (check-11, the same netlist and RTL), ran for 93
+# minutes beside the other checks and then paired no register of the RTL's
+# arrays.
+patience = 8
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
