@@ -435,5 +435,5 @@ runs. The views in the build are those of run route-14.
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-12 (func) and
-       signoff-12-shift (shift).
+       ir-maps`` from the sign-off's results of runs signoff-17 (func) and
+       signoff-17-shift (shift) on the fix.

@@ -7,10 +7,11 @@ metal revision 1 of release 2.1: the same base layers (wells, active, poly,
 implants, contacts and every cell in its place, spares and fill included),
 with a functional fix in Via1, Metal2, Via2 and Metal3. ID reads 0xFA050102,
 and a write to LOST_COUNT returns the count that it replaces and restarts it
-(:doc:`interface`, "Metal revisions"). It has not yet passed its release
-run: on its layout fix-8 setup misses by 0.177 ns on two endpoints of the
-loss count, and the README gives the state, the figures, the runs and the
-commits they come from. Release 2.1 (route-15, SIGNOFF PASS in run
+(:doc:`interface`, "Metal revisions"). Its release run passed (SIGNOFF PASS, run signoff-17, ``make signoff``
+rerun in the clone of signoff-16), but the kit's extra DRC rules have not yet
+completed on the fix's GDS, and the clean-clone ``make signoff`` (signoff-16)
+exited 2 on a register check that the rerun passed with doubled time-outs. The README gives the
+state, the figures, the runs and the commits they come from. Release 2.1 (route-15, SIGNOFF PASS in run
 signoff-12) stays buildable from commit 4131af0 with ``make signoff``, and
 from this commit with ``make signoff-base``.
 

@@ -268,6 +268,13 @@ mode.
      - ``tests/formal/mutant_99/run``
      - proved equal in func
 
+On the patched copy of release 2.2 (runs check-11 and signoff-16) the draw
+of control mutants holds one more survivor, 96: ``rtl/decision_sequencer.sv``
+line 202, bit 0 of ``entry_restart_next[start_index] = restart_sample``
+inverted as its own condition, in lane 0. The checks pass with it (28 of 30
+and 18 of 20 caught), but it has neither a bench check that catches it nor a
+proof; it is an open weakness of the bench.
+
 The proofs use SymbiYosys with Yices, Z3 and ABC's PDR, and ``make formal``
 runs all of them (CI runs it too). Each ``run`` script makes its mutated copy
 of the RTL under ``build/formal/``, never in ``rtl/``, and exits 0 only if

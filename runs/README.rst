@@ -703,3 +703,61 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - 97,290 cells after synthesis, 168.682 mW
      - recorded
+   * - signoff-15
+     - as fix-10
+     - ``make signoff`` in a clean clone of commit 0dbb447: rebuild, hash
+       hold and fix passed; the release-run part ran only a power check (a
+       comma in the part's command); exit 2 at the IR maps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 3,270 s in all
+     - not recorded
+   * - check-11
+     - as fix-10
+     - ``--only mutants,coverage,gatesim,rtl`` on the fix in the working
+       tree; all four passed (rtl in 1,185 s)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - mutants 28 of 30 and 18 of 20
+     - not recorded
+   * - signoff-16
+     - as fix-10
+     - ``make signoff`` in a clean clone of commit e2328e7, empty build:
+       release run SIGNOFF FAIL, 30 checks passed, the register check failed
+       after 93 minutes (no register of the RTL's arrays paired); exit 2
+     - +0.103
+     - 0
+     - +0.104
+     - none
+     - main rules pass, LVS pass
+     - 8,525 s in all; shift 72.248 mW
+     - record 20 of 20
+   * - drc-4
+     - as fix-10
+     - the kit's extra DRC rules on the fix's GDS, started by hand in
+       signoff-16's clone with ``make signoff``'s arguments
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - killed: the kernel stopped the flat deck (extra0) for memory after 85 minutes; drc FAIL, 2 of 3 items
+     - not recorded
+     - not recorded
+   * - signoff-17
+     - as fix-10
+     - ``make signoff`` again in signoff-16's clone at commit f4e83ae
+       (``patience = 8``): release run SIGNOFF PASS, 31 checks; project
+       checks and IR maps passed; stopped in the extra DRC part
+     - +0.103
+     - 0
+     - +0.104
+     - none
+     - main rules pass, LVS pass; extra rules not completed
+     - 6,908 s release part; func 168.68 mW, shift 72.25 mW
+     - record 20 of 20

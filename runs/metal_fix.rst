@@ -519,10 +519,79 @@ on fix-10, twelve cores, 1,316 s) passed all 14 checks and wrote the fix's
      - n/a
      - 12 of 12 items; cells added, removed, resized and moved 0
 
+Make signoff
+------------
+
+Run signoff-15, ``make signoff`` in a clean clone of commit 0dbb447 with an
+empty build folder, rebuilt release 2.1 (444 s), held it to the released
+hash (18 s) and made the fix (1,155 s; its final DEF equals fix-10's byte
+for byte), but its fourth part ran only a power check: a part passes to
+``$(call)`` as one argument, and the comma in ``--only power,ir`` cut the
+release run's command there. The project's checks then passed on the fix
+(86 s), and the IR maps stopped on the missing drop files, so ``make
+signoff`` exited 2 after 3,270 s. The release run now stands in a target of
+its own (``make signoff-fix-release``, commit 24edb2c).
+
+Run signoff-16, ``make signoff`` in a clean clone of commit e2328e7 with an
+empty build folder, ran every part and exited 2 after 8,525 s:
+
+.. list-table:: Parts of signoff-16 (``build/signoff/parts.txt``)
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Exit
+   * - rebuild of release 2.1 (``make flow-final``)
+     - 455 s
+     - 0
+   * - hold to release 2.1's hash (``make fix-start``)
+     - 19 s
+     - 0
+   * - fix (``make fix eco-synth``; the final DEF equals fix-10's)
+     - 1,117 s
+     - 0
+   * - release run, with shift power and IR drop and the views beside it
+       (``make signoff-fix-release``)
+     - 6,934 s
+     - 2
+
+The release run passed 30 checks and failed one: lock, design, size,
+structure, crossings, antenna, grid, placement, frozen (12 of 12),
+coverage, bench (15 of 15), equiv, LVS (11 of 11), macros, parasitics,
+electrical, corners, slack (51 of 51), the kit's main DRC rules, power,
+exceptions, clocks, constrained, sdc, routing, IR drop, the gate-level bench
+(22 of 22), mutants (28 of 30 and 18 of 20; survivors 10, 31, 96 and 99),
+goals (7 of 7) and record (20 of 20) passed. The register check (``rtl``)
+failed: after 93 minutes beside the other checks it paired none of the
+18,914 registers of the RTL's arrays with the netlist's and found 1,942 of
+9,028 next states different. Run check-11 (``--only
+mutants,coverage,gatesim,rtl`` in the working tree on the same netlist and
+RTL, byte for byte) had passed it in 1,185 s with 140 of 86,902 compare
+points on random cycles, as release 2.1's runs do. Shift power and IR drop
+passed beside it (72.248 mW), and the views and mode timing passed. With
+the release run failed, make stopped there, so the project's checks, the IR
+maps and the extra DRC rules did not run in this run.
+
+The extra DRC rules were started by hand in the same clone at 14:57, about
+75 minutes into the release run, as ``make drc-extra-run`` with the
+arguments of ``make signoff``'s part (run drc-4); ``make signoff`` takes the
+stamp of such a pass instead of running them again. Beside the release run
+the machine ran short of memory, and the kernel stopped drc-4's flat deck
+(``extra0``, 7 GB) after 85 minutes, as it did in drc-2 of release 2.1; the
+release run, which its memory setting spares, went on. Drc-4 gives no
+result.
+
+Run signoff-17 is ``make signoff`` again in the same clone at commit
+f4e83ae, which doubles sign-off's time-outs (``patience = 8``); the first
+three parts were up to date.
+
+Run signoff-17, ``make signoff`` again in the same clone at commit f4e83ae (sign-off's time-outs doubled; the rebuild, hash hold and fix parts were up to date), gave SIGNOFF PASS on the fix's release run with ``--release``: 31 checks passed, the register check among them (7 of 7), in 6,908 s with shift power and IR drop (0.29 % VDD, 0.25 % VSS at 72.25 mW) and the views beside it; the project's checks (81 s) and the IR maps (2 s) passed. Its last part, the kit's extra DRC rules (about 107 minutes), was still running at this commit, so this make signoff has no exit status yet and the rules have no result on the fix.
+
 Not yet run
 -----------
 
-- The release run of the fix, with power and IR drop in both modes, LVS,
-  DRC with the kit's main and extra rules, the gate-level bench, the
-  register check and the mutants, and the project's checks on fix-10: the
-  clean-clone ``make signoff`` runs them.
+- The kit's extra DRC rules on the fix's GDS to the end (drc-4 was stopped
+  for memory). They take about 107 minutes alone (drc-3 on release 2.1).
+- A clean-clone ``make signoff`` that exits 0: signoff-16 failed the
+  register check; the rerun signoff-17 passed the release run, its checks
+  and maps, and was stopped in its extra DRC part.
