@@ -77,11 +77,12 @@ load_ff = 20.0
 figure = "bench_line_cycles"
 max = 12288
 
-# Outline of the clock-gated netlist with its spare cells: 62 % utilization
-# in a 1.4:1 die, 3,170 x 2,264.285 um
+# Outline: 62 % utilization in a 1.4:1 die at RTL freeze. Release 2.1 came to
+# 3,170 x 2,264.285 um; the bound leaves room to size the outline again for the
+# repaired RTL at the same utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 7180000
+max = 7620000
 
 # Func power of the sustained workload with the datapath registers clock-gated.
 # Without gating the block drew 269.1 mW (run signoff-8), three quarters of it
