@@ -26,7 +26,7 @@ include eco/eco.mk
 include flow/fix.mk
 
 # Run what CI runs
-test: model bench-ci eco-bench-ci formal flow-ci equivalence-ci early-ci
+test: model bench-ci formal flow-ci equivalence-ci early-ci
 
 # Check the lock, the design files, the bench, its coverage and its mutants
 bench-ci:

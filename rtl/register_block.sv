@@ -46,7 +46,9 @@ module register_block
   localparam logic [7:0] ADDRESS_FRAME = 8'h14;
   localparam logic [7:0] ADDRESS_LOST_COUNT = 8'h18;
   localparam logic [7:0] ADDRESS_IDLE = 8'h1C;
-  localparam logic [31:0] ID_VALUE = {24'hFA0500, 8'(LANES)};
+  // Every release that software must tell apart raises the revision, ID[15:8].
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = {16'hFA05, REVISION, 8'(LANES)};
   localparam int COUNT_BITS = $clog2(2 * LANES + 1);
 
   logic                  request_synced;
@@ -61,6 +63,7 @@ module register_block
   logic [15:0]           lost_count_q;
   logic [COUNT_BITS-1:0] lost_events;
   logic [16:0]           lost_sum;
+  logic                  lost_clear;
   logic                  idle_q;
   logic                  start_request;
   logic                  start_refused_q;
@@ -161,9 +164,16 @@ module register_block
 
   assign lost_sum = {1'b0, lost_count_q} + 17'(lost_events);
 
+  // A write of any data to LOST_COUNT returns the count that it replaces
+  // (read_data takes read_value on every access) and restarts the count from
+  // the losses of its own cycle, so that none goes uncounted.
+  assign lost_clear = write_access && (request_address == ADDRESS_LOST_COUNT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count_q <= '0;
+    end else if (lost_clear) begin
+      lost_count_q <= 16'(lost_events);
     end else if (lost_sum[16]) begin
       lost_count_q <= '1;
     end else begin

@@ -1,5 +1,7 @@
 // Faujasite-LIC top-level testbench
 
+`include "faujasite_id.svh"
+
 module faujasite_tb;
 
   localparam int LINE_PIXELS = 2048;
@@ -10,6 +12,7 @@ module faujasite_tb;
   localparam int PRINT_LIMIT = 8;
 
   localparam logic [15:0] SYNC = 16'hFA57;
+  localparam logic [31:0] ID_EXPECTED = `FAUJASITE_ID;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_SCRATCH = 8'h04;
@@ -92,7 +95,7 @@ module faujasite_tb;
   // The line period follows the LANES field of ID, 12 x 2,048 / LANES cycles.
   int lanes = 4;
   int line_cycles = 6144;
-  logic [31:0] id_value = 32'hFA05_0004;
+  logic [31:0] id_value = {ID_EXPECTED[31:8], 8'd4};
   longint cycle = 0;
   longint watchdog_cycles = 0;
   int checks_passed = 0;
@@ -1452,6 +1455,36 @@ module faujasite_tb;
     check_reg(ADDR_STATUS, 0, "STATUS after the carry case");
   endtask
 
+  // Count the segments of lines first to last that the output from mark lost
+  // or left out, or return -1 when a header there is malformed or out of order
+  function automatic int output_losses(input int mark, input int first, input int last);
+    int index = mark;
+    int expected_stripe = 0;
+    int losses = 0;
+    int last_line [STRIPES];
+    foreach (last_line[i])
+      last_line[i] = first - 1;
+    while (index < got_word.size()) begin
+      logic [31:0] word0 = got_word[index];
+      logic [31:0] word1 = index + 1 < got_word.size() ? got_word[index + 1] : 'x;
+      int stripe = word0[15:12];
+      int line = word1[23:12];
+      int length = word0[7:0];
+      if (header_fault(word0, word1) != "" || stripe != expected_stripe || line <= last_line[stripe] || line > last
+          || (word0[9] && length != 0) || index + 2 + length > got_word.size()) begin
+        $display("  output word %0d (%08h %08h): malformed or out of order", index, word0, word1);
+        return -1;
+      end
+      losses += line - last_line[stripe] - 1 + int'(word0[9]);
+      last_line[stripe] = line;
+      expected_stripe = (stripe + 1) % STRIPES;
+      index += 2 + length;
+    end
+    foreach (last_line[i])
+      losses += last - last_line[i];
+    return losses;
+  endfunction
+
   task automatic run_long_stall();
     int mark;
     int lines = 6;
@@ -1468,6 +1501,18 @@ module faujasite_tb;
     bit restarted [STRIPES];
     logic [31:0] status;
     logic [31:0] lost_count;
+    logic [31:0] data;
+    int result;
+    int losses;
+    int returned = 0;
+    int clears = 0;
+    int nonzero_clears = 0;
+    int clear_faults = 0;
+    bit clearing = 1'b1;
+    bit kept = 1'b0;
+    bit cleared = 1'b0;
+    int cut_faults = 0;
+    string outcomes = "";
 
     load_case("noise16");
     foreach (last_line[i]) begin
@@ -1560,6 +1605,87 @@ module faujasite_tb;
           $sformatf("LOST_COUNT %0d, expected %0d lost and %0d discarded", lost_count[15:0], lost, discarded));
     reg_write_word(ADDR_STATUS, '1);
 
+    // Read LOST_COUNT again, then read and clear it with one write
+    reg_read(ADDR_LOST_COUNT, data);
+    check(data === lost_count, $sformatf("a second read of LOST_COUNT gives %0d, unchanged", data[15:0]));
+    reg_access(1'b1, ADDR_LOST_COUNT, $urandom, data, result);
+    check(result == 1 && data === 32'(lost + discarded),
+          $sformatf("a write to LOST_COUNT returns %08h, the %0d segments lost before it", data, lost + discarded));
+    check_reg(ADDR_LOST_COUNT, 0, "LOST_COUNT restarts from 0 after the write");
+
+    // Stall again while writes clear LOST_COUNT back to back
+    // The writes stop after the second that returns losses, so that later
+    // losses stay in the count for the register-port reset below.
+    mark = got_word.size();
+    ready_hold_low = 1'b1;
+    fork
+      begin
+        fork
+          send_lines(lines, lines, line_cycles);
+          begin
+            repeat (4 * line_cycles) @(negedge clk);
+            ready_hold_low = 1'b0;
+            $display("[%0d] out_ready released", cycle);
+          end
+        join
+        clearing = 1'b0;
+      end
+      while (clearing && nonzero_clears < 2) begin
+        reg_access(1'b1, ADDR_LOST_COUNT, $urandom, data, result);
+        clears++;
+        if (result != 1 || data[31:16] !== 0)
+          clear_faults++;
+        if (data[15:0] != 0) begin
+          nonzero_clears++;
+          $display("[%0d] write to LOST_COUNT returns %0d", cycle, data[15:0]);
+        end
+        returned += data[15:0];
+        repeat ($urandom_range(7)) @(negedge clk);
+      end
+    join
+    wait_idle("noise16 after the second stall", 6 * line_cycles);
+    repeat (50) @(negedge clk);
+    reg_read(ADDR_LOST_COUNT, lost_count);
+    losses = output_losses(mark, lines, 2 * lines - 1);
+    $display("  second stall: %0d segments lost or left out, %0d writes returned %0d in all, %0d counted after them",
+             losses, clears, returned, lost_count[15:0]);
+    check(losses > 0 && clear_faults == 0 && nonzero_clears == 2 && lost_count[15:0] != 0,
+          $sformatf("%0d writes to LOST_COUNT during the second stall complete, %0d of them return losses, more follow",
+                    clears, nonzero_clears));
+    check(returned + int'(lost_count[15:0]) == losses,
+          $sformatf("returned counts %0d and LOST_COUNT %0d add up to the %0d segments lost or left out",
+                    returned, lost_count[15:0], losses));
+    reg_write_word(ADDR_STATUS, '1);
+
+    // Cut writes to LOST_COUNT short with reg_rst_n alone, later each time
+    for (int offset = 0; offset <= 16 && !cleared; offset++) begin
+      @(negedge reg_clk);
+      fork
+        reg_access(1'b1, ADDR_LOST_COUNT, $urandom, data, result, 1'b1);
+        begin
+          #((offset * clk_period + 0.3) * ns);
+          pulse_resets(1'b0, 1'b1, 4 * reg_period);
+          @(negedge reg_clk);
+        end
+      join
+      if (result == 1 && data !== lost_count)
+        cut_faults++;
+      reg_read(ADDR_LOST_COUNT, data);
+      if (data === lost_count)
+        kept = 1'b1;
+      else if (data === 0)
+        cleared = 1'b1;
+      else
+        cut_faults++;
+      outcomes = {outcomes, data === lost_count ? "K" : data === 0 ? "0" : "?"};
+    end
+    $display("  LOST_COUNT after reg_rst_n in a write, by clk cycle from the request (K kept, 0 cleared): %s", outcomes);
+    check(cut_faults == 0 && kept && cleared,
+          $sformatf("reg_rst_n in a write to LOST_COUNT keeps the count %0d or clears it, %0d faults",
+                    lost_count[15:0], cut_faults));
+    reg_access(1'b1, ADDR_LOST_COUNT, $urandom, data, result);
+    check(result == 1 && data === 0, $sformatf("a write after the cleared count returns %08h", data));
+
     // Code a new frame after the stall
     load_case("smooth8");
     code_and_check("smooth8 lines 0 and 1 after the stall", 0, 2);
@@ -1644,9 +1770,9 @@ module faujasite_tb;
     begin
       logic [31:0] id;
       reg_read(ADDR_ID, id);
-      check(id[31:8] === 24'hFA0500 && (id[7:0] == 8'd4 || id[7:0] == 8'd2),
+      check(id[31:8] === ID_EXPECTED[31:8] && (id[7:0] == 8'd4 || id[7:0] == 8'd2),
             $sformatf("ID reads %08h, LANES %0d", id, id[7:0]));
-      if (id[31:8] === 24'hFA0500 && (id[7:0] == 8'd4 || id[7:0] == 8'd2)) begin
+      if (id[31:8] === ID_EXPECTED[31:8] && (id[7:0] == 8'd4 || id[7:0] == 8'd2)) begin
         id_value = id;
         lanes = id[7:0];
         line_cycles = 12 * LINE_PIXELS / lanes;

@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "../../tb/faujasite_id.svh"
+
 module bist_fault_tb;
 
   localparam real CLK_PERIOD = 7.75;
@@ -227,7 +229,7 @@ module bist_fault_tb;
 
     // Start BIST while idle
     read_register(ADDR_ID, value);
-    check(value === 32'hFA05_0002, $sformatf("ID reads %08h", value));
+    check(value === `FAUJASITE_ID, $sformatf("ID reads %08h", value));
     read_register(ADDR_IDLE, value);
     check(value[0] === 1'b1, $sformatf("IDLE reads %08h before the start", value));
     done_rose_at = -1;

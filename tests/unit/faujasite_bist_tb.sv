@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "../../tb/faujasite_id.svh"
+
 module faujasite_bist_tb;
 
   localparam real CLK_PERIOD = 7.75;
@@ -174,7 +176,7 @@ module faujasite_bist_tb;
     reg_rst_n = 1'b1;
     #(2 * REG_CLK_PERIOD);
     check("outputs known after reset", !$isunknown({out_valid, reg_ack, bist_done, bist_fail, scan_out}));
-    read_register(8'h00, 32'hFA05_0002);
+    read_register(8'h00, `FAUJASITE_ID);
     read_register(8'h1C, 32'h1);
 
     $display("faujasite_bist_tb: clean BIST on all macros");
@@ -234,6 +236,9 @@ module faujasite_bist_tb;
     check("words were sent", words_out > 0);
 
     $display("faujasite_bist_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $error("faujasite_bist_tb: %0d checks failed", failed);
+    end
     $finish;
   end
 

@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "../../tb/faujasite_id.svh"
+
 module register_handshake_tb;
 
   import faujasite_pkg::LANES;
@@ -10,7 +12,8 @@ module register_handshake_tb;
   localparam real REG_CLK_PERIOD = 40.0;
   localparam real CORE_RESET_LENGTH = 4 * CLK_PERIOD;
   localparam real REG_RESET_LENGTH = 4 * REG_CLK_PERIOD;
-  localparam logic [31:0] ID_VALUE = {24'hFA0500, 8'(LANES)};
+  localparam logic [31:0] ID_BUILT = `FAUJASITE_ID;
+  localparam logic [31:0] ID_VALUE = {ID_BUILT[31:8], 8'(LANES)};
 
   logic clk;
   logic reg_clk;
@@ -129,6 +132,45 @@ module register_handshake_tb;
   // Raise a short_line event in the cycle of a take when asked to.
   always @(negedge clk) begin
     short_line = short_line_pulse || (status_event_on_take && u_block.take);
+  end
+
+  // losses around one access, counted from the rise of reg_req
+  localparam int LOSS_BITS = 2 * LANES;
+
+  bit                 loss_watch = 1'b0;
+  int                 watch_cycle = 0;
+  int                 take_cycle = -1;
+  int                 burst_cycle = -1;
+  bit                 burst_on_take = 1'b0;
+  logic [LOSS_BITS-1:0] burst_bits = '0;
+  bit                 random_losses = 1'b0;
+  int                 losses_before_take = 0;
+  int                 losses_from_take = 0;
+
+  // Drive the planned losses and note the cycle of the take at the falling
+  // edge, so that a loss driven in the take's cycle meets the same rising edge
+  // as the access.
+  always @(negedge clk) begin
+    if (loss_watch) begin
+      logic [LOSS_BITS-1:0] bits;
+      bits = '0;
+      if (take_cycle < 0 && u_block.take) begin
+        take_cycle = watch_cycle;
+      end
+      if (random_losses && $urandom_range(0, 2) == 0) begin
+        bits = LOSS_BITS'($urandom);
+      end
+      if (watch_cycle == burst_cycle || (burst_on_take && watch_cycle == take_cycle)) begin
+        bits = burst_bits;
+      end
+      {segment_lost, segment_discarded} = bits;
+      if (take_cycle < 0) begin
+        losses_before_take += $countones(bits);
+      end else begin
+        losses_from_take += $countones(bits);
+      end
+      watch_cycle++;
+    end
   end
 
   task automatic check(input string name, input logic condition);
@@ -455,6 +497,221 @@ module register_handshake_tb;
     end
   endtask
 
+  // add losses with no access in flight
+  task automatic add_losses(input int count);
+    while (count > 0) begin
+      int now;
+      now = count < LOSS_BITS ? count : LOSS_BITS;
+      @(negedge clk);
+      {segment_lost, segment_discarded} = LOSS_BITS'((1 << now) - 1);
+      count -= now;
+    end
+    @(negedge clk);
+    segment_lost = '0;
+    segment_discarded = '0;
+    pulse_core(2);
+  endtask
+
+  // hold every loss input until LOST_COUNT saturates
+  task automatic saturate_lost_count();
+    @(negedge clk);
+    segment_lost = '1;
+    segment_discarded = '1;
+    repeat (65536 / LOSS_BITS + 10) @(negedge clk);
+    segment_lost = '0;
+    segment_discarded = '0;
+    pulse_core(2);
+  endtask
+
+  // one access to LOST_COUNT with the planned losses around it
+  task automatic lost_count_access(input logic write, output logic [31:0] result, output logic completed);
+    watch_cycle = 0;
+    take_cycle = -1;
+    losses_before_take = 0;
+    losses_from_take = 0;
+    fork
+      begin
+        @(posedge reg_req);
+        loss_watch = 1'b1;
+      end
+      transfer(write, 8'h18, $urandom, result, completed);
+    join
+    repeat (6) @(posedge clk);
+    #1;
+    loss_watch = 1'b0;
+    segment_lost = '0;
+    segment_discarded = '0;
+    burst_cycle = -1;
+    burst_on_take = 1'b0;
+    random_losses = 1'b0;
+    pulse_core(2);
+  endtask
+
+  // read LOST_COUNT and return its value
+  task automatic read_lost_count(output logic [31:0] value);
+    logic completed;
+    transfer(1'b0, 8'h18, '0, value, completed);
+    check("read of LOST_COUNT completes", completed);
+  endtask
+
+  // limit a count to 65,535 as LOST_COUNT does
+  function automatic int saturated(input longint count);
+    return count > 65535 ? 65535 : int'(count);
+  endfunction
+
+  // LOST_COUNT read and cleared by a write, with losses near it
+  task automatic test_lost_clear();
+    logic [31:0] result;
+    logic [31:0] value;
+    logic        completed;
+    int          count;
+    int          expected;
+    int          relative;
+    int          usual_take;
+    int          planned;
+    bit          seen_before = 1'b0;
+    bit          seen_at = 1'b0;
+    bit          seen_after = 1'b0;
+    int          taken = 0;
+    int          kept = 0;
+    string       offsets = "";
+
+    $display("register_handshake_tb: core reset clears LOST_COUNT");
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(CORE_RESET_LENGTH);
+    rst_n = 1'b1;
+    pulse_core(4);
+    read_register(8'h18, 32'h0);
+
+    $display("register_handshake_tb: loss burst swept over the cycles of a clearing write");
+    for (int round = 0; round < 20; round++) begin
+      lost_count_access(1'b1, result, completed);
+      usual_take = take_cycle;
+      count = 1 + round % 5;
+      add_losses(count);
+      planned = usual_take + round % 5 - 2;
+      burst_cycle = planned;
+      burst_bits = LOSS_BITS'((1 << (1 + round % LOSS_BITS)) - 1);
+      lost_count_access(1'b1, result, completed);
+      relative = planned - take_cycle;
+      offsets = {offsets, $sformatf(" %0d", relative)};
+      expected = count + (relative < 0 ? $countones(burst_bits) : 0);
+      seen_before |= relative == -1;
+      seen_at |= relative == 0;
+      seen_after |= relative == 1;
+      check($sformatf("burst at cycle %0d of the take: clearing write returns %0d, expected %0d",
+                      relative, result, expected),
+            completed && take_cycle >= 0 && result == expected);
+      read_register(8'h18, relative < 0 ? 0 : $countones(burst_bits));
+    end
+    $display("register_handshake_tb: burst cycles from the take:%s", offsets);
+    check("bursts met the cycle before the take, the take and the cycle after", seen_before && seen_at && seen_after);
+
+    $display("register_handshake_tb: clearing writes amid random losses");
+    for (int round = 0; round < 8; round++) begin
+      lost_count_access(1'b1, result, completed);
+      count = 3 + round;
+      add_losses(count);
+      random_losses = 1'b1;
+      lost_count_access(1'b1, result, completed);
+      expected = saturated(count + losses_before_take);
+      check($sformatf("clearing write amid losses returns %0d, expected %0d", result, expected),
+            completed && take_cycle >= 0 && result == expected);
+      read_register(8'h18, losses_from_take);
+    end
+
+    $display("register_handshake_tb: reads amid random losses change nothing");
+    lost_count_access(1'b1, result, completed);
+    add_losses(7);
+    for (int round = 0; round < 4; round++) begin
+      read_lost_count(value);
+      random_losses = 1'b1;
+      lost_count_access(1'b0, result, completed);
+      expected = saturated(value + losses_before_take);
+      check($sformatf("read amid losses returns %0d, expected %0d", result, expected),
+            completed && take_cycle >= 0 && result == expected);
+      read_register(8'h18, saturated(value + losses_before_take + losses_from_take));
+    end
+
+    $display("register_handshake_tb: reg_clk reset in each cycle of a clearing write");
+    for (int delay = 0; delay < 60; delay++) begin
+      lost_count_access(1'b1, result, completed);
+      count = 1 + delay % 9;
+      add_losses(count);
+      random_losses = 1'b1;
+      fork
+        begin
+          @(posedge reg_req);
+          #(delay * CLK_PERIOD + real'($urandom_range(0, 700)) / 100.0);
+          reg_rst_n = 1'b0;
+          #(REG_RESET_LENGTH);
+          reg_rst_n = 1'b1;
+        end
+        lost_count_access(1'b1, result, completed);
+      join
+      if (!reg_rst_n) begin
+        @(posedge reg_rst_n);
+      end
+      read_register(8'h00, ID_VALUE);
+      read_lost_count(value);
+      if (take_cycle >= 0) begin
+        taken++;
+        check($sformatf("clearing write with reg reset at %0d taken: LOST_COUNT %0d, expected %0d",
+                        delay, value, losses_from_take),
+              value == losses_from_take);
+      end else begin
+        kept++;
+        expected = saturated(count + losses_before_take);
+        check($sformatf("clearing write with reg reset at %0d not taken: LOST_COUNT %0d, expected %0d",
+                        delay, value, expected),
+              value == expected);
+      end
+      if (completed) begin
+        expected = saturated(count + losses_before_take);
+        check($sformatf("completed clearing write with reg reset at %0d returns %0d, expected %0d",
+                        delay, result, expected),
+              result == expected);
+      end
+    end
+    $display("register_handshake_tb: reg reset met %0d clearing writes before the take and %0d after it", kept, taken);
+    check($sformatf("reg reset met clearing writes before (%0d) and after (%0d) the take", kept, taken),
+          kept > 0 && taken > 0);
+
+    $display("register_handshake_tb: LOST_COUNT reads at saturation");
+    saturate_lost_count();
+    read_register(8'h18, 32'hFFFF);
+    read_register(8'h18, 32'hFFFF);
+
+    $display("register_handshake_tb: clearing write at saturation");
+    lost_count_access(1'b1, result, completed);
+    check($sformatf("clearing write at saturation returns 0x%08h, expected 0x0000FFFF", result),
+          completed && result == 32'hFFFF);
+    read_register(8'h18, 32'h0);
+
+    $display("register_handshake_tb: clearing write at saturation with %0d losses in its cycle", LOSS_BITS);
+    saturate_lost_count();
+    burst_on_take = 1'b1;
+    burst_bits = '1;
+    lost_count_access(1'b1, result, completed);
+    check($sformatf("losses seen in the take cycle: %0d before, %0d from it", losses_before_take, losses_from_take),
+          take_cycle >= 0 && losses_before_take == 0 && losses_from_take == LOSS_BITS);
+    check($sformatf("clearing write at saturation returns 0x%08h, expected 0x0000FFFF", result),
+          completed && result == 32'hFFFF);
+    read_register(8'h18, LOSS_BITS);
+
+    $display("register_handshake_tb: clearing write at saturation with random losses");
+    saturate_lost_count();
+    random_losses = 1'b1;
+    lost_count_access(1'b1, result, completed);
+    check($sformatf("clearing write at saturation amid losses returns 0x%08h", result),
+          completed && take_cycle >= 0 && result == 32'hFFFF);
+    read_register(8'h18, losses_from_take);
+
+    lost_count_access(1'b1, result, completed);
+    read_register(8'h18, 32'h0);
+  endtask
+
   // initial values
   initial begin
     rst_n = 1'b1;
@@ -485,12 +742,16 @@ module register_handshake_tb;
     check("reg_ack and reg_rdata known after reset", !$isunknown({reg_ack, reg_rdata}));
     check("core side known after reset", !$isunknown({acknowledge, bist_start, request}));
     test_registers();
+    test_lost_clear();
     test_core_reset();
     test_reg_reset();
     test_both_resets();
     test_registers();
 
     $display("register_handshake_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $error("register_handshake_tb: %0d checks failed", failed);
+    end
     $finish;
   end
 
