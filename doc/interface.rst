@@ -126,7 +126,7 @@ Ports
      - out
      - 1
      - clk
-     - the last BIST run has finished
+     - the last BIST run has finished; low while a run lasts
    * - bist_fail
      - out
      - 1
@@ -142,13 +142,16 @@ there is no backpressure. ``pix_line_start`` marks a line's first pixel, and
 are read only with ``pix_valid``. A line has 2,048 pixels, and may arrive at
 one pixel per cycle. Lines may follow each other with no gap, and frames too,
 as long as each line period is at least the cycles per line of the
-specification's "Sizes" table.
+specification's "Sizes" table. This holds for a short line too. After a
+shorter line period, lines may be dropped or coded wrongly.
 
 Coded output
 ------------
 
 A word is transferred in each cycle in which ``out_valid`` and ``out_ready``
-are both high. ``out_data`` and ``out_valid`` hold while ``out_ready`` is low.
+are both high. Once ``out_valid`` is high, ``out_valid`` and ``out_data`` hold
+until the word is transferred. ``out_valid`` may rise while ``out_ready`` is
+low.
 For each line the block sends, for stripes 0 to 15 in turn, a segment: two
 header words, then ``length`` data words. The header format is given in
 :doc:`specification`.
@@ -189,7 +192,7 @@ to them are ignored.
      - RW
      - 0
      - [0] starts a run when written with 1 and reads 1 while a run lasts,
-       [1] done, [2] fail
+       [1] done and [2] fail, read-only, both cleared when a run starts
    * - 0x10
      - BIST_MAP
      - RO
@@ -198,12 +201,14 @@ to them are ignored.
        (0 and 1 line buffers, 2 activity table, 3 sign table, 4 FIFO), so
        bits 0 to 4 and 8 to 12 are used. At ``LANES = 4`` the bit is
        ``4l + m``, with ``m`` 0 for the line buffer, 1 the activity table,
-       2 the sign table and 3 the FIFO
+       2 the sign table and 3 the FIFO. Cleared when a run starts
    * - 0x14
      - FRAME
      - RO
      - 0
-     - [7:0] current frame number, [27:16] current line number
+     - [7:0] frame number and [27:16] line number of the last line start
+       received, whether its line was accepted or dropped. Before the first
+       frame start after reset, the line field counts line starts from reset
    * - 0x18
      - LOST_COUNT
      - RO (metal revision 0), RW (metal revision 1)

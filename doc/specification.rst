@@ -88,14 +88,14 @@ held in line-buffer macro ``s div 4`` at word ``128 * (s mod 4) + c``.
 
 A line is accepted when its first pixel arrives and its ring row is free (see
 below). It is complete when its 2,048th pixel is received. Pixels after the
-2,048th and before the next line start are discarded and set the sticky
-``long_line`` status bit, and the line itself is coded. A line start that
+2,048th and before the next line start are discarded, the first of them sets
+the sticky ``long_line`` status bit, and the line itself is coded. A line start that
 comes before the current line is complete drops the incomplete line and sets
 ``short_line``, and the new line takes the same ring row.
 
 Line numbers count the line starts since the frame start, from 0, in 12 bits.
 Frame numbers count frame starts since reset, in 8 bits, and the first frame
-is 0.
+is 0. Frame starts that BIST drops count too.
 A pixel with ``pix_valid`` set before the first frame start after reset, after
 BIST, or while its line is dropped, is discarded. ``pix_frame_start`` without
 ``pix_line_start`` is ignored. When the first line of a frame is dropped, the
@@ -426,14 +426,17 @@ Lost segments
 
 A segment whose words do not fit in the free part of its stream's region is
 lost: its words are discarded, and it is sent as a header with ``lost`` set and
-no data. A segment that finds its stream's descriptor queue full is discarded
+no data. Its header has length 0 and pad 0, and ``restart`` set when the
+stream was to restart at that line. A segment that finds its stream's descriptor queue full is discarded
 with no header at all. In both cases the stream starts afresh (``restart``) at
 the first line that begins after the loss is detected, and every segment of
-the stream until then is lost too, since the decoder lacks the state it was
-coded from. A restarted line is coded as at a frame start: models, weights,
+the stream until then is lost too, unless it was itself coded afresh, and
+then it is sent with ``restart`` set. The decoder lacks the state that the
+other segments were coded from. A restarted line is coded as at a frame start: models, weights,
 coder, and prediction with no line above. Its header has ``restart`` set.
-The first line of a frame starts afresh too, but its header has only ``frame
-start`` set, so ``restart`` always marks a loss before it. A loss is sampled
+The first line of a frame starts afresh too, and its header has ``restart``
+set as well only when a loss of its stream was sampled at its start, so
+``restart`` always marks a loss before it. A loss is sampled
 when the predictor starts a line, up to two columns ahead of that line's first
 decision, so a decoder takes the first segment that carries ``restart`` or
 ``frame start`` as the point to start afresh.
@@ -512,8 +515,8 @@ The controller runs March C- on all ten macros at once (five in each lane),
 first on port A of every macro, then on port B of the six two-port macros,
 through the macros' BIST pins. A collar at each macro drives its BIST pins and compares the captured
 read word with the expected pattern. A run takes about 11,000 cycles. It can
-be started by a register write only while the compressor is idle. Otherwise
-the start is refused and sets ``bist_refused``. Functional ``MEN`` is held low
+be started by a register write only while the compressor is idle. Otherwise,
+and while a run lasts, the start is refused and sets ``bist_refused``. Functional ``MEN`` is held low
 from one cycle before to one cycle after each change of ``BIST_EN``. From the
 start of BIST, every line is dropped until the first frame start after BIST
 ends, and ``bist_drop`` is set if any line was dropped. Every valid bit is
@@ -563,7 +566,8 @@ synchronizers are test control and stay out of the scan chains.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. In test modes the pin bypasses the
-synchronizer.
+synchronizer. Pixels in the first three ``clk`` cycles after ``rst_n`` rises
+may be discarded.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -211,9 +211,10 @@ return either the value held before the reset or the reset value, with the
 same two bounds, and a read of ID always returns ID. After ``reg_rst_n`` alone,
 SCRATCH holds the old or the written value, and after both resets it holds 0.
 
-A frame whose first pixel comes in the first clk cycle after ``rst_n`` rises
-may be taken or discarded whole, because the release passes through the reset
-synchronizer. The bench accepts either, and then requires a correct frame
+Pixels in the first three ``clk`` cycles after ``rst_n`` rises may be
+discarded, because the release passes through the reset synchronizer. The
+bench sends a frame whose first pixel comes in the first of these cycles,
+accepts the frame taken or discarded whole, and then requires a correct frame
 afterwards.
 
 Limits
@@ -222,9 +223,6 @@ Limits
 * Segments coded after a restart are checked for their headers only, since
   the vector files assume that no segment is lost. The same holds for the lines
   that follow a ``row_busy`` drop.
-* The spec does not say whether a frame start that BIST drops counts in the
-  frame number. The bench accepts both, reports which, and then holds the
-  design to its choice.
 * A clear of a STATUS bit that meets its event in the same cycle cannot be
   told apart at the port from one that comes a cycle earlier. The sweep
   checks only that an event after the acknowledge is never lost and that one
