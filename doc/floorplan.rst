@@ -58,10 +58,26 @@ margins below gives (W - 20)(W / 1.4 - 64) = 4.290 / 0.619 mm2, where 0.619
 in place of 0.62 allows for the rows that the core loses to snapping, so
 W = 3,170 um and the die is 3,170 x 2,264.285 um (7.178 mm2). The core is
 3,150 x 2,196 um (6.917 mm2) after snapping, and placement measures 62.1 % with
-the spares and 61.4 % without them (``runs/spare_cells.rst``). Utilization
-is counted after placement, before the clock tree, as cells and macros over
-the core area. Release 2.0 (3,158 x 2,255.715 um) and release 1.1
-(3,266 x 2,332.855 um) were sized in the same way for their netlists.
+the spares and 61.4 % without them (``runs/spare_cells.rst``). Release 2.0
+(3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um) were sized in
+the same way for their netlists.
+
+Utilization is the area of every cell and macro of the placed DEF over the
+core area. It is counted after placement and before the clock tree, so it
+includes the spare cells, the port buffers and the repair of placement. The
+kit has no tap cells, and fill is added only at routing.
+``scripts/check_floorplan.tcl`` takes the figure from the placed DEF that you
+give it in ``FLOW_PLACED_DEF``, also when it checks the routed DEF, because
+the clock tree and the repairs after it add about 1.7 points (release 2.0).
+The check fails when the figure lies outside 61.5 to 62.5 %, the half point
+on either side that a target given in whole per cent stands for, and exits
+with 2 when it cannot measure the figure (a placed DEF without cells, or with
+a cell that no LEF defines). The sizing above lands inside that band
+(61.6 % and 62.1 % in the trials). Half a point of the core is 34,600 um2,
+about 0.8 % of the placed area, so a netlist can move that far from the area
+that the outline was sized for before the outline must be sized again.
+``make utilization-bad`` shows the check failing on a placed DEF with every
+tenth standard cell copied and on one with every tenth removed.
 
 The core stands 32 um inside the die on the north and south edges, which
 leaves room for the supply tap bars, and 10 um on the east and west edges.

@@ -445,7 +445,10 @@ The scan simulation fails when a spare flop does not capture 0, and ``make
 scan-sim-bad`` shows it failing on a netlist in which one spare flop's D is
 tied high. ``make spares-bad`` shows the spare check failing on a moved, a
 resized, an untied and a removed spare, and ``make floorplan-bad`` the
-floorplan check failing on a spare moved onto a macro.
+floorplan check failing on a spare moved onto a macro. ``make
+utilization-bad`` shows the floorplan check failing on a placed utilization of
+66.25 % (every tenth standard cell copied) and of 58.28 % (every tenth
+removed), against its band of 61.5 to 62.5 %.
 
 The scan capture predicts each captured bit from the loaded chains, through
 the flop's data cone and the enables of the clock gates on its clock path.

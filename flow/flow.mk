@@ -19,7 +19,7 @@ PLACED_DEF := $(FLOW_BUILD)/4_place/$(FLOW_TOP).def
 
 ROUTED_DEF = $(FLOW_BUILD)/$(FLOW_ROUTED)/$(FLOW_TOP).def
 
-FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(ROUTED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
+FLOW_CHECK_FLOORPLAN = FLOW_DEF=$(ROUTED_DEF) FLOW_PLACED_DEF=$(PLACED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl
 
 .PHONY: synth floorplan pdn place flow-place flow-picture flow-clean floorplan-bad FORCE
 
@@ -283,7 +283,7 @@ floorplan-bad:
 	sed -E "/^ *- spare_000_inv_2_0 /s/\( [0-9]+ [0-9]+ \)/( $$origin )/" $(ROUTED_DEF) > $(FLOORPLAN_BAD_DEF); \
 	! cmp -s $(FLOORPLAN_BAD_DEF) $(ROUTED_DEF); \
 	status=0; \
-	FLOW_DEF=$(FLOORPLAN_BAD_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DEF).log 2>&1 || status=$$?; \
+	FLOW_DEF=$(FLOORPLAN_BAD_DEF) FLOW_PLACED_DEF=$(PLACED_DEF) $(FLOW_LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DEF).log 2>&1 || status=$$?; \
 	grep "spare" $(FLOORPLAN_BAD_DEF).log; \
 	if [ $$status -ne 1 ]; then echo "floorplan-bad: the check exited $$status, not 1"; exit 1; fi; \
 	echo "floorplan-bad: the check failed on a spare moved onto a macro as it should"

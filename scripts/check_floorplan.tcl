@@ -17,8 +17,8 @@ proc plain_name {object} {
     return [string map {\\ ""} [$object getName]]
 }
 
-# Read the placed design
-foreach name {FLOW_DEF} {
+# Read the layout
+foreach name {FLOW_DEF FLOW_PLACED_DEF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "FAIL missing input $name"
         exit 2
@@ -42,32 +42,87 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 puts [format "Die %.1f x %.1f um" $die_width $die_height]
 
-# Check outline and utilization
+# Check outline
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect / $aspect_ratio - 1) > 0.01} {
     fail [format "aspect ratio %.3f, not %.2f" $aspect $aspect_ratio]
 } else {
     pass [format "aspect ratio %.3f" $aspect]
 }
-set cell_area 0.0
-set macro_area 0.0
+
+# Find the macros
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# Check utilization at placement
+# The outline target counts the design before the clock tree, so the figure
+# comes from the placed DEF, also where FLOW_DEF is routed.
+set db [ord::get_db]
+set master_kinds {}
+set cell_area 0.0
+set spare_area 0.0
+set macro_area 0.0
+set unknown_masters {}
+set placed [open $::env(FLOW_PLACED_DEF)]
+set inside 0
+while {[gets $placed line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+        continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+        break
+    }
+    if {!$inside || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+        continue
+    }
+    if {![dict exists $master_kinds $master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            dict set unknown_masters $master_name 1
+            continue
+        }
+        set kind [expr {[$master isBlock] ? "macro" : [$master isFiller] ? "fill" : "cell"}]
+        dict set master_kinds $master_name [list $kind [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]]
+    }
+    lassign [dict get $master_kinds $master_name] kind area
+    if {$kind eq "macro"} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {$kind eq "cell"} {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* $name]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+}
+close $placed
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+if {[dict size $unknown_masters] > 0} {
+    puts "FAIL cannot measure utilization: no LEF for [join [lrange [dict keys $unknown_masters] 0 4] {, }] in $::env(FLOW_PLACED_DEF)"
+    exit 2
+}
+if {$cell_area == 0 || $core_area == 0} {
+    puts "FAIL cannot measure utilization: no placed cells in $::env(FLOW_PLACED_DEF) or no core"
+    exit 2
+}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "Utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.0f %%)" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}]]
-if {$utilization > 1} {
-    fail "cells and macros exceed the core"
+puts [format "Placed cells %.0f um2 (spares %.0f um2), macros %.0f um2, core %.0f um2" \
+    $cell_area $spare_area $macro_area $core_area]
+
+# Accept half a point either side of the target
+set utilization_band 0.005
+set lowest [expr {$target_utilization - $utilization_band}]
+set highest [expr {$target_utilization + $utilization_band}]
+set message [format "placed utilization %.2f %%, band %.1f to %.1f %%" \
+    [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+if {$utilization < $lowest || $utilization > $highest} {
+    fail $message
+} else {
+    pass $message
 }
 
 # Check macro rows and orientations

@@ -19,7 +19,7 @@ CHECK_CLOCK_DATABASE ?= $(firstword $(wildcard $(CHECK_CLOCK_DATABASES)))
 # The final database is timed on its extracted wires
 CHECK_CLOCK_SPEF ?= $(if $(filter %/final/$(FLOW_TOP).odb,$(CHECK_CLOCK_DATABASE)),$(FLOW_BUILD)/final/$(FLOW_TOP).spef)
 
-.PHONY: checks scan-sim scan-sim-bad reset-check clock-lead bist-faults clock-groups clock-groups-bad spares spares-bad ir-maps
+.PHONY: checks scan-sim scan-sim-bad reset-check clock-lead bist-faults clock-groups clock-groups-bad spares spares-bad utilization-bad ir-maps
 
 checks: scan-sim reset-check clock-lead bist-faults clock-groups spares
 
@@ -114,6 +114,34 @@ spares-bad:
 	        exit 1; \
 	    fi; \
 	    echo "spares-bad: the check failed on $$fault as it should"; \
+	done
+
+# Copy every tenth standard cell of the placed DEF, then drop every tenth, and
+# expect the floorplan check to fail on the utilization of each
+UTILIZATION_FAULTS := grown shrunk
+
+utilization-bad:
+	mkdir -p $(CHECK_BUILD)/utilization
+	for fault in $(UTILIZATION_FAULTS); do \
+	    def=$(CHECK_BUILD)/utilization/$$fault.def; \
+	    awk -v fault=$$fault '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	        inside && $$3 ~ /^sg13g2_/ && $$2 !~ /^spare_/ && ++count % 10 == 0 { \
+	            if (fault == "shrunk") next; \
+	            print; $$2 = $$2 "_grown" \
+	        } \
+	        { print }' $(PLACED_DEF) > $$def; \
+	    if cmp -s $$def $(PLACED_DEF); then \
+	        echo "utilization-bad: planting $$fault changed nothing"; \
+	        exit 1; \
+	    fi; \
+	    status=0; \
+	    FLOW_DEF=$(PLACED_DEF) FLOW_PLACED_DEF=$$def $(FLOW_LAYOUT) scripts/check_floorplan.tcl > $$def.log 2>&1 || status=$$?; \
+	    grep "utilization" $$def.log || true; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL placed utilization" $$def.log; then \
+	        echo "utilization-bad: the check exited $$status on $$fault without a utilization failure"; \
+	        exit 1; \
+	    fi; \
+	    echo "utilization-bad: the check failed on the $$fault design as it should"; \
 	done
 
 # Measure the lead of the macro clocks over the registers
