@@ -72,6 +72,7 @@
       "+test=frames",
       "+test=long_stall",
       "+test=carry",
+      "+test=flushruns",
       "+test=overrun"
     ]
   },

@@ -5,7 +5,7 @@ import random
 
 from faujasite_model import (LANES, STRIPE_WIDTH, STRIPES, EncodeChannel,
                              StreamState, code_line, map_residual)
-from scenes import frame_events, smooth_lines
+from scenes import frame_events, noise_lines, smooth_lines
 
 RUN_ENDINGS = ("flush", "carry", "plain")
 
@@ -114,3 +114,40 @@ def carry_lines(seed=3, count=4, tries=8, lanes=LANES):
 
 def carry(lanes=LANES):
     return frame_events(carry_lines(lanes=lanes))
+
+
+def flush_run_lines(seed=5, count=4, start=25, tries=4, lanes=LANES):
+    """Search a frame in which every stream ends each line in a long 0xFF run.
+
+    A stream line codes noise for its first pixels (about one bit per
+    decision) and from column start on holds the coder interval on a byte
+    boundary, so that the line-end flush releases the whole run.
+    """
+    rng = random.Random(seed)
+    base = noise_lines(seed, count)
+    states = [StreamState(lanes) for _ in range(STRIPES)]
+    lines = []
+    for row in range(count):
+        line = []
+        for stripe in range(STRIPES):
+            first = stripe * STRIPE_WIDTH
+            natural = base[row][first:first + STRIPE_WIDTH]
+
+            # Keep the candidate with the longest run
+            best = None
+            for _ in range(tries):
+                column = start + rng.randrange(-2, 3)
+                boundary_index = rng.randrange(1, 3)
+                trial = copy.deepcopy(states[stripe])
+                coded, run = steer_line(trial, natural, column, "flush", STRIPE_WIDTH,
+                                        boundary_index)
+                if best is None or run > best[0]:
+                    best = (run, coded, trial)
+            line.extend(best[1])
+            states[stripe] = best[2]
+        lines.append(line)
+    return lines
+
+
+def flush_runs(lanes=LANES):
+    return frame_events(flush_run_lines(lanes=lanes))

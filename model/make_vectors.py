@@ -6,12 +6,15 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from carry_search import carry
+from carry_search import carry, flush_runs
 from faujasite_model import (BITPLANES, LANES, LINE_WIDTH, STRIPE_WIDTH, encode_events,
                              region_words, streams_per_lane)
 from scenes import SCENES
 
-CASES = list(SCENES) + ["carry"]
+CASES = list(SCENES) + ["carry", "flushruns"]
+
+# The stress cases have their own list, so that README.rst keeps the first six
+STRESS_CASES = ["flatnoise", "darknoise", "flushruns"]
 
 CONTENTS = {
     "noise16": "Uniform 12-bit noise, one frame of 16 lines. This is the noisiest scene "
@@ -25,9 +28,18 @@ CONTENTS = {
               "pixels and line 3 is one pixel short because line 4 starts early. "
               "Lines 0, 2, 4, 5 and 6 are coded, and STATUS shows short_line and "
               "long_line.",
+    "flatnoise": "One frame of 12 lines in which every pixel is 2,048, then 3 lines of "
+                 "uniform 12-bit noise. After the flat lines the models make a noisy "
+                 "pixel cost more than 12 bits.",
+    "darknoise": "One frame of 6 lines in which every pixel is 100, then 3 lines of "
+                 "uniform 12-bit noise.",
     "carry": "One frame of 4 lines whose streams were steered to hold the coder "
              "interval across a byte boundary. Pending runs of up to {run} bytes end "
              "at the flush, in a carry or before a plain byte.",
+    "flushruns": "One frame of 4 lines in which every stream codes about 25 pixels of "
+                 "noise and then holds the coder interval on a byte boundary to the "
+                 "line end. At every line end the flushes of all 16 streams release "
+                 "pending runs of up to {run} bytes.",
 }
 
 
@@ -46,6 +58,8 @@ def pixel_word(event):
 def case_events(name, lanes=LANES):
     if name == "carry":
         return carry(lanes)
+    if name == "flushruns":
+        return flush_runs(lanes)
     return SCENES[name]()
 
 
@@ -67,7 +81,7 @@ def write_case(name, directory, lanes):
     return events, result
 
 
-def write_readme(directory, summary, lanes):
+def write_readme(directory, summary, lanes, file_name="README.rst", title="Test vectors"):
     rows = []
     figures = []
     for name, (events, result) in summary.items():
@@ -79,8 +93,8 @@ def write_readme(directory, summary, lanes):
     line_cycles = BITPLANES * STRIPE_WIDTH * streams_per_lane(lanes)
 
     text = [
-        "Test vectors",
-        "============",
+        title,
+        "=" * len(title),
         "",
         "These files are written by the reference model in ``model/`` at",
         "``LANES = %d`` and are regenerated with ``make vectors``. Every file is in" % lanes,
@@ -140,7 +154,7 @@ def write_readme(directory, summary, lanes):
         for cell in row[1:]:
             text.append("     - " + cell)
     text.append("")
-    with open(os.path.join(directory, "README.rst"), "w") as file:
+    with open(os.path.join(directory, file_name), "w") as file:
         file.write("\n".join(text))
 
 
@@ -155,7 +169,10 @@ def main():
     names = arguments.case or CASES
     summary = {name: write_case(name, arguments.directory, arguments.lanes) for name in names}
     if not arguments.case:
-        write_readme(arguments.directory, summary, arguments.lanes)
+        standard = {name: summary[name] for name in CASES if name not in STRESS_CASES}
+        stress = {name: summary[name] for name in CASES if name in STRESS_CASES}
+        write_readme(arguments.directory, standard, arguments.lanes)
+        write_readme(arguments.directory, stress, arguments.lanes, "stress.rst", "Stress vectors")
     print("wrote %d cases to %s" % (len(summary), arguments.directory))
 
 

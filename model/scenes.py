@@ -65,6 +65,10 @@ def edge_lines(seed, count):
     return lines
 
 
+def flat_lines(level, count):
+    return [[level] * LINE_WIDTH for _ in range(count)]
+
+
 def noise16():
     return frame_events(noise_lines(16, 16))
 
@@ -102,10 +106,20 @@ def errors():
     return events
 
 
+def flatnoise():
+    return frame_events(flat_lines(2048, 12) + noise_lines(12, 3))
+
+
+def darknoise():
+    return frame_events(flat_lines(100, 6) + noise_lines(6, 3))
+
+
 SCENES = {
     "noise16": noise16,
     "smooth8": smooth8,
     "edges8": edges8,
     "frames": frames,
     "errors": errors,
+    "flatnoise": flatnoise,
+    "darknoise": darknoise,
 }

@@ -11,6 +11,12 @@ module faujasite_tb;
   localparam int CAPTURE_TIMEOUT = 800;
   localparam int PRINT_LIMIT = 8;
 
+  // Stall of out_ready at the first header of each line
+  localparam int HEADER_STALL_CYCLES = 1720;
+
+  // Most cycles to send a line of noise, interface "Output stalls"
+  localparam int LINE_SEND_CYCLES = 878;
+
   localparam logic [15:0] SYNC = 16'hFA57;
   localparam logic [31:0] ID_EXPECTED = `FAUJASITE_ID;
 
@@ -113,6 +119,12 @@ module faujasite_tb;
   int frames_sent = 0;
   bit compare_ok = 1'b0;
   bit reg_clk_stopped = 1'b0;
+
+  int header_stall_cycles = 0;
+  int header_stall_left = 0;
+  int header_stall_count = 0;
+  int next_header = 0;
+  int stalled_header = -1;
 
   logic [31:0] got_word [$];
   longint got_cycle [$];
@@ -217,8 +229,23 @@ module faujasite_tb;
     end
 
   // Drive out_ready
-  always @(negedge clk)
-    out_ready = !ready_hold_low && ($urandom_range(99) >= ready_low_percent);
+  // With header_stall_cycles set, out_ready falls for that many cycles in the
+  // cycle in which the first header of a line appears on out_data.
+  always @(negedge clk) begin
+    if (header_stall_cycles > 0) begin
+      while (next_header < got_word.size())
+        next_header += 2 + int'(got_word[next_header][7:0]);
+      if (header_stall_left == 0 && next_header != stalled_header && got_word.size() == next_header
+          && out_valid === 1'b1 && out_data[31:16] === SYNC && out_data[15:12] === 4'd0) begin
+        header_stall_left = header_stall_cycles;
+        stalled_header = next_header;
+        header_stall_count++;
+      end
+    end
+    out_ready = !ready_hold_low && header_stall_left == 0 && ($urandom_range(99) >= ready_low_percent);
+    if (header_stall_left > 0)
+      header_stall_left--;
+  end
 
   // Output port assertions
   logic held_valid = 1'b0;
@@ -713,6 +740,22 @@ module faujasite_tb;
     reg_read(ADDR_STATUS, status);
   endtask
 
+  // Return the most cycles from the first to the last word of an expected
+  // line in the output from mark, or 0 when words are missing
+  function automatic int longest_line_send(input int mark);
+    int longest = 0;
+    int lines = expect_line_start.size();
+    if (got_word.size() < mark + expect_word.size())
+      return 0;
+    for (int line = 0; line < lines; line++) begin
+      int first = mark + expect_line_start[line];
+      int last = mark + (line + 1 < lines ? expect_line_start[line + 1] : expect_word.size()) - 1;
+      int cycles = int'(got_cycle[last] - got_cycle[first]) + 1;
+      longest = cycles > longest ? cycles : longest;
+    end
+    return longest;
+  endfunction
+
   // Runs
   task automatic run_workload();
     int mark;
@@ -742,6 +785,14 @@ module faujasite_tb;
             $sformatf("sustained line period %0d cycles, at most %0d at LANES = %0d", int'(period), line_cycles, lanes));
     end else begin
       check(1'b0, "every line emitted as the model says, so a line period can be measured");
+    end
+
+    // Time the output of each line
+    begin
+      int longest = longest_line_send(mark);
+      check(compare_ok && longest <= LINE_SEND_CYCLES,
+            $sformatf("every line sent in at most %0d cycles with out_ready high, longest %0d",
+                      LINE_SEND_CYCLES, longest));
     end
   endtask
 
@@ -1372,6 +1423,7 @@ module faujasite_tb;
     code_and_check("edges8 with out_ready 30 % low and gaps in the lines", 0, line_begin.size(), line_cycles, 40);
     ready_low_percent = 0;
     check_reg(ADDR_STATUS, 0, "STATUS after the stalls");
+    header_stalls();
   endtask
 
   // Expected STATUS bits for the loaded case, from its lines
@@ -1453,6 +1505,23 @@ module faujasite_tb;
     send_lines(0, line_begin.size(), line_cycles);
     finish_output("carry case", mark);
     check_reg(ADDR_STATUS, 0, "STATUS after the carry case");
+    flat_then_noise();
+  endtask
+
+  task automatic run_flush_runs();
+    int mark;
+    int losses;
+    logic [31:0] status;
+
+    // Send every line at the maximum rate with out_ready high
+    load_case("flushruns");
+    mark = got_word.size();
+    code_and_check("flushruns at the maximum line rate", 0, line_begin.size());
+    losses = output_losses(mark, 0, coded_lines() - 1);
+    check(losses == 0, $sformatf("flushruns: no segment lost with out_ready high, %0d lost or left out", losses));
+    read_status(status);
+    check(status == 0, $sformatf("flushruns: STATUS is %08h, segment_lost clear", status));
+    check_reg(ADDR_LOST_COUNT, 0, "flushruns: LOST_COUNT");
   endtask
 
   // Count the segments of lines first to last that the output from mark lost
@@ -1738,6 +1807,144 @@ module faujasite_tb;
 
     load_case("frames");
     code_and_check("frames frame 1 after the overrun", 4, 2);
+    paced_lines();
+  endtask
+
+  // Send lines exactly one line period apart, each with its pixels spread
+  // evenly over the period (S in pattern) or as the line start followed by a
+  // burst that ends the period (L). The pattern repeats over the lines. The
+  // last pixel stays on the port, so that a following call keeps the period,
+  // and the caller ends the traffic.
+  task automatic send_paced(input int first, input int count, input string pattern);
+    int step = line_cycles / LINE_PIXELS;
+    for (int line = first; line < first + count; line++) begin
+      int low = line_begin[line];
+      bit late = pattern[(line - first) % pattern.len()] == "L";
+      int next = 0;
+      string how = "spread over its period";
+      if (late)
+        how = "as a late burst";
+      for (int slot = 0; slot < line_cycles; slot++) begin
+        int due = late ? (next == 0 ? 0 : line_cycles - LINE_PIXELS + next) : next * step;
+        if (next < LINE_PIXELS && slot == due) begin
+          pixel_cycle(1'b1, pix_mem[low + next]);
+          next++;
+        end else begin
+          pixel_cycle(1'b0, '0);
+        end
+      end
+      $display("[%0d] %s line %0d sent %s", cycle, case_name, line, how);
+    end
+  endtask
+
+  // Code noise16 in three frames sent back to back at the maximum line rate,
+  // with the lines spread over their period, as late bursts and alternating
+  task automatic paced_lines();
+    int mark;
+    int base;
+    int lines = 6;
+    string patterns [3] = '{"S", "L", "SL"};
+    int coded [3] = '{0, 0, 0};
+    logic [31:0] status;
+
+    // Restart the watchdog and clear the events, so that the paced lines are judged on their own
+    watchdog_cycles = cycle + 26 * line_cycles;
+    reg_write_word(ADDR_STATUS, '1);
+    reg_write_word(ADDR_LOST_COUNT, 0);
+
+    load_case("noise16");
+    mark = got_word.size();
+    base = frames_sent;
+    clear_expected();
+    foreach (patterns[k])
+      queue_expected(0, lines, base + k - int'(model_frame(0)));
+    foreach (patterns[k])
+      send_paced(0, lines, patterns[k]);
+    pixel_cycle(1'b0, '0);
+    finish_output("noise16 lines paced over the line period", mark);
+
+    // Count the coded lines of each frame
+    for (int index = mark; index + 1 < got_word.size() && got_word[index][31:16] === SYNC;
+         index += 2 + int'(got_word[index][7:0])) begin
+      int frame = int'(8'(got_word[index + 1][31:24] - 8'(base)));
+      if (got_word[index][15:12] == 4'd0 && !got_word[index][9] && frame < 3)
+        coded[frame]++;
+    end
+    $display("  lines coded: %0d spread, %0d late, %0d alternating, of %0d each",
+             coded[0], coded[1], coded[2], lines);
+    check(coded[0] == lines && coded[1] == lines && coded[2] == lines,
+          $sformatf("every paced line coded: %0d of %0d", coded[0] + coded[1] + coded[2], 3 * lines));
+    read_status(status);
+    check(status == 0, $sformatf("STATUS after the paced lines is %08h, row_busy clear", status));
+    check_reg(ADDR_LOST_COUNT, 0, "no segment lost with paced lines");
+  endtask
+
+  // Code the flat scenes that end in noise at the maximum line rate
+  task automatic flat_then_noise();
+    string names [2] = '{"flatnoise", "darknoise"};
+    logic [31:0] status;
+
+    // Restart the watchdog for both cases
+    watchdog_cycles = cycle + 36 * line_cycles;
+    foreach (names[k]) begin
+      int mark;
+      int losses;
+
+      // Clear the events, so that each case is judged on its own
+      reg_write_word(ADDR_STATUS, '1);
+      reg_write_word(ADDR_LOST_COUNT, 0);
+
+      load_case(names[k]);
+      mark = got_word.size();
+      code_and_check({names[k], " at the maximum line rate"}, 0, line_begin.size());
+      losses = output_losses(mark, 0, line_begin.size() - 1);
+      if (losses != 0 && compare_ok)
+        list_losses(mark);
+      check(losses == 0, $sformatf("%s: no segment lost with out_ready high, %0d lost or left out", names[k], losses));
+      read_status(status);
+      check(status == 0, $sformatf("%s: STATUS is %08h, segment_lost clear", names[k], status));
+      check_reg(ADDR_LOST_COUNT, 0, {names[k], ": LOST_COUNT"});
+    end
+  endtask
+
+  // Code noise16 with out_ready low from the first header of every line
+  task automatic header_stalls();
+    int mark;
+    int lines;
+    int losses;
+    int after_stall = 0;
+    logic [31:0] status;
+
+    // Restart the watchdog and clear the events, so that the stalled lines are judged on their own
+    watchdog_cycles = cycle + 24 * line_cycles;
+    reg_write_word(ADDR_STATUS, '1);
+    reg_write_word(ADDR_LOST_COUNT, 0);
+
+    load_case("noise16");
+    lines = line_begin.size();
+    mark = got_word.size();
+    header_stall_count = 0;
+    stalled_header = -1;
+    next_header = mark;
+    header_stall_cycles = HEADER_STALL_CYCLES;
+    code_and_check($sformatf("noise16 with out_ready low for %0d cycles at each line's first header",
+                             HEADER_STALL_CYCLES), 0, lines);
+    header_stall_cycles = 0;
+
+    // Time each line from the end of its stall
+    after_stall = longest_line_send(mark);
+    if (after_stall > 0)
+      $display("  lines sent in at most %0d cycles after their stall", after_stall);
+
+    check(header_stall_count == lines, $sformatf("%0d stalls of %0d cycles, one for each of %0d lines",
+                                                 header_stall_count, HEADER_STALL_CYCLES, lines));
+    losses = output_losses(mark, 0, lines - 1);
+    if (losses != 0 && compare_ok)
+      list_losses(mark);
+    check(losses == 0, $sformatf("no segment lost with the header stalls, %0d lost or left out", losses));
+    read_status(status);
+    check(status == 0, $sformatf("STATUS after the header stalls is %08h, segment_lost clear", status));
+    check_reg(ADDR_LOST_COUNT, 0, "LOST_COUNT after the header stalls");
   endtask
 
   // Main
@@ -1798,6 +2005,7 @@ module faujasite_tb;
       "frames":     run_frames();
       "long_stall": run_long_stall();
       "carry":      run_carry();
+      "flushruns":  run_flush_runs();
       "overrun":    run_overrun();
       default:      check(1'b0, $sformatf("known test name %s", test_name));
     endcase
