@@ -125,12 +125,28 @@ writes the sample with masked writes (bits 11:0 of the slot). The predictor
 writes the sign and class of each coded pixel back into the same slot (bits
 15:12). A queue of 32 pixels per lane, at the line buffer, absorbs a stripe's
 burst of 128 pixels at one per cycle while the predictor also reads one column
-and writes one back every 12 cycles. Predictor accesses have priority.
+and writes one back every 12 cycles. Predictor accesses have priority. At any
+legal line period the queue holds at most 27 pixels. A short line that ends
+with a whole stripe of lane 0, followed at once by the next line, sends that
+lane 256 pixels in a row, and simulation of this case gave at most 24.
 
-Accepted lines take the ring rows in turn. A new line is dropped whole, with
-the sticky ``row_busy`` status bit set, when its ring row is still read by a
-line that some lane is coding or has queued. A line in row ``k`` reads rows
-``k``, ``k-1`` and ``k-2`` (mod 4).
+A lane starts to code a line once the line is complete and its pixels have
+left the queue. The predictor then needs about 250 cycles at ``LANES = 2``
+(120 at ``LANES = 4``) before the first decision, unless it has taken the line
+while the previous one is still decided.
+
+Accepted lines take the ring rows in turn. A line in row ``k`` reads rows
+``k``, ``k-1`` and ``k-2`` (mod 4), and holds them from the time it is queued
+in a lane until that lane takes the records of its column
+``126 - floor(127 / (12 x STREAMS))`` (125 at ``LANES = 2``, 124 at
+``LANES = 4``). The predictor's remaining reads then end within 127 cycles,
+before a new line in a freed row can write column 127 of its first stripe,
+even at one pixel per cycle. A new line is dropped whole, with the sticky
+``row_busy`` status bit set, when its ring row is still held in some lane.
+At the line period of the "Sizes" table, with lines paced, late or in bursts
+and the last pixel of a line in the last cycle of its period, simulation gave
+at least 26 cycles (``LANES = 2``) and 46 cycles (``LANES = 4``) between the
+freeing of a line's rows and the start of the line two after it.
 
 Prediction
 ~~~~~~~~~~

@@ -44,6 +44,7 @@ module decision_sequencer
 );
 
   localparam logic [STREAM_BITS-1:0] LAST_SLOT = STREAM_BITS'(STREAMS - 1);
+  localparam int RELEASE_COLUMN = 126 - 127 / (12 * STREAMS);
 
   // lines held by the lane, head first
   logic [1:0]                   entry_valid_q;
@@ -61,6 +62,8 @@ module decision_sequencer
   logic [STREAMS-1:0]           restart_sample;
   logic                         line_end;
   logic [3:0]                   rows_next;
+  logic [6:0]                   column_q;
+  logic                         head_released;
 
   // decision slots
   logic [STREAM_BITS-1:0]       slot_q;
@@ -242,14 +245,29 @@ module decision_sequencer
     end
   end
 
-  // Report the ring rows that held lines still read: a line in row k reads rows k, k-1 and k-2
+  // Count the columns of the line being decided
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_q <= '0;
+    end else if (column_start) begin
+      column_q <= record_first[0] ? 7'd0 : column_q + 7'd1;
+    end
+  end
+
+  // Free the head line's rows once it decides column RELEASE_COLUMN.
+  // Its last reads, of column 127, end before column 126 is taken, at most 127
+  // cycles later, and a line that starts in a freed row writes column 127 of its
+  // first stripe no sooner than that.
+  assign head_released = active_q & (column_q >= 7'(RELEASE_COLUMN));
+
+  // Report the rows of the lines held: a line in row k reads rows k, k-1 and k-2
   always_comb begin
     rows_next = '0;
     for (int e = 0; e < 2; e++) begin
-      if (entry_valid_next[e]) begin
-        rows_next[entry_info_next[e].row] = 1'b1;
-        rows_next[2'(entry_info_next[e].row - 2'd1)] = 1'b1;
-        rows_next[2'(entry_info_next[e].row - 2'd2)] = 1'b1;
+      if (entry_valid_q[e] && !(e == 0 && head_released)) begin
+        rows_next[entry_info_q[e].row] = 1'b1;
+        rows_next[2'(entry_info_q[e].row - 2'd1)] = 1'b1;
+        rows_next[2'(entry_info_q[e].row - 2'd2)] = 1'b1;
       end
     end
   end

@@ -360,24 +360,44 @@ module decision_sequencer_tb;
     end
   end
 
-  // Drive lines at one pixel per cycle, one line every LINE_PERIOD cycles
+  // Place pixel x of a line in its period: B at one pixel per cycle from the
+  // line start, S spread evenly, L with the line start alone and the rest in
+  // the last cycles of the period
+  function automatic int pixel_slot(input byte timing, input int x);
+    case (timing)
+      "S": return x * LINE_PERIOD / 2048;
+      "L": return (x == 0) ? 0 : LINE_PERIOD - 2048 + x;
+      default: return x;
+    endcase
+  endfunction
+
+  // Drive lines one every LINE_PERIOD cycles, timed by +pattern (B, S or L a line, repeated)
   initial begin
+    string pattern;
+    pattern = "B";
+    void'($value$plusargs("pattern=%s", pattern));
     load_vectors();
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
     first_pixel_cycle = cycle;
     for (int y = 0; y < line_count; y++) begin
-      for (int x = 0; x < LINE_PERIOD; x++) begin
-        pix_valid = (x < 2048);
-        pix_line_start = (x == 0);
-        pix_frame_start = (x == 0) && vector_frame_start[y];
-        pix_data = (x < 2048) ? vector_sample[y][x] : 12'd0;
+      byte timing;
+      int x;
+      timing = pattern[y % pattern.len()];
+      x = 0;
+      for (int t = 0; t < LINE_PERIOD; t++) begin
+        pix_valid = (x < 2048) && (pixel_slot(timing, x) == t);
+        pix_line_start = pix_valid && (x == 0);
+        pix_frame_start = pix_line_start && vector_frame_start[y];
+        pix_data = pix_valid ? vector_sample[y][x] : 12'd0;
+        x += int'(pix_valid);
         @(negedge clk);
       end
-      $display("line %0d sent, frame %0d line %0d, lane 0 has %0d decisions", y, frame_number, line_number,
+      $display("line %0d sent (%c), frame %0d line %0d, lane 0 has %0d decisions", y, timing, frame_number, line_number,
                decisions[0].sum());
     end
+    pix_valid = 1'b0;
     while (!(&lane_idle) || !(&buffer_idle)) @(negedge clk);
     repeat (20) @(negedge clk);
     -> check_layout;
