@@ -429,13 +429,58 @@ once. The coder's events enter a queue of ``8 + 4 x STREAMS`` entries (40 at
 ``LANES = 2``) ahead of the packer, which absorbs the line-end flushes of every
 stream (up to 48 events in 16 cycles) while the packer writes one word a cycle.
 A long run would hold the queue head for a quarter of its length in cycles, so
-once the word that holds a run's first byte is written, a run writer takes
-over the run's remaining whole words and writes them in the cycles that the
-packer leaves free. The segment end that follows such a run is parked until
-the run writer has finished that stream. On the carry scene (runs of up to 183
-bytes) the queue then holds at most 23 entries, and 27 on the noisiest scene. A byte event that finds the queue nearly
-full marks its segment lost, so the queue cannot overflow. Each finished segment leaves a descriptor (frame and line number, length,
-flags) in a queue of four per stream. Port B reads words for the merger.
+once the word that holds a run's first byte is written, the stream's own run
+writer takes over the run's remaining whole words. The run writers write in
+the cycles that the packer leaves free, the lowest busy stream first. A run
+that finds its stream's writer still busy is written by the packer itself. A
+segment end is packed at once, but the merger sees its descriptor only when
+the stream's run writer has finished, and a lost segment cancels its run. A byte
+event that finds the queue nearly full (over 31 entries at ``LANES = 2``, which
+leaves room for every stream's end) marks its segment lost, so the queue cannot
+overflow. Each finished segment leaves a
+descriptor (frame and line number, length, flags) in a queue of four per
+stream. Port B reads words for the merger.
+
+The worst case for the queue is every stream releasing a run as long as its
+region allows at one line end, with the next line's events behind them. The
+run writers then hold at most ``STREAMS x (512 / STREAMS - 1)`` words (504 at
+``LANES = 2``, 508 at ``LANES = 4``). A decision codes at most 8 bits, so the
+packer takes at most about one write cycle in four, and port A finishes the
+runs within about 700 cycles, well inside a line. The queue head never waits
+for another stream's run, so the queue holds no more than at the flushes
+alone.
+
+.. list-table:: Event queue and run writers at a line end
+   :header-rows: 1
+
+   * - Input
+     - ``LANES``
+     - Queue entries at most
+     - Cycles until the runs are written
+   * - Runs of 148 to 184 bytes in every stream, lines at the maximum rate
+     - 2
+     - 21
+     - 369
+   * - Runs of about 150 bytes in every stream, lines at the maximum rate
+     - 4
+     - 11
+     - 162
+   * - Runs of 200 bytes in every stream, the next line at one byte a cycle
+     - 2
+     - 14
+     - 469
+   * - Runs of 424 bytes in every stream, the next line at one byte a cycle
+     - 4
+     - 8
+     - 491
+   * - Carry scene (runs of up to 183 bytes)
+     - 2
+     - 23
+     - 135
+   * - Noisiest scene
+     - 2
+     - 27
+     - 0
 
 Lost segments
 ~~~~~~~~~~~~~

@@ -554,58 +554,52 @@ module lane_fifo
   logic                                complete;
   logic [COUNT_BITS-1:0]               left;
   logic                                offload;
-  logic                                end_hold;
-  logic                                resume;
   logic                                head_go;
   logic                                bytes_go;
-  logic                                park;
   logic                                end_now;
-  logic [STREAM_BITS-1:0]              packer_stream;
-  end_payload_t                        end_payload;
+  logic                                end_wait;
+  logic                                park;
   logic                                word_write;
   logic [31:0]                         word_data;
-  logic                                push;
+  logic [STREAMS-1:0]                  push;
 
-  logic                                run_busy_q;
-  logic [STREAM_BITS-1:0]              run_stream_q;
-  logic [REGION_BITS-1:0]              run_pointer_q;
-  logic [REGION_BITS-1:0]              run_words_q;
-  logic [7:0]                          run_byte_q;
+  logic [STREAMS-1:0]                  run_busy_q;
+  logic [STREAMS-1:0][REGION_BITS-1:0] run_pointer_q;
+  logic [STREAMS-1:0][REGION_BITS-1:0] run_words_q;
+  logic [STREAMS-1:0][7:0]             run_byte_q;
+  logic [STREAMS-1:0]                  parked_q;
+  logic [STREAM_BITS-1:0]              run_stream;
   logic                                run_write;
-  logic                                parked_q;
-  logic [STREAM_BITS-1:0]              parked_stream_q;
-  end_payload_t                        parked_end_q;
 
   assign head_bytes = head.payload;
   assign head_end = head.payload[1:0];
   assign head_stream = head.stream;
 
-  // Finish a parked end as soon as the run writer is done, ahead of the head
-  assign resume = parked_q && !run_busy_q;
-  assign head_go = head_valid && !resume && !(parked_q && (parked_stream_q == head_stream));
+  // Hold an end while the stream's previous end is still parked
+  assign head_go = head_valid && !(head.end_marker && parked_q[head_stream]);
   assign bytes_go = head_go && !head.end_marker;
-  assign packer_stream = resume ? parked_stream_q : head_stream;
-  assign partial = partial_q[packer_stream];
-  assign partial_count = partial_count_q[packer_stream];
+  assign end_now = head_go && head.end_marker;
+  assign partial = partial_q[head_stream];
+  assign partial_count = partial_count_q[head_stream];
   assign first_pending = !started_q;
   assign remaining = started_q ? remaining_q : head_bytes.count;
   assign total = 11'(partial_count) + 11'(first_pending) + 11'(remaining);
   assign complete = total >= 11'd4;
   assign left = COUNT_BITS'(total - 11'd4);
 
-  // Hand the whole words of a long run to the run writer
-  // A carry can release a run of up to a region of equal bytes. Writing it
-  // from the queue head would hold every other stream's events behind it for
-  // up to a region of cycles, so the head pops after its first word.
-  assign offload = complete && (left >= COUNT_BITS'(4)) && !run_busy_q;
+  // Hand the whole words of a long run to the stream's run writer
+  // Every stream can release a run of up to a region of equal bytes at one
+  // line end. Each stream has its own run writer, so the head pops after the
+  // run's first word and never waits for another stream's run. A stream whose
+  // writer is still busy writes a further run from the head.
+  assign offload = complete && (left >= COUNT_BITS'(4)) && !run_busy_q[head_stream];
 
-  // Park a segment end whose stream still has run words to write
-  // The end follows the flush run at once, so holding it at the head would
-  // stop the other streams' flushes behind it.
-  assign end_hold = run_busy_q && (run_stream_q == head_stream);
-  assign park = head_go && head.end_marker && end_hold;
-  assign end_now = resume || (head_go && head.end_marker && !end_hold);
-  assign end_payload = resume ? parked_end_q : head_end;
+  // Park the push of an end whose stream still has run words to write
+  // The end's own word and pointers are done at once, so the stream's next
+  // segment can follow. A dropped segment cancels its run instead, because
+  // its space is given back.
+  assign end_wait = run_busy_q[head_stream] && !head_end.drop;
+  assign park = end_now && end_wait;
 
   // Line up the held bytes, the first byte and the run byte
   always_comb begin
@@ -627,22 +621,38 @@ module lane_fifo
     queue_pop = 1'b0;
     word_write = 1'b0;
     word_data = assembled;
-    push = 1'b0;
     if (bytes_go) begin
       word_write = complete;
       queue_pop = !complete || (left == '0) || offload;
     end else if (end_now) begin
-      word_write = !end_payload.drop && (partial_count != '0);
+      word_write = !head_end.drop && (partial_count != '0);
       word_data = padded;
-      push = end_payload.push;
-      queue_pop = !resume;
-    end else if (park) begin
       queue_pop = 1'b1;
     end
   end
 
-  // Write run words in the cycles that the head leaves free
-  assign run_write = run_busy_q && !word_write;
+  // Push a parked end once its run is written, else at the end itself
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (parked_q[s]) begin
+        push[s] = !run_busy_q[s];
+      end else begin
+        push[s] = end_now && head_end.push && !end_wait && (head_stream == STREAM_BITS'(s));
+      end
+    end
+  end
+
+  // Give a free write cycle to the lowest busy run writer
+  always_comb begin
+    run_stream = '0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (run_busy_q[s]) begin
+        run_stream = STREAM_BITS'(s);
+      end
+    end
+  end
+
+  assign run_write = (run_busy_q != '0) && !word_write;
 
   logic                   write_valid_q;
   logic [8:0]             write_address_q;
@@ -662,11 +672,11 @@ module lane_fifo
     end else begin
       write_valid_q <= word_write || run_write;
       if (word_write) begin
-        write_address_q <= {packer_stream, write_pointer_q[packer_stream]};
+        write_address_q <= {head_stream, write_pointer_q[head_stream]};
         write_data_q <= word_data;
       end else if (run_write) begin
-        write_address_q <= {run_stream_q, run_pointer_q};
-        write_data_q <= {4{run_byte_q}};
+        write_address_q <= {run_stream, run_pointer_q[run_stream]};
+        write_data_q <= {4{run_byte_q[run_stream]}};
       end
 
       // bytes
@@ -690,52 +700,56 @@ module lane_fifo
 
       // segment end
       if (end_now) begin
-        partial_count_q[packer_stream] <= '0;
-        if (end_payload.drop) begin
-          write_pointer_q[packer_stream] <= segment_base_q[packer_stream];
+        partial_count_q[head_stream] <= '0;
+        if (head_end.drop) begin
+          write_pointer_q[head_stream] <= segment_base_q[head_stream];
         end else if (word_write) begin
-          write_pointer_q[packer_stream] <= write_pointer_q[packer_stream] + 1'b1;
-          segment_base_q[packer_stream] <= write_pointer_q[packer_stream] + 1'b1;
+          write_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+          segment_base_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
         end else begin
-          segment_base_q[packer_stream] <= write_pointer_q[packer_stream];
+          segment_base_q[head_stream] <= write_pointer_q[head_stream];
         end
       end
     end
   end
 
-  // Run writer
+  // Run writers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_busy_q <= 1'b0;
-      run_stream_q <= '0;
+      run_busy_q <= '0;
       run_pointer_q <= '0;
       run_words_q <= '0;
       run_byte_q <= '0;
-    end else if (bytes_go && offload) begin
-      run_busy_q <= 1'b1;
-      run_stream_q <= head_stream;
-      run_pointer_q <= write_pointer_q[head_stream] + 1'b1;
-      run_words_q <= REGION_BITS'(left >> 2);
-      run_byte_q <= head_bytes.run;
-    end else if (run_write) begin
-      run_busy_q <= run_words_q != REGION_BITS'(1);
-      run_pointer_q <= run_pointer_q + 1'b1;
-      run_words_q <= run_words_q - 1'b1;
+    end else begin
+      if (run_write) begin
+        run_busy_q[run_stream] <= run_words_q[run_stream] != REGION_BITS'(1);
+        run_pointer_q[run_stream] <= run_pointer_q[run_stream] + 1'b1;
+        run_words_q[run_stream] <= run_words_q[run_stream] - 1'b1;
+      end
+      if (bytes_go && offload) begin
+        run_busy_q[head_stream] <= 1'b1;
+        run_pointer_q[head_stream] <= write_pointer_q[head_stream] + 1'b1;
+        run_words_q[head_stream] <= REGION_BITS'(left >> 2);
+        run_byte_q[head_stream] <= head_bytes.run;
+      end
+      if (end_now && head_end.drop) begin
+        run_busy_q[head_stream] <= 1'b0;
+      end
     end
   end
 
-  // Parked end
+  // Parked ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parked_q <= 1'b0;
-      parked_stream_q <= '0;
-      parked_end_q <= '0;
-    end else if (park) begin
-      parked_q <= 1'b1;
-      parked_stream_q <= head_stream;
-      parked_end_q <= head_end;
-    end else if (resume) begin
-      parked_q <= 1'b0;
+      parked_q <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (parked_q[s]) begin
+          parked_q[s] <= run_busy_q[s];
+        end else begin
+          parked_q[s] <= park && (head_stream == STREAM_BITS'(s));
+        end
+      end
     end
   end
 
@@ -750,26 +764,15 @@ module lane_fifo
   logic [9:0]                                admitted_free_q;
   logic [9:0]                                admitted_bytes;
   descriptor_t                               written;
-  logic                                      push_q;
-  logic [STREAM_BITS-1:0]                    push_stream_q;
+  logic [STREAMS-1:0]                        push_q;
 
   // Show a descriptor one cycle after its last word is written, because a
   // port B read of the word in the write cycle returns the old contents.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_q <= 1'b0;
-      push_stream_q <= '0;
+      push_q <= '0;
     end else begin
       push_q <= push;
-      push_stream_q <= packer_stream;
-    end
-  end
-
-  logic [STREAMS-1:0]                        pushes;
-
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      pushes[s] = push_q && (push_stream_q == STREAM_BITS'(s));
     end
   end
 
@@ -819,7 +822,7 @@ module lane_fifo
           end
         end
         descriptor_stored_q[s] <= descriptor_stored_q[s] + (DESCRIPTOR_BITS + 1)'(admit_q[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
-        descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(pushes[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
+        descriptor_count_q[s] <= descriptor_count_q[s] + (DESCRIPTOR_BITS + 1)'(push_q[s]) - (DESCRIPTOR_BITS + 1)'(descriptor_pop[s]);
       end
     end
   end
@@ -897,7 +900,8 @@ module lane_fifo
   );
 
   assign idle = !start_valid_q && (byte_valid_q == '0) && !end_valid_q && !event_valid_q && (active_q == '0) && (admit_q == '0)
-              && (queue_count_q == '0) && !write_valid_q && !run_busy_q && !parked_q && !push_q && (descriptor_valid == '0);
+              && (queue_count_q == '0) && !write_valid_q && (run_busy_q == '0) && (parked_q == '0) && (push_q == '0)
+              && (descriptor_valid == '0);
 
   // Checks
   // verilator lint_off SYNCASYNCNET
@@ -912,7 +916,7 @@ module lane_fifo
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(push_q && push_stream_q == STREAM_BITS'(s)) || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
+      !push_q[s] || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
       else $error("lane_fifo: descriptor queue %0d overflow", s);
 
     assert property (@(posedge clk) disable iff (!rst_n)

@@ -99,10 +99,17 @@ module lane_fifo_tb;
   int unsigned  line_number = 0;
   int           queue_peak = 0;
 
-  // Track the event queue level
+  int           run_cycles = 0;
+  int           run_cycles_peak = 0;
+
+  // Track the event queue level and the run writers' busy time
   always @(posedge clk) begin
     if (int'(dut.queue_count_q) > queue_peak) begin
       queue_peak = int'(dut.queue_count_q);
+    end
+    run_cycles = (dut.run_busy_q != '0) ? run_cycles + 1 : 0;
+    if (run_cycles > run_cycles_peak) begin
+      run_cycles_peak = run_cycles;
     end
   end
 
@@ -399,6 +406,51 @@ module lane_fifo_tb;
     tick();
   endtask
 
+  // Every stream releases a run as long as its region allows at one line end,
+  // and the next line's bytes follow at one a cycle
+  task automatic line_end_runs();
+    int next_bytes;
+    int run;
+    next_bytes = 256 / STREAMS;
+    run = REGION_BYTES - 24 - next_bytes;
+    for (int s = 0; s < STREAMS; s++) begin
+      start(s, 1'b0, s == 0);
+      tick();
+      tick();
+    end
+
+    // plain bytes, then the runs of every stream within a few cycles
+    for (int cycle = 0; cycle < 8 * STREAMS; cycle++) begin
+      emit(0, cycle % STREAMS, 8'($urandom), 8'hFF, 0);
+      tick();
+    end
+    for (int s = 0; s < STREAMS; s += 2) begin
+      emit(0, s, 8'($urandom), (s % 4 == 0) ? 8'hFF : 8'h00, run);
+      emit(1, s + 1, 8'($urandom), 8'hFF, run - s);
+      tick();
+    end
+
+    // flush tails and ends, each stream starting its next line at once
+    for (int s = 0; s < STREAMS; s++) begin
+      emit(0, s, 8'($urandom), 8'hFF, 0);
+      emit(1, s, 8'($urandom), 8'hFF, 1);
+      tick();
+      finish(s, 1'b0, 1'b0, 1'b0);
+      start(s, 1'b0, 1'b0);
+      tick();
+    end
+
+    // next line at one byte a cycle
+    for (int cycle = 0; cycle < next_bytes * STREAMS; cycle++) begin
+      emit(0, cycle % STREAMS, 8'($urandom), 8'hFF, 0);
+      tick();
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      finish(s, 1'b0, 1'b0, 1'b0);
+      tick();
+    end
+  endtask
+
   task automatic segment_of(input int stream, input int bytes, input bit restart, input bit frame_start,
                             input bit must_lose, input bit may_lose, input bit discarded);
     start(stream, restart, frame_start);
@@ -457,6 +509,19 @@ module lane_fifo_tb;
     $display("flush: event queue peak %0d entries", queue_peak);
     check(lost_events == 0 && discard_events == 0, "coder flush: no loss");
     $display("flush: %0d passed, %0d failed so far", passed, failed);
+
+    $display("runs: every stream releases a long run at one line end");
+    queue_peak = 0;
+    run_cycles_peak = 0;
+    for (int i = 0; i < 3; i++) begin
+      line_end_runs();
+      wait_drained(5000);
+    end
+    $display("runs: event queue peak %0d entries, run writers busy for %0d cycles at most", queue_peak,
+             run_cycles_peak);
+    check(lost_events == 0 && discard_events == 0 && stream_lost_pulses == 0, "runs: no loss");
+    check(run_cycles_peak <= 700, "runs: written within 700 cycles");
+    $display("runs: %0d passed, %0d failed so far", passed, failed);
 
     $display("loss: region overflow with the reader stopped");
     reader_enable = 1'b0;
