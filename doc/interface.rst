@@ -295,15 +295,22 @@ once ``reg_ack`` is low.
 Output stalls
 -------------
 
+While ``out_ready`` is high the merger sends one word a cycle, header words
+included, and a segment of four or more data words follows the previous one
+with no gap. A segment of fewer data words, a lost one for example, takes six
+cycles. A line therefore takes about as many cycles to send as it has words.
+
 A stream's region of the lane FIFO has the size given in the specification's
-"Sizes" table, and the noisiest scene (uniform 12-bit noise) gives segments of
-49 to 53 data words. When
-``out_ready`` falls at a line end, every region holds a whole segment while its
-stream starts on the next line. On that scene at the maximum line rate you can
-hold ``out_ready`` low for up to 1,720 cycles (13.3 us) once per line before a
-segment is lost. The merger then needs about 870 cycles with ``out_ready`` high
-to send the line. The derivation is in the reference model's README, section "Output stall",
-and ``make model`` replays it on the coded bytes.
+"Sizes" table. Uniform 12-bit noise gives segments of 49 to 51 data words, and
+51 to 55 on a frame's first line, where the models start afresh. A line of it
+takes 825 to 878 cycles to send. When ``out_ready`` falls at a line end, every
+region holds a whole segment while its stream starts on the next line. On
+uniform noise at the maximum line rate you can hold ``out_ready`` low for up
+to 1,600 cycles (12.4 us) once per line before a segment is lost. A scene
+whose segments reach the largest size that the coding allows leaves fewer
+bytes free in each region, so its budget is much shorter. The derivation is in
+the reference model's README, section "Output stall", and ``make model``
+replays it on the coded bytes.
 
 A longer stall loses segments. Each one is sent as a header with ``lost`` set
 and no data, or, when the stream's descriptor queue is full, not at all. The

@@ -148,17 +148,31 @@ module output_merger_tb;
     out_ready <= ($urandom_range(99) < ready_percent);
   end
 
+  // Queue one segment and its expected words
+  task automatic add_segment(input int stripe, input descriptor_t head);
+    segment_t    segment;
+    logic [31:0] word_0;
+    logic [31:0] word_1;
+    segment.head = head;
+    segment.words.delete();
+    for (int w = 0; w < int'(head.length_words); w++) begin
+      segment.words.push_back($urandom);
+    end
+    word_0 = {16'hFA57, 4'(stripe), head.frame_start, head.restart, head.lost, 1'b0, head.length_words};
+    word_1 = {head.frame, head.line, head.pad_bytes, 2'b00, 8'h00};
+    word_1[7:0] = crc_bytes({word_0, word_1[31:8]});
+    expected.push_back(word_0);
+    expected.push_back(word_1);
+    foreach (segment.words[w]) begin
+      expected.push_back(segment.words[w]);
+    end
+    segments[stripe % LANES][stripe / LANES].push_back(segment);
+  endtask
+
   // Queue one line of segments, stripes 0 to 15
   task automatic add_line(input int line, input int max_words);
     for (int stripe = 0; stripe < 16; stripe++) begin
-      segment_t    segment;
       descriptor_t head;
-      int          lane;
-      int          stream;
-      logic [31:0] word_0;
-      logic [31:0] word_1;
-      lane = stripe % LANES;
-      stream = stripe / LANES;
       head.frame_start = (line % 5) == 0;
       head.restart = $urandom_range(7) == 0;
       head.lost = $urandom_range(9) == 0;
@@ -169,21 +183,31 @@ module output_merger_tb;
         head.length_words = 8'(REGION_WORDS);
       end
       head.pad_bytes = (head.length_words == 0) ? 2'd0 : 2'($urandom_range(3));
-      segment.head = head;
-      segment.words.delete();
-      for (int w = 0; w < int'(head.length_words); w++) begin
-        segment.words.push_back($urandom);
-      end
-      word_0 = {16'hFA57, 4'(stripe), head.frame_start, head.restart, head.lost, 1'b0, head.length_words};
-      word_1 = {head.frame, head.line, head.pad_bytes, 2'b00, 8'h00};
-      word_1[7:0] = crc_bytes({word_0, word_1[31:8]});
-      expected.push_back(word_0);
-      expected.push_back(word_1);
-      foreach (segment.words[w]) begin
-        expected.push_back(segment.words[w]);
-      end
-      segments[lane][stream].push_back(segment);
+      add_segment(stripe, head);
     end
+  endtask
+
+  // Queue a line whose segments all hold the same number of data words
+  task automatic add_even_line(input int line, input int words);
+    for (int stripe = 0; stripe < 16; stripe++) begin
+      descriptor_t head;
+      head = '0;
+      head.lost = words == 0;
+      head.line = 12'(line);
+      head.length_words = 8'(words);
+      add_segment(stripe, head);
+    end
+  endtask
+
+  // Send what is queued with out_ready high and return the cycles taken
+  task automatic time_lines(output int cycles, output int words);
+    words = expected.size();
+    cycles = 0;
+    while (expected.size() != 0 && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(expected.size() == 0, "timed lines sent");
   endtask
 
   task automatic run_until_empty(input int limit);
@@ -230,6 +254,27 @@ module output_merger_tb;
     $display("sent %0d words in %0d cycles", received - words_before, cycles);
     run_until_empty(1000);
     $display("%0d passed, %0d failed so far", passed, failed);
+
+    // The first word needs about ten cycles to reach the pins
+    $display("one word a cycle while out_ready is high");
+    ready_percent = 100;
+    for (int words = 4; words <= 52; words += 48) begin
+      int sent;
+      add_even_line(50, words);
+      add_even_line(51, words);
+      time_lines(cycles, sent);
+      $display("segments of %0d data words: %0d words in %0d cycles", words, sent, cycles);
+      check(cycles <= sent + 12, $sformatf("%0d words sent in %0d cycles", sent, cycles));
+      run_until_empty(1000);
+    end
+    begin
+      int sent;
+      add_even_line(52, 0);
+      time_lines(cycles, sent);
+      $display("lost segments: %0d words in %0d cycles", sent, cycles);
+      check(cycles <= 6 * 16 + 12, $sformatf("16 lost segments sent in %0d cycles", cycles));
+      run_until_empty(1000);
+    end
 
     $display("skid buffer under random out_ready");
     for (int round = 0; round < 4; round++) begin
