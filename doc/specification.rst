@@ -638,8 +638,8 @@ may be discarded.
      - Minimum length
    * - ``rst_n`` alone
      - the compressor, the register block and the core side of the register
-       port, except the core side's request synchronizer, taken flag,
-       acknowledge and read-data holding register
+       port, except the core side's request synchronizer, core-reset
+       synchronizer, taken flag, acknowledge and read-data holding register
      - 4 clk cycles (31 ns)
    * - ``reg_rst_n`` alone
      - the reg_clk side of the register port
@@ -648,10 +648,17 @@ may be discarded.
      - everything, including the core side's handshake state
      - 4 reg_clk cycles (160 ns), overlapping
 
-A request that the core side has not taken when ``rst_n`` is asserted is
-performed after the reset ends. One that it has taken completes, with its read
-data held, and the reset clears whatever that access wrote. No new request is
-taken while ``rst_n`` is asserted. After ``reg_rst_n`` alone, the reg_clk side
+The core side stops taking requests through a two-flop synchronizer of the
+core reset, so that the decision to take changes only at ``clk`` edges. A
+request can still be taken at the first three ``clk`` edges after ``rst_n``
+falls, and none is taken from the fourth edge until the reset has ended. The
+register block's registers, and the copies of the frame and line numbers and
+of the BIST state that reads return, clear at the first edge that takes no
+request. Every value that a read can return therefore changes only at ``clk``
+edges. A request that the core side has taken completes, with its read data
+held, and the reset clears whatever that access wrote. One that it has not
+taken by the fourth edge is performed after the reset ends. After
+``reg_rst_n`` alone, the reg_clk side
 waits for the synchronized acknowledge to fall before it takes a new request.
 The minimum lengths cover the two-flop synchronizers and the handshake
 synchronizers (two cycles each), with margin for the asynchronous assertion.

@@ -115,9 +115,13 @@ module register_handshake_tb;
   );
 
   // watch the core side
+  // Takes may go on for three clk edges after rst_n falls and stop from the fourth.
+  int core_reset_edges = 0;
+
   always @(posedge clk) begin
-    if (u_block.take && !core_rst_n) begin
-      $display("FAIL request taken during core reset at %0t", $time);
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if (u_block.take && core_reset_edges >= 4) begin
+      $display("FAIL request taken at clk edge %0d of the core reset at %0t", core_reset_edges, $time);
       failed++;
     end
     if (u_block.write_access) begin
@@ -429,6 +433,204 @@ module register_handshake_tb;
     rst_n = 1'b1;
     read_register(8'h00, ID_VALUE);
     read_register(8'h04, 32'h0);
+  endtask
+
+  // clear the compressor's outputs with the core reset
+  always @(negedge core_rst_n) begin
+    frame = '0;
+    line = '0;
+    lane_idle = '1;
+  end
+
+  // next state of the acknowledge and read data flops
+  logic        acknowledge_next;
+  logic [31:0] read_data_next;
+
+  assign acknowledge_next = u_block.take || (u_block.request_synced && acknowledge);
+  assign read_data_next = u_block.take ? u_block.read_value : read_data;
+
+  // changes of the take decision between clk edges
+  // A zero-delay run cannot show the race at the take, so the take decision and
+  // the next state of acknowledge and read_data must change only at a rising
+  // clk edge. Changes are judged at the following falling edge.
+  bit     edge_watch = 1'b0;
+  longint rise_ps = -1;
+  longint take_change_ps [$];
+  longint acknowledge_change_ps [$];
+  longint read_data_change_ps [$];
+  int     take_strays = 0;
+  int     acknowledge_strays = 0;
+  int     read_data_strays = 0;
+  int     trial_takes = 0;
+  real    trial_take_time = 0.0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic int strays(ref longint change_ps [$]);
+    int count = 0;
+    foreach (change_ps[i]) begin
+      if (change_ps[i] != rise_ps) begin
+        count++;
+      end
+    end
+    change_ps.delete();
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    rise_ps = now_ps();
+  end
+
+  always @(u_block.take) begin
+    if (edge_watch) begin
+      take_change_ps.push_back(now_ps());
+    end
+  end
+
+  always @(acknowledge_next) begin
+    if (edge_watch) begin
+      acknowledge_change_ps.push_back(now_ps());
+    end
+  end
+
+  always @(read_data_next) begin
+    if (edge_watch) begin
+      read_data_change_ps.push_back(now_ps());
+    end
+  end
+
+  always @(negedge clk) begin
+    take_strays += strays(take_change_ps);
+    acknowledge_strays += strays(acknowledge_change_ps);
+    read_data_strays += strays(read_data_change_ps);
+  end
+
+  always @(posedge acknowledge) begin
+    if (edge_watch) begin
+      trial_takes++;
+      trial_take_time = $realtime;
+    end
+  end
+
+  // core reset near the take of a synchronized access
+  // Kinds 0 to 3 read STATUS, FRAME, IDLE and LOST_COUNT, and kind 4 clears
+  // LOST_COUNT. The offset places the fall of rst_n from the clk edge that
+  // would take the access.
+  string      take_kinds [5] = '{"STATUS read", "FRAME read", "IDLE read", "LOST_COUNT read",
+                                 "LOST_COUNT clearing write"};
+  logic [7:0] take_addresses [5] = '{8'h08, 8'h14, 8'h1C, 8'h18, 8'h18};
+
+  task automatic reset_at_take(input int kind, input real offset, output string outcome);
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    logic [31:0] result;
+    logic        returned_ok;
+    logic        completed;
+    real         fall_time;
+    real         release_time;
+    string       what;
+
+    // Give the register a value that the reset changes
+    reset_value = '0;
+    case (kind)
+      0: begin
+        @(negedge clk);
+        long_line = 1'b1;
+        bist_drop = 1'b1;
+        @(negedge clk);
+        long_line = 1'b0;
+        bist_drop = 1'b0;
+        old_value = 32'h0A;
+      end
+      1: begin
+        @(negedge clk);
+        frame = 8'h5A;
+        line = 12'h3C1;
+        old_value = 32'h03C1_005A;
+      end
+      2: begin
+        @(negedge clk);
+        lane_idle = '0;
+        old_value = 32'h0;
+        reset_value = 32'h1;
+      end
+      default: begin
+        add_losses(5);
+        old_value = 32'd5;
+      end
+    endcase
+    pulse_core(2);
+
+    // Fall within the cycle in which the access waits to be taken
+    @(negedge clk);
+    take_strays = 0;
+    acknowledge_strays = 0;
+    read_data_strays = 0;
+    trial_takes = 0;
+    edge_watch = 1'b1;
+    fork
+      begin
+        @(posedge u_block.request_synced);
+        #(CLK_PERIOD + offset);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        #(CORE_RESET_LENGTH);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      transfer(kind == 4, take_addresses[kind], $urandom, result, completed);
+    join
+    pulse_core(4);
+    @(negedge clk);
+    edge_watch = 1'b0;
+
+    what = $sformatf("%s, rst_n %0.3f ns from the take edge", take_kinds[kind], offset);
+    check($sformatf("%s: take decision changes only at clk edges (%0d take, %0d acknowledge, %0d read data changes between edges)",
+                    what, take_strays, acknowledge_strays, read_data_strays),
+          take_strays == 0 && acknowledge_strays == 0 && read_data_strays == 0);
+
+    // Check the port rules around the reset
+    if (trial_take_time < fall_time) begin
+      outcome = "T";
+      returned_ok = result == old_value;
+    end else if (trial_take_time > release_time) begin
+      outcome = "A";
+      returned_ok = result == reset_value;
+    end else begin
+      outcome = "R";
+      returned_ok = result == old_value || result == reset_value;
+    end
+    check($sformatf("%s: completes, taken once (%0d)", what, trial_takes), completed && trial_takes == 1);
+    check($sformatf("%s, taken %s: returns 0x%08h, 0x%08h before the reset and 0x%08h after it",
+                    what, outcome, result, old_value, reset_value),
+          returned_ok);
+    if (kind >= 3) begin
+      read_register(8'h18, 32'h0);
+    end
+  endtask
+
+  task automatic test_reset_at_take();
+    real   offsets [10] = '{-CLK_PERIOD, -CLK_PERIOD + 0.001, -5.0, -CLK_PERIOD / 2, -2.0, -0.5, -0.05, -0.001,
+                            0.0, 0.001};
+    string outcome;
+    string outcomes;
+    $display("register_handshake_tb: core reset near the take of a synchronized access");
+    outcomes = "";
+    foreach (offsets[i]) begin
+      outcomes = {outcomes, $sformatf(" %0.3f", offsets[i])};
+    end
+    $display("register_handshake_tb: rst_n falls at these offsets in ns from the take edge:%s", outcomes);
+    for (int kind = 0; kind < 5; kind++) begin
+      outcomes = "";
+      foreach (offsets[i]) begin
+        reset_at_take(kind, offsets[i], outcome);
+        outcomes = {outcomes, outcome};
+      end
+      $display("register_handshake_tb: %s taken before the reset (T), in it (R) or after it (A), by offset: %s",
+               take_kinds[kind], outcomes);
+    end
   endtask
 
   // reg_clk reset alone in each cycle of a write
@@ -744,6 +946,7 @@ module register_handshake_tb;
     test_registers();
     test_lost_clear();
     test_core_reset();
+    test_reset_at_take();
     test_reg_reset();
     test_both_resets();
     test_registers();
