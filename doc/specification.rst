@@ -321,17 +321,20 @@ Arithmetic coder
 
 The coder is a binary range coder with a 32-bit range and a carry, kept per
 stream: ``low`` (33 bits), ``range`` (32 bits), the held byte ``cache`` (8
-bits) and the pending count ``pending`` (12 bits). At the start of every line
-the state is ``low = 0, range = 0xFFFFFFFF, cache = 0, pending = 1``. A
+bits), the pending count ``pending`` (12 bits) and the signed segment budget
+``budget`` (12 bits). At the start of every line the state is
+``low = 0, range = 0xFFFFFFFF, cache = 0, pending = 1, budget = 312``. A
 decision with bit ``d`` and probability ``pmix`` (of a 1) does::
 
-    bound = (range >> 16) * pmix
+    p = pmix if budget >= 0, else 32768
+    bound = (range >> 16) * p
     if d = 1:  range = bound
     else:      low = low + bound;  range = range - bound
-    while range < 2^24:  range = range << 8;  shift_low()
+    budget = budget + 1
+    while range < 2^24:  range = range << 8;  shift_low();  budget = budget - 8
 
-Because ``pmix`` lies within 256 to 65,280, ``range`` is at least ``2^16``
-after the split, and a decision shifts out at most two bytes. ::
+Because ``p`` lies within 256 to 65,280, ``range`` is at least ``2^16``
+after the split, so the loop runs at most once. ::
 
     shift_low():
         if low < 0xFF000000 or low >= 2^32:
@@ -349,6 +352,25 @@ each segment afresh, as an LZMA-style range decoder reads it.
 
 A stream's models, weights and ``rows_above`` persist from line to line of a
 frame. They start afresh at a frame start and at a restart.
+
+Segment budget
+~~~~~~~~~~~~~~
+
+The budget bounds the size of a segment whatever the pixels. Decision ``k`` of
+a line (from 0) is coded with ``pmix`` only while ``8 n + 8 <= 320 + k``, where
+``n`` is the number of ``shift_low`` calls of the line so far, pending bytes
+included. The allowance is therefore 40 bytes plus one bit per decision, less
+the byte that the decision itself may shift out. A decision over budget is
+coded at one half and costs about one bit whatever ``d`` is, so a stream never
+codes much more than 12 bits a pixel. The models and the mixer are updated from
+``pmix`` and ``d`` as usual. A decoder's range follows the coder's, so it keeps
+the same budget and needs no side information.
+
+A segment then holds at most 238 bytes (60 data words), which fits the region
+at both lane counts. The derivation, and what it leaves of a region for the
+next line, are in the reference model's README, section "Segment budget". On
+the scenes in ``tests/cases/`` no decision goes over budget, and the closest
+comes within 10 bits of it.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -388,8 +410,8 @@ A stream enters every ``STREAMS`` cycles (8 at ``LANES = 2``, 4 at
    * - T5
      -
      - M3, error and three weight deltas
-     - C1, state read and ``(range >> 16) * pmix`` reduced to a sum row and a
-       carry row
+     - C1, state read, ``p`` chosen by the budget, and ``(range >> 16) * p``
+       reduced to a sum row and a carry row
    * - T6
      -
      - M4, weights clamped and written back
@@ -397,7 +419,7 @@ A stream enters every ``STREAMS`` cycles (8 at ``LANES = 2``, 4 at
    * - T7
      -
      -
-     - C3, normalization of up to two bytes
+     - C3, normalization and budget update
    * - T8
      -
      -

@@ -7,6 +7,8 @@ BITPLANES = 12
 WEIGHT_GROUPS = 4
 FIFO_WORDS = 512
 SYNC = 0xFA57
+BUDGET_START = 312
+BYPASS_PROBABILITY = 32768
 
 LANES = 2
 
@@ -89,6 +91,9 @@ def update_weights(weights, count, inputs, pmix, bit):
 
 
 # Range coder
+# A segment's budget gains a bit with every decision and loses eight with every
+# byte shifted out. Once it is negative, decisions are coded at one half, so that
+# both ends follow it without side information.
 
 class RangeEncoder:
     def __init__(self):
@@ -96,21 +101,28 @@ class RangeEncoder:
         self.range = 0xFFFFFFFF
         self.cache = 0
         self.pending = 1
+        self.budget = BUDGET_START
+        self.bypassed = 0
         self.output = bytearray()
         self.longest_run = 0
         self.longest_carry_run = 0
         self.byte_counts = []
 
     def encode(self, bit, pmix):
+        if self.budget < 0:
+            pmix = BYPASS_PROBABILITY
+            self.bypassed += 1
         bound = (self.range >> 16) * pmix
         if bit:
             self.range = bound
         else:
             self.low += bound
             self.range -= bound
+        self.budget += 1
         while self.range < 0x1000000:
             self.range <<= 8
             self.shift_low()
+            self.budget -= 8
         self.byte_counts.append(len(self.output))
 
     def shift_low(self):
@@ -140,6 +152,7 @@ class RangeDecoder:
         self.data = data
         self.position = 0
         self.range = 0xFFFFFFFF
+        self.budget = BUDGET_START
         self.code = 0
         for _ in range(5):
             self.code = ((self.code << 8) | self.next_byte()) & 0xFFFFFFFF
@@ -152,6 +165,8 @@ class RangeDecoder:
         return 0
 
     def decode(self, pmix):
+        if self.budget < 0:
+            pmix = BYPASS_PROBABILITY
         bound = (self.range >> 16) * pmix
         if self.code < bound:
             self.range = bound
@@ -160,9 +175,11 @@ class RangeDecoder:
             self.code -= bound
             self.range -= bound
             bit = 0
+        self.budget += 1
         while self.range < 0x1000000:
             self.range <<= 8
             self.code = (self.code << 8) | self.next_byte()
+            self.budget -= 8
         return bit
 
 
@@ -479,6 +496,7 @@ class EncodeResult:
         self.longest_run = 0
         self.longest_carry_run = 0
         self.largest_segment = 0
+        self.bypassed = 0
         self.byte_counts = {}
 
 
@@ -504,6 +522,7 @@ def encode_lines(lines, lost=(), discarded=(), lanes=LANES):
             result.longest_run = max(result.longest_run, encoder.longest_run)
             result.longest_carry_run = max(result.longest_carry_run, encoder.longest_carry_run)
             result.largest_segment = max(result.largest_segment, len(data))
+            result.bypassed += encoder.bypassed
 
             key = (coded.frame, coded.line, stripe)
             result.byte_counts[key] = (encoder.byte_counts, len(encoder.output))

@@ -7,11 +7,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faujasite_decoder import decode_words
-from faujasite_model import (LANES, SQUASH_TABLE, STRETCH_TABLE, STRIPE_WIDTH, STRIPES,
-                             RangeEncoder, encode_events, parse_header, region_words,
-                             update_probability)
+from faujasite_model import (LANES, LINE_WIDTH, SQUASH_TABLE, STRETCH_TABLE, STRIPE_WIDTH,
+                             STRIPES, RangeEncoder, encode_events, parse_header,
+                             region_words, update_probability)
 from make_vectors import CASES, bits_per_pixel, case_events, pixel_word
 from output_budget import ready_budget
+from scenes import frame_events, noise_lines
+
+BUDGET_LIMIT_WORDS = 60
 
 passed = 0
 failed = 0
@@ -94,9 +97,10 @@ def check_scene(name, vector_directory, lanes):
     if result.largest_segment > region_words(lanes):
         errors.append("segment of %d words lost" % result.largest_segment)
     report(name, not errors,
-           "%d lines  %d bytes  %.3f bits/pixel  largest segment %d words  longest run %d"
+           "%d lines  %d bytes  %.3f bits/pixel  largest segment %d words  longest run %d  "
+           "%d decisions over budget"
            % (len(result.lines), 4 * len(result.words), bits_per_pixel(result),
-              result.largest_segment, result.longest_run))
+              result.largest_segment, result.longest_run, result.bypassed))
     for error in errors[:5]:
         print("    " + error)
 
@@ -195,6 +199,27 @@ def check_lost_segments(events, lanes):
         print("    " + error)
 
 
+# Segment budget after flat lines
+
+def check_budget(lanes):
+    flat = [[2048] * LINE_WIDTH for _ in range(8)]
+    events = frame_events(flat + noise_lines(8, 2))
+    result = encode_events(events, lanes=lanes)
+    decoded = decode_words(result.words, lanes)
+    errors = compare_lines(result, decoded)
+    if decoded.lost:
+        errors.append("%d segments lost" % len(decoded.lost))
+    if result.largest_segment > BUDGET_LIMIT_WORDS:
+        errors.append("segment of %d words" % result.largest_segment)
+    if result.bypassed == 0:
+        errors.append("no decision over budget")
+    report("budget after flat lines", not errors,
+           "largest segment %d words (at most %d), %d decisions over budget"
+           % (result.largest_segment, BUDGET_LIMIT_WORDS, result.bypassed))
+    for error in errors[:5]:
+        print("    " + error)
+
+
 # Output stall at the maximum line rate
 
 def check_ready_budget(name, result, lanes):
@@ -233,6 +258,9 @@ def main():
 
     print("checking lost segments", flush=True)
     check_lost_segments(results["smooth8"][0], lanes)
+
+    print("checking the segment budget", flush=True)
+    check_budget(lanes)
 
     for name in ("noise16", "frames"):
         print("checking output stall on %s" % name, flush=True)

@@ -37,6 +37,9 @@ module arithmetic_coder
   localparam int LEVELS = 6;
   localparam int ROWS [LEVELS + 1] = '{16, 11, 8, 6, 4, 3, 2};
 
+  // Segment budget in bits at a line's first decision
+  localparam logic signed [11:0] BUDGET_START = 12'sd312;
+
   typedef struct packed {
     logic [STREAM_BITS-1:0] stream;
     logic                   start;
@@ -52,6 +55,7 @@ module arithmetic_coder
   logic [31:0]            range_q [STREAMS];
   logic [7:0]             cache_q [STREAMS];
   logic [11:0]            pending_q [STREAMS];
+  logic signed [11:0]     budget_q [STREAMS];
 
   // final state of each stream's last line
   logic [7:0]             flush_first_q [STREAMS];
@@ -87,6 +91,7 @@ module arithmetic_coder
   logic [7:0]             c4_first_byte_q;
   logic                   c4_carry_q;
   logic [11:0]            c4_count_q;
+  logic signed [11:0]     c4_budget_q;
 
   // event queue
   entry_t                 queue_q [DEPTH];
@@ -98,18 +103,22 @@ module arithmetic_coder
 
   logic [32:0]            c1_low;
   logic [31:0]            c1_range;
+  logic                   c1_bypass;
+  logic [15:0]            c1_probability;
   logic [31:0]            rows [LEVELS + 1][16] /* verilator split_var */;
   logic [31:0]            bound;
   logic [32:0]            split_low;
   logic [31:0]            split_range;
   logic [7:0]             c3_cache;
   logic [11:0]            c3_pending;
+  logic signed [11:0]     c3_budget;
   logic                   renormalize;
   logic                   emit;
   logic [32:0]            next_low;
   logic [31:0]            next_range;
   logic [7:0]             next_cache;
   logic [11:0]            next_pending;
+  logic signed [11:0]     next_budget;
   logic                   push;
   entry_t                 push_entry;
   entry_t                 head;
@@ -127,9 +136,15 @@ module arithmetic_coder
   assign c1_low = mix_first ? 33'd0 : low_q[mix_stream];
   assign c1_range = mix_first ? 32'hFFFF_FFFF : range_q[mix_stream];
 
+  // Code at one half once the segment has spent its budget
+  // The models and the mixer still learn from pmix. Only the coder and the
+  // decoder see the substitute, and both follow the budget on their own.
+  assign c1_bypass = !mix_first && budget_q[mix_stream][11];
+  assign c1_probability = c1_bypass ? 16'h8000 : mix_probability;
+
   // Form one row per probability bit
   for (genvar r = 0; r < 16; r++) begin : g_row
-    assign rows[0][r] = mix_probability[r] ? 32'(c1_range[31:16]) << r : 32'd0;
+    assign rows[0][r] = c1_probability[r] ? 32'(c1_range[31:16]) << r : 32'd0;
   end
 
   // Compress the rows three into two, down to a sum and a carry row
@@ -203,6 +218,7 @@ module arithmetic_coder
   // restores it to 2^24 or more.
   assign c3_cache = c3_first_q ? 8'd0 : cache_q[c3_stream_q];
   assign c3_pending = c3_first_q ? 12'd1 : pending_q[c3_stream_q];
+  assign c3_budget = c3_first_q ? BUDGET_START : budget_q[c3_stream_q];
   assign renormalize = c3_range_q[31:24] == 8'd0;
   assign emit = renormalize && (c3_low_q[32] || c3_low_q[31:24] != 8'hFF);
 
@@ -211,7 +227,9 @@ module arithmetic_coder
     next_range = c3_range_q;
     next_cache = c3_cache;
     next_pending = c3_pending;
+    next_budget = c3_budget + 12'sd1;
     if (renormalize) begin
+      next_budget = c3_budget - 12'sd7;
       next_low = {1'b0, c3_low_q[23:0], 8'd0};
       next_range = {c3_range_q[23:0], 8'd0};
       if (emit) begin
@@ -237,6 +255,7 @@ module arithmetic_coder
       c4_first_byte_q <= '0;
       c4_carry_q <= 1'b0;
       c4_count_q <= '0;
+      c4_budget_q <= '0;
     end else begin
       c4_valid_q <= c3_valid_q;
       c4_stream_q <= c3_stream_q;
@@ -250,6 +269,7 @@ module arithmetic_coder
       c4_first_byte_q <= c3_cache + 8'(c3_low_q[32]);
       c4_carry_q <= c3_low_q[32];
       c4_count_q <= c3_pending - 12'd1;
+      c4_budget_q <= next_budget;
     end
   end
 
@@ -261,12 +281,14 @@ module arithmetic_coder
         range_q[s] <= '0;
         cache_q[s] <= '0;
         pending_q[s] <= '0;
+        budget_q[s] <= '0;
       end
     end else if (c4_valid_q) begin
       low_q[c4_stream_q] <= c4_low_q;
       range_q[c4_stream_q] <= c4_range_q;
       cache_q[c4_stream_q] <= c4_cache_q;
       pending_q[c4_stream_q] <= c4_pending_q;
+      budget_q[c4_stream_q] <= c4_budget_q;
     end
   end
 

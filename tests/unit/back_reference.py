@@ -12,8 +12,9 @@ from pathlib import Path
 LANES = 2
 STREAMS = 16 // LANES
 CONTEXT_BITS = 9 - 4 - (STREAMS.bit_length() - 1)
-STATISTICS = {"carries": 0, "longest_run": 0, "emissions": 0}
+STATISTICS = {"carries": 0, "longest_run": 0, "emissions": 0, "bypassed": 0}
 PLANES = 12
+BUDGET_START = 312
 INITIAL_WORD = (32768, 0)
 SQUASH = [
     255, 360, 508, 716, 1008, 1417, 1986, 2774, 3855, 5322, 7282, 9845, 13107,
@@ -60,6 +61,7 @@ class Coder:
         self.range = 0xFFFFFFFF
         self.cache = 0
         self.pending = 1
+        self.budget = BUDGET_START
         self.data = []
 
     def shift_low(self):
@@ -76,15 +78,20 @@ class Coder:
         self.low = (self.low % (1 << 24)) << 8
 
     def encode(self, bit, pmix):
+        if self.budget < 0:
+            pmix = 32768
+            STATISTICS["bypassed"] += 1
         bound = (self.range >> 16) * pmix
         if bit:
             self.range = bound
         else:
             self.low += bound
             self.range -= bound
+        self.budget += 1
         while self.range < 1 << 24:
             self.range <<= 8
             self.shift_low()
+            self.budget -= 8
 
     def flush(self):
         for _ in range(5):
@@ -150,6 +157,8 @@ def pixel_bits(rng, style):
         return rng.randrange(4096)
     if style == "flip":
         return rng.choice([0, 4095, 0x800, 0x7FF])
+    if style == "flat":
+        return 0
     return rng.choice([0, 1, 2, 4095])
 
 
@@ -167,6 +176,9 @@ def build_lines(rng):
         (128, "smooth", 0b0001, 0, False),
         (12, "edge", 0, 3, True),
         (40, "noisy", every, 0, False),
+        (128, "flat", 0, 0, False),
+        (128, "flat", 0, 0, False),
+        (128, "noisy", 0, 0, False),
         (1, "flip", 0, 0, False),
         (1, "flip", 1 << (STREAMS - 1), 0, False),
     ]
@@ -229,7 +241,8 @@ def main():
                 handle.write(f"{stream} 257\n")
                 expected += len(segment) + 2
     print(f"{STATISTICS['emissions']} emissions, {STATISTICS['carries']} with a carry, "
-          f"longest run {STATISTICS['longest_run']}")
+          f"longest run {STATISTICS['longest_run']}, "
+          f"{STATISTICS['bypassed']} decisions over budget")
     print(f"wrote {len(cycles)} cycles and {expected} expected tokens to {out}")
 
 
