@@ -22,8 +22,6 @@ include model/model.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include tests/formal/formal.mk
-include eco/eco.mk
-include flow/fix.mk
 
 # Run what CI runs
 test: model bench-ci formal flow-ci equivalence-ci early-ci
@@ -46,10 +44,9 @@ equivalence-ci: flow-ci final
 early-ci: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-# Sign off what ships: release 2.1's layout as make rebuilds it, held to the
-# released hash, with the metal fix of release 2.2
-# The fix's release run goes with power and IR drop on the shift workload and
-# the views beside it, five sign-off jobs in all, because with fourteen the
+# Sign off what ships: the layout as make builds it from these sources
+# The release run goes with power and IR drop on the shift workload and the
+# views beside it, five sign-off jobs in all, because with fourteen the
 # sign-off ran out of the machine's memory. The project's checks, the IR drop
 # maps and the kit's extra DRC rules follow: beside the release run, the kernel
 # stopped one of the extra decks for memory in run signoff-12. Each part's time
@@ -59,13 +56,6 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-shift
 SHIFT_WORKLOAD := -D power_workload="test=shift,seed=1" -D power_mode=shift -D power_from=shift_from_ns -D power_to=shift_to_ns
 SIGNOFF_PARTS := $(BUILD)/signoff/parts.txt
-FIX_SIGNOFF := $(BUILD)/signoff/faujasite-eco
-FIX_SIGNOFF_SHIFT := $(BUILD)/signoff/faujasite-eco-shift
-FIX_VIEW_ARGS = FLOW_BUILD=$(FIX_BUILD) FLOW_SPARES_TAKEN=$(FIX_BUILD)/changes.tsv -o $(FIX_FINAL)
-FIX_CHECK_ARGS = CHECK_NETLIST=$(FIX_BUILD)/final/$(FLOW_TOP).v CHECK_CHAIN_REPORT=$(FLOW_BUILD)/4_place/scan_groups.rpt \
-    CHECK_CLOCK_DATABASE=$(FIX_BUILD)/final/$(FLOW_TOP).odb CHECK_CLOCK_SPEF=$(FIX_BUILD)/final/$(FLOW_TOP).spef \
-    CHECK_SPARES_DEF=$(FIX_BUILD)/final/$(FLOW_TOP).def CHECK_SPARES_TAKEN=$(FIX_BUILD)/changes.tsv \
-    CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_ROOT=$(ECO_SOURCE) CHECK_BUILD=$(BUILD)/checks-fix
 
 # Run a part of the sign-off and record its time and status
 # $(call signoff_part,name,command)
@@ -77,61 +67,38 @@ define signoff_part
 	exit $$status
 endef
 
-.PHONY: signoff-base signoff-start
+.PHONY: signoff-start signoff-release
 
 signoff-start:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_PARTS)
 
 signoff: signoff-start
-	$(call signoff_part,rebuild of release 2.1,$(MAKE) --no-print-directory flow-final)
-	$(call signoff_part,hold to release 2.1's hash,$(MAKE) --no-print-directory fix-start)
-	$(call signoff_part,fix,$(MAKE) --no-print-directory fix eco-synth)
-	$(call signoff_part,release run with shift power and views,$(MAKE) --no-print-directory signoff-fix-release)
-	$(call signoff_part,project checks,$(MAKE) --no-print-directory checks $(FIX_CHECK_ARGS))
-	$(call signoff_part,IR drop maps,$(MAKE) --no-print-directory ir-maps IR_FUNC_DIR=$(FIX_SIGNOFF)/ir IR_SHIFT_DIR=$(FIX_SIGNOFF_SHIFT)/ir CHECK_BUILD=$(BUILD)/checks-fix)
-	$(call signoff_part,extra DRC rules,$(MAKE) --no-print-directory drc-extra-run SIGNOFF_DRC_CONFIG=signoff/faujasite-eco-drc.toml \
-	    SIGNOFF_DRC=$(BUILD)/signoff/faujasite-eco-drc SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_BUILD=$(FIX_BUILD))
+	$(call signoff_part,layout,$(MAKE) --no-print-directory flow-final)
+	$(call signoff_part,release run with shift power and views,$(MAKE) --no-print-directory signoff-release)
+	$(call signoff_part,project checks,$(MAKE) --no-print-directory checks)
+	$(call signoff_part,IR drop maps,$(MAKE) --no-print-directory ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir)
+	$(call signoff_part,extra DRC rules,$(MAKE) --no-print-directory drc-extra-run)
 	@cat $(SIGNOFF_PARTS)
 
-# The fix's release run, with power and IR drop on the shift workload and the
-# fix's views and mode timing beside it
+# The release run, with power and IR drop on the shift workload and the views
+# and mode timing beside it
 # A part of make signoff is passed to $(call) as one argument, so a command
 # with a comma in it, such as a list of checks, stands in a target of its own.
-.PHONY: signoff-fix-release
-signoff-fix-release:
-	@mkdir -p $(BUILD)/signoff
-	signoff run $(ECO_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(FIX_SIGNOFF_SHIFT) > $(FIX_SIGNOFF_SHIFT).log 2>&1 & \
-	shift_run=$$!; \
-	$(MAKE) --no-print-directory views mode-timing $(FIX_VIEW_ARGS) > $(BUILD)/signoff/views-fix.log 2>&1 & \
-	views_run=$$!; \
-	result=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || result=1; \
-	wait $$shift_run || result=1; \
-	echo "signoff: power and IR drop in shift"; \
-	cat $(FIX_SIGNOFF_SHIFT).log; \
-	wait $$views_run || { result=1; echo "signoff: the views failed"; }; \
-	tail -60 $(BUILD)/signoff/views-fix.log; \
-	test $$result -eq 0
-
-# Sign off release 2.1's layout alone, as its own commit did
-signoff-base: flow-final
+signoff-release:
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 1 --only power,ir $(SHIFT_WORKLOAD) --out $(SIGNOFF_SHIFT) > $(SIGNOFF_SHIFT).log 2>&1 & \
 	shift_run=$$!; \
-	$(MAKE) views mode-timing > $(BUILD)/signoff/views.log 2>&1 & \
+	$(MAKE) --no-print-directory views mode-timing > $(BUILD)/signoff/views.log 2>&1 & \
 	views_run=$$!; \
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$shift_run || status=1; \
+	result=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || result=1; \
+	wait $$shift_run || result=1; \
 	echo "signoff: power and IR drop in shift"; \
 	cat $(SIGNOFF_SHIFT).log; \
-	wait $$views_run || { status=1; echo "signoff: the views failed"; }; \
+	wait $$views_run || { result=1; echo "signoff: the views failed"; }; \
 	tail -60 $(BUILD)/signoff/views.log; \
-	exit $$status
-	$(MAKE) checks
-	$(MAKE) ir-maps IR_FUNC_DIR=$(BUILD)/signoff/faujasite/ir IR_SHIFT_DIR=$(SIGNOFF_SHIFT)/ir
-	$(MAKE) drc-extra-run
+	test $$result -eq 0
 
 # Run the kit's extra DRC rules, which a release run of this size leaves out
 # Should anything run beside it, it is the first to give way when memory runs

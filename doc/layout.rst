@@ -266,8 +266,15 @@ Metal fix
 ---------
 
 A metal fix changes the function of a released layout in the metal and via
-layers alone. ``make fix`` makes release 2.2's fix on release 2.1's final
-layout as make rebuilds it. Before anything else it holds that rebuild to the
+layers alone. Release 2.2 was such a fix of release 2.1. The present RTL holds
+its change, so the build no longer makes it, but its scripts and patch stay
+in the tree (``flow/fix.mk``, ``flow/fix_*``, ``eco/``,
+``signoff/faujasite-eco*.toml``) and run from a checkout of commit e4c5ebe,
+where ``make signoff`` rebuilds release 2.1, makes the fix and signs it off.
+This section describes them as they run there.
+
+``make fix`` makes release 2.2's fix on release 2.1's final layout as make
+rebuilds it. Before anything else it holds that rebuild to the
 released one: ``scripts/layout_hash`` hashes the final DEF and GDS with their
 dates left out, and the stage stops when either differs from
 ``eco/release-2.1.sha256`` (``make fix-start``; ``make fix-start-bad`` moves
