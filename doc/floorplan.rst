@@ -48,18 +48,16 @@ repair as well as through buffers.
 Outline
 -------
 
-The outline is fixed from the placed area of the clock-gated netlist of the
-frozen RTL with its spare cells. A trial placement with scan and spares,
-before the clock tree, on the outline of release 2.0 took 4.310 mm2 of
-standard cells, spares and macros, which a die 3,180 um wide placed at
-61.6 %. A second trial at that width took 4.290 mm2, since repair adds less
-area where the core has more room. A die of width W at 1.4:1 with the core
-margins below gives (W - 20)(W / 1.4 - 64) = 4.290 / 0.619 mm2, where 0.619
-in place of 0.62 allows for the rows that the core loses to snapping, so
-W = 3,170 um and the die is 3,170 x 2,264.285 um (7.178 mm2). The core is
-3,150 x 2,196 um (6.917 mm2) after snapping, and placement measures 62.1 % with
-the spares and 61.4 % without them (``runs/spare_cells.rst``). Release 2.0
-(3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um) were sized in
+The outline is fixed from the placed area of the clock-gated netlist with its
+spare cells. A trial placement of the present RTL with scan and spares, before
+the clock tree, on release 2.1's outline (3,170 um wide) took 4.356 mm2 of
+standard cells, spares and macros, 62.97 % of its core. A die of width W at
+1.4:1 with the core margins below gives (W - 20)(W / 1.4 - 64) = 4.356 / 0.619
+mm2, where 0.619 in place of 0.62 allows for the rows that the core loses to
+snapping, so W = 3,194 um and the die is 3,194 x 2,281.43 um (7.287 mm2). The
+core is 3,174 x 2,215.08 um (7.030 mm2) after snapping, and placement measures
+61.73 % with the spares (run route-16). Release 2.1 (3,170 x 2,264.285 um),
+release 2.0 (3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um) were sized in
 the same way for their netlists.
 
 Utilization is the area of every cell and macro of the placed DEF over the
@@ -73,7 +71,7 @@ The check fails when the figure lies outside 61.5 to 62.5 %, the half point
 on either side that a target given in whole per cent stands for, and exits
 with 2 when it cannot measure the figure (a placed DEF without cells, or with
 a cell that no LEF defines). The sizing above lands inside that band
-(61.6 % and 62.1 % in the trials). Half a point of the core is 34,600 um2,
+(61.73 % in run route-16). Half a point of the core is 34,600 um2,
 about 0.8 % of the placed area, so a netlist can move that far from the area
 that the outline was sized for before the outline must be sized again.
 ``make utilization-bad`` shows the check failing on a placed DEF with every
@@ -210,7 +208,9 @@ rebuilds the reset tree.
 The coded output registers (``out_data``, ``out_valid`` and the skid buffer
 registers that ``out_ready`` enables) are fenced into a strip 40 um deep along
 the east edge of the core, spanning the ``out_*`` pins with 10 um to spare at
-each end. The output delay of 5.04 ns leaves them about 2.5 ns from the clock
+each end, and at least as tall as holds the fenced registers at half density
+(the pin placer put the pins of run route-16 within 40 um, and the 34
+registers did not fit a strip that short). The output delay of 5.04 ns leaves them about 2.5 ns from the clock
 to the pin, and ``out_ready`` as long to reach their enables, so they must sit
 beside the pins. The fence is found by query from the ports, so it follows the
 merger's RTL.

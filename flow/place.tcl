@@ -33,14 +33,8 @@ foreach port [get_ports {out_*}] {
         set pin_high [expr {$pin_high eq "" ? [$box yMax] : max($pin_high, [$box yMax])}]
     }
 }
-set core [$block getCoreArea]
-set region [odb::dbRegion_create $block output_registers]
-odb::dbBox_create $region [expr {[$core xMax] - round($output_region_depth * $dbu)}] \
-    [expr {$pin_low - round($output_region_margin * $dbu)}] [$core xMax] \
-    [expr {$pin_high + round($output_region_margin * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region output_registers]
 set fenced {}
+set fenced_area 0
 foreach cell [concat $output_registers $ready_registers] {
     set name [get_full_name $cell]
     if {$name eq "" || [dict exists $fenced $name]} {
@@ -48,11 +42,35 @@ foreach cell [concat $output_registers $ready_registers] {
     }
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-        dict set fenced $name 1
+        set master [$inst getMaster]
+        dict set fenced $name $inst
+        set fenced_area [expr {$fenced_area + [$master getWidth] * double([$master getHeight])}]
     }
 }
-puts [format "Fenced %d output registers into %.0f um along the east pins" [dict size $fenced] $output_region_depth]
+
+# Size the strip for its registers
+# The strip spans the pins and its margins, and at least the height that holds
+# the fenced registers at output_region_density, since the pin placer may put
+# the pins closer together than the registers need.
+set core [$block getCoreArea]
+set depth [expr {round($output_region_depth * $dbu)}]
+set low [expr {$pin_low - round($output_region_margin * $dbu)}]
+set high [expr {$pin_high + round($output_region_margin * $dbu)}]
+set least [expr {round($fenced_area / $output_region_density / $depth)}]
+if {$high - $low < $least} {
+    set middle [expr {($low + $high) / 2}]
+    set low [expr {$middle - $least / 2}]
+    set high [expr {$low + $least}]
+}
+set region [odb::dbRegion_create $block output_registers]
+odb::dbBox_create $region [expr {[$core xMax] - $depth}] $low [$core xMax] $high
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region output_registers]
+dict for {name inst} $fenced {
+    $group addInst $inst
+}
+puts [format "Fenced %d output registers into %.0f x %.1f um along the east pins" [dict size $fenced] \
+    $output_region_depth [expr {($high - $low) / double($dbu)}]]
 
 # Place without timing for the stitch
 global_placement -density $place_density -skip_nesterov_place

@@ -3,11 +3,10 @@
 # Every configuration of the block includes these, the metal fix's as well as
 # the main one.
 include = "signoff/faujasite.limits.toml"
-# Time-outs are four times the tool's own, and eight for the metal fix's
-# release run: in run signoff-16 the register check of the fix, which passes
-# in 20 minutes alone (check-11, the same netlist and RTL), ran for 93
-# minutes beside the other checks and then paired no register of the RTL's
-# arrays.
+# Time-outs are eight times the tool's own: in run signoff-16 the register
+# check, which passes in 20 minutes alone (check-11, the same netlist and
+# RTL), ran for 93 minutes beside the other checks and then paired no register
+# of the RTL's arrays.
 patience = 8
 
 [[macro]]
@@ -75,5 +74,5 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # The supply enters at the six TopMetal1 tap pins of each rail, three on the
 # north edge and three on the south edge, at their centres (flow/pdn.tcl).
-sources.VDD = [["TopMetal1", 515.345, 2252.285], ["TopMetal1", 1572.0, 2252.285], ["TopMetal1", 2628.655, 2252.285], ["TopMetal1", 515.345, 12.0], ["TopMetal1", 1572.0, 12.0], ["TopMetal1", 2628.655, 12.0]]
-sources.VSS = [["TopMetal1", 541.345, 2252.285], ["TopMetal1", 1598.0, 2252.285], ["TopMetal1", 2654.655, 2252.285], ["TopMetal1", 541.345, 12.0], ["TopMetal1", 1598.0, 12.0], ["TopMetal1", 2654.655, 12.0]]
+sources.VDD = [["TopMetal1", 519.345, 2269.43], ["TopMetal1", 1584.0, 2269.43], ["TopMetal1", 2648.655, 2269.43], ["TopMetal1", 519.345, 12.0], ["TopMetal1", 1584.0, 12.0], ["TopMetal1", 2648.655, 12.0]]
+sources.VSS = [["TopMetal1", 545.345, 2269.43], ["TopMetal1", 1610.0, 2269.43], ["TopMetal1", 2674.655, 2269.43], ["TopMetal1", 545.345, 12.0], ["TopMetal1", 1610.0, 12.0], ["TopMetal1", 2674.655, 12.0]]
