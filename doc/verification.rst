@@ -92,8 +92,10 @@ flags on the other pixel inputs.
      - ``noise16``, 16 lines at the maximum line rate. Every word is checked,
        STATUS and LOST_COUNT stay 0, and ``FIGURE line_cycles`` gives the
        line period measured between the first headers of the first and last
-       lines, which must be at most the line period.
-     - R2, R3
+       lines, which must be at most the line period. No line may take more
+       than 878 cycles from its first word to its last (interface, "Output
+       stalls").
+     - R2, R3, B4
    * - ``shift``
      - SCRATCH written in func, then ``reg_clk`` stopped and ``test_mode``
        raised with ``scan_en`` low and both resets high. In capture, ID,
@@ -136,8 +138,11 @@ flags on the other pixel inputs.
    * - ``stalls``
      - ``smooth8`` and then ``edges8`` as a second frame, with ``out_ready``
        low in 30 % of the cycles. ``edges8`` also has random gaps inside its
-       lines. Every word is checked.
-     - R2
+       lines. Every word is checked. Then ``noise16`` at the maximum line rate
+       with ``out_ready`` low for 1,720 cycles from the cycle in which each
+       line's first header word appears, the frame's first line included:
+       every word is checked, and STATUS and LOST_COUNT stay 0.
+     - R2, B4
    * - ``errors``
      - The ``errors`` case, word for word, and the STATUS bits that its lines
        call for.
@@ -161,7 +166,7 @@ flags on the other pixel inputs.
        STATUS must show ``segment_lost`` (and ``segment_discarded`` when a
        line number is missing), and LOST_COUNT must equal the lost and
        discarded segments. Two lines of ``smooth8`` as a new frame must then
-       match the model. In metal revision 1 (the fix's patched bench) a
+       match the model. A
        second read must give the same count, a write to LOST_COUNT must
        return it and leave 0, a second stall is read and cleared by back to
        back writes whose returned values and the final count must add up to
@@ -170,14 +175,26 @@ flags on the other pixel inputs.
        unchanged until a write is taken.
      - R7, M4
    * - ``carry``
-     - The ``carry`` case, word for word.
-     - R3
+     - The ``carry`` case, word for word. Then ``flatnoise`` and
+       ``darknoise`` (flat lines, then noise) at the maximum line rate, word
+       for word, with no segment lost and STATUS and LOST_COUNT at 0.
+     - R3, B2
+   * - ``flushruns``
+     - The ``flushruns`` case at the maximum line rate: every stream releases
+       a pending run of up to 157 bytes at each of four line ends. Every word
+       is checked, no segment may be lost or missing, and STATUS and
+       LOST_COUNT stay 0.
+     - B3
    * - ``overrun``
      - Six lines of ``smooth8`` at twice the maximum line rate. ``row_busy``
        must be set, every line that is emitted must be whole with well-formed
        headers, line 0 must match the model, and a new frame afterwards must
-       match the model.
-     -
+       match the model. Then lines 0 to 5 of ``noise16`` as three frames with
+       line starts exactly one line period apart: pixels spread evenly over
+       the period, sent as a late burst (the line start in cycle 0, the rest
+       in the last 2,047 cycles), and the two alternating. All 18 lines must
+       be coded word for word, with STATUS and LOST_COUNT at 0.
+     - B1
 
 Port checks
 -----------
@@ -766,16 +783,14 @@ Each check was shown to fail on a bad input:
        flop, and the clock of chain 4's first flop cut
      - one wrong group, one undriven clock, exit 1 each
 
-Metal revision 1
-----------------
+Register revisions
+------------------
 
-Release 2.2 changes ID and LOST_COUNT in the metal layers, and its RTL and
-tests are the frozen ones with ``eco/release-2.2.patch`` applied to a copy
-(``make eco-source``, ``build/eco/src``). The patch retargets every check of
-ID to the value in ``tb/faujasite_id.svh`` (0xFA050102) and adds checks of
-the read-and-clear; it drops and weakens none. The new checks were written
-from :doc:`interface`, "Metal revisions", and each fails on release 2.1's
-RTL.
+The read-and-clear of LOST_COUNT and the revision field of ID came as metal
+revision 1 (release 2.2) and are part of the RTL now. Every check of ID reads
+its value from ``tb/faujasite_id.svh`` (0xFA050202). The checks of the
+read-and-clear were written from :doc:`interface`, and each fails on release
+2.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -794,7 +809,14 @@ RTL.
        outcomes must be seen), and clearing writes at 65,535 with 0, 4 and
        random losses in the write's cycle
    * - ``tests/unit/faujasite_bist_tb.sv``, ``tests/netlist/bist_fault_tb.sv``
-     - the ID of metal revision 1
+     - the ID
+   * - ``tests/unit/register_handshake_tb.sv``
+     - ``rst_n`` falling at ten points around the clk edge that would take a
+       waiting read of STATUS, FRAME, IDLE or LOST_COUNT or a clearing write:
+       the take decision and the next state of the acknowledge and read-data
+       flops may change only at clk edges, the access is taken once, and it
+       returns the old value, the reset value or, when taken in the reset's
+       first three edges, either (review row B5)
 
 The unit benches now raise ``$error`` on a failed check, so a failure shows
 in the simulator's exit status. The main bench cannot place a loss on the
