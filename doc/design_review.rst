@@ -316,3 +316,140 @@ via layers of release 2.1's routed layout).
      - ``make fix-start`` in ``make fix`` and ``make signoff``; ``make
        fix-start-bad``, where it stops on a start with one spare moved
 
+
+Rows B1 to B12 come from the base-layer repairs of release 3.0. B1 to B5 are
+the faults that the repairs mend, each with its failing case, and B6 to B12
+come from the review of the repaired plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Lines exactly one line period apart, whose last pixel comes in the
+       last cycle of the period (pixels spread one every 6 cycles, or a late
+       burst): a line holds row k-2 until its last decision, which comes
+       about 250 cycles after the line two after it starts, so one line in
+       three is dropped with ``row_busy``.
+     - high
+     - A line frees its rows once its lane takes the records of column 125
+       (124 at ``LANES = 4``), when at most 96 cycles of the predictor's
+       reads remain and no new line can yet write the columns they read.
+     - bench run ``overrun`` (paced, late and alternating lines; 12 of 18
+       lines coded before the repair), the sequencer unit bench's
+       ``+pattern`` runs
+   * - B2
+     - 12 flat lines then noise, with ``out_ready`` high: trained models
+       make noise cost more than 12 bits a pixel, segments reach 73 words
+       against a 64-word region, and all 16 segments of the first noise line
+       are lost.
+     - high
+     - A segment budget (specification, "Segment budget") codes decisions
+       at one half once a segment has spent 40 bytes plus a bit a decision,
+       which bounds a segment to 60 data words whatever the pixels.
+     - bench run ``carry`` (``flatnoise`` and ``darknoise``), ``make model``
+       (budget after flat lines, decoded exactly)
+   * - B3
+     - Every stream of a lane releases a pending run of about 150 bytes at
+       one line end: the single run writer leaves the other runs to the
+       queue head, parked segment ends block their streams, and byte events
+       of the next line are refused, losing segments with ``out_ready``
+       high.
+     - high
+     - One run writer per stream; a segment end is packed at once and only
+       its descriptor waits for the stream's run.
+     - bench run ``flushruns``, the lane FIFO unit bench's ``runs`` test
+   * - B4
+     - Uniform noise with ``out_ready`` low for 1,720 cycles at each line's
+       first header: the merger moves about 0.65 words a cycle, so the line
+       takes up to 1,389 cycles to send and segments of stripes 13 to 15
+       are lost.
+     - high
+     - The merger looks up the next descriptor while it sends, carries
+       header words beside the reads and sends one word a cycle.
+       :doc:`interface` gives the stall budget of the repaired design.
+     - bench runs ``stalls`` (1,720-cycle header stalls) and ``workload``
+       (send time), the merger unit bench's timing checks
+   * - B5
+     - ``rst_n`` falls within the setup or hold window of the clk edge that
+       takes a register access: the take condition fell at once with the
+       reset, so the acknowledge and read-data flops and the read-data clock
+       gate could take that edge differently and return a mixed word under a
+       normal acknowledge.
+     - high
+     - Takes stop through a two-flop synchronizer of the core reset, from
+       the fourth clk edge after ``rst_n`` falls, and the registers that
+       reads return clear at a clk edge.
+     - ``tests/unit/register_handshake_tb.sv`` (``rst_n`` at ten points
+       around the take edge of five kinds of access)
+   * - B6
+     - 64 flat lines, a line within 64 of the flat value and a line of
+       noise at ``LANES = 2``: every segment of the middle line reaches the
+       60-word bound, the merger reaches stripe 15 after 932 cycles, and the
+       next line's first decisions fill regions of stripes 7 to 15 to 263 to
+       283 bytes against 256, so up to nine segments are lost with
+       ``out_ready`` high.
+     - high
+     - Not mended. A budget start low enough (about 150 bits) changes the
+       coding of the six standard scenes, whose vectors are fixed, and more
+       room per stream needs the lane FIFO to share its words between
+       streams. The specification states the limit.
+     - the model README's region replay (260 of 256 bytes on the first such
+       scene); no bench run, since the bench would fail
+   * - B7
+     - Noise seed 930 (a frame of three lines) loses a segment after a
+       1,542-cycle stall, below the 1,600 cycles first quoted.
+     - medium
+     - The budget is quoted as 1,350 cycles, the estimate for 55-word
+       segments, which lies below the replays of seeds 1 to 3,000.
+     - ``make model`` (stall replays of noise16 and frames)
+   * - B8
+     - ``rst_n`` falls between edges and a write of 1 to BIST is taken at
+       one of the next three edges: it is acknowledged, and the compressor's
+       reset clears what it started.
+     - medium
+     - Not changed. The specification states the three edges and that the
+       reset clears whatever an access taken in them wrote. A fully
+       synchronous core reset would hold ``out_valid`` high for up to three
+       cycles after ``rst_n`` falls, against the interface.
+     - ``tests/unit/register_handshake_tb.sv``
+   * - B9
+     - A loss pulse or an IDLE change in flight when ``rst_n`` falls in the
+       setup window of the first edge: the register block's flops, which the
+       core reset no longer clears at once, sample compressor outputs that
+       clear between edges, and a read in the next two edges can return an
+       unsettled LOST_COUNT or IDLE.
+     - medium
+     - Not changed. These registers clear at the fourth edge, and the
+       specification gives the three edges in which an access can still be
+       taken.
+     - none
+   * - B10
+     - Takes restarting before the compressor leaves reset would let a BIST
+       start be acknowledged and lost.
+     - medium
+     - The take synchronizer samples the register block's reset, which is
+       the core's synchronized reset, so takes restart two edges after the
+       core leaves reset.
+     - ``tests/unit/register_handshake_tb.sv``, bench run ``resets``
+   * - B11
+     - A second run of one stream while its run writer is busy is written
+       by the queue head, and a descriptor held for its run delays the
+       merger, neither of which the queue argument and the stall replay
+       counted; the table's 424-byte runs cannot occur under the budget.
+     - medium
+     - The specification states both effects and marks the table rows
+       that come from the unit bench, whose byte events are not held to the
+       budget.
+     - none beyond the measured table
+   * - B12
+     - "On the scenes in tests/cases/ no decision goes over budget" is
+       false for the flat-then-noise cases.
+     - low
+     - The sentence names the six standard scenes.
+     - ``make model``

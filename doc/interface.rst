@@ -303,12 +303,14 @@ cycles. A line therefore takes about as many cycles to send as it has words.
 A stream's region of the lane FIFO has the size given in the specification's
 "Sizes" table. Uniform 12-bit noise gives segments of 49 to 51 data words, and
 51 to 55 on a frame's first line, where the models start afresh. A line of it
-takes 825 to 878 cycles to send. When ``out_ready`` falls at a line end, every
+takes 825 to 883 cycles to send. When ``out_ready`` falls at a line end, every
 region holds a whole segment while its stream starts on the next line. On
 uniform noise at the maximum line rate you can hold ``out_ready`` low for up
-to 1,600 cycles (12.4 us) once per line before a segment is lost. A scene
+to 1,350 cycles (10.5 us) once per line before a segment is lost. A scene
 whose segments reach the largest size that the coding allows leaves fewer
-bytes free in each region, so its budget is much shorter. The derivation is in
+bytes free in each region, so its budget is much shorter, and at
+``LANES = 2`` such a scene can lose a segment with ``out_ready`` high (see
+the specification, "Segment budget"). The derivation is in
 the reference model's README, section "Output stall", and ``make model``
 replays it on the coded bytes.
 

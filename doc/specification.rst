@@ -366,11 +366,17 @@ codes much more than 12 bits a pixel. The models and the mixer are updated from
 ``pmix`` and ``d`` as usual. A decoder's range follows the coder's, so it keeps
 the same budget and needs no side information.
 
-A segment then holds at most 238 bytes (60 data words), which fits the region
-at both lane counts. The derivation, and what it leaves of a region for the
-next line, are in the reference model's README, section "Segment budget". On
-the scenes in ``tests/cases/`` no decision goes over budget, and the closest
-comes within 10 bits of it.
+A segment then holds at most 238 bytes (60 data words). A region must also
+hold what its stream codes of the next line until the merger reaches its
+stripe. At ``LANES = 4`` that leaves 50 words of a 128-word region to spare,
+so no segment is lost while ``out_ready`` is high. At ``LANES = 2`` the worst
+case needs 74 words of a 64-word region, so a scene whose segments come near
+the bound can still lose segments with ``out_ready`` high (64 flat lines
+followed by lines within 64 of the flat value lose one to nine). The
+derivation is in the reference model's README, section "Segment budget". On
+the six standard scenes of ``tests/cases/README.rst`` no decision goes over
+budget, and the closest comes within 10 bits of it, so the budget cannot
+start lower without changing their coding.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -469,8 +475,14 @@ run writers then hold at most ``STREAMS x (512 / STREAMS - 1)`` words (504 at
 ``LANES = 2``, 508 at ``LANES = 4``). A decision codes at most 8 bits, so the
 packer takes at most about one write cycle in four, and port A finishes the
 runs within about 700 cycles, well inside a line. The queue head never waits
-for another stream's run, so the queue holds no more than at the flushes
-alone.
+for another stream's run. It writes a run itself only when a second run of
+one stream comes while that stream's run writer is still busy, which the
+segment budget limits to a run of the next line's first 40 or so bytes, and
+then it holds the other events for about a quarter of that run's length in
+cycles. A descriptor that waits for its stream's run also delays the merger at
+that stripe, by about 65 cycles for a run of 49 words. The table gives what
+was measured. The unit bench of the lane FIFO drives byte events directly,
+so its runs are not held to the segment budget.
 
 .. list-table:: Event queue and run writers at a line end
    :header-rows: 1
@@ -487,11 +499,13 @@ alone.
      - 4
      - 11
      - 162
-   * - Runs of 200 bytes in every stream, the next line at one byte a cycle
+   * - Unit bench: runs of 200 bytes in every stream, the next line at one
+       byte a cycle
      - 2
      - 14
      - 469
-   * - Runs of 424 bytes in every stream, the next line at one byte a cycle
+   * - Unit bench: runs of 424 bytes in every stream, the next line at one
+       byte a cycle
      - 4
      - 8
      - 491

@@ -93,7 +93,8 @@ flags on the other pixel inputs.
        STATUS and LOST_COUNT stay 0, and ``FIGURE line_cycles`` gives the
        line period measured between the first headers of the first and last
        lines, which must be at most the line period. No line may take more
-       than 878 cycles from its first word to its last (interface, "Output
+       than 878 cycles from its first word to its last, the most that a line
+       of ``noise16`` takes at one word a cycle (interface, "Output
        stalls").
      - R2, R3, B4
    * - ``shift``
