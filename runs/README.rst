@@ -761,3 +761,47 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - main rules pass, LVS pass; extra rules not completed
      - 6,908 s release part; func 168.68 mW, shift 72.25 mW
      - record 20 of 20
+   * - route-16a
+     - release 3.0 (commit 005b231)
+     - full flow on release 2.1's outline (3,170 um); placement measured
+       62.97 %, outside the band of 61.5 to 62.5 %; stopped in the ECO
+     - +0.315 (routed)
+     - 0
+     - +0.082 (routed, fast)
+     - none
+     - 0
+     - 98,453 cells after synthesis (97,283 before the repairs); 62.97 %
+     - :doc:`repairs`
+   * - place-16b
+     - as route-16a
+     - outline 3,194 x 2,281.43 um; detailed placement stopped 47 sites
+       short in the 40 x 60.5 um fence of the output registers
+     - not timed
+     - not timed
+     - not run
+     - 0.0988
+     - not run
+     - 62.5 % (detailed placement's figure)
+     - :doc:`repairs`
+   * - route-16
+     - release 3.0 (commit 77004cd)
+     - full flow on the new outline with the fence sized by its registers
+       (117.2 um tall); ECO and GDS
+     - +0.681
+     - 0
+     - +0.107
+     - none
+     - 0
+     - 98,453 cells after synthesis; 61.73 % placed
+     - :doc:`repairs`
+   * - check-12
+     - as route-16
+     - ``--only lock,design,bench,coverage`` and ``--only mutants`` on the
+       working tree of commit 005b231; all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - lines 98.6 %, branches 98.2 %; mutants 27 of 30 and 16 of 20
+     - :doc:`repairs`

@@ -1,0 +1,110 @@
+Base-layer repairs
+==================
+
+Release 3.0 repairs five faults of release 2.2's RTL (:doc:`../doc/design_review`,
+rows B1 to B5) and so needs a new layout. The repaired netlist came to 98,453
+cells and 28,601 registers after synthesis, against 97,283 and 27,951 for
+release 2.1's RTL with metal revision 1 merged. The lane FIFO's run writers
+added about 300 registers, the segment budget 216, the merger 80, the register
+block 40 and the sequencer 14.
+
+Outline
+-------
+
+Run route-16a placed the repaired netlist on release 2.1's outline. The
+floorplan check measured 62.97 %, above its band of 61.5 to 62.5 %::
+
+    FAIL placed utilization 62.97 %, band 61.5 to 62.5 %
+
+The placed area of 4.356 mm2 in the outline rule of :doc:`../doc/floorplan`
+gives a die 3,194 um wide. On that outline, run place-16b stopped in detailed
+placement::
+
+    [ERROR DPL-0036] Detailed placement failed, 47 sites short: fixed cells,
+    blockages and regions leave too few where these cells may stand.
+
+The pin placer had put the ``out_*`` pins within 40.5 um (98.5 um on the old
+outline), and the fence of the 34 output registers, which spans the pins with
+10 um to spare at each end, shrank to 40 x 60.5 um, against the 2,344 um2 of
+its registers. The fence now spans at least the height that holds its
+registers at half density, 117.2 um here. Run route-16 then placed at 61.73 %
+and closed with no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-15 (release 2.1)
+     - route-16a
+     - route-16
+   * - Die (um)
+     - 3,170 x 2,264.285
+     - 3,170 x 2,264.285
+     - 3,194 x 2,281.43
+   * - Placed utilization
+     - 62.1 %
+     - 62.97 %
+     - 61.73 %
+   * - Spare clusters (cells)
+     - 166 (2,988)
+     - 166 (2,988)
+     - 149 (2,682)
+   * - Setup slack, slow, after the ECO (ns)
+     - +0.823
+     - +0.315 after routing, ECO not run
+     - +0.681
+   * - Hold slack, fast, after the ECO (ns)
+     - +0.104
+     - +0.082 after routing
+     - +0.107
+   * - Scan groups
+     - 3.8 %
+     - not checked
+     - 3.8 % (7,315, 7,310, 7,214, 7,047)
+
+The spare grid lays 149 clusters on the new outline, since fewer whole
+cluster sites fit its bands of rows. The supply taps move with the die width,
+and sign-off's IR sources with them (``signoff/faujasite-common.toml``).
+
+Function checks
+---------------
+
+Run check-12 ran the lock, design, bench and coverage checks (lines 98.6 %,
+branches 98.2 %) and the mutant check on the repaired RTL, all passing. The
+mutant draw moved with the RTL. It caught 27 of 30 and 16 of 20 (control),
+and left these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 11
+     - ``rtl/lane.sv:374``, ``in_flight_q`` count bit 1 stuck at 0 (mutant
+       10 of the earlier draw)
+     - the proof of :doc:`../doc/verification`, "Mutants"
+   * - 20
+     - ``rtl/synchronizer.sv:15``, the take synchronizer's first stage never
+       reset
+     - a proof (see "Mutants")
+   * - 29
+     - ``rtl/decision_sequencer.sv:269``, the row below a line's own row
+       computed as its own row
+     - a bench check (see "Mutants")
+   * - 95
+     - ``rtl/decision_sequencer.sv:205``, the restart sample's condition
+       inverted (mutant 96 of the earlier draw)
+     - a bench check (see "Mutants")
+   * - 98
+     - ``rtl/lane_fifo.sv:684``, ``bytes_go`` stuck at 1 (mutant 99 of the
+       earlier draw)
+     - the proof, ported to the repaired FIFO (see "Mutants")
+   * - 109
+     - ``rtl/lane_fifo.sv:278``, a restart flag stuck at 1 in the logic of
+       ``awaiting_restart_d``
+     - a bench check (see "Mutants")
+   * - 110
+     - ``rtl/lane_fifo.sv:303``, ``!fresh`` stuck at 0 in the logic of
+       ``lost_d``
+     - a bench check (see "Mutants")
