@@ -173,8 +173,8 @@ to them are ignored.
    * - 0x00
      - ID
      - RO
-     - 0xFA050002 (metal revision 0), 0xFA050102 (metal revision 1)
-     - [31:16] 0xFA05, [15:8] metal revision, [7:0] LANES
+     - 0xFA050202
+     - [31:16] 0xFA05, [15:8] revision (2), [7:0] LANES
    * - 0x04
      - SCRATCH
      - RW
@@ -211,11 +211,10 @@ to them are ignored.
        frame start after reset, the line field counts line starts from reset
    * - 0x18
      - LOST_COUNT
-     - RO (metal revision 0), RW (metal revision 1)
+     - RW
      - 0
-     - [15:0] segments lost or discarded, saturating at 65,535. In metal
-       revision 1 a write of any data reads and clears the count; see
-       "Metal revisions"
+     - [15:0] segments lost or discarded, saturating at 65,535. A write of
+       any data reads and clears the count; see "Revisions"
    * - 0x1C
      - IDLE
      - RO
@@ -230,30 +229,35 @@ addressed register held in the ``clk`` cycle in which the block took the
 access. A write to a read-only register returns its value too, and changes
 nothing.
 
-Metal revisions
----------------
+Revisions
+---------
 
-A fix that changes only the metal and via layers is a metal revision of its
-base. ``ID[15:8]`` gives the metal revision, and every metal fix raises it, so
-that software can tell a revision from its base.
+``ID[15:8]`` gives the revision, so that software can tell the releases
+apart. Every release that software must tell from the one before raises it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Metal revision 0 (release 2.1)
-     - Metal revision 1 (release 2.2)
-   * - ID, 0x00
-     - 0xFA050002: [31:8] 0xFA0500, [7:0] LANES
-     - 0xFA050102: [31:16] 0xFA05, [15:8] metal revision (1), [7:0] LANES
-   * - LOST_COUNT, 0x18
-     - RO. Counts the segments lost or discarded, saturating at 65,535.
-       Only the core reset (``rst_n``) clears it, and that reset also drops
-       the line in flight
-     - RW. Reads and saturation as in revision 0. A write of any data reads
-       and clears the count in one access, as below
+   * - Revision
+     - Release
+     - ID
+     - Changes
+   * - 0
+     - 2.1
+     - 0xFA050002
+     - LOST_COUNT is read-only, and only the core reset clears it
+   * - 1
+     - 2.2, a metal fix of release 2.1
+     - 0xFA050102
+     - LOST_COUNT is read-and-clear on a write of any data, as below
+   * - 2
+     - 3.0, new base layers
+     - 0xFA050202
+     - as revision 1, with the repairs of :doc:`specification` (lines paced
+       over the line period, the segment budget, the lane FIFO's run
+       writers, the merger's rate and the register take at a core reset)
 
-In metal revision 1 a write to LOST_COUNT, whatever its data, is a clearing
+From revision 1 on, a write to LOST_COUNT, whatever its data, is a clearing
 write. Let cycle *t* be the ``clk`` cycle in which the block takes the write
 (the cycle in which it also samples the read data). Then:
 
@@ -281,7 +285,7 @@ cycle *t* - 1 and earlier are lost to software. When the request falls before
 the block has taken it, the write is not taken and the count is unchanged.
 Software that resets the register port during a clearing write therefore
 reads LOST_COUNT again and treats the losses since its last returned value as
-unknown. A core reset (``rst_n`` low) clears the count in both revisions.
+unknown. A core reset (``rst_n`` low) clears the count in every revision.
 
 Register port
 -------------
