@@ -779,9 +779,11 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at the 24 files that ``design.json`` lists, whose contents,
-hashed in that order with SHA-256, give
-``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``. At the
+The RTL was frozen at the 24 files that ``design.json`` lists, whose contents,
+hashed in that order with SHA-256, gave
+``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``
+(releases 2.0 and 2.1). The RTL of release 3.0, after the changes below, gives
+``568a8b42e09993db15519f83dae48df87eedb3c2297192eb897d34e7d4f7cdbe``. At the
 freeze the bench reaches 90 % line and branch coverage or more (sign-off item
 ``coverage``), and the outline is sized from the placed area of this RTL
 (``doc/floorplan.rst``). A later RTL change needs a reason from a report, a
@@ -792,8 +794,28 @@ review finding or a failing test, and is listed here with that reason.
 
    * - Change
      - Reason
-   * - none
-     -
+   * - ``register_block.sv``: ID[15:8] is a revision field (2 in release
+       3.0), and a write to LOST_COUNT reads and clears it
+     - metal revision 1 of release 2.2, merged into the RTL; software must
+       tell the releases apart and count every loss once
+       (:doc:`design_review`, M4)
+   * - ``decision_sequencer.sv``: a line frees its ring rows at column 125
+       (124 at ``LANES = 4``) of its decisions
+     - lines paced over the line period were dropped (B1)
+   * - ``arithmetic_coder.sv``: the segment budget
+     - flat lines followed by noise lost segments with ``out_ready`` high
+       (B2)
+   * - ``lane_fifo.sv``: a run writer per stream, segment ends packed at
+       once
+     - long carry runs at one line end lost segments with ``out_ready``
+       high (B3)
+   * - ``output_merger.sv``: a lookup stage, header words beside the reads,
+       one word a cycle
+     - the merger sent about 0.65 words a cycle, and the stall budget lost
+       segments (B4)
+   * - ``register_block.sv``: takes stop through a synchronizer of the core
+       reset, and the registers that reads return clear at a clk edge
+     - a core reset at the take edge could return a mixed word (B5)
 
 Release 2.0 leaves every RTL file as frozen. It adds clock gating as a
 synthesis setting, which answers the requirement of full scan and clock
