@@ -1,44 +1,37 @@
-Release 2.2
+Release 3.0
 ===========
 
-Release 2.2 is the hand-off of Faujasite-LIC, the lossless image compressor
-of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It is
-metal revision 1 of release 2.1: the same base layers (wells, active, poly,
-implants, contacts and every cell in its place, spares and fill included),
-with a functional fix in Via1, Metal2, Via2 and Metal3. ID reads 0xFA050102,
-and a write to LOST_COUNT returns the count that it replaces and restarts it
-(:doc:`interface`, "Metal revisions"). Its release run passed (SIGNOFF PASS, run signoff-17, ``make signoff``
-rerun in the clone of signoff-16), but the kit's extra DRC rules have not yet
-completed on the fix's GDS, and the clean-clone ``make signoff`` (signoff-16)
-exited 2 on a register check that the rerun passed with doubled time-outs. The README gives the
-state, the figures, the runs and the commits they come from. Release 2.1 (route-15, SIGNOFF PASS in run
-signoff-12) stays buildable from commit 4131af0 with ``make signoff``, and
-from this commit with ``make signoff-base``.
+Release 3.0 is the hand-off of Faujasite-LIC, the lossless image compressor
+of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It has
+new base layers: the RTL of release 2.2 (release 2.1 with metal revision 1)
+with five faults repaired, laid out again on a die of 3,194 x 2,281.43 um
+(run route-16). ID reads 0xFA050202. The README gives the state of its
+sign-off, the figures, the runs and the commits they come from. Release 2.2
+builds and signs off from commit e4c5ebe with ``make signoff``, and release
+2.1 from commit 4131af0.
 
-What changed from release 2.1
+What changed from release 2.2
 -----------------------------
 
-The base layers, the pins, the outline and the clock tree are those of
-release 2.1. These changes reach chip integration:
+These changes reach chip integration:
 
-- Function. ``ID[15:8]`` is the metal revision, 1, so ID reads 0xFA050102.
-  LOST_COUNT is read-and-clear on a write of any data, and a register-port
-  reset during that write is specified (:doc:`interface`).
-- Masks. The fix changes four masks: Via1, Metal2, Via2 and Metal3
-  (``build/fix/views/faujasite_fix_masks.tsv``, :doc:`integration`, "Metal
-  revisions"). Metal1, Via3, Metal4 and every layer above them are release
-  2.1's.
-- Spares. The fix takes 36 spares in five clusters near the register
-  block, and the spare list marks them taken (:doc:`integration`, "Spare
-  cells").
-- Views. The netlist, the SPEF, the timing models and the GDS are the fix's.
-  The change list is a new hand-off view in three tables.
-- Sign-off. ``signoff/faujasite-eco.toml`` signs off the fix from the
-  project's root with the patched copy's RTL and bench, and holds it to
-  release 2.1's final layout (frozen base layers, pins, pin order, outline,
-  clock tree, and Metal4 up; no cell added, removed, resized or moved).
-  ``make signoff`` signs off what ships: it rebuilds release 2.1's layout,
-  holds it to the released hash, makes the fix and signs it off.
+- Function. Lines paced over the line period are accepted at the maximum
+  line rate, a segment is bounded to 60 data words by a budget that the
+  decoder keeps as well (:doc:`specification`, "Segment budget"), long
+  carry runs at a line end no longer lose segments, the merger sends one word
+  a cycle, and a register access is taken only at clk edges that a core reset
+  cannot race. A decoder of release 2.2's output must add the segment
+  budget; on the six standard scenes no decision goes over it, so their
+  coding is unchanged. The stall budget is now 1,350 cycles on uniform noise
+  (:doc:`interface`, "Output stalls").
+- Registers. ID reads 0xFA050202 (revision 2). LOST_COUNT stays
+  read-and-clear on a write. An access can be taken in the first three clk
+  edges after ``rst_n`` falls and none after (:doc:`specification`, "Clocks,
+  modes and resets").
+- Layout. The outline grows from 3,170 x 2,264.285 um to 3,194 x 2,281.43 um,
+  and the pins and the supply taps move with it (:doc:`integration`). The
+  block has 149 spare clusters (2,682 cells) in place of 166.
+- Views. Every view is new.
 
 Contents
 --------
@@ -55,12 +48,11 @@ and then runs the whole sign-off and the project's own checks.
      - Notes
    * - RTL
      - ``rtl/``, listed in ``design.json``
-     - 24 SystemVerilog files of release 2.1, frozen, with their hash in
-       :doc:`specification`, "RTL freeze"
-   * - Metal fix
-     - ``eco/``
-     - the patch of metal revision 1 to the RTL and the tests, its
-       gate-level difference, and the hash of release 2.1's final layout
+     - 24 SystemVerilog files, with their hash and the changes after the
+       freeze in :doc:`specification`, "RTL freeze"
+   * - Metal fix of release 2.2
+     - ``eco/``, ``flow/fix.mk``, ``flow/fix_*``, ``signoff/faujasite-eco*.toml``
+     - outside the build; they run from commit e4c5ebe
    * - Testbench
      - ``tb/``, ``tests/``
      - the self-checking top-level bench, the unit benches and the test
@@ -121,14 +113,10 @@ installed on the build machine, and the project keeps no second copy of a
 sign-off check. DRC and LVS take
 the kit's SRAM macros as black boxes.
 
-Four mutants survived the bench in runs signoff-4 to signoff-7, within the
-sign-off's bars (:doc:`verification`, "Mutants"). The two-port macro's port
-check now catches the one in ``rtl/sram_2p_512x32.sv``. The ones in
-``rtl/lane.sv`` (``in_flight_q``) and ``rtl/arithmetic_coder.sv``
-(``pending_q`` reset) are proved equal to the RTL in func mode. The one in
-``rtl/lane_fifo.sv`` (``bytes_go``) is proved equal in func mode too, with the
-FIFO's event queue bound proved on the lane from the sequencer's decision
-order through the coder. The proofs do not cover the test modes.
+Seven mutants of the present draw survive the bench within the sign-off's
+bars (27 of 30 and 16 of 20 caught, run check-12); ``runs/repairs.rst`` and
+:doc:`verification`, "Mutants", say how each is answered. The proofs cover
+func mode only.
 
 Power and IR drop are estimates on typical models. Both are measured at the
 typical corner only, and the activity comes from a simulation without cell
@@ -161,29 +149,29 @@ layout of release 2.0 that gave 22 ps on a capture-mode path with 0.63 ns of
 slack. The ECO's six scenes take about 16 GB of memory.
 
 The spare cells are checked for place, cell, orientation and ties on the
-final DEF, the taken ones against the fix's change list, and the spare flops
-in the scan simulation. The equivalence proofs and sign-off's register check
-see the spare flops only as registers with no observed output in func. The
-fix's frozen check compares the final layout with release 2.1's as make
-rebuilds it, and the rebuild is held to the released layout by the hash of
-its DEF and GDS, not by a comparison of the GDS layers themselves.
+final DEF, and the spare flops in the scan simulation. The equivalence proofs
+and sign-off's register check see the spare flops only as registers with no
+observed output in func.
 
-The fix's routing holds every other wire as an obstruction, and each round
-that meets a wire it cannot pass cuts that wire's Metal2 or Metal3 near the
-violation and joins its ends again, so nets beside the fix change on those
-layers too; ``faujasite_fix_nets.tsv`` lists each as moved. The clusters of
-the fix lie where the supply's via stacks at the rails block Metal2 over part
-of a cluster's top row, and the plan leaves out the spares that the router
-could not reach there. A moved net can come back longer than it was: the
-stage checks the antenna rule on every net in each round, but not the
-timing of the moved nets, which sign-off's slack check covers.
+At ``LANES = 2`` a region of the lane FIFO holds 64 words, and a scene whose
+segments reach the segment budget's bound of 60 words can fill a region with
+the next line's first bytes before the merger reaches its stripe, so it
+loses segments with ``out_ready`` high (64 flat lines followed by lines
+within 64 of the flat value lose one to nine; :doc:`design_review`, B6). A
+lower budget would code the six standard scenes differently, and more room
+needs the lane FIFO to share its words between streams.
 
-The fix's worst setup slack is +0.103 ns (run signoff-14r, func and shift at
-slow, ``lost_count_q[11]``) against release 2.1's +0.823 ns: each bit of the
-loss count now goes from its old driver to a spare 43 to 232 um away and
-back, at the end of the count's carry chain from lane 1's loss flags. A
-later fix on these registers has little room unless it frees spares nearer
-the register block.
+A register access can still be taken in the first three clk edges after
+``rst_n`` falls, while the compressor is already in reset, and the reset then
+clears what the access wrote; a read of LOST_COUNT or IDLE taken in the first
+two of these edges can see a value that a loss or an idle change in flight
+leaves unsettled (B8, B9).
+
+Lines paced over the line period are accepted because a line frees its ring
+rows at column 125 of its decisions. The margin between that and the start of
+the line two after it was at least 26 cycles at ``LANES = 2`` (46 at
+``LANES = 4``) in simulation sweeps, and it rests on those sweeps, not on a
+proof.
 
 The mutant proofs in ``make formal`` cover func mode on the RTL. Clock gating
 is a synthesis setting and is covered by the equivalence proof of the final
