@@ -173,7 +173,13 @@ flags on the other pixel inputs.
        back writes whose returned values and the final count must add up to
        the losses seen in the headers, and a register-port reset cuts a
        clearing write short, one cycle later each time, with the count
-       unchanged until a write is taken.
+       unchanged until a write is taken. Last, ``out_ready`` is held low over
+       five line ends of the flat lines of ``flatnoise``, so that line 4 is
+       discarded in every stripe after line 5 has started, and line 6 is sent
+       once the lanes are idle. Every word is checked, with line 5 as lost
+       headers without ``restart`` and line 6 with ``restart`` and the data
+       words of line 0, since a restarted line is coded as at a frame start,
+       and LOST_COUNT must read 32.
      - R7, M4
    * - ``carry``
      - The ``carry`` case, word for word. Then ``flatnoise`` and

@@ -1758,6 +1758,66 @@ module faujasite_tb;
     // Code a new frame after the stall
     load_case("smooth8");
     code_and_check("smooth8 lines 0 and 1 after the stall", 0, 2);
+    discard_then_idle();
+  endtask
+
+  // Queue a segment under the given header with the data words of a model segment
+  function automatic void queue_segment(input logic [31:0] word0, input logic [31:0] word1, input int segment);
+    int index = segment_begin[segment];
+    word1[7:0] = header_crc(word0, word1);
+    if (word0[15:12] == 4'd0)
+      expect_line_start.push_back(expect_word.size());
+    for (int i = 0; i < 2 + int'(word0[7:0]); i++) begin
+      expect_word.push_back(i == 0 ? word0 : i == 1 ? word1 : out_mem[index + i]);
+      expect_line.push_back(int'(word1[23:12]));
+      expect_stripe.push_back(int'(word0[15:12]));
+    end
+  endfunction
+
+  // Stall over five line ends of flat lines, so that line 4 finds every
+  // descriptor queue full after line 5 has started, then send line 6 to idle lanes
+  task automatic discard_then_idle();
+    int mark;
+    int base;
+    logic [31:0] lost_count;
+
+    // Restart the watchdog and clear the events, so that the flat lines are judged on their own
+    watchdog_cycles = cycle + 14 * line_cycles;
+    reg_write_word(ADDR_STATUS, '1);
+    reg_write_word(ADDR_LOST_COUNT, 0);
+
+    load_case("flatnoise");
+    mark = got_word.size();
+    base = frames_sent;
+    ready_hold_low = 1'b1;
+    fork
+      send_lines(0, 6, line_cycles);
+      begin
+        // Release between the ends of lines 4 and 5, so that line 5 still gets a descriptor
+        repeat (5 * line_cycles + line_cycles / 2) @(negedge clk);
+        ready_hold_low = 1'b0;
+        $display("[%0d] out_ready released after the end of line 4", cycle);
+      end
+    join
+    wait_idle("flatnoise line 5 after the stall", 3 * line_cycles);
+    send_lines(6, 1, line_cycles);
+
+    // Expect line 4 discarded, line 5 lost without restart, since it started
+    // before the loss, and line 6 restarted. A restarted line is coded as at a
+    // frame start, so the flat line 6 gives the data words of line 0.
+    clear_expected();
+    queue_expected(0, 4, base - int'(model_frame(0)));
+    for (int stripe = 0; stripe < STRIPES; stripe++)
+      queue_segment({SYNC, 4'(stripe), 1'b0, 1'b0, 1'b1, 1'b0, 8'd0}, {8'(base), 12'd5, 12'd0}, 5 * STRIPES + stripe);
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      logic [31:0] word0 = out_mem[segment_begin[stripe]];
+      logic [31:0] word1 = out_mem[segment_begin[stripe] + 1];
+      queue_segment({word0[31:12], 2'b01, word0[9:0]}, {8'(base), 12'd6, word1[11:0]}, stripe);
+    end
+    finish_output("flatnoise lines 0 to 6, line 4 discarded and line 6 sent to idle lanes", mark);
+    reg_read(ADDR_LOST_COUNT, lost_count);
+    check(lost_count[15:0] == 2 * STRIPES,
+          $sformatf("LOST_COUNT %0d after the discarded and the lost line, expected %0d", lost_count[15:0], 2 * STRIPES));
   endtask
 
   task automatic run_overrun();
