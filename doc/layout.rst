@@ -601,6 +601,38 @@ shown to fail on a broken chain.
 Figures
 -------
 
+.. list-table:: Run signoff-18's layout (the same DEF as route-16), release 3.0, on eight threads
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at slow (ns)
+     - Hold at fast (ns)
+     - Run time (s)
+   * - Synthesis
+     - not timed
+     - not timed
+     - 20
+   * - Placement (ideal clocks, maximum RC estimates)
+     - 0.262, 0
+     - not timed
+     - 51
+   * - Clock tree and repair
+     - 0.605, 0
+     - 0.100
+     - 177
+   * - Detailed route, extracted per corner
+     - 0.380, 0
+     - 0.089
+     - 68
+   * - ECO, extracted per corner, every mode
+     - 0.681, 0
+     - 0.107
+     - 538
+
+The layout part of ``make signoff`` took 883 s in all, with floorplan, grid
+and the final stage. Placement measured 61.73 % before the clock tree
+(:doc:`../runs/repairs`).
+
 .. list-table:: Run route-7 at full size on eight threads, at the 62 % outline
    :header-rows: 1
 
