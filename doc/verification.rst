@@ -426,6 +426,30 @@ The equivalence checker was tried first, on the whole block from reset with
 1,500 s, nor on mutant 90, which the bench catches, so it is kept only as a
 record of that attempt.
 
+Mutant 29 (``rtl/decision_sequencer.sv`` line 269, lane 0: bit 0 of the
+constant in ``entry_info_q[e].row - 2'd1`` inverted) makes a line mark its own
+row in place of ``row - 1``. ``tests/formal/mutant_29/run`` proves it in three
+k-induction tasks (Yices). ``release.sby`` shows on the lane, with the line
+buffer free, that every column of a started line but the last ends with the
+next column's records queued. The predictor launches a step every 10 cycles
+against the sequencer's 12, so a missing record is always in flight or
+launched in time. A head line whose rows were freed at column 125 therefore
+stays freed until it ends. ``rows.sby`` takes that rule and the column order
+as given, with the predictor free, and runs the distributor with lane 0 and
+free rows from the other lane. It shows that a line whose ``row - 1`` is the
+distributor's next row is always a freed head line, and so is a line whose
+``row - 2`` is that row while the next line is received. The lane's rows at
+the distributor's row, the only bit that ``accept`` and ``row_busy`` read,
+are then equal with and without ``row - 1``. ``sequencer.sby`` shows that the
+mutated sequencer's ``rows_in_use`` is the shadow that the row task uses. The
+row task also takes one rule of the line buffer as given, which is not proved:
+a completed line has been handed to the sequencer (``pending_q`` and
+``line_ready`` low) by the time the next line is at its last pixel. A line
+handed over later could be queued after the distributor checked its row. The
+run takes about 10 s. With ``--bad`` the variant leaves out ``row - 2`` and
+keeps ``row - 1``, and the row task's induction step fails at ``row_equal``. A
+trace from reset would need two whole lines, which is beyond a bounded check.
+
 Final-netlist simulations
 -------------------------
 
