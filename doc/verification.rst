@@ -176,10 +176,13 @@ flags on the other pixel inputs.
        unchanged until a write is taken. Last, ``out_ready`` is held low over
        five line ends of the flat lines of ``flatnoise``, so that line 4 is
        discarded in every stripe after line 5 has started, and line 6 is sent
-       once the lanes are idle. Every word is checked, with line 5 as lost
-       headers without ``restart`` and line 6 with ``restart`` and the data
-       words of line 0, since a restarted line is coded as at a frame start,
-       and LOST_COUNT must read 32.
+       once the lanes are idle, with line 7 one line period behind it. Every
+       word is checked, with line 5 as lost headers without ``restart`` and
+       line 6 with ``restart`` and the data words of line 0, since a restarted
+       line is coded as at a frame start, and LOST_COUNT must read 32. Line 7
+       starts while line 6 is still decided and must come without
+       ``restart``, since no loss precedes it, and with the data words of
+       line 1.
      - R7, M4
    * - ``carry``
      - The ``carry`` case, word for word. Then ``flatnoise`` and

@@ -1776,6 +1776,7 @@ module faujasite_tb;
 
   // Stall over five line ends of flat lines, so that line 4 finds every
   // descriptor queue full after line 5 has started, then send line 6 to idle lanes
+  // and line 7 one line period behind it
   task automatic discard_then_idle();
     int mark;
     int base;
@@ -1800,7 +1801,7 @@ module faujasite_tb;
       end
     join
     wait_idle("flatnoise line 5 after the stall", 3 * line_cycles);
-    send_lines(6, 1, line_cycles);
+    send_lines(6, 2, line_cycles);
 
     // Expect line 4 discarded, line 5 lost without restart, since it started
     // before the loss, and line 6 restarted. A restarted line is coded as at a
@@ -1814,7 +1815,16 @@ module faujasite_tb;
       logic [31:0] word1 = out_mem[segment_begin[stripe] + 1];
       queue_segment({word0[31:12], 2'b01, word0[9:0]}, {8'(base), 12'd6, word1[11:0]}, stripe);
     end
-    finish_output("flatnoise lines 0 to 6, line 4 discarded and line 6 sent to idle lanes", mark);
+
+    // Expect line 7 without restart, since no loss comes after line 6 started.
+    // It starts while line 6 is still decided and follows the restarted line 6
+    // as line 1 follows line 0, so it gives the data words of line 1.
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      logic [31:0] word0 = out_mem[segment_begin[STRIPES + stripe]];
+      logic [31:0] word1 = out_mem[segment_begin[STRIPES + stripe] + 1];
+      queue_segment({word0[31:12], 2'b00, word0[9:0]}, {8'(base), 12'd7, word1[11:0]}, STRIPES + stripe);
+    end
+    finish_output("flatnoise lines 0 to 7, line 4 discarded, line 6 sent to idle lanes and line 7 behind it", mark);
     reg_read(ADDR_LOST_COUNT, lost_count);
     check(lost_count[15:0] == 2 * STRIPES,
           $sformatf("LOST_COUNT %0d after the discarded and the lost line, expected %0d", lost_count[15:0], 2 * STRIPES));
