@@ -259,50 +259,52 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
-every test against each. Four survived the whole runs up to signoff-7. One is
-now caught by a bench check, and three are proved equal to the RTL in func
-mode.
+every test against each. On the present RTL the bench catches 27 and 19 of
+them, sign-off proves one of each draw equivalent, and four survive: 11, 20
+and 29 of all modules, and 98 of control logic. All four are proved equal to
+the RTL in func mode, mutant 29 on one assumed rule of the line buffer.
+Mutant 31 survived an earlier draw, on the RTL before the repairs of the lane
+FIFO, coder and sequencer. The present draw does not hold it, and its proof
+still passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 40 22
+   :widths: 8 42 30 20
 
    * - Mutant
      - Change
-     - How it is settled
+     - Proof
      - Status
-   * - 105
-     - ``rtl/sram_2p_512x32.sv``, lane 1 FIFO macro: ``A_BIST_MEN`` is no
-       longer gated off in the port B phase of BIST, so port A repeats every
-       port B access at the same address
-     - The two-port port check (see "Running the testbench") fails the
-       ``bist`` run at the first write of the port B phase
-     - caught by the bench
-   * - 10
-     - ``rtl/lane.sv``, lane 0: bit 1 of ``in_flight_q - 1`` stuck at 0, so
-       the count runs 5, 4, 1, 0
-     - ``tests/formal/mutant_10/run``
+   * - 11
+     - ``rtl/lane.sv`` line 374, lane 0: bit 1 of ``in_flight_q - 1`` stuck
+       at 0, so the count runs 5, 4, 1, 0
+     - ``tests/formal/mutant_11/run``
+     - proved equal in func
+   * - 20
+     - ``rtl/synchronizer.sv`` line 15, register block: the first stage of
+       the core-reset synchronizer ``u_core_ready_sync`` is never reset
+     - ``tests/formal/mutant_20/run``
+     - proved equal in func
+   * - 29
+     - ``rtl/decision_sequencer.sv`` line 269, lane 0: bit 0 of the constant
+       in ``entry_info_q[e].row - 2'd1`` inverted, so a line marks its own row
+       in place of ``row - 1``
+     - ``tests/formal/mutant_29/run``
+     - proved equal in func, on one assumed line-buffer rule
+   * - 98
+     - ``rtl/lane_fifo.sv`` line 684, lane 0: ``remaining_q`` takes ``left``
+       whenever ``complete`` is set and ``offload`` is not, also without
+       ``bytes_go``
+     - ``tests/formal/mutant_98/run``
      - proved equal in func
    * - 31
      - ``rtl/arithmetic_coder.sv``, lane 0: ``pending_q`` is not reset
      - ``tests/formal/mutant_31/run``
-     - proved equal in func
-   * - 99
-     - ``rtl/lane_fifo.sv``, lane 0: ``remaining_q`` takes ``left`` whenever
-       ``complete`` is set and ``offload`` is not, also without ``bytes_go``
-     - ``tests/formal/mutant_99/run``
-     - proved equal in func
-
-On the patched copy of release 2.2 (runs check-11 and signoff-16) the draw
-of control mutants holds one more survivor, 96: ``rtl/decision_sequencer.sv``
-line 202, bit 0 of ``entry_restart_next[start_index] = restart_sample``
-inverted as its own condition, in lane 0. The checks pass with it (28 of 30
-and 18 of 20 caught), but it has neither a bench check that catches it nor a
-proof; it is an open weakness of the bench.
+     - proved equal in func (earlier draw)
 
 The proofs use SymbiYosys with Yices, Z3 and ABC's PDR, and ``make formal``
-runs all of them (CI runs it too). Each ``run`` script makes its mutated copy
-of the RTL under ``build/formal/``, never in ``rtl/``, and exits 0 only if
+runs all of them in about 14 minutes (CI runs it too). Each ``run`` script makes its mutated copy
+of the RTL under ``$(BUILD)/formal/``, never in ``rtl/``, and exits 0 only if
 every task reports PASS. A failed task, an unknown result, an error, a missing
 tool and a time-out all exit non-zero. ``make formal-bad`` runs each script
 with ``--bad`` on a variant that is not equal, and each of these fails with a
@@ -311,20 +313,38 @@ whose outputs are free, which covers every content of the memories. Func mode
 means ``test_mode`` low, as the port table of :doc:`interface` requires in
 function. Every group clock gate is then open, so ``clk_a``, ``clk_b`` and
 ``macro_clk`` of a lane are one clock. The core reset is low in the first
-cycle and free in every later cycle, so a reset in mid-line is covered. Test
+cycle and free in every later cycle, so a reset in mid-line is covered (the
+proof of mutant 20 holds ``reg_rst_n`` low in the first cycle as well). Test
 modes, where the group clocks of a lane pulse at different edges, are not
 covered by any of the proofs.
 
-Mutant 10 is proved on lane 0 with all its submodules and every input free. A
+Mutant 11 is proved on lane 0 with all its submodules and every input free. A
 shadow of the mutated counter, driven by the lane's ``decision_valid``, gives
 the mutant's ``lane_idle``, and the proof shows it equal to ``lane_idle`` in
 every cycle (k-induction with Yices, and again with PDR). A count of 1 or 2
 always meets ``mix_valid``, because decisions come in whole rounds of eight. A
 second task shows that the counter of the mutated copy of ``lane.sv`` equals
 the shadow, and ``in_flight_q`` is read by nothing but ``lane_idle``. The run
-takes about 80 s on two cores. With ``--bad`` the harness meets a sequencer
+takes about 95 s on two cores. With ``--bad`` the harness meets a sequencer
 that issues one decision a round, and the early idle shows at step 21 (the
 bench also fails that variant).
+
+Mutant 20 is proved at the register block, behind the clock and reset control
+in func mode. A miter of the block and its mutated copy compares
+``acknowledge``, ``read_data`` and ``bist_start``, with every other input free.
+Both reset pins are low in the first cycle, which clears every register of
+both copies, and free in every later cycle, so each reset alone, both together
+and every overlap of the two are covered. The unreset first stage can differ
+from the reset one only while the combined reset ``both_rst_n`` is asserted.
+The lemmas show that the core reset synchronizer never runs ahead of the
+combined one, so ``core_rst_n`` is low in every cycle of a combined reset. The
+mutant's first stage therefore takes a low value at every edge of that reset,
+as the reset stage holds one, and the second stage is held low until the reset
+ends. ``core_ready`` and every register are then equal in both copies
+(k-induction with Yices, and again with PDR). The run takes about 5 s. With
+``--bad`` the block's two resets are free inputs. A combined reset without a
+core reset then lets the mutant's first stage take a high ``core_rst_n``,
+``core_ready`` rises a cycle early, and ``bist_start`` differs at step 5.
 
 Mutant 31 is proved by a miter of the arithmetic coder and its mutated copy,
 with the inputs shared. k-induction (Yices, depth 2) shows every output equal,
@@ -338,21 +358,23 @@ taken, and PDR shows that the sequencer and the mixer then give the rule. To
 let the miter converge, the mutated copy's carry-save tree takes its rows from
 the original's, which is exact because the rows depend only on ``c1_range``
 and ``mix_probability`` and the miter proves ``c1_range`` equal. The run takes
-about 100 s. With ``--bad`` each rule is dropped in turn, and the miter then
+about 150 s. With ``--bad`` each rule is dropped in turn, and the miter then
 shows a decision without ``first`` right after a reset that reads the left-over
 ``pending_q`` (the flush's byte count is 4,095 against 4,094).
 
-Mutant 99 is proved at the lane FIFO with every coder event, merger input,
+Mutant 98 is proved at the lane FIFO with every coder event, merger input,
 BIST signal and ``scan_enable`` free. A k-induction on the original alone shows
 the queue pointers consistent and ``bytes_go`` high whenever ``started_q`` is
-set. A second one (Z3, about 6 minutes) shows every register equal in both
-copies, with ``remaining_q`` equal while ``started_q`` is set, and every macro
-pin and output equal. Both assume that the event queue never holds more than
-its 40 entries, which is the FIFO's own assertion (``rtl/lane_fifo.sv``, "event
-queue overflow"). With free events the queue does overflow: ``run --overflow``
-replays a held head while ends of one stream keep arriving, and the mutant then
-writes port A at another address. So the bound is proved on the lane itself,
-in three links that each take the rule proved by the link before:
+set. A miter of the FIFO and its mutated copy then shows every register equal
+in both copies, with ``remaining_q`` equal while ``started_q`` is set, and
+every macro pin and output equal. Both assume that the event queue never holds
+more than its 40 entries, which is the FIFO's own assertion
+(``rtl/lane_fifo.sv``, "event queue overflow"). With free events the queue
+does overflow. ``run --overflow`` holds the head with a run of stream 0 that
+is written one word a cycle while ends of stream 0 keep arriving. The count
+reaches 42, an end replaces the head while ``started_q`` is set, and the mutant
+then writes one word fewer (step 64). So the bound is proved on the lane
+itself, in three links that each take the rule proved by the link before:
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +400,8 @@ in three links that each take the rule proved by the link before:
    * - Lane FIFO
      - the end spacing at its input
      - the event queue never holds more than 40 entries
-     - ``queue_bound.sby``: ``bound``, ``ends``, ``slots``
+     - ``queue_bound.sby``: ``bound``, ``head``, ``runs``, ``ends0`` to
+       ``ends7``, ``slots``
 
 The lane link first shows by k-induction (Yices, depth 2) that the predictor
 and the sequencer take columns 0 to 127 of each line in order, with ``first``
@@ -386,7 +409,7 @@ only on column 0 and ``last`` only on column 127. With that order taken as
 given and the predictor as a black box, a second k-induction (depth 8, helped
 by a six-cycle shadow of the sequencer's slot state) proves the rule at the
 mixer's outputs. In the design a last follows its first by 12,280 cycles or
-more. The two tasks take about 15 s together.
+more. The two tasks take about 40 s together.
 
 The coder link cuts the coder's low, range, cache, pending and flush
 registers, so that any decision may emit a byte, which covers every real
@@ -396,38 +419,51 @@ that holds it. Only a flush in its first head cycle lets the queue grow, once
 per stream in a busy period, so the queue holds at most 9 entries. A flush
 leaves within 40 cycles of its last decision, so the ends of one stream leave
 at least 5,968 cycles apart. The coder's own queue assertion is proved with
-them. The nine tasks take about 10 minutes together.
+them. The nine tasks take about 27 minutes of processor time, the longest
+(``global``) about 7 minutes.
 
 The FIFO link rests on the byte admission: bytes enter only while the count
 is 31 or less, so byte entries never exceed 32, and the count can pass 40 only
-with more than eight ends queued. No entry holds the head for more than 130
-cycles, and an end has at most 39 entries ahead of it, so it leaves the queue
-within 5,203 cycles of reaching the FIFO, before the stream's next end can
-arrive. The three tasks take about 2 minutes.
+with more than eight ends queued. A byte entry holds the head for at most 65
+cycles, as it writes a word a cycle. An end waits at the head only while the
+last end of its stream is parked behind that stream's run writer, and every
+cycle of that wait writes a run word. The run writers hold at most 63 words
+each, 504 together, and a run that a byte entry hands over has two words fewer
+than the cycles that the entry would have held the head. The lemmas keep a
+budget for each queued end: its age, the head's cycles left, the run words
+left and 65 cycles for each entry ahead of it never exceed 3,170 together. An
+end therefore leaves the queue within 3,170 cycles of reaching the FIFO,
+before the stream's next end can arrive. The run words of the eight streams
+are summed in a tree of partial counts, two to a lemma, because a lemma over
+the sum of all eight gave no answer in 10 minutes, with Yices or with PDR. The
+twelve tasks take about 6 minutes of processor time.
 
-The coder and FIFO links each split their lemmas over several k-induction
-tasks (Yices, depth 1), because one task with every lemma gave no answer in
-18 to 40 minutes. Every task assumes that all lemmas of the link held in the cycle
-before, through a register of the harness, and proves its own group in the
-present cycle. The tasks together are then one induction over time: in the
-first cycle where any lemma failed, all had held before, so the task that
-owns that lemma would have failed. A link is proved only when all of its
-tasks pass, and ``run`` passes only when all 19 tasks do.
+The coder and FIFO links and the miter split their lemmas over several
+k-induction tasks (Yices, depth 1). One task with every lemma of a link gave no
+answer in 15 to 40 minutes, and the miter took 13 minutes as one task, against
+1 minute for its largest group. Every task assumes that all lemmas of its link
+held in the cycle before, through a register of the harness, and proves its
+own group in the present cycle. The tasks together are then one induction over
+time: in the first cycle where any lemma failed, all had held before, so the
+task that owns that lemma would have failed. A link is proved only when all of
+its tasks pass, and ``run`` passes only when all 37 tasks do. It runs four
+tasks at a time and takes about 10 minutes.
 
 Each link has a failing case. ``run --lane-bad`` drops the column order, and
 the first column after a reset then carries ``last`` (step 103). ``run
 --coder-bad`` drops the spacing of last decisions, and a stream's two ends
 come 8 cycles apart (step 14). ``run --queue-bound-bad`` drops the end
-spacing, and the count reaches 41 at step 23. ``run --bad`` takes mutant 90,
-which the bench catches, and the miter fails at step 7. ``make formal-bad``
-runs all four. ``run --coder-ends`` shows that the coder alone, with free
-decisions, ends ten segments of one stream in 29 cycles, so the lane link is
-needed.
+spacing, and the count reaches 41 at step 23. ``run --bad`` takes mutant 28
+of the present draw (the first byte of a byte event packed into the wrong
+lanes of its word), which the bench catches, and the macro pins differ at
+step 6. ``make formal-bad`` runs all four. ``run --coder-ends`` shows that the
+coder alone, with free decisions, ends ten segments of one stream in 29
+cycles, so the lane link is needed.
 
 The equivalence checker was tried first, on the whole block from reset with
-``tools/prove_mutant NUMBER``. It gave no answer on any of the four in 600 to
-1,500 s, nor on mutant 90, which the bench catches, so it is kept only as a
-record of that attempt.
+``tools/prove_mutant NUMBER``. It gave no answer on any of the four survivors
+of an earlier draw in 600 to 1,500 s, nor on a mutant that the bench catches,
+so it is kept only as a record of that attempt.
 
 Mutant 29 (``rtl/decision_sequencer.sv`` line 269, lane 0: bit 0 of the
 constant in ``entry_info_q[e].row - 2'd1`` inverted) makes a line mark its own

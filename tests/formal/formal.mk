@@ -13,14 +13,14 @@ formal:
 	exit $$status
 
 # Run each proof on its failing variants, which must all fail
-# Mutant 99 rests on three proofs of the event queue bound, and each of
+# Mutant 98 rests on three proofs of the event queue bound, and each of
 # them has a variant of its own.
 formal-bad:
 	@test -n "$(FORMAL_PROOFS)" || { echo "formal: no proof found"; exit 1; }
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
 	    case $$proof in \
-	        */mutant_99/run) options="--bad --lane-bad --coder-bad --queue-bound-bad" ;; \
+	        */mutant_98/run) options="--bad --lane-bad --coder-bad --queue-bound-bad" ;; \
 	        *) options="--bad" ;; \
 	    esac; \
 	    for option in $$options; do \

@@ -1,4 +1,4 @@
-// Lane idle check for mutant 10
+// Lane idle check for mutant 11
 
 module lane_idle_check
   import faujasite_pkg::*;

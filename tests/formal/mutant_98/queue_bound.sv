@@ -42,13 +42,18 @@ module queue_bound
   // Segment ends of one stream reach the FIFO at least END_GAP + 1 cycles apart
   localparam int END_GAP = 5217;
 
-  // Cycles that any entry can hold the head, with the parked end ahead of it
-  localparam int ENTRY_CYCLES = 130;
+  // Cycles that a byte entry can hold the head
+  localparam int ENTRY_CYCLES = 65;
 
-  // An end is three cycles old in its first cycle in the queue, and it has
-  // at most 39 entries ahead of it
+  // Words of one run, and of the runs of every stream together
+  localparam int RUN_MAX = 63;
+  localparam int RUN_WORDS = RUN_MAX * STREAMS;
+
+  // An end is three cycles old in its first cycle in the queue. It has at
+  // most 39 entries ahead of it, and the run words left can grow by one run
+  // in the cycle before.
   localparam int QUEUED_AGE = 3;
-  localparam int QUEUED_LIMIT = QUEUED_AGE + (QUEUE_DEPTH - 1) * ENTRY_CYCLES;
+  localparam int QUEUED_LIMIT = QUEUED_AGE + ENTRY_CYCLES + RUN_WORDS + RUN_MAX + (QUEUE_DEPTH - 1) * ENTRY_CYCLES;
 
   lane_fifo u_fifo (
     .clk(clk),
@@ -130,30 +135,79 @@ module queue_bound
 `endif
 
   // Bound the cycles left until the head pops
-  // A started byte run writes four bytes a cycle. A head of the parked
-  // stream waits for the run writer, and the parked end takes one more cycle.
-  logic [15:0] head_cycles;
-  logic [15:0] run_cycles;
-  logic [15:0] park_cycles;
+  // A byte entry writes a word a cycle from the head until it pops. An end
+  // waits only while its stream's last end is parked, and every cycle of that
+  // wait writes a run word. pending_q pays for those cycles, so head_left_q
+  // keeps its count in them.
+  logic [7:0] head_cycles;
+  logic [6:0] head_left_q;
 
-  assign run_cycles = u_fifo.started_q ? 16'(u_fifo.remaining_q >> 2) + 16'd1
-                                       : 16'((11'(u_fifo.partial_count_q[u_fifo.head_stream]) + 11'd1 + 11'(u_fifo.head_bytes.count)) >> 2) + 16'd1;
-  assign park_cycles = !u_fifo.parked_q ? 16'd0
-                     : (u_fifo.parked_stream_q == u_fifo.head_stream) ? 16'(u_fifo.run_words_q) + 16'd1
-                     : 16'd1;
-  assign head_cycles = !u_fifo.head_valid ? 16'(ENTRY_CYCLES)
-                     : (u_fifo.head.end_marker ? 16'd1 : run_cycles) + park_cycles;
-
-  // Count the cycles that the head entry has waited
-  logic [7:0] head_age_q;
+  assign head_cycles = u_fifo.head.end_marker ? 8'd1 + 8'(u_fifo.parked_q[u_fifo.head_stream])
+                                              : 8'(u_fifo.total >> 2) + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_age_q <= '0;
-    end else if (u_fifo.queue_pop || !u_fifo.head_valid) begin
-      head_age_q <= '0;
+      head_left_q <= 7'(ENTRY_CYCLES);
+    end else if (!u_fifo.head_valid || u_fifo.queue_pop) begin
+      head_left_q <= 7'(ENTRY_CYCLES);
+    end else if (!u_fifo.run_write) begin
+      head_left_q <= head_left_q - 7'd1;
+    end
+  end
+
+  // Count the run words left to write
+  // Each cycle changes the count of at most two streams: an offload or a
+  // cancelled run at the head, and a word of the lowest busy run. A lemma
+  // over the sum of all eight counts gives the solvers no answer, so the sum
+  // is kept in a tree of partial counts, and each lemma adds two of them.
+  logic                     offload_now;
+  logic                     cancel;
+  logic [STREAMS-1:0][9:0]  run_count;
+  logic [STREAMS-1:0][9:0]  run_change;
+  logic [3:0][9:0]          pair_change;
+  logic [1:0][9:0]          quad_change;
+  logic [9:0]               pending_change;
+  logic [3:0][9:0]          pair_q;
+  logic [1:0][9:0]          quad_q;
+  logic [9:0]               pending_q;
+
+  assign offload_now = u_fifo.bytes_go && u_fifo.offload;
+  assign cancel = u_fifo.end_now && u_fifo.head_end.drop && u_fifo.run_busy_q[u_fifo.head_stream];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      run_count[s] = u_fifo.run_busy_q[s] ? 10'(u_fifo.run_words_q[s]) : '0;
+      run_change[s] = '0;
+      if (u_fifo.head_stream == STREAM_BITS'(s) && offload_now) begin
+        run_change[s] = 10'(u_fifo.left >> 2);
+      end else if (u_fifo.head_stream == STREAM_BITS'(s) && cancel) begin
+        run_change[s] = -run_count[s];
+      end else if (u_fifo.run_stream == STREAM_BITS'(s) && u_fifo.run_write) begin
+        run_change[s] = 10'h3FF;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      pair_change[i] = run_change[2 * i] + run_change[2 * i + 1];
+    end
+    for (int j = 0; j < 2; j++) begin
+      quad_change[j] = pair_change[2 * j] + pair_change[2 * j + 1];
+    end
+    pending_change = quad_change[0] + quad_change[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_q <= '0;
+      quad_q <= '0;
+      pending_q <= '0;
     end else begin
-      head_age_q <= head_age_q + 8'd1;
+      for (int i = 0; i < 4; i++) begin
+        pair_q[i] <= pair_q[i] + pair_change[i];
+      end
+      for (int j = 0; j < 2; j++) begin
+        quad_q[j] <= quad_q[j] + quad_change[j];
+      end
+      pending_q <= pending_q + pending_change;
     end
   end
 
@@ -186,8 +240,8 @@ module queue_bound
 
   // Follow each queued segment end
   // An end is written at index_end in the cycle after its admission and
-  // leaves when it pops from the head, parked or not. ahead_q counts the
-  // entries in front of it, and wait_q gives each of them its head time.
+  // leaves when it pops from the head. ahead_q counts the entries in front
+  // of it, and wait_q gives each of them its head time.
   logic [STREAMS-1:0]            queued_q;
   logic [STREAMS-1:0][5:0]       slot_q;
   logic [STREAMS-1:0][5:0]       ahead_q;
@@ -270,11 +324,7 @@ module queue_bound
     logic started_head;
     logic started_left;
     logic started_whole;
-    logic run_idle;
-    logic run_words;
     logic head_live;
-    logic head_hold;
-    logic head_short;
   } queue_facts_t;
 
   queue_facts_t queue_facts;
@@ -295,14 +345,63 @@ module queue_bound
     queue_facts.started_head = !u_fifo.started_q || u_fifo.bytes_go;
     queue_facts.started_left = !u_fifo.started_q || u_fifo.remaining_q != '0;
     queue_facts.started_whole = !u_fifo.started_q || u_fifo.partial_count_q[u_fifo.head_stream] == '0;
-    queue_facts.run_idle = u_fifo.run_busy_q || u_fifo.run_words_q == '0;
-    queue_facts.run_words = !u_fifo.run_busy_q || u_fifo.run_words_q != '0;
     queue_facts.head_live = u_fifo.head_valid == live_q[u_fifo.queue_read_q];
-    queue_facts.head_hold = 16'(head_age_q) + head_cycles <= 16'(ENTRY_CYCLES);
-    queue_facts.head_short = u_fifo.head_valid ? head_age_q < 8'(ENTRY_CYCLES) : head_age_q == '0;
+  end
+
+  // Lemmas on the head's cycles
+  typedef struct packed {
+    logic hold;
+    logic limit;
+    logic left;
+    logic offload;
+  } head_facts_t;
+
+  head_facts_t head_facts;
+
+  always_comb begin
+    head_facts.hold = !u_fifo.head_valid || head_cycles <= 8'(head_left_q);
+    head_facts.limit = head_left_q <= 7'(ENTRY_CYCLES);
+    head_facts.left = !u_fifo.head_valid || head_left_q != '0;
+    head_facts.offload = !offload_now || 7'(u_fifo.left >> 2) + 7'd2 <= head_left_q;
+  end
+
+  // Lemmas on the run writers
+  typedef struct packed {
+    logic       words;
+    logic [3:0] pairs;
+    logic [1:0] quads;
+    logic       total;
+    logic       limit;
+    logic       live;
+    logic       hold;
+    logic       offload;
+    logic       drain;
+  } run_facts_t;
+
+  run_facts_t run_facts;
+
+  always_comb begin
+    run_facts.words = 1'b1;
+    for (int s = 0; s < STREAMS; s++) begin
+      run_facts.words &= !u_fifo.run_busy_q[s] || u_fifo.run_words_q[s] != '0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      run_facts.pairs[i] = pair_q[i] == run_count[2 * i] + run_count[2 * i + 1];
+    end
+    for (int j = 0; j < 2; j++) begin
+      run_facts.quads[j] = quad_q[j] == pair_q[2 * j] + pair_q[2 * j + 1];
+    end
+    run_facts.total = pending_q == quad_q[0] + quad_q[1];
+    run_facts.limit = pending_q <= 10'(RUN_WORDS);
+    run_facts.live = u_fifo.run_busy_q == '0 || pending_q != '0;
+    run_facts.hold = u_fifo.queue_pop || pending_change == (u_fifo.run_write ? 10'h3FF : 10'd0);
+    run_facts.offload = !offload_now || pending_change == 10'(u_fifo.left >> 2);
+    run_facts.drain = !u_fifo.queue_pop || offload_now || pending_q + pending_change <= pending_q;
   end
 
   // Lemmas on each stream's segment end
+  // The end's age, the head's cycles left, the run words left and the head
+  // time of each entry ahead of it stay within QUEUED_LIMIT together.
   typedef struct packed {
     logic one_end;
     logic input_age;
@@ -332,7 +431,7 @@ module queue_bound
       stream_facts[s].wait_time = !queued_q[s] || wait_q[s] == 16'(ahead_q[s]) * 16'(ENTRY_CYCLES);
       stream_facts[s].ready = !queued_q[s] || ahead_q[s] != '0
                               || (u_fifo.head_valid && u_fifo.head.end_marker && u_fifo.head_stream == STREAM_BITS'(s));
-      stream_facts[s].leaves = !queued_q[s] || 16'(end_age_q[s]) + wait_q[s] <= 16'(QUEUED_LIMIT) + 16'(head_age_q);
+      stream_facts[s].leaves = !queued_q[s] || 16'(end_age_q[s]) + 16'(head_left_q) + 16'(pending_q) + wait_q[s] <= 16'(QUEUED_LIMIT);
     end
   end
 
@@ -368,22 +467,22 @@ module queue_bound
     end
   end
 
-  // Prove the FIFO's own bound
+`ifdef NO_END_GAP
+  // Check the FIFO's own bound with free ends
   always_comb begin
     if (rst_n) begin
       queue_bound: assert (queue_facts.bound);
     end
   end
-
-`ifndef NO_END_GAP
+`else
   // Take every lemma as held in the cycle before
   // Each task proves its own group of lemmas in a cycle from all groups in
   // the cycle before, so the tasks together make one induction over time.
-  // The bound is proved only when the tasks bound, ends and slots all pass.
+  // The bound is proved only when every task of the link passes.
   logic lemmas_held_q = 1'b1;
 
   always_ff @(posedge clk) begin
-    lemmas_held_q <= !rst_n || (&queue_facts && &stream_facts && &slot_facts && &pair_facts);
+    lemmas_held_q <= !rst_n || (&queue_facts && &head_facts && &run_facts && &stream_facts && &slot_facts && &pair_facts);
   end
 
   always_comb begin
@@ -391,9 +490,10 @@ module queue_bound
   end
 
 `ifdef PROVE_QUEUE
-  // Prove the queue and packer lemmas
+  // Prove the FIFO's own bound and the queue and packer lemmas
   always_comb begin
     if (rst_n) begin
+      queue_bound: assert (queue_facts.bound);
       queue_pointers: assert (queue_facts.pointers);
       queue_fill: assert (queue_facts.fill);
       queue_count: assert (queue_facts.count);
@@ -406,11 +506,7 @@ module queue_bound
       started_head: assert (queue_facts.started_head);
       started_left: assert (queue_facts.started_left);
       started_whole: assert (queue_facts.started_whole);
-      run_idle: assert (queue_facts.run_idle);
-      run_words: assert (queue_facts.run_words);
       head_live: assert (queue_facts.head_live);
-      head_hold: assert (queue_facts.head_hold);
-      head_short: assert (queue_facts.head_short);
     end
   end
 
@@ -424,23 +520,50 @@ module queue_bound
   end
 `endif
 
+`ifdef PROVE_HEAD
+  // Prove the bound on the head's cycles
+  always_comb begin
+    if (rst_n) begin
+      head_hold: assert (head_facts.hold);
+      head_limit: assert (head_facts.limit);
+      head_left: assert (head_facts.left);
+      head_offload: assert (head_facts.offload);
+    end
+  end
+`endif
+
+`ifdef PROVE_RUNS
+  // Prove the count of run words
+  always_comb begin
+    if (rst_n) begin
+      run_busy_words: assert (run_facts.words);
+      run_pairs: assert (&run_facts.pairs);
+      run_quads: assert (&run_facts.quads);
+      run_total: assert (run_facts.total);
+      pending_limit: assert (run_facts.limit);
+      pending_live: assert (run_facts.live);
+      pending_hold: assert (run_facts.hold);
+      pending_offload: assert (run_facts.offload);
+      pending_drain: assert (run_facts.drain);
+    end
+  end
+`endif
+
 `ifdef PROVE_ENDS
-  // Prove that each stream has one end at a time and that it leaves in time
-  for (genvar s = 0; s < STREAMS; s++) begin : g_stream_check
-    always_comb begin
-      if (rst_n) begin
-        one_end: assert (stream_facts[s].one_end);
-        input_age: assert (stream_facts[s].input_age);
-        event_age: assert (stream_facts[s].event_age);
-        staged_age: assert (stream_facts[s].staged_age);
-        end_slot: assert (stream_facts[s].slot);
-        end_head: assert (stream_facts[s].head);
-        end_young: assert (stream_facts[s].young);
-        end_place: assert (stream_facts[s].place);
-        end_wait: assert (stream_facts[s].wait_time);
-        end_ready: assert (stream_facts[s].ready);
-        end_leaves: assert (stream_facts[s].leaves);
-      end
+  // Prove that stream PROVE_ENDS has one end at a time and that it leaves in time
+  always_comb begin
+    if (rst_n) begin
+      one_end: assert (stream_facts[`PROVE_ENDS].one_end);
+      input_age: assert (stream_facts[`PROVE_ENDS].input_age);
+      event_age: assert (stream_facts[`PROVE_ENDS].event_age);
+      staged_age: assert (stream_facts[`PROVE_ENDS].staged_age);
+      end_slot: assert (stream_facts[`PROVE_ENDS].slot);
+      end_head: assert (stream_facts[`PROVE_ENDS].head);
+      end_young: assert (stream_facts[`PROVE_ENDS].young);
+      end_place: assert (stream_facts[`PROVE_ENDS].place);
+      end_wait: assert (stream_facts[`PROVE_ENDS].wait_time);
+      end_ready: assert (stream_facts[`PROVE_ENDS].ready);
+      end_leaves: assert (stream_facts[`PROVE_ENDS].leaves);
     end
   end
 `endif
