@@ -40,7 +40,7 @@ on the four-lane plan, and their figures are those of the plan.
        that absorbs the flushes of every stream.
      - bench run ``carry`` (longest pending run found by the model), FIFO unit
        bench, and the proof that the event queue never overflows
-       (``tests/formal/mutant_99/run``, :doc:`verification`, "Mutants")
+       (``tests/formal/mutant_98/run``, :doc:`verification`, "Mutants")
    * - R4
      - A bit error in a length field makes the decoder read data as headers
        for the rest of the line.

@@ -72,7 +72,11 @@ Function checks
 Run check-12 ran the lock, design, bench and coverage checks (lines 98.6 %,
 branches 98.2 %) and the mutant check on the repaired RTL, all passing. The
 mutant draw moved with the RTL. It caught 27 of 30 and 16 of 20 (control),
-and left these survivors:
+and left seven survivors. Run check-13 repeated the function checks after a
+first bench check for 95, 109 and 110 (lines 98.9 %, branches 98.4 %): 27 of
+30 and 18 of 20, with 95 still surviving, because the hand-made copy of it
+had changed queue entry 0 where sign-off's changes entry 1. After the check
+was extended, sign-off's mutant run caught 27 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -83,28 +87,28 @@ and left these survivors:
    * - 11
      - ``rtl/lane.sv:374``, ``in_flight_q`` count bit 1 stuck at 0 (mutant
        10 of the earlier draw)
-     - the proof of :doc:`../doc/verification`, "Mutants"
+     - proof ``tests/formal/mutant_11``
    * - 20
      - ``rtl/synchronizer.sv:15``, the take synchronizer's first stage never
        reset
-     - a proof (see "Mutants")
+     - proof ``tests/formal/mutant_20``
    * - 29
      - ``rtl/decision_sequencer.sv:269``, the row below a line's own row
        computed as its own row
-     - a bench check (see "Mutants")
+     - proof ``tests/formal/mutant_29``, on one assumed line-buffer rule
    * - 95
-     - ``rtl/decision_sequencer.sv:205``, the restart sample's condition
-       inverted (mutant 96 of the earlier draw)
-     - a bench check (see "Mutants")
+     - ``rtl/decision_sequencer.sv:205``, the restart sample written to the
+       wrong queue entry for stream 5 (mutant 96 of the earlier draw)
+     - caught by the end of the ``long_stall`` run
    * - 98
      - ``rtl/lane_fifo.sv:684``, ``bytes_go`` stuck at 1 (mutant 99 of the
        earlier draw)
-     - the proof, ported to the repaired FIFO (see "Mutants")
+     - proof ``tests/formal/mutant_98``, ported to the repaired FIFO
    * - 109
      - ``rtl/lane_fifo.sv:278``, a restart flag stuck at 1 in the logic of
        ``awaiting_restart_d``
-     - a bench check (see "Mutants")
+     - caught by the end of the ``long_stall`` run
    * - 110
      - ``rtl/lane_fifo.sv:303``, ``!fresh`` stuck at 0 in the logic of
        ``lost_d``
-     - a bench check (see "Mutants")
+     - caught by the end of the ``long_stall`` run
