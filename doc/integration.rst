@@ -60,7 +60,7 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-168.7 mW the block draws 141 mA on each rail, or 176 mA at 1.25 times
+172.0 mW the block draws 143 mA on each rail, or 179 mA at 1.25 times
 the power.
 
 .. list-table:: Static IR drop of the block, typical corner
@@ -74,19 +74,19 @@ the power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-12
-     - 168.7 mW
-     - 0.463 % (5.56 mV)
-     - 0.583 % (7.00 mV)
-     - 6.95 mV, 8.75 mV
-     - 17.05 mV, 15.25 mV
+     - signoff-18
+     - 172.0 mW
+     - 0.491 % (5.89 mV)
+     - 0.651 % (7.82 mV)
+     - 7.36 mV, 9.78 mV
+     - 16.64 mV, 14.22 mV
    * - shift, random patterns
-     - signoff-12-shift
-     - 72.2 mW
-     - 0.288 % (3.46 mV)
-     - 0.250 % (3.00 mV)
-     - 4.33 mV, 3.75 mV
-     - 19.67 mV, 20.25 mV
+     - signoff-18 (shift)
+     - 73.2 mW
+     - 0.260 % (3.12 mV)
+     - 0.255 % (3.06 mV)
+     - 3.90 mV, 3.83 mV
+     - 20.10 mV, 20.17 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -103,11 +103,11 @@ used there. The block makes four group clocks from ``clk`` in the test modes
 port that opens with group 3 (``group_clk3_reg``). They never leave the
 block.
 
-Every port budget counts from the mean clock arrival at the block's
+Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
 
-.. list-table:: Mean register clock arrival from the clock pin in ns (run signoff-12)
+.. list-table:: Mean clock arrival at the port registers from the clock pin in ns (run signoff-18)
    :header-rows: 1
 
    * - Clock
@@ -117,46 +117,46 @@ measured it from the clock pin on the extracted layout.
      - Fast
    * - ``clk``
      - func
-     - 3.021
-     - 1.970
-     - 1.379
+     - 3.084
+     - 2.006
+     - 1.396
    * - ``clk``, registers clocked straight from the root
      - shift, capture
-     - 3.002
-     - 1.926
-     - 1.329
+     - 3.130
+     - 2.001
+     - 1.356
    * - ``reg_clk``
      - func
-     - 0.824
-     - 0.514
-     - 0.337
+     - 1.075
+     - 0.655
+     - 0.414
    * - ``group_clk0``
      - shift, capture
-     - 3.031
-     - 1.977
-     - 1.379
+     - 3.069
+     - 1.988
+     - 1.384
    * - ``group_clk1``
      - shift, capture
-     - 3.014
-     - 1.964
-     - 1.372
+     - 3.112
+     - 2.030
+     - 1.412
    * - ``group_clk2``
      - shift, capture
-     - 3.014
-     - 1.952
-     - 1.365
+     - 3.033
+     - 1.970
+     - 1.369
    * - ``group_clk3``
      - shift, capture
-     - 3.026
-     - 1.988
-     - 1.400
+     - 3.122
+     - 2.038
+     - 1.419
    * - ``group_clk3_reg``
      - shift, capture
-     - 2.990
-     - 1.919
-     - 1.325
+     - 3.104
+     - 1.974
+     - 1.333
 
-In the same run the registers on port paths lie within 0.128 ns of their
+In the same run the registers on port paths lie within 0.203 ns of their
 clock's mean arrival (sign-off's ``port_skew_ns``), against the 0.5 ns that
 sign-off allows.
 

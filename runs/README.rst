@@ -805,3 +805,63 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - lines 98.6 %, branches 98.2 %; mutants 27 of 30 and 16 of 20
      - :doc:`repairs`
+   * - check-13
+     - release 3.0 (commit b8a91ad)
+     - ``--only lock,design,bench,coverage,mutants`` in the working tree;
+       all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - lines 98.9 %, branches 98.4 %; mutants 27 of 30, 18 of 20 (95 still
+       survives)
+     - :doc:`repairs`
+   * - check-14
+     - release 3.0 (commit b3638b1)
+     - ``--only lock,design,bench`` and ``--only mutants`` with the extended
+       ``long_stall`` run; all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - mutants 27 of 30, 19 of 20 (survivors 11, 20, 29, 98)
+     - :doc:`repairs`
+   * - signoff-18
+     - release 3.0 (commit 03aaa59)
+     - ``make signoff`` in a clean clone, empty build: layout 883 s (the same
+       DEF as route-16), release run SIGNOFF FAIL with 29 checks passed and
+       the record check failed (``runs/signoff.csv`` holds release 2.2's
+       figures); shift power and IR and the views passed; exit 2
+     - +0.682
+     - 0
+     - +0.106
+     - none
+     - main rules pass, LVS pass
+     - 98,443 cells after synthesis; func 172.0 mW, shift 73.2 mW; 12,614 s
+       release part
+     - not recorded
+   * - drc-5
+     - as signoff-18
+     - the kit's extra DRC rules on signoff-18's GDS (``make drc-extra-run``
+       by hand in its clone, from the release run's last hour on)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - running at this commit
+     - not recorded
+     - not recorded
+   * - checks-18
+     - as signoff-18
+     - ``make checks`` and ``make ir-maps`` on signoff-18's build after its
+       release part
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - all passed: scan 3,829 captured bits, BIST faults 11 of 11, macro
+       clock lead 1.245 ns
+     - not recorded
