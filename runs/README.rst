@@ -850,7 +850,9 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not timed
      - not timed
      - none
-     - running at this commit
+     - extra1, extra2, extra4 and extra5 0 markers; extra0 (the flat deck,
+       107 minutes of processor time so far), extra3 and the rest still
+       running at this commit
      - not recorded
      - not recorded
    * - checks-18
