@@ -48,9 +48,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Asynchronous resets
-# With the bypass off, rst_n and reg_rst_n reach only the first and second
-# stages of their reset synchronizers. Bound that assertion path to one core
-# period and drop hold, because neither pin is clocked.
+# With the bypass off, rst_n reaches only the D input of the core reset
+# synchronizer's first stage, and the reset pins of the combined one with
+# reg_rst_n, which also clears both stages of its own. Bound these paths to one
+# core period and drop hold, because neither pin is clocked.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
 set reset_inputs [get_ports {rst_n reg_rst_n}]

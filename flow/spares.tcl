@@ -192,7 +192,17 @@ puts "Laid [llength $sites] cluster sites on [llength $bands] bands of rows"
 # Find the core reset and the scan enable
 # The core reset is the test bypass mux after the core reset synchronizer, and
 # the gated scan enable is the net on the BIST collar gates' test enables.
-set sync [$block findInst {u_clock_control.u_core_reset_sync.stage2_q$_DFF_PN0_}]
+# Synthesis names the flop after its register and a suffix for its kind, so
+# match the register name alone.
+set sync "NULL"
+foreach inst [$block getInsts] {
+    if {[string match {u_clock_control.u_core_reset_sync.stage2_q$*} [$inst getName]]} {
+        if {$sync ne "NULL"} {
+            error "more than one core reset synchronizer second stage"
+        }
+        set sync $inst
+    }
+}
 if {$sync eq "NULL"} {
     error "no core reset synchronizer"
 }

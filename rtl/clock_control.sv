@@ -28,7 +28,9 @@ module clock_control (
     logic       both_reset_in_n;
 
     // Reset synchronizers
-    reset_sync u_core_reset_sync (
+    reset_sync #(
+        .CLOCKED_ASSERTION(1'b1)
+    ) u_core_reset_sync (
         .clk      (clk),
         .rst_n_in (rst_n),
         .test_mode(test_mode),

@@ -52,7 +52,8 @@ module register_block
   localparam int COUNT_BITS = $clog2(2 * LANES + 1);
 
   logic                  request_synced;
-  logic                  core_ready;
+  logic [1:0]            request_delay_q;
+  logic                  request_seen;
   logic                  take;
   logic                  write_access;
   logic [31:0]           read_value;
@@ -65,10 +66,6 @@ module register_block
   logic [16:0]           lost_sum;
   logic                  lost_clear;
   logic                  idle_q;
-  logic [7:0]            frame_q;
-  logic [11:0]           line_q;
-  logic [2:0]            bist_state_q;
-  logic [15:0]           bist_map_q;
   logic                  start_request;
   logic                  start_refused_q;
 
@@ -82,22 +79,24 @@ module register_block
     .q(request_synced)
   );
 
-  // Block new requests through a synchronizer
-  // acknowledge and read_data outlive a core reset alone, so the reset must
-  // not reach their D or enable inputs between clk edges. Its synchronized
-  // copy stops takes from the fourth clk edge after rst_n falls, and the
-  // registers that reads return clear with it at a clk edge.
-  synchronizer #(
-    .WIDTH(1)
-  ) u_core_ready_sync (
-    .clk(clk),
-    .rst_n(both_rst_n),
-    .d(rst_n),
-    .q(core_ready)
-  );
+  // Delay the request behind the core reset
+  // The core reset asserts two clk edges after the rst_n pin falls, so the
+  // take sees that pin two edges late. Two more edges on the request make
+  // sure that a request which reached the synchronizer output after rst_n
+  // fell is never taken before the reset, even when the reset synchronizer
+  // resolves late.
+  always_ff @(posedge clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      request_delay_q <= '0;
+    end else begin
+      request_delay_q <= {request_delay_q[0], request_synced};
+    end
+  end
+
+  assign request_seen = request_delay_q[1];
 
   // take a request
-  assign take = request_synced && !acknowledge && core_ready;
+  assign take = request_seen && !acknowledge && rst_n;
   assign write_access = take && request_write;
 
   // select read data
@@ -106,9 +105,9 @@ module register_block
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_SCRATCH: read_value = scratch_q;
       ADDRESS_STATUS: read_value = {25'd0, status_q};
-      ADDRESS_BIST: read_value = {29'd0, bist_state_q};
-      ADDRESS_BIST_MAP: read_value = {16'd0, bist_map_q};
-      ADDRESS_FRAME: read_value = {4'd0, line_q, 8'd0, frame_q};
+      ADDRESS_BIST: read_value = {29'd0, bist_fail, bist_done, bist_running};
+      ADDRESS_BIST_MAP: read_value = {16'd0, bist_map};
+      ADDRESS_FRAME: read_value = {4'd0, line, 8'd0, frame};
       ADDRESS_LOST_COUNT: read_value = {16'd0, lost_count_q};
       ADDRESS_IDLE: read_value = {31'd0, idle_q};
       default: read_value = '0;
@@ -123,37 +122,14 @@ module register_block
     end else if (take) begin
       acknowledge <= 1'b1;
       read_data <= read_value;
-    end else if (!request_synced) begin
+    end else if (!request_seen) begin
       acknowledge <= 1'b0;
     end
   end
 
-  // Copy the state of the compressor for reads
-  // Its flops clear between clk edges on a core reset, so reads take copies.
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      frame_q <= '0;
-      line_q <= '0;
-      bist_state_q <= '0;
-      bist_map_q <= '0;
-    end else if (!core_ready) begin
-      frame_q <= '0;
-      line_q <= '0;
-      bist_state_q <= '0;
-      bist_map_q <= '0;
-    end else begin
-      frame_q <= frame;
-      line_q <= line;
-      bist_state_q <= {bist_fail, bist_done, bist_running};
-      bist_map_q <= bist_map;
-    end
-  end
-
   // write SCRATCH
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      scratch_q <= '0;
-    end else if (!core_ready) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       scratch_q <= '0;
     end else if (write_access && (request_address == ADDRESS_SCRATCH)) begin
       scratch_q <= request_write_data;
@@ -178,10 +154,8 @@ module register_block
   assign status_clear = (write_access && (request_address == ADDRESS_STATUS)) ? request_write_data[6:0] : 7'd0;
 
   // An event in the cycle of a clearing write leaves its bit set.
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      status_q <= '0;
-    end else if (!core_ready) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_q <= '0;
     end else begin
       status_q <= (status_q & ~status_clear) | status_events;
@@ -203,10 +177,8 @@ module register_block
   // the losses of its own cycle, so that none goes uncounted.
   assign lost_clear = write_access && (request_address == ADDRESS_LOST_COUNT);
 
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      lost_count_q <= '0;
-    end else if (!core_ready) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       lost_count_q <= '0;
     end else if (lost_clear) begin
       lost_count_q <= 16'(lost_events);
@@ -218,10 +190,8 @@ module register_block
   end
 
   // register idle
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      idle_q <= 1'b1;
-    end else if (!core_ready) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       idle_q <= 1'b1;
     end else begin
       idle_q <= distributor_idle && (&lane_idle) && merger_idle;

@@ -62,6 +62,7 @@ module register_handshake_tb;
   int   write_takes = 0;
   int   start_pulses = 0;
   real  last_take_time = 0.0;
+  real  last_start_time = 0.0;
   real  core_release_time = 0.0;
   logic status_event_on_take = 1'b0;
   logic short_line_pulse = 1'b0;
@@ -81,7 +82,9 @@ module register_handshake_tb;
   end
 
   // reset synchronizers as in the clock control
-  reset_sync u_core_reset_sync (
+  reset_sync #(
+    .CLOCKED_ASSERTION(1'b1)
+  ) u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(1'b0),
@@ -114,14 +117,39 @@ module register_handshake_tb;
     .*
   );
 
-  // watch the core side
-  // Takes may go on for three clk edges after rst_n falls and stop from the fourth.
-  int core_reset_edges = 0;
+  // note when the request and the resets change
+  real request_arrival_time = -1.0;
+  real pin_fall_time = -1.0;
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
 
+  always @(posedge u_block.request_synced) begin
+    request_arrival_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    pin_fall_time = $realtime;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+  end
+
+  // watch the core side
+  // No request is taken while the core reset is asserted, and none that
+  // reached the synchronizer output after rst_n fell is taken before that reset.
   always @(posedge clk) begin
-    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (u_block.take && core_reset_edges >= 4) begin
-      $display("FAIL request taken at clk edge %0d of the core reset at %0t", core_reset_edges, $time);
+    if (u_block.take && !core_rst_n) begin
+      $display("FAIL request taken during the core reset at %0t", $time);
+      failed++;
+    end
+    if (u_block.take && pin_fall_time >= 0.0 && request_arrival_time > pin_fall_time && core_rise_time < pin_fall_time) begin
+      $display("FAIL request that arrived %0.3f ns after rst_n fell taken before the core reset at %0t",
+               request_arrival_time - pin_fall_time, $time);
       failed++;
     end
     if (u_block.write_access) begin
@@ -130,6 +158,7 @@ module register_handshake_tb;
     end
     if (bist_start) begin
       start_pulses++;
+      last_start_time = $realtime;
     end
   end
 
@@ -517,7 +546,8 @@ module register_handshake_tb;
   // core reset near the take of a synchronized access
   // Kinds 0 to 3 read STATUS, FRAME, IDLE and LOST_COUNT, and kind 4 clears
   // LOST_COUNT. The offset places the fall of rst_n from the clk edge that
-  // would take the access.
+  // would take the access, three edges after the request synchronizer output
+  // rises.
   string      take_kinds [5] = '{"STATUS read", "FRAME read", "IDLE read", "LOST_COUNT read",
                                  "LOST_COUNT clearing write"};
   logic [7:0] take_addresses [5] = '{8'h08, 8'h14, 8'h1C, 8'h18, 8'h18};
@@ -528,8 +558,7 @@ module register_handshake_tb;
     logic [31:0] result;
     logic        returned_ok;
     logic        completed;
-    real         fall_time;
-    real         release_time;
+    real         reset_start;
     string       what;
 
     // Give the register a value that the reset changes
@@ -573,12 +602,11 @@ module register_handshake_tb;
     fork
       begin
         @(posedge u_block.request_synced);
-        #(CLK_PERIOD + offset);
+        #(3 * CLK_PERIOD + offset);
         rst_n = 1'b0;
-        fall_time = $realtime;
+        reset_start = $realtime;
         #(CORE_RESET_LENGTH);
         rst_n = 1'b1;
-        release_time = $realtime;
       end
       transfer(kind == 4, take_addresses[kind], $urandom, result, completed);
     join
@@ -592,15 +620,19 @@ module register_handshake_tb;
           take_strays == 0 && acknowledge_strays == 0 && read_data_strays == 0);
 
     // Check the port rules around the reset
-    if (trial_take_time < fall_time) begin
+    // A take at the edge after which the core reset asserts comes before it.
+    if (core_fall_time < reset_start) begin
+      outcome = "?";
+      returned_ok = 1'b0;
+    end else if (trial_take_time <= core_fall_time) begin
       outcome = "T";
       returned_ok = result == old_value;
-    end else if (trial_take_time > release_time) begin
+    end else if (trial_take_time > core_rise_time) begin
       outcome = "A";
       returned_ok = result == reset_value;
     end else begin
       outcome = "R";
-      returned_ok = result == old_value || result == reset_value;
+      returned_ok = 1'b0;
     end
     check($sformatf("%s: completes, taken once (%0d)", what, trial_takes), completed && trial_takes == 1);
     check($sformatf("%s, taken %s: returns 0x%08h, 0x%08h before the reset and 0x%08h after it",
@@ -612,8 +644,9 @@ module register_handshake_tb;
   endtask
 
   task automatic test_reset_at_take();
-    real   offsets [10] = '{-CLK_PERIOD, -CLK_PERIOD + 0.001, -5.0, -CLK_PERIOD / 2, -2.0, -0.5, -0.05, -0.001,
-                            0.0, 0.001};
+    real   offsets [12] = '{-3 * CLK_PERIOD, -2 * CLK_PERIOD - 0.5, -2 * CLK_PERIOD - 0.001, -2 * CLK_PERIOD,
+                            -2 * CLK_PERIOD + 0.001, -1.5 * CLK_PERIOD, -CLK_PERIOD, -5.0, -2.0, -0.001, 0.0,
+                            0.001};
     string outcome;
     string outcomes;
     $display("register_handshake_tb: core reset near the take of a synchronized access");
@@ -628,8 +661,71 @@ module register_handshake_tb;
         reset_at_take(kind, offsets[i], outcome);
         outcomes = {outcomes, outcome};
       end
-      $display("register_handshake_tb: %s taken before the reset (T), in it (R) or after it (A), by offset: %s",
+      $display("register_handshake_tb: %s taken before the core reset (T), in it (R) or after it (A), by offset: %s",
                take_kinds[kind], outcomes);
+    end
+  endtask
+
+  // BIST start written near a core reset
+  // rst_n falls 0.5 to 2 clk cycles after the reg_clk edge that samples the
+  // write, so the request reaches the synchronizer output after rst_n falls or
+  // less than a cycle before. The write must then be taken after the reset and
+  // start BIST once. A fall more than a cycle after that output rises lets the
+  // write be taken before the reset, which clears the start.
+  task automatic test_bist_start_at_reset();
+    real         delays [7] = '{0.5, 0.75, 1.0, 1.25, 1.5, 1.75, 2.0};
+    real         late_delays [4] = '{1.0, 1.5, 2.0, 2.5};
+    logic [31:0] result;
+    logic        completed;
+    int          starts_before;
+    real         offset;
+    string       what;
+
+    $display("register_handshake_tb: BIST write with rst_n 0.5 to 2 clk cycles after the reg_clk sampling edge");
+    for (int round = 0; round < 4; round++) begin
+      foreach (delays[i]) begin
+        starts_before = start_pulses;
+        fork
+          begin
+            @(posedge request);
+            #(delays[i] * CLK_PERIOD);
+            rst_n = 1'b0;
+            #(CORE_RESET_LENGTH);
+            rst_n = 1'b1;
+          end
+          transfer(1'b1, 8'h0C, 32'h1, result, completed);
+        join
+        pulse_core(4);
+        what = $sformatf("BIST write, rst_n %0.2f clk cycles after the sampling edge, request %0.2f ns after rst_n",
+                         delays[i], request_arrival_time - pin_fall_time);
+        check($sformatf("%s: completes", what), completed);
+        check($sformatf("%s: taken after the reset (%0.2f ns, reset ends %0.2f ns)", what, last_take_time, core_rise_time),
+              last_take_time > core_rise_time);
+        check($sformatf("%s: one BIST start after the reset (%0d)", what, start_pulses - starts_before),
+              start_pulses == starts_before + 1 && last_start_time > core_rise_time);
+      end
+    end
+
+    $display("register_handshake_tb: BIST write with rst_n over a cycle after the request synchronizer output");
+    foreach (late_delays[i]) begin
+      starts_before = start_pulses;
+      offset = late_delays[i] * CLK_PERIOD + 0.5;
+      fork
+        begin
+          @(posedge u_block.request_synced);
+          #(offset);
+          rst_n = 1'b0;
+          #(CORE_RESET_LENGTH);
+          rst_n = 1'b1;
+        end
+        transfer(1'b1, 8'h0C, 32'h1, result, completed);
+      join
+      pulse_core(4);
+      what = $sformatf("BIST write, rst_n %0.2f ns after the request synchronizer output", offset);
+      check($sformatf("%s: completes", what), completed);
+      check($sformatf("%s: taken before the core reset (%0.2f ns, reset %0.2f ns)", what, last_take_time, core_fall_time),
+            last_take_time <= core_fall_time && last_take_time > pin_fall_time - 4 * CLK_PERIOD);
+      check($sformatf("%s: no BIST start after the reset", what), last_start_time <= core_fall_time);
     end
   endtask
 
@@ -947,6 +1043,7 @@ module register_handshake_tb;
     test_lost_clear();
     test_core_reset();
     test_reset_at_take();
+    test_bist_start_at_reset();
     test_reg_reset();
     test_both_resets();
     test_registers();
