@@ -14,7 +14,7 @@ from scenes import SCENES
 CASES = list(SCENES) + ["carry", "flushruns"]
 
 # The stress cases have their own list, so that README.rst keeps the first six
-STRESS_CASES = ["flatnoise", "darknoise", "flushruns"]
+STRESS_CASES = ["flatnoise", "darknoise", "flushruns", "longflatnear", "longflatnoise"]
 
 CONTENTS = {
     "noise16": "Uniform 12-bit noise, one frame of 16 lines. This is the noisiest scene "
@@ -33,6 +33,10 @@ CONTENTS = {
                  "pixel cost more than 12 bits.",
     "darknoise": "One frame of 6 lines in which every pixel is 100, then 3 lines of "
                  "uniform 12-bit noise.",
+    "longflatnear": "One frame of 64 lines in which every pixel is 2,048, then 3 lines "
+                    "of 2,048 plus uniform noise from -64 to +64.",
+    "longflatnoise": "One frame of 64 lines in which every pixel is 1,000, then 3 lines "
+                     "of uniform 12-bit noise.",
     "carry": "One frame of 4 lines whose streams were steered to hold the coder "
              "interval across a byte boundary. Pending runs of up to {run} bytes end "
              "at the flush, in a carry or before a plain byte.",

@@ -14,7 +14,7 @@ from make_vectors import CASES, bits_per_pixel, case_events, pixel_word
 from output_budget import ready_budget
 from scenes import frame_events, noise_lines
 
-BUDGET_LIMIT_WORDS = 60
+BUDGET_LIMIT_WORDS = 53
 
 passed = 0
 failed = 0

@@ -69,6 +69,11 @@ def flat_lines(level, count):
     return [[level] * LINE_WIDTH for _ in range(count)]
 
 
+def near_lines(seed, level, spread, count):
+    rng = random.Random(seed)
+    return [[clip(level + rng.randint(-spread, spread)) for _ in range(LINE_WIDTH)] for _ in range(count)]
+
+
 def noise16():
     return frame_events(noise_lines(16, 16))
 
@@ -114,6 +119,14 @@ def darknoise():
     return frame_events(flat_lines(100, 6) + noise_lines(6, 3))
 
 
+def longflatnear():
+    return frame_events(flat_lines(2048, 64) + near_lines(1, 2048, 64, 3))
+
+
+def longflatnoise():
+    return frame_events(flat_lines(1000, 64) + noise_lines(65, 3))
+
+
 SCENES = {
     "noise16": noise16,
     "smooth8": smooth8,
@@ -122,4 +135,6 @@ SCENES = {
     "errors": errors,
     "flatnoise": flatnoise,
     "darknoise": darknoise,
+    "longflatnear": longflatnear,
+    "longflatnoise": longflatnoise,
 }

@@ -38,7 +38,7 @@ module arithmetic_coder
   localparam int ROWS [LEVELS + 1] = '{16, 11, 8, 6, 4, 3, 2};
 
   // Segment budget in bits at a line's first decision
-  localparam logic signed [11:0] BUDGET_START = 12'sd312;
+  localparam logic signed [11:0] BUDGET_START = 12'sd96;
 
   typedef struct packed {
     logic [STREAM_BITS-1:0] stream;

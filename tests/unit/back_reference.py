@@ -14,7 +14,7 @@ STREAMS = 16 // LANES
 CONTEXT_BITS = 9 - 4 - (STREAMS.bit_length() - 1)
 STATISTICS = {"carries": 0, "longest_run": 0, "emissions": 0, "bypassed": 0}
 PLANES = 12
-BUDGET_START = 312
+BUDGET_START = 96
 INITIAL_WORD = (32768, 0)
 SQUASH = [
     255, 360, 508, 716, 1008, 1417, 1986, 2774, 3855, 5322, 7282, 9845, 13107,
