@@ -257,11 +257,19 @@ module faujasite_tb;
   always @(negedge rst_n)
     core_reset_fell = 1'b1;
 
+  // count clk edges since rst_n fell
+  int core_reset_edges = 0;
+
+  always @(negedge rst_n)
+    core_reset_edges = 0;
+
   always @(posedge clk) begin
     if (core_checks) begin
       if (rst_n === 1'b0) begin
-        if (out_valid !== 1'b0)
-          assertion_failed("out_valid high while rst_n is low");
+        // The core enters reset at the second clk edge after rst_n falls.
+        if (core_reset_edges >= 2 && out_valid !== 1'b0)
+          assertion_failed("out_valid high in the core reset");
+        core_reset_edges++;
       end else begin
         if (core_held && held_valid === 1'b1 && held_ready === 1'b0
             && (out_valid !== 1'b1 || out_data !== held_data))
@@ -1253,6 +1261,77 @@ module faujasite_tb;
     reg_read(ADDR_FRAME, data);
     check(data === 0, $sformatf("FRAME after the sweeps reads %08h", data));
     code_and_check("frames frame 2 after the reset sweeps", 8, 4);
+    bist_start_at_core_reset();
+  endtask
+
+  // Write 1 to BIST with reg_req rising just after a reg_clk edge, and rst_n
+  // falling offset clk cycles after the next reg_clk edge, which samples it
+  task automatic bist_write_at_core_reset(input real offset, output int result, output real ack_after_ns);
+    logic [31:0] unused;
+    real reset_ns = 0;
+    ack_after_ns = 0;
+    @(posedge reg_clk);
+    #(1 * ns);
+    fork
+      reg_access(1'b1, ADDR_BIST, 1, unused, result, 1'b1);
+      begin
+        @(posedge reg_clk);
+        #(offset * clk_period * ns);
+        reset_ns = $realtime / ns;
+        pulse_resets(1'b1, 1'b0, 4 * clk_period);
+      end
+      begin
+        int waited = 0;
+        while (reg_ack !== 1'b1 && waited < CAPTURE_TIMEOUT) begin
+          @(posedge clk);
+          waited++;
+        end
+        ack_after_ns = $realtime / ns - reset_ns;
+      end
+    join
+  endtask
+
+  // Start BIST by writes that meet a core reset
+  task automatic bist_start_at_core_reset();
+    int steps = 12;
+    logic [31:0] bist;
+    int result;
+    real ack_after_ns;
+
+    // Check a write taken well before the reset
+    check_reg(ADDR_IDLE, 1, "IDLE before the BIST write", 32'h1);
+    reg_write_word(ADDR_BIST, 1);
+    reg_read(ADDR_BIST, bist);
+    check(bist[0] === 1'b1, $sformatf("BIST running after a write, register %08h", bist));
+    repeat (100) @(negedge clk);
+    pulse_resets(1'b1, 1'b0, 4 * clk_period);
+    repeat (2000) @(negedge clk);
+    reg_read(ADDR_BIST, bist);
+    check(bist === 0 && bist_done === 1'b0,
+          $sformatf("core reset after the write ends the run and no run follows: BIST %08h, bist_done %b", bist, bist_done));
+
+    // Sweep the reset from 0.5 to 2 clk cycles after the request is sampled
+    for (int step = 0; step <= steps; step++) begin
+      real offset = 0.5 + 0.125 * step;
+      check_reg(ADDR_IDLE, 1, "IDLE before the BIST write", 32'h1);
+      bist_write_at_core_reset(offset, result, ack_after_ns);
+      reg_read(ADDR_BIST, bist);
+      $display("[%0d] BIST write with rst_n falling %0.2f clk cycles after the sampling edge: transfer %0d, reg_ack %0.1f clk cycles after rst_n fell, BIST %08h",
+               cycle, offset, result, ack_after_ns / clk_period, bist);
+      check(result == 1 && bist[1:0] != 2'b00,
+            $sformatf("BIST write met by rst_n %0.2f clk cycles after the sampling edge is performed after the reset: transfer %0d, BIST %08h",
+                      offset, result, bist));
+
+      // End the run with a core reset, except the last, which runs to the end
+      if (step < steps) begin
+        pulse_resets(1'b1, 1'b0, 4 * clk_period);
+        repeat (8) @(negedge reg_clk);
+      end
+    end
+    wait_bist_done(bist);
+    check(bist[2:0] === 3'b010 && bist_done === 1'b1 && bist_fail === 1'b0,
+          $sformatf("BIST started across the reset finishes without fault: register %08h, bist_done %b, bist_fail %b",
+                    bist, bist_done, bist_fail));
   endtask
 
   // Inject one line start, which ends an incomplete line of the open frame
@@ -1506,6 +1585,7 @@ module faujasite_tb;
     finish_output("carry case", mark);
     check_reg(ADDR_STATUS, 0, "STATUS after the carry case");
     flat_then_noise();
+    long_flat_then_change("longflatnear");
   endtask
 
   task automatic run_flush_runs();
@@ -1522,6 +1602,7 @@ module faujasite_tb;
     read_status(status);
     check(status == 0, $sformatf("flushruns: STATUS is %08h, segment_lost clear", status));
     check_reg(ADDR_LOST_COUNT, 0, "flushruns: LOST_COUNT");
+    long_flat_then_change("longflatnoise");
   endtask
 
   // Count the segments of lines first to last that the output from mark lost
@@ -1975,6 +2056,30 @@ module faujasite_tb;
       check(status == 0, $sformatf("%s: STATUS is %08h, segment_lost clear", names[k], status));
       check_reg(ADDR_LOST_COUNT, 0, {names[k], ": LOST_COUNT"});
     end
+  endtask
+
+  // Code a case of 64 flat lines and three lines that change at the maximum
+  // line rate with out_ready high, and expect no segment lost
+  task automatic long_flat_then_change(input string name);
+    int mark;
+    int losses;
+    logic [31:0] status;
+
+    // Restart the watchdog and clear the events, so that the case is judged on its own
+    watchdog_cycles = cycle + 72 * line_cycles;
+    reg_write_word(ADDR_STATUS, '1);
+    reg_write_word(ADDR_LOST_COUNT, 0);
+
+    load_case(name);
+    mark = got_word.size();
+    code_and_check({name, " at the maximum line rate"}, 0, line_begin.size());
+    losses = output_losses(mark, 0, line_begin.size() - 1);
+    if (losses != 0 && compare_ok)
+      list_losses(mark);
+    check(losses == 0, $sformatf("%s: no segment lost with out_ready high, %0d lost or left out", name, losses));
+    read_status(status);
+    check(status == 0, $sformatf("%s: STATUS is %08h, segment_lost clear", name, status));
+    check_reg(ADDR_LOST_COUNT, 0, {name, ": LOST_COUNT"});
   endtask
 
   // Code noise16 with out_ready low from the first header of every line
