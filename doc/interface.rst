@@ -296,6 +296,40 @@ The port is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with
 You drop ``reg_req``, and the block drops ``reg_ack``. A new request may start
 once ``reg_ack`` is low.
 
+Core reset
+----------
+
+The block samples ``rst_n`` on ``clk``, and ``clk`` must run while ``rst_n``
+is low. The core enters reset right after the second ``clk`` edge after
+``rst_n`` falls (the third when the synchronizer resolves late) and leaves it
+at the second or third edge after ``rst_n`` rises. Up to and including that
+edge the block works as usual. It takes pixels and sends words while
+``out_ready`` is high, and the reset then discards the lines in progress.
+Right after it, ``out_valid``, ``bist_done`` and ``bist_fail``
+are low, whether or not the last word was transferred.
+
+A register access that meets a core reset completes once, with the usual
+``reg_ack`` and ``reg_rdata``. Which side of the reset it falls on depends on
+when ``rst_n`` falls, counted from the ``reg_clk`` edge that samples
+``reg_req``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` falls
+     - Access
+   * - before that edge, while the core reset lasts, or up to 2 ``clk``
+       cycles (15.5 ns) after it
+     - performed after the core reset ends, on the reset values. A write of
+       1 to BIST starts a run.
+   * - more than 4 ``clk`` cycles (31 ns) after that edge, before ``reg_ack``
+       rises
+     - performed before the core reset, which then clears what it wrote.
+       ``reg_rdata`` holds the value from before the reset, and a BIST run
+       that the access started is stopped.
+   * - between the two
+     - either of the above
+
 Output stalls
 -------------
 
@@ -305,18 +339,18 @@ with no gap. A segment of fewer data words, a lost one for example, takes six
 cycles. A line therefore takes about as many cycles to send as it has words.
 
 A stream's region of the lane FIFO has the size given in the specification's
-"Sizes" table. Uniform 12-bit noise gives segments of 49 to 51 data words, and
-51 to 55 on a frame's first line, where the models start afresh. A line of it
-takes 825 to 883 cycles to send. When ``out_ready`` falls at a line end, every
-region holds a whole segment while its stream starts on the next line. On
-uniform noise at the maximum line rate you can hold ``out_ready`` low for up
-to 1,350 cycles (10.5 us) once per line before a segment is lost. A scene
-whose segments reach the largest size that the coding allows leaves fewer
-bytes free in each region, so its budget is much shorter, and at
-``LANES = 2`` such a scene can lose a segment with ``out_ready`` high (see
-the specification, "Segment budget"). The derivation is in
-the reference model's README, section "Output stall", and ``make model``
-replays it on the coded bytes.
+"Sizes" table. The segment budget holds a segment to 53 data words and the
+next line's bytes in a region to a bound, so no segment is lost while
+``out_ready`` stays high and no line comes faster than the maximum line rate
+(see the specification, "Segment budget"). When ``out_ready`` falls at a line
+end, every region holds a whole segment while its stream starts on the next
+line. At the maximum line rate of ``LANES = 2`` you can hold ``out_ready`` low
+for up to 1,080 cycles (8.4 us) once per line, whatever the pixels, before a
+segment is lost. Uniform 12-bit noise gives segments of 49 to 51 data words,
+and 51 to 53 on a frame's first line, where the models start afresh. A line of
+it takes 825 to 879 cycles to send, and its replays lose nothing in stalls of
+up to 1,900 cycles. The derivation is in the reference model's README,
+section "Output stall", and ``make model`` replays it on the coded bytes.
 
 A longer stall loses segments. Each one is sent as a header with ``lost`` set
 and no data, or, when the stream's descriptor queue is full, not at all. The

@@ -323,7 +323,7 @@ The coder is a binary range coder with a 32-bit range and a carry, kept per
 stream: ``low`` (33 bits), ``range`` (32 bits), the held byte ``cache`` (8
 bits), the pending count ``pending`` (12 bits) and the signed segment budget
 ``budget`` (12 bits). At the start of every line the state is
-``low = 0, range = 0xFFFFFFFF, cache = 0, pending = 1, budget = 312``. A
+``low = 0, range = 0xFFFFFFFF, cache = 0, pending = 1, budget = 96``. A
 decision with bit ``d`` and probability ``pmix`` (of a 1) does::
 
     p = pmix if budget >= 0, else 32768
@@ -357,26 +357,24 @@ Segment budget
 ~~~~~~~~~~~~~~
 
 The budget bounds the size of a segment whatever the pixels. Decision ``k`` of
-a line (from 0) is coded with ``pmix`` only while ``8 n + 8 <= 320 + k``, where
+a line (from 0) is coded with ``pmix`` only while ``8 n + 8 <= 104 + k``, where
 ``n`` is the number of ``shift_low`` calls of the line so far, pending bytes
-included. The allowance is therefore 40 bytes plus one bit per decision, less
+included. The allowance is therefore 13 bytes plus one bit per decision, less
 the byte that the decision itself may shift out. A decision over budget is
 coded at one half and costs about one bit whatever ``d`` is, so a stream never
 codes much more than 12 bits a pixel. The models and the mixer are updated from
 ``pmix`` and ``d`` as usual. A decoder's range follows the coder's, so it keeps
 the same budget and needs no side information.
 
-A segment then holds at most 238 bytes (60 data words). A region must also
+A segment then holds at most 211 bytes (53 data words). A region must also
 hold what its stream codes of the next line until the merger reaches its
-stripe. At ``LANES = 4`` that leaves 50 words of a 128-word region to spare,
-so no segment is lost while ``out_ready`` is high. At ``LANES = 2`` the worst
-case needs 74 words of a 64-word region, so a scene whose segments come near
-the bound can still lose segments with ``out_ready`` high (64 flat lines
-followed by lines within 64 of the flat value lose one to nine). The
-derivation is in the reference model's README, section "Segment budget". On
-the six standard scenes of ``tests/cases/README.rst`` no decision goes over
-budget, and the closest comes within 10 bits of it, so the budget cannot
-start lower without changing their coding.
+stripe. In the worst case that fills 60 words of a 64-word region at
+``LANES = 2`` and 64 of 128 at ``LANES = 4``, so no segment is lost while
+``out_ready`` is high and no line comes faster than the maximum line rate.
+The derivation is in the reference model's README, section "Segment budget".
+Of the six standard scenes of ``tests/cases/README.rst``, ``noise16``,
+``edges8`` and ``frames`` reach the budget, which makes them at most 1.3 %
+larger than without it.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -477,7 +475,7 @@ packer takes at most about one write cycle in four, and port A finishes the
 runs within about 700 cycles, well inside a line. The queue head never waits
 for another stream's run. It writes a run itself only when a second run of
 one stream comes while that stream's run writer is still busy, which the
-segment budget limits to a run of the next line's first 40 or so bytes, and
+segment budget limits to a run of the next line's first 15 or so bytes, and
 then it holds the other events for about a quarter of that run's length in
 cycles. A descriptor that waits for its stream's run also delays the merger at
 that stripe, by about 65 cycles for a run of 49 words. The table gives what
@@ -602,7 +600,8 @@ Registers
 The register map is given in :doc:`interface`. The register block and the core
 side of the register port run on ``clk``. The register-port side runs on
 ``reg_clk`` and reaches the core through a four-phase handshake with two-flop
-synchronizers in both directions. Read data are captured on the ``reg_clk``
+synchronizers in both directions. On the core side the request passes two
+more flops before it is taken (see "Clocks, modes and resets"). Read data are captured on the ``reg_clk``
 side when the synchronized acknowledge rises.
 
 Memory BIST
@@ -661,8 +660,12 @@ constraint covers. In test modes a clock mux gives the register-port flops
 counter, the ``scan_en`` register, the gate-enable flops and the reset
 synchronizers are test control and stay out of the scan chains.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. In test modes the pin bypasses the
+``reg_rst_n`` and the combined reset of both pins are asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. In func the core reset is both asserted and released through its
+two-flop synchronizer. ``rst_n`` reaches only the first stage's D input, so
+every flop on the core reset enters and leaves reset at a ``clk`` edge, and
+``clk`` must run while ``rst_n`` is low. In test modes each pin bypasses its
 synchronizer. Pixels in the first three ``clk`` cycles after ``rst_n`` rises
 may be discarded.
 
@@ -674,8 +677,8 @@ may be discarded.
      - Minimum length
    * - ``rst_n`` alone
      - the compressor, the register block and the core side of the register
-       port, except the core side's request synchronizer, core-reset
-       synchronizer, taken flag, acknowledge and read-data holding register
+       port, except the core side's request synchronizer and request delay,
+       taken flag, acknowledge and read-data holding register
      - 4 clk cycles (31 ns)
    * - ``reg_rst_n`` alone
      - the reg_clk side of the register port
@@ -684,20 +687,30 @@ may be discarded.
      - everything, including the core side's handshake state
      - 4 reg_clk cycles (160 ns), overlapping
 
-The core side stops taking requests through a two-flop synchronizer of the
-core reset, so that the decision to take changes only at ``clk`` edges. A
-request can still be taken at the first three ``clk`` edges after ``rst_n``
-falls, and none is taken from the fourth edge until the reset has ended. The
-register block's registers, and the copies of the frame and line numbers and
-of the BIST state that reads return, clear at the first edge that takes no
-request. Every value that a read can return therefore changes only at ``clk``
-edges. A request that the core side has taken completes, with its read data
-held, and the reset clears whatever that access wrote. One that it has not
-taken by the fourth edge is performed after the reset ends. After
-``reg_rst_n`` alone, the reg_clk side
-waits for the synchronized acknowledge to fall before it takes a new request.
-The minimum lengths cover the two-flop synchronizers and the handshake
-synchronizers (two cycles each), with margin for the asynchronous assertion.
+The core reset asserts right after the second ``clk`` edge after ``rst_n``
+falls, or the third when its synchronizer resolves late. Up to that edge the
+core works as usual. It takes pixels, sends words while ``out_ready`` is high
+and takes register requests, and the reset then clears all of it.
+``out_valid``, ``bist_done`` and ``bist_fail`` fall right after that edge.
+
+The core side takes a request three ``clk`` edges after it reaches the output
+of the request synchronizer (two delay flops, then the take), and only while
+the core reset is deasserted. The take therefore sees ``rst_n`` one edge after
+the request reached that output. A request that reaches the synchronizer
+output after ``rst_n`` falls is never taken before the core reset, with a
+whole cycle of margin for the reset synchronizer, and is performed after the
+reset ends. A request that reached it more than one ``clk`` cycle before
+``rst_n`` falls, and is not yet taken, is taken at the latest at the edge
+after which the core reset asserts. The reset then clears whatever that
+access wrote, and a BIST run that it started is stopped. A request that
+reached it within that cycle can meet either outcome. A taken request
+completes, with its read data held. The take, the acknowledge and the read
+data change only at ``clk`` edges, and every value that a read returns is one
+that a register held. After ``reg_rst_n`` alone, the reg_clk side waits for
+the synchronized acknowledge to fall before it takes a new request. The
+minimum lengths cover the two-flop synchronizers and the handshake
+synchronizers (two cycles each), with margin for a synchronizer that resolves
+late.
 
 Scan
 ----
@@ -805,6 +818,9 @@ review finding or a failing test, and is listed here with that reason.
    * - ``arithmetic_coder.sv``: the segment budget
      - flat lines followed by noise lost segments with ``out_ready`` high
        (B2)
+   * - ``arithmetic_coder.sv``: the segment budget starts at 96 bits
+     - at ``LANES = 2``, 64 flat lines followed by lines within 64 of the
+       flat value lost segments with ``out_ready`` high
    * - ``lane_fifo.sv``: a run writer per stream, segment ends packed at
        once
      - long carry runs at one line end lost segments with ``out_ready``
