@@ -350,8 +350,8 @@ come from the review of the repaired plan.
        are lost.
      - high
      - A segment budget (specification, "Segment budget") codes decisions
-       at one half once a segment has spent 40 bytes plus a bit a decision,
-       which bounds a segment to 60 data words whatever the pixels.
+       at one half once a segment has spent 13 bytes plus a bit a decision,
+       which bounds a segment to 53 data words whatever the pixels.
      - bench run ``carry`` (``flatnoise`` and ``darknoise``), ``make model``
        (budget after flat lines, decoded exactly)
    * - B3
@@ -382,10 +382,10 @@ come from the review of the repaired plan.
        gate could take that edge differently and return a mixed word under a
        normal acknowledge.
      - high
-     - Takes stop through a two-flop synchronizer of the core reset, from
-       the fourth clk edge after ``rst_n`` falls, and the registers that
-       reads return clear at a clk edge.
-     - ``tests/unit/register_handshake_tb.sv`` (``rst_n`` at ten points
+     - In func the core reset asserts at a clk edge, two edges after
+       ``rst_n`` falls, and the take uses that reset itself, so no reset edge
+       reaches the take, acknowledge or read-data flops between clk edges.
+     - ``tests/unit/register_handshake_tb.sv`` (``rst_n`` at twelve points
        around the take edge of five kinds of access)
    * - B6
      - 64 flat lines, a line within 64 of the flat value and a line of
@@ -395,29 +395,37 @@ come from the review of the repaired plan.
        283 bytes against 256, so up to nine segments are lost with
        ``out_ready`` high.
      - high
-     - Not mended. A budget start low enough (about 150 bits) changes the
-       coding of the six standard scenes, whose vectors are fixed, and more
-       room per stream needs the lane FIFO to share its words between
-       streams. The specification states the limit.
-     - the model README's region replay (260 of 256 bytes on the first such
-       scene); no bench run, since the bench would fail
+     - The budget starts at 96 bits, so a segment holds at most 53 words
+       and the worst case fills 60 words of a 64-word region at
+       ``LANES = 2`` (model README, "Segment budget"). The six standard
+       scenes' expected outputs are regenerated; ``edges8`` and ``frames``
+       grow by about 1 %.
+     - bench runs ``carry`` (``longflatnear``: 64 lines of 2,048, then lines
+       within 64 of it) and ``flushruns`` (``longflatnoise``: 64 lines of
+       1,000, then noise), which lost stripes 13 to 15 and 14 to 15 before
+       the mend; the model README's region replay (228 of 256 bytes)
    * - B7
      - Noise seed 930 (a frame of three lines) loses a segment after a
        1,542-cycle stall, below the 1,600 cycles first quoted.
      - medium
-     - The budget is quoted as 1,350 cycles, the estimate for 55-word
-       segments, which lies below the replays of seeds 1 to 3,000.
+     - The budget is quoted as 1,080 cycles, the bound that the segment
+       budget gives for any scene, which lies below the replays of seeds 1
+       to 3,000 (1,913 cycles at the least).
      - ``make model`` (stall replays of noise16 and frames)
    * - B8
      - ``rst_n`` falls between edges and a write of 1 to BIST is taken at
        one of the next three edges: it is acknowledged, and the compressor's
        reset clears what it started.
      - medium
-     - Not changed. The specification states the three edges and that the
-       reset clears whatever an access taken in them wrote. A fully
-       synchronous core reset would hold ``out_valid`` high for up to three
-       cycles after ``rst_n`` falls, against the interface.
-     - ``tests/unit/register_handshake_tb.sv``
+     - The core reset asserts at a clk edge in func, and the take sees the
+       request two flops after its synchronizer, so a request that reaches
+       the synchronizer output after ``rst_n`` falls is performed after the
+       reset. ``out_valid`` now stays as it was for the two clk edges before
+       the core reset, which the interface states, and the bench's
+       ``out_valid`` assertion holds from the third edge.
+     - bench run ``resets`` (a write of 1 to BIST with ``rst_n`` falling 0.5
+       to 2.0 clk cycles after its sampling edge, 13 steps; 11 failed before
+       the mend), ``tests/unit/register_handshake_tb.sv``
    * - B9
      - A loss pulse or an IDLE change in flight when ``rst_n`` falls in the
        setup window of the first edge: the register block's flops, which the
@@ -425,17 +433,16 @@ come from the review of the repaired plan.
        clear between edges, and a read in the next two edges can return an
        unsettled LOST_COUNT or IDLE.
      - medium
-     - Not changed. These registers clear at the fourth edge, and the
-       specification gives the three edges in which an access can still be
-       taken.
-     - none
+     - The copies are removed. The registers that reads return clear with
+       the rest of the core at the same clk edge, and every compressor
+       output that they sample changes only at clk edges.
+     - none; a zero-delay simulation cannot show the race
    * - B10
      - Takes restarting before the compressor leaves reset would let a BIST
        start be acknowledged and lost.
      - medium
-     - The take synchronizer samples the register block's reset, which is
-       the core's synchronized reset, so takes restart two edges after the
-       core leaves reset.
+     - The take uses the core reset itself, so takes restart with the
+       core.
      - ``tests/unit/register_handshake_tb.sv``, bench run ``resets``
    * - B11
      - A second run of one stream while its run writer is busy is written
@@ -451,5 +458,6 @@ come from the review of the repaired plan.
      - "On the scenes in tests/cases/ no decision goes over budget" is
        false for the flat-then-noise cases.
      - low
-     - The sentence names the six standard scenes.
+     - The specification names the standard scenes that reach the
+       budget.
      - ``make model``

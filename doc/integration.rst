@@ -169,9 +169,13 @@ same holds for ``reg_clk`` and the register bus.
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and
-released inside the block through a two-flop synchronizer in its own
-domain, so the chip needs no reset synchronizer of its own. The reset
+``rst_n`` and ``reg_rst_n`` are active low, and the chip needs no reset
+synchronizer of its own. ``reg_rst_n`` is asserted asynchronously and
+released through a two-flop synchronizer on ``reg_clk``. In func the block
+samples ``rst_n`` on ``clk`` and both asserts and releases the core reset
+through a two-flop synchronizer, so ``clk`` must run while ``rst_n`` is low,
+and the block keeps working for two ``clk`` edges after ``rst_n`` falls
+(:doc:`interface`, "Core reset"). The reset
 lengths that you must keep are given in :doc:`specification`, "Clocks, modes
 and resets". In the test modes both pins bypass their synchronizers.
 

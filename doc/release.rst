@@ -4,7 +4,7 @@ Release 3.0
 Release 3.0 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It has
 new base layers: the RTL of release 2.2 (release 2.1 with metal revision 1)
-with five faults repaired, laid out again on a die of 3,194 x 2,281.43 um
+with seven faults repaired, laid out again on a die of 3,194 x 2,281.43 um
 (run route-16). ID reads 0xFA050202. The README gives the state of its
 sign-off, the figures, the runs and the commits they come from. Release 2.2
 builds and signs off from commit e4c5ebe with ``make signoff``, and release
@@ -16,18 +16,24 @@ What changed from release 2.2
 These changes reach chip integration:
 
 - Function. Lines paced over the line period are accepted at the maximum
-  line rate, a segment is bounded to 60 data words by a budget that the
-  decoder keeps as well (:doc:`specification`, "Segment budget"), long
-  carry runs at a line end no longer lose segments, the merger sends one word
-  a cycle, and a register access is taken only at clk edges that a core reset
-  cannot race. A decoder of release 2.2's output must add the segment
-  budget; on the six standard scenes no decision goes over it, so their
-  coding is unchanged. The stall budget is now 1,350 cycles on uniform noise
-  (:doc:`interface`, "Output stalls").
+  line rate, a segment is bounded to 53 data words by a budget that the
+  decoder keeps as well (:doc:`specification`, "Segment budget"), so no
+  segment is lost while ``out_ready`` is high at either lane count, long
+  carry runs at a line end no longer lose segments, and the merger sends one
+  word a cycle. A decoder of release 2.2's output must add the segment
+  budget, which changes the coding of scenes that reach it (``noise16``,
+  ``edges8`` and ``frames`` of the standard scenes). You can hold
+  ``out_ready`` low for up to 1,080 cycles once per line at the maximum line
+  rate, whatever the pixels (:doc:`interface`, "Output stalls").
+- Resets. In func the core reset asserts at the second clk edge after
+  ``rst_n`` falls, where it used to assert at once. Until that edge the block
+  takes pixels and sends words as usual, and ``clk`` must run while
+  ``rst_n`` is low (:doc:`interface`, "Core reset").
 - Registers. ID reads 0xFA050202 (revision 2). LOST_COUNT stays
-  read-and-clear on a write. An access can be taken in the first three clk
-  edges after ``rst_n`` falls and none after (:doc:`specification`, "Clocks,
-  modes and resets").
+  read-and-clear on a write. A register access that reaches the core side
+  after ``rst_n`` falls is performed after the core reset, and one taken
+  before it is taken into logic that is not yet in reset. An access takes two
+  clk cycles longer than in release 2.2.
 - Layout. The outline grows from 3,170 x 2,264.285 um to 3,194 x 2,281.43 um,
   and the pins and the supply taps move with it (:doc:`integration`). The
   block has 149 spare clusters (2,682 cells) in place of 166.
@@ -153,19 +159,10 @@ final DEF, and the spare flops in the scan simulation. The equivalence proofs
 and sign-off's register check see the spare flops only as registers with no
 observed output in func.
 
-At ``LANES = 2`` a region of the lane FIFO holds 64 words, and a scene whose
-segments reach the segment budget's bound of 60 words can fill a region with
-the next line's first bytes before the merger reaches its stripe, so it
-loses segments with ``out_ready`` high (64 flat lines followed by lines
-within 64 of the flat value lose one to nine; :doc:`design_review`, B6). A
-lower budget would code the six standard scenes differently, and more room
-needs the lane FIFO to share its words between streams.
-
-A register access can still be taken in the first three clk edges after
-``rst_n`` falls, while the compressor is already in reset, and the reset then
-clears what the access wrote; a read of LOST_COUNT or IDLE taken in the first
-two of these edges can see a value that a loss or an idle change in flight
-leaves unsettled (B8, B9).
+The worst case of a lane FIFO region at ``LANES = 2`` fills 60 of its 64
+words. That figure rests on the derivation in the reference model's README,
+with about 65 cycles allowed for a descriptor that waits for its run writer,
+and on replays, not on a proof.
 
 Lines paced over the line period are accepted because a line frees its ring
 rows at column 125 of its decisions. The margin between that and the start of

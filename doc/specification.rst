@@ -796,7 +796,7 @@ The RTL was frozen at the 24 files that ``design.json`` lists, whose contents,
 hashed in that order with SHA-256, gave
 ``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``
 (releases 2.0 and 2.1). The RTL of release 3.0, after the changes below, gives
-``568a8b42e09993db15519f83dae48df87eedb3c2297192eb897d34e7d4f7cdbe``. At the
+``6f64522742d591cdf4a5398618e3eaf7f94fc58955660e4d400e3452d37d89e8``. At the
 freeze the bench reaches 90 % line and branch coverage or more (sign-off item
 ``coverage``), and the outline is sized from the placed area of this RTL
 (``doc/floorplan.rst``). A later RTL change needs a reason from a report, a
@@ -820,7 +820,7 @@ review finding or a failing test, and is listed here with that reason.
        (B2)
    * - ``arithmetic_coder.sv``: the segment budget starts at 96 bits
      - at ``LANES = 2``, 64 flat lines followed by lines within 64 of the
-       flat value lost segments with ``out_ready`` high
+       flat value lost segments with ``out_ready`` high (B6)
    * - ``lane_fifo.sv``: a run writer per stream, segment ends packed at
        once
      - long carry runs at one line end lost segments with ``out_ready``
@@ -832,6 +832,12 @@ review finding or a failing test, and is listed here with that reason.
    * - ``register_block.sv``: takes stop through a synchronizer of the core
        reset, and the registers that reads return clear at a clk edge
      - a core reset at the take edge could return a mixed word (B5)
+   * - ``reset_sync.sv``, ``clock_control.sv``, ``register_block.sv``: in
+       func the core reset asserts at a clk edge, the take uses it and sees
+       the request two flops after its synchronizer, and reads return the
+       compressor's registers
+     - a BIST start that reached the core side after ``rst_n`` fell was
+       acknowledged and lost (B8)
 
 Release 2.0 leaves every RTL file as frozen. It adds clock gating as a
 synthesis setting, which answers the requirement of full scan and clock

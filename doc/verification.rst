@@ -126,8 +126,14 @@ flags on the other pixel inputs.
        start and a register access in the first cycle after the reset ends.
        Then a core reset in each clk cycle of a register write and of a read,
        and ``reg_rst_n`` alone and both resets in each reg_clk cycle of a
-       write. The checks follow the rules below.
-     - R6
+       write. The checks follow the rules below. Last, a write of 1 to BIST
+       whose ``rst_n`` falls 0.5 to 2.0 clk cycles after the reg_clk edge
+       that samples ``reg_req``, in 13 steps of 0.125 cycles, each at the
+       minimum reset length: every write must complete and BIST must then
+       read running or done, the last run ending done without fault. A
+       control trial first resets a run taken well before the reset, which
+       must not start again.
+     - R6, B8
    * - ``registers``
      - Reset values of every register, SCRATCH patterns, writes to read-only
        registers, reads and writes of every unlisted byte address, FRAME and
@@ -187,14 +193,17 @@ flags on the other pixel inputs.
    * - ``carry``
      - The ``carry`` case, word for word. Then ``flatnoise`` and
        ``darknoise`` (flat lines, then noise) at the maximum line rate, word
-       for word, with no segment lost and STATUS and LOST_COUNT at 0.
-     - R3, B2
+       for word, with no segment lost and STATUS and LOST_COUNT at 0. Last,
+       ``longflatnear`` (64 lines of 2,048, then three lines within 64 of
+       it) the same way, with one pixel a cycle from each line start.
+     - R3, B2, B6
    * - ``flushruns``
      - The ``flushruns`` case at the maximum line rate: every stream releases
        a pending run of up to 157 bytes at each of four line ends. Every word
        is checked, no segment may be lost or missing, and STATUS and
-       LOST_COUNT stay 0.
-     - B3
+       LOST_COUNT stay 0. Then ``longflatnoise`` (64 lines of 1,000, then
+       three lines of noise) as ``longflatnear`` in ``carry``.
+     - B3, B6
    * - ``overrun``
      - Six lines of ``smooth8`` at twice the maximum line rate. ``row_busy``
        must be set, every line that is emitted must be whole with well-formed
@@ -213,7 +222,8 @@ These checks run in every test once the first reset has ended, and stop while
 ``test_mode`` is high.
 
 * ``out_valid`` and ``out_data`` hold while ``out_ready`` is low.
-* ``out_valid`` is low while ``rst_n`` is low.
+* ``out_valid`` is low from the third clk edge after ``rst_n`` falls while
+  ``rst_n`` stays low, because the core enters reset at the second.
 * ``reg_ack`` rises only while ``reg_req`` is high, falls only after
   ``reg_req`` has fallen, is low while ``reg_rst_n`` is low, and
   ``reg_rdata`` holds while ``reg_ack`` is high.
@@ -881,12 +891,14 @@ read-and-clear were written from :doc:`interface`, and each fails on release
    * - ``tests/unit/faujasite_bist_tb.sv``, ``tests/netlist/bist_fault_tb.sv``
      - the ID
    * - ``tests/unit/register_handshake_tb.sv``
-     - ``rst_n`` falling at ten points around the clk edge that would take a
-       waiting read of STATUS, FRAME, IDLE or LOST_COUNT or a clearing write:
-       the take decision and the next state of the acknowledge and read-data
-       flops may change only at clk edges, the access is taken once, and it
-       returns the old value, the reset value or, when taken in the reset's
-       first three edges, either (review row B5)
+     - ``rst_n`` falling at twelve points around the clk edge that would take
+       a waiting read of STATUS, FRAME, IDLE or LOST_COUNT or a clearing
+       write: the take decision and the next state of the acknowledge and
+       read-data flops may change only at clk edges, the access is taken
+       once, never while the core reset is asserted, and never before the
+       reset when its request reached the synchronizer output after
+       ``rst_n`` fell (review rows B5 and B8). The report's BIST case and
+       writes that reach the core side well before ``rst_n`` falls run too.
 
 The unit benches now raise ``$error`` on a failed check, so a failure shows
 in the simulator's exit status. The main bench cannot place a loss on the

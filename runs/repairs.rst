@@ -1,9 +1,9 @@
 Base-layer repairs
 ==================
 
-Release 3.0 repairs five faults of release 2.2's RTL (:doc:`../doc/design_review`,
-rows B1 to B5) and so needs a new layout. The repaired netlist came to 98,453
-cells and 28,601 registers after synthesis, against 97,283 and 27,951 for
+Release 3.0 repairs seven faults of release 2.2's RTL (:doc:`../doc/design_review`,
+rows B1 to B6 and B8) and so needs a new layout. The first five repairs gave a
+netlist of 98,453 cells and 28,601 registers after synthesis, against 97,283 and 27,951 for
 release 2.1's RTL with metal revision 1 merged. The lane FIFO's run writers
 added about 300 registers, the segment budget 216, the merger 80, the register
 block 40 and the sequencer 14.
@@ -112,3 +112,64 @@ was extended, sign-off's mutant run caught 27 of 30 and 19 of 20.
      - ``rtl/lane_fifo.sv:303``, ``!fresh`` stuck at 0 in the logic of
        ``lost_d``
      - caught by the end of the ``long_stall`` run
+
+Second round
+------------
+
+Two more faults of the repaired RTL, each with a new bench check that fails
+on commit fef5684 and passes after the mend, go into the same layout.
+
+At ``LANES = 2`` the segment budget's start of 312 bits let a segment reach
+60 data words, and by the time the merger reached stripe 15 its stream had
+coded up to 56 bytes of the next line, 74 words against the 64-word region.
+The budget now starts at 96 bits in the coder, the model and the decoder, so
+a segment holds at most 53 words and the worst case fills 60 words. The
+expected outputs of every case were regenerated from the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (one frame at the maximum line rate, ``out_ready`` high)
+     - fef5684
+     - After the mend
+   * - ``longflatnear``: 64 lines of 2,048, then lines within 64 of it
+     - stripes 13 to 15 of line 65 lost, LOST_COUNT 3
+     - no loss, 6,637 words exact
+   * - ``longflatnoise``: 64 lines of 1,000, then noise (seed 65)
+     - stripes 14 and 15 of line 65 lost, LOST_COUNT 2
+     - no loss, 6,846 words exact
+   * - Fullest region in the scratch bench (bytes of 256)
+     - 256
+     - 228
+   * - ``edges8`` and ``frames`` (words)
+     - 3,831 and 6,834
+     - 3,878 and 6,899
+
+The core reset entered the compressor and the BIST controller the moment
+``rst_n`` fell, while the register block stopped taking requests through a
+two-flop synchronizer of the pin, so a BIST start could be acknowledged at
+one of the next three edges and lost. In func the core reset synchronizer now
+asserts as well as releases at ``clk`` edges, the take uses that reset, and
+the request passes two flops after its synchronizer before it is taken. The
+copies that reads returned and the core-ready synchronizer are gone (39
+flops). One delay flop in place of two, tried in a scratch bench, still
+lost the BIST start for ``rst_n`` 1.5 to 2 cycles after the sampling
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write of 1 to BIST, ``rst_n`` 0.5 to 2.0 clk cycles after the sampling
+       edge (13 steps, bench run ``resets``)
+     - fef5684
+     - After the mend
+   * - Trials with a BIST run after the reset
+     - 2 of 13 (11 acknowledged 13.9 to 15.6 cycles after ``rst_n`` fell, no
+       run)
+     - 13 of 13 (acknowledged 19.0 to 20.8 cycles after ``rst_n`` fell)
+
+``out_valid`` now falls at the core reset, two ``clk`` edges after ``rst_n``,
+so the bench's assertion that it is low while ``rst_n`` is low holds from the
+third edge. That is a weaker check than before, forced by the mend: a port
+that falls with the pin at once needs the raw reset outside the reset
+synchronizer, which the crossing check's reset scheme does not allow.
