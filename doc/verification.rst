@@ -269,13 +269,13 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
-every test against each. On the present RTL the bench catches 27 and 19 of
-them, sign-off proves one of each draw equivalent, and four survive: 11, 20
-and 29 of all modules, and 98 of control logic. All four are proved equal to
-the RTL in func mode, mutant 29 on one assumed rule of the line buffer.
-Mutant 31 survived an earlier draw, on the RTL before the repairs of the lane
-FIFO, coder and sequencer. The present draw does not hold it, and its proof
-still passes.
+every test against each. On the present RTL the bench catches 28 of 30 and
+19 of 20, sign-off proves one more of the first draw equivalent, and three
+survive: 11 and 29 of all modules, and 98 of control logic (run check-15).
+All three are proved equal to the RTL in func mode, mutant 29 on one assumed
+rule of the line buffer. Mutant 31 survived an earlier draw, on the RTL
+before the repairs of the lane FIFO, coder and sequencer. The present draw
+does not hold it, and its proof still passes.
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +289,6 @@ still passes.
      - ``rtl/lane.sv`` line 374, lane 0: bit 1 of ``in_flight_q - 1`` stuck
        at 0, so the count runs 5, 4, 1, 0
      - ``tests/formal/mutant_11/run``
-     - proved equal in func
-   * - 20
-     - ``rtl/synchronizer.sv`` line 15, register block: the first stage of
-       the core-reset synchronizer ``u_core_ready_sync`` is never reset
-     - ``tests/formal/mutant_20/run``
      - proved equal in func
    * - 29
      - ``rtl/decision_sequencer.sv`` line 269, lane 0: bit 0 of the constant
@@ -323,8 +318,7 @@ whose outputs are free, which covers every content of the memories. Func mode
 means ``test_mode`` low, as the port table of :doc:`interface` requires in
 function. Every group clock gate is then open, so ``clk_a``, ``clk_b`` and
 ``macro_clk`` of a lane are one clock. The core reset is low in the first
-cycle and free in every later cycle, so a reset in mid-line is covered (the
-proof of mutant 20 holds ``reg_rst_n`` low in the first cycle as well). Test
+cycle and free in every later cycle, so a reset in mid-line is covered. Test
 modes, where the group clocks of a lane pulse at different edges, are not
 covered by any of the proofs.
 
@@ -338,23 +332,6 @@ the shadow, and ``in_flight_q`` is read by nothing but ``lane_idle``. The run
 takes about 95 s on two cores. With ``--bad`` the harness meets a sequencer
 that issues one decision a round, and the early idle shows at step 21 (the
 bench also fails that variant).
-
-Mutant 20 is proved at the register block, behind the clock and reset control
-in func mode. A miter of the block and its mutated copy compares
-``acknowledge``, ``read_data`` and ``bist_start``, with every other input free.
-Both reset pins are low in the first cycle, which clears every register of
-both copies, and free in every later cycle, so each reset alone, both together
-and every overlap of the two are covered. The unreset first stage can differ
-from the reset one only while the combined reset ``both_rst_n`` is asserted.
-The lemmas show that the core reset synchronizer never runs ahead of the
-combined one, so ``core_rst_n`` is low in every cycle of a combined reset. The
-mutant's first stage therefore takes a low value at every edge of that reset,
-as the reset stage holds one, and the second stage is held low until the reset
-ends. ``core_ready`` and every register are then equal in both copies
-(k-induction with Yices, and again with PDR). The run takes about 5 s. With
-``--bad`` the block's two resets are free inputs. A combined reset without a
-core reset then lets the mutant's first stage take a high ``core_rst_n``,
-``core_ready`` rises a cycle early, and ``bist_start`` differs at step 5.
 
 Mutant 31 is proved by a miter of the arithmetic coder and its mutated copy,
 with the inputs shared. k-induction (Yices, depth 2) shows every output equal,

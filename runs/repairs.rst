@@ -173,3 +173,11 @@ so the bench's assertion that it is low while ``rst_n`` is low holds from the
 third edge. That is a weaker check than before, forced by the mend: a port
 that falls with the pin at once needs the raw reset outside the reset
 synchronizer, which the crossing check's reset scheme does not allow.
+
+Run check-15 (``signoff run --only mutants`` on commit 8251a2c's RTL and
+bench) drew the mutants again: 28 of 30 caught, one more proved equivalent,
+and 19 of 20. Mutants 11, 29 and 98 survive as before, each with its proof.
+The site of mutant 20, the take synchronizer, is gone, and so is its proof.
+``make formal`` passes its four proofs on the same RTL. The bench's runs take
+43 s, against 29 s before the two new frames of 823,000 cycles each, and the
+mutant check took 1,143 s on three jobs.
