@@ -2,21 +2,21 @@ name,figure,value
 faujasite,bench_line_cycles,12288
 faujasite,bench_power_from_ns,96144
 faujasite,bench_power_to_ns,1.44527e+06
-faujasite,bench_shift_from_ns,6766
-faujasite,bench_shift_to_ns,19375
-faujasite,cell_area_um2,2.92625e+06
-faujasite,core_area_um2,6.91744e+06
-faujasite,die_area_um2,7.17778e+06
-faujasite,excepted_endpoints,320
+faujasite,bench_shift_from_ns,8564
+faujasite,bench_shift_to_ns,21173
+faujasite,cell_area_um2,3.02279e+06
+faujasite,core_area_um2,7.03013e+06
+faujasite,die_area_um2,7.28689e+06
+faujasite,excepted_endpoints,346
 faujasite,exceptions,16
-faujasite,hold_slack_ns,0.103715
+faujasite,hold_slack_ns,0.09285
 faujasite,max_delays_ns,7.75
 faujasite,period_ns,7.75
-faujasite,power_mw,168.669
-faujasite,setup_slack_ns,0.822894
-faujasite,synth_cells,97245
-faujasite,timed_endpoints,236691
-faujasite,wire_length_um,8.11808e+06
+faujasite,power_mw,173.389
+faujasite,setup_slack_ns,0.849198
+faujasite,synth_cells,98499
+faujasite,timed_endpoints,241901
+faujasite,wire_length_um,8.57071e+06
 faujasite-eco,bench_line_cycles,12288
 faujasite-eco,bench_power_from_ns,96144
 faujasite-eco,bench_power_to_ns,1.44527e+06
