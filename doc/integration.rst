@@ -6,8 +6,8 @@ of 3,194 x 2,281.43 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, its spare cells, and its signal wiring on
 Metal1 to Metal5. The LEF abstract blocks Metal1 to TopMetal1 over the whole
 outline and leaves TopMetal2 free for the chip's supply mesh. The layout is
-run route-16, which the release build (run signoff-18, ``make signoff`` in a
-clean clone) repeats byte for byte in its DEF. A figure that names another
+run route-17, the layout part of the release build (run signoff-19,
+``make signoff`` in a clean clone). A figure that names another
 run comes from that run.
 
 Pins
@@ -27,7 +27,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-16.
+route-17.
 
 .. include:: pins.rst
 
@@ -231,7 +231,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-16)
+.. list-table:: Scan chains (run route-17)
    :header-rows: 1
 
    * - Group
@@ -239,19 +239,19 @@ only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
      - Flops in each chain
    * - 0
      - 0 to 3
-     - 1,818 to 1,843
+     - 1,832 to 1,838
    * - 1
      - 4 to 7
-     - 1,825 to 1,829
+     - 1,822 to 1,838
    * - 2
      - 8 to 11
-     - 1,799 to 1,809
+     - 1,794 to 1,810
    * - 3
      - 12 to 15
-     - 1,758 to 1,769
+     - 1,744 to 1,768
 
 The registers behind one clock gate stand together in their chain, so the
-chains of a group differ by up to 25 flops. The spare flops are in the
+chains of a group differ by up to 24 flops. The spare flops are in the
 chains of their group.
 
 The tester runs a pattern as follows.
@@ -303,7 +303,7 @@ resets released. The registers are specified in :doc:`interface`,
 Spare cells
 -----------
 
-The block holds 149 clusters of spare cells in its base layers, so that a
+The block holds 166 clusters of spare cells in its base layers, so that a
 fix of a few gates and flops after tape-out changes only the metal and via
 layers. A cluster stands in three rows and holds two ``sg13g2_sdfrbp_1``
 flops, ``mux2_1``, two ``nand2_1``, two ``nor2_1``, two ``inv_2``,
@@ -338,7 +338,7 @@ Views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-16.
+runs. The views in the build are those of run route-17.
 
 .. list-table::
    :header-rows: 1

@@ -601,7 +601,7 @@ shown to fail on a broken chain.
 Figures
 -------
 
-.. list-table:: Run signoff-18's layout (the same DEF as route-16), release 3.0, on eight threads
+.. list-table:: Run route-17, the layout part of signoff-19, release 3.0, on eight threads
    :header-rows: 1
 
    * - Stage
@@ -611,26 +611,28 @@ Figures
    * - Synthesis
      - not timed
      - not timed
-     - 20
+     - 13
    * - Placement (ideal clocks, maximum RC estimates)
-     - 0.262, 0
+     - 0.258, 0
      - not timed
-     - 51
+     - 45
    * - Clock tree and repair
-     - 0.605, 0
-     - 0.100
-     - 177
+     - 0.798, 0
+     - 0.101
+     - 163
    * - Detailed route, extracted per corner
-     - 0.380, 0
-     - 0.089
-     - 68
+     - 0.413, 0
+     - 0.034
+     - 78
    * - ECO, extracted per corner, every mode
-     - 0.681, 0
-     - 0.107
-     - 538
+     - 0.875, 0
+     - 0.094
+     - 569
 
-The layout part of ``make signoff`` took 883 s in all, with floorplan, grid
-and the final stage. Placement measured 61.73 % before the clock tree
+The layout took 893 s in all, with floorplan, grid and the final stage, in a
+clean clone before the record run signoff-19r, and the layout part of
+``make signoff`` then found it up to date. Placement measured 61.80 % before
+the clock tree
 (:doc:`../runs/repairs`).
 
 .. list-table:: Run route-7 at full size on eight threads, at the 62 % outline

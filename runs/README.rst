@@ -2,12 +2,12 @@ Runs
 ====
 
 ``signoff.csv`` holds the main sign-off figures and is written by ``signoff
-run signoff/faujasite.toml --record``, which a release run cannot do. It now
-holds the figures of release 2.1 from run signoff-11r on the build of
-route-14 (``--only size,placement,routing,power,lvs,slack,sdc,constrained,
-exceptions --record``); its bench figures are those of release 2.0, whose RTL
-and bench are unchanged. The release run signoff-12 on the build of route-15,
-which repeats route-14, checked its figures against the file. Release 2.0's
+run signoff/faujasite.toml --record``, which a release run cannot do. Its
+``faujasite`` rows now hold the figures of release 3.0 from run signoff-19r
+on the build of route-17 (``--only bench,size,placement,routing,power,slack,
+sdc,constrained,exceptions --record``), and its ``faujasite-eco`` rows those
+of release 2.2's metal fix from run signoff-14r. Release 2.1's figures came
+from run signoff-11r on the build of route-14. Release 2.0's
 figures came from run signoff-9r on route-11 and release 1.1's from
 signoff-5 and a run of its own on route-9.
 
@@ -867,3 +867,38 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - all passed: scan 3,829 captured bits, BIST faults 11 of 11, macro
        clock lead 1.245 ns
      - not recorded
+   * - check-15
+     - release 3.0 with the second round of repairs (commit fe6efe1's RTL
+       and bench)
+     - ``--only lock,design,bench`` and ``--only mutants`` in the working
+       tree; ``make formal``; all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - bench 16 of 16 (43 s of runs); mutants 28 of 30, 19 of 20
+       (survivors 11, 29, 98, each proved)
+     - :doc:`repairs`
+   * - route-17
+     - release 3.0 (commit fe6efe1)
+     - ``make flow-final`` in a clean clone with an empty build, 893 s
+     - +0.875
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 98,509 cells after synthesis; 61.80 % placed; 166 spare clusters
+     - :doc:`repairs`
+   * - signoff-19r
+     - as route-17
+     - ``--record --only bench,size,placement,routing,power,slack,sdc,
+       constrained,exceptions`` on route-17's build, 8 jobs, 2,472 s; all
+       nine passed and renewed ``signoff.csv``
+     - +0.849
+     - 0
+     - +0.093
+     - none
+     - not run
+     - func 173.4 mW; 241,900 timed endpoints; 8.571 m of wire
+     - ``signoff.csv``
