@@ -254,7 +254,11 @@ at typical (:doc:`../runs/clock_tree`). A register whose clock pin still reads
 more after the repair gets a buffer of its own beside it on the same leaf
 net, and hold is repaired behind it at the ends that miss the margin; spare
 flops are left as they are. An input port whose net repair left with logic
-on it gets a buffer. The fill goes back in, the router's
+on it gets a buffer. A buffer or inverter of strength 1 that drives a net
+routed over 2.5 mm is sized to strength 4, because the router can take a net
+far round the macro rows, and the ECO's timer can miss the slew that follows
+(route-17 routed a ``buf_1`` net 3.0 mm, and sign-off read 2.69 ns of slew
+against 2.51 ns where the ECO read none). The fill goes back in, the router's
 check runs again over the whole layout with the fill in place
 (``drc.rpt``), and the result is extracted and timed per scene
 (``timing.rpt`` on the open extraction, ``limits.rpt``). ``timing.rpt``

@@ -211,6 +211,55 @@ if {[dict size $bare_loads] > 0} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
 
+# Strengthen weak drivers of long routed nets
+# The router can take a net far round the macro rows, beyond what the repair
+# estimated. Route-17 routed a buf_1 net 3.0 mm round them, where sign-off
+# read 2.69 ns of slew and this script's timer none. A buffer or inverter of
+# strength 1 on a net over long_net_length um is sized up in place; any other
+# driver of strength 1 there stops the stage, since it would need a new
+# buffer and a rule of its own.
+set long_net_length 2500
+set long_net_sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4}
+set long_drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] <= $long_net_length * $dbu} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || ![string match *_1 $master]} {
+            continue
+        }
+        puts [format "ECO: net %s, %.0f um from %s (%s)" [$net getName] \
+            [expr {[$wire getLength] / double($dbu)}] [$inst getName] $master]
+        if {![dict exists $long_net_sizes $master]} {
+            error "eco: no larger size is set for $master on a long net"
+        }
+        lappend long_drivers $inst
+    }
+}
+puts "ECO: [llength $long_drivers] drivers of strength 1 on nets over $long_net_length um"
+if {[llength $long_drivers] > 0} {
+    global_route -start_incremental
+    foreach inst $long_drivers {
+        replace_cell [$inst getName] [dict get $long_net_sizes [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
