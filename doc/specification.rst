@@ -796,7 +796,7 @@ The RTL was frozen at the 24 files that ``design.json`` lists, whose contents,
 hashed in that order with SHA-256, gave
 ``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``
 (releases 2.0 and 2.1). The RTL of release 3.0, after the changes below, gives
-``6f64522742d591cdf4a5398618e3eaf7f94fc58955660e4d400e3452d37d89e8``. At the
+``791e0a6b2dbde92a4820c19fb83e86017b93307f1e61e4ea1e619c1d346cd58b``. At the
 freeze the bench reaches 90 % line and branch coverage or more (sign-off item
 ``coverage``), and the outline is sized from the placed area of this RTL
 (``doc/floorplan.rst``). A later RTL change needs a reason from a report, a
@@ -838,6 +838,10 @@ review finding or a failing test, and is listed here with that reason.
        compressor's registers
      - a BIST start that reached the core side after ``rst_n`` fell was
        acknowledged and lost (B8)
+   * - the RTL's assertions: disabled while ``rst_n`` is not 1
+     - with the core reset asserted at clk edges, the core reset is unknown
+       for the first two clk edges of a four-state simulation, and the
+       assertions fired there in the reset X check; the netlist is unchanged
 
 Release 2.0 leaves every RTL file as frozen. It adds clock gating as a
 synthesis setting, which answers the requirement of full scan and clock

@@ -655,8 +655,10 @@ The testbench ``tests/reset/reset_xcheck_tb.sv`` starts the design from
 unknown state in func mode with all inputs idle and ``out_ready`` high.
 Both resets are asserted together for 160 ns, the minimum length of both
 resets together, and then released. ``reg_clk`` runs at a random phase to
-``clk``. The resets are asserted before the first clock edge, because the
-RTL's assertions fire on unknown state while a reset pin is still unknown.
+``clk``. The resets are asserted before the first clock edge. The core
+reset then stays unknown until its synchronizer has taken ``rst_n`` at two
+``clk`` edges, so the RTL's assertions are disabled while their reset is not
+1, and they check nothing in those edges.
 From the release on, for 200 ``reg_clk`` cycles, these outputs are sampled on
 every falling edge of both clocks and must never be unknown: ``out_valid``,
 ``reg_ack``, ``bist_done``, ``bist_fail`` and ``scan_out``. If ``out_valid``

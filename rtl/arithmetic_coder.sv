@@ -424,19 +424,19 @@ module arithmetic_coder
 
   // Check the queue and the range invariant
   // verilator lint_off SYNCASYNCNET
-  queue_not_full: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_not_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !push || occupancy_q < (POINTER_BITS + 1)'(DEPTH) || pop_count != 2'd0)
     else $error("arithmetic_coder: event queue overflow");
 
-  one_shift_enough: assert property (@(posedge clk) disable iff (!rst_n)
+  one_shift_enough: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !c3_valid_q || c3_range_q >= 32'h0001_0000)
     else $error("arithmetic_coder: range %h below 2^16 after the split", c3_range_q);
 
-  probability_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  probability_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !mix_valid || (mix_probability >= 16'd256 && mix_probability <= 16'd65280))
     else $error("arithmetic_coder: probability %0d out of range", mix_probability);
 
-  first_or_last: assert property (@(posedge clk) disable iff (!rst_n)
+  first_or_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(mix_valid && mix_first && mix_last))
     else $error("arithmetic_coder: first and last on one decision");
   // verilator lint_on SYNCASYNCNET

@@ -147,15 +147,15 @@ module bitplane_model
 
   // Check the bitplane order at the line ends
   // verilator lint_off SYNCASYNCNET
-  bitplane_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  bitplane_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !decision_valid || decision_bitplane < 4'd12)
     else $error("bitplane_model: bitplane %0d out of range", decision_bitplane);
 
-  first_at_top: assert property (@(posedge clk) disable iff (!rst_n)
+  first_at_top: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(decision_valid && decision_first) || decision_bitplane == 4'd11)
     else $error("bitplane_model: first decision on bitplane %0d", decision_bitplane);
 
-  last_at_bottom: assert property (@(posedge clk) disable iff (!rst_n)
+  last_at_bottom: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(decision_valid && decision_last) || decision_bitplane == 4'd0)
     else $error("bitplane_model: last decision on bitplane %0d", decision_bitplane);
   // verilator lint_on SYNCASYNCNET

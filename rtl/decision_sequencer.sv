@@ -284,11 +284,11 @@ module decision_sequencer
 
   // Check the line and column rules
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_ready && entry_valid_q[1] && !line_end))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_ready && entry_valid_q[1] && !line_end))
     else $error("more than one line queued");
-  assert property (@(posedge clk) disable iff (!rst_n) !column_start || record_first == '0 || &record_first)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !column_start || record_first == '0 || &record_first)
     else $error("streams out of step at a line start");
-  assert property (@(posedge clk) disable iff (!rst_n) !column_start || record_last == '0 || &record_last)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !column_start || record_last == '0 || &record_last)
     else $error("streams out of step at a line end");
   // verilator lint_on SYNCASYNCNET
 

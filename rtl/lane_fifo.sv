@@ -906,20 +906,20 @@ module lane_fifo
   // Checks
   // verilator lint_off SYNCASYNCNET
 
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH))
     else $error("lane_fifo: event queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start_valid_q && end_valid_q && start_stream_q == end_stream_q)
     || !((byte_valid_q[0] && byte_stream_q[0] == start_stream_q) || (byte_valid_q[1] && byte_stream_q[1] == start_stream_q)))
     else $error("lane_fifo: bytes in the cycle where a stream ends and starts");
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !push_q[s] || descriptor_count_q[s] < (DESCRIPTOR_BITS + 1)'(DESCRIPTOR_DEPTH))
       else $error("lane_fifo: descriptor queue %0d overflow", s);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !event_start_q[s] || !active_q[s] || event_end_q[s])
       else $error("lane_fifo: stream %0d starts a segment twice", s);
   end

@@ -249,11 +249,11 @@ module line_buffer
 
   // Check the queue depth and the access rules
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid && queue_full && !queue_write))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pixel_valid && queue_full && !queue_write))
     else $error("line buffer queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_done && pending_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_done && pending_q))
     else $error("line completed before the previous one was written");
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && wb_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_valid && wb_valid))
     else $error("predictor read and write-back in one cycle");
   // verilator lint_on SYNCASYNCNET
 

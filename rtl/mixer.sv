@@ -448,14 +448,14 @@ module mixer
   // Check that no set is read while its write-back is pending
   // Only the read at T2 has a bypass, so M1 to M3 must never hold the set in M4.
   // verilator lint_off SYNCASYNCNET
-  no_set_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  no_set_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !t6_valid_q || (!(!WRITE_BYPASS && t2_valid_q && t2_set == t6_set_q)
                     && !(t3_valid_q && t3_set_q == t6_set_q)
                     && !(t4_valid_q && t4_set_q == t6_set_q)
                     && !(t5_valid_q && t5_set_q == t6_set_q)))
     else $error("mixer: set %0d read before its write-back", t6_set_q);
 
-  probabilities_nonzero: assert property (@(posedge clk) disable iff (!rst_n)
+  probabilities_nonzero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !t2_valid_q || (activity_probability != 16'd0 && sign_probability != 16'd0
                     && bitplane_probability != 16'd0))
     else $error("mixer: zero probability at T2");

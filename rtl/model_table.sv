@@ -197,11 +197,11 @@ module model_table
 
   // Check the index range and the port separation
   // verilator lint_off SYNCASYNCNET
-  bitplane_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  bitplane_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !decision_valid || decision_bitplane < 4'd12)
     else $error("model_table: bitplane %0d out of range", decision_bitplane);
 
-  ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  ports_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(decision_valid && t3_write_q) || read_index != t3_index_q)
     else $error("model_table: ports A and B meet on entry %0d", read_index);
   // verilator lint_on SYNCASYNCNET

@@ -342,10 +342,10 @@ module output_merger
 
   // Checks
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop) || queue_count_q < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop) || queue_count_q < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
     else $error("output_merger: word queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(returned_q && header_push))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(returned_q && header_push))
     else $error("output_merger: header and read data meet");
 
 endmodule

@@ -625,11 +625,11 @@ module predictor
 
   // Check the step timing
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) !(pipe_q[2] && step_read_q && !read_data_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pipe_q[2] && step_read_q && !read_data_valid))
     else $error("column read returned late");
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_start && busy_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_start && busy_q))
     else $error("line started while the predictor was busy");
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && wb_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_valid && wb_valid))
     else $error("read and write-back in one cycle");
   // verilator lint_on SYNCASYNCNET
 
