@@ -56,7 +56,7 @@ standard cells, spares and macros, 62.97 % of its core. A die of width W at
 mm2, where 0.619 in place of 0.62 allows for the rows that the core loses to
 snapping, so W = 3,194 um and the die is 3,194 x 2,281.43 um (7.287 mm2). The
 core is 3,174 x 2,215.08 um (7.030 mm2) after snapping, and placement measures
-61.80 % with the spares (run route-17). Release 2.1 (3,170 x 2,264.285 um),
+61.80 % with the spares (run route-18). Release 2.1 (3,170 x 2,264.285 um),
 release 2.0 (3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um) were sized in
 the same way for their netlists.
 
@@ -71,7 +71,7 @@ The check fails when the figure lies outside 61.5 to 62.5 %, the half point
 on either side that a target given in whole per cent stands for, and exits
 with 2 when it cannot measure the figure (a placed DEF without cells, or with
 a cell that no LEF defines). The sizing above lands inside that band
-(61.80 % in run route-17). Half a point of the core is 34,600 um2,
+(61.80 % in run route-18). Half a point of the core is 34,600 um2,
 about 0.8 % of the placed area, so a netlist can move that far from the area
 that the outline was sized for before the outline must be sized again.
 ``make utilization-bad`` shows the check failing on a placed DEF with every
@@ -348,7 +348,7 @@ flops a new state bit.
 
 The clusters lie on a grid over the rows that can take cells, which are the
 rows outside blockages, macro keep-outs and the output register fence
-(5.269 mm2 in run route-17). A square grid of pitch P leaves no point farther than
+(5.269 mm2 in run route-18). A square grid of pitch P leaves no point farther than
 P / sqrt(2) from a grid site, so the pitch must stay under 184 um to keep
 every register within 130 um of a cluster. That asks for 156 clusters at
 183.8 um. The grid is laid band by band, where a band is a run of rows with

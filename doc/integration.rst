@@ -6,8 +6,8 @@ of 3,194 x 2,281.43 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, its spare cells, and its signal wiring on
 Metal1 to Metal5. The LEF abstract blocks Metal1 to TopMetal1 over the whole
 outline and leaves TopMetal2 free for the chip's supply mesh. The layout is
-run route-17, the layout part of the release build (run signoff-19,
-``make signoff`` in a clean clone). A figure that names another
+run route-18, which ``make flow-final`` builds from the sources. It differs
+from run route-17 only in one buffer that the ECO sizes up. A figure that names another
 run comes from that run.
 
 Pins
@@ -27,7 +27,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-17.
+route-18.
 
 .. include:: pins.rst
 
@@ -60,7 +60,7 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-172.0 mW the block draws 143 mA on each rail, or 179 mA at 1.25 times
+173.4 mW the block draws 145 mA on each rail, or 181 mA at 1.25 times
 the power.
 
 .. list-table:: Static IR drop of the block, typical corner
@@ -74,19 +74,19 @@ the power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-18
-     - 172.0 mW
-     - 0.491 % (5.89 mV)
-     - 0.651 % (7.82 mV)
-     - 7.36 mV, 9.78 mV
-     - 16.64 mV, 14.22 mV
+     - signoff-20p (route-18)
+     - 173.4 mW
+     - 0.486 % (5.83 mV)
+     - 0.605 % (7.26 mV)
+     - 7.29 mV, 9.08 mV
+     - 16.71 mV, 14.92 mV
    * - shift, random patterns
-     - signoff-18 (shift)
-     - 73.2 mW
-     - 0.260 % (3.12 mV)
-     - 0.255 % (3.06 mV)
-     - 3.90 mV, 3.83 mV
-     - 20.10 mV, 20.17 mV
+     - signoff-19, shift (route-17)
+     - 74.2 mW
+     - 0.249 % (2.99 mV)
+     - 0.245 % (2.94 mV)
+     - 3.74 mV, 3.68 mV
+     - 20.26 mV, 20.32 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -106,6 +106,10 @@ block.
 Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
+
+The figures are those of run signoff-18 on route-16. The clocks check passed
+again on route-17 in run signoff-19, which was stopped before it wrote its
+figures, and route-18 keeps route-17's clock tree.
 
 .. list-table:: Mean clock arrival at the port registers from the clock pin in ns (run signoff-18)
    :header-rows: 1
@@ -231,7 +235,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-17)
+.. list-table:: Scan chains (run route-18)
    :header-rows: 1
 
    * - Group
@@ -338,7 +342,7 @@ Views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-17.
+runs. The views in the build are those of run route-18.
 
 .. list-table::
    :header-rows: 1
@@ -391,5 +395,5 @@ runs. The views in the build are those of run route-17.
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-17 (func) and
-       signoff-17-shift (shift) on the fix.
+       ir-maps`` from the sign-off's results of runs signoff-20p (func, on
+       route-18) and signoff-19's shift run (shift, on route-17).

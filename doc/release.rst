@@ -5,7 +5,7 @@ Release 3.0 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It has
 new base layers: the RTL of release 2.2 (release 2.1 with metal revision 1)
 with seven faults repaired, laid out again on a die of 3,194 x 2,281.43 um
-(run route-17). ID reads 0xFA050202. The README gives the state of its
+(run route-18). ID reads 0xFA050202. The README gives the state of its
 sign-off, the figures, the runs and the commits they come from. Release 2.2
 builds and signs off from commit e4c5ebe with ``make signoff``, and release
 2.1 from commit 4131af0.

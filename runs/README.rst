@@ -902,3 +902,87 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - func 173.4 mW; 241,900 timed endpoints; 8.571 m of wire
      - ``signoff.csv``
+   * - signoff-19
+     - as route-17 (commit 66c16be)
+     - ``make signoff`` in a clean clone: layout up to date (route-17 was
+       built in the same clone), release run with shift power, IR and views;
+       22 checks passed and electrical failed (3 pins over the slew limit on
+       one net), then the kernel stopped the release run for memory after
+       8,630 s, beside the project's CI and other runs; exit 2
+     - +0.849
+     - 0
+     - +0.093
+     - none
+     - main rules pass, LVS pass
+     - shift 74.19 mW, IR 0.249 % VDD, 0.245 % VSS
+     - not recorded
+   * - drc-6
+     - as route-17
+     - the kit's extra DRC rules (``make drc-extra-run`` in signoff-19's
+       clone), twice; the kernel stopped them for memory both times
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - extra1 0 markers; the rest stopped
+     - not recorded
+     - not recorded
+   * - route-18
+     - release 3.0 (commit 3662d0f)
+     - the ECO again on route-17's database with the long-net step: one
+       ``buf_1`` sized to ``buf_4``, 569 s
+     - +0.875
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 98,509 cells after synthesis; 61.80 % placed
+     - :doc:`repairs`
+   * - signoff-20e
+     - as route-18
+     - ``--only electrical,slack,routing,antenna,drc,lvs`` on route-18's
+       build (main rules and, outside a release run, the kit's extra
+       rules), 4 jobs
+     - +0.875
+     - 0
+     - +0.093
+     - none
+     - LVS pass; extra1, extra2, extra3 0 markers; main rules, extra0,
+       extra4, extra5 unfinished at this commit
+     - electrical 28 of 28, slack 51 of 51, LVS 11 of 11, routing 6 of 6,
+       antenna pass
+     - not recorded
+   * - signoff-20p
+     - as route-18
+     - ``--only power,ir`` on route-18's build, 2 jobs, 3,045 s
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - func 173.4 mW; IR 0.486 % VDD, 0.605 % VSS
+     - not recorded
+   * - checks-20
+     - as route-18
+     - ``make checks`` on route-18's build (after the assertion change of
+       commit 34b434c; the first try failed the reset X check on the RTL),
+       136 s; ``make equivalence`` (equiv-20) passed in 86 s
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - all passed: scan 3,824 captured bits, BIST faults 11 of 11, macro
+       clock lead 1.206 ns
+     - not recorded
+   * - check-16
+     - commit 34b434c's RTL and bench
+     - ``--only lock,design,bench`` and ``--only coverage``; ``make formal``;
+       all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - bench 16 of 16; lines 99.0 %, branches 98.5 %
+     - not recorded

@@ -181,3 +181,45 @@ The site of mutant 20, the take synchronizer, is gone, and so is its proof.
 ``make formal`` passes its four proofs on the same RTL. The bench's runs take
 43 s, against 29 s before the two new frames of 823,000 cycles each, and the
 mutant check took 1,143 s on three jobs.
+
+Layout
+~~~~~~
+
+Run route-17 laid out the RTL of both rounds in a clean clone (893 s): 98,509
+cells after synthesis, 61.80 % placed, 166 spare clusters, +0.875 ns of setup
+and +0.093 ns of hold after the ECO. Run signoff-19r renewed the record from
+it. The release run signoff-19 then failed the electrical check on one net::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst _078031_/A 2.794 ns
+    (at most 2.507), _078074_/B 2.694 ns (at most 2.507)
+
+The router had taken ``net31630`` from its ``buf_1`` driver (inserted by
+repair as ``load_slew31630``) 3.0 mm west round the lower macro rows and back
+into the middle band, where the ECO's timer read no violation. Of all nets,
+the next longest from a driver of strength 1 is 1.9 mm. The ECO now sizes a
+buffer or inverter of strength 1 on a net routed over 2.5 mm to strength 4,
+and route-18 differs from route-17 in that buffer alone.
+
+The kernel stopped signoff-19's release run for memory after 8,630 s, while
+the project's CI and the partial runs on route-18 shared the machine, so its
+mutant, gate-level, register, power, IR drop and record checks have no
+result. Its extra DRC rules (drc-6) were stopped the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-17 (signoff-19)
+     - route-18
+   * - electrical
+     - FAIL, 25 of 28
+     - PASS, 28 of 28 (signoff-20e)
+   * - slack
+     - PASS, 51 of 51
+     - PASS, 51 of 51 (signoff-20e)
+   * - LVS
+     - PASS, 11 of 11
+     - PASS, 11 of 11 (signoff-20e)
+   * - project checks
+     - not run
+     - PASS (checks-20)
