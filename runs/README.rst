@@ -947,8 +947,8 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - 0
      - +0.093
      - none
-     - LVS pass; extra1 to extra5 0 markers; main rules and extra0
-       unfinished at this commit
+     - LVS pass; main rule tables and extra1 to extra5 0 markers in their
+       result files; extra0 unfinished, so no drc verdict
      - electrical 28 of 28, slack 51 of 51, LVS 11 of 11, routing 6 of 6,
        antenna pass
      - not recorded
