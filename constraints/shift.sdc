@@ -41,9 +41,9 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
 # Take port budgets from the group clocks of the port registers
-# In test modes the distributor's registers run on group 0 and the merger's
+# In test modes the distributor's registers run on group 3 and the merger's
 # on group 1, so the pixel and coded-output budgets count from those clocks.
-set pixel_reference group_clk0
+set pixel_reference group_clk3
 set output_reference group_clk1
 source [file join [file dirname [info script]] common.tcl]
 

@@ -317,9 +317,10 @@ via layers of release 2.1's routed layout).
        fix-start-bad``, where it stops on a start with one spare moved
 
 
-Rows B1 to B12 come from the base-layer repairs of release 3.0. B1 to B5 are
+Rows B1 to B14 come from the base-layer repairs of release 3.0. B1 to B5 are
 the faults that the repairs mend, each with its failing case, and B6 to B12
-come from the review of the repaired plan.
+come from the review of the repaired plan. B13 is a fault found after them,
+and B14 comes from the derivation of its mend.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +462,29 @@ come from the review of the repaired plan.
      - The specification names the standard scenes that reach the
        budget.
      - ``make model``
+   * - B13
+     - Four rounds of 16 flat lines (4,054) and two lines built to spend
+       every segment's budget, at the maximum line rate with ``out_ready``
+       high: at the line end between the built lines every stream of a lane
+       flushes, each then releases about a byte a decision, the event queue
+       of 40 entries stays at its byte limit of 31, and six segments of line
+       71 are lost.
+     - high
+     - The event queue holds ``8 + 7 x STREAMS`` entries (64 at
+       ``LANES = 2``), above the derived line-end bound of
+       ``6 x STREAMS + 3`` (specification, "Lane FIFO"). The case peaks at
+       34 entries. To keep the scan groups within 5 %, the sequencer joins
+       its lane's second group and the pixel distributor group 3.
+     - bench runs ``flushruns`` (``fullbudget`` with ``out_ready`` high) and
+       ``long_stall`` (``fullbudget`` with 1,080-cycle stalls), which lost 6
+       segments each before the mend; the lane FIFO unit bench's queue-full
+       test
+   * - B14
+     - The line-end bound assumes that each stream's run writer is free when
+       its flush releases the held byte's run. A stream that released
+       another run in the last few hundred cycles of the line still has its
+       writer busy, and the queue head then writes the flush's run itself,
+       a quarter of its length in cycles.
+     - medium
+     - None. The specification states the assumption.
+     - none

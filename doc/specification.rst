@@ -451,9 +451,11 @@ The lane FIFO packs each stream's bytes into 32-bit words, first byte in bits
 31:24, and writes them into the stream's region of ``512 / STREAMS`` words (64
 at ``LANES = 2``) through port A. It
 takes a byte with a repeat count, since a carry can release a run of bytes at
-once. The coder's events enter a queue of ``8 + 4 x STREAMS`` entries (40 at
-``LANES = 2``) ahead of the packer, which absorbs the line-end flushes of every
-stream (up to 48 events in 16 cycles) while the packer writes one word a cycle.
+once. The coder's events enter a queue of ``8 + 7 x STREAMS`` entries (64 at
+``LANES = 2``, 36 at ``LANES = 4``) ahead of the packer, which pops one entry
+and writes at most one word a cycle. The queue absorbs the line-end flushes of
+every stream, as derived below.
+
 A long run would hold the queue head for a quarter of its length in cycles, so
 once the word that holds a run's first byte is written, the stream's own run
 writer takes over the run's remaining whole words. The run writers write in
@@ -461,15 +463,41 @@ the cycles that the packer leaves free, the lowest busy stream first. A run
 that finds its stream's writer still busy is written by the packer itself. A
 segment end is packed at once, but the merger sees its descriptor only when
 the stream's run writer has finished, and a lost segment cancels its run. A byte
-event that finds the queue nearly full (over 31 entries at ``LANES = 2``, which
-leaves room for every stream's end) marks its segment lost, so the queue cannot
-overflow. Each finished segment leaves a
+event that finds the queue nearly full (over 55 entries at ``LANES = 2``, 31 at
+``LANES = 4``, which leaves room for every stream's end) marks its segment
+lost, so the queue cannot overflow. Each finished segment leaves a
 descriptor (frame and line number, length, flags) in a queue of four per
 stream. Port B reads words for the merger.
 
-The worst case for the queue is every stream releasing a run as long as its
-region allows at one line end, with the next line's events behind them. The
-run writers then hold at most ``STREAMS x (512 / STREAMS - 1)`` words (504 at
+The queue is fullest just after a line end. A lane makes one decision a
+cycle, and a decision shifts out at most one byte, so the decisions add at most
+one entry a cycle, as many as the packer pops. A stream's flush adds four
+entries that take no decision slot: the held byte with its pending run, two
+entries of two bytes each, and the segment end. The packer spends a second
+cycle on an entry whose bytes fill a word and leave one to three bytes over. A
+one-byte entry never does, and the two-byte entries of a flush do at most once.
+Of a stream's entries with a run, only the first after the queue was last
+empty can carry bytes that were shifted out before then. A later run's bytes
+were shifted out by decisions that added no entry, which pays for the at most
+a quarter of its length in cycles that the run costs. A line end therefore
+adds at most six entries a stream to the two or three that one entry a cycle
+keeps between admission and pop. The queue holds at most ``6 x STREAMS + 3``
+entries, 51 at ``LANES = 2`` and 27 at ``LANES = 4``, four below the byte
+limits of 55 and 31.
+
+The backlog lasts while the decisions still add an entry a cycle. The budget
+lets a stream shift out at most ``(104 + k) / 8`` bytes in its first ``k``
+decisions of a line, so in the first ``T`` cycles of the next line a lane adds
+at most ``13 x STREAMS + T / 8`` entries, and the backlog is gone about 180
+cycles after the line end at ``LANES = 2`` (90 at ``LANES = 4``). The bound
+holds while each stream's run writer is free when its flush releases the held
+byte's run. A run writer is still busy there only when the same stream
+released another run in the last few hundred cycles of the line, and the
+derivation does not cover that case. The table gives what was measured.
+
+The worst case for the run writers is every stream releasing a run as long as
+its region allows at one line end, with the next line's events behind them.
+The run writers then hold at most ``STREAMS x (512 / STREAMS - 1)`` words (504 at
 ``LANES = 2``, 508 at ``LANES = 4``). A decision codes at most 8 bits, so the
 packer takes at most about one write cycle in four, and port A finishes the
 runs within about 700 cycles, well inside a line. The queue head never waits
@@ -515,6 +543,16 @@ so its runs are not held to the segment budget.
      - 2
      - 27
      - 0
+   * - Built lines at the budget's bound after 16 flat lines
+       (``fullbudget``), lines at the maximum rate
+     - 2
+     - 34
+     - not measured
+   * - The same frame made at ``LANES = 4``, in one run with the
+       ``flushruns`` and ``longflatnoise`` frames made there
+     - 4
+     - 15
+     - 161
 
 Lost segments
 ~~~~~~~~~~~~~
@@ -724,15 +762,15 @@ each lane holds two scan groups, and each common unit joins one of them:
    * - Group
      - Units
    * - 0
-     - pixel distributor, and lane 0 line buffer, predictor, sequencer,
-       activity table and FIFO
+     - lane 0 line buffer, predictor, activity table and FIFO
    * - 1
-     - output merger, and lane 0 sign table, bitplane model, mixer and coder
+     - output merger, and lane 0 sequencer, sign table, bitplane model, mixer
+       and coder
    * - 2
-     - lane 1 line buffer, predictor, sequencer, activity table and FIFO
+     - lane 1 line buffer, predictor, activity table and FIFO
    * - 3
-     - register port, register block and BIST controller, and lane 1 sign
-       table, bitplane model, mixer and coder
+     - pixel distributor, register port, register block and BIST controller,
+       and lane 1 sequencer, sign table, bitplane model, mixer and coder
 
 The register port stays in group 3 because its test clock is gated there. The
 four group flop counts must lie within 5 % of each other. There are 16 chains,
@@ -796,7 +834,7 @@ The RTL was frozen at the 24 files that ``design.json`` lists, whose contents,
 hashed in that order with SHA-256, gave
 ``21f1f943fdd38b51f7e48ae694babf00e13ab0c32a4268ee0eb4fc2170a82f21``
 (releases 2.0 and 2.1). The RTL of release 3.0, after the changes below, gives
-``791e0a6b2dbde92a4820c19fb83e86017b93307f1e61e4ea1e619c1d346cd58b``. At the
+``addcedf693019f34412a05729d78184b4efa63f4387ec50171d46e59004b47c9``. At the
 freeze the bench reaches 90 % line and branch coverage or more (sign-off item
 ``coverage``), and the outline is sized from the placed area of this RTL
 (``doc/floorplan.rst``). A later RTL change needs a reason from a report, a
@@ -842,6 +880,14 @@ review finding or a failing test, and is listed here with that reason.
      - with the core reset asserted at clk edges, the core reset is unknown
        for the first two clk edges of a four-state simulation, and the
        assertions fired there in the reset X check; the netlist is unchanged
+   * - ``lane_fifo.sv``: an event queue of ``8 + 7 x STREAMS`` entries
+     - lines at the segment budget's bound lost segments with ``out_ready``
+       high, where every stream of a lane flushes and starts the next line
+       (B13)
+   * - ``lane.sv``, ``faujasite.sv``: the sequencer moves to its lane's second
+       scan group, the pixel distributor to group 3
+     - the deeper queues put groups 0 and 2 over the 5 % balance of the scan
+       groups
 
 Release 2.0 leaves every RTL file as frozen. It adds clock gating as a
 synthesis setting, which answers the requirement of full scan and clock

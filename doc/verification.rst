@@ -188,7 +188,11 @@ flags on the other pixel inputs.
        line is coded as at a frame start, and LOST_COUNT must read 32. Line 7
        starts while line 6 is still decided and must come without
        ``restart``, since no loss precedes it, and with the data words of
-       line 1.
+       line 1. Then ``fullbudget`` at the maximum line rate with
+       ``out_ready`` low for 1,080 cycles from the cycle in which each line's
+       first header word appears: there must be one stall per line, every
+       word is checked, no segment may be lost or missing, and STATUS and
+       LOST_COUNT stay 0.
      - R7, M4
    * - ``carry``
      - The ``carry`` case, word for word. Then ``flatnoise`` and
@@ -202,7 +206,11 @@ flags on the other pixel inputs.
        a pending run of up to 157 bytes at each of four line ends. Every word
        is checked, no segment may be lost or missing, and STATUS and
        LOST_COUNT stay 0. Then ``longflatnoise`` (64 lines of 1,000, then
-       three lines of noise) as ``longflatnear`` in ``carry``.
+       three lines of noise) as ``longflatnear`` in ``carry``. Last,
+       ``fullbudget`` the same way: four rounds of 16 lines of 4,054 and two
+       built lines in which each segment has 53 words. At the end of a built
+       line every stream of a lane flushes, and then each releases about a
+       byte a decision until its budget is spent.
      - B3, B6
    * - ``overrun``
      - Six lines of ``smooth8`` at twice the maximum line rate. ``row_busy``

@@ -6,15 +6,17 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from budget_lines import budget_frame
 from carry_search import carry, flush_runs
 from faujasite_model import (BITPLANES, LANES, LINE_WIDTH, STRIPE_WIDTH, encode_events,
                              region_words, streams_per_lane)
 from scenes import SCENES
 
-CASES = list(SCENES) + ["carry", "flushruns"]
+CASES = list(SCENES) + ["carry", "flushruns", "fullbudget"]
 
 # The stress cases have their own list, so that README.rst keeps the first six
-STRESS_CASES = ["flatnoise", "darknoise", "flushruns", "longflatnear", "longflatnoise"]
+STRESS_CASES = ["flatnoise", "darknoise", "flushruns", "longflatnear", "longflatnoise",
+                "fullbudget"]
 
 CONTENTS = {
     "noise16": "Uniform 12-bit noise, one frame of 16 lines. This is the noisiest scene "
@@ -44,6 +46,12 @@ CONTENTS = {
                  "noise and then holds the coder interval on a byte boundary to the "
                  "line end. At every line end the flushes of all 16 streams release "
                  "pending runs of up to {run} bytes.",
+    "fullbudget": "One frame of four rounds of 16 lines in which every pixel is 4,054, "
+                  "then two lines built stripe by stripe from the model state. A built "
+                  "line's decisions take the value that pmix makes less likely while "
+                  "the segment budget lasts, and then the likely one unless it would "
+                  "start a pending run. Every segment of a built line holds 53 words, "
+                  "and the next line starts at about a byte a decision.",
 }
 
 
@@ -64,6 +72,8 @@ def case_events(name, lanes=LANES):
         return carry(lanes)
     if name == "flushruns":
         return flush_runs(lanes)
+    if name == "fullbudget":
+        return budget_frame(4054, lanes)
     return SCENES[name]()
 
 

@@ -37,7 +37,7 @@ module faujasite
 );
 
   // group clock of each common unit
-  localparam int DISTRIBUTOR_GROUP = 0;
+  localparam int DISTRIBUTOR_GROUP = 3;
   localparam int MERGER_GROUP = 1;
   localparam int REGISTER_GROUP = 3;
   localparam int BIST_GROUP = 3;

@@ -183,7 +183,7 @@ module lane
   );
 
   decision_sequencer u_sequencer (
-    .clk(clk_a),
+    .clk(clk_b),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .ready_info(ready_info),

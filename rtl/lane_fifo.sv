@@ -52,9 +52,10 @@ module lane_fifo
   output logic                                bist_fail_flag
 );
 
-  // Hold a line-end flush of every stream on top of the end reservation
-  // (24 entries at LANES = 4, 40 at LANES = 2).
-  localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
+  // Hold six entries a stream for a line end, on top of the end reservation
+  // (36 entries at LANES = 4, 64 at LANES = 2). Decisions arrive as fast as
+  // the packer pops, so the flushes' entries stay until the budgets run out.
+  localparam int QUEUE_DEPTH = 8 + 7 * STREAMS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int REGION_BITS = $clog2(REGION_WORDS);
   localparam int REGION_BYTES = 4 * REGION_WORDS;

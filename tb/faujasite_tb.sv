@@ -14,6 +14,9 @@ module faujasite_tb;
   // Stall of out_ready at the first header of each line
   localparam int HEADER_STALL_CYCLES = 1720;
 
+  // Longest stall of out_ready once per line at LANES = 2, interface "Output stalls"
+  localparam int BUDGET_STALL_CYCLES = 1080;
+
   // Most cycles to send a line of noise, interface "Output stalls"
   localparam int LINE_SEND_CYCLES = 878;
 
@@ -1603,6 +1606,7 @@ module faujasite_tb;
     check(status == 0, $sformatf("flushruns: STATUS is %08h, segment_lost clear", status));
     check_reg(ADDR_LOST_COUNT, 0, "flushruns: LOST_COUNT");
     long_flat_then_change("longflatnoise");
+    full_budget_lines("fullbudget", 0);
   endtask
 
   // Count the segments of lines first to last that the output from mark lost
@@ -1840,6 +1844,7 @@ module faujasite_tb;
     load_case("smooth8");
     code_and_check("smooth8 lines 0 and 1 after the stall", 0, 2);
     discard_then_idle();
+    full_budget_lines("fullbudget", BUDGET_STALL_CYCLES);
   endtask
 
   // Queue a segment under the given header with the data words of a model segment
@@ -2080,6 +2085,44 @@ module faujasite_tb;
     read_status(status);
     check(status == 0, $sformatf("%s: STATUS is %08h, segment_lost clear", name, status));
     check_reg(ADDR_LOST_COUNT, 0, {name, ": LOST_COUNT"});
+  endtask
+
+  // Code a budget case at the maximum line rate, with out_ready high or, with
+  // stall_cycles > 0, low for that many cycles from the first header of every line
+  task automatic full_budget_lines(input string name, input int stall_cycles);
+    int mark;
+    int lines;
+    int losses;
+    string what = {name, " with out_ready high"};
+    logic [31:0] status;
+
+    // Restart the watchdog and clear the events, so that the case is judged on its own
+    watchdog_cycles = cycle + 77 * line_cycles;
+    reg_write_word(ADDR_STATUS, '1);
+    reg_write_word(ADDR_LOST_COUNT, 0);
+
+    load_case(name);
+    lines = line_begin.size();
+    mark = got_word.size();
+    if (stall_cycles > 0)
+      what = $sformatf("%s with out_ready low for %0d cycles at each line's first header", name, stall_cycles);
+    header_stall_count = 0;
+    stalled_header = -1;
+    next_header = mark;
+    header_stall_cycles = stall_cycles;
+    code_and_check({what, " at the maximum line rate"}, 0, lines);
+    header_stall_cycles = 0;
+
+    if (stall_cycles > 0)
+      check(header_stall_count == lines, $sformatf("%s: %0d stalls of %0d cycles, one for each of %0d lines",
+                                                   name, header_stall_count, stall_cycles, lines));
+    losses = output_losses(mark, 0, lines - 1);
+    if (losses != 0 && compare_ok)
+      list_losses(mark);
+    check(losses == 0, $sformatf("%s: no segment lost, %0d lost or left out", what, losses));
+    read_status(status);
+    check(status == 0, $sformatf("%s: STATUS is %08h, segment_lost clear", what, status));
+    check_reg(ADDR_LOST_COUNT, 0, {what, ": LOST_COUNT"});
   endtask
 
   // Code noise16 with out_ready low from the first header of every line

@@ -567,7 +567,7 @@ module lane_fifo_tb;
       tick();
       tick();
     end
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 8 * STREAMS; i++) begin
       emit(0, i % 3, 8'($urandom), 8'hFF, 0);
       emit(1, (i + 1) % 3, 8'($urandom), 8'hFF, 0);
       tick();
