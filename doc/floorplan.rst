@@ -49,16 +49,17 @@ Outline
 -------
 
 The outline is fixed from the placed area of the clock-gated netlist with its
-spare cells. A trial placement of the present RTL with scan and spares, before
-the clock tree, on release 2.1's outline (3,170 um wide) took 4.356 mm2 of
-standard cells, spares and macros, 62.97 % of its core. A die of width W at
-1.4:1 with the core margins below gives (W - 20)(W / 1.4 - 64) = 4.356 / 0.619
-mm2, where 0.619 in place of 0.62 allows for the rows that the core loses to
-snapping, so W = 3,194 um and the die is 3,194 x 2,281.43 um (7.287 mm2). The
-core is 3,174 x 2,215.08 um (7.030 mm2) after snapping, and placement measures
-61.80 % with the spares (run route-18). Release 2.1 (3,170 x 2,264.285 um),
-release 2.0 (3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um) were sized in
-the same way for their netlists.
+spare cells. The present RTL synthesizes to 3,744,600 um2 of cells and macros,
+and the placed area of the previous netlist was 1.201 times its synthesized
+area, which gives an estimate of 4.505 mm2 of standard cells, spares and
+macros with scan, before the clock tree. A die of width W at 1.4:1 with the
+core margins below gives (W - 20)(W / 1.4 - 64) = 4.505 / 0.619 mm2, where
+0.619 in place of 0.62 allows for the rows that the core loses to snapping,
+so W = 3,246 um and the die is 3,246 x 2,318.57 um (7.526 mm2). The core is
+3,226 x 2,248.83 um (7.255 mm2) after snapping, and placement measures
+62.14 % with the spares (run route-19). Release 2.1 (3,170 x 2,264.285 um),
+release 2.0 (3,158 x 2,255.715 um) and release 1.1 (3,266 x 2,332.855 um)
+were sized in the same way for their netlists.
 
 Utilization is the area of every cell and macro of the placed DEF over the
 core area. It is counted after placement and before the clock tree, so it
@@ -71,7 +72,7 @@ The check fails when the figure lies outside 61.5 to 62.5 %, the half point
 on either side that a target given in whole per cent stands for, and exits
 with 2 when it cannot measure the figure (a placed DEF without cells, or with
 a cell that no LEF defines). The sizing above lands inside that band
-(61.80 % in run route-18). Half a point of the core is 34,600 um2,
+(62.14 % in run route-19). Half a point of the core is 36,300 um2,
 about 0.8 % of the placed area, so a netlist can move that far from the area
 that the outline was sized for before the outline must be sized again.
 ``make utilization-bad`` shows the check failing on a placed DEF with every
@@ -340,21 +341,21 @@ in clusters of 18 cells (293.9 um2 by the LEF) in three rows of 54 sites.
 
 The mix is that of the architecture's plan. The lanes' control logic is
 mapped mostly to two-input NAND and NOR gates, AOI and OAI gates and
-inverters (in the synthesized netlist 4,904 ``nand2_1``, 5,324 ``nor2_1``,
-4,056 ``a21oi_1`` and 8,187 ``inv_1``), which a fix of a few gates rebuilds
+inverters (in the synthesized netlist 4,984 ``nand2_1``, 5,516 ``nor2_1``,
+4,198 ``a21oi_1`` and 8,125 ``inv_1``), which a fix of a few gates rebuilds
 from the same kinds. The mux serves a changed select, the XOR and XNOR a
 changed compare or parity bit, the ``buf_4`` a new long net, and the two
 flops a new state bit.
 
 The clusters lie on a grid over the rows that can take cells, which are the
 rows outside blockages, macro keep-outs and the output register fence
-(5.269 mm2 in run route-18). A square grid of pitch P leaves no point farther than
+(5.496 mm2 in run route-19). A square grid of pitch P leaves no point farther than
 P / sqrt(2) from a grid site, so the pitch must stay under 184 um to keep
-every register within 130 um of a cluster. That asks for 156 clusters at
-183.8 um. The grid is laid band by band, where a band is a run of rows with
+every register within 130 um of a cluster. That asks for 163 clusters at
+183.6 um. The grid is laid band by band, where a band is a run of rows with
 the same free spans: each band gets round(height / P) lines and each free span
-on a line round(length / P) clusters, spaced evenly. That places 166
-clusters (2,988 cells, 48,793 um2, 1.8 % of the placed cell area) in the
+on a line round(length / P) clusters, spaced evenly. That places 173
+clusters (3,114 cells, 50,850 um2, 1.8 % of the placed cell area) in the
 strips, the middle band, the wall-end channels and the open rows beside the
 line-buffer rows. A cluster that does not fit wholly on free rows stops the
 stage.

@@ -25,11 +25,11 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}
 # Floorplan
 # The outline holds the placed area of the clock-gated netlist with its spare
 # cells (standard cells, spares and macros, with scan, before the clock tree:
-# 4.356 mm2 in a trial placement) at 62 % in a 1.4:1 die. With the core
-# margins below, (W - 20)(W / 1.4 - 64) = 4.356 / 0.619 mm2, where 0.619
-# leaves room for the rows that the core loses to snapping, gives a die of
-# 3,194 x 2,281.43 um (doc/floorplan.rst).
-set die_width 3194.0
+# 4.505 mm2 estimated from the synthesized area) at 62 % in a 1.4:1 die. With
+# the core margins below, (W - 20)(W / 1.4 - 64) = 4.505 / 0.619 mm2, where
+# 0.619 leaves room for the rows that the core loses to snapping, gives a die
+# of 3,246 x 2,318.57 um (doc/floorplan.rst).
+set die_width 3246.0
 set aspect_ratio 1.4
 set target_utilization 0.62
 set core_margin_x 10.0

@@ -74,5 +74,5 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # The supply enters at the six TopMetal1 tap pins of each rail, three on the
 # north edge and three on the south edge, at their centres (flow/pdn.tcl).
-sources.VDD = [["TopMetal1", 519.345, 2269.43], ["TopMetal1", 1584.0, 2269.43], ["TopMetal1", 2648.655, 2269.43], ["TopMetal1", 519.345, 12.0], ["TopMetal1", 1584.0, 12.0], ["TopMetal1", 2648.655, 12.0]]
-sources.VSS = [["TopMetal1", 545.345, 2269.43], ["TopMetal1", 1610.0, 2269.43], ["TopMetal1", 2674.655, 2269.43], ["TopMetal1", 545.345, 12.0], ["TopMetal1", 1610.0, 12.0], ["TopMetal1", 2674.655, 12.0]]
+sources.VDD = [["TopMetal1", 528.01, 2306.57], ["TopMetal1", 1610.0, 2306.57], ["TopMetal1", 2691.99, 2306.57], ["TopMetal1", 528.01, 12.0], ["TopMetal1", 1610.0, 12.0], ["TopMetal1", 2691.99, 12.0]]
+sources.VSS = [["TopMetal1", 554.01, 2306.57], ["TopMetal1", 1636.0, 2306.57], ["TopMetal1", 2717.99, 2306.57], ["TopMetal1", 554.01, 12.0], ["TopMetal1", 1636.0, 12.0], ["TopMetal1", 2717.99, 12.0]]
