@@ -217,7 +217,7 @@ module fifo_miter
   end
 
   // Event queue bookkeeping of the original
-  localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
+  localparam int QUEUE_DEPTH = 8 + 7 * STREAMS;
 
   logic [7:0] queue_distance;
   logic [2:0] queue_staged;

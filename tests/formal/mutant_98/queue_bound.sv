@@ -35,7 +35,7 @@ module queue_bound
   input  logic                        bist_clear
 );
 
-  localparam int QUEUE_DEPTH = 8 + 4 * STREAMS;
+  localparam int QUEUE_DEPTH = 8 + 7 * STREAMS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int AGE_MAX = 8191;
 
@@ -50,7 +50,7 @@ module queue_bound
   localparam int RUN_WORDS = RUN_MAX * STREAMS;
 
   // An end is three cycles old in its first cycle in the queue. It has at
-  // most 39 entries ahead of it, and the run words left can grow by one run
+  // most 63 entries ahead of it, and the run words left can grow by one run
   // in the cycle before.
   localparam int QUEUED_AGE = 3;
   localparam int QUEUED_LIMIT = QUEUED_AGE + ENTRY_CYCLES + RUN_WORDS + RUN_MAX + (QUEUE_DEPTH - 1) * ENTRY_CYCLES;
@@ -335,7 +335,7 @@ module queue_bound
     queue_facts.fill = (u_fifo.queue_fill_q == QUEUE_DEPTH) ? (u_fifo.queue_write_q == u_fifo.queue_read_q)
                                                             : (8'(u_fifo.queue_fill_q) == queue_distance);
     queue_facts.count = 8'(u_fifo.queue_count_q) == 8'(u_fifo.queue_fill_q) + 8'(queue_staged);
-    queue_facts.byte_part = byte_entries <= 9'sd32;
+    queue_facts.byte_part = byte_entries <= $signed(9'(u_fifo.BYTE_LIMIT_0 + 1));
     queue_facts.room_0 = u_fifo.room_0_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_0));
     queue_facts.room_1 = u_fifo.room_1_q == (u_fifo.queue_count_q <= 7'(u_fifo.BYTE_LIMIT_1));
     queue_facts.event_markers = !u_fifo.event_entry_0_q.end_marker && !u_fifo.event_entry_1_q.end_marker;
@@ -424,7 +424,7 @@ module queue_bound
       stream_facts[s].input_age = !(u_fifo.end_valid_q && u_fifo.end_stream_q == STREAM_BITS'(s)) || end_age_q[s] == 13'd0;
       stream_facts[s].event_age = !u_fifo.event_end_q[s] || end_age_q[s] == 13'd1;
       stream_facts[s].staged_age = !staged[s] || end_age_q[s] == 13'd2;
-      stream_facts[s].slot = !queued_q[s] || slot_q[s] < 6'(QUEUE_DEPTH);
+      stream_facts[s].slot = !queued_q[s] || 7'(slot_q[s]) < 7'(QUEUE_DEPTH);
       stream_facts[s].head = !queued_q[s] || u_fifo.head_valid;
       stream_facts[s].young = !queued_q[s] || end_age_q[s] < 13'(QUEUED_LIMIT + ENTRY_CYCLES);
       stream_facts[s].place = !queued_q[s] || slot_q[s] == place[s];
@@ -456,7 +456,7 @@ module queue_bound
     assign slot_offset = (i >= 32'(u_fifo.queue_read_q)) ? 6'(i) - 6'(u_fifo.queue_read_q)
                                                          : 6'(i) + 6'(QUEUE_DEPTH) - 6'(u_fifo.queue_read_q);
     assign slot_end = live_q[i] && u_fifo.queue_q[i].end_marker;
-    assign slot_facts[i].live = live_q[i] == (slot_offset < 6'(u_fifo.queue_fill_q));
+    assign slot_facts[i].live = live_q[i] == (7'(slot_offset) < 7'(u_fifo.queue_fill_q));
     assign slot_facts[i].kept = !(live_q[i] && written[i]);
 
     for (genvar s = 0; s < STREAMS; s++) begin : g_stream
