@@ -4,19 +4,19 @@ faujasite,bench_power_from_ns,96144
 faujasite,bench_power_to_ns,1.44527e+06
 faujasite,bench_shift_from_ns,8564
 faujasite,bench_shift_to_ns,21173
-faujasite,cell_area_um2,3.02279e+06
-faujasite,core_area_um2,7.03013e+06
-faujasite,die_area_um2,7.28689e+06
-faujasite,excepted_endpoints,346
+faujasite,cell_area_um2,3.17771e+06
+faujasite,core_area_um2,7.2547e+06
+faujasite,die_area_um2,7.52608e+06
+faujasite,excepted_endpoints,370
 faujasite,exceptions,16
-faujasite,hold_slack_ns,0.09285
+faujasite,hold_slack_ns,0.071572
 faujasite,max_delays_ns,7.75
 faujasite,period_ns,7.75
-faujasite,power_mw,173.389
-faujasite,setup_slack_ns,0.849198
-faujasite,synth_cells,98499
-faujasite,timed_endpoints,241901
-faujasite,wire_length_um,8.57071e+06
+faujasite,power_mw,175.951
+faujasite,setup_slack_ns,0.459778
+faujasite,synth_cells,105404
+faujasite,timed_endpoints,253491
+faujasite,wire_length_um,9.37612e+06
 faujasite-eco,bench_line_cycles,12288
 faujasite-eco,bench_power_from_ns,96144
 faujasite-eco,bench_power_to_ns,1.44527e+06
