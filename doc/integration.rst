@@ -2,13 +2,12 @@ Integration notes
 =================
 
 Faujasite-LIC is delivered to the chip top as a hard block. It is a rectangle
-of 3,194 x 2,281.43 um (1.4:1) that holds its ten SRAM macros, its own power
+of 3,246 x 2,318.57 um (1.4:1) that holds its ten SRAM macros, its own power
 grid on Metal5 and TopMetal1, its spare cells, and its signal wiring on
 Metal1 to Metal5. The LEF abstract blocks Metal1 to TopMetal1 over the whole
 outline and leaves TopMetal2 free for the chip's supply mesh. The layout is
-run route-18, which ``make flow-final`` builds from the sources. It differs
-from run route-17 only in one buffer that the ECO sizes up. A figure that names another
-run comes from that run.
+run route-19, which ``make flow-final`` builds from the sources. A figure
+that names another run comes from that run.
 
 Pins
 ----
@@ -27,7 +26,7 @@ table lists every bit. The clock columns name the clock that the block's
 constraints time each port against in each mode (see `Port budgets`_).
 ``scripts/pin_table`` writes both tables from the final DEF and the
 constraints of the three modes, and the tables below are those of run
-route-18.
+route-19.
 
 .. include:: pins.rst
 
@@ -60,7 +59,7 @@ The static IR drop limit of the chip is 2 % per rail (24 mV at 1.2 V) at
 measured with the six taps of each rail as ideal sources, and the drop of
 the chip's mesh down to the taps adds to it. The functional workload is the
 worse one, so the last column of its row is what the chip's mesh may take. At
-173.4 mW the block draws 145 mA on each rail, or 181 mA at 1.25 times
+176.0 mW the block draws 147 mA on each rail, or 183 mA at 1.25 times
 the power.
 
 .. list-table:: Static IR drop of the block, typical corner
@@ -74,19 +73,19 @@ the power.
      - At 1.25 times the power, VDD and VSS
      - Left for the chip's mesh, VDD and VSS
    * - func, sustained coding of the noisiest scene
-     - signoff-20p (route-18)
-     - 173.4 mW
-     - 0.486 % (5.83 mV)
-     - 0.605 % (7.26 mV)
-     - 7.29 mV, 9.08 mV
-     - 16.71 mV, 14.92 mV
+     - signoff-21 (route-19)
+     - 176.0 mW
+     - 0.52 % (6.28 mV)
+     - 0.55 % (6.61 mV)
+     - 7.85 mV, 8.26 mV
+     - 16.15 mV, 15.74 mV
    * - shift, random patterns
-     - signoff-19, shift (route-17)
-     - 74.2 mW
-     - 0.249 % (2.99 mV)
-     - 0.245 % (2.94 mV)
-     - 3.74 mV, 3.68 mV
-     - 20.26 mV, 20.32 mV
+     - signoff-21, shift (route-19)
+     - 79.3 mW
+     - 0.25 % (3.04 mV)
+     - 0.24 % (2.84 mV)
+     - 3.80 mV, 3.55 mV
+     - 20.20 mV, 20.45 mV
 
 The power comes from gate-level activity without cell delays, so glitch
 power is left out.
@@ -235,7 +234,7 @@ than a quarter of them switch on one edge, because group ``g`` is pulsed
 only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
 ``scan_in[4g + i]`` to ``scan_out[4g + i]`` and lies in group ``g``.
 
-.. list-table:: Scan chains (run route-18)
+.. list-table:: Scan chains (run route-19)
    :header-rows: 1
 
    * - Group
@@ -243,19 +242,19 @@ only in core cycle ``g`` of every four. Chain ``4g + i`` runs from
      - Flops in each chain
    * - 0
      - 0 to 3
-     - 1,832 to 1,838
+     - 1,888 to 1,916
    * - 1
      - 4 to 7
-     - 1,822 to 1,838
+     - 1,889 to 1,918
    * - 2
      - 8 to 11
-     - 1,794 to 1,810
+     - 1,895 to 1,901
    * - 3
      - 12 to 15
-     - 1,744 to 1,768
+     - 1,852 to 1,862
 
 The registers behind one clock gate stand together in their chain, so the
-chains of a group differ by up to 24 flops. The spare flops are in the
+chains of a group differ by up to 29 flops. The spare flops are in the
 chains of their group.
 
 The tester runs a pattern as follows.
@@ -274,7 +273,7 @@ The tester runs a pattern as follows.
    than 15.5 ns after it, and strobe ``scan_out[4g + i]`` between 15.5 ns
    after that pulse and the next pulse of group ``g``. These times count from
    the mean group clock arrival in the clock table. The longest chain takes
-   1,774 shift periods of 31 ns to load.
+   1,918 shift periods of 31 ns to load.
 #. For capture, hold ``scan_en`` low at two samples in a row. Every group gate
    then stays closed for one whole period, and every group captures at the
    first edge of the period after it, 38.75 ns after group 3's last shift
@@ -307,7 +306,7 @@ resets released. The registers are specified in :doc:`interface`,
 Spare cells
 -----------
 
-The block holds 166 clusters of spare cells in its base layers, so that a
+The block holds 173 clusters of spare cells in its base layers, so that a
 fix of a few gates and flops after tape-out changes only the metal and via
 layers. A cluster stands in three rows and holds two ``sg13g2_sdfrbp_1``
 flops, ``mux2_1``, two ``nand2_1``, two ``nor2_1``, two ``inv_2``,
@@ -342,7 +341,7 @@ Views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/faujasite/views/``, and ``make signoff`` builds them before the sign-off
-runs. The views in the build are those of run route-18.
+runs. The views in the build are those of run route-19.
 
 .. list-table::
    :header-rows: 1
@@ -395,5 +394,5 @@ runs. The views in the build are those of run route-18.
      - ``doc/images/ir_vdd_func.png``, ``ir_vss_func.png``,
        ``ir_vdd_shift.png``, ``ir_vss_shift.png``
      - Maps of the static drop of each rail in each mode, drawn by ``make
-       ir-maps`` from the sign-off's results of runs signoff-20p (func, on
-       route-18) and signoff-19's shift run (shift, on route-17).
+       ir-maps`` from the sign-off's results of run signoff-21 and its shift
+       run (route-19).

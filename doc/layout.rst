@@ -605,6 +605,40 @@ shown to fail on a broken chain.
 Figures
 -------
 
+.. list-table:: Run route-19, release 3.0, on eight threads
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at slow (ns)
+     - Hold at fast (ns)
+     - Run time (s)
+   * - Synthesis
+     - not timed
+     - not timed
+     - 14
+   * - Placement (ideal clocks, maximum RC estimates)
+     - 0.257, 0
+     - not timed
+     - 32
+   * - Clock tree and repair
+     - 0.115, 0
+     - 0.100
+     - 123
+   * - Detailed route, extracted per corner
+     - 0.204, 0
+     - 0.078
+     - 44
+   * - ECO, extracted per corner, every mode
+     - 0.460, 0
+     - 0.071
+     - 446
+
+Route-19 lays out the RTL with the deeper event queues on the outline of
+3,246 um (:doc:`floorplan`). Its worst setup path after the ECO runs from
+``out_ready`` to the output register, a port budget, and the worst path
+inside the block has 0.47 ns. Placement measured 62.14 % before the clock
+tree (:doc:`../runs/repairs`).
+
 .. list-table:: Run route-17, the layout part of signoff-19, release 3.0, on eight threads
    :header-rows: 1
 

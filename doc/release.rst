@@ -4,8 +4,8 @@ Release 3.0
 Release 3.0 is the hand-off of Faujasite-LIC, the lossless image compressor
 of the space imager chip, as a hard block in IHP SG13G2 at 129.024 MHz. It has
 new base layers: the RTL of release 2.2 (release 2.1 with metal revision 1)
-with seven faults repaired, laid out again on a die of 3,194 x 2,281.43 um
-(run route-18). ID reads 0xFA050202. The README gives the state of its
+with eight faults repaired, laid out again on a die of 3,246 x 2,318.57 um
+(run route-19). ID reads 0xFA050202. The README gives the state of its
 sign-off, the figures, the runs and the commits they come from. Release 2.2
 builds and signs off from commit e4c5ebe with ``make signoff``, and release
 2.1 from commit 4131af0.
@@ -19,8 +19,10 @@ These changes reach chip integration:
   line rate, a segment is bounded to 53 data words by a budget that the
   decoder keeps as well (:doc:`specification`, "Segment budget"), so no
   segment is lost while ``out_ready`` is high at either lane count, long
-  carry runs at a line end no longer lose segments, and the merger sends one
-  word a cycle. A decoder of release 2.2's output must add the segment
+  carry runs at a line end no longer lose segments, lines at the segment
+  budget's bound no longer fill the lane FIFO's event queue (now 64 entries)
+  where every stream flushes and starts the next line, and the merger sends
+  one word a cycle. A decoder of release 2.2's output must add the segment
   budget, which changes the coding of scenes that reach it (``noise16``,
   ``edges8`` and ``frames`` of the standard scenes). You can hold
   ``out_ready`` low for up to 1,080 cycles once per line at the maximum line
@@ -34,9 +36,11 @@ These changes reach chip integration:
   after ``rst_n`` falls is performed after the core reset, and one taken
   before it is taken into logic that is not yet in reset. An access takes two
   clk cycles longer than in release 2.2.
-- Layout. The outline grows from 3,170 x 2,264.285 um to 3,194 x 2,281.43 um,
+- Layout. The outline grows from 3,170 x 2,264.285 um to 3,246 x 2,318.57 um,
   and the pins and the supply taps move with it (:doc:`integration`). The
-  block has 166 spare clusters (2,988 cells), as release 2.1 had.
+  block has 173 spare clusters (3,114 cells), against 166 in release 2.1.
+  The pixel distributor's registers and each lane's sequencer are in other
+  scan groups than before (:doc:`specification`, "Scan").
 - Views. Every view is new.
 
 Contents
@@ -102,6 +106,12 @@ than the sign-off fits on its machine at 130 nm, so the block is built at two
 lanes (``runs/lanes.rst``). With clock gating, four lanes come to 142,279
 cells and two lanes to 97,255, so two lanes remain nearer the plan. The
 specification and the floorplan settings describe both values of ``LANES``.
+
+The lane FIFO's event queue is sized by a line-end bound that assumes each
+stream's run writer is free when its flush releases a run (:doc:`specification`,
+"Lane FIFO"). A stream that released another run in the last few hundred
+cycles of a line is outside that derivation, and no test drives it
+(:doc:`design_review`, B14).
 
 Metal5 carries supply straps only over the macros. Over the standard-cell rows
 Metal5 straps would sit on the via stacks from the followpins to TopMetal1, and

@@ -3,8 +3,8 @@ Runs
 
 ``signoff.csv`` holds the main sign-off figures and is written by ``signoff
 run signoff/faujasite.toml --record``, which a release run cannot do. Its
-``faujasite`` rows now hold the figures of release 3.0 from run signoff-19r
-on the build of route-17 (``--only bench,size,placement,routing,power,slack,
+``faujasite`` rows now hold the figures of release 3.0 from run signoff-21r
+on the build of route-19 (``--only bench,size,placement,routing,power,slack,
 sdc,constrained,exceptions --record``), and its ``faujasite-eco`` rows those
 of release 2.2's metal fix from run signoff-14r. Release 2.1's figures came
 from run signoff-11r on the build of route-14. Release 2.0's
@@ -986,3 +986,40 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - bench 16 of 16; lines 99.0 %, branches 98.5 %
      - not recorded
+   * - queue-21
+     - commit 443be9e's RTL and bench, ``LANES = 2`` and 4
+     - scratch builds of the bench with a monitor of each lane FIFO's event
+       queue, runs ``flushruns`` and ``long_stall``; the lane FIFO unit
+       bench at both lane counts; ``--only lock,design,bench`` (bench-21)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - queue peak 34 (``LANES = 2``) and 15 (``LANES = 4``), no byte
+       refused; unit bench passes; bench 16 of 16, 52 s
+     - :doc:`repairs`
+   * - route-19
+     - release 3.0 (commit 1ed89f3)
+     - ``make flow-final`` on the main build, 8 threads: synthesis 14 s,
+       placement 32 s, clock tree 123 s, route 44 s, ECO 446 s, final 17 s
+     - +0.460
+     - 0
+     - +0.072
+     - none
+     - 0
+     - 105,414 cells after synthesis; 62.14 % placed; 173 spare clusters;
+       scan groups 2.5 % apart
+     - :doc:`repairs`
+   * - signoff-21r
+     - as route-19
+     - ``--record --only bench,size,placement,routing,power,slack,sdc,
+       constrained,exceptions`` on route-19's build, 8 jobs, about 28
+       minutes; all nine passed and renewed ``signoff.csv``
+     - +0.460
+     - 0
+     - +0.072
+     - none
+     - not run
+     - func 175.95 mW; 253,491 timed endpoints; 9.376 m of wire
+     - ``signoff.csv``

@@ -182,6 +182,54 @@ The site of mutant 20, the take synchronizer, is gone, and so is its proof.
 43 s, against 29 s before the two new frames of 823,000 cycles each, and the
 mutant check took 1,143 s on three jobs.
 
+Third round
+-----------
+
+One more fault, with a bench check that fails on commit 5ac4556 and passes
+after the mend, goes into the same layout.
+
+At a line end every stream of a lane flushes, which puts four entries a
+stream into the lane FIFO's event queue beside the decisions, and with the
+budget of 96 bits each stream's first decisions of the next line can release
+a byte each, as fast as the packer pops. The backlog then stays until the
+budgets are spent. The queue of 40 entries refused byte events above 31, and
+the segments were lost. The queue now holds ``8 + 7 x STREAMS`` entries (64
+at ``LANES = 2``), above the line-end bound of ``6 x STREAMS + 3`` that the
+specification derives ("Lane FIFO"). The derivation leaves one case open, a
+stream whose run writer is still busy at its flush (design review B14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (one frame at the maximum line rate)
+     - 5ac4556
+     - After the mend
+   * - ``fullbudget``, ``out_ready`` high (bench run ``flushruns``)
+     - stripes 4, 5, 8, 9, 12 and 13 of line 71 lost, LOST_COUNT 6
+     - no loss, 13,248 words exact
+   * - ``fullbudget``, ``out_ready`` low for 1,080 cycles at each line's
+       first header (bench run ``long_stall``)
+     - the same six segments lost
+     - no loss, 72 stalls
+   * - The same frame with flat lines of 2,465 (scratch bench)
+     - 6, 8 and 2 segments of lines 35, 53 and 71 lost
+     - no loss
+   * - Event queue peak in the ``flushruns`` run (scratch monitor)
+     - 31, the byte limit
+     - 34 (``LANES = 2``), 15 (``LANES = 4``)
+
+The 1,344 new registers sit in the lanes' front-end scan groups, and the
+first placement stopped with the groups 14.2 % apart against 5 %::
+
+    Scan group 0: 7996 registers, 73 of them spare
+    Scan group 3: 7002 registers, 68 of them spare
+    Group spread 14.20 % (limit 5 %)
+
+The sequencer moved to its lane's back-end group and the pixel distributor to
+group 3, which gives 7,608, 7,612, 7,592 and 7,427 registers (2.5 %). The
+netlist grew from 98,509 to 105,414 cells and from 3,620,765 to 3,744,600
+um2, so the outline was sized again (3,246 x 2,318.57 um, 62.14 % placed).
+
 Layout
 ~~~~~~
 
