@@ -1023,3 +1023,30 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - func 175.95 mW; 253,491 timed endpoints; 9.376 m of wire
      - ``signoff.csv``
+   * - signoff-21
+     - as route-19 (commit 38f80c5)
+     - ``make signoff`` in a clean clone with an empty build, alone on the
+       machine: layout 542 s (the same DEF as route-19), then the release
+       run with shift power, IR and views; 26 checks passed and none failed
+       by 20:50 on the run's clock, with the gate-level bench and the
+       mutants still running
+     - +0.460
+     - 0
+     - +0.072
+     - none
+     - main rules pass, LVS pass
+     - func 176.0 mW, IR 0.52 % VDD, 0.55 % VSS; shift 79.3 mW, IR 0.25 %
+       VDD, 0.24 % VSS
+     - not recorded
+   * - equiv-21
+     - as route-19
+     - ``make equivalence`` on route-19's final netlist, 37 s;
+       ``tests/formal/mutant_98/run`` with each of its four failing variants
+       (formal-21), all failed as they must, and the proof itself passes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - EQUIVALENT
+     - not recorded
