@@ -106,11 +106,7 @@ Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The table gives that arrival as sign-off
 measured it from the clock pin on the extracted layout.
 
-The figures are those of run signoff-18 on route-16. The clocks check passed
-again on route-17 in run signoff-19, which was stopped before it wrote its
-figures, and route-18 keeps route-17's clock tree.
-
-.. list-table:: Mean clock arrival at the port registers from the clock pin in ns (run signoff-18)
+.. list-table:: Mean clock arrival at the port registers from the clock pin in ns (run signoff-21)
    :header-rows: 1
 
    * - Clock
@@ -120,46 +116,46 @@ figures, and route-18 keeps route-17's clock tree.
      - Fast
    * - ``clk``
      - func
-     - 3.084
-     - 2.006
-     - 1.396
+     - 3.071
+     - 1.986
+     - 1.368
    * - ``clk``, registers clocked straight from the root
      - shift, capture
-     - 3.130
-     - 2.001
-     - 1.356
+     - 3.019
+     - 1.884
+     - 1.246
    * - ``reg_clk``
      - func
-     - 1.075
-     - 0.655
-     - 0.414
+     - 1.002
+     - 0.621
+     - 0.403
    * - ``group_clk0``
      - shift, capture
-     - 3.069
-     - 1.988
-     - 1.384
+     - 3.102
+     - 2.022
+     - 1.406
    * - ``group_clk1``
      - shift, capture
-     - 3.112
-     - 2.030
-     - 1.412
+     - 3.111
+     - 2.035
+     - 1.422
    * - ``group_clk2``
      - shift, capture
-     - 3.033
-     - 1.970
-     - 1.369
+     - 3.050
+     - 1.956
+     - 1.336
    * - ``group_clk3``
      - shift, capture
-     - 3.122
-     - 2.038
-     - 1.419
+     - 3.017
+     - 1.927
+     - 1.307
    * - ``group_clk3_reg``
      - shift, capture
-     - 3.104
-     - 1.974
-     - 1.333
+     - 3.002
+     - 1.858
+     - 1.222
 
-In the same run the registers on port paths lie within 0.203 ns of their
+In the same run the registers on port paths lie within 0.412 ns of their
 clock's mean arrival (sign-off's ``port_skew_ns``), against the 0.5 ns that
 sign-off allows.
 

@@ -129,9 +129,10 @@ installed on the build machine, and the project keeps no second copy of a
 sign-off check. DRC and LVS take
 the kit's SRAM macros as black boxes.
 
-Four mutants of the present draw survive the bench within the sign-off's
-bars (27 of 30 and 19 of 20 caught), and each has a proof of equality in func
-mode (:doc:`verification`, "Mutants"). The proof of mutant 29 takes one rule
+Three mutants of the present draw survive the bench within the sign-off's
+bars (28 of 30 and 19 of 20 caught, one more proved equivalent, run
+signoff-21), and each has a proof of equality in func mode
+(:doc:`verification`, "Mutants"). The proof of mutant 29 takes one rule
 of the line buffer as given, and no proof covers the test modes.
 
 Power and IR drop are estimates on typical models. Both are measured at the

@@ -279,7 +279,7 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 in control logic, and runs
 every test against each. On the present RTL the bench catches 28 of 30 and
 19 of 20, sign-off proves one more of the first draw equivalent, and three
-survive: 11 and 29 of all modules, and 98 of control logic (run check-15).
+survive: 11 and 29 of all modules, and 98 of control logic (run signoff-21).
 All three are proved equal to the RTL in func mode, mutant 29 on one assumed
 rule of the line buffer. Mutant 31 survived an earlier draw, on the RTL
 before the repairs of the lane FIFO, coder and sequencer. The present draw
@@ -305,7 +305,7 @@ does not hold it, and its proof still passes.
      - ``tests/formal/mutant_29/run``
      - proved equal in func, on one assumed line-buffer rule
    * - 98
-     - ``rtl/lane_fifo.sv`` line 684, lane 0: ``remaining_q`` takes ``left``
+     - ``rtl/lane_fifo.sv`` line 685, lane 0: ``remaining_q`` takes ``left``
        whenever ``complete`` is set and ``offload`` is not, also without
        ``bytes_go``
      - ``tests/formal/mutant_98/run``

@@ -1026,18 +1026,19 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
    * - signoff-21
      - as route-19 (commit 38f80c5)
      - ``make signoff`` in a clean clone with an empty build, alone on the
-       machine: layout 542 s (the same DEF as route-19), then the release
-       run with shift power, IR and views; 26 checks passed and none failed
-       by 20:50 on the run's clock, with the gate-level bench and the
-       mutants still running
+       machine: layout 542 s (the same DEF as route-19), release run with
+       shift power, IR and views 19,028 s, SIGNOFF PASS (30 passed); project
+       checks 103 s and IR maps 2 s, both passed; the extra DRC part was
+       still running at the last commit
      - +0.460
      - 0
      - +0.072
      - none
-     - main rules pass, LVS pass
+     - main rules pass, LVS 11 of 11; extra rules no result
      - func 176.0 mW, IR 0.52 % VDD, 0.55 % VSS; shift 79.3 mW, IR 0.25 %
-       VDD, 0.24 % VSS
-     - not recorded
+       VDD, 0.24 % VSS; mutants 28 of 30 and 19 of 20; gate-level 24 of 24;
+       scan 3,838 bits, BIST 11 of 11, macro clock lead 1.585 ns
+     - compared, 20 of 20 within 2 %
    * - equiv-21
      - as route-19
      - ``make equivalence`` on route-19's final netlist, 37 s;

@@ -271,3 +271,44 @@ result. Its extra DRC rules (drc-6) were stopped the same way.
    * - project checks
      - not run
      - PASS (checks-20)
+
+Run route-19 laid out the RTL of all three rounds on the outline of 3,246 um
+(105,414 cells after synthesis, 62.14 % placed, 173 spare clusters, +0.460
+ns of setup and +0.071 ns of hold after the ECO). Run signoff-21r renewed the
+record from it. ``make signoff`` in a clean clone of commit 38f80c5 (run
+signoff-21) built the same DEF and gave SIGNOFF PASS::
+
+    PASS  gatesim      24 of 24 items passed, 18791 s
+    PASS  mutants      2 of 2 items passed, 19012 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS faujasite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The gate-level bench took most of the release run: a run of ``flushruns``,
+which now codes three frames of about 880,000 cycles each, took 64 minutes
+on the final netlist. The project's checks passed after it, and the kit's
+extra DRC rules have no result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-17 (signoff-19r)
+     - route-19 (signoff-21)
+   * - Cells after synthesis
+     - 98,509
+     - 105,414
+   * - Die
+     - 3,194 x 2,281.43 um
+     - 3,246 x 2,318.57 um
+   * - Setup and hold slack
+     - +0.849, +0.093 ns
+     - +0.460, +0.072 ns
+   * - Func power (typical, an estimate)
+     - 173.4 mW
+     - 176.0 mW
+   * - IR drop, func, VDD and VSS
+     - 0.486 %, 0.605 % (route-18)
+     - 0.52 %, 0.55 %
+   * - Wire length
+     - 8.571 m
+     - 9.376 m
