@@ -372,7 +372,7 @@ stripe. In the worst case that fills 60 words of a 64-word region at
 ``LANES = 2`` and 64 of 128 at ``LANES = 4``, so no segment is lost while
 ``out_ready`` is high and no line comes faster than the maximum line rate.
 The derivation is in the reference model's README, section "Segment budget".
-Of the six standard scenes of ``tests/cases/README.rst``, ``noise16``,
+Of the seven standard scenes of ``tests/cases/README.rst``, ``noise16``,
 ``edges8`` and ``frames`` reach the budget, which makes them at most 1.3 %
 larger than without it.
 

@@ -152,7 +152,12 @@ flags on the other pixel inputs.
      - R2, B4
    * - ``errors``
      - The ``errors`` case, word for word, and the STATUS bits that its lines
-       call for.
+       call for. Then, with STATUS cleared, the ``firstdrop`` case as a new
+       frame whose first line is short (600 pixels), so line 1 must come as
+       the frame's first line: ``frame start`` set in every header, line
+       number 1, and coded with no line above (specification, "Columns and
+       stripes"). Every word is checked, STATUS must hold ``short_line``
+       alone and LOST_COUNT 0.
      -
    * - ``frames``
      - Three frames of four lines back to back at the maximum line rate, word
@@ -268,6 +273,9 @@ Limits
 * Segments coded after a restart are checked for their headers only, since
   the vector files assume that no segment is lost. The same holds for the lines
   that follow a ``row_busy`` drop.
+* A frame's first line is dropped only as a short line (``firstdrop``). No test
+  drops it for a busy ring row, so the frame start that the next accepted line
+  must then carry is not checked for that cause.
 * A clear of a STATUS bit that meets its event in the same cycle cannot be
   told apart at the port from one that comes a cycle earlier. The sweep
   checks only that an event after the acknowledge is never lost and that one

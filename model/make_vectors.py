@@ -30,6 +30,9 @@ CONTENTS = {
               "pixels and line 3 is one pixel short because line 4 starts early. "
               "Lines 0, 2, 4, 5 and 6 are coded, and STATUS shows short_line and "
               "long_line.",
+    "firstdrop": "One frame whose first line, the frame start, is short (600 pixels), "
+                 "then two lines. Line 1 is coded as the frame's first line (frame start "
+                 "set, no line above), and STATUS shows short_line.",
     "flatnoise": "One frame of 12 lines in which every pixel is 2,048, then 3 lines of "
                  "uniform 12-bit noise. After the flat lines the models make a noisy "
                  "pixel cost more than 12 bits.",

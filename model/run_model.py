@@ -126,6 +126,15 @@ def check_errors_scene(result):
            % (numbers, status["short_line"], status["long_line"]))
 
 
+def check_firstdrop_scene(result):
+    numbers = [(line.frame, line.line, line.frame_start) for line in result.lines]
+    status = result.status
+    ok = numbers == [(0, 1, 1), (0, 2, 0)] and status["short_line"] == 1
+    report("firstdrop line handling", ok,
+           "coded lines (frame, line, frame start) %s, short lines %d"
+           % (numbers, status["short_line"]))
+
+
 def check_carry_scene(result):
     ok = result.longest_run >= 100 and result.longest_carry_run >= 50
     report("carry runs", ok, "longest run %d, longest run released by a carry %d"
@@ -247,6 +256,7 @@ def main():
         print("checking scene %s" % name, flush=True)
         results[name] = check_scene(name, arguments.vectors, lanes)
     check_errors_scene(results["errors"][1])
+    check_firstdrop_scene(results["firstdrop"][1])
     check_carry_scene(results["carry"][1])
 
     print("checking header corruption", flush=True)

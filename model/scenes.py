@@ -111,6 +111,17 @@ def errors():
     return events
 
 
+def firstdrop():
+    lines = smooth_lines(79, 3)
+
+    # Send line 0, the frame start, short (600 pixels), so that line 1 is coded
+    # as the frame's first line, then line 2
+    events = [(int(x == 0), int(x == 0), lines[0][x]) for x in range(600)]
+    for row in (1, 2):
+        events += [(0, int(x == 0), lines[row][x]) for x in range(LINE_WIDTH)]
+    return events
+
+
 def flatnoise():
     return frame_events(flat_lines(2048, 12) + noise_lines(12, 3))
 
@@ -133,6 +144,7 @@ SCENES = {
     "edges8": edges8,
     "frames": frames,
     "errors": errors,
+    "firstdrop": firstdrop,
     "flatnoise": flatnoise,
     "darknoise": darknoise,
     "longflatnear": longflatnear,

@@ -1539,6 +1539,19 @@ module faujasite_tb;
     finish_output("errors case", mark);
     check_reg(ADDR_STATUS, status, "STATUS bits of the errors case");
     check_reg(ADDR_LOST_COUNT, 0, "no segment lost in the errors case");
+
+    // A new frame whose first line is short: the next line must come as the
+    // frame's first line, with frame start set and no line above
+    reg_write_word(ADDR_STATUS, '1);
+    load_case("firstdrop");
+    status = case_status();
+    mark = got_word.size();
+    clear_expected();
+    queue_expected(0, coded_lines(), frames_sent - int'(model_frame(0)));
+    send_lines(0, line_begin.size(), line_cycles);
+    finish_output("firstdrop case, the frame's first line short", mark);
+    check_reg(ADDR_STATUS, status, "STATUS bits of the firstdrop case");
+    check_reg(ADDR_LOST_COUNT, 0, "no segment lost in the firstdrop case");
   endtask
 
   task automatic run_frames();
