@@ -1051,3 +1051,20 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
      - not run
      - EQUIVALENT
      - not recorded
+   * - bench-22
+     - release 3.0's RTL with commit 65dd280's bench (``firstdrop`` in the
+       ``errors`` test)
+     - scratch builds of the bench on the RTL and on the RTL with
+       ``rtl/pixel_distributor.sv`` line 148 inverted (``if (!(last))``),
+       test ``errors``; ``make bench-ci``, 8 jobs, 707 s
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - RTL: 12 of 12 checks; line 148 inverted: ``firstdrop`` 761 of 881
+       words mismatched, from the first header (frame start clear), where
+       the ``errors`` case alone passes. bench-ci: lock, design, bench 16 of
+       16 (63 s of runs), coverage 99.0 % lines and 98.5 % branches,
+       mutants 28 of 30 and 19 of 20 (survivors 11, 29, 98)
+     - not recorded
