@@ -1068,3 +1068,15 @@ clocks, so hold is not reported there. Areas are cells and macros, after the sca
        16 (63 s of runs), coverage 99.0 % lines and 98.5 % branches,
        mutants 28 of 30 and 19 of 20 (survivors 11, 29, 98)
      - not recorded
+   * - gatesim-23
+     - as route-19 (commit 7f26bfc's bench)
+     - clean clone: ``make flow-final`` (17 minutes), then ``signoff run --only gatesim``, 12 jobs, 7,120 s,
+       alone on the machine
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - gatesim 24 of 24 passed; the ``errors`` test (with ``firstdrop``)
+       passed on the synthesis and final netlists, four seeds each
+     - not recorded
